@@ -1,0 +1,723 @@
+================================
+Transaction layer specification
+================================
+
+The transaction layer of the scale-up memory port moves load, store and atomic
+packets between the accelerator's on-die fabric and four links, one for each
+switch plane. It does not parse packets. A packet's kind, length and source
+travel in its header flit, and the layer carries 128-bit flits numbered by one
+transmit sequence and one receive sequence. The chip holds eight ports.
+
+The port is built in two levels. The top level ``tl_port`` holds the fabric
+streams, the per-destination credits, sequence numbering, the spray over the
+links and the 512-flit reorder buffer. It holds four copies of the hardened
+partition ``tl_link`` (instances ``u_link0`` to ``u_link3``, link 0 at the
+north), each of which runs one link with its CRC, retransmission window,
+acknowledgments and replay. The fabric streams are on the west edge, the links
+on the east edge and the register ring on the north edge.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Core clock
+     - 1.1 GHz (909 ps), met at SS, 0.63 V, 100 C
+   * - Sustained rate, each direction
+     - 4 flits a cycle (563 Gb/s), four active links, traffic over at least
+       8 destinations, no injected errors
+   * - Transmit latency, west pin to east pin
+     - at most 8 cycles
+   * - Receive latency of an in-order flit, east pin to west pin
+     - at most 10 cycles
+   * - Reorder head advance and four-flit release
+     - one cycle
+   * - Cells (estimate)
+     - 19,000 in each partition, about 20,000 of the top's own
+   * - Macros
+     - each partition one ``fakeram_256x128`` and one ``fakeram7_256x34``,
+       the top eight ``fakeregfile_128x64``
+   * - Static IR drop
+     - 3% of the supply on each rail, 0.5% in the partition and 2.5% in the
+       top
+   * - SLVT cells
+     - at most 25% of cells, LVT unrestricted
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Level
+     - Function
+   * - ``tx_ingress``
+     - top
+     - Skid buffer on the fabric transmit stream, registered ready
+   * - ``credit_table``
+     - top
+     - Credit counters of 64 destinations, fed by credit totals from the links
+   * - ``sequencer``
+     - top
+     - One 16-bit transmit sequence, one number for each flit
+   * - ``spray``
+     - top
+     - Round-robin distribution of a beat over the active links, one credit
+       counter for each partition
+   * - ``tx_fifo``
+     - partition
+     - Eight entries (``TX_FIFO_DEPTH``), flow-through when empty
+   * - ``tx_link``
+     - partition
+     - Link sequence, window write, ECC encode, link multiplexer, CRC generate
+   * - ``window``
+     - partition
+     - 256-flit retransmission buffer in two macros
+   * - ``replay``
+     - partition
+     - Acknowledgment pointer, replay timer, go-back-N replay through ECC
+       correction
+   * - ``rx_link``
+     - partition
+     - CRC check, link sequence check, acknowledgments, link initialization
+   * - ``rx_fifo``
+     - partition
+     - ``RX_FIFO_DEPTH`` entries (8, legal 4 to 12)
+   * - ``rx_buffer``
+     - top
+     - Four entries for each link behind an entry register, the only place
+       where the receive path stalls
+   * - ``reorder``
+     - top
+     - 512 flits in four banks, arrival bitmap, head and release
+   * - ``rx_egress``
+     - top
+     - Two-entry skid buffer on the fabric receive stream
+   * - ``ring_node``
+     - both
+     - Ring-domain shell and crossing to the core-domain registers
+   * - ``port_regs``, ``link_regs``
+     - top, partition
+     - Configuration and status registers
+   * - ``sram_window_data``, ``sram_window_tag``, ``sram_reorder``
+     - partition, top
+     - Macro wrappers
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - both
+     - Clock gate, two-register synchronizer and reset synchronizer wrappers
+
+Data flow
+=========
+
+On the transmit side ``tx_ingress`` takes a 512-bit beat of up to four flit
+lanes with a lane mask and one destination. The credit table accepts a beat of
+k flits only if its destination has k credits, and the sequencer numbers its
+flits. The spray sends the k flits to the next k active links in round-robin
+order, and a beat whose target links lack a partition credit waits whole. With
+fewer than four active links a beat is split over cycles, as many flits a
+cycle as there are active links, in sequence order. In each partition the flit
+passes ``tx_fifo``, takes its link sequence, is written to the window and
+leaves through two CRC stages and the output register.
+
+On the receive side ``rx_link`` checks the CRC and the link sequence of every
+flit. An accepted data flit passes ``rx_fifo`` and the partition's output
+register to the top's ``rx_buffer``, which admits it to the reorder buffer
+when its sequence is inside the reorder window and its bank is free. The
+reorder buffer releases flits in sequence order, up to four a cycle, through
+``rx_egress`` to the fabric. A released beat holds consecutive sequences and
+may join flits of several packets.
+
+Go-back-N keeps each link in order, so the flit that the reorder head waits
+for is always at the front of its link's buffers or still on the link. A full
+reorder window therefore stalls only the other links, and no flit that a link
+has acknowledged is ever lost. This rests on the two system requirements given
+in the integration notes, section System requirements.
+
+Pipeline and latency
+====================
+
+Latency is counted in register stages from pin to pin. A flit captured at the
+input pin at edge e and driven at the output pin from edge e + n - 1 has a
+latency of n cycles. Flow-through stages add no register. The bench measures
+both figures on the first flit of an idle port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Stage
+     - Transmit (at most 8)
+     - Receive in order (at most 10)
+   * - 1
+     - Ingress register, west edge
+     - Input register, partition east edge
+   * - 2
+     - Credit check and sequence numbering
+     - CRC check, stage 1
+   * - 3
+     - Spray register, beside the partitions
+     - CRC check, stage 2, and link sequence check
+   * - 4
+     - Partition input register
+     - ``rx_fifo`` flow-through, partition output register
+   * - 5
+     - ``tx_fifo`` flow-through, link sequence, window write, ECC encode,
+       link multiplexer
+     - ``rx_buffer`` entry register in the top
+   * - 6
+     - CRC stage 1
+     - Bank write and bitmap set
+   * - 7
+     - CRC stage 2
+     - Head advance, read address captured by the banks
+   * - 8
+     - Partition output register, east edge
+     - Rotation to lanes, output register on the west edge
+   * - 9, 10
+     -
+     - Spare, for wire pipelining
+
+The transmit path uses its whole budget, so a wire stage on it needs a stage
+merged elsewhere. The receive path has two spare stages. The head advance and
+release form a one-cycle loop that does not look at the writes of the same
+cycle. A replayed flit leaves the window through two extra registers (read
+data, then corrected data) ahead of the link multiplexer. These lie on the
+replay path only and add nothing to the latency of a new flit.
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 909 ps
+     - Core and fabric clock. Setup uncertainty 27 ps, hold 8 ps, 5% OCV.
+   * - ``ring_clk``
+     - 10 ns
+     - Register ring, asynchronous to ``clk``, shared by the eight ports of
+       the chip
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 909 ps, ``ring_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously and released through a two-register
+``reset_sync`` in each level, one for each domain. Every other register is
+reset synchronously from the synchronized reset, because no ASAP7 scan
+register has an asynchronous reset. In shift mode ``scan_mode`` holds every
+synchronized reset inactive and every clock gate open.
+
+Two synchronizers fed by one reset release at most one cycle apart. Every
+signal that crosses the partition boundary leaves a register and enters one,
+so a credit granted at the first edge after one level's release is captured
+by the other level after that level's own release. The four partitions and the
+top may therefore leave reset in different cycles without losing a grant.
+
+Reset of one domain alone
+-------------------------
+
+Either reset may be asserted alone in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - Core reset (``rst_n``) alone
+     - Ring reset (``ring_rst_n``) alone
+   * - Cleared
+     - Destination credits, sequence numbers, reorder buffer and bitmap,
+       windows, FIFOs, link state, counters and configuration registers
+     - Ring nodes and the access in flight
+   * - Kept
+     - The ring, which keeps forwarding frames
+     - Core traffic and the values of every core register
+   * - Ring accesses
+     - Answered with error by every node whose core is in reset, and never
+       made
+     - The access in flight is dropped without a response
+   * - After release
+     - Flow-control counters start at zero and fill by grants. Each link runs
+       its initialization, and data waits for it.
+     - The ring accepts frames again (see the integration notes, section
+       Resets)
+
+While a domain is in reset no port accepts a transfer into it. During a core
+reset ``fab_tx_ready``, ``fab_rx_valid`` and ``lnk_tx_valid`` are 0, no credit
+is returned on a link or across the partition boundary, and the core-domain
+inputs are ignored. During a ring reset ``ring_out_valid`` is 0 and ring bytes
+are ignored. Flits in flight when a core reset is asserted are lost, in both
+directions and on every link. The peer learns of the reset from the
+initialization exchange.
+
+A ring access that meets a core reset has one of three outcomes. A node that
+sees its core in reset before starting answers with error at once. A node
+whose core enters reset while it waits answers with error when the
+synchronized status shows it. A core that leaves reset with a request still
+pending answers it with error and does not perform it. A write that reached
+the register before the reset is overwritten by the reset value, so no access
+answered with error leaves a lasting effect. A ring reset during an access
+leaves a write either made or not made, and the order is free.
+
+Link protocol
+=============
+
+Each link carries one 128-bit flit a cycle in each direction with its CRC,
+and credits flow back on a separate wire. Flit formats, field values and the
+CRC are given in the interface document (Transaction layer interface, section
+Flit formats). Data flits carry a 9-bit link sequence ``lseq`` (modulo 512)
+and are the only flits that the window holds and replays. Control flits carry
+acknowledgments, and INIT flits the initialization. Both carry no ``lseq``.
+Every flit, whatever its kind, uses one link credit.
+
+Acknowledgments
+---------------
+
+Every data and control flit carries the acknowledgment field {valid, nak,
+lseq} with valid set and ``lseq`` equal to the receiver's next expected
+``lseq``. An acknowledgment is cumulative and means that every data flit
+before ``lseq`` has arrived. A NAK means the same and also asks for a replay
+from ``lseq``. Valid 0 carries no information. A receiver with no data to send
+sends a control flit whenever its acknowledgment state changes (a new expected
+``lseq``, a duplicate seen or a NAK due) and a link credit is available.
+
+Receiver
+--------
+
+The receiver checks the CRC of every flit, and counts each failure in
+``CRC_ERRORS``. Kind 3 is treated as a CRC failure. A CRC-good data flit is
+then sorted by its ``lseq`` against the expected value E:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Condition
+     - Action
+   * - ``lseq`` = E
+     - Accepted to ``rx_fifo``, E advances by one
+   * - (E - ``lseq``) mod 512 in 1 to 256
+     - Duplicate. Dropped, and the acknowledgment is sent again. Never NAKed.
+   * - otherwise (ahead of E)
+     - Dropped. The first drop of an episode sends one NAK.
+
+A CRC failure also drops the flit and counts as a drop of the episode. The
+episode ends when the expected flit is accepted, so exactly one flit carries
+nak = 1 in each episode, the first one sent after the drop. Dropping and
+acknowledging duplicates keeps a timer replay from starting a chain of replays.
+The acknowledgment and credit-total fields of every CRC-good data or control
+flit are used, duplicates included. The acknowledgment field of an INIT flit
+carries the initialization handshake and is never taken as an acknowledgment.
+Its credit-total field is used like that of any other flit.
+
+Transmitter and replay
+----------------------
+
+The transmitter keeps ``ack_ptr`` (the oldest unacknowledged ``lseq``) and
+``next_lseq``. At most 256 data flits are unacknowledged, and a new flit waits
+while 256 are. An acknowledgment or NAK with ``lseq`` L is taken when (L -
+``ack_ptr``) mod 512 is at most (``next_lseq`` - ``ack_ptr``) mod 512, and it
+then moves ``ack_ptr`` to L. Any other value is ignored. A NAK that is taken
+replays every data flit from L to ``next_lseq`` - 1.
+
+The replay timer counts the cycles since the latest of three events: progress
+of ``ack_ptr``, the start of a replay, and the send of a data flit into an
+empty window. It is held at zero while the window is empty. When it reaches
+``REPLAY_TIMEOUT`` with a flit unacknowledged, every unacknowledged flit is
+replayed from ``ack_ptr``. An acknowledgment that moves ``ack_ptr`` in the
+cycle of expiry restarts the timer instead, and no replay starts.
+
+A replay reads the window in ``lseq`` order and sends each flit with the
+current acknowledgment field and a fresh CRC. New flits wait in ``tx_fifo``
+during a replay, because the single-port window is written by new flits or
+read by the replay, never both in one cycle. A flit written to the window
+before the replay starts belongs to the replay range, and the flits already in
+the CRC stages leave normally. A NAK or timer expiry during a replay restarts
+it from its new start point. ``REPLAYS`` counts every start and restart.
+
+Window and ECC
+--------------
+
+The window has 256 entries, addressed by ``lseq[7:0]``. The data macro holds
+the 128 data bits, and the tag macro holds the 22-bit tag (sequence and
+destination) in bits [21:0] and 9 SEC-DED check bits over data and tag in bits
+[30:22]. Bits [33:31] are written 0. A replay read is registered, corrected
+and registered again before the link multiplexer, because the macro read
+(240 ps from the typical view derated by 10%, an estimate), the syndrome, the
+correction and the first CRC stage do not fit in one cycle.
+
+A single-bit error is corrected and counted in ``ECC_CORRECTED``. A
+double-bit error is counted in ``ECC_UNCORRECTABLE``, the flit is not sent and
+the link is marked failed. ``ECC_INJECT`` flips data bit 0 (one-bit request)
+or data bits 0 and 1 (two-bit request, which wins if both are set) of the next
+window write, after the check bits are computed. An injected error is seen
+only when that entry is replayed.
+
+Link failure
+------------
+
+A failed link stays failed until a core reset and shows ``top_link_failed``.
+Its partition sends no further data flit and no replay, while acknowledgments
+and control flits continue, so its receive direction keeps working. The
+failed link leaves the transmit active set at once. Its unacknowledged flits
+are lost to the peer's reorder head, so a link failure is fatal to the
+transmit direction of the port. The top raises ``tx_fatal`` and the port is
+recovered by a core reset and link initialization.
+
+Initialization
+--------------
+
+The peer keeps its state through a reset of the port, so every link starts
+with an INIT exchange after each core reset of its partition. Until the link
+is initialized the partition sends no data or control flit. It sends an INIT
+flit every 16 cycles, whenever a link credit is available, with ``lseq`` 0,
+the port's next transmit sequence in its tag, and ack[10] set once the peer's
+INIT has been received. Received data flits are dropped without a NAK, their
+credit is returned, and they count as no error.
+
+On a CRC-good INIT the receiver sets its expected ``lseq`` to the INIT's
+``lseq``, records the INIT's sequence as the reorder head and notes that the
+peer's INIT has arrived. The link is initialized when an INIT with ack[10] = 1
+arrives, or when a CRC-good control or data flit arrives after the peer's
+INIT. That flit is processed normally. The partition then raises
+``top_link_up`` with the announced head on ``top_rx_head``. A CRC-good INIT
+that arrives on an initialized link is answered with one control flit and is
+otherwise ignored.
+
+The top sets the reorder head from the first link to come up, and admits
+nothing before. ``fab_tx_ready`` stays 0 until every enabled link is up and at
+least one link is active, so all four links announce the same transmit
+sequence (0 after the reset).
+
+Credit scheme
+=============
+
+Three credit loops guard the data path. Each link adapter and its partition
+exchange link credits, each partition and the top exchange boundary credits in
+both directions, and the peer returns destination credits as cumulative
+totals. Every counter starts at zero after its own reset and is filled by
+grants from the receiver, so no level depends on another's reset order. The
+pulse rules at the pins are given in the interface document (Transaction layer
+interface, section Credits). Their sizes are derived in section Sizes and
+margins below.
+
+Destination credits
+-------------------
+
+The credit table holds, for each destination d, ``zp_valid[d]``, ``held[d]``
+(the last 8-bit total taken) and ``outstanding[d]`` (flits sent to d and not
+yet returned, 0 to 127). A core reset clears ``zp_valid`` and ``outstanding``.
+Totals arrive from any link on ``top_rx_update``.
+
+* A total T for d without a zero point sets ``held[d]`` to T and
+  ``zp_valid[d]``, and returns nothing.
+* Otherwise delta = (T - ``held[d]``) mod 256. A delta of 1 to 127 sets
+  ``held[d]`` to T and lowers ``outstanding[d]`` by delta, never below 0. Any
+  other delta is stale and ignored, so an old total on a slower plane changes
+  nothing.
+* Of several totals for d in one cycle the one furthest ahead of
+  ``held[d]`` is taken. Without a zero point, the total that is ahead of every
+  other by 1 to 127 is taken, and equal totals are one total.
+* A beat of k flits to d is accepted only if ``zp_valid[d]`` is set and
+  ``CREDIT_LIMIT`` - ``outstanding[d]`` is at least k, compared signed. The
+  check uses the value held before the edge. A total and an accepted beat for
+  d in one cycle both apply, the return first and then the consume.
+
+Because the comparison is signed, lowering ``CREDIT_LIMIT`` below the
+outstanding count stops traffic to that destination until enough credit
+returns. A lost total is repaired by the next one, since totals are cumulative
+and the peer repeats each one at least every 256 cycles. The port sends no
+data before every enabled link is initialized, so a total that still counts
+flits from before the reset lowers an outstanding count of zero and creates no
+credit. A total of that kind that is lost on every link and replaced only
+after traffic has started would create that many spare credits once. The peer
+avoids this by the duty given in the integration notes, section Peer duties.
+
+Reorder buffer
+==============
+
+The reorder buffer holds 512 flits in four banks by sequence residue (bank
+``seq[1:0]``, row ``seq[8:2]``). Each bank is two ``fakeregfile_128x64`` side
+by side, 128 bits a row, and holds flit data only. A 512-bit arrival bitmap in
+registers is set on the write edge.
+
+A flit in a link's ``rx_buffer`` is admitted when (seq - head) mod 2^16 is
+below 512 and its bank is free. Otherwise it waits there, and its link stops
+receiving once the buffer's credits are used. The 4-to-4 write crossbar takes
+one write a bank each cycle. When two links want one bank in the same cycle,
+one waits and the choice rotates between the links, so the order of the two
+writes is free and nothing is lost. With four active links and a peer that
+sprays round-robin, each link carries one fixed residue and no conflict
+arises at full rate.
+
+Each cycle the head advances over up to four consecutive arrived entries, and
+one read of the four banks releases them in the next cycle as one beat, lane 0
+holding the oldest. The head advance does not look at the writes of the same
+cycle, so an entry written at edge e is released at the earliest by the
+advance that follows edge e. Released entries clear their bitmap bits.
+``rx_egress`` is a two-entry skid buffer behind the read, because a read is
+already issued when ``fab_rx_ready`` falls.
+
+Register ring
+=============
+
+A byte-wide ring in the ``ring_clk`` domain passes every port of the chip. In
+one port it enters on the north edge, passes the top's node (position 0), then
+the nodes of ``u_link0`` to ``u_link3`` (positions 1 to 4), and returns
+through two registered stages in the top to the north edge. A frame is seven
+bytes long, and a request is addressed by its hop count, which each node
+lowers by one as it forwards the frame. The frame format and register maps are
+given in the interface document (Transaction layer interface, section Register
+ring).
+
+Each node holds a ring-domain shell and a core-domain register file. The
+shell captures a request addressed to it and passes its fields to the core
+domain by a four-phase request and acknowledge handshake over two-register
+synchronizers. The request fields are held stable in ring registers while the
+request is high, and the read data in core registers while the acknowledge is
+high. The core side performs the access as a one-cycle register bus access.
+The shell then sends the response frame downstream in place of the request. A
+synchronized core-in-reset status lets the shell answer with error instead of
+waiting for a core that is in reset.
+
+The ring master keeps one frame on the ring at a time, so a node never meets
+a second frame while it answers the first. A ring write and a hardware update
+of one register in the same cycle leave the written value.
+
+Floorplan
+=========
+
+Each partition is about 162 x 54 um (3:1, long side east-west) at a starting
+utilization of 54%, derived in section Sizes and margins. Its top-side pins
+are on the west edge and its link pins on the east edge. The
+``fakeram_256x128`` is 84 um tall and cannot stand upright in a 54 um
+partition, so both macros are rotated (R90 or R270, which their LEF symmetry
+allows) to 84.0 x 16.7 um and 42.0 x 8.9 um. They are placed along the north
+edge with their pins facing south into the logic. Transmit logic runs west to
+east along the middle rows and receive logic along the south rows. The
+partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 and
+M6 straps, with supply pins on M6.
+
+The top stacks the partitions in link order down its east side, with 10 um
+plain channels between them (at most 12 um is allowed) and a 5 um strip of
+rows between them and the east edge for the buffers of the link ports. The
+partitions and channels take 4 x 54 + 3 x 10 = 246 um of height, and a 5 um
+north strip holds the ring and scan buffers and the ring's return stages, so
+the die is about 253 um tall with a margin at the south edge. At 1.1 times as
+tall as wide the die is about 230 um wide, which leaves a west strip of about
+230 - 162 - 5 = 63 um for the top's logic. Ingress, credit table and spray
+run along its middle, the eight register files stand in two columns facing
+each other across the reorder logic, and egress sits at the west edge. The
+register files take their clock from the register tree rather than a macro
+tree, to avoid the hold buffers that a macro tree's early arrival needs. The
+top routes on M2 to M7, and its M8 and M9 mesh joins the partitions' M6 pins
+through stacked vias. The top's own cells have their own M1, M2, M5 and M6
+grid.
+
+These are outline estimates. The floorplan document gives the placed
+outlines, channels, macro positions and pins.
+
+Power and IR drop
+=================
+
+Static IR drop is at most 3% of the supply on each rail. The drops of the two
+levels add, so the limit is shared out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part of the grid
+     - IR-drop share
+     - Power (estimate)
+   * - Partition, from its M6 supply pins
+     - 0.5%
+     - about 16 mW each
+   * - Top, from the bump points to the partition pins and its own cells
+     - 2.5%
+     - about 25 mW
+   * - Sum
+     - 3.0%
+     - about 90 mW
+
+The 90 mW is an estimate, about 1.6 W/mm2 on the 0.058 mm2 die, and splits
+between the levels by cell count. A third of it is in the macros, modelled as
+the targets fix it: 3 mW for each ``fakeram_256x128`` and 1.5 mW for each
+smaller macro, which gives 4.5 mW in each partition and 12 mW in the top.
+These macro figures rest on an abstract model. The top is fed from C4 bumps
+50 um apart for each rail. Each bump is given to sign-off as the set of points
+on the M9 straps under its 16 um pad, because a single point for each bump
+reads about twice the drop (about 2.9% against 1.4% for the top, by hand
+estimate, in the design review, row R10).
+
+Sizes and margins
+=================
+
+Partition area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area (estimate)
+   * - 4,450 scan registers at 0.3645 um2 (``SDFHx1``)
+     - 1,622 um2
+   * - 14,550 other cells, about 0.091 um2 each
+     - 1,323 um2
+   * - 19,000 cells, about 0.155 um2 each
+     - 2,945 um2
+   * - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 1,404 um2
+   * - ``fakeram7_256x34``, 8.93 x 42.0 um
+     - 375 um2
+   * - Cells and macros
+     - 4,725 um2
+   * - Outline at 54%
+     - 8,749 um2
+
+At 3:1 the outline is 162 x 54 um, which is 200 rows of 0.27 um. The register
+count covers two FIFOs of eight entries of about 150 bits, the two pipelines
+and the control. Each entry of ``rx_fifo`` adds about 150 registers, so its
+legal range of 4 to 12 moves the partition by about 600 scan registers, or 220
+um2, either way.
+
+Pins
+----
+
+Each partition has 421 link pins on its 54 um east edge, which is one pin in
+about 2.7 horizontal M4 tracks (0.048 um pitch), and 394 pins on its west
+edge. The top has 1,044 pins on its west edge, about one in every five M4
+tracks of 253 um, 1,684 link pins on the east edge, each link inside its own
+partition's 54 um, and 128 ring and scan pins on the north edge.
+
+Latency
+-------
+
+The transmit path fills its 8 stages exactly and the receive path takes 8 of
+its 10 (section Pipeline and latency). Any register that the placed design
+needs on the transmit path, for the 230 um crossing of the fabric stream,
+must come from merging two stages.
+
+Credit round trips
+------------------
+
+A loop sustains one flit a cycle when it holds at least as many credits as
+the cycles that one credit takes to go round it, from the edge at which the
+credit is returned to the edge at which the flit sent on it returns it again,
+with nothing stalled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 12 12
+
+   * - Loop
+     - Path
+     - Length
+     - Credits
+     - Margin
+   * - ``rx_buffer`` to partition
+     - top credit register, partition input register, partition output
+       register, top entry register, bank write or buffer entry
+     - 4
+     - 4
+     - 0
+   * - ``tx_fifo`` to top
+     - partition credit register, top input register, spray decision, spray
+       register, partition input register
+     - at most 5
+     - 8
+     - 3
+   * - Link receive, adapter to ``rx_fifo``
+     - partition credit register, adapter turnaround T, input register, two
+       CRC stages, ``rx_fifo`` exit
+     - T + 4
+     - ``RX_FIFO_DEPTH`` + 3
+     - ``RX_FIFO_DEPTH`` - T - 1
+
+The boundary crossing of the ``rx_buffer`` loop takes three cycles, and the
+flit then spends one cycle in the entry register before its credit is
+returned. Four credits therefore sustain one flit a cycle with no cycle to
+spare, and a register added on this loop must come with a fifth entry.
+
+The link receive loop holds three flits in the input register and the two CRC
+stages, which cannot stall, so the grant covers them with 3 credits beyond the
+FIFO. An adapter that registers the credit and its flit turns a credit around
+in T = 2 cycles, which leaves a margin of one cycle at the smallest legal depth
+of 4 and five cycles at the planned depth of 8. Depth therefore changes the
+size and the tolerance to a slower adapter but not the rate. The integration
+notes, section Link adapter, give the adapter's side of the loop.
+
+Single destination
+------------------
+
+A destination can receive at most ``CREDIT_LIMIT`` flits per credit round
+trip. The port's own share of that loop is 12 cycles, six from the credit
+check to the east pin and six from the east pin back to the credit table
+(input register, two CRC stages, partition output register, top input
+register, table update). With a peer of like depth the loop is about 23 cycles
+before any switch delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``CREDIT_LIMIT``
+     - Rate at a 23-cycle loop
+     - Longest loop for 4 flits a cycle
+   * - 64 (reset value)
+     - 2.8 flits a cycle
+     - 16 cycles
+   * - 92
+     - 4 flits a cycle
+     - 23 cycles
+   * - 127 (largest)
+     - 4 flits a cycle
+     - 31 cycles
+
+The sustained rate of the targets is therefore specified and measured with
+traffic over at least eight destinations. The rate of one destination is its
+limit over the round trip and is recorded, not held to the target.
+
+Windows and sequence numbers
+----------------------------
+
+A link sustains one flit a cycle while its acknowledgment round trip stays
+under 256 cycles, the window's depth. ``REPLAY_TIMEOUT`` must exceed that
+round trip, and its reset value of 256 does. The link sequence needs 9 bits
+because a receiver must tell up to 256 duplicates behind it from up to 255
+flits ahead of it. At full rate over four links the 512-entry reorder window
+absorbs a skew between planes of up to 127 cycles. A larger skew stalls the
+other links in their ``rx_buffer`` and lowers the rate but loses nothing.
+Between them the four windows and the receive buffers hold about 1,100 flits
+ahead of the head, far inside the 2^15 that a modulo-2^16 comparison can
+order.
+
+Model checking
+==============
+
+The results of the protocol models (``make model``) are added here when the
+models have run.
