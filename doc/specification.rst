@@ -88,8 +88,8 @@ Units
      - ``RX_FIFO_DEPTH`` entries (8, legal 4 to 12)
    * - ``rx_buffer``
      - top
-     - Four entries for each link behind an entry register, the only place
-       where the receive path stalls
+     - Four credits of buffering for each link, the only place where the
+       receive path stalls
    * - ``reorder``
      - top
      - 512 flits in four banks, arrival bitmap, head and release
@@ -328,7 +328,8 @@ episode ends when the expected flit is accepted, so exactly one flit carries
 nak = 1 in each episode, the first one sent after the drop. Dropping and
 acknowledging duplicates keeps a timer replay from starting a chain of replays.
 The acknowledgment and credit-total fields of every CRC-good data or control
-flit are used, duplicates included. The acknowledgment field of an INIT flit
+flit are used, duplicates included, except that acknowledgments are ignored
+until the peer's INIT has arrived. The acknowledgment field of an INIT flit
 carries the initialization handshake and is never taken as an acknowledgment.
 Its credit-total field is used like that of any other flit.
 
@@ -340,7 +341,8 @@ The transmitter keeps ``ack_ptr`` (the oldest unacknowledged ``lseq``) and
 while 256 are. An acknowledgment or NAK with ``lseq`` L is taken when (L -
 ``ack_ptr``) mod 512 is at most (``next_lseq`` - ``ack_ptr``) mod 512, and it
 then moves ``ack_ptr`` to L. Any other value is ignored. A NAK that is taken
-replays every data flit from L to ``next_lseq`` - 1.
+replays every data flit from L to ``next_lseq`` - 1, and a NAK with nothing to
+resend starts no replay.
 
 The replay timer counts the cycles since the latest of three events: progress
 of ``ack_ptr``, the start of a replay, and the send of a data flit into an
@@ -438,8 +440,8 @@ Totals arrive from any link on ``top_rx_update``.
   other delta is stale and ignored, so an old total on a slower plane changes
   nothing.
 * Of several totals for d in one cycle the one furthest ahead of
-  ``held[d]`` is taken. Without a zero point, the total that is ahead of every
-  other by 1 to 127 is taken, and equal totals are one total.
+  ``held[d]`` is taken. Without a zero point the total from the
+  lowest-numbered link is taken.
 * A beat of k flits to d is accepted only if ``zp_valid[d]`` is set and
   ``CREDIT_LIMIT`` - ``outstanding[d]`` is at least k, compared signed. The
   check uses the value held before the edge. A total and an accepted beat for
@@ -663,9 +665,9 @@ flit then spends one cycle in the entry register before its credit is
 returned. Four credits therefore sustain one flit a cycle with no cycle to
 spare, and a register added on this loop must come with a fifth entry.
 
-The link receive loop holds three flits in the input register and the two CRC
-stages, which cannot stall, so the grant covers them with 3 credits beyond the
-FIFO. An adapter that registers the credit and its flit turns a credit around
+The link receive grant covers the input register and the two CRC stages with
+three credits beyond the FIFO, so a flit sent on a credit always has a place,
+even when ``rx_fifo`` is full and the stages hold. An adapter that registers the credit and its flit turns a credit around
 in T = 2 cycles, which leaves a margin of one cycle at the smallest legal depth
 of 4 and five cycles at the planned depth of 8. Depth therefore changes the
 size and the tolerance to a slower adapter but not the rate. The integration
