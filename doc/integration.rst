@@ -1,0 +1,224 @@
+=================
+Integration notes
+=================
+
+The port is delivered as the hardened top level ``tl_port``, which contains
+four placed copies of ``tl_link``. It sits between the fabric on its west edge
+and four abutting link adapters on its east edge, and joins the chip's
+register ring on its north edge. The chip holds eight ports. The behaviour is
+given in the Transaction layer specification and the ports in the Transaction
+layer interface.
+
+System requirements
+===================
+
+The reorder buffer is correct only under two requirements on the system.
+
+* One sending transaction layer, the switch side's, numbers the whole receive
+  sequence of the port. Two senders would leave gaps that hold the reorder
+  head for ever and put two flits with one sequence into one bank row.
+* Each switch plane keeps the order of its link. Go-back-N then delivers each
+  link in order, so the flit that the reorder head waits for is always at the
+  front of its link's buffers or still on the link.
+
+The port cannot detect a breach of either requirement.
+
+Peer duties
+===========
+
+The peer is the switch side's transaction layer, not another ``tl_port``. It
+follows the link protocol of the specification, with at most 256
+unacknowledged data flits on each link and duplicates acknowledged rather than
+NAKed. In addition it must do the following.
+
+* Grant destination credits as cumulative 8-bit totals, one credit for each
+  flit of that destination that it has taken, starting right after link
+  initialization.
+* Repeat the total of every destination at least every 256 cycles on some
+  link, so that a lost total is repaired without new traffic.
+* Before it acknowledges the port's INIT on any link, count every flit that it
+  took from the port before the port's reset as returned, in every total it
+  sends from then on.
+* Answer the port's INIT on each link with its own INIT, carrying the link
+  sequence of its next data flit on that link and its next transmit sequence.
+  That sequence is the same on every link, so the peer sends no new data until
+  it has announced it on all of them. Its unacknowledged flits toward the port
+  are lost with the reset and are not replayed.
+* Reset the port's core whenever the peer itself resets, because an
+  initialized link answers an INIT with a control flit and otherwise ignores
+  it.
+
+For the full receive rate the peer sprays its sequence round-robin over the
+four links, so that each link carries one fixed residue and the reorder banks
+never conflict.
+
+Link adapter
+============
+
+Each adapter abuts its partition's east pins through the top's port buffers.
+It takes the port's core reset. While ``rst_n`` is low it sends no flit and
+no credit, and its count of credits toward the port restarts at zero. It
+drives its first ``lnk_tx_credit`` pulse no earlier than the fourth rising
+edge of ``clk`` after ``rst_n`` rises, by which time the partition's reset
+synchronizer has released. It sends a flit only on a credit.
+
+To keep the receive direction at one flit a cycle, the adapter drives the
+flit that uses a credit at most ``RX_FIFO_DEPTH`` - 1 cycles after the credit
+pulse appears on ``lnk_rx_credit``, which is 7 cycles at the planned depth and
+3 at the smallest. To keep the transmit direction at one flit a cycle it
+grants enough credits on ``lnk_tx_credit`` to cover its own loop, to which the
+partition adds at most five cycles from a credit pulse at its pin to the flit
+that uses it. It holds no
+more than 255 credits outstanding toward the partition.
+
+Register ring master
+====================
+
+The ring passes the eight ports in a daisy chain, leaving each on
+``ring_out_*`` and entering the next on ``ring_in_*``. A node is addressed by
+its hop count from the master, so node n (0 to 4) of the p-th port along the
+ring takes a request sent with B0 = 5p + n.
+
+The master keeps one frame on the ring at a time. It sends the next frame only
+after the response, or a request that no node took, has come back to it. For
+up to four ``ring_clk`` cycles after ``rst_n`` rises a node may still answer
+with error, and the master then repeats the access. Its first frame after
+``ring_rst_n`` rises starts no earlier than the fourth rising edge of
+``ring_clk``, and bytes sent earlier are ignored.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and each is held low
+for at least four cycles of the slower clock, ``ring_clk`` (40 ns). Both
+clocks run while a reset is low, because every register but the synchronizers
+resets on a clock edge. The two resets may be asserted together or alone and
+released in any order. What each does alone is given in the specification,
+section Reset of one domain alone. In ``shift`` mode ``scan_mode`` holds both
+synchronized resets inactive.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Source and use
+   * - ``clk``
+     - 909 ps
+     - The fabric clock, shared with the fabric and the link adapters
+   * - ``ring_clk``
+     - 10 ns
+     - The register ring's clock, shared by the eight ports, asynchronous to
+       ``clk``
+
+Both clocks enter the top level and are passed to every partition. In
+``shift`` mode both run at 10 ns. Every crossing between them is inside a
+ring node, through two-register synchronizers.
+
+Pins
+====
+
+Every pin of a level is on the edge given below. The floorplan scripts place
+the exact positions, and the pin counts are derived in the specification,
+section Sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Level
+     - Edge
+     - Groups, north to south
+   * - ``tl_port``
+     - west
+     - ``fab_tx_*`` and ``fab_rx_*`` in two groups, ``clk`` and ``rst_n`` at
+       the centre between them
+   * - ``tl_port``
+     - east
+     - ``lnk0_*`` to ``lnk3_*``, each facing its partition's east pins
+   * - ``tl_port``
+     - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - ``tl_link``
+     - east
+     - ``lnk_tx_*`` and ``lnk_tx_credit`` along the transmit rows, then
+       ``lnk_rx_*`` and ``lnk_rx_credit`` along the receive rows
+   * - ``tl_link``
+     - west
+     - clocks, resets, ``ring_*`` and ``scan_*``, then ``top_tx_*`` along the
+       transmit rows and ``top_rx_*`` with the status outputs along the
+       receive rows
+
+Power
+=====
+
+The top is fed from C4 bumps 50 um apart on each rail through its M8 and M9
+mesh, and the partitions take their supply on M6. The static IR-drop limit of
+3% is shared as the specification gives it (section Power and IR drop).
+
+Scan
+====
+
+Scan is inserted by the flow. Each chain holds registers of one clock only and
+about 500 of them, and no chain ends on the first register of a synchronizer.
+Chains shift at 10 ns with ``scan_en`` and ``scan_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Bits
+     - Chain
+   * - ``tl_link``
+     - ``scan_in[8:0]``
+     - ``clk`` chains
+   * - ``tl_link``
+     - ``scan_in[9]``
+     - ``ring_clk`` chain
+   * - ``tl_port``
+     - ``scan_in[10:0]``
+     - the top's ``clk`` chains
+   * - ``tl_port``
+     - ``scan_in[11]``
+     - the top's ``ring_clk`` chain
+   * - ``tl_port``
+     - ``scan_in[12+10i+j]``
+     - bit j of ``u_link<i>``
+
+Each ``scan_out`` bit ends the chain that the same ``scan_in`` bit starts. The
+port has 52 chains, 40 of them inside the partitions.
+
+Hand-off views
+==============
+
+The views are built by the Makefile from the ECO database, which uses the
+kit with its update applied, and are delivered for each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of ``tl_link`` and of ``tl_port`` with the partitions placed
+   * - LEF
+     - Abstract with pins, blockages and supply pins
+   * - Liberty
+     - Timing view at the slow and fast corners
+   * - Verilog
+     - Netlist with scan chains
+   * - SPEF
+     - Extracted parasitics
+   * - SDC
+     - Constraints for ``func`` and ``shift``
+   * - ECO scripts
+     - The scripts that take the frozen database to the ECO database
+   * - Pin orders
+     - Pin names, edges, layers and positions of each level
