@@ -709,10 +709,11 @@ Concurrent requests
    * - A ring read and a hardware update of one register
      - The read returns the value held before the edge.
    * - A ring access against a core reset
-     - Error response, and no lasting effect, because the reset restores the
-       reset value of a register that the access reached. A request still
-       pending when the core leaves reset is answered with error and not
-       made.
+     - A node that finds its core in reset before or during the access
+       answers with error without waiting. The access has no lasting effect,
+       because the reset restores any register that it reached. A request
+       still pending when the core leaves reset is answered with error and
+       not made.
    * - A ring access against a ring reset
      - No response. A write is made or not, and the order is free.
    * - A ``LINK_ENABLE`` write and a beat in the spray

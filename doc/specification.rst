@@ -272,15 +272,6 @@ are ignored. Flits in flight when a core reset is asserted are lost, in both
 directions and on every link. The peer learns of the reset from the
 initialization exchange.
 
-A ring access that meets a core reset has one of three outcomes. A node that
-sees its core in reset before starting answers with error at once. A node
-whose core enters reset while it waits answers with error when the
-synchronized status shows it. A core that leaves reset with a request still
-pending answers it with error and does not perform it. A write that reached
-the register before the reset is overwritten by the reset value, so no access
-answered with error leaves a lasting effect. A ring reset during an access
-leaves a write either made or not made, and the order is free.
-
 Link protocol
 =============
 
@@ -348,8 +339,7 @@ The replay timer counts the cycles since the latest of three events: progress
 of ``ack_ptr``, the start of a replay, and the send of a data flit into an
 empty window. It is held at zero while the window is empty. When it reaches
 ``REPLAY_TIMEOUT`` with a flit unacknowledged, every unacknowledged flit is
-replayed from ``ack_ptr``. An acknowledgment that moves ``ack_ptr`` in the
-cycle of expiry restarts the timer instead, and no replay starts.
+replayed from ``ack_ptr``.
 
 A replay reads the window in ``lseq`` order and sends each flit with the
 current acknowledgment field and a fresh CRC. New flits wait in ``tx_fifo``
@@ -409,9 +399,8 @@ that arrives on an initialized link is answered with one control flit and is
 otherwise ignored.
 
 The top sets the reorder head from the first link to come up, and admits
-nothing before. ``fab_tx_ready`` stays 0 until every enabled link is up and at
-least one link is active, so all four links announce the same transmit
-sequence (0 after the reset).
+nothing before. The port sends no data until every enabled link is up, so all
+four links announce the same transmit sequence (0 after the reset).
 
 Credit scheme
 =============
@@ -443,10 +432,10 @@ Totals arrive from any link on ``top_rx_update``.
   ``held[d]`` is taken. Without a zero point the total from the
   lowest-numbered link is taken.
 * A beat of k flits to d is accepted only if ``zp_valid[d]`` is set and
-  ``CREDIT_LIMIT`` - ``outstanding[d]`` is at least k, compared signed. The
-  check uses the value held before the edge. A total and an accepted beat for
-  d in one cycle both apply, the return first and then the consume.
+  ``CREDIT_LIMIT`` - ``outstanding[d]`` is at least k, compared signed.
 
+A total and a beat for one destination in one cycle meet as the interface
+document gives (Transaction layer interface, section Concurrent requests).
 Because the comparison is signed, lowering ``CREDIT_LIMIT`` below the
 outstanding count stops traffic to that destination until enough credit
 returns. A lost total is repaired by the next one, since totals are cumulative
@@ -477,8 +466,8 @@ arises at full rate.
 Each cycle the head advances over up to four consecutive arrived entries, and
 one read of the four banks releases them in the next cycle as one beat, lane 0
 holding the oldest. The head advance does not look at the writes of the same
-cycle, so an entry written at edge e is released at the earliest by the
-advance that follows edge e. Released entries clear their bitmap bits.
+cycle, so an entry written at edge e is passed by the head at edge e + 1 at
+the earliest. Released entries clear their bitmap bits.
 ``rx_egress`` is a two-entry skid buffer behind the read, because a read is
 already issued when ``fab_rx_ready`` falls.
 
@@ -505,8 +494,7 @@ synchronized core-in-reset status lets the shell answer with error instead of
 waiting for a core that is in reset.
 
 The ring master keeps one frame on the ring at a time, so a node never meets
-a second frame while it answers the first. A ring write and a hardware update
-of one register in the same cycle leave the written value.
+a second frame while it answers the first.
 
 Floorplan
 =========
@@ -565,9 +553,9 @@ levels add, so the limit is shared out.
      - about 90 mW
 
 The 90 mW is an estimate, about 1.6 W/mm2 on the 0.058 mm2 die, and splits
-between the levels by cell count. A third of it is in the macros, modelled as
-the targets fix it: 3 mW for each ``fakeram_256x128`` and 1.5 mW for each
-smaller macro, which gives 4.5 mW in each partition and 12 mW in the top.
+between the levels by cell count. A third of it is in the macros, modelled at
+3 mW for each ``fakeram_256x128`` and 1.5 mW for each smaller macro as the
+targets fix them, which gives 4.5 mW in each partition and 12 mW in the top.
 These macro figures rest on an abstract model. The top is fed from C4 bumps
 50 um apart for each rail. Each bump is given to sign-off as the set of points
 on the M9 straps under its 16 um pad, because a single point for each bump
@@ -649,7 +637,7 @@ with nothing stalled.
      - 0
    * - ``tx_fifo`` to top
      - partition credit register, top input register, spray decision, spray
-       register, partition input register
+       register, partition input register, ``tx_fifo`` exit
      - at most 5
      - 8
      - 3
@@ -667,9 +655,10 @@ spare, and a register added on this loop must come with a fifth entry.
 
 The link receive grant covers the input register and the two CRC stages with
 three credits beyond the FIFO, so a flit sent on a credit always has a place,
-even when ``rx_fifo`` is full and the stages hold. An adapter that registers the credit and its flit turns a credit around
-in T = 2 cycles, which leaves a margin of one cycle at the smallest legal depth
-of 4 and five cycles at the planned depth of 8. Depth therefore changes the
+even when ``rx_fifo`` is full and the stages hold. An adapter that registers
+the credit and its flit turns a credit around in T = 2 cycles, which leaves a
+margin of one cycle at the smallest legal depth of 4 and five cycles at the
+planned depth of 8. Depth therefore changes the
 size and the tolerance to a slower adapter but not the rate. The integration
 notes, section Link adapter, give the adapter's side of the loop.
 
@@ -709,7 +698,8 @@ Windows and sequence numbers
 
 A link sustains one flit a cycle while its acknowledgment round trip stays
 under 256 cycles, the window's depth. ``REPLAY_TIMEOUT`` must exceed that
-round trip, and its reset value of 256 does. The link sequence needs 9 bits
+round trip, and its reset value of 256 exceeds every round trip at which the
+link keeps its full rate. The link sequence needs 9 bits
 because a receiver must tell up to 256 duplicates behind it from up to 255
 flits ahead of it. At full rate over four links the 512-entry reorder window
 absorbs a skew between planes of up to 127 cycles. A larger skew stalls the
