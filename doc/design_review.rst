@@ -42,11 +42,11 @@ architecture is reviewed the same way and added here.
    * - R3
      - Two ports back to back both leave reset with zero credits and wait for
        each other for ever. A single total lost to a CRC error with nothing
-       outstanding keeps ``fab_tx_ready`` low for every destination.
+       outstanding keeps ``fab_tx_ready`` low for all destinations.
      - serious
      - The peer is the switch side's transaction layer. It grants by
-       absolute totals after link initialization and repeats every
-       destination's total at least every 256 cycles.
+       absolute totals after link initialization and repeats each
+       destination's total at least once in 256 cycles.
      - ``test=credits``, corrupting the flits that carry totals while a
        destination has zero credits. Traffic resumes within 256 cycles.
        Planned.
@@ -87,7 +87,7 @@ architecture is reviewed the same way and added here.
        and the peer's sequence 21,000 outside the port's, so both directions
        stay dead.
      - serious
-     - An INIT exchange on every link after reset sets the expected
+     - An INIT exchange on each link after reset sets the expected
        ``lseq``, the reorder head and the credit zero points. Data waits for
        it. Only flits in flight at the reset may be lost.
      - ``test=core_reset``, a core reset alone in mid-traffic, traffic
@@ -106,7 +106,7 @@ architecture is reviewed the same way and added here.
        ``make model``. Both planned.
    * - R9
      - A double-bit window error fails link 2, the spray still targets it
-       and every beat waits within about 8 beats. Disabling the link waits
+       and all beats wait within about 8 beats. Disabling the link waits
        for a window that never empties.
      - moderate
      - A failed link leaves the active set at once, a link is disabled only
@@ -159,4 +159,4 @@ architecture is reviewed the same way and added here.
      - One sender and per-plane order are stated as requirements on the
        system.
      - The integration notes, section System requirements. The bench's peer
-       keeps both in every run (planned).
+       keeps both in all runs (planned).

@@ -34,14 +34,14 @@ NAKed. In addition it must do the following.
 * Grant destination credits as cumulative 8-bit totals, one credit for each
   flit of that destination that it has taken, starting right after link
   initialization.
-* Repeat the total of every destination at least every 256 cycles on some
+* Repeat the total of each destination at least once in 256 cycles on some
   link, so that a lost total is repaired without new traffic.
-* Before it acknowledges the port's INIT on any link, count every flit that it
-  took from the port before the port's reset as returned, in every total it
+* Before it acknowledges the port's INIT on any link, count all flits that it
+  took from the port before the port's reset as returned, in each total it
   sends from then on.
 * Answer the port's INIT on each link with its own INIT, carrying the link
   sequence of its next data flit on that link and its next transmit sequence.
-  That sequence is the same on every link, so the peer sends no new data until
+  That sequence is the same on all links, so the peer sends no new data until
   it has announced it on all of them. Its unacknowledged flits toward the port
   are lost with the reset and are not replayed.
 * Reset the port's core whenever the peer itself resets, because an
@@ -66,7 +66,7 @@ To keep the receive direction at one flit a cycle, the adapter drives the
 flit that uses a credit at most ``RX_FIFO_DEPTH`` - 1 cycles after the credit
 pulse appears on ``lnk_rx_credit``, which is 7 cycles at the planned depth and
 3 at the smallest. To keep the transmit direction at one flit a cycle it
-grants enough credits on ``lnk_tx_credit`` to cover its own loop, to which the
+grants enough credits on ``lnk_tx_credit`` to cover its loop, to which the
 partition adds at most five cycles from a credit pulse at its pin to the flit
 that uses it. It holds no
 more than 255 credits outstanding toward the partition.
@@ -91,7 +91,7 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and each is held low
 for at least four cycles of the slower clock, ``ring_clk`` (40 ns). Both
-clocks run while a reset is low, because every register but the synchronizers
+clocks run while a reset is low, because all registers but the synchronizers
 resets on a clock edge. The two resets may be asserted together or alone and
 released in any order. What each does alone is given in the specification,
 section Reset of one domain alone. In ``shift`` mode ``scan_mode`` holds both
@@ -115,14 +115,14 @@ Clocks
      - The register ring's clock, shared by the eight ports, asynchronous to
        ``clk``
 
-Both clocks enter the top level and are passed to every partition. In
-``shift`` mode both run at 10 ns. Every crossing between them is inside a
-ring node, through two-register synchronizers.
+Both clocks enter the top level and are passed to each partition. In
+``shift`` mode both run at 10 ns. All crossings between them are inside
+the ring nodes, through two-register synchronizers.
 
 Pins
 ====
 
-Every pin of a level is on the edge given below. The floorplan scripts place
+The pins of each level are on the edges given below. The floorplan scripts place
 the exact positions, and the pin counts are derived in the specification,
 section Sizes and margins.
 

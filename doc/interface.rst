@@ -6,7 +6,7 @@ This document gives what is seen at the ports and registers of ``tl_port``
 and of its partition ``tl_link``. The behaviour behind them is given in the
 Transaction layer specification.
 
-Every port but the resets, the ring and the scan ports belongs to ``clk``.
+All ports but the resets, the ring and the scan ports belong to ``clk``.
 Inputs are sampled on the rising edge of their clock and outputs change only
 after it, driven from registers. No level has a combinational path from an
 input to an output.
@@ -51,7 +51,7 @@ Timing
      - given in the timing constraints document
      -
 
-In ``shift`` mode both clocks run at 10 ns and every port has a 5 ns budget.
+In ``shift`` mode both clocks run at 10 ns and all ports have a 5 ns budget.
 
 Top level ports
 ===============
@@ -180,7 +180,7 @@ Top level ports
 Partition ports
 ===============
 
-The link ports are on the east edge and every other port on the west edge.
+The link ports are on the east edge and all other ports on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +332,7 @@ The link ports are on the east edge and every other port on the west edge.
      - 1, 1, 8
      - Ring bytes to the next node
 
-Every signal that crosses the partition boundary leaves a register and enters
-one, in both levels, and flow control across it is by credits only.
+Signals that cross the partition boundary leave a register and enter one, in both levels, and flow control across it is by credits only.
 ``top_tx_next_seq`` is stable from a core reset until the port sends its
 first data flit, which waits until every enabled link is initialized.
 ``top_rx_update[14]`` is 1 for one cycle for each CRC-good flit whose update
@@ -364,7 +363,7 @@ time, and the port then holds its beat.
 Flit formats
 ============
 
-The CRC covers every field of a flit but the CRC itself, in the order of the
+The CRC covers all fields of a flit but the CRC itself, in the order of the
 tables below, most significant bit first.
 
 .. list-table:: Transmit flit (172 bits)
@@ -467,17 +466,17 @@ is no final inversion.
 
    * - Flit
      - CRC
-   * - Transmit, every field 0
+   * - Transmit, all fields 0
      - 0xec4fccbe
    * - Transmit, data 0x00112233445566778899aabbccddeeff, kind 0, lseq 5,
        tag {16'h1234, 6'h2a}, ack {1, 0, 9'd3}
      - 0x165c22eb
-   * - Transmit INIT after a reset, kind 2, every other field 0
+   * - Transmit INIT after a reset, kind 2, other fields 0
      - 0x350fa77e
    * - Transmit INIT after a reset with the peer's INIT received, kind 2,
-       ack {1, 0, 9'd0}, every other field 0
+       ack {1, 0, 9'd0}, other fields 0
      - 0x702b86d7
-   * - Receive, every field 0
+   * - Receive, all fields 0
      - 0x7a131b8d
    * - Receive, the same data, kind 0, lseq 5, tag 16'h1234,
        ack {1, 0, 9'd3}, update {1, 6'h2a, 8'h40}
@@ -487,9 +486,8 @@ Credits
 =======
 
 A credit is a pulse of one cycle on a credit port and is worth one flit.
-Every sender's counter is 0 after its own reset, and a sender never sends
-without a credit. Every flit on a link uses one link credit, whatever its
-kind. A granting side returns the credits it owes at most one a cycle, the
+A sender's counter is 0 after its reset, and a sender does not send without
+a credit. Each flit on a link uses one link credit, whatever its kind. A granting side returns the credits it owes at most one a cycle, the
 initial grant first, so returns that fall due together are spread over the
 following cycles.
 
@@ -508,7 +506,7 @@ following cycles.
        dropped, or consumed as control or INIT
    * - ``lnk_tx_credit``
      - adapter, partition
-     - the adapter's own, at most 255 outstanding
+     - set by the adapter
      - flit that the adapter frees
    * - ``top_tx_credit``
      - partition, top
@@ -520,8 +518,7 @@ following cycles.
      - flit that leaves ``rx_buffer`` for a bank
 
 A flit sent without a credit is a protocol error of its sender. The partition
-holds up to 255 link credits, and the adapter must not hold more than that
-outstanding toward it.
+counts up to 255 link credits.
 
 Register ring
 =============
@@ -547,7 +544,7 @@ the first, and ``valid`` is 0 between frames.
 
 A frame with B1 bit 1 clear is a request, and the master sends bits 7:2 of
 its B1 as 0. A node takes a request that arrives with B0 = 0 and forwards
-every other request with B0 lowered by one. Response frames are forwarded
+other requests with B0 lowered by one. Response frames are forwarded
 unchanged. The nodes of one port are at positions 0 (the top) and 1 to 4
 (``u_link0`` to ``u_link3``), so a request with B0 of 5 or more leaves the
 port as a request with B0 lowered by 5.
@@ -564,8 +561,8 @@ Register maps
 
 Registers are 32 bits wide. Bits outside a field read 0 and ignore writes. A
 read returns the value held before the edge at which the core samples the
-request. Every register takes its reset value on a core reset, and a ring
-reset leaves them unchanged. Where a ring write and a hardware update of one
+request. All registers take their reset values on a core reset, and a
+ring reset leaves them unchanged. Where a ring write and a hardware update of one
 register meet in one cycle, the write wins.
 
 .. list-table:: Top node (position 0)

@@ -122,7 +122,7 @@ cycle as there are active links, in sequence order. In each partition the flit
 passes ``tx_fifo``, takes its link sequence, is written to the window and
 leaves through two CRC stages and the output register.
 
-On the receive side ``rx_link`` checks the CRC and the link sequence of every
+On the receive side ``rx_link`` checks the CRC and the link sequence of each
 flit. An accepted data flit passes ``rx_fifo`` and the partition's output
 register to the top's ``rx_buffer``, which admits it to the reorder buffer
 when its sequence is inside the reorder window and its bank is free. The
@@ -224,15 +224,15 @@ Clocks, resets and modes
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low, asserted asynchronously and released through a two-register
-``reset_sync`` in each level, one for each domain. Every other register is
+``reset_sync`` in each level, one for each domain. All other registers are
 reset synchronously from the synchronized reset, because no ASAP7 scan
-register has an asynchronous reset. In shift mode ``scan_mode`` holds every
-synchronized reset inactive and every clock gate open.
+register has an asynchronous reset. In shift mode ``scan_mode`` holds the
+synchronized resets inactive and the clock gates open.
 
-Two synchronizers fed by one reset release at most one cycle apart. Every
-signal that crosses the partition boundary leaves a register and enters one,
+Two synchronizers fed by one reset release at most one cycle apart. Signals
+that cross the partition boundary leave a register and enter one,
 so a credit granted at the first edge after one level's release is captured
-by the other level after that level's own release. The four partitions and the
+by the other level after that level's release. The four partitions and the
 top may therefore leave reset in different cycles without losing a grant.
 
 Reset of one domain alone
@@ -253,9 +253,9 @@ Either reset may be asserted alone in mid-traffic.
      - Ring nodes and the access in flight
    * - Kept
      - The ring, which keeps forwarding frames
-     - Core traffic and the values of every core register
+     - Core traffic and the values of the core registers
    * - Ring accesses
-     - Answered with error by every node whose core is in reset, and never
+     - Answered with error by a node whose core is in reset, and not
        made
      - The access in flight is dropped without a response
    * - After release
@@ -269,7 +269,7 @@ reset ``fab_tx_ready``, ``fab_rx_valid`` and ``lnk_tx_valid`` are 0, no credit
 is returned on a link or across the partition boundary, and the core-domain
 inputs are ignored. During a ring reset ``ring_out_valid`` is 0 and ring bytes
 are ignored. Flits in flight when a core reset is asserted are lost, in both
-directions and on every link. The peer learns of the reset from the
+directions and on all links. The peer learns of the reset from the
 initialization exchange.
 
 Link protocol
@@ -281,15 +281,14 @@ CRC are given in the interface document (Transaction layer interface, section
 Flit formats). Data flits carry a 9-bit link sequence ``lseq`` (modulo 512)
 and are the only flits that the window holds and replays. Control flits carry
 acknowledgments, and INIT flits the initialization. Both carry no ``lseq``.
-Every flit, whatever its kind, uses one link credit.
 
 Acknowledgments
 ---------------
 
-Every data and control flit carries the acknowledgment field {valid, nak,
+Data and control flits carry the acknowledgment field {valid, nak,
 lseq} with valid set and ``lseq`` equal to the receiver's next expected
-``lseq``. An acknowledgment is cumulative and means that every data flit
-before ``lseq`` has arrived. A NAK means the same and also asks for a replay
+``lseq``. An acknowledgment is cumulative and means that all data flits
+before ``lseq`` have arrived. A NAK means the same and also asks for a replay
 from ``lseq``. Valid 0 carries no information. A receiver with no data to send
 sends a control flit whenever its acknowledgment state changes (a new expected
 ``lseq``, a duplicate seen or a NAK due) and a link credit is available.
@@ -297,8 +296,8 @@ sends a control flit whenever its acknowledgment state changes (a new expected
 Receiver
 --------
 
-The receiver checks the CRC of every flit, and counts each failure in
-``CRC_ERRORS``. Kind 3 is treated as a CRC failure. A CRC-good data flit is
+The receiver checks the CRC of each flit, and counts each failure in
+``CRC_ERRORS``. A CRC-good data flit is
 then sorted by its ``lseq`` against the expected value E:
 
 .. list-table::
@@ -318,7 +317,7 @@ A CRC failure also drops the flit and counts as a drop of the episode. The
 episode ends when the expected flit is accepted, so exactly one flit carries
 nak = 1 in each episode, the first one sent after the drop. Dropping and
 acknowledging duplicates keeps a timer replay from starting a chain of replays.
-The acknowledgment and credit-total fields of every CRC-good data or control
+The acknowledgment and credit-total fields of each CRC-good data or control
 flit are used, duplicates included, except that acknowledgments are ignored
 until the peer's INIT has arrived. The acknowledgment field of an INIT flit
 carries the initialization handshake and is never taken as an acknowledgment.
@@ -332,13 +331,13 @@ The transmitter keeps ``ack_ptr`` (the oldest unacknowledged ``lseq``) and
 while 256 are. An acknowledgment or NAK with ``lseq`` L is taken when (L -
 ``ack_ptr``) mod 512 is at most (``next_lseq`` - ``ack_ptr``) mod 512, and it
 then moves ``ack_ptr`` to L. Any other value is ignored. A NAK that is taken
-replays every data flit from L to ``next_lseq`` - 1, and a NAK with nothing to
+replays the data flits from L to ``next_lseq`` - 1, and a NAK with nothing to
 resend starts no replay.
 
 The replay timer counts the cycles since the latest of three events: progress
 of ``ack_ptr``, the start of a replay, and the send of a data flit into an
 empty window. It is held at zero while the window is empty. When it reaches
-``REPLAY_TIMEOUT`` with a flit unacknowledged, every unacknowledged flit is
+``REPLAY_TIMEOUT`` with a flit unacknowledged, all unacknowledged flits are
 replayed from ``ack_ptr``.
 
 A replay reads the window in ``lseq`` order and sends each flit with the
@@ -347,7 +346,7 @@ during a replay, because the single-port window is written by new flits or
 read by the replay, never both in one cycle. A flit written to the window
 before the replay starts belongs to the replay range, and the flits already in
 the CRC stages leave normally. A NAK or timer expiry during a replay restarts
-it from its new start point. ``REPLAYS`` counts every start and restart.
+it from its new start point. ``REPLAYS`` counts starts and restarts.
 
 Window and ECC
 --------------
@@ -381,7 +380,7 @@ recovered by a core reset and link initialization.
 Initialization
 --------------
 
-The peer keeps its state through a reset of the port, so every link starts
+The peer keeps its state through a reset of the port, so each link starts
 with an INIT exchange after each core reset of its partition. Until the link
 is initialized the partition sends no data or control flit. It sends an INIT
 flit every 16 cycles, whenever a link credit is available, with ``lseq`` 0,
@@ -408,7 +407,7 @@ Credit scheme
 Three credit loops guard the data path. Each link adapter and its partition
 exchange link credits, each partition and the top exchange boundary credits in
 both directions, and the peer returns destination credits as cumulative
-totals. Every counter starts at zero after its own reset and is filled by
+totals. Each counter starts at zero after its reset and is filled by
 grants from the receiver, so no level depends on another's reset order. The
 pulse rules at the pins are given in the interface document (Transaction layer
 interface, section Credits). Their sizes are derived in section Sizes and
@@ -440,9 +439,9 @@ Because the comparison is signed, lowering ``CREDIT_LIMIT`` below the
 outstanding count stops traffic to that destination until enough credit
 returns. A lost total is repaired by the next one, since totals are cumulative
 and the peer repeats each one at least every 256 cycles. The port sends no
-data before every enabled link is initialized, so a total that still counts
+data before all enabled links are initialized, so a total that still counts
 flits from before the reset lowers an outstanding count of zero and creates no
-credit. A total of that kind that is lost on every link and replaced only
+credit. A total of that kind that is lost on all links and replaced only
 after traffic has started would create that many spare credits once. The peer
 avoids this by the duty given in the integration notes, section Peer duties.
 
@@ -474,7 +473,7 @@ already issued when ``fab_rx_ready`` falls.
 Register ring
 =============
 
-A byte-wide ring in the ``ring_clk`` domain passes every port of the chip. In
+A byte-wide ring in the ``ring_clk`` domain passes all eight ports of the chip. In
 one port it enters on the north edge, passes the top's node (position 0), then
 the nodes of ``u_link0`` to ``u_link3`` (positions 1 to 4), and returns
 through two registered stages in the top to the north edge. A frame is seven
@@ -523,7 +522,7 @@ each other across the reorder logic, and egress sits at the west edge. The
 register files take their clock from the register tree rather than a macro
 tree, to avoid the hold buffers that a macro tree's early arrival needs. The
 top routes on M2 to M7, and its M8 and M9 mesh joins the partitions' M6 pins
-through stacked vias. The top's own cells have their own M1, M2, M5 and M6
+through stacked vias. The top's cells have a separate M1, M2, M5 and M6
 grid.
 
 These are outline estimates. The floorplan document gives the placed
@@ -545,7 +544,7 @@ levels add, so the limit is shared out.
    * - Partition, from its M6 supply pins
      - 0.5%
      - about 16 mW each
-   * - Top, from the bump points to the partition pins and its own cells
+   * - Top, from the bump points to the partition pins and the top's cells
      - 2.5%
      - about 25 mW
    * - Sum
@@ -601,7 +600,7 @@ Pins
 Each partition has 421 link pins on its 54 um east edge, which is one pin in
 about 2.7 horizontal M4 tracks (0.048 um pitch), and 394 pins on its west
 edge. The top has 1,044 pins on its west edge, about one in every five M4
-tracks of 253 um, 1,684 link pins on the east edge, each link inside its own
+tracks of 253 um, 1,684 link pins on the east edge, each link inside its
 partition's 54 um, and 128 ring and scan pins on the north edge.
 
 Latency
@@ -666,7 +665,7 @@ Single destination
 ------------------
 
 A destination can receive at most ``CREDIT_LIMIT`` flits per credit round
-trip. The port's own share of that loop is 12 cycles, six from the credit
+trip. The port's share of that loop is 12 cycles, six from the credit
 check to the east pin and six from the east pin back to the credit table
 (input register, two CRC stages, partition output register, top input
 register, table update). With a peer of like depth the loop is about 23 cycles
@@ -698,7 +697,7 @@ Windows and sequence numbers
 
 A link sustains one flit a cycle while its acknowledgment round trip stays
 under 256 cycles, the window's depth. ``REPLAY_TIMEOUT`` must exceed that
-round trip, and its reset value of 256 exceeds every round trip at which the
+round trip, and its reset value of 256 exceeds any round trip at which the
 link keeps its full rate. The link sequence needs 9 bits
 because a receiver must tell up to 256 duplicates behind it from up to 255
 flits ahead of it. At full rate over four links the 512-entry reorder window
