@@ -68,16 +68,16 @@ pulse appears on ``lnk_rx_credit``, which is 7 cycles at the planned depth and
 3 at the smallest. To keep the transmit direction at one flit a cycle it
 grants enough credits on ``lnk_tx_credit`` to cover its loop, to which the
 partition adds at most five cycles from a credit pulse at its pin to the flit
-that uses it. It holds no
-more than 255 credits outstanding toward the partition.
+that uses it. It holds no more than 255 credits outstanding toward the
+partition.
 
 Register ring master
 ====================
 
 The ring passes the eight ports in a daisy chain, leaving each on
 ``ring_out_*`` and entering the next on ``ring_in_*``. A node is addressed by
-its hop count from the master, so node n (0 to 4) of the p-th port along the
-ring takes a request sent with B0 = 5p + n.
+its hop count from the master, so node n (0 to 4) of port p along the ring,
+counted from 0 at the master, takes a request sent with B0 = 5p + n.
 
 The master keeps one frame on the ring at a time. It sends the next frame only
 after the response, or a request that no node took, has come back to it. For
@@ -92,7 +92,7 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and each is held low
 for at least four cycles of the slower clock, ``ring_clk`` (40 ns). Both
 clocks run while a reset is low, because all registers but the synchronizers
-resets on a clock edge. The two resets may be asserted together or alone and
+reset on a clock edge. The two resets may be asserted together or alone and
 released in any order. What each does alone is given in the specification,
 section Reset of one domain alone. In ``shift`` mode ``scan_mode`` holds both
 synchronized resets inactive.
@@ -122,9 +122,9 @@ the ring nodes, through two-register synchronizers.
 Pins
 ====
 
-The pins of each level are on the edges given below. The floorplan scripts place
-the exact positions, and the pin counts are derived in the specification,
-section Sizes and margins.
+The pins of each level are on the edges given below. The floorplan scripts
+place the exact positions, and the pin counts are derived in the
+specification, section Sizes and margins.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +164,12 @@ mesh, and the partitions take their supply on M6. The static IR-drop limit of
 Scan
 ====
 
-Scan is inserted by the flow. Each chain holds registers of one clock only and
-about 500 of them, and no chain ends on the first register of a synchronizer.
-Chains shift at 10 ns with ``scan_en`` and ``scan_mode`` at 1.
+Scan is inserted by the flow. Each chain holds registers of one clock only,
+and no chain ends on the first register of a synchronizer. The ``clk`` chains
+hold about 500 registers each (about 4,450 in nine chains in a partition and
+5,650 in eleven in the top, both estimates), and the ``ring_clk`` chains hold
+the ring nodes' registers. Chains shift at 10 ns with ``scan_en`` and
+``scan_mode`` at 1, so a full load takes about 520 shift cycles, or 5.2 us.
 
 .. list-table::
    :header-rows: 1
