@@ -332,7 +332,8 @@ The link ports are on the east edge and all other ports on the west edge.
      - 1, 1, 8
      - Ring bytes to the next node
 
-Signals that cross the partition boundary leave a register and enter one, in both levels, and flow control across it is by credits only.
+Signals that cross the partition boundary leave a register and enter one, in
+both levels, and flow control across it is by credits only.
 ``top_tx_next_seq`` is stable from a core reset until the port sends its
 first data flit, which waits until every enabled link is initialized.
 ``top_rx_update[14]`` is 1 for one cycle for each CRC-good flit whose update
@@ -485,11 +486,12 @@ is no final inversion.
 Credits
 =======
 
-A credit is a pulse of one cycle on a credit port and is worth one flit.
-A sender's counter is 0 after its reset, and a sender does not send without
-a credit. Each flit on a link uses one link credit, whatever its kind. A granting side returns the credits it owes at most one a cycle, the
-initial grant first, so returns that fall due together are spread over the
-following cycles.
+A credit is a pulse of one cycle on a credit port and is worth one flit. A
+sender's counter is 0 after its reset, and a sender does not send without a
+credit. Each flit on a link uses one link credit, whatever its kind. A
+granting side returns the credits it owes at most one a cycle, the initial
+grant first, so returns that fall due together are spread over the following
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -561,9 +563,8 @@ Register maps
 
 Registers are 32 bits wide. Bits outside a field read 0 and ignore writes. A
 read returns the value held before the edge at which the core samples the
-request. All registers take their reset values on a core reset, and a
-ring reset leaves them unchanged. Where a ring write and a hardware update of one
-register meet in one cycle, the write wins.
+request. All registers take their reset values on a core reset, and a ring
+reset leaves them unchanged.
 
 .. list-table:: Top node (position 0)
    :header-rows: 1

@@ -473,11 +473,11 @@ already issued when ``fab_rx_ready`` falls.
 Register ring
 =============
 
-A byte-wide ring in the ``ring_clk`` domain passes all eight ports of the chip. In
-one port it enters on the north edge, passes the top's node (position 0), then
-the nodes of ``u_link0`` to ``u_link3`` (positions 1 to 4), and returns
-through two registered stages in the top to the north edge. A frame is seven
-bytes long, and a request is addressed by its hop count, which each node
+A byte-wide ring in the ``ring_clk`` domain passes all eight ports of the
+chip. In one port it enters on the north edge, passes the top's node (position
+0), then the nodes of ``u_link0`` to ``u_link3`` (positions 1 to 4), and
+returns through two registered stages in the top to the north edge. A frame is
+seven bytes long, and a request is addressed by its hop count, which each node
 lowers by one as it forwards the frame. The frame format and register maps are
 given in the interface document (Transaction layer interface, section Register
 ring).
