@@ -2,9 +2,10 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each
-row gives a fault that a concrete case showed, its severity, the change made
-to the plan or the reason for none, and the test or run that covers it. Bench
+The specification was reviewed against the requirements before design work.
+Each row gives a fault that a concrete case showed, its severity, the change
+made to the specification or the reason for none, and the test or run that
+covers it. Bench
 runs are named by their plusarg. A run marked planned is not yet in the
 repository, so the finding is not yet covered. A later change to the
 architecture is reviewed the same way and added here.
