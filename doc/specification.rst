@@ -116,15 +116,15 @@ On the transmit side ``tx_ingress`` takes a 512-bit beat of up to four flit
 lanes with a lane mask and one destination. The credit table accepts a beat of
 k flits only if its destination has k credits, and the sequencer numbers its
 flits. The spray sends the k flits to the next k active links in round-robin
-order. It keeps a pointer to the next link, sends flit i of the beat to the
-i-th active link at or after the pointer in link order with wrap, and then
-moves the pointer past the last link used. A beat whose target links lack a
-partition credit waits whole. With fewer than four active links a beat is
+order. It keeps a pointer to the next link, sends flit i (from 0) of the beat
+to the i-th active link at or after the pointer in link order with wrap, and
+then moves the pointer past the last link used. A beat whose target links lack
+a partition credit waits whole. With fewer than four active links a beat is
 split over cycles, as many flits a cycle as there are active links, in
 sequence order. The active links are those that are enabled in
-``LINK_ENABLE``, initialized and not failed. In each partition the flit
-passes ``tx_fifo``, takes its link sequence, is written to the window and
-leaves through two CRC stages and the output register.
+``LINK_ENABLE``, initialized and not failed. In each partition the flit passes
+``tx_fifo``, takes its link sequence, is written to the window and leaves
+through two CRC stages and the output register.
 
 On the receive side ``rx_link`` checks the CRC and the link sequence of each
 flit. An accepted data flit passes ``rx_fifo`` and the partition's output
