@@ -10,6 +10,7 @@ module replay (
   input  logic [8:0]  ack_lseq,
 
   input  logic        send_new,
+  input  logic [8:0]  next_lseq,
   input  logic        credit_available,
   input  logic        double_error,
 
@@ -25,15 +26,18 @@ module replay (
   // ack pointer and the count of unacknowledged flits, next_lseq less the pointer
   logic [8:0] ack_pointer;
   logic [8:0] window_count;
-  logic [8:0] distance;
+  logic [8:0] left_after;
   logic       in_range;
   logic       progress;
+  logic [8:0] count_base;
   logic [8:0] count_next;
 
-  assign distance = ack_lseq - ack_pointer;
-  assign in_range = ack_valid && (distance <= window_count);
-  assign progress = in_range && (distance != 9'd0);
-  assign count_next = window_count + 9'(send_new) - (in_range ? distance : 9'd0);
+  // an ack is in range when it leaves no more flits than are unacknowledged now
+  assign left_after = next_lseq - ack_lseq;
+  assign in_range = ack_valid && (left_after <= window_count);
+  assign progress = in_range && (ack_lseq != ack_pointer);
+  assign count_base = in_range ? left_after : window_count;
+  assign count_next = send_new ? count_base + 9'd1 : count_base;
 
   // replay start on a nak with something to resend, or on a timeout
   logic [11:0] timer;
@@ -43,19 +47,18 @@ module replay (
   logic        start;
 
   assign expired = (timer >= timeout);
-  assign nak_start = in_range && ack_nak && (distance != window_count);
+  assign nak_start = in_range && ack_nak && (ack_lseq != next_lseq);
   assign timer_start = expired && !progress && (window_count != 9'd0);
   assign start = link_up && !failed && (nak_start || timer_start);
 
   // the read pipeline owns its credit from the cycle it reads
   logic [8:0] replay_pointer;
-  logic [8:0] remaining;
-  logic [8:0] remaining_next;
+  logic       last;
   logic       failed_next;
 
   assign issue = replay_active && credit_available && !failed;
   assign issue_lseq = replay_pointer;
-  assign remaining_next = start ? count_next : remaining - 9'(issue);
+  assign last = (replay_pointer + 9'd1 == next_lseq);
   assign failed_next = failed || double_error;
 
   always_ff @(posedge clk) begin
@@ -63,7 +66,6 @@ module replay (
       ack_pointer <= 9'd0;
       window_count <= 9'd0;
       replay_pointer <= 9'd0;
-      remaining <= 9'd0;
       replay_active <= 1'b0;
       replay_start <= 1'b0;
       failed <= 1'b0;
@@ -74,13 +76,14 @@ module replay (
       end
       window_count <= count_next;
 
+      // a start always leaves at least one flit to resend
       if (start) begin
         replay_pointer <= nak_start ? ack_lseq : ack_pointer;
+        replay_active <= !failed_next;
       end else begin
         replay_pointer <= replay_pointer + 9'(issue);
+        replay_active <= replay_active && !(issue && last) && !failed_next;
       end
-      remaining <= remaining_next;
-      replay_active <= !failed_next && (remaining_next != 9'd0);
       replay_start <= start;
       failed <= failed_next;
 

@@ -109,7 +109,7 @@ module tl_link #(
   );
 
   // window and replay
-  logic [7:0]   write_address;
+  logic [8:0]   next_lseq;
   logic [1:0]   ecc_inject;
   logic         inject_applied;
   logic         replay_issue;
@@ -126,7 +126,7 @@ module tl_link #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .write            (send_new),
-    .write_address    (write_address),
+    .write_address    (next_lseq[7:0]),
     .write_data       (head_data),
     .write_tag        (head_tag),
     .inject           (ecc_inject),
@@ -163,6 +163,7 @@ module tl_link #(
     .ack_nak          (ack_nak),
     .ack_lseq         (ack_lseq),
     .send_new         (send_new),
+    .next_lseq        (next_lseq),
     .credit_available (credit_available),
     .double_error     (replay_double_error),
     .issue            (replay_issue),
@@ -219,7 +220,7 @@ module tl_link #(
     .head_data           (head_data),
     .head_tag            (head_tag),
     .send_new            (send_new),
-    .write_address       (write_address),
+    .next_lseq           (next_lseq),
     .replay_issue        (replay_issue),
     .replay_busy         (replay_active || read_busy),
     .window_full         (window_full),

@@ -15,7 +15,7 @@ module tx_link (
   input  logic [127:0] head_data,
   input  logic [21:0]  head_tag,
   output logic         send_new,
-  output logic [7:0]   write_address,
+  output logic [8:0]   next_lseq,
 
   input  logic         replay_issue,
   input  logic         replay_busy,
@@ -49,7 +49,6 @@ module tx_link (
   // link credits from the adapter
   logic       credit_in;
   logic [7:0] link_credits;
-  logic [8:0] next_lseq;
   logic       send_replay;
   logic       refund;
   logic       send_control;
@@ -67,7 +66,6 @@ module tx_link (
       && !replay_issue;
   assign consume = replay_issue || send_new || init_sent || send_control;
 
-  assign write_address = next_lseq[7:0];
   assign ack_taken = send_replay || send_new || send_control;
   assign nak_taken = ack_taken && nak_pending;
 
