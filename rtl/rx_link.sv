@@ -192,9 +192,10 @@ module rx_link #(
         nak_episode <= 1'b1;
       end
 
+      // a nak not yet sent when its episode ends is withdrawn, to spare a needless replay
       if (first_nak) begin
         nak_pending <= 1'b1;
-      end else if (nak_taken) begin
+      end else if (nak_taken || accept) begin
         nak_pending <= 1'b0;
       end
 

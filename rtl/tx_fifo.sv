@@ -30,11 +30,10 @@ module tx_fifo (
     end
   end
 
+  // the fields are taken every cycle, so the pins see no enable
   always_ff @(posedge clk) begin
-    if (top_tx_valid) begin
-      in_data <= top_tx_data;
-      in_tag <= top_tx_tag;
-    end
+    in_data <= top_tx_data;
+    in_tag <= top_tx_tag;
   end
 
   // pointers
