@@ -81,7 +81,7 @@ module rx_link #(
     end
   end
 
-  // crc check, first stage: two partial sums with the received crc folded in
+  // crc check stage one, the received crc folded into the partial sums
   logic [31:0] upper;
   logic [31:0] lower;
 
@@ -125,7 +125,7 @@ module rx_link #(
     end
   end
 
-  // crc check, second stage, and lseq check
+  // crc check stage two and lseq check
   logic       advance;
   logic       crc_good;
   logic       good;
@@ -244,7 +244,7 @@ module rx_link #(
   assign ready_check = !check_valid || ready_accept;
   assign ready_in = !in_valid || ready_check;
 
-  // link credits: the fifo and the three stages, freed when a flit is dropped or leaves
+  // link credits cover the fifo and the three stages, and come back as a flit is dropped or leaves
   logic dropped;
 
   assign dropped = advance && !accept;

@@ -56,7 +56,7 @@ module tx_link (
 
   assign credit_available = (link_credits != 8'd0) || credit_in;
 
-  // link mux: a replayed flit already holds its credit and goes first
+  // link mux, where a replayed flit holds its credit already and goes first
   assign send_replay = replay_valid && !replay_double_error && !failed;
   assign refund = replay_valid && !send_replay;
   assign send_new = link_up && !failed && !replay_busy && head_valid && credit_available
@@ -128,7 +128,7 @@ module tx_link (
     end
   end
 
-  // crc, first stage: two partial sums
+  // crc stage one, two partial sums
   logic [31:0] upper;
   logic [31:0] lower;
 
@@ -150,7 +150,7 @@ module tx_link (
   logic [31:0]  sum_upper;
   logic [31:0]  sum_lower;
 
-  // crc, second stage
+  // crc stage two
   logic         crc_valid;
   logic [127:0] crc_data;
   logic [1:0]   crc_kind;

@@ -35,7 +35,7 @@ module window (
   assign stored_data = {write_data[127:2], write_data[1:0] ^ flip};
   assign inject_applied = write && (inject != 2'b00);
 
-  // macros, single-port: a cycle either writes a new flit or reads a replayed one
+  // single-port macros, written by a new flit or read by a replay in one cycle
   logic         enable;
   logic [7:0]   address;
   logic [127:0] macro_data;
