@@ -1,0 +1,25 @@
+module fabric_sink (
+  input  logic clk,
+  output logic fab_rx_ready
+);
+  import tl_bench_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int          ready_percent = 100;
+  bit          held_low = 1'b0;
+  logic [31:0] random_state = 32'h0bad_cafe;
+
+  initial fab_rx_ready = 1'b0;
+
+  task automatic set_ready(input int percent, input bit hold_low);
+    ready_percent = percent;
+    held_low = hold_low;
+  endtask
+
+  always @(posedge clk) begin
+    random_state = xorshift32(random_state);
+    fab_rx_ready <= !held_low && (random_state % 100) < 32'(ready_percent);
+  end
+
+endmodule

@@ -1,0 +1,117 @@
+module ring_master (
+  input  logic       ring_clk,
+  output logic       ring_rst_n,
+  output logic       ring_in_valid,
+  output logic       ring_in_sof,
+  output logic [7:0] ring_in_data,
+  input  logic       ring_out_valid,
+  input  logic       ring_out_sof,
+  input  logic [7:0] ring_out_data
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // inputs of the port change this long after a ring_clk edge, so that the
+  // port samples them at the next edge whatever the order of processes
+  localparam real DRIVE_DELAY = 1.0;
+  localparam int FRAME_BYTES = 7;
+
+  logic [7:0] frame [FRAME_BYTES];
+  logic [7:0] response [FRAME_BYTES];
+  int         byte_count = 0;
+  int         responses = 0;
+  int         partial_frames = 0;
+  int         accesses = 0;
+
+  initial begin
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_sof = 1'b0;
+    ring_in_data = 8'd0;
+  end
+
+  // frame capture
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      if (ring_out_sof) begin
+        if (byte_count != 0)
+          partial_frames++;
+        byte_count = 0;
+      end
+      if (byte_count < FRAME_BYTES) begin
+        frame[byte_count] = ring_out_data;
+        byte_count++;
+        if (byte_count == FRAME_BYTES) begin
+          response = frame;
+          responses++;
+        end
+      end
+    end else if (byte_count != 0 && byte_count != FRAME_BYTES) begin
+      partial_frames++;
+      byte_count = 0;
+    end
+  end
+
+  task automatic next_edge();
+    @(posedge ring_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic assert_reset();
+    next_edge();
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic release_reset();
+    next_edge();
+    ring_rst_n = 1'b1;
+  endtask
+
+  // one access; with release_lead of 0 or more the ring reset is released first,
+  // and the first byte is sampled at the edge release_lead + 1 after the release
+  task automatic access(input bit write, input int node, input int address,
+                        input logic [31:0] write_data, input int release_lead, input int wait_limit,
+                        output logic [31:0] read_data, output logic [23:0] head, output bit answered);
+    logic [7:0] request [FRAME_BYTES];
+    int seen;
+    request[0] = 8'(node);
+    request[1] = {7'd0, write};
+    request[2] = 8'(address);
+    request[3] = write_data[7:0];
+    request[4] = write_data[15:8];
+    request[5] = write_data[23:16];
+    request[6] = write_data[31:24];
+    accesses++;
+    next_edge();
+    if (release_lead >= 0) begin
+      ring_rst_n = 1'b1;
+      repeat (release_lead)
+        next_edge();
+    end
+    seen = responses;
+    for (int i = 0; i < FRAME_BYTES; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_sof = (i == 0);
+      ring_in_data = request[i];
+      next_edge();
+    end
+    ring_in_valid = 1'b0;
+    ring_in_sof = 1'b0;
+    ring_in_data = 8'd0;
+    answered = 1'b0;
+    head = 24'd0;
+    read_data = 32'd0;
+    for (int wait_cycles = 0; wait_cycles < wait_limit && !answered; wait_cycles++) begin
+      @(posedge ring_clk);
+      if (responses != seen) begin
+        answered = 1'b1;
+        head = {response[0], response[1], response[2]};
+        read_data = {response[6], response[5], response[4], response[3]};
+        if ($test$plusargs("verbose"))
+          $display("ring %s node %0d register %0d: frame %h %h after %0d ring cycles",
+                   write ? "write" : "read", node, address, head, read_data, wait_cycles + 8);
+      end
+    end
+  endtask
+
+endmodule

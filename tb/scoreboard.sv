@@ -1,0 +1,228 @@
+module scoreboard (
+  input  logic         clk,
+  input  int           cycle,
+  input  logic         port_reset,
+
+  input  logic         fab_tx_valid,
+  input  logic         fab_tx_ready,
+  input  logic [511:0] fab_tx_data,
+  input  logic [3:0]   fab_tx_keep,
+  input  logic [5:0]   fab_tx_dest,
+  input  logic         fab_rx_valid,
+  input  logic         fab_rx_ready,
+  input  logic [511:0] fab_rx_data,
+  input  logic [3:0]   fab_rx_keep,
+
+  input  logic [3:0]   taken_valid,
+  input  logic [63:0]  taken_seq,
+  input  logic [23:0]  taken_dest,
+  input  logic [511:0] taken_data,
+  input  logic [3:0]   seen_valid,
+  input  logic [63:0]  seen_seq,
+  input  logic [23:0]  seen_dest,
+  input  logic [3:0]   update_valid,
+  input  logic [23:0]  update_dest,
+  input  logic [31:0]  update_total,
+
+  input  int           rx_epoch_serial,
+  input  int           rx_next_serial,
+  input  int           credit_limit,
+  output logic [15:0]  tx_next_seq
+);
+  import tl_bench_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // transmit direction, one entry per sequence of the current epoch
+  logic [127:0] tx_data [65536];
+  logic [5:0]   tx_dest [65536];
+  bit           tx_arrived [65536];
+  bit           tx_seen [65536];
+  int           tx_next = 0;
+  int           tx_arrived_count = 0;
+  int           last_seq [4];
+
+  // credits as the port may see them at the earliest
+  bit           zero_point [64];
+  logic [7:0]   held [64];
+  int           outstanding [64];
+  int           peak_outstanding = 0;
+  int           seen_count [64];
+  int           last_seen_cycle [64];
+
+  // receive direction
+  int           rx_expected = 0;
+
+  // counts for the run
+  int           tx_flits = 0;
+  int           rx_flits = 0;
+  int           tx_beats = 0;
+  int           rx_beats = 0;
+  int           reset_edges = 0;
+  int           last_tx_cycle = -1;
+  int           last_rx_cycle = -1;
+  int           epochs = 0;
+
+  initial begin
+    tx_next_seq = 16'd0;
+    for (int link = 0; link < 4; link++)
+      last_seq[link] = -1;
+    for (int d = 0; d < 64; d++) begin
+      zero_point[d] = 1'b0;
+      held[d] = 8'd0;
+      outstanding[d] = 0;
+      seen_count[d] = 0;
+      last_seen_cycle[d] = -1;
+    end
+  end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    $finish;
+  endfunction
+
+  function automatic int tx_missing();
+    return tx_next - tx_arrived_count;
+  endfunction
+
+  function automatic int rx_missing();
+    return rx_next_serial - rx_expected;
+  endfunction
+
+  function automatic bit contiguous(input logic [3:0] keep);
+    return keep == 4'b0001 || keep == 4'b0011 || keep == 4'b0111 || keep == 4'b1111;
+  endfunction
+
+  task automatic new_epoch();
+    for (int seq = 0; seq < tx_next; seq++) begin
+      tx_arrived[seq] = 1'b0;
+      tx_seen[seq] = 1'b0;
+    end
+    tx_next = 0;
+    tx_arrived_count = 0;
+    for (int link = 0; link < 4; link++)
+      last_seq[link] = -1;
+    for (int d = 0; d < 64; d++) begin
+      zero_point[d] = 1'b0;
+      outstanding[d] = 0;
+    end
+    epochs++;
+  endtask
+
+  always @(posedge clk) begin
+    int   lanes;
+    int   seq;
+    int   dest;
+    logic [7:0] delta;
+
+    // fabric transmit, numbered as the port must number it
+    if (fab_tx_valid && fab_tx_ready) begin
+      if (!contiguous(fab_tx_keep))
+        fail($sformatf("source drove keep %b", fab_tx_keep));
+      lanes = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (fab_tx_keep[lane]) begin
+          if (tx_next > 65535)
+            fail("transmit sequence wrapped within one run");
+          tx_data[tx_next] = fab_tx_data[128*lane +: 128];
+          tx_dest[tx_next] = fab_tx_dest;
+          tx_arrived[tx_next] = 1'b0;
+          tx_seen[tx_next] = 1'b0;
+          tx_next++;
+          lanes++;
+        end
+      tx_flits += lanes;
+      tx_beats++;
+      last_tx_cycle = cycle;
+    end
+
+    // flits taken by the peers in link order
+    for (int link = 0; link < 4; link++)
+      if (taken_valid[link]) begin
+        seq = int'(taken_seq[16*link +: 16]);
+        dest = int'(taken_dest[6*link +: 6]);
+        if (seq >= tx_next)
+          fail($sformatf("link %0d delivered sequence %0d, only %0d were sent", link, seq, tx_next));
+        else if (tx_arrived[seq])
+          fail($sformatf("link %0d delivered sequence %0d twice", link, seq));
+        else if (dest != int'(tx_dest[seq]))
+          fail($sformatf("link %0d delivered sequence %0d to destination %0d, expected %0d", link, seq, dest, tx_dest[seq]));
+        else if (taken_data[128*link +: 128] != tx_data[seq])
+          fail($sformatf("link %0d delivered sequence %0d with data %h, expected %h", link, seq,
+                         taken_data[128*link +: 128], tx_data[seq]));
+        else if (seq <= last_seq[link])
+          fail($sformatf("link %0d delivered sequence %0d after %0d", link, seq, last_seq[link]));
+        tx_arrived[seq] = 1'b1;
+        tx_arrived_count++;
+        last_seq[link] = seq;
+      end
+
+    // credit totals, applied as soon as they leave the peer
+    for (int link = 0; link < 4; link++)
+      if (update_valid[link]) begin
+        dest = int'(update_dest[6*link +: 6]);
+        if (!zero_point[dest]) begin
+          zero_point[dest] = 1'b1;
+          held[dest] = update_total[8*link +: 8];
+        end else begin
+          delta = update_total[8*link +: 8] - held[dest];
+          if (delta != 8'd0 && delta < 8'd128) begin
+            held[dest] = update_total[8*link +: 8];
+            outstanding[dest] = outstanding[dest] > int'(delta) ? outstanding[dest] - int'(delta) : 0;
+          end
+        end
+      end
+
+    // first appearance of each flit on a link
+    for (int link = 0; link < 4; link++)
+      if (seen_valid[link]) begin
+        seq = int'(seen_seq[16*link +: 16]);
+        dest = int'(seen_dest[6*link +: 6]);
+        if (seq < tx_next && !tx_seen[seq]) begin
+          tx_seen[seq] = 1'b1;
+          outstanding[dest]++;
+          seen_count[dest]++;
+          last_seen_cycle[dest] = cycle;
+          if (outstanding[dest] > peak_outstanding)
+            peak_outstanding = outstanding[dest];
+          if (outstanding[dest] > credit_limit)
+            fail($sformatf("destination %0d has %0d flits outstanding, limit %0d", dest, outstanding[dest], credit_limit));
+        end
+      end
+
+    // fabric receive, in sequence order
+    if (fab_rx_valid && fab_rx_ready && !port_reset) begin
+      if (!contiguous(fab_rx_keep))
+        fail($sformatf("fab_rx_keep %b is not contiguous from lane 0", fab_rx_keep));
+      for (int lane = 0; lane < 4; lane++)
+        if (fab_rx_keep[lane]) begin
+          if (rx_expected >= rx_next_serial)
+            fail($sformatf("fab_rx lane %0d delivered a flit the switch never sent", lane));
+          else if (fab_rx_data[128*lane +: 128] != rx_pattern(rx_expected))
+            fail($sformatf("fab_rx lane %0d data %h, expected %h (serial %0d)", lane,
+                           fab_rx_data[128*lane +: 128], rx_pattern(rx_expected), rx_expected));
+          rx_expected++;
+          rx_flits++;
+        end
+      rx_beats++;
+      last_rx_cycle = cycle;
+    end
+
+    // reset: outputs quiet from the second edge on, then a new epoch
+    if (port_reset) begin
+      reset_edges++;
+      if (reset_edges >= 2 && fab_tx_ready)
+        fail("fab_tx_ready is high during core reset");
+      if (reset_edges >= 2 && fab_rx_valid)
+        fail("fab_rx_valid is high during core reset");
+      if (reset_edges == 1)
+        new_epoch();
+      rx_expected = rx_epoch_serial;
+    end else begin
+      reset_edges = 0;
+    end
+
+    tx_next_seq <= 16'(tx_next);
+  end
+
+endmodule

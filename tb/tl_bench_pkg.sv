@@ -1,0 +1,78 @@
+package tl_bench_pkg;
+
+  // counters published by each link peer
+  localparam int SENT_CORRUPT = 0;
+  localparam int RECEIVED_CORRUPT = 1;
+  localparam int TIMER_REPLAYS = 2;
+  localparam int NAK_REPLAYS = 3;
+  localparam int NAKS_SENT = 4;
+  localparam int DUPLICATES = 5;
+  localparam int DATA_TAKEN = 6;
+  localparam int DATA_RECEIVED = 7;
+  localparam int SENT_DATA = 8;
+  localparam int LOST_UPDATE_CYCLE = 9;
+  localparam int LOSE_ACKS_OPEN = 10;
+  localparam int IGNORE_ACKS_OPEN = 11;
+  localparam int CORRUPT_DATA_OPEN = 12;
+  localparam int CORRUPT_UPDATES_OPEN = 13;
+  localparam int COUNTERS = 14;
+
+  // crc-32, polynomial 04c11db7, not reflected, no final inversion
+  function automatic logic [31:0] crc32(input logic [180:0] message, input int length);
+    logic [31:0] crc;
+    logic feedback;
+    crc = 32'hffff_ffff;
+    for (int i = length - 1; i >= 0; i--) begin
+      feedback = crc[31] ^ message[i];
+      crc = crc << 1;
+      if (feedback)
+        crc = crc ^ 32'h04c1_1db7;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] tx_flit_crc(input logic [127:0] data, input logic [1:0] kind,
+                                              input logic [8:0] lseq, input logic [21:0] tag,
+                                              input logic [10:0] ack);
+    logic [180:0] message;
+    message = {9'd0, data, kind, lseq, tag, ack};
+    return crc32(message, 172);
+  endfunction
+
+  function automatic logic [31:0] rx_flit_crc(input logic [127:0] data, input logic [1:0] kind,
+                                              input logic [8:0] lseq, input logic [15:0] tag,
+                                              input logic [10:0] ack, input logic [14:0] update);
+    return crc32({data, kind, lseq, tag, ack, update}, 181);
+  endfunction
+
+  function automatic logic [31:0] mix32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb_352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846c_a68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  // flit data from the fabric source, unique per flit number
+  function automatic logic [127:0] tx_pattern(input int number);
+    return {number, mix32(number ^ 32'h1357_9bdf), mix32(number ^ 32'h2468_ace0), mix32(number ^ 32'h0f0f_3c3c)};
+  endfunction
+
+  // flit data from the switch, unique per serial number
+  function automatic logic [127:0] rx_pattern(input int serial);
+    return {mix32(serial ^ 32'h5a5a_0001), serial, mix32(serial ^ 32'h5a5a_0002), mix32(serial ^ 32'h5a5a_0003)};
+  endfunction
+
+  function automatic logic [31:0] xorshift32(input logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+endpackage

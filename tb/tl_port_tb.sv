@@ -1,0 +1,1260 @@
+module tl_port_tb;
+  import tl_bench_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int RING_WAIT = 120;
+  localparam int TOP_NODE = 0;
+  localparam int WORKLOAD_WINDOW = 2500;
+
+  // top registers
+  localparam int ID = 0;
+  localparam int LINK_ENABLE = 1;
+  localparam int CREDIT_LIMIT = 2;
+  localparam int STATUS = 3;
+  localparam int SEQUENCE = 4;
+
+  // link registers
+  localparam int REPLAY_TIMEOUT = 1;
+  localparam int LINK_STATUS = 2;
+  localparam int CRC_ERRORS = 3;
+  localparam int REPLAYS = 4;
+  localparam int ECC_CORRECTED = 5;
+  localparam int ECC_UNCORRECTABLE = 6;
+  localparam int ECC_INJECT = 7;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n;
+  int   cycle = 0;
+  real  period_ns = 0.909;
+  string test_name = "workload";
+  int   watchdog = 200000;
+  int   credit_limit = 64;
+
+  logic         fab_tx_valid;
+  logic         fab_tx_ready;
+  logic [511:0] fab_tx_data;
+  logic [3:0]   fab_tx_keep;
+  logic [5:0]   fab_tx_dest;
+  logic         fab_rx_valid;
+  logic         fab_rx_ready;
+  logic [511:0] fab_rx_data;
+  logic [3:0]   fab_rx_keep;
+
+  logic         lnk_tx_valid [4];
+  logic [127:0] lnk_tx_data [4];
+  logic [1:0]   lnk_tx_kind [4];
+  logic [8:0]   lnk_tx_lseq [4];
+  logic [21:0]  lnk_tx_tag [4];
+  logic [10:0]  lnk_tx_ack [4];
+  logic [31:0]  lnk_tx_crc [4];
+  logic         lnk_tx_credit [4];
+  logic         lnk_rx_valid [4];
+  logic [127:0] lnk_rx_data [4];
+  logic [1:0]   lnk_rx_kind [4];
+  logic [8:0]   lnk_rx_lseq [4];
+  logic [15:0]  lnk_rx_tag [4];
+  logic [10:0]  lnk_rx_ack [4];
+  logic [14:0]  lnk_rx_update [4];
+  logic [31:0]  lnk_rx_crc [4];
+  logic         lnk_rx_credit [4];
+
+  logic         ring_in_valid;
+  logic         ring_in_sof;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_sof;
+  logic [7:0]   ring_out_data;
+  logic [51:0]  scan_out;
+
+  logic [3:0]   push_valid;
+  logic [63:0]  push_seq;
+  logic [511:0] push_data;
+  int           queue_space [4];
+  logic [511:0] totals;
+  logic [15:0]  init_head;
+  int           epoch_serial;
+  int           next_serial;
+  logic [15:0]  tx_next_seq;
+  logic [3:0]   taken_valid;
+  logic [63:0]  taken_seq;
+  logic [23:0]  taken_dest;
+  logic [511:0] taken_data;
+  logic [3:0]   seen_valid;
+  logic [63:0]  seen_seq;
+  logic [23:0]  seen_dest;
+  logic [3:0]   update_valid;
+  logic [23:0]  update_dest;
+  logic [31:0]  update_total;
+  logic [3:0]   link_up;
+  int           peer_counts [4][COUNTERS];
+
+  wire          port_reset = !rst_n;
+
+  // clocks
+  initial begin
+    int period_ps;
+    int high_ps;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clock period %0.3f ns", period_ns);
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = !ring_clk;
+  end
+
+  tl_port dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fab_tx_valid   (fab_tx_valid),
+    .fab_tx_ready   (fab_tx_ready),
+    .fab_tx_data    (fab_tx_data),
+    .fab_tx_keep    (fab_tx_keep),
+    .fab_tx_dest    (fab_tx_dest),
+    .fab_rx_valid   (fab_rx_valid),
+    .fab_rx_ready   (fab_rx_ready),
+    .fab_rx_data    (fab_rx_data),
+    .fab_rx_keep    (fab_rx_keep),
+    .lnk0_tx_valid  (lnk_tx_valid[0]),
+    .lnk0_tx_data   (lnk_tx_data[0]),
+    .lnk0_tx_kind   (lnk_tx_kind[0]),
+    .lnk0_tx_lseq   (lnk_tx_lseq[0]),
+    .lnk0_tx_tag    (lnk_tx_tag[0]),
+    .lnk0_tx_ack    (lnk_tx_ack[0]),
+    .lnk0_tx_crc    (lnk_tx_crc[0]),
+    .lnk0_tx_credit (lnk_tx_credit[0]),
+    .lnk0_rx_valid  (lnk_rx_valid[0]),
+    .lnk0_rx_data   (lnk_rx_data[0]),
+    .lnk0_rx_kind   (lnk_rx_kind[0]),
+    .lnk0_rx_lseq   (lnk_rx_lseq[0]),
+    .lnk0_rx_tag    (lnk_rx_tag[0]),
+    .lnk0_rx_ack    (lnk_rx_ack[0]),
+    .lnk0_rx_update (lnk_rx_update[0]),
+    .lnk0_rx_crc    (lnk_rx_crc[0]),
+    .lnk0_rx_credit (lnk_rx_credit[0]),
+    .lnk1_tx_valid  (lnk_tx_valid[1]),
+    .lnk1_tx_data   (lnk_tx_data[1]),
+    .lnk1_tx_kind   (lnk_tx_kind[1]),
+    .lnk1_tx_lseq   (lnk_tx_lseq[1]),
+    .lnk1_tx_tag    (lnk_tx_tag[1]),
+    .lnk1_tx_ack    (lnk_tx_ack[1]),
+    .lnk1_tx_crc    (lnk_tx_crc[1]),
+    .lnk1_tx_credit (lnk_tx_credit[1]),
+    .lnk1_rx_valid  (lnk_rx_valid[1]),
+    .lnk1_rx_data   (lnk_rx_data[1]),
+    .lnk1_rx_kind   (lnk_rx_kind[1]),
+    .lnk1_rx_lseq   (lnk_rx_lseq[1]),
+    .lnk1_rx_tag    (lnk_rx_tag[1]),
+    .lnk1_rx_ack    (lnk_rx_ack[1]),
+    .lnk1_rx_update (lnk_rx_update[1]),
+    .lnk1_rx_crc    (lnk_rx_crc[1]),
+    .lnk1_rx_credit (lnk_rx_credit[1]),
+    .lnk2_tx_valid  (lnk_tx_valid[2]),
+    .lnk2_tx_data   (lnk_tx_data[2]),
+    .lnk2_tx_kind   (lnk_tx_kind[2]),
+    .lnk2_tx_lseq   (lnk_tx_lseq[2]),
+    .lnk2_tx_tag    (lnk_tx_tag[2]),
+    .lnk2_tx_ack    (lnk_tx_ack[2]),
+    .lnk2_tx_crc    (lnk_tx_crc[2]),
+    .lnk2_tx_credit (lnk_tx_credit[2]),
+    .lnk2_rx_valid  (lnk_rx_valid[2]),
+    .lnk2_rx_data   (lnk_rx_data[2]),
+    .lnk2_rx_kind   (lnk_rx_kind[2]),
+    .lnk2_rx_lseq   (lnk_rx_lseq[2]),
+    .lnk2_rx_tag    (lnk_rx_tag[2]),
+    .lnk2_rx_ack    (lnk_rx_ack[2]),
+    .lnk2_rx_update (lnk_rx_update[2]),
+    .lnk2_rx_crc    (lnk_rx_crc[2]),
+    .lnk2_rx_credit (lnk_rx_credit[2]),
+    .lnk3_tx_valid  (lnk_tx_valid[3]),
+    .lnk3_tx_data   (lnk_tx_data[3]),
+    .lnk3_tx_kind   (lnk_tx_kind[3]),
+    .lnk3_tx_lseq   (lnk_tx_lseq[3]),
+    .lnk3_tx_tag    (lnk_tx_tag[3]),
+    .lnk3_tx_ack    (lnk_tx_ack[3]),
+    .lnk3_tx_crc    (lnk_tx_crc[3]),
+    .lnk3_tx_credit (lnk_tx_credit[3]),
+    .lnk3_rx_valid  (lnk_rx_valid[3]),
+    .lnk3_rx_data   (lnk_rx_data[3]),
+    .lnk3_rx_kind   (lnk_rx_kind[3]),
+    .lnk3_rx_lseq   (lnk_rx_lseq[3]),
+    .lnk3_rx_tag    (lnk_rx_tag[3]),
+    .lnk3_rx_ack    (lnk_rx_ack[3]),
+    .lnk3_rx_update (lnk_rx_update[3]),
+    .lnk3_rx_crc    (lnk_rx_crc[3]),
+    .lnk3_rx_credit (lnk_rx_credit[3]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (52'd0),
+    .scan_out       (scan_out)
+  );
+
+  fabric_source u_source (
+    .clk          (clk),
+    .fab_tx_valid (fab_tx_valid),
+    .fab_tx_ready (fab_tx_ready),
+    .fab_tx_data  (fab_tx_data),
+    .fab_tx_keep  (fab_tx_keep),
+    .fab_tx_dest  (fab_tx_dest)
+  );
+
+  fabric_sink u_sink (
+    .clk          (clk),
+    .fab_rx_ready (fab_rx_ready)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data)
+  );
+
+  switch_layer u_switch (
+    .clk          (clk),
+    .port_reset   (port_reset),
+    .push_valid   (push_valid),
+    .push_seq     (push_seq),
+    .push_data    (push_data),
+    .queue_space  (queue_space),
+    .taken_valid  (taken_valid),
+    .taken_dest   (taken_dest),
+    .totals       (totals),
+    .init_head    (init_head),
+    .epoch_serial (epoch_serial),
+    .next_serial  (next_serial)
+  );
+
+  scoreboard u_score (
+    .clk             (clk),
+    .cycle           (cycle),
+    .port_reset      (port_reset),
+    .fab_tx_valid    (fab_tx_valid),
+    .fab_tx_ready    (fab_tx_ready),
+    .fab_tx_data     (fab_tx_data),
+    .fab_tx_keep     (fab_tx_keep),
+    .fab_tx_dest     (fab_tx_dest),
+    .fab_rx_valid    (fab_rx_valid),
+    .fab_rx_ready    (fab_rx_ready),
+    .fab_rx_data     (fab_rx_data),
+    .fab_rx_keep     (fab_rx_keep),
+    .taken_valid     (taken_valid),
+    .taken_seq       (taken_seq),
+    .taken_dest      (taken_dest),
+    .taken_data      (taken_data),
+    .seen_valid      (seen_valid),
+    .seen_seq        (seen_seq),
+    .seen_dest       (seen_dest),
+    .update_valid    (update_valid),
+    .update_dest     (update_dest),
+    .update_total    (update_total),
+    .rx_epoch_serial (epoch_serial),
+    .rx_next_serial  (next_serial),
+    .credit_limit    (credit_limit),
+    .tx_next_seq     (tx_next_seq)
+  );
+
+  link_peer u_peer0 (
+    .clk           (clk),
+    .cycle         (cycle),
+    .index         (0),
+    .port_reset    (port_reset),
+    .lnk_tx_valid  (lnk_tx_valid[0]),
+    .lnk_tx_data   (lnk_tx_data[0]),
+    .lnk_tx_kind   (lnk_tx_kind[0]),
+    .lnk_tx_lseq   (lnk_tx_lseq[0]),
+    .lnk_tx_tag    (lnk_tx_tag[0]),
+    .lnk_tx_ack    (lnk_tx_ack[0]),
+    .lnk_tx_crc    (lnk_tx_crc[0]),
+    .lnk_tx_credit (lnk_tx_credit[0]),
+    .lnk_rx_valid  (lnk_rx_valid[0]),
+    .lnk_rx_data   (lnk_rx_data[0]),
+    .lnk_rx_kind   (lnk_rx_kind[0]),
+    .lnk_rx_lseq   (lnk_rx_lseq[0]),
+    .lnk_rx_tag    (lnk_rx_tag[0]),
+    .lnk_rx_ack    (lnk_rx_ack[0]),
+    .lnk_rx_update (lnk_rx_update[0]),
+    .lnk_rx_crc    (lnk_rx_crc[0]),
+    .lnk_rx_credit (lnk_rx_credit[0]),
+    .push_valid    (push_valid[0]),
+    .push_seq      (push_seq[15:0]),
+    .push_data     (push_data[127:0]),
+    .queue_space   (queue_space[0]),
+    .init_head     (init_head),
+    .totals        (totals),
+    .port_next_seq (tx_next_seq),
+    .taken_valid   (taken_valid[0]),
+    .taken_seq     (taken_seq[15:0]),
+    .taken_dest    (taken_dest[5:0]),
+    .taken_data    (taken_data[127:0]),
+    .seen_valid    (seen_valid[0]),
+    .seen_seq      (seen_seq[15:0]),
+    .seen_dest     (seen_dest[5:0]),
+    .update_valid  (update_valid[0]),
+    .update_dest   (update_dest[5:0]),
+    .update_total  (update_total[7:0]),
+    .link_up       (link_up[0]),
+    .counts        (peer_counts[0])
+  );
+
+  link_peer u_peer1 (
+    .clk           (clk),
+    .cycle         (cycle),
+    .index         (1),
+    .port_reset    (port_reset),
+    .lnk_tx_valid  (lnk_tx_valid[1]),
+    .lnk_tx_data   (lnk_tx_data[1]),
+    .lnk_tx_kind   (lnk_tx_kind[1]),
+    .lnk_tx_lseq   (lnk_tx_lseq[1]),
+    .lnk_tx_tag    (lnk_tx_tag[1]),
+    .lnk_tx_ack    (lnk_tx_ack[1]),
+    .lnk_tx_crc    (lnk_tx_crc[1]),
+    .lnk_tx_credit (lnk_tx_credit[1]),
+    .lnk_rx_valid  (lnk_rx_valid[1]),
+    .lnk_rx_data   (lnk_rx_data[1]),
+    .lnk_rx_kind   (lnk_rx_kind[1]),
+    .lnk_rx_lseq   (lnk_rx_lseq[1]),
+    .lnk_rx_tag    (lnk_rx_tag[1]),
+    .lnk_rx_ack    (lnk_rx_ack[1]),
+    .lnk_rx_update (lnk_rx_update[1]),
+    .lnk_rx_crc    (lnk_rx_crc[1]),
+    .lnk_rx_credit (lnk_rx_credit[1]),
+    .push_valid    (push_valid[1]),
+    .push_seq      (push_seq[31:16]),
+    .push_data     (push_data[255:128]),
+    .queue_space   (queue_space[1]),
+    .init_head     (init_head),
+    .totals        (totals),
+    .port_next_seq (tx_next_seq),
+    .taken_valid   (taken_valid[1]),
+    .taken_seq     (taken_seq[31:16]),
+    .taken_dest    (taken_dest[11:6]),
+    .taken_data    (taken_data[255:128]),
+    .seen_valid    (seen_valid[1]),
+    .seen_seq      (seen_seq[31:16]),
+    .seen_dest     (seen_dest[11:6]),
+    .update_valid  (update_valid[1]),
+    .update_dest   (update_dest[11:6]),
+    .update_total  (update_total[15:8]),
+    .link_up       (link_up[1]),
+    .counts        (peer_counts[1])
+  );
+
+  link_peer u_peer2 (
+    .clk           (clk),
+    .cycle         (cycle),
+    .index         (2),
+    .port_reset    (port_reset),
+    .lnk_tx_valid  (lnk_tx_valid[2]),
+    .lnk_tx_data   (lnk_tx_data[2]),
+    .lnk_tx_kind   (lnk_tx_kind[2]),
+    .lnk_tx_lseq   (lnk_tx_lseq[2]),
+    .lnk_tx_tag    (lnk_tx_tag[2]),
+    .lnk_tx_ack    (lnk_tx_ack[2]),
+    .lnk_tx_crc    (lnk_tx_crc[2]),
+    .lnk_tx_credit (lnk_tx_credit[2]),
+    .lnk_rx_valid  (lnk_rx_valid[2]),
+    .lnk_rx_data   (lnk_rx_data[2]),
+    .lnk_rx_kind   (lnk_rx_kind[2]),
+    .lnk_rx_lseq   (lnk_rx_lseq[2]),
+    .lnk_rx_tag    (lnk_rx_tag[2]),
+    .lnk_rx_ack    (lnk_rx_ack[2]),
+    .lnk_rx_update (lnk_rx_update[2]),
+    .lnk_rx_crc    (lnk_rx_crc[2]),
+    .lnk_rx_credit (lnk_rx_credit[2]),
+    .push_valid    (push_valid[2]),
+    .push_seq      (push_seq[47:32]),
+    .push_data     (push_data[383:256]),
+    .queue_space   (queue_space[2]),
+    .init_head     (init_head),
+    .totals        (totals),
+    .port_next_seq (tx_next_seq),
+    .taken_valid   (taken_valid[2]),
+    .taken_seq     (taken_seq[47:32]),
+    .taken_dest    (taken_dest[17:12]),
+    .taken_data    (taken_data[383:256]),
+    .seen_valid    (seen_valid[2]),
+    .seen_seq      (seen_seq[47:32]),
+    .seen_dest     (seen_dest[17:12]),
+    .update_valid  (update_valid[2]),
+    .update_dest   (update_dest[17:12]),
+    .update_total  (update_total[23:16]),
+    .link_up       (link_up[2]),
+    .counts        (peer_counts[2])
+  );
+
+  link_peer u_peer3 (
+    .clk           (clk),
+    .cycle         (cycle),
+    .index         (3),
+    .port_reset    (port_reset),
+    .lnk_tx_valid  (lnk_tx_valid[3]),
+    .lnk_tx_data   (lnk_tx_data[3]),
+    .lnk_tx_kind   (lnk_tx_kind[3]),
+    .lnk_tx_lseq   (lnk_tx_lseq[3]),
+    .lnk_tx_tag    (lnk_tx_tag[3]),
+    .lnk_tx_ack    (lnk_tx_ack[3]),
+    .lnk_tx_crc    (lnk_tx_crc[3]),
+    .lnk_tx_credit (lnk_tx_credit[3]),
+    .lnk_rx_valid  (lnk_rx_valid[3]),
+    .lnk_rx_data   (lnk_rx_data[3]),
+    .lnk_rx_kind   (lnk_rx_kind[3]),
+    .lnk_rx_lseq   (lnk_rx_lseq[3]),
+    .lnk_rx_tag    (lnk_rx_tag[3]),
+    .lnk_rx_ack    (lnk_rx_ack[3]),
+    .lnk_rx_update (lnk_rx_update[3]),
+    .lnk_rx_crc    (lnk_rx_crc[3]),
+    .lnk_rx_credit (lnk_rx_credit[3]),
+    .push_valid    (push_valid[3]),
+    .push_seq      (push_seq[63:48]),
+    .push_data     (push_data[511:384]),
+    .queue_space   (queue_space[3]),
+    .init_head     (init_head),
+    .totals        (totals),
+    .port_next_seq (tx_next_seq),
+    .taken_valid   (taken_valid[3]),
+    .taken_seq     (taken_seq[63:48]),
+    .taken_dest    (taken_dest[23:18]),
+    .taken_data    (taken_data[511:384]),
+    .seen_valid    (seen_valid[3]),
+    .seen_seq      (seen_seq[63:48]),
+    .seen_dest     (seen_dest[23:18]),
+    .update_valid  (update_valid[3]),
+    .update_dest   (update_dest[23:18]),
+    .update_total  (update_total[31:24]),
+    .link_up       (link_up[3]),
+    .counts        (peer_counts[3])
+  );
+  // probes and pin checks
+  int probe_requested = 0;
+  int probe_served = 0;
+  int tx_probe_start = -1;
+  int tx_probe_end = -1;
+  int rx_probe_start = -1;
+  int rx_probe_end = -1;
+  int reset_edges = 0;
+  int ready_after_reset = -1;
+  bit ready_offered = 1'b0;
+
+  always @(posedge clk) begin
+    if (probe_requested != probe_served) begin
+      probe_served = probe_requested;
+      tx_probe_start = -1;
+      tx_probe_end = -1;
+      rx_probe_start = -1;
+      rx_probe_end = -1;
+    end
+    if (tx_probe_start < 0 && fab_tx_valid && fab_tx_ready)
+      tx_probe_start = cycle;
+    // lnk_rx is sampled here on the same edge as by the port
+    for (int link = 0; link < 4; link++) begin
+      if (tx_probe_start >= 0 && tx_probe_end < 0 && lnk_tx_valid[link] && lnk_tx_kind[link] == 2'd0)
+        tx_probe_end = cycle;
+      if (rx_probe_start < 0 && lnk_rx_valid[link] && lnk_rx_kind[link] == 2'd0)
+        rx_probe_start = cycle;
+    end
+    if (rx_probe_start >= 0 && rx_probe_end < 0 && fab_rx_valid && fab_rx_ready)
+      rx_probe_end = cycle;
+
+    // quiet link pins while the port is in reset
+    if (port_reset) begin
+      reset_edges++;
+      ready_after_reset = -1;
+      if (reset_edges >= 2)
+        for (int link = 0; link < 4; link++) begin
+          if (lnk_tx_valid[link])
+            fail($sformatf("lnk%0d_tx_valid is high during core reset", link));
+          if (lnk_rx_credit[link])
+            fail($sformatf("lnk%0d_rx_credit is high during core reset", link));
+        end
+    end else begin
+      if (reset_edges != 0 && cycle > 100)
+        ready_after_reset = 0;
+      reset_edges = 0;
+      if (ready_after_reset == 0 && fab_tx_ready) begin
+        ready_after_reset = cycle;
+        ready_offered = fab_tx_valid;
+      end
+    end
+
+    if (cycle > watchdog)
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+  end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    $finish;
+  endfunction
+
+  task automatic run(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // peers by number
+  task automatic peer_errors(input int link, input int send, input int receive, input int kind3);
+    case (link)
+      0: u_peer0.set_errors(send, receive, kind3);
+      1: u_peer1.set_errors(send, receive, kind3);
+      2: u_peer2.set_errors(send, receive, kind3);
+      default: u_peer3.set_errors(send, receive, kind3);
+    endcase
+  endtask
+
+  task automatic peer_update_delay(input int link, input int delay);
+    case (link)
+      0: u_peer0.set_update_delay(delay);
+      1: u_peer1.set_update_delay(delay);
+      2: u_peer2.set_update_delay(delay);
+      default: u_peer3.set_update_delay(delay);
+    endcase
+  endtask
+
+  task automatic peer_corrupt_updates(input int link, input int dest, input int count);
+    case (link)
+      0: u_peer0.corrupt_updates(dest, count);
+      1: u_peer1.corrupt_updates(dest, count);
+      2: u_peer2.corrupt_updates(dest, count);
+      default: u_peer3.corrupt_updates(dest, count);
+    endcase
+  endtask
+
+  // register ring: every access goes through one process, so that the access task is built once
+  bit          ring_request_write;
+  int          ring_request_node;
+  int          ring_request_address;
+  logic [31:0] ring_request_data;
+  int          ring_request_lead;
+  int          ring_request_wait;
+  logic [31:0] ring_response_data;
+  logic [23:0] ring_response_head;
+  bit          ring_response_answered;
+  int          ring_requested = 0;
+  int          ring_served = 0;
+
+  initial forever begin
+    wait (ring_requested != ring_served);
+    u_ring.access(ring_request_write, ring_request_node, ring_request_address, ring_request_data, ring_request_lead,
+                  ring_request_wait, ring_response_data, ring_response_head, ring_response_answered);
+    ring_served++;
+  end
+
+  task automatic ring_transfer(input bit write, input int node, input int address, input logic [31:0] write_data,
+                               input int release_lead, input int wait_limit,
+                               output logic [31:0] read_data, output logic [23:0] head, output bit answered);
+    ring_request_write = write;
+    ring_request_node = node;
+    ring_request_address = address;
+    ring_request_data = write_data;
+    ring_request_lead = release_lead;
+    ring_request_wait = wait_limit;
+    ring_requested++;
+    wait (ring_served == ring_requested);
+    read_data = ring_response_data;
+    head = ring_response_head;
+    answered = ring_response_answered;
+  endtask
+
+  // a response frame: B0 0, B1 {5'd0, error, 1, write}, B2 the index, data 0 with error
+  function automatic void check_response(input bit write, input int node, input int address, input logic [23:0] head,
+                                         input logic [31:0] data);
+    if (head[23:16] != 8'd0 || head[15:11] != 5'd0 || head[9] != 1'b1 || head[8] != write || head[7:0] != 8'(address))
+      fail($sformatf("ring response %h to a %s of node %0d register %0d does not match the request", head,
+                     write ? "write" : "read", node, address));
+    if (head[10] && data != 32'd0)
+      fail($sformatf("error response of node %0d register %0d carries data %h", node, address, data));
+  endfunction
+
+  task automatic ring_access(input bit write, input int node, input int address, input logic [31:0] write_data,
+                             output logic [31:0] read_data, output bit error);
+    bit answered;
+    logic [23:0] head;
+    ring_transfer(write, node, address, write_data, -1, RING_WAIT, read_data, head, answered);
+    if (!answered)
+      fail($sformatf("no ring response to a %s of node %0d register %0d", write ? "write" : "read", node, address));
+    check_response(write, node, address, head, read_data);
+    error = head[10];
+  endtask
+
+  task automatic ring_read(input int node, input int address, output logic [31:0] value);
+    bit error;
+    ring_access(1'b0, node, address, 32'd0, value, error);
+    if (error)
+      fail($sformatf("ring read of node %0d register %0d answered with error", node, address));
+  endtask
+
+  task automatic ring_write(input int node, input int address, input logic [31:0] value);
+    logic [31:0] echo;
+    bit error;
+    ring_access(1'b1, node, address, value, echo, error);
+    if (error)
+      fail($sformatf("ring write of node %0d register %0d answered with error", node, address));
+    if (echo != value)
+      fail($sformatf("ring write of %h to node %0d register %0d answered with data %h", value, node, address, echo));
+  endtask
+
+  task automatic ring_expect(input int node, input int address, input logic [31:0] expected);
+    logic [31:0] value;
+    ring_read(node, address, value);
+    if (value !== expected)
+      fail($sformatf("node %0d register %0d reads %h, expected %h", node, address, value, expected));
+  endtask
+
+  task automatic ring_expect_error(input bit write, input int node, input int address);
+    logic [31:0] value;
+    bit error;
+    ring_access(write, node, address, 32'h0000_0003, value, error);
+    if (!error)
+      fail($sformatf("%s of node %0d register %0d was not answered with error", write ? "write" : "read", node, address));
+  endtask
+
+  // credit limit for the scoreboard: the larger value holds until the write has surely landed
+  task automatic set_credit_limit(input int limit);
+    if (limit > credit_limit)
+      credit_limit = limit;
+    ring_write(TOP_NODE, CREDIT_LIMIT, 32'(limit));
+    run(64);
+    credit_limit = limit;
+  endtask
+
+  // common steps
+  task automatic wait_up(input int limit);
+    for (int waited = 0; !(&link_up && fab_tx_ready); waited++) begin
+      if (waited > limit)
+        fail($sformatf("links %b up and fab_tx_ready %b after %0d cycles", link_up, fab_tx_ready, limit));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_port();
+    rst_n = 1'b0;
+    u_sink.set_ready(100, 1'b0);
+    repeat (5) @(posedge ring_clk);
+    u_ring.release_reset();
+    run(4);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_up(1500);
+  endtask
+
+  task automatic start_traffic(input int destinations, input int lanes, input int rx_rate);
+    u_source.start(-1, 0, destinations, 0, lanes, 1'b0);
+    u_switch.send(rx_rate, -1, 4'b1111);
+  endtask
+
+  task automatic stop_traffic();
+    u_source.stop();
+    u_switch.send(0, 0, 4'b1111);
+  endtask
+
+  task automatic drain(input int limit);
+    stop_traffic();
+    u_sink.set_ready(100, 1'b0);
+    for (int waited = 0; !(u_source.idle() && u_score.tx_missing() == 0 && u_score.rx_missing() == 0); waited++) begin
+      if (waited > limit)
+        fail($sformatf("%0d transmitted and %0d received flits still missing %0d cycles after the traffic stopped",
+                       u_score.tx_missing(), u_score.rx_missing(), limit));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic measure(input int cycles, output real tx_rate, output real rx_rate);
+    int tx_start;
+    int rx_start;
+    tx_start = u_score.tx_flits;
+    rx_start = u_score.rx_flits;
+    run(cycles);
+    tx_rate = real'(u_score.tx_flits - tx_start) / real'(cycles);
+    rx_rate = real'(u_score.rx_flits - rx_start) / real'(cycles);
+  endtask
+
+  task automatic core_reset(input int cycles);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    run(cycles);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+  endtask
+
+  // runs
+  task automatic test_workload();
+    real tx_rate;
+    real rx_rate;
+    int  taken_start [4];
+    int  rx_start;
+    logic [31:0] value;
+    watchdog = 9000;
+    start_port();
+
+    // first flit on an idle port, each way
+    run(40);
+    probe_requested++;
+    u_source.start(1, 0, 1, 0, 1, 1'b0);
+    for (int waited = 0; tx_probe_end < 0; waited++) begin
+      if (waited > 200)
+        fail("transmit probe flit never reached a link");
+      @(posedge clk);
+    end
+    run(40);
+    probe_requested++;
+    run(1);
+    u_switch.send(1, 1, 4'b1111);
+    for (int waited = 0; rx_probe_end < 0; waited++) begin
+      if (waited > 200)
+        fail("receive probe flit never reached fab_rx");
+      @(posedge clk);
+    end
+    run(40);
+
+    // sustained traffic over sixteen destinations
+    for (int link = 0; link < 4; link++)
+      taken_start[link] = peer_counts[link][DATA_TAKEN];
+    rx_start = u_score.rx_flits;
+    start_traffic(16, 4, 4);
+    run(300);
+    measure(WORKLOAD_WINDOW, tx_rate, rx_rate);
+    drain(3000);
+
+    // every window entry and reorder row wrapped ten times
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][DATA_TAKEN] - taken_start[link] < 2560)
+        fail($sformatf("link %0d carried %0d flits, fewer than ten window wraps", link,
+                       peer_counts[link][DATA_TAKEN] - taken_start[link]));
+    if (u_score.rx_flits - rx_start < 5120)
+      fail($sformatf("%0d flits received, fewer than ten reorder wraps", u_score.rx_flits - rx_start));
+    ring_read(TOP_NODE, SEQUENCE, value);
+    if (value[15:0] != 16'(u_score.tx_next) || value[31:16] != init_head + 16'(u_score.rx_expected - epoch_serial))
+      fail($sformatf("SEQUENCE reads %h after the workload, expected %h", value,
+                     {init_head + 16'(u_score.rx_expected - epoch_serial), 16'(u_score.tx_next)}));
+
+    $display("FIGURE tx_flits_per_cycle %0.3f", tx_rate);
+    $display("FIGURE rx_flits_per_cycle %0.3f", rx_rate);
+    $display("FIGURE tx_latency_cycles %0d", tx_probe_end - tx_probe_start);
+    $display("FIGURE rx_latency_cycles %0d", rx_probe_end - rx_probe_start);
+  endtask
+
+  task automatic test_crc_errors();
+    int  corrupt_start [4];
+    int  replays_start [4];
+    int  replays_end [4];
+    int  timer_start;
+    real tx_rate;
+    real rx_rate;
+    logic [31:0] value;
+    watchdog = 16000;
+    start_port();
+
+    // random crc errors and kind 3 flits both ways
+    for (int link = 0; link < 4; link++)
+      peer_errors(link, 8, 8, 1);
+    start_traffic(16, 0, 4);
+    run(1500);
+    drain(4000);
+    for (int link = 0; link < 4; link++)
+      peer_errors(link, 0, 0, 0);
+    for (int link = 0; link < 4; link++) begin
+      ring_expect(link + 1, CRC_ERRORS, 32'(peer_counts[link][SENT_CORRUPT]));
+      ring_read(link + 1, REPLAYS, value);
+      replays_start[link] = int'(value);
+      if (peer_counts[link][NAKS_SENT] != 0 && value == 0)
+        fail($sformatf("link %0d was sent %0d NAKs and shows no replay", link, peer_counts[link][NAKS_SENT]));
+      corrupt_start[link] = peer_counts[link][SENT_CORRUPT];
+    end
+
+    // lost final ack towards the port on link 1: one timer replay
+    u_source.start(-1, 0, 16, 0, 4, 1'b0);
+    run(200);
+    u_peer1.lose_acks();
+    run(20);
+    u_source.stop();
+    for (int waited = 0; peer_counts[1][LOSE_ACKS_OPEN] != 0; waited++) begin
+      if (waited > 1000)
+        fail("link 1 never replayed after its final ack was lost");
+      @(posedge clk);
+    end
+    drain(500);
+
+    // lost final ack from the port on link 2: one replay by the peer, no NAK
+    timer_start = peer_counts[2][TIMER_REPLAYS];
+    u_switch.send(4, -1, 4'b1111);
+    run(200);
+    u_peer2.ignore_acks();
+    run(20);
+    u_switch.send(0, 0, 4'b1111);
+    for (int waited = 0; peer_counts[2][IGNORE_ACKS_OPEN] != 0; waited++) begin
+      if (waited > 1000)
+        fail("peer of link 2 never replayed after the port's final ack was lost");
+      @(posedge clk);
+    end
+    drain(500);
+    run(300);
+    if (peer_counts[2][TIMER_REPLAYS] - timer_start != 1)
+      fail($sformatf("peer of link 2 replayed %0d times after one lost ack", peer_counts[2][TIMER_REPLAYS] - timer_start));
+
+    // the rate recovers
+    start_traffic(16, 4, 4);
+    run(200);
+    measure(1000, tx_rate, rx_rate);
+    drain(2000);
+    $display("rate after the lost acks: transmit %0.3f, receive %0.3f flits per cycle", tx_rate, rx_rate);
+    if (tx_rate < 3.9 || rx_rate < 3.9)
+      fail($sformatf("rate did not recover after lost acks: transmit %0.3f, receive %0.3f", tx_rate, rx_rate));
+    for (int link = 0; link < 4; link++) begin
+      ring_read(link + 1, REPLAYS, value);
+      replays_end[link] = int'(value) - replays_start[link];
+    end
+    ring_expect(2, CRC_ERRORS, 32'(peer_counts[1][SENT_CORRUPT]));
+    if (replays_end[1] != 1)
+      fail($sformatf("link 1 counted %0d replays after one lost ack, expected one", replays_end[1]));
+    if (replays_end[0] != 0 || replays_end[3] != 0 || replays_end[2] != 0)
+      fail($sformatf("replays on links 0, 2 and 3 rose by %0d, %0d and %0d", replays_end[0], replays_end[2], replays_end[3]));
+  endtask
+
+  task automatic test_rx_backpressure();
+    watchdog = 9000;
+    start_port();
+
+    // three active links on the receive side
+    u_source.start(-1, 0, 16, 10, 0, 1'b0);
+    u_switch.send(3, -1, 4'b0111);
+    run(300);
+    u_sink.set_ready(100, 1'b1);
+    run(250);
+    u_sink.set_ready(100, 1'b0);
+    run(300);
+    u_sink.set_ready(70, 1'b0);
+    run(400);
+
+    // four links, the whole window stalled
+    u_switch.send(4, -1, 4'b1111);
+    u_sink.set_ready(100, 1'b1);
+    run(400);
+    u_sink.set_ready(100, 1'b0);
+    run(300);
+    u_switch.send(3, -1, 4'b1011);
+    u_sink.set_ready(30, 1'b0);
+    run(500);
+    drain(3000);
+  endtask
+
+  task automatic test_credits();
+    int delays [4] = '{0, 13, 29, 47};
+    int seen_start;
+    int lost;
+    int resumed;
+    watchdog = 12000;
+    start_port();
+
+    // totals out of order across the links
+    for (int link = 0; link < 4; link++)
+      peer_update_delay(link, delays[link]);
+    u_source.start(-1, 0, 8, 0, 0, 1'b1);
+    u_switch.send(2, -1, 4'b1111);
+    run(800);
+    drain(2000);
+    for (int link = 0; link < 4; link++)
+      peer_update_delay(link, 0);
+    run(150);
+
+    // zero credits on one destination, then a lower limit
+    set_credit_limit(16);
+    u_switch.hold_totals(1'b1);
+    run(20);
+    seen_start = u_score.seen_count[3];
+    u_source.start(-1, 3, 1, 0, 4, 1'b0);
+    run(200);
+    if (u_score.seen_count[3] - seen_start != 16)
+      fail($sformatf("destination 3 sent %0d flits on 16 credits", u_score.seen_count[3] - seen_start));
+    set_credit_limit(8);
+    run(100);
+    if (u_score.seen_count[3] - seen_start != 16)
+      fail("destination 3 sent flits with no credit left");
+
+    // the totals that return the credits are lost on every link
+    for (int link = 0; link < 4; link++)
+      peer_corrupt_updates(link, 3, 1);
+    u_switch.hold_totals(1'b0);
+    for (int waited = 0; u_score.seen_count[3] - seen_start == 16; waited++) begin
+      if (waited > 1000)
+        fail("destination 3 never resumed after its totals were lost");
+      @(posedge clk);
+    end
+    lost = -1;
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][LOST_UPDATE_CYCLE] > lost)
+        lost = peer_counts[link][LOST_UPDATE_CYCLE];
+    resumed = u_score.last_seen_cycle[3];
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][CORRUPT_UPDATES_OPEN] != 0)
+        fail($sformatf("link %0d never carried the total to be lost", link));
+    $display("destination 3 resumed %0d cycles after its last lost total", resumed - lost);
+    if (resumed - lost > 256)
+      fail($sformatf("destination 3 resumed %0d cycles after a lost total", resumed - lost));
+    drain(2000);
+
+    // lost and late totals under load
+    set_credit_limit(64);
+    for (int link = 0; link < 4; link++) begin
+      peer_update_delay(link, delays[3 - link]);
+      peer_errors(link, 6, 0, 0);
+    end
+    u_source.start(-1, 8, 8, 0, 0, 1'b0);
+    u_switch.send(1, -1, 4'b1111);
+    run(1000);
+    for (int link = 0; link < 4; link++)
+      peer_errors(link, 0, 0, 0);
+    drain(3000);
+    $display("peak outstanding flits of one destination %0d", u_score.peak_outstanding);
+  endtask
+
+  task automatic test_link_disable();
+    logic [31:0] value;
+    int seq_at_disable;
+    int taken_at_disable;
+    watchdog = 14000;
+    start_port();
+    start_traffic(16, 0, 4);
+    run(500);
+
+    // drain link 3, then disable it while receive traffic runs
+    u_source.stop();
+    for (int polls = 0; ; polls++) begin
+      ring_read(TOP_NODE, STATUS, value);
+      if (value[11])
+        break;
+      if (polls > 10)
+        fail("window of link 3 never emptied");
+    end
+    ring_write(TOP_NODE, LINK_ENABLE, 32'h7);
+    seq_at_disable = u_score.tx_next;
+    taken_at_disable = peer_counts[3][DATA_RECEIVED];
+    u_source.start(-1, 0, 16, 0, 0, 1'b0);
+    run(1000);
+    if (peer_counts[3][DATA_RECEIVED] != taken_at_disable)
+      fail($sformatf("disabled link 3 carried %0d more data flits", peer_counts[3][DATA_RECEIVED] - taken_at_disable));
+    ring_expect(TOP_NODE, LINK_ENABLE, 32'h7);
+
+    // enable it again
+    ring_write(TOP_NODE, LINK_ENABLE, 32'hf);
+    run(600);
+    if (peer_counts[3][DATA_RECEIVED] == taken_at_disable)
+      fail("link 3 carried no data after it was enabled again");
+    drain(3000);
+    if (seq_at_disable == 0)
+      fail("no traffic before the disable");
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] value;
+    int data_before;
+    watchdog = 16000;
+    start_port();
+    start_traffic(8, 0, 2);
+    run(200);
+    drain(2000);
+
+    // single-bit error in a window entry of link 1, read back by a replay
+    ring_write(2, ECC_INJECT, 32'h1);
+    ring_expect(2, ECC_INJECT, 32'h1);
+    u_peer1.corrupt_next_data();
+    u_source.start(40, 0, 8, 0, 4, 1'b0);
+    run(300);
+    drain(2000);
+    if (peer_counts[1][CORRUPT_DATA_OPEN] != 0)
+      fail("link 1 carried no data flit after the injection was armed");
+    ring_expect(2, ECC_CORRECTED, 32'd1);
+    ring_expect(2, ECC_UNCORRECTABLE, 32'd0);
+    ring_expect(2, ECC_INJECT, 32'd0);
+    ring_expect(2, LINK_STATUS, 32'h5);
+
+    // double-bit error in a window entry of link 2: the link fails
+    ring_write(3, ECC_INJECT, 32'h2);
+    u_peer2.corrupt_next_data();
+    start_traffic(8, 0, 2);
+    run(400);
+    ring_read(3, LINK_STATUS, value);
+    if (value[1] != 1'b1)
+      fail($sformatf("link 2 STATUS %h after a double-bit window error, expected failed", value));
+    ring_expect(3, ECC_UNCORRECTABLE, 32'd1);
+    ring_read(TOP_NODE, STATUS, value);
+    if (value[7:4] != 4'b0100 || value[12] != 1'b1)
+      fail($sformatf("top STATUS %h after link 2 failed, expected link_failed 0100 and tx_fatal", value));
+    data_before = peer_counts[2][DATA_RECEIVED];
+    run(300);
+    if (peer_counts[2][DATA_RECEIVED] != data_before)
+      fail("failed link 2 still sends data flits");
+
+    // the receive direction still works, then recovery by core reset
+    u_source.stop();
+    u_switch.send(0, 0, 4'b1111);
+    for (int waited = 0; u_score.rx_missing() != 0; waited++) begin
+      if (waited > 2000)
+        fail("receive traffic stalled after link 2 failed");
+      @(posedge clk);
+    end
+    run(50);
+    core_reset(60);
+    wait_up(1500);
+    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
+    ring_expect(3, ECC_UNCORRECTABLE, 32'd0);
+    ring_expect(3, LINK_STATUS, 32'h5);
+    start_traffic(8, 0, 4);
+    run(600);
+    drain(2000);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    watchdog = 9000;
+    start_port();
+    set_credit_limit(100);
+    ring_write(1, REPLAY_TIMEOUT, 32'd300);
+    start_traffic(16, 0, 4);
+    run(600);
+
+    // reset in mid-traffic, with the source still offering its beat
+    fork
+      core_reset(600);
+      begin
+        run(40);
+        ring_expect_error(1'b0, TOP_NODE, ID);
+        ring_expect_error(1'b1, 3, REPLAY_TIMEOUT);
+      end
+    join
+    credit_limit = 64;
+    wait_up(1500);
+    run(2);
+    if (ready_after_reset < 0)
+      fail("fab_tx_ready never rose after the reset");
+    if (!ready_offered)
+      fail("no beat was offered when fab_tx_ready first rose after the reset");
+    run(800);
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd64);
+    ring_expect(1, REPLAY_TIMEOUT, 32'd256);
+    ring_expect(3, REPLAY_TIMEOUT, 32'd256);
+    drain(3000);
+    if (u_score.epochs != 2)
+      fail("the reset was not seen by the scoreboard");
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    logic [23:0] head;
+    bit answered;
+    real tx_rate;
+    real rx_rate;
+    watchdog = 9000;
+    start_port();
+    set_credit_limit(100);
+    ring_write(4, REPLAY_TIMEOUT, 32'd777);
+    start_traffic(16, 4, 4);
+    run(300);
+
+    // ring reset while an access is on the ring
+    fork
+      ring_transfer(1'b0, 4, ID, 32'd0, -1, 2, value, head, answered);
+      begin
+        repeat (9) @(posedge ring_clk);
+        u_ring.assert_reset();
+      end
+      measure(400, tx_rate, rx_rate);
+    join
+    if (answered)
+      fail("the access cut by the ring reset was answered");
+
+    // the first access the master may make: its first byte at the fourth ring_clk edge
+    repeat (5) @(posedge ring_clk);
+    ring_transfer(1'b0, TOP_NODE, CREDIT_LIMIT, 32'd0, 3, RING_WAIT, value, head, answered);
+    if (!answered)
+      fail("no response to a ring read at the fourth ring_clk edge after the ring reset");
+    check_response(1'b0, TOP_NODE, CREDIT_LIMIT, head, value);
+    if (head[10] || value != 32'd100)
+      fail($sformatf("CREDIT_LIMIT reads %0d (error %b) after the ring reset, expected 100", value, head[10]));
+    ring_expect(4, REPLAY_TIMEOUT, 32'd777);
+    $display("rate across the ring reset: transmit %0.3f, receive %0.3f flits per cycle", tx_rate, rx_rate);
+    if (tx_rate < 3.9 || rx_rate < 3.9)
+      fail($sformatf("core traffic slowed during the ring reset: transmit %0.3f, receive %0.3f", tx_rate, rx_rate));
+
+    // a write in the first ring cycle after a ring reset is ignored
+    u_ring.assert_reset();
+    repeat (5) @(posedge ring_clk);
+    ring_transfer(1'b1, TOP_NODE, CREDIT_LIMIT, 32'd5, 0, 60, value, head, answered);
+    if (answered)
+      fail($sformatf("a write in the first ring cycle after the ring reset was answered with %h", head));
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd100);
+    run(300);
+    drain(3000);
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [23:0] head;
+    bit answered;
+    int errors_start;
+    int errors_answered;
+    int errors_end;
+    watchdog = 55000;
+    start_port();
+    run(200);
+
+    // reset values
+    ring_expect(TOP_NODE, ID, 32'h544c_5001);
+    ring_expect(TOP_NODE, LINK_ENABLE, 32'hf);
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd64);
+    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
+    ring_expect(TOP_NODE, SEQUENCE, {init_head, 16'd0});
+    for (int node = 1; node <= 4; node++) begin
+      ring_expect(node, ID, 32'h544c_4c01);
+      ring_expect(node, REPLAY_TIMEOUT, 32'd256);
+      ring_expect(node, LINK_STATUS, 32'h5);
+      for (int address = CRC_ERRORS; address <= ECC_INJECT; address++)
+        ring_expect(node, address, 32'd0);
+    end
+
+    // writes, with bits beyond each field
+    ring_write(TOP_NODE, LINK_ENABLE, 32'hffff_fff5);
+    ring_expect(TOP_NODE, LINK_ENABLE, 32'h5);
+    ring_write(TOP_NODE, CREDIT_LIMIT, 32'hffff_ff00);
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'h1);
+    ring_write(TOP_NODE, CREDIT_LIMIT, 32'ha5a5_5aaa);
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'h2a);
+    for (int node = 1; node <= 4; node++) begin
+      pattern = 32'hffff_0000 | 32'(node << 12) | 32'h0a5;
+      ring_write(node, REPLAY_TIMEOUT, pattern);
+      ring_expect(node, REPLAY_TIMEOUT, pattern & 32'hfff);
+      for (int address = CRC_ERRORS; address <= ECC_UNCORRECTABLE; address++) begin
+        pattern = 32'h5a5a_0000 | 32'(node << 12) | 32'(address << 8) | 32'h0c3;
+        ring_write(node, address, pattern);
+        ring_expect(node, address, pattern & 32'hffff);
+      end
+      ring_write(node, ECC_INJECT, 32'hffff_fffc | 32'(node));
+      ring_expect(node, ECC_INJECT, 32'(node & 3));
+    end
+    ring_write(1, REPLAY_TIMEOUT, 32'hffff_f000);
+    ring_expect(1, REPLAY_TIMEOUT, 32'd1);
+
+    // read-only registers ignore writes
+    ring_write(TOP_NODE, ID, 32'h0);
+    ring_write(TOP_NODE, STATUS, 32'h0);
+    ring_write(TOP_NODE, SEQUENCE, 32'hffff_ffff);
+    ring_expect(TOP_NODE, ID, 32'h544c_5001);
+    for (int node = 1; node <= 4; node++) begin
+      ring_write(node, ID, 32'h0);
+      ring_write(node, LINK_STATUS, 32'hffff_ffff);
+      ring_expect(node, ID, 32'h544c_4c01);
+    end
+
+    // back to working values
+    ring_write(TOP_NODE, LINK_ENABLE, 32'hf);
+    ring_write(TOP_NODE, CREDIT_LIMIT, 32'd64);
+    for (int node = 1; node <= 4; node++)
+      ring_write(node, ECC_INJECT, 32'd0);
+    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
+    ring_expect(TOP_NODE, SEQUENCE, {init_head, 16'd0});
+
+    // unmapped registers, and a request beyond the port's last node
+    ring_expect_error(1'b0, TOP_NODE, 5);
+    ring_expect_error(1'b1, TOP_NODE, 255);
+    for (int node = 1; node <= 4; node++)
+      ring_expect_error(node[0], node, node == 4 ? 255 : 8);
+    ring_expect(TOP_NODE, LINK_ENABLE, 32'hf);
+    ring_transfer(1'b1, 7, 1, 32'h1234_5678, -1, RING_WAIT, value, head, answered);
+    if (!answered || head != 24'h02_01_01 || value != 32'h1234_5678)
+      fail($sformatf("request to hop 7 came back as %h %h, expected the request with hop 2", head, value));
+
+    // sequence numbers after some traffic
+    u_source.start(11, 5, 3, 0, 0, 1'b0);
+    u_switch.send(3, 50, 4'b1111);
+    run(300);
+    drain(1000);
+    ring_expect(TOP_NODE, SEQUENCE, {init_head + 16'd50, 16'(u_score.tx_next)});
+
+    // a write racing the crc error count of link 1: the write wins
+    u_switch.send(4, -1, 4'b1111);
+    peer_errors(1, 1000, 0, 0);
+    run(100);
+    errors_start = peer_counts[1][SENT_CORRUPT];
+    ring_write(2, CRC_ERRORS, 32'h1000);
+    errors_answered = peer_counts[1][SENT_CORRUPT];
+    run(50);
+    peer_errors(1, 0, 0, 0);
+    run(2);
+    errors_end = peer_counts[1][SENT_CORRUPT];
+    drain(3000);
+    ring_read(2, CRC_ERRORS, value);
+    if (int'(value) < 32'h1000 + errors_end - errors_answered || int'(value) > 32'h1000 + errors_end - errors_start)
+      fail($sformatf("CRC_ERRORS reads %h after a write of 1000 racing %0d errors, expected %h to %h", value,
+                     errors_end - errors_start, 32'h1000 + errors_end - errors_answered, 32'h1000 + errors_end - errors_start));
+
+    // the count saturates
+    ring_write(2, CRC_ERRORS, 32'hfff0);
+    u_switch.send(4, -1, 4'b1111);
+    peer_errors(1, 1000, 0, 0);
+    run(150);
+    peer_errors(1, 0, 0, 0);
+    drain(3000);
+    if (peer_counts[1][SENT_CORRUPT] - errors_end < 16)
+      fail("too few errors to saturate CRC_ERRORS");
+    ring_expect(2, CRC_ERRORS, 32'hffff);
+  endtask
+
+  task automatic test_single_dest();
+    real tx_rate;
+    real rx_rate;
+    watchdog = 6000;
+    start_port();
+    u_source.start(-1, 9, 1, 0, 4, 1'b0);
+    run(300);
+    measure(1500, tx_rate, rx_rate);
+    drain(2000);
+    $display("FIGURE single_dest_flits_per_cycle %0.3f", tx_rate);
+    if (tx_rate == 0.0)
+      fail("a single destination made no progress");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload":        test_workload();
+      "crc_errors":      test_crc_errors();
+      "rx_backpressure": test_rx_backpressure();
+      "credits":         test_credits();
+      "link_disable":    test_link_disable();
+      "ecc":             test_ecc();
+      "core_reset":      test_core_reset();
+      "ring_reset":      test_ring_reset();
+      "ring":            test_ring();
+      "single_dest":     test_single_dest();
+      default:           fail($sformatf("no test %s", test_name));
+    endcase
+    $display("test %s done at cycle %0d", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
