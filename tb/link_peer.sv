@@ -62,6 +62,7 @@ module link_peer (
   int          receive_error_permille = 0;
   int          kind3_permille = 0;
   int          replay_timeout = 200;
+  int          credit_percent = 100;
   int          corrupt_update_dest = 0;
 
   // one-shot requests, served by the link process
@@ -159,6 +160,11 @@ module link_peer (
 
   task automatic set_update_delay(input int delay);
     update_delay = delay;
+  endtask
+
+  // share of cycles in which an owed link credit is returned
+  task automatic set_credit_return(input int percent);
+    credit_percent = percent;
   endtask
 
   task automatic set_replay_timeout(input int cycles);
@@ -296,11 +302,13 @@ module link_peer (
       end
       return;
     end
-    if (!initialized) begin
-      if (!got_port_init)
-        return;
-      initialized = 1'b1;
-    end
+    if (!got_port_init)
+      fail("data or control flit from the port before its INIT");
+    if (!lnk_tx_ack[10])
+      fail("data or control flit from the port without a valid acknowledgment");
+    if (lnk_tx_kind == 2'd1 && (lnk_tx_data != '0 || lnk_tx_lseq != 9'd0 || lnk_tx_tag != 22'd0))
+      fail("control flit from the port with data, lseq or tag not 0");
+    initialized = 1'b1;
 
     // acknowledgement of the flits sent here
     if (lnk_tx_ack[10]) begin
@@ -514,7 +522,7 @@ module link_peer (
         timer = 0;
       end
 
-      if (grants_owed > 0) begin
+      if (grants_owed > 0 && (credit_percent == 100 || (random32() % 100) < 32'(credit_percent))) begin
         lnk_tx_credit <= 1'b1;
         grants_owed--;
         granted++;

@@ -52,6 +52,13 @@ module scoreboard (
 
   // receive direction
   int           rx_expected = 0;
+  bit           rx_held = 1'b0;
+  logic [511:0] rx_held_data;
+  logic [3:0]   rx_held_keep;
+
+  // totals that the port must ignore or choose between
+  int           stale_updates = 0;
+  int           crowded_updates = 0;
 
   // counts for the run
   int           tx_flits = 0;
@@ -159,6 +166,11 @@ module scoreboard (
 
     // credit totals, applied as soon as they leave the peer
     for (int link = 0; link < 4; link++)
+      for (int other = 0; other < link; other++)
+        if (update_valid[link] && update_valid[other] && update_dest[6*link +: 6] == update_dest[6*other +: 6] &&
+            update_total[8*link +: 8] != update_total[8*other +: 8])
+          crowded_updates++;
+    for (int link = 0; link < 4; link++)
       if (update_valid[link]) begin
         dest = int'(update_dest[6*link +: 6]);
         if (!zero_point[dest]) begin
@@ -169,6 +181,8 @@ module scoreboard (
           if (delta != 8'd0 && delta < 8'd128) begin
             held[dest] = update_total[8*link +: 8];
             outstanding[dest] = outstanding[dest] > int'(delta) ? outstanding[dest] - int'(delta) : 0;
+          end else if (delta != 8'd0) begin
+            stale_updates++;
           end
         end
       end
@@ -189,6 +203,13 @@ module scoreboard (
             fail($sformatf("destination %0d has %0d flits outstanding, limit %0d", dest, outstanding[dest], credit_limit));
         end
       end
+
+    // fabric receive: a beat is held until it transfers
+    if (rx_held && !port_reset && (!fab_rx_valid || fab_rx_data != rx_held_data || fab_rx_keep != rx_held_keep))
+      fail("fab_rx dropped or changed a beat before it transferred");
+    rx_held = fab_rx_valid && !fab_rx_ready && !port_reset;
+    rx_held_data = fab_rx_data;
+    rx_held_keep = fab_rx_keep;
 
     // fabric receive, in sequence order
     if (fab_rx_valid && fab_rx_ready && !port_reset) begin

@@ -534,6 +534,15 @@ module tl_port_tb;
     endcase
   endtask
 
+  task automatic peer_credit_return(input int link, input int percent);
+    case (link)
+      0: u_peer0.set_credit_return(percent);
+      1: u_peer1.set_credit_return(percent);
+      2: u_peer2.set_credit_return(percent);
+      default: u_peer3.set_credit_return(percent);
+    endcase
+  endtask
+
   task automatic peer_corrupt_updates(input int link, input int dest, input int count);
     case (link)
       0: u_peer0.corrupt_updates(dest, count);
@@ -708,6 +717,7 @@ module tl_port_tb;
     int  rx_start;
     logic [31:0] value;
     watchdog = 9000;
+    u_switch.set_sequence_base(16'hf000);
     start_port();
 
     // first flit on an idle port, each way
@@ -867,7 +877,28 @@ module tl_port_tb;
     int lost;
     int resumed;
     watchdog = 12000;
+
+    // the first total of destination 3 after initialization is lost on every link
+    for (int link = 0; link < 4; link++)
+      peer_corrupt_updates(link, 3, 1);
     start_port();
+    seen_start = u_score.seen_count[3];
+    u_source.start(4, 3, 1, 0, 4, 1'b0);
+    for (int waited = 0; u_score.seen_count[3] == seen_start; waited++) begin
+      if (waited > 600)
+        fail("destination 3 never started after its first total was lost");
+      @(posedge clk);
+    end
+    lost = -1;
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][LOST_UPDATE_CYCLE] > lost)
+        lost = peer_counts[link][LOST_UPDATE_CYCLE];
+    if (lost < 0)
+      fail("no total of destination 3 was lost at initialization");
+    $display("destination 3 started %0d cycles after its first total was lost", u_score.last_seen_cycle[3] - lost);
+    if (u_score.last_seen_cycle[3] - lost > 256)
+      fail($sformatf("destination 3 started %0d cycles after its first total was lost", u_score.last_seen_cycle[3] - lost));
+    drain(1000);
 
     // totals out of order across the links
     for (int link = 0; link < 4; link++)
@@ -916,6 +947,19 @@ module tl_port_tb;
       fail($sformatf("destination 3 resumed %0d cycles after a lost total", resumed - lost));
     drain(2000);
 
+    // link credits returned slowly, then withheld
+    u_source.start(-1, 16, 8, 0, 0, 1'b0);
+    u_switch.send(2, -1, 4'b1111);
+    for (int link = 0; link < 4; link++)
+      peer_credit_return(link, 20 + 20 * link);
+    run(300);
+    for (int link = 0; link < 4; link++)
+      peer_credit_return(link, 0);
+    run(100);
+    for (int link = 0; link < 4; link++)
+      peer_credit_return(link, 100);
+    drain(2000);
+
     // lost and late totals under load
     set_credit_limit(64);
     for (int link = 0; link < 4; link++) begin
@@ -928,7 +972,10 @@ module tl_port_tb;
     for (int link = 0; link < 4; link++)
       peer_errors(link, 0, 0, 0);
     drain(3000);
-    $display("peak outstanding flits of one destination %0d", u_score.peak_outstanding);
+    $display("peak outstanding flits of one destination %0d, %0d stale totals, %0d cycles with two totals of one destination",
+             u_score.peak_outstanding, u_score.stale_updates, u_score.crowded_updates);
+    if (u_score.stale_updates == 0 || u_score.crowded_updates == 0)
+      fail("the run delivered no stale total or no two totals of one destination in one cycle");
   endtask
 
   task automatic test_link_disable();
