@@ -1,1 +1,21 @@
-# filled in by its area
+include flow/platform.mk
+
+RTL_FILES := $(wildcard rtl/*.sv)
+SYNTH_PERIOD_PS := 909
+
+BLACKBOXES_tl_link :=
+BLACKBOXES_tl_port := tl_link
+
+.PHONY: synth synth-tl_link synth-tl_port
+synth: synth-tl_link synth-tl_port
+synth-tl_link: $(BUILD)/tl_link/synth.v
+synth-tl_port: $(BUILD)/tl_port/synth.v
+
+$(BUILD)/tl_link/synth.v $(BUILD)/tl_port/synth.v: $(BUILD)/%/synth.v: $(RTL_FILES) flow/synth.tcl flow/platform.mk
+	@mkdir -p $(@D)
+	@echo "synthesizing $* into $@"
+	@DESIGN=$* OUT_DIR=$(@D) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	  LIBS="$(LIBS_SS)" MACRO_LIBS="$(call macro_libs,tl_link) $(call macro_libs,tl_port)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  PERIOD_PS=$(SYNTH_PERIOD_PS) TMPDIR=/tmp \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@cat $(@D)/synth_report.txt
