@@ -3,7 +3,7 @@ module reorder (
   input  logic         rst_n,
   input  logic [3:0]   link_up,
   input  logic [63:0]  link_head,
-  input  logic [3:0]   flit_valid,
+  input  logic [15:0]  flit_request,
   input  logic [511:0] flit_data,
   input  logic [63:0]  flit_seq,
   output logic [3:0]   flit_taken,
@@ -12,10 +12,10 @@ module reorder (
   output logic [3:0]   release_keep,
   output logic [1:0]   release_offset,
   output logic [511:0] bank_data,
-  output logic [15:0]  head
+  output logic [15:0]  head,
+  output logic         head_valid
 );
 
-  logic         head_valid;
   logic [3:0]   write_enable;
   logic [27:0]  write_row;
   logic [511:0] write_data;
@@ -25,9 +25,7 @@ module reorder (
   reorder_crossbar u_crossbar (
     .clk          (clk),
     .rst_n        (rst_n),
-    .head         (head),
-    .head_valid   (head_valid),
-    .flit_valid   (flit_valid),
+    .flit_request (flit_request),
     .flit_data    (flit_data),
     .flit_seq     (flit_seq),
     .flit_taken   (flit_taken),
@@ -56,13 +54,13 @@ module reorder (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar h = 0; h < 2; h++) begin : g_half
       sram_reorder u_sram (
-        .clk           (clk),
-        .read_enable   (read_enable[b]),
-        .read_row      (read_row[7*b +: 7]),
-        .read_data     (bank_data[128*b+64*h +: 64]),
-        .write_enable  (write_enable[b]),
-        .write_row     (write_row[7*b +: 7]),
-        .write_data    (write_data[128*b+64*h +: 64])
+        .clk          (clk),
+        .read_enable  (read_enable[b]),
+        .read_row     (read_row[7*b +: 7]),
+        .read_data    (bank_data[128*b+64*h +: 64]),
+        .write_enable (write_enable[b]),
+        .write_row    (write_row[7*b +: 7]),
+        .write_data   (write_data[128*b+64*h +: 64])
       );
     end
   end

@@ -14,56 +14,60 @@ module reorder_bitmap (
   output logic [1:0]  release_offset
 );
 
-  // Entries head to head+3 lie in four different banks, on the head's row or the next one.
-  // A one-hot copy of the head's row picks them out of the bitmap with a shallow and-or tree.
+  // Entries head to head+3 lie in four different banks, on the head's row or the next
+  // one. A one-hot copy of the row and of head[1:0] keeps the lookup to and-or trees
+  // that start at flops.
   logic [127:0] arrived [4];
   logic [127:0] row_onehot;
   logic [127:0] next_row_onehot;
+  logic [3:0]   offset_onehot;
+  logic [13:0]  head_upper;
+  logic [13:0]  next_head_upper;
   logic [6:0]   row;
   logic [6:0]   next_row;
-  logic [1:0]   offset;
 
+  assign head_upper = head[15:2];
+  assign next_head_upper = head_upper + 14'd1;
   assign row = head[8:2];
-  assign next_row = row + 7'd1;
-  assign offset = head[1:0];
+  assign next_row = next_head_upper[6:0];
   assign next_row_onehot = {row_onehot[126:0], row_onehot[127]};
 
-  // candidate of each bank
-  logic [3:0]   bank_wraps;
-  logic [127:0] candidate_onehot [4];
-  logic [3:0]   bank_present;
+  // candidate of each bank, on the next row for banks below the offset
+  logic [3:0] bank_wraps;
+  logic [3:0] present_here;
+  logic [3:0] present_next;
+  logic [3:0] bank_present;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_wraps[b] = 2'(b) < offset;
-      candidate_onehot[b] = bank_wraps[b] ? next_row_onehot : row_onehot;
-      bank_present[b] = |(arrived[b] & candidate_onehot[b]);
+      bank_wraps[b] = |(offset_onehot >> (b + 1));
+      present_here[b] = |(arrived[b] & row_onehot);
+      present_next[b] = |(arrived[b] & next_row_onehot);
+      bank_present[b] = bank_wraps[b] ? present_next[b] : present_here[b];
     end
   end
 
-  // release in sequence order, lane 0 at the head
-  logic [3:0] lane_present;
+  // release of consecutive entries from the head, for each possible offset
+  logic [3:0] streak [4];
   logic [3:0] bank_release;
 
   always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      streak[o][0] = egress_room & offset_onehot[o] & bank_present[o];
+      streak[o][1] = streak[o][0] & bank_present[(o + 1) % 4];
+      streak[o][2] = streak[o][1] & bank_present[(o + 2) % 4];
+      streak[o][3] = streak[o][2] & bank_present[(o + 3) % 4];
+    end
     for (int k = 0; k < 4; k++) begin
-      lane_present[k] = bank_present[2'(offset + 2'(k))];
+      release_keep[k] = streak[0][k] | streak[1][k] | streak[2][k] | streak[3][k];
     end
-  end
-
-  assign release_keep[0] = egress_room & lane_present[0];
-  assign release_keep[1] = release_keep[0] & lane_present[1];
-  assign release_keep[2] = release_keep[1] & lane_present[2];
-  assign release_keep[3] = release_keep[2] & lane_present[3];
-
-  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_release[b] = release_keep[2'(2'(b) - offset)];
+      bank_release[b] = streak[0][b] | streak[1][(b + 3) % 4] | streak[2][(b + 2) % 4] | streak[3][(b + 1) % 4];
     end
   end
 
-  assign release_offset = offset;
   assign read_enable = bank_release;
+  assign release_offset = head[1:0];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -71,32 +75,44 @@ module reorder_bitmap (
     end
   end
 
-  // head advance
+  // head advance: the offset moves by the count, the row by one at most
+  logic [1:0]  count;
+  logic [1:0]  next_offset;
   logic [15:0] next_head;
 
   always_comb begin
-    if (release_keep[3]) begin
-      next_head = head + 16'd4;
-    end else if (release_keep[2]) begin
-      next_head = head + 16'd3;
-    end else if (release_keep[1]) begin
-      next_head = head + 16'd2;
-    end else if (release_keep[0]) begin
-      next_head = head + 16'd1;
-    end else begin
-      next_head = head;
-    end
+    count = 2'(release_keep[0]) + 2'(release_keep[1]) + 2'(release_keep[2]) + 2'(release_keep[3]);
   end
 
-  // head from the first link up, the lowest index on a tie
-  logic [15:0] first_head;
+  assign next_offset = head[1:0] + count;
+  assign next_head = {bank_release[3] ? next_head_upper : head_upper, next_offset};
+
+  // Head from the first link up, the lowest index on a tie. link_up is taken through a
+  // flop of its own because its register stands beside the partitions.
+  logic [3:0]   link_up_seen;
+  logic [15:0]  first_head;
+  logic [127:0] first_row_onehot;
 
   always_comb begin
     first_head = 16'd0;
     for (int i = 3; i >= 0; i--) begin
-      if (link_up[i]) begin
+      if (link_up_seen[i]) begin
         first_head = link_head[16*i +: 16];
       end
+    end
+  end
+
+  row_decoder u_first_row (
+    .enable (1'b1),
+    .row    (first_head[8:2]),
+    .onehot (first_row_onehot)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_seen <= 4'd0;
+    end else begin
+      link_up_seen <= link_up;
     end
   end
 
@@ -105,15 +121,18 @@ module reorder_bitmap (
     if (!rst_n) begin
       head <= 16'd0;
       head_valid <= 1'b0;
+      offset_onehot <= 4'd0;
       row_onehot <= 128'd0;
     end else if (!head_valid) begin
-      if (|link_up) begin
+      if (|link_up_seen) begin
         head <= first_head;
         head_valid <= 1'b1;
-        row_onehot <= 128'd1 << first_head[8:2];
+        offset_onehot <= 4'd1 << first_head[1:0];
+        row_onehot <= first_row_onehot;
       end
     end else begin
       head <= next_head;
+      offset_onehot <= 4'd1 << next_offset;
       if (bank_release[3]) begin
         row_onehot <= next_row_onehot;
       end
@@ -121,13 +140,27 @@ module reorder_bitmap (
   end
 
   // arrival bitmap, set on the write edge and cleared on release
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic         release_here;
+    logic         release_next;
+    logic [127:0] written;
+    logic [127:0] released;
+
+    assign release_here = bank_release[b] & ~bank_wraps[b];
+    assign release_next = bank_release[b] & bank_wraps[b];
+    assign released = ({128{release_here}} & row_onehot) | ({128{release_next}} & next_row_onehot);
+
+    row_decoder u_written_row (
+      .enable (write_enable[b]),
+      .row    (write_row[7*b +: 7]),
+      .onehot (written)
+    );
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         arrived[b] <= 128'd0;
       end else begin
-        arrived[b] <= (arrived[b] & ~({128{bank_release[b]}} & candidate_onehot[b]))
-                    | ({128{write_enable[b]}} & (128'd1 << write_row[7*b +: 7]));
+        arrived[b] <= (arrived[b] & ~released) | written;
       end
     end
   end

@@ -1,9 +1,7 @@
 module reorder_crossbar (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [15:0]  head,
-  input  logic         head_valid,
-  input  logic [3:0]   flit_valid,
+  input  logic [15:0]  flit_request,
   input  logic [511:0] flit_data,
   input  logic [63:0]  flit_seq,
   output logic [3:0]   flit_taken,
@@ -11,15 +9,6 @@ module reorder_crossbar (
   output logic [27:0]  write_row,
   output logic [511:0] write_data
 );
-
-  // window admission
-  logic [3:0] admitted;
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      admitted[l] = flit_valid[l] & head_valid & (16'(flit_seq[16*l +: 16] - head) < 16'd512);
-    end
-  end
 
   // one write per bank, round robin among links
   logic [3:0] request [4];
@@ -29,7 +18,7 @@ module reorder_crossbar (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int l = 0; l < 4; l++) begin
-        request[b][l] = admitted[l] & (flit_seq[16*l +: 2] == 2'(b));
+        request[b][l] = flit_request[4*l + b];
       end
     end
   end
@@ -39,7 +28,7 @@ module reorder_crossbar (
       grant[b] = 4'd0;
       for (int k = 3; k >= 0; k--) begin
         logic [1:0] link;
-        link = first_link[b] + 2'(k);
+        link = first_link[b] + k[1:0];
         if (request[b][link]) begin
           grant[b] = 4'd1 << link;
         end
@@ -54,7 +43,7 @@ module reorder_crossbar (
       end else begin
         for (int l = 0; l < 4; l++) begin
           if (grant[b][l]) begin
-            first_link[b] <= 2'(l + 1);
+            first_link[b] <= l[1:0] + 2'd1;
           end
         end
       end

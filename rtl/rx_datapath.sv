@@ -15,7 +15,9 @@ module rx_datapath (
   output logic [15:0]  reorder_head
 );
 
-  logic [3:0]   flit_valid;
+  logic [15:0]  head;
+  logic         head_valid;
+  logic [15:0]  flit_request;
   logic [511:0] flit_data;
   logic [63:0]  flit_seq;
   logic [3:0]   flit_taken;
@@ -27,17 +29,19 @@ module rx_datapath (
 
   for (genvar i = 0; i < 4; i++) begin : g_link
     rx_buffer u_buffer (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (link_rx_valid[i]),
-      .in_data   (link_rx_data[128*i +: 128]),
-      .in_seq    (link_rx_seq[16*i +: 16]),
-      .credit    (link_rx_credit[i]),
-      .out_valid (flit_valid[i]),
-      .out_data  (flit_data[128*i +: 128]),
-      .out_seq   (flit_seq[16*i +: 16]),
-      .out_taken (flit_taken[i])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .in_valid    (link_rx_valid[i]),
+      .in_data     (link_rx_data[128*i +: 128]),
+      .in_seq      (link_rx_seq[16*i +: 16]),
+      .credit      (link_rx_credit[i]),
+      .head        (head),
+      .head_valid  (head_valid),
+      .out_request (flit_request[4*i +: 4]),
+      .out_data    (flit_data[128*i +: 128]),
+      .out_seq     (flit_seq[16*i +: 16]),
+      .out_taken   (flit_taken[i])
     );
   end
 
@@ -46,7 +50,7 @@ module rx_datapath (
     .rst_n          (rst_n),
     .link_up        (link_up),
     .link_head      (link_head),
-    .flit_valid     (flit_valid),
+    .flit_request   (flit_request),
     .flit_data      (flit_data),
     .flit_seq       (flit_seq),
     .flit_taken     (flit_taken),
@@ -55,7 +59,8 @@ module rx_datapath (
     .release_keep   (release_keep),
     .release_offset (release_offset),
     .bank_data      (bank_data),
-    .head           (reorder_head)
+    .head           (head),
+    .head_valid     (head_valid)
   );
 
   rx_egress u_egress (
@@ -72,5 +77,7 @@ module rx_datapath (
     .fab_rx_keep    (fab_rx_keep),
     .fab_rx_ready   (fab_rx_ready)
   );
+
+  assign reorder_head = head;
 
 endmodule

@@ -17,14 +17,17 @@ module rx_egress (
   // there. They are the first skid entry and the skid register is the second.
   logic       read_valid;
   logic [3:0] read_keep;
-  logic [1:0] read_offset;
+  logic [3:0] read_first_bank;
 
-  // rotation to lanes, lane 0 oldest
+  // rotation to lanes, lane 0 oldest, with a one-hot select from flops
   logic [511:0] beat_data;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      beat_data[128*k +: 128] = bank_data[128*(2'(read_offset + 2'(k))) +: 128];
+      beat_data[128*k +: 128] = 128'd0;
+      for (int b = 0; b < 4; b++) begin
+        beat_data[128*k +: 128] |= {128{read_first_bank[(b + 4 - k) % 4]}} & bank_data[128*b +: 128];
+      end
     end
   end
 
@@ -88,7 +91,7 @@ module rx_egress (
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_keep <= 4'd0;
-      read_offset <= 2'd0;
+      read_first_bank <= 4'd1;
       skid_valid <= 1'b0;
       skid_keep <= 4'd0;
       fab_rx_valid <= 1'b0;
@@ -97,7 +100,7 @@ module rx_egress (
       read_valid <= release_valid | (read_valid & ~read_taken);
       if (release_valid) begin
         read_keep <= release_keep;
-        read_offset <= release_offset;
+        read_first_bank <= 4'd1 << release_offset;
       end
       skid_valid <= output_kept ? skid_valid | read_valid : skid_valid & read_valid;
       if (skid_load) begin
@@ -110,6 +113,11 @@ module rx_egress (
     end
   end
 
-  no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && read_valid && !read_taken));
+  // a beat still waiting in the read registers is never overwritten
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      no_overwrite: assert (!(release_valid && read_valid && !read_taken));
+    end
+  end
 
 endmodule
