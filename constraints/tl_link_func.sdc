@@ -15,9 +15,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # port environment
-# the clock ports get no driver, because a block's timing view would count
-# the driver into every arc
+# the session that writes the block's timing views sets timing_view, because
+# write_timing_model counts a clock port's driver into every arc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 10 [all_outputs]
 set_load 4 [get_ports lnk_* -filter "direction == output"]
 

@@ -15,7 +15,6 @@ set_case_analysis 1 [get_ports scan_mode]
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 4 [get_ports lnk* -filter "direction == output"]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
