@@ -75,7 +75,8 @@ module reorder_bitmap (
     end
   end
 
-  // head advance: the offset moves by the count, the row by one at most
+  // Head advance: the offset moves by the count, the row by one at most. A count of four
+  // wraps to zero, which leaves the offset in place while the row moves on.
   logic [1:0]  count;
   logic [1:0]  next_offset;
   logic [15:0] next_head;
