@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
 proc scan_units {block insts} {
   set paired {}
   foreach inst $insts {
-    if {[regexp {^(.*\.)stage1(\[\d+\])?$} [$inst getName] -> prefix bit]} {
+    if {[regexp {^(.*\.)stage1((?:\\?\[)\d+(?:\\?\]))?$} [$inst getName] -> prefix bit]} {
       set second [$block findInst "${prefix}stage2$bit"]
       if {$second ne "NULL"} {
         dict set paired [$second getName] $inst
