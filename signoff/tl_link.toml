@@ -1,0 +1,30 @@
+include = "signoff/tl_link.limits.toml"
+design = "designs/tl_link.json"
+patience = 3
+
+[files]
+synth = "build/tl_link/synth.v"
+odb = "build/tl_link/final.odb"
+gds = "build/tl_link/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl_link_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl_link_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after placement; the RTL declares the ports and ties the outputs low"
