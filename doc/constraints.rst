@@ -6,9 +6,9 @@ Each level has one SDC for each mode, ``constraints/tl_link_func.sdc``,
 ``tl_link_shift.sdc``, ``tl_port_func.sdc`` and ``tl_port_shift.sdc``. They are
 written in ps and fF, the units of the ASAP7 Liberty, and are arranged by clock
 and then by interface. The same files serve synthesis checks, the flow and
-sign-off. The flow sets ``clock_tree_built`` and reads the SDC again after the
-clock tree, so that every port budget counts from the mean clock arrival at the
-registers (``at_mean_arrival`` of the sign-off SDC library).
+sign-off. They must be read again after clock tree synthesis, with
+``clock_tree_built`` set, so that every port budget counts from the mean clock
+arrival at the registers (``at_mean_arrival`` of the sign-off SDC library).
 
 Clocks and modes
 ================
@@ -205,6 +205,12 @@ A chain of odd length ends in an ``INVx2`` and one of even length in a
 ``BUFx2``, so that ``scan_out`` repeats ``scan_in`` delayed by the chain
 length. Counting from ``scan_in``, a register at an odd position holds the
 complement of the bit shifted in.
+
+OpenSTA checks SI against the clock whatever the value of SE, so the chains
+are timed in ``func`` too and their hold is repaired with the functional
+paths. In ``shift`` OpenSTA passes no clock edge through an ``ICGx1`` whose SE
+is held at 1, so it leaves the registers behind clock gates untimed in that
+mode and lists them as unconstrained. Sign-off times them.
 
 Synthesis
 =========
