@@ -32,9 +32,9 @@ synth -top $design -flatten -noabc
 chformal -remove
 delete t:\$print
 
-# keep register names for equivalence
+# keep register names for equivalence; Tcl's own rename shadows the pass
 splitnets
-yosys rename -wire -move-to-cell t:\$_*DFF*
+yosys rename -wire -move-to-cell -suffix _reg t:\$_*DFF*
 
 # flops to DFFHQN, so that each has an SDFH twin for scan
 set dont_use {}
