@@ -78,7 +78,6 @@ set core_chains [lrange $chains 0 end-1]
 
 # scan flops by clock domain; a synchronizer's first stage travels with its
 # second stage, so that no chain ends on it and it feeds only its own stage
-set scan_en [[$block findBTerm scan_en] getNet]
 set flops [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -180,6 +179,7 @@ dict set orders $ring_chain [scan_order [scan_units $block [dict get $flops ring
 # length ends in an inverter to give scan_out the value shifted in.
 set inverter [$db findMaster INVx2_ASAP7_75t_L]
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set scan_en [[$block findBTerm scan_en] getNet]
 foreach index $chains {
   set order [dict get $orders $index]
   if {[llength $order] == 0} {
@@ -187,8 +187,9 @@ foreach index $chains {
   }
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $order {
-    [$inst findITerm SE] disconnect
-    [$inst findITerm SE] connect $scan_en
+    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+      [$inst findITerm SE] connect $scan_en
+    }
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
