@@ -102,8 +102,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tl_port_func.sdc",
-      "constraints/tl_port_shift.sdc"
+      "constraints/tl_port_func.sdc"
     ]
   },
   "goal": {

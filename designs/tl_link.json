@@ -99,8 +99,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/tl_link_func.sdc",
-      "constraints/tl_link_shift.sdc"
+      "constraints/tl_link_func.sdc"
     ]
   },
   "goal": {
