@@ -92,6 +92,7 @@ module link_peer (
   bit          initialized = 1'b0;
   bit          got_port_init = 1'b0;
   bit          init_ack_sent = 1'b0;
+  int          inits_sent = 0;
   int          init_wait = 0;
   int          reset_age = 0;
   int          port_credits = 0;
@@ -224,7 +225,9 @@ module link_peer (
     initialized = 1'b0;
     got_port_init = 1'b0;
     init_ack_sent = 1'b0;
-    init_wait = 0;
+    inits_sent = 0;
+    // the peers of links 2 and 3 answer the port's INIT late, after their own credits
+    init_wait = index >= 2 ? 12 * index : 0;
     reset_age = 0;
     port_credits = 0;
     grants_owed = 0;
@@ -292,6 +295,8 @@ module link_peer (
       if (lnk_tx_lseq != 9'd0 || lnk_tx_tag != {port_next_seq, 6'd0} || lnk_tx_data != '0)
         fail($sformatf("INIT from the port carries lseq %0d tag %h data %h, expected lseq 0 tag %h",
                        lnk_tx_lseq, lnk_tx_tag, lnk_tx_data, {port_next_seq, 6'd0}));
+      if (lnk_tx_ack[10] && inits_sent == 0)
+        fail("INIT from the port acknowledges an INIT that was never sent");
       if (initialized) begin
         ack_due = 1'b1;
       end else begin
@@ -382,7 +387,7 @@ module link_peer (
     dirty = initialized ? dirty_dest() : -1;
 
     if (!initialized) begin
-      if (init_wait == 0 || (got_port_init && !init_ack_sent)) begin
+      if (init_wait == 0 || (got_port_init && !init_ack_sent && inits_sent != 0)) begin
         send = 1'b1;
         kind = 2'd2;
         lseq = next_lseq;
@@ -390,6 +395,7 @@ module link_peer (
         ack = {got_port_init, 1'b0, 9'd0};
         init_wait = INIT_INTERVAL;
         init_ack_sent = got_port_init;
+        inits_sent++;
       end
     end else begin
       if (replaying) begin

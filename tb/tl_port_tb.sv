@@ -744,7 +744,8 @@ module tl_port_tb;
     for (int link = 0; link < 4; link++)
       taken_start[link] = peer_counts[link][DATA_TAKEN];
     rx_start = u_score.rx_flits;
-    start_traffic(16, 4, 4);
+    u_source.start(-1, 56, 16, 0, 4, 1'b0);
+    u_switch.send(4, -1, 4'b1111);
     run(300);
     measure(WORKLOAD_WINDOW, tx_rate, rx_rate);
     drain(3000);
@@ -781,7 +782,8 @@ module tl_port_tb;
     // random crc errors and kind 3 flits both ways
     for (int link = 0; link < 4; link++)
       peer_errors(link, 8, 8, 1);
-    start_traffic(16, 0, 4);
+    u_source.start(-1, 24, 16, 0, 0, 1'b1);
+    u_switch.send(4, -1, 4'b1111);
     run(1500);
     drain(4000);
     for (int link = 0; link < 4; link++)
@@ -849,7 +851,7 @@ module tl_port_tb;
     start_port();
 
     // three active links on the receive side
-    u_source.start(-1, 0, 16, 10, 0, 1'b0);
+    u_source.start(-1, 40, 16, 10, 0, 1'b0);
     u_switch.send(3, -1, 4'b0111);
     run(300);
     u_sink.set_ready(100, 1'b1);
@@ -1076,6 +1078,7 @@ module tl_port_tb;
 
   task automatic test_core_reset();
     logic [31:0] value;
+    bit error;
     watchdog = 9000;
     start_port();
     set_credit_limit(100);
@@ -1085,7 +1088,7 @@ module tl_port_tb;
 
     // reset in mid-traffic, with the source still offering its beat
     fork
-      core_reset(600);
+      core_reset(1000);
       begin
         run(40);
         ring_expect_error(1'b0, TOP_NODE, ID);
@@ -1093,6 +1096,17 @@ module tl_port_tb;
       end
     join
     credit_limit = 64;
+
+    // a ring access right after the release may be answered with error and repeated
+    for (int tries = 0; ; tries++) begin
+      ring_access(1'b0, 2, ID, 32'd0, value, error);
+      if (!error)
+        break;
+      if (tries == 2)
+        fail("ring read after the core reset answered with error three times");
+    end
+    if (value != 32'h544c_4c01)
+      fail($sformatf("ID of node 2 reads %h right after the core reset", value));
     wait_up(1500);
     run(2);
     if (ready_after_reset < 0)
