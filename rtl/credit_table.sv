@@ -1,14 +1,16 @@
 module credit_table (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic         clk,
+  input  logic         rst_n,
 
-  input  logic [59:0] link_update,
-  input  logic [6:0]  limit,
+  input  logic [59:0]  link_update,
+  input  logic [6:0]   limit,
 
-  input  logic [5:0]  check_dest,
-  input  logic [2:0]  check_count,
-  output logic        check_ok,
-  input  logic        accept
+  input  logic         check_slot,
+  input  logic [127:0] check_select,
+  input  logic [11:0]  check_dest,
+  input  logic [5:0]   check_count,
+  output logic         check_ok,
+  input  logic         accept
 );
 
   // boundary registers for the credit totals
@@ -38,63 +40,151 @@ module credit_table (
   logic [63:0][7:0] held;
   logic [63:0][6:0] outstanding;
 
-  // winning totals, applied in the next cycle
-  logic [3:0]      win;
-  logic [3:0][5:0] win_dest;
-  logic [3:0][7:0] win_total;
-  logic [3:0][6:0] win_delta;
+  // winning totals, applied to the table in this cycle
+  logic [3:0]       win;
+  logic [3:0][63:0] win_select;
+  logic [3:0][7:0]  win_total;
+  logic [3:0][6:0]  win_delta;
 
-  // pending consume, applied in the next cycle
-  logic       consume_valid;
-  logic [5:0] consume_dest;
-  logic [2:0] consume_count;
+  // pending consume, applied to the table in this cycle
+  logic        consume_valid;
+  logic [5:0]  consume_dest;
+  logic [63:0] consume_select;
+  logic [2:0]  consume_count;
 
-  // held total of each update, bypassed from the winners in flight
-  logic [3:0][7:0] base;
-  logic [3:0]      base_valid;
-  logic [3:0][7:0] delta;
-  logic [3:0]      ahead;
-  logic [3:0]      candidate;
+  // decoded totals, with the order of each pair worked out ahead of the table read
+  logic [3:0]       total_valid;
+  logic [3:0][5:0]  total_dest;
+  logic [3:0][63:0] total_select;
+  logic [3:0][7:0]  total_value;
+  logic [3:0][3:0]  total_same;
+  logic [3:0][3:0]  total_further;
+  logic [3:0][3:0]  total_behind;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      base[i] = held[update_dest[i]];
-      base_valid[i] = zero_point[update_dest[i]];
-      for (int j = 0; j < 4; j++) begin
-        if (win[j] && win_dest[j] == update_dest[i]) begin
-          base[i] = win_total[j];
-          base_valid[i] = 1'b1;
-        end
-      end
-      delta[i] = update_total[i] - base[i];
-      ahead[i] = (delta[i] != 8'd0) && !delta[i][7];
-      candidate[i] = update_valid[i] && (ahead[i] || !base_valid[i]);
-    end
-  end
+  // read totals with their held total
+  logic [3:0]       read_valid;
+  logic [3:0][5:0]  read_dest;
+  logic [3:0][7:0]  read_value;
+  logic [3:0][3:0]  read_same;
+  logic [3:0][3:0]  read_further;
+  logic [3:0][3:0]  read_follows;
+  logic [3:0][7:0]  read_base;
+  logic [3:0]       read_base_valid;
 
-  // furthest ahead wins; a destination without a zero point takes the lowest link
-  logic [3:0][3:0] same_dest;
-  logic [3:0][3:0] beats;
-  logic [3:0]      winner;
+  // behind: the total has the destination of one two stages ahead, whose win is applied in
+  // the cycle of this total's table read; follows: the same for the stage just ahead, whose
+  // win is applied in the cycle of this total's comparison
+  logic [3:0][3:0] same_next;
+  logic [3:0][3:0] further_next;
+  logic [3:0][3:0] behind_next;
+  logic [3:0][3:0] follows_next;
   logic [7:0]      distance;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
         distance = update_total[i] - update_total[j];
-        same_dest[i][j] = (update_dest[i] == update_dest[j]);
-        if (!base_valid[i] || distance == 8'd0) begin
-          beats[i][j] = (i < j);
-        end else begin
-          beats[i][j] = !distance[7];
+        same_next[i][j] = (update_dest[i] == update_dest[j]);
+        further_next[i][j] = (distance == 8'd0) ? (i < j) : !distance[7];
+        behind_next[i][j] = (update_dest[i] == read_dest[j]);
+        follows_next[i][j] = (total_dest[i] == read_dest[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total_valid <= 4'd0;
+      read_valid <= 4'd0;
+    end else begin
+      total_valid <= update_valid;
+      read_valid <= total_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      total_dest[i] <= update_dest[i];
+      total_select[i] <= 64'd1 << update_dest[i];
+      total_value[i] <= update_total[i];
+    end
+    total_same <= same_next;
+    total_further <= further_next;
+    total_behind <= behind_next;
+  end
+
+  // table read, bypassed from the winners being applied
+  logic [3:0][7:0] base_next;
+  logic [3:0]      base_valid_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      base_next[i] = 8'd0;
+      base_valid_next[i] = 1'b0;
+      for (int d = 0; d < 64; d++) begin
+        base_next[i] = base_next[i] | (held[d] & {8{total_select[i][d]}});
+        base_valid_next[i] = base_valid_next[i] | (zero_point[d] & total_select[i][d]);
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (win[j] && total_behind[i][j]) begin
+          base_next[i] = win_total[j];
+          base_valid_next[i] = 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_dest <= total_dest;
+    read_value <= total_value;
+    read_same <= total_same;
+    read_further <= total_further;
+    read_follows <= follows_next;
+    read_base <= base_next;
+    read_base_valid <= base_valid_next;
+  end
+
+  // comparison with the held total, and with each winner being applied, chosen last
+  logic [3:0][7:0]      delta_held;
+  logic [3:0][3:0][7:0] delta_win;
+  logic [3:0]           bypass;
+  logic [3:0][7:0]      delta;
+  logic [3:0]           base_valid;
+  logic [3:0]           ahead;
+  logic [3:0]           candidate;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      delta_held[i] = read_value[i] - read_base[i];
+      bypass[i] = 1'b0;
+      delta[i] = 8'd0;
+      for (int j = 0; j < 4; j++) begin
+        delta_win[i][j] = read_value[i] - win_total[j];
+        if (win[j] && read_follows[i][j]) begin
+          bypass[i] = 1'b1;
+          delta[i] = delta_win[i][j];
+        end
+      end
+      if (!bypass[i]) begin
+        delta[i] = delta_held[i];
+      end
+      base_valid[i] = bypass[i] || read_base_valid[i];
+      ahead[i] = (delta[i] != 8'd0) && !delta[i][7];
+      candidate[i] = read_valid[i] && (ahead[i] || !base_valid[i]);
+    end
+  end
+
+  // furthest ahead wins; a destination without a zero point takes the lowest link
+  logic [3:0] winner;
+
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
       winner[i] = candidate[i];
       for (int j = 0; j < 4; j++) begin
-        if (j != i && same_dest[i][j] && candidate[j] && !beats[i][j]) begin
-          winner[i] = 1'b0;
+        if (j != i && read_same[i][j] && candidate[j]) begin
+          if (base_valid[i] ? !read_further[i][j] : (j < i)) begin
+            winner[i] = 1'b0;
+          end
         end
       end
     end
@@ -110,26 +200,37 @@ module credit_table (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      win_dest[i] <= update_dest[i];
-      win_total[i] <= update_total[i];
+      win_select[i] <= 64'd1 << read_dest[i];
+      win_total[i] <= read_value[i];
       win_delta[i] <= base_valid[i] ? delta[i][6:0] : 7'd0;
     end
   end
 
-  // credit check against the pending consume
-  logic [6:0] check_outstanding;
-  logic [3:0] need;
-  logic [7:0] headroom;
+  // credit check of both ingress entries against the pending consume, the head chosen last
+  logic [1:0][6:0] check_outstanding;
+  logic [1:0]      check_zero_point;
+  logic [1:0][3:0] need;
+  logic [1:0][7:0] headroom;
+  logic [1:0]      entry_ok;
 
   always_comb begin
-    check_outstanding = outstanding[check_dest];
-    need = {1'b0, check_count};
-    if (consume_valid && consume_dest == check_dest) begin
-      need = need + {1'b0, consume_count};
+    for (int e = 0; e < 2; e++) begin
+      check_outstanding[e] = 7'd0;
+      check_zero_point[e] = 1'b0;
+      for (int d = 0; d < 64; d++) begin
+        check_outstanding[e] = check_outstanding[e] | (outstanding[d] & {7{check_select[64*e+d]}});
+        check_zero_point[e] = check_zero_point[e] | (zero_point[d] & check_select[64*e+d]);
+      end
+      need[e] = {1'b0, check_count[3*e +: 3]};
+      if (consume_valid && consume_dest == check_dest[6*e +: 6]) begin
+        need[e] = need[e] + {1'b0, consume_count};
+      end
+      headroom[e] = {1'b0, limit} - {4'd0, need[e]};
+      entry_ok[e] = check_zero_point[e] && !headroom[e][7] && (check_outstanding[e] <= headroom[e][6:0]);
     end
-    headroom = {1'b0, limit} - {4'd0, need};
-    check_ok = zero_point[check_dest] && !headroom[7] && (check_outstanding <= headroom[6:0]);
   end
+
+  assign check_ok = entry_ok[check_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,16 +241,18 @@ module credit_table (
   end
 
   always_ff @(posedge clk) begin
-    consume_dest <= check_dest;
-    consume_count <= check_count;
+    consume_dest <= check_dest[6*check_slot +: 6];
+    consume_select <= check_select[64*check_slot +: 64];
+    consume_count <= check_count[3*check_slot +: 3];
   end
 
   // return then consume, for every destination
   logic [63:0]      hit;
   logic [63:0][7:0] hit_total;
   logic [63:0][6:0] returned;
-  logic [63:0][6:0] remaining;
   logic [63:0][2:0] consumed;
+  logic [63:0][7:0] balance;
+  logic [63:0][6:0] next_outstanding;
 
   always_comb begin
     for (int d = 0; d < 64; d++) begin
@@ -157,14 +260,15 @@ module credit_table (
       hit_total[d] = 8'd0;
       returned[d] = 7'd0;
       for (int i = 0; i < 4; i++) begin
-        if (win[i] && win_dest[i] == 6'(d)) begin
+        if (win[i] && win_select[i][d]) begin
           hit[d] = 1'b1;
           hit_total[d] = hit_total[d] | win_total[i];
           returned[d] = returned[d] | win_delta[i];
         end
       end
-      remaining[d] = (outstanding[d] > returned[d]) ? outstanding[d] - returned[d] : 7'd0;
-      consumed[d] = (consume_valid && consume_dest == 6'(d)) ? consume_count : 3'd0;
+      consumed[d] = (consume_valid && consume_select[d]) ? consume_count : 3'd0;
+      balance[d] = {1'b0, outstanding[d]} + {5'd0, consumed[d]} - {1'b0, returned[d]};
+      next_outstanding[d] = (outstanding[d] < returned[d]) ? {4'd0, consumed[d]} : balance[d][6:0];
     end
   end
 
@@ -175,7 +279,7 @@ module credit_table (
     end else begin
       for (int d = 0; d < 64; d++) begin
         zero_point[d] <= zero_point[d] | hit[d];
-        outstanding[d] <= remaining[d] + {4'd0, consumed[d]};
+        outstanding[d] <= next_outstanding[d];
       end
     end
   end

@@ -12,7 +12,6 @@ module sequencer (
   output logic         beat_valid,
   output logic [511:0] beat_data,
   output logic [5:0]   beat_dest,
-  output logic [2:0]   beat_count,
   output logic [63:0]  beat_sequence,
   input  logic         finish,
 
@@ -27,13 +26,32 @@ module sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      next_sequence <= 16'd0;
     end else begin
       beat_valid <= accept || !free;
-      if (accept) begin
-        next_sequence <= next_sequence + {13'd0, head_count};
-      end
     end
+  end
+
+  // sequence counter
+  // the count of an accepted beat is added one cycle later, so that accept does not reach the
+  // adder; a beat accepted in the next cycle is numbered from the sum
+  logic        added;
+  logic [2:0]  added_count;
+  logic [15:0] committed;
+
+  assign next_sequence = committed + (added ? {13'd0, added_count} : 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      added <= 1'b0;
+      committed <= 16'd0;
+    end else begin
+      added <= accept;
+      committed <= next_sequence;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    added_count <= head_count;
   end
 
   // the beat register loads whenever it is free, since a beat not accepted stays invalid
@@ -41,7 +59,6 @@ module sequencer (
     if (free) begin
       beat_data <= head_data;
       beat_dest <= head_dest;
-      beat_count <= head_count;
       for (int i = 0; i < 4; i++) begin
         beat_sequence[16*i +: 16] <= next_sequence + 16'(i);
       end

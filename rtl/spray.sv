@@ -2,14 +2,15 @@ module spray (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         load,
+  input  logic [2:0]   load_count,
   input  logic         beat_valid,
   input  logic [511:0] beat_data,
   input  logic [5:0]   beat_dest,
-  input  logic [2:0]   beat_count,
   input  logic [63:0]  beat_sequence,
   output logic         finish,
 
-  input  logic [3:0]   active,
+  input  logic [3:0]   active_next,
 
   output logic [3:0]   top_tx_valid,
   output logic [511:0] top_tx_data,
@@ -20,8 +21,15 @@ module spray (
   // partition credits
   logic [3:0]      credit_in;
   logic [3:0][3:0] credit_count;
+  logic [3:0][3:0] credit_next;
   logic [3:0]      has_credit;
   logic [3:0]      send;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      credit_next[l] = credit_count[l] + {3'd0, credit_in[l]} - {3'd0, send[l]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -30,71 +38,109 @@ module spray (
       has_credit <= 4'd0;
     end else begin
       credit_in <= top_tx_credit;
+      credit_count <= credit_next;
       for (int l = 0; l < 4; l++) begin
-        credit_count[l] <= credit_count[l] + {3'd0, credit_in[l]} - {3'd0, send[l]};
-        has_credit[l] <= (credit_count[l] + {3'd0, credit_in[l]} - {3'd0, send[l]}) != 4'd0;
+        has_credit[l] <= (credit_next[l] != 4'd0);
       end
     end
   end
 
-  // next active links from the pointer, in rotation order
-  logic [1:0]      pointer;
-  logic [1:0]      sent;
-  logic [2:0]      remaining;
-  logic [3:0]      ring_active;
-  logic [3:0]      ring_credit;
-  logic [4:0][2:0] prefix;
-  logic [2:0]      chunk;
-  logic [3:0]      ring_target;
-  logic [1:0]      last;
-  logic            fire;
-  logic [3:0][1:0] lane;
+  // order of the active links from each pointer position, registered together with the
+  // active set so that the spray decision is a table lookup
+  logic [3:0][3:0][3:0] mask_next;
+  logic [3:0][3:0][1:0] after_next;
+  logic [3:0][3:0][1:0] rank_next;
+  logic [2:0]           count_next;
+  logic [2:0]           seen;
+  logic [2:0]           used;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      ring_active[j] = active[2'(pointer + 2'(j))];
-      ring_credit[j] = has_credit[2'(pointer + 2'(j))];
+    count_next = 3'd0;
+    for (int l = 0; l < 4; l++) begin
+      count_next = count_next + {2'd0, active_next[l]};
     end
-  end
-
-  assign prefix[0] = 3'd0;
-  assign prefix[1] = {2'd0, ring_active[0]};
-  assign prefix[2] = prefix[1] + {2'd0, ring_active[1]};
-  assign prefix[3] = prefix[2] + {2'd0, ring_active[2]};
-  assign prefix[4] = prefix[3] + {2'd0, ring_active[3]};
-
-  always_comb begin
-    remaining = beat_count - {1'b0, sent};
-    chunk = (remaining < prefix[4]) ? remaining : prefix[4];
-    last = 2'd0;
-    fire = beat_valid && (prefix[4] != 3'd0);
-    for (int j = 0; j < 4; j++) begin
-      ring_target[j] = ring_active[j] && (prefix[j] < chunk);
-      if (ring_target[j]) begin
-        last = 2'(j);
-        if (!ring_credit[j]) begin
-          fire = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      seen = 3'd0;
+      for (int j = 0; j < 4; j++) begin
+        rank_next[p][(p+j)%4] = seen[1:0];
+        seen = seen + {2'd0, active_next[(p+j)%4]};
+      end
+      for (int k = 0; k < 4; k++) begin
+        used = 3'd0;
+        after_next[p][k] = 2'(p);
+        for (int j = 0; j < 4; j++) begin
+          mask_next[p][k][(p+j)%4] = 1'b0;
+          if (active_next[(p+j)%4] && used <= 3'(k)) begin
+            mask_next[p][k][(p+j)%4] = 1'b1;
+            after_next[p][k] = 2'((p + j + 1) % 4);
+            used = used + 3'd1;
+          end
         end
       end
     end
-    finish = fire && (remaining <= prefix[4]);
-    for (int l = 0; l < 4; l++) begin
-      send[l] = fire && ring_target[2'(2'(l) - pointer)];
-      lane[l] = sent + prefix[2'(2'(l) - pointer)][1:0];
+  end
+
+  logic [2:0]           active_count;
+  logic [3:0][3:0][3:0] mask;
+  logic [3:0][3:0][1:0] after;
+  logic [3:0][3:0][1:0] rank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_count <= 3'd0;
+      mask <= '0;
+      after <= '0;
+      rank <= '0;
+    end else begin
+      active_count <= count_next;
+      mask <= mask_next;
+      after <= after_next;
+      rank <= rank_next;
     end
   end
+
+  // chunk of the beat for this cycle
+  logic [1:0] pointer;
+  logic [2:0] remaining;
+  logic [1:0] sent;
+  logic [1:0] step;
+  logic [3:0] target;
+  logic       fire;
+
+  assign step = 2'(remaining - 3'd1);
+  assign target = mask[pointer][step];
+  assign fire = beat_valid && (active_count != 3'd0) && (&(has_credit | ~target));
+  assign finish = fire && (remaining <= active_count);
+  assign send = fire ? target : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= 2'd0;
+      remaining <= 3'd0;
       sent <= 2'd0;
-    end else if (fire) begin
-      pointer <= pointer + last + 2'd1;
-      sent <= finish ? 2'd0 : sent + chunk[1:0];
+    end else begin
+      if (fire) begin
+        pointer <= after[pointer][step];
+      end
+      if (load) begin
+        remaining <= load_count;
+        sent <= 2'd0;
+      end else if (fire && !finish) begin
+        remaining <= remaining - active_count;
+        sent <= sent + active_count[1:0];
+      end
     end
   end
 
   // spray register, by the partitions
+  logic [3:0][1:0] lane;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane[l] = sent + rank[pointer][l];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       top_tx_valid <= 4'd0;

@@ -228,13 +228,13 @@ module tl_port (
   logic [3:0] active;
   logic       port_up;
 
+  assign active = link_enable & link_up & ~link_failed;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      active <= 4'd0;
       port_up <= 1'b0;
     end else begin
-      active <= link_enable & link_up & ~link_failed;
-      port_up <= (&(~link_enable | link_up)) && (|(link_enable & link_up & ~link_failed));
+      port_up <= (&(~link_enable | link_up)) && (|active);
     end
   end
 
@@ -243,12 +243,15 @@ module tl_port (
   logic [511:0] head_data;
   logic [5:0]   head_dest;
   logic [2:0]   head_count;
+  logic         slot;
+  logic [127:0] slot_select;
+  logic [11:0]  slot_dest;
+  logic [5:0]   slot_count;
   logic         check_ok;
   logic         accept;
   logic         beat_valid;
   logic [511:0] beat_data;
   logic [5:0]   beat_dest;
-  logic [2:0]   beat_count;
   logic [63:0]  beat_sequence;
   logic         finish;
 
@@ -265,18 +268,24 @@ module tl_port (
     .head_data    (head_data),
     .head_dest    (head_dest),
     .head_count   (head_count),
-    .pop          (accept)
+    .pop          (accept),
+    .slot         (slot),
+    .slot_select  (slot_select),
+    .slot_dest    (slot_dest),
+    .slot_count   (slot_count)
   );
 
   credit_table u_credit_table (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .link_update (top_rx_update),
-    .limit       (credit_limit),
-    .check_dest  (head_dest),
-    .check_count (head_count),
-    .check_ok    (check_ok),
-    .accept      (accept)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .link_update  (top_rx_update),
+    .limit        (credit_limit),
+    .check_slot   (slot),
+    .check_select (slot_select),
+    .check_dest   (slot_dest),
+    .check_count  (slot_count),
+    .check_ok     (check_ok),
+    .accept       (accept)
   );
 
   sequencer u_sequencer (
@@ -291,7 +300,6 @@ module tl_port (
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_dest     (beat_dest),
-    .beat_count    (beat_count),
     .beat_sequence (beat_sequence),
     .finish        (finish),
     .next_sequence (next_sequence)
@@ -300,13 +308,14 @@ module tl_port (
   spray u_spray (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .load          (accept),
+    .load_count    (head_count),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_dest     (beat_dest),
-    .beat_count    (beat_count),
     .beat_sequence (beat_sequence),
     .finish        (finish),
-    .active        (active),
+    .active_next   (active),
     .top_tx_valid  (top_tx_valid),
     .top_tx_data   (top_tx_data),
     .top_tx_tag    (top_tx_tag),

@@ -14,11 +14,17 @@ module tx_ingress (
   output logic [511:0] head_data,
   output logic [5:0]   head_dest,
   output logic [2:0]   head_count,
-  input  logic         pop
+  input  logic         pop,
+
+  output logic         slot,
+  output logic [127:0] slot_select,
+  output logic [11:0]  slot_dest,
+  output logic [5:0]   slot_count
 );
 
-  // flit count of the incoming beat, keep being contiguous from lane 0
-  logic [2:0] in_count;
+  // flit count and decoded destination of the incoming beat
+  logic [2:0]  in_count;
+  logic [63:0] in_select;
 
   always_comb begin
     if (fab_tx_keep[3]) begin
@@ -30,53 +36,68 @@ module tx_ingress (
     end else begin
       in_count = 3'd1;
     end
+    in_select = 64'd1 << fab_tx_dest;
   end
 
-  logic         take;
-  logic         skid_valid;
-  logic [511:0] skid_data;
-  logic [5:0]   skid_dest;
-  logic [2:0]   skid_count;
-  logic         skid_valid_next;
+  // two entries, each loaded from the pins while it is empty, so that pop
+  // drives only the valid bits and the read slot
+  logic [1:0]         entry_valid;
+  logic [1:0][511:0]  entry_data;
+  logic [1:0][5:0]    entry_dest;
+  logic [1:0][63:0]   entry_select;
+  logic [1:0][2:0]    entry_count;
+  logic               write_slot;
+  logic               read_slot;
+  logic               take;
+  logic [1:0]         valid_next;
 
   assign take = fab_tx_valid && fab_tx_ready;
-  assign skid_valid_next = skid_valid ? !pop : (take && head_valid && !pop);
 
-  // control
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      fab_tx_ready <= 1'b0;
-    end else begin
-      head_valid <= skid_valid || take || (head_valid && !pop);
-      skid_valid <= skid_valid_next;
-      fab_tx_ready <= port_up && !skid_valid_next;
+  always_comb begin
+    valid_next = entry_valid;
+    if (take) begin
+      valid_next[write_slot] = 1'b1;
+    end
+    if (pop) begin
+      valid_next[read_slot] = 1'b0;
     end
   end
 
-  // head entry
   always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
-      if (skid_valid) begin
-        head_data <= skid_data;
-        head_dest <= skid_dest;
-        head_count <= skid_count;
-      end else begin
-        head_data <= fab_tx_data;
-        head_dest <= fab_tx_dest;
-        head_count <= in_count;
+    if (!rst_n) begin
+      entry_valid <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      fab_tx_ready <= 1'b0;
+    end else begin
+      entry_valid <= valid_next;
+      write_slot <= write_slot ^ take;
+      read_slot <= read_slot ^ pop;
+      fab_tx_ready <= port_up && !(&valid_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!entry_valid[e]) begin
+        entry_data[e] <= fab_tx_data;
+        entry_dest[e] <= fab_tx_dest;
+        entry_select[e] <= in_select;
+        entry_count[e] <= in_count;
       end
     end
   end
 
-  // skid entry, loaded while empty
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= fab_tx_data;
-      skid_dest <= fab_tx_dest;
-      skid_count <= in_count;
-    end
-  end
+  // head
+  assign head_valid = entry_valid[read_slot];
+  assign head_data = entry_data[read_slot];
+  assign head_dest = entry_dest[read_slot];
+  assign head_count = entry_count[read_slot];
+
+  // both entries for the credit check, which selects the head last
+  assign slot = read_slot;
+  assign slot_select = entry_select;
+  assign slot_dest = entry_dest;
+  assign slot_count = entry_count;
 
 endmodule
