@@ -83,19 +83,16 @@ module spray (
   logic [2:0]           active_count;
   logic [3:0][3:0][3:0] mask;
   logic [3:0][3:0][1:0] after;
-  logic [3:0][3:0][1:0] rank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_count <= 3'd0;
       mask <= '0;
       after <= '0;
-      rank <= '0;
     end else begin
       active_count <= count_next;
       mask <= mask_next;
       after <= after_next;
-      rank <= rank_next;
     end
   end
 
@@ -113,31 +110,46 @@ module spray (
   assign finish = fire && (remaining <= active_count);
   assign send = fire ? target : 4'd0;
 
+  logic [1:0] pointer_next;
+  logic [1:0] sent_next;
+
+  always_comb begin
+    pointer_next = fire ? after[pointer][step] : pointer;
+    sent_next = sent;
+    if (load) begin
+      sent_next = 2'd0;
+    end else if (fire && !finish) begin
+      sent_next = sent + active_count[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= 2'd0;
       remaining <= 3'd0;
       sent <= 2'd0;
     end else begin
-      if (fire) begin
-        pointer <= after[pointer][step];
-      end
+      pointer <= pointer_next;
+      sent <= sent_next;
       if (load) begin
         remaining <= load_count;
-        sent <= 2'd0;
       end else if (fire && !finish) begin
         remaining <= remaining - active_count;
-        sent <= sent + active_count[1:0];
       end
     end
   end
 
-  // spray register, by the partitions
+  // lane of the beat that each link takes next, registered so that the wide lane
+  // multiplexers by the partitions are driven from flops
   logic [3:0][1:0] lane;
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      lane[l] = sent + rank[pointer][l];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        lane[l] <= sent_next + rank_next[pointer_next][l];
+      end
     end
   end
 
