@@ -1,6 +1,7 @@
 module sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         head_valid,
   input  logic [511:0] head_data,
@@ -55,13 +56,20 @@ module sequencer (
   end
 
   // the beat register loads whenever it is free, since a beat not accepted stays invalid
-  always_ff @(posedge clk) begin
-    if (free) begin
-      beat_data <= head_data;
-      beat_dest <= head_dest;
-      for (int i = 0; i < 4; i++) begin
-        beat_sequence[16*i +: 16] <= next_sequence + 16'(i);
-      end
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (free),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= head_data;
+    beat_dest <= head_dest;
+    for (int i = 0; i < 4; i++) begin
+      beat_sequence[16*i +: 16] <= next_sequence + 16'(i);
     end
   end
 

@@ -258,6 +258,7 @@ module tl_port (
   tx_ingress u_tx_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .fab_tx_valid (fab_tx_valid),
     .fab_tx_ready (fab_tx_ready),
     .fab_tx_data  (fab_tx_data),
@@ -291,6 +292,7 @@ module tl_port (
   sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_dest     (head_dest),

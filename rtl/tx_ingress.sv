@@ -1,6 +1,7 @@
 module tx_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         fab_tx_valid,
   output logic         fab_tx_ready,
@@ -77,15 +78,32 @@ module tx_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (!entry_valid[e]) begin
-        entry_data[e] <= fab_tx_data;
-        entry_dest[e] <= fab_tx_dest;
-        entry_select[e] <= in_select;
-        entry_count[e] <= in_count;
-      end
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (!entry_valid[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [511:0] data;
+    logic [5:0]   dest;
+    logic [63:0]  select;
+    logic [2:0]   count;
+
+    always_ff @(posedge entry_clk) begin
+      data <= fab_tx_data;
+      dest <= fab_tx_dest;
+      select <= in_select;
+      count <= in_count;
     end
+
+    assign entry_data[e] = data;
+    assign entry_dest[e] = dest;
+    assign entry_select[e] = select;
+    assign entry_count[e] = count;
   end
 
   // head
