@@ -71,9 +71,8 @@ module credit_table (
   logic [3:0][7:0]  read_base;
   logic [3:0]       read_base_valid;
 
-  // behind: the total has the destination of one two stages ahead, whose win is applied in
-  // the cycle of this total's table read; follows: the same for the stage just ahead, whose
-  // win is applied in the cycle of this total's comparison
+  // behind and follows mark a total for the destination of a total two stages or one stage
+  // ahead, whose win is applied in the cycle of this total's table read or comparison
   logic [3:0][3:0] same_next;
   logic [3:0][3:0] further_next;
   logic [3:0][3:0] behind_next;
