@@ -18,11 +18,11 @@ $(BENCH_BUILD)/simv: $(BENCH_RTL) $(BENCH_TB)
 bench: $(BENCH_BUILD)/simv
 	@failed=0; \
 	for run in $(RUN); do \
-	  start=$$(date +%s.%N); \
+	  start=$$(date +%s%N); \
 	  $(BENCH_BUILD)/simv +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_BUILD)/$$run.log | head -1); \
-	  printf "%-16s %6.2f s  %s\n" $$run $$seconds "$${verdict:-BENCH FAIL: no verdict}"; \
+	  printf "%-16s %6d ms  %s\n" $$run $$milliseconds "$${verdict:-BENCH FAIL: no verdict}"; \
 	  grep "^FIGURE" $(BENCH_BUILD)/$$run.log | sed 's/^/                  /'; \
 	  grep -q "^BENCH PASS" $(BENCH_BUILD)/$$run.log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/$$run.log || failed=1; \
 	done; \

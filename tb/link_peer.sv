@@ -50,7 +50,7 @@ module link_peer (
 
   localparam int CREDITS = 16;
   localparam int GRANT_DELAY = 4;
-  localparam int QUEUE_DEPTH = 64;
+  localparam int QUEUE_DEPTH = 256;
   localparam int HISTORY = 64;
   localparam int INIT_INTERVAL = 8;
   localparam int REFRESH_INTERVAL = 2;
@@ -63,6 +63,7 @@ module link_peer (
   int          kind3_permille = 0;
   int          replay_timeout = 200;
   int          credit_percent = 100;
+  int          data_paused_until = 0;
   int          corrupt_update_dest = 0;
 
   // one-shot requests, served by the link process
@@ -83,6 +84,7 @@ module link_peer (
   int          timer_replays = 0;
   int          nak_replays = 0;
   int          naks_sent = 0;
+  int          data_naks = 0;
   int          duplicates = 0;
   int          data_taken = 0;
   int          inits_received = 0;
@@ -106,6 +108,12 @@ module link_peer (
   bit          ack_due = 1'b0;
   bit          nak_due = 1'b0;
   int          nak_allowance = 0;
+
+  // the port's receiver as seen from here: a NAK is due after each first drop
+  logic [8:0]  port_expected = 9'd0;
+  bit          port_episode = 1'b0;
+  int          nak_deadline = -1;
+  bit          port_active = 1'b0;
 
   // transmit side of the peer (port receive)
   logic [8:0]  next_lseq = 9'd0;
@@ -161,6 +169,11 @@ module link_peer (
 
   task automatic set_update_delay(input int delay);
     update_delay = delay;
+  endtask
+
+  // a slow plane: no new data flit for a while
+  task automatic pause_data(input int cycles);
+    data_paused_until = cycle + cycles;
   endtask
 
   // share of cycles in which an owed link credit is returned
@@ -236,6 +249,10 @@ module link_peer (
     ack_due = 1'b0;
     nak_due = 1'b0;
     nak_allowance = 0;
+    port_expected = next_lseq;
+    port_episode = 1'b0;
+    nak_deadline = -1;
+    port_active = 1'b0;
     ack_pointer = next_lseq;
     replaying = 1'b0;
     timer = 0;
@@ -271,7 +288,7 @@ module link_peer (
 
     // injected errors
     good = 1'b1;
-    if (initialized && lnk_tx_kind != 2'd2) begin
+    if (initialized && port_active && lnk_tx_kind != 2'd2) begin
       if (ignore_acks_requested != ignore_acks_served)
         good = 1'b0;
       else if (lnk_tx_kind == 2'd0 && corrupt_data_requested != corrupt_data_served) begin
@@ -281,10 +298,14 @@ module link_peer (
         good = 1'b0;
     end
     if (!good) begin
+      // the dropped flit may have carried the NAK
+      nak_deadline = -1;
       received_corrupt++;
       if (!episode) begin
         episode = 1'b1;
         nak_due = 1'b1;
+        if (lnk_tx_kind == 2'd0)
+          data_naks++;
       end
       return;
     end
@@ -314,6 +335,7 @@ module link_peer (
     if (lnk_tx_kind == 2'd1 && (lnk_tx_data != '0 || lnk_tx_lseq != 9'd0 || lnk_tx_tag != 22'd0))
       fail("control flit from the port with data, lseq or tag not 0");
     initialized = 1'b1;
+    port_active = 1'b1;
 
     // acknowledgement of the flits sent here
     if (lnk_tx_ack[10]) begin
@@ -328,6 +350,9 @@ module link_peer (
       if (lnk_tx_ack[9]) begin
         if (nak_allowance == 0)
           fail($sformatf("NAK of lseq %0d without a failed flit sent", lnk_tx_ack[8:0]));
+        if (9'(port_expected - lnk_tx_ack[8:0]) > 9'd256)
+          fail($sformatf("NAK of lseq %0d, ahead of the %0d flits sent intact", lnk_tx_ack[8:0], port_expected));
+        nak_deadline = -1;
         nak_allowance = 0;
         nak_replays++;
         timer = 0;
@@ -406,7 +431,7 @@ module link_peer (
         data = window_data[replay_pointer[7:0]];
         replay_pointer = replay_pointer + 9'd1;
         replaying = (replay_pointer != next_lseq);
-      end else if (queue.size() != 0 && unacked() < 256) begin
+      end else if (queue.size() != 0 && unacked() < 256 && cycle >= data_paused_until) begin
         send = 1'b1;
         kind = 2'd0;
         lseq = next_lseq;
@@ -446,7 +471,7 @@ module link_peer (
     // injected errors
     corrupt = 1'b0;
     kind3 = 1'b0;
-    if (kind != 2'd2) begin
+    if (kind != 2'd2 && port_active) begin
       if (lose_acks_requested != lose_acks_served)
         corrupt = 1'b1;
       else if (corrupt_updates_requested != corrupt_updates_served && update[14] &&
@@ -466,6 +491,17 @@ module link_peer (
     if (corrupt) begin
       bit_number = int'(random32() % 181);
       message[bit_number] = !message[bit_number];
+    end
+    if (kind != 2'd2) begin
+      if (corrupt || kind3 || (kind == 2'd0 && lseq != port_expected && 9'(lseq - port_expected) < 9'd256)) begin
+        if (!port_episode)
+          nak_deadline = credit_percent == 100 ? cycle + 64 : -1;
+        port_episode = 1'b1;
+      end else if (kind == 2'd0 && lseq == port_expected) begin
+        port_expected = port_expected + 9'd1;
+        port_episode = 1'b0;
+        nak_deadline = -1;
+      end
     end
     if (corrupt || kind3) begin
       sent_corrupt++;
@@ -513,6 +549,9 @@ module link_peer (
         refresh_wait--;
       transmit();
 
+      if (nak_deadline >= 0 && cycle > nak_deadline)
+        fail($sformatf("no NAK from the port within 64 cycles of a failed flit, lseq %0d expected", port_expected));
+
       // replay timer
       if (initialized && unacked() != 0) begin
         timer++;
@@ -550,6 +589,7 @@ module link_peer (
     counts[IGNORE_ACKS_OPEN] <= ignore_acks_requested - ignore_acks_served;
     counts[CORRUPT_DATA_OPEN] <= corrupt_data_requested - corrupt_data_served;
     counts[CORRUPT_UPDATES_OPEN] <= corrupt_updates_requested - corrupt_updates_served;
+    counts[DATA_NAKS] <= data_naks;
   end
 
 endmodule

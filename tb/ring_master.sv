@@ -22,6 +22,7 @@ module ring_master (
   int         responses = 0;
   int         partial_frames = 0;
   int         accesses = 0;
+  int         reset_edges = 0;
 
   initial begin
     ring_rst_n = 1'b0;
@@ -30,8 +31,13 @@ module ring_master (
     ring_in_data = 8'd0;
   end
 
-  // frame capture
+  // frame capture, with the ring quiet from the second edge of a ring reset
   always @(posedge ring_clk) begin
+    reset_edges = ring_rst_n ? 0 : reset_edges + 1;
+    if (reset_edges >= 2 && ring_out_valid) begin
+      $display("BENCH FAIL: ring_out_valid is high during ring reset");
+      $finish;
+    end
     if (ring_out_valid) begin
       if (ring_out_sof) begin
         if (byte_count != 0)

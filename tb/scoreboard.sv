@@ -27,6 +27,7 @@ module scoreboard (
   input  int           rx_epoch_serial,
   input  int           rx_next_serial,
   input  int           credit_limit,
+  input  logic         four_links,
   output logic [15:0]  tx_next_seq
 );
   import tl_bench_pkg::*;
@@ -38,6 +39,8 @@ module scoreboard (
   logic [5:0]   tx_dest [65536];
   bit           tx_arrived [65536];
   bit           tx_seen [65536];
+  logic [1:0]   tx_link [65536];
+  int           spray_checks = 0;
   int           tx_next = 0;
   int           tx_arrived_count = 0;
   int           last_seq [4];
@@ -194,6 +197,21 @@ module scoreboard (
         dest = int'(seen_dest[6*link +: 6]);
         if (seq < tx_next && !tx_seen[seq]) begin
           tx_seen[seq] = 1'b1;
+          tx_link[seq] = 2'(link);
+
+          // with four active links consecutive sequences take consecutive links
+          if (four_links && seq > 0 && tx_seen[seq - 1]) begin
+            spray_checks++;
+            if (tx_link[seq - 1] + 2'd1 != 2'(link))
+              fail($sformatf("sequence %0d went to link %0d after sequence %0d on link %0d", seq, link, seq - 1,
+                             tx_link[seq - 1]));
+          end
+          if (four_links && seq + 1 < tx_next && tx_seen[seq + 1]) begin
+            spray_checks++;
+            if (2'(link) + 2'd1 != tx_link[seq + 1])
+              fail($sformatf("sequence %0d went to link %0d before sequence %0d on link %0d", seq, link, seq + 1,
+                             tx_link[seq + 1]));
+          end
           outstanding[dest]++;
           seen_count[dest]++;
           last_seen_cycle[dest] = cycle;

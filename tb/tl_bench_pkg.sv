@@ -15,7 +15,8 @@ package tl_bench_pkg;
   localparam int IGNORE_ACKS_OPEN = 11;
   localparam int CORRUPT_DATA_OPEN = 12;
   localparam int CORRUPT_UPDATES_OPEN = 13;
-  localparam int COUNTERS = 14;
+  localparam int DATA_NAKS = 14;
+  localparam int COUNTERS = 15;
 
   // crc-32, polynomial 04c11db7, not reflected, no final inversion
   function automatic logic [31:0] crc32(input logic [180:0] message, input int length);

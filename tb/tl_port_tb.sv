@@ -33,6 +33,7 @@ module tl_port_tb;
   string test_name = "workload";
   int   watchdog = 200000;
   int   credit_limit = 64;
+  bit   four_links = 1'b1;
 
   logic         fab_tx_valid;
   logic         fab_tx_ready;
@@ -276,6 +277,7 @@ module tl_port_tb;
     .rx_epoch_serial (epoch_serial),
     .rx_next_serial  (next_serial),
     .credit_limit    (credit_limit),
+    .four_links      (four_links),
     .tx_next_seq     (tx_next_seq)
   );
 
@@ -450,6 +452,7 @@ module tl_port_tb;
     .link_up       (link_up[3]),
     .counts        (peer_counts[3])
   );
+
   // probes and pin checks
   int probe_requested = 0;
   int probe_served = 0;
@@ -493,7 +496,7 @@ module tl_port_tb;
             fail($sformatf("lnk%0d_rx_credit is high during core reset", link));
         end
     end else begin
-      if (reset_edges != 0 && cycle > 100)
+      if (reset_edges != 0)
         ready_after_reset = 0;
       reset_edges = 0;
       if (ready_after_reset == 0 && fab_tx_ready) begin
@@ -713,6 +716,8 @@ module tl_port_tb;
   task automatic test_workload();
     real tx_rate;
     real rx_rate;
+    realtime window_start;
+    realtime window_end;
     int  taken_start [4];
     int  rx_start;
     logic [31:0] value;
@@ -747,7 +752,9 @@ module tl_port_tb;
     u_source.start(-1, 56, 16, 0, 4, 1'b0);
     u_switch.send(4, -1, 4'b1111);
     run(300);
+    window_start = $realtime;
     measure(WORKLOAD_WINDOW, tx_rate, rx_rate);
+    window_end = $realtime;
     drain(3000);
 
     // every window entry and reorder row wrapped ten times
@@ -762,10 +769,14 @@ module tl_port_tb;
       fail($sformatf("SEQUENCE reads %h after the workload, expected %h", value,
                      {init_head + 16'(u_score.rx_expected - epoch_serial), 16'(u_score.tx_next)}));
 
+    if (u_score.spray_checks < u_score.tx_next / 2)
+      fail($sformatf("only %0d spray checks for %0d flits", u_score.spray_checks, u_score.tx_next));
     $display("FIGURE tx_flits_per_cycle %0.3f", tx_rate);
     $display("FIGURE rx_flits_per_cycle %0.3f", rx_rate);
     $display("FIGURE tx_latency_cycles %0d", tx_probe_end - tx_probe_start);
     $display("FIGURE rx_latency_cycles %0d", rx_probe_end - rx_probe_start);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", window_end);
   endtask
 
   task automatic test_crc_errors();
@@ -779,12 +790,15 @@ module tl_port_tb;
     watchdog = 16000;
     start_port();
 
-    // random crc errors and kind 3 flits both ways
+    // random crc errors and kind 3 flits towards the port, then both ways
     for (int link = 0; link < 4; link++)
-      peer_errors(link, 8, 8, 1);
+      peer_errors(link, 8, 0, 1);
     u_source.start(-1, 24, 16, 0, 0, 1'b1);
     u_switch.send(4, -1, 4'b1111);
-    run(1500);
+    run(600);
+    for (int link = 0; link < 4; link++)
+      peer_errors(link, 8, 8, 1);
+    run(1000);
     drain(4000);
     for (int link = 0; link < 4; link++)
       peer_errors(link, 0, 0, 0);
@@ -792,8 +806,9 @@ module tl_port_tb;
       ring_expect(link + 1, CRC_ERRORS, 32'(peer_counts[link][SENT_CORRUPT]));
       ring_read(link + 1, REPLAYS, value);
       replays_start[link] = int'(value);
-      if (peer_counts[link][NAKS_SENT] != 0 && value == 0)
-        fail($sformatf("link %0d was sent %0d NAKs and shows no replay", link, peer_counts[link][NAKS_SENT]));
+      if (peer_counts[link][DATA_NAKS] != 0 && value == 0)
+        fail($sformatf("link %0d was sent %0d NAKs after dropped data flits and shows no replay", link,
+                       peer_counts[link][DATA_NAKS]));
       corrupt_start[link] = peer_counts[link][SENT_CORRUPT];
     end
 
@@ -870,6 +885,13 @@ module tl_port_tb;
     u_switch.send(3, -1, 4'b1011);
     u_sink.set_ready(30, 1'b0);
     run(500);
+
+    // a slow plane: the other links fill the reorder window ahead of the head
+    u_switch.send(4, -1, 4'b1111);
+    u_sink.set_ready(100, 1'b0);
+    run(100);
+    u_peer1.pause_data(300);
+    run(600);
     drain(3000);
   endtask
 
@@ -989,6 +1011,23 @@ module tl_port_tb;
     start_traffic(16, 0, 4);
     run(500);
 
+    // flits waiting for link credits keep the window from showing empty
+    u_source.stop();
+    u_switch.send(0, 0, 4'b1111);
+    run(200);
+    peer_credit_return(3, 0);
+    u_source.start(40, 0, 16, 0, 4, 1'b0);
+    run(200);
+    ring_read(TOP_NODE, STATUS, value);
+    if (value[11] != 1'b0)
+      fail($sformatf("top STATUS %h shows link 3 drained while its flits wait for credits", value));
+    ring_read(4, LINK_STATUS, value);
+    if (value[2] != 1'b0)
+      fail($sformatf("link 3 STATUS %h shows its window empty while its flits wait for credits", value));
+    peer_credit_return(3, 100);
+    start_traffic(16, 0, 4);
+    run(300);
+
     // drain link 3, then disable it while receive traffic runs
     u_source.stop();
     for (int polls = 0; ; polls++) begin
@@ -998,6 +1037,7 @@ module tl_port_tb;
       if (polls > 10)
         fail("window of link 3 never emptied");
     end
+    four_links = 1'b0;
     ring_write(TOP_NODE, LINK_ENABLE, 32'h7);
     seq_at_disable = u_score.tx_next;
     taken_at_disable = peer_counts[3][DATA_RECEIVED];
@@ -1009,7 +1049,9 @@ module tl_port_tb;
 
     // enable it again
     ring_write(TOP_NODE, LINK_ENABLE, 32'hf);
-    run(600);
+    run(100);
+    four_links = 1'b1;
+    run(500);
     if (peer_counts[3][DATA_RECEIVED] == taken_at_disable)
       fail("link 3 carried no data after it was enabled again");
     drain(3000);
@@ -1041,6 +1083,7 @@ module tl_port_tb;
     ring_expect(2, LINK_STATUS, 32'h5);
 
     // double-bit error in a window entry of link 2: the link fails
+    four_links = 1'b0;
     ring_write(3, ECC_INJECT, 32'h2);
     u_peer2.corrupt_next_data();
     start_traffic(8, 0, 2);
@@ -1068,6 +1111,7 @@ module tl_port_tb;
     run(50);
     core_reset(60);
     wait_up(1500);
+    four_links = 1'b1;
     ring_expect(TOP_NODE, STATUS, 32'h0f0f);
     ring_expect(3, ECC_UNCORRECTABLE, 32'd0);
     ring_expect(3, LINK_STATUS, 32'h5);
