@@ -1,5 +1,5 @@
 module tl_link #(
-  parameter int RX_FIFO_DEPTH = 8
+  parameter int RX_FIFO_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
