@@ -12,3 +12,46 @@ include tb/bench.mk
 include formal/model.mk
 include flow/synth.mk
 include flow/pnr.mk
+
+# continuous integration: every step runs, and the summary line counts them
+CI_OUT := $(BUILD)/ci
+CI_STEPS := lock-function link-function model-test link-flow link-early port-synth port-early floorplan-check
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  printf "%-16s %-4s %5d s\n" $$step $$verdict $$(( $$(date +%s) - start )); \
+	  [ $$verdict = pass ] || tail -25 $(CI_OUT)/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-lock-function:
+	signoff run signoff/tl_port.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/port_function
+
+ci-link-function:
+	signoff run signoff/tl_link.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/link_function
+
+ci-model-test:
+	python3 -m pytest -q tests
+
+ci-link-flow: tl_link-place
+
+ci-link-early: tl_link-place
+	signoff run signoff/tl_link.toml --early $(BUILD)/tl_link/place.odb -j $(THREADS) --out $(CI_OUT)/link_early
+
+ci-port-synth: synth-tl_port
+
+ci-port-early: synth-tl_port
+	signoff run signoff/tl_port.toml --early $(BUILD)/tl_port/synth.v -j $(THREADS) --out $(CI_OUT)/port_early
+
+ci-floorplan-check: tl_link-place
+	openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_link $(BUILD)/tl_link
