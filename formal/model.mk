@@ -6,7 +6,7 @@ MODEL_RUMUR := rumur --threads $(THREADS) --deadlock-detection stuck --pack-stat
 # pass. Each of the others reverts one rule and must fail with the error
 # named, which shows that the check sees the fault the rule is there for.
 MODEL_CHECKS := link_protocol link_protocol_two_faults rx_pipeline \
-  link_contract_init link_no_flush link_nak_duplicates \
+  link_no_restart link_no_flush link_nak_duplicates \
   rx_head_sees_writes rx_no_egress_room rx_no_admission rx_credit_surplus
 
 link_protocol.source := formal/link_protocol.m
@@ -22,9 +22,9 @@ rx_pipeline.source := formal/rx_pipeline.m
 rx_pipeline.edit :=
 rx_pipeline.expect := pass
 
-link_contract_init.source := formal/link_protocol.m
-link_contract_init.edit := -e 's/^  INIT_RESTART: true;/  INIT_RESTART: false;/'
-link_contract_init.expect := "traffic can always finish" violated
+link_no_restart.source := formal/link_protocol.m
+link_no_restart.edit := -e 's/^  INIT_RESTART: true;/  INIT_RESTART: false;/'
+link_no_restart.expect := "traffic can always finish" violated
 
 link_no_flush.source := formal/link_protocol.m
 link_no_flush.edit := -e 's/^  RESET_FLUSH: true;/  RESET_FLUSH: false;/'
