@@ -34,7 +34,7 @@ on the east edge and the register ring on the north edge.
    * - Reorder head advance and four-flit release
      - one cycle
    * - Cells (estimate)
-     - 19,000 in each partition, about 20,000 of the top's own
+     - about 92,000, 19,000 in each partition and 16,000 of the top's own
    * - Macros
      - each partition one ``fakeram_256x128`` and one ``fakeram7_256x34``,
        the top eight ``fakeregfile_128x64``
@@ -85,17 +85,17 @@ Units
      - CRC check, link sequence check, acknowledgments, link initialization
    * - ``rx_fifo``
      - partition
-     - ``RX_FIFO_DEPTH`` entries (8, legal 4 to 12)
+     - ``RX_FIFO_DEPTH`` entries (4, legal 4 to 12)
    * - ``rx_buffer``
      - top
-     - Four credits of buffering for each link, the only place where the
-       receive path stalls
+     - Four flits for each link (entry register and three queue slots), the
+       only place where the receive path stalls
    * - ``reorder``
      - top
      - 512 flits in four banks, arrival bitmap, head and release
    * - ``rx_egress``
      - top
-     - Two-entry skid buffer on the fabric receive stream
+     - Second skid entry and output register of the fabric receive stream
    * - ``ring_node``
      - both
      - Ring-domain shell and crossing to the core-domain registers
@@ -118,11 +118,14 @@ k flits only if its destination has k credits, and the sequencer numbers its
 flits. The spray sends the k flits to the next k active links in round-robin
 order. It keeps a pointer to the next link, sends flit i (from 0) of the beat
 to the i-th active link at or after the pointer in link order with wrap, and
-then moves the pointer past the last link used. A beat whose target links lack
-a partition credit waits whole. With fewer than four active links a beat is
-split over cycles, as many flits a cycle as there are active links, in
-sequence order. The active links are those that are enabled in
-``LINK_ENABLE``, initialized and not failed. In each partition the flit passes
+then moves the pointer past the last link used. The pointer may therefore
+point at a link that is no longer active, which is then skipped. A beat whose
+target links lack a partition credit waits whole. With fewer than four active
+links a beat is split over cycles, as many flits a cycle as there are active
+links, in sequence order, and the rest of a split beat goes to the links
+active in its own cycle. Beats wait while no link is active. The active links
+are those that are enabled in ``LINK_ENABLE``, initialized and not failed. In
+each partition the flit passes
 ``tx_fifo``, takes its link sequence, is written to the window and leaves
 through two CRC stages and the output register.
 
@@ -294,8 +297,10 @@ lseq} with valid set and ``lseq`` equal to the receiver's next expected
 ``lseq``. An acknowledgment is cumulative and means that all data flits
 before ``lseq`` have arrived. A NAK means the same and also asks for a replay
 from ``lseq``. Valid 0 carries no information. A receiver with no data to send
-sends a control flit whenever its acknowledgment state changes (a new expected
-``lseq``, a duplicate seen or a NAK due) and a link credit is available.
+sends a control flit whenever its acknowledgment state changes and a link
+credit is available. The state changes with a new expected ``lseq``, a
+duplicate seen, a NAK due and the link coming up, so a control flit follows
+link initialization when no data is waiting.
 
 Receiver
 --------
@@ -318,14 +323,18 @@ then sorted by its ``lseq`` against the expected value E:
      - Dropped. The first drop of an episode sends one NAK.
 
 A CRC failure also drops the flit and counts as a drop of the episode. The
-episode ends when the expected flit is accepted, so exactly one flit carries
-nak = 1 in each episode, the first one sent after the drop. Dropping and
-acknowledging duplicates keeps a timer replay from starting a chain of replays.
+episode ends when the expected flit is accepted. The NAK rides on the first
+flit sent after the drop, and a NAK that no flit has carried yet is withdrawn
+when the expected flit arrives first. An episode therefore carries at most one
+NAK. Dropping and acknowledging duplicates keeps a timer replay from starting
+a chain of replays.
+
 The acknowledgment and credit-total fields of each CRC-good data or control
-flit are used, duplicates included, except that acknowledgments are ignored
-until the peer's INIT has arrived. The acknowledgment field of an INIT flit
-carries the initialization handshake and is never taken as an acknowledgment.
-Its credit-total field is used like that of any other flit.
+flit are used, duplicates included. A link that is not initialized ignores
+acknowledgment fields and sends no NAK on a CRC failure. The acknowledgment
+field of an INIT flit carries the initialization handshake and is never taken
+as an acknowledgment. Its credit-total field is used like that of any other
+flit.
 
 Transmitter and replay
 ----------------------
@@ -352,6 +361,11 @@ before the replay starts belongs to the replay range, and the flits already in
 the CRC stages leave normally. A NAK or timer expiry during a replay restarts
 it from its new start point. ``REPLAYS`` counts starts and restarts.
 
+Two cases send a data flit twice. A restarted replay still sends up to three
+flits that the replay before it had already read from the window, and a new
+flit sent in the cycle in which a replay starts goes out again within the
+replay. The receiver drops the second copies as duplicates.
+
 Window and ECC
 --------------
 
@@ -363,12 +377,14 @@ and registered again before the link multiplexer, because the macro read
 (240 ps from the typical view derated by 10%, an estimate), the syndrome, the
 correction and the first CRC stage do not fit in one cycle.
 
-A single-bit error is corrected and counted in ``ECC_CORRECTED``. A
-double-bit error is counted in ``ECC_UNCORRECTABLE``, the flit is not sent and
-the link is marked failed. ``ECC_INJECT`` flips data bit 0 (one-bit request)
-or data bits 0 and 1 (two-bit request, which wins if both are set) of the next
-window write, after the check bits are computed. An injected error is seen
-only when that entry is replayed.
+A single-bit error is corrected and counted in ``ECC_CORRECTED``, including
+an error in a check bit alone. A double-bit error, or an odd syndrome that
+matches no column, is counted in ``ECC_UNCORRECTABLE``, the flit is not sent
+and the link is marked failed. A read already under way when the link fails
+is still checked, and its error is counted. ``ECC_INJECT`` flips data bit 0
+(one-bit request) or data bits 0 and 1 (two-bit request, which wins if both
+are set) of the next window write, after the check bits are computed. An
+injected error is seen only when that entry is replayed.
 
 Link failure
 ------------
@@ -401,9 +417,20 @@ INIT. That flit is processed normally. The partition then raises
 that arrives on an initialized link is answered with one control flit and is
 otherwise ignored.
 
-The top sets the reorder head from the first link to come up, and admits
-nothing before. The port sends no data until every enabled link is up, so all
-four links announce the same transmit sequence (0 after the reset).
+The peer learns of the port's reset from the INIT itself, since an INIT with
+ack[10] = 0 reaching an initialized link means that the other end has been
+reset. The peer then restarts its side of the link and runs the exchange
+again, as the integration notes give (section Peer duties). The port's
+partitions apply no such rule, because a reset of the peer alone is not
+supported. A core reset must also discard every flit in flight on the link,
+so that an INIT from before the reset cannot be taken for a fresh one. The
+model check found both needs (section Model checking).
+
+The top sets the reorder head from the first link to come up and admits
+nothing before. The reorder unit registers ``top_link_up`` once more, so the
+head is valid from the second edge after ``top_link_up`` rises. The port
+sends no data until every enabled link is up, so all four links announce the
+same transmit sequence (0 after the reset).
 
 Credit scheme
 =============
@@ -431,14 +458,12 @@ Totals arrive from any link on ``top_rx_update``.
   ``held[d]`` to T and lowers ``outstanding[d]`` by delta, never below 0. Any
   other delta is stale and ignored, so an old total on a slower plane changes
   nothing.
-* Of several totals for d in one cycle the one furthest ahead of
-  ``held[d]`` is taken. Without a zero point the total from the
-  lowest-numbered link is taken.
 * A beat of k flits to d is accepted only if ``zp_valid[d]`` is set and
   ``CREDIT_LIMIT`` - ``outstanding[d]`` is at least k, compared signed.
 
-A total and a beat for one destination in one cycle meet as the interface
-document gives (Transaction layer interface, section Concurrent requests).
+Several totals for one destination in one cycle, a total and a beat that
+meet, and the cycle in which a total takes effect are given in the interface
+document (Transaction layer interface, section Concurrent requests).
 Because the comparison is signed, lowering ``CREDIT_LIMIT`` below the
 outstanding count stops traffic to that destination until enough credit
 returns. A lost total is repaired by the next one, since totals are cumulative
@@ -459,20 +484,26 @@ registers is set on the write edge.
 
 A flit in a link's ``rx_buffer`` is admitted when (seq - head) mod 2^16 is
 below 512 and its bank is free. Otherwise it waits there, and its link stops
-receiving once the buffer's credits are used. The 4-to-4 write crossbar takes
-one write a bank each cycle. When two links want one bank in the same cycle,
-one waits and the choice rotates between the links, so the order of the two
-writes is free and nothing is lost. With four active links and a peer that
-sprays round-robin, each link carries one fixed residue and no conflict
-arises at full rate.
+receiving once the buffer's four credits are used. The 4-to-4 write crossbar
+takes one write a bank each cycle and serves links that meet on one bank in
+round-robin order. With four active links and a peer that sprays round-robin,
+each link carries one fixed residue and no conflict arises at full rate. The
+head that admission compares with, and the outcome of a bank conflict, are
+given in the interface document (Transaction layer interface, section
+Concurrent requests).
 
 Each cycle the head advances over up to four consecutive arrived entries, and
 one read of the four banks releases them in the next cycle as one beat, lane 0
 holding the oldest. The head advance does not look at the writes of the same
 cycle, so an entry written at edge e is passed by the head at edge e + 1 at
 the earliest. Released entries clear their bitmap bits.
-``rx_egress`` is a two-entry skid buffer behind the read, because a read is
-already issued when ``fab_rx_ready`` falls.
+
+A read is already issued when ``fab_rx_ready`` falls, so two skid entries
+follow it. The first is the banks' own read registers, which hold their output
+while no read is issued, and the second is in ``rx_egress`` ahead of its
+output register. The head advances only while the read registers or the skid
+entry is free. The integration notes (section Reorder macros) give the macro
+behaviour that this relies on.
 
 Register ring
 =============
@@ -486,6 +517,11 @@ lowers by one as it forwards the frame. The frame format and register maps are
 given in the interface document (Transaction layer interface, section Register
 ring).
 
+Each node forwards a frame with a latency of two ring cycles. A request for
+the node and a response both arrive with B0 = 0, so the node must see B1
+before it can take or forward the frame. A frame therefore crosses a port in
+12 ring cycles, two at each of the five nodes and one at each return stage.
+
 Each node holds a ring-domain shell and a core-domain register file. The
 shell captures a request addressed to it and passes its fields to the core
 domain by a four-phase request and acknowledge handshake over two-register
@@ -497,7 +533,9 @@ synchronized core-in-reset status lets the shell answer with error instead of
 waiting for a core that is in reset.
 
 The ring master keeps one frame on the ring at a time, so a node never meets
-a second frame while it answers the first.
+a second frame while it answers the first. The interface document gives what
+happens if it does (Transaction layer interface, section Concurrent
+requests).
 
 Floorplan
 =========
@@ -596,7 +634,48 @@ At 3:1 the outline is 162 x 54 um, which is 200 rows of 0.27 um. The register
 count covers two FIFOs of eight entries of about 150 bits, the two pipelines
 and the control. Each entry of ``rx_fifo`` adds about 150 registers, so its
 legal range of 4 to 12 moves the partition by about 600 scan registers, or 220
-um2, either way.
+um2, either way from the eight entries of the estimate. The built depth of 4
+takes the lower end.
+
+Cell count
+----------
+
+The flow's first synthesis gave the counts below, which are recorded with
+commit e0bbdcf, the commit that set ``RX_FIFO_DEPTH`` to 4. The top does not
+depend on that depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Estimate
+     - ``RX_FIFO_DEPTH`` 8
+     - ``RX_FIFO_DEPTH`` 4
+   * - ``tl_link``, each
+     - 19,000
+     - 20,560
+     - 18,759
+   * - ``tl_port``, own cells
+     - 16,000
+     - 46,120
+     - 46,120
+   * - Port, four partitions and the top
+     - 92,000
+     - 128,360
+     - 121,156
+
+The port is above its estimated size at every legal depth, and a depth of 4
+comes nearest. At that depth ``test=workload`` still moves 4.000 flits a cycle
+in each direction at the same commit. The excess has four causes:
+
+* ``DFFHQN`` cells, the only registers that the scan swap can replace, have
+  an inverted output only. This adds about 2,700 inverters in each partition
+  and 3,000 in the top.
+* The credit table of 64 destinations takes about 14,000 cells, and its
+  reduction is open.
+* The top's 512-bit pipelines on both fabric streams.
+* The mapping adds about 5,250 buffers in the top.
 
 Pins
 ----
@@ -651,43 +730,48 @@ with nothing stalled.
      - ``RX_FIFO_DEPTH`` + 3
      - ``RX_FIFO_DEPTH`` - T - 1
 
-The boundary crossing of the ``rx_buffer`` loop takes three cycles, and the
-flit then spends one cycle in the entry register before its credit is
-returned. Four credits therefore sustain one flit a cycle with no cycle to
-spare, and a register added on this loop must come with a fifth entry.
+Each ``rx_buffer`` holds four flits, its entry register and three queue
+slots, and grants four credits. The boundary crossing of its loop takes three
+cycles, and the flit then spends one cycle in the entry register before it is
+written to a bank, at which edge its credit is returned. Four credits
+therefore sustain one flit a cycle with no cycle to spare. The partition must
+drive a flit within two edges of the credit pulse, which it does, and a
+register added on this loop must come with a fifth entry.
 
 The link receive grant covers the input register and the two CRC stages with
 three credits beyond the FIFO, so a flit sent on a credit always has a place,
-even when ``rx_fifo`` is full and the stages hold. An adapter that registers
-the credit and its flit turns a credit around in T = 2 cycles, which leaves a
-margin of one cycle at the smallest legal depth of 4 and five cycles at the
-planned depth of 8. Depth therefore changes the
-size and the tolerance to a slower adapter but not the rate. The integration
-notes, section Link adapter, give the adapter's side of the loop.
+even when ``rx_fifo`` is full and the stages hold. At the built depth of 4,
+the smallest legal one, the full rate needs an adapter turnaround T of at
+most 3 cycles, and each further entry allows one cycle more. An adapter that
+registers the credit and its flit turns a credit around in T = 2 cycles,
+which leaves a margin of one cycle. Depth therefore changes the size and the
+tolerance to a slower adapter but not the rate. The integration notes,
+section Link adapter, give the adapter's side of the loop.
 
 Single destination
 ------------------
 
 A destination can receive at most ``CREDIT_LIMIT`` flits per credit round
-trip. The port's share of that loop is 12 cycles, six from the credit
-check to the east pin and six from the east pin back to the credit table
-(input register, two CRC stages, partition output register, top input
-register, table update). With a peer of like depth the loop is about 23 cycles
-before any switch delay.
+trip. The port's share of that loop is 15 cycles. Six lie between the credit
+check and the east pin. Nine lie between the east pin and the credit table:
+the input register, the CRC check register, the partition's register of the
+total, the top's boundary register and the five edges that a total takes to
+reach the table. With a peer that adds 11 cycles, the loop is about 26
+cycles before any switch delay.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - ``CREDIT_LIMIT``
-     - Rate at a 23-cycle loop
+     - Rate at a 26-cycle loop
      - Longest loop for 4 flits a cycle
    * - 64 (reset value)
-     - 2.8 flits a cycle
+     - 2.5 flits a cycle
      - 16 cycles
-   * - 92
+   * - 104
      - 4 flits a cycle
-     - 23 cycles
+     - 26 cycles
    * - 127 (largest)
      - 4 flits a cycle
      - 31 cycles
@@ -702,17 +786,208 @@ Windows and sequence numbers
 A link sustains one flit a cycle while its acknowledgment round trip stays
 under 256 cycles, the window's depth. ``REPLAY_TIMEOUT`` must exceed that
 round trip, and its reset value of 256 exceeds any round trip at which the
-link keeps its full rate. The link sequence needs 9 bits
-because a receiver must tell up to 256 duplicates behind it from up to 255
-flits ahead of it. At full rate over four links the 512-entry reorder window
-absorbs a skew between planes of up to 127 cycles. A larger skew stalls the
-other links in their ``rx_buffer`` and lowers the rate but loses nothing.
-Between them the four windows and the receive buffers hold about 1,100 flits
-ahead of the head, far inside the 2^15 that a modulo-2^16 comparison can
-order.
+link keeps its full rate. Software that sets it must keep to this.
+
+While the top holds the receive path, received flits wait in ``rx_fifo`` and
+the input stages, and no new flit is acknowledged. A hold longer than
+``REPLAY_TIMEOUT`` therefore makes the peer replay on its timer. The replay is
+harmless, because the port drops the copies as duplicates.
+
+The link sequence needs 9 bits because a receiver must tell up to 256
+duplicates behind it from up to 255 flits ahead of it. At full rate over four
+links the 512-entry reorder window absorbs a skew between planes of up to 127
+cycles. A larger skew stalls the other links in their ``rx_buffer`` and lowers
+the rate but loses nothing.
+
+The 16-bit receive sequence cannot alias. Every live flit lies within
+512 + 4 x (256 + 3 + ``RX_FIFO_DEPTH`` + 1 + 4) of the head: the reorder
+window, and on each link the peer's window, the input register and CRC
+stages, ``rx_fifo``, the partition's output register and ``rx_buffer``. That
+is 1,584 at the built depth and 1,616 at the largest legal one. Admission
+would misjudge a flit only 2^16 - 512 = 65,024 or more ahead of the head.
 
 Model checking
 ==============
 
-The results of the protocol models (``make model``) are added here when the
-models have run.
+The link protocol and the receive pipeline are model-checked with rumur by
+``make model``. Each check runs one of two Murphi models, some with one
+constant changed. Three checks must pass. Each of the others reverts one
+rule of the design and must fail with the error named, which shows that the
+model sees the fault that the rule prevents. A check that runs past five
+minutes, does not build or ends without a verdict fails.
+
+.. list-table:: Results at commit 847cce1
+   :header-rows: 1
+   :widths: 27 17 12 8 36
+
+   * - Check
+     - Model
+     - States
+     - Time (s)
+     - Result
+   * - ``link_protocol``
+     - link, one fault
+     - 4,198,232
+     - 60
+     - pass, with liveness
+   * - ``link_protocol_two_faults``
+     - link, two faults
+     - 26,997,734
+     - 110
+     - pass, safety only
+   * - ``rx_pipeline``
+     - receive
+     - 1,466,112
+     - 29
+     - pass, with liveness
+   * - ``link_no_restart``
+     - link
+     - 3,053,152
+     - 54
+     - fails as it must, liveness violated
+   * - ``link_no_flush``
+     - link
+     - 2,432
+     - 0
+     - fails as it must, acknowledgment outside the window
+   * - ``link_nak_duplicates``
+     - link
+     - 1,000
+     - 0
+     - fails as it must, NAK invariant
+   * - ``rx_head_sees_writes``
+     - receive
+     - 57
+     - 0
+     - fails as it must, entry read in the edge that writes it
+   * - ``rx_no_egress_room``
+     - receive
+     - 1,931
+     - 0
+     - fails as it must, read registers overwritten
+   * - ``rx_no_admission``
+     - receive
+     - 17,947
+     - 0
+     - fails as it must, bank entry overwritten before release
+   * - ``rx_credit_surplus``
+     - receive
+     - 52,567
+     - 1
+     - fails as it must, flit lost at the boundary
+
+The models are unchanged since that commit. Only the check
+``link_no_restart`` has been renamed.
+
+Link model
+----------
+
+The link model holds one link in both directions, flit by flit. Each
+direction is an ordered channel of depth 2 that may lose or corrupt a flit as
+it leaves. The window is 2 flits and ``lseq`` runs modulo 4, the smallest
+sizes at which an expected, an ahead and a duplicate flit exist at once. The
+peer's side sends 5 flits, enough to wrap ``lseq``, and the port's side sends
+2, and 2 again after its reset. The model runs go-back-N, NAK episodes with
+one NAK each, a replay timer that may expire at any time, the INIT exchange,
+and one core reset of the port's side at any time, while the peer keeps its
+state. It checks the order of delivery, the receiver's sorting of duplicates
+and flits ahead, that every acknowledgment lies inside the window, that a NAK
+only follows a lost or corrupted flit, and that traffic can always finish.
+
+It leaves out link credits (the channel depth stands for them), the timing of
+the replay timer and of the INIT repeat, the CRC and ECC arithmetic (a
+corrupted flit arrives as a CRC failure), the withdrawal of a NAK not yet
+sent, link failure, credit totals, more links and more resets. Liveness is
+checked with one fault only. With two faults the safety properties pass, but
+the liveness pass took 452 s, so that check runs without it. The model takes
+the acknowledgment field of an INIT with ack[10] = 1 at an initialized link
+as an acknowledgment of ``lseq`` 0, which the partition never does. Such an
+INIT precedes every acknowledgment on its channel, so in the model it moves
+nothing.
+
+Receive model
+-------------
+
+The receive model runs the receive path one clock edge a step, from the
+link's delivery to the fabric. It holds 2 links, 2 banks of 2 rows (a reorder
+window of 4), an ``rx_fifo`` of 1 entry with 1 link credit and an
+``rx_buffer`` of 2 credits that count its entry register. It contains both
+credit loops, the round-robin crossbar, the arrival bitmap, head advance, the
+read registers, the skid entry and the output register. Sequence numbers run
+modulo 16, since modulo 8 a new flit aliases into the window at this size.
+The peer gives each sequence number to one link, and the link delivers its
+flits in order after any delay, which stands for replays and the input
+stages. It checks that flits are released in order, that no flit is lost at
+the boundary, that no bank entry or read register is overwritten before use,
+that no entry is read in the edge that writes it, and that a beat can always
+reach the fabric.
+
+It leaves out the INIT exchange (the head starts valid at 0), credit totals,
+the one-cycle-old head of the admission check (the model compares with the
+present head), lanes beyond the two banks, an ``rx_fifo`` of two or more
+entries, whose run goes past five minutes, and fairness.
+
+Rules settled by the models
+---------------------------
+
+The link model passes only with two rules that the protocol did not first
+have, and both are now part of it. A peer that sees a CRC-good INIT with
+ack[10] = 0 at an initialized link restarts its side, and a core reset
+discards every flit in flight in both directions. The restart falls to the
+peer because the peer is the side that keeps its state through the port's
+reset. A fault is placed as a flit leaves its channel, so that the channel
+holds no damaged flit, and the replay timer may fire whenever a flit is
+unacknowledged, which covers every setting of ``REPLAY_TIMEOUT``.
+
+The receive model contains only the stalls and bypasses of the design. The
+head advance does not see the writes of its own cycle, the head advances only
+while the read registers or the skid entry is free, admission checks the
+window, and ``rx_buffer`` grants no more credits than it holds.
+
+Counterexamples
+---------------
+
+Each failing check shows a fault that its rule prevents, and each becomes a
+bench run. A run marked planned is not yet in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Counterexample
+     - Bench run
+   * - ``link_no_restart``
+     - An initialized link answers every INIT with a control flit. After a
+       core reset of the port alone the peer never sends INIT again, so the
+       port's link never comes up.
+     - ``test=peer_restart``, a core reset in mid-traffic with a peer that
+       learns of it only from the port's INIT (planned)
+   * - ``link_no_flush``
+     - The peer's INIT and a data flit from before the reset reach the port
+       after it. The stale INIT brings the link up at once, and the data
+       flit acknowledges flits outside the port's empty window.
+     - ``test=reset_in_init``, a core reset during the INIT exchange with
+       flits in flight both ways (planned)
+   * - ``link_nak_duplicates``
+     - A duplicate is NAKed, so a NAK follows a flit that was neither lost
+       nor corrupted.
+     - ``test=crc_errors``, whose peer fails on a NAK without a failed flit
+   * - ``rx_head_sees_writes``
+     - The head passes an entry in the edge that writes it, so the read finds
+       it unwritten.
+     - ``test=workload``, which writes entries just ahead of the head at
+       full rate
+   * - ``rx_no_egress_room``
+     - The head advances while the read registers and the skid entry both
+       hold a beat, and a read overwrites a beat.
+     - ``test=rx_backpressure``, with ``fab_rx_ready`` low and random
+   * - ``rx_no_admission``
+     - A flit a window ahead of the head overwrites a bank entry not yet
+       released.
+     - ``test=rx_backpressure``, with a slow plane behind a full window
+   * - ``rx_credit_surplus``
+     - With one credit more than ``rx_buffer`` holds, a flit crossing the
+       boundary finds the buffer full and is lost.
+     - ``test=rx_backpressure``, with ``fab_rx_ready`` held low until the
+       window and every ``rx_buffer`` are full
