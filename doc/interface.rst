@@ -322,7 +322,7 @@ The link ports are on the east edge and all other ports on the west edge.
    * - ``top_window_empty``
      - out
      - 1
-     - No data flit unacknowledged
+     - Window empty (section Register maps)
    * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data``
      - in
      - 1, 1, 8
@@ -335,7 +335,8 @@ The link ports are on the east edge and all other ports on the west edge.
 Signals that cross the partition boundary leave a register and enter one, in
 both levels, and flow control across it is by credits only.
 ``top_tx_next_seq`` is stable from a core reset until the port sends its
-first data flit, which waits until every enabled link is initialized.
+first data flit, which waits until every enabled link is initialized. It
+changes at the second edge after a beat is accepted.
 ``top_rx_update[14]`` is 1 for one cycle for each CRC-good flit whose update
 field is valid.
 
@@ -349,16 +350,21 @@ fields unchanged until the beat transfers. ``fab_tx_ready`` and
 while ``fab_tx_valid`` is 0.
 
 ``fab_tx_keep`` must be one of 0001, 0011, 0111 and 1111. A beat with any
-other mask, or with keep 0, is a protocol error of the fabric, and the port's
-behaviour is then undefined. The flits of a beat are numbered in lane order
+other mask, or with keep 0, is a protocol error of the fabric. The port then
+counts the flits up to the highest set keep bit (one flit for keep 0), and its
+behaviour is otherwise undefined. The flits of a beat are numbered in lane order
 from the next transmit sequence. Beats are taken in order, so a beat whose
 destination lacks credit holds back the beats behind it. ``fab_tx_ready`` is
 0 while the core is in reset, until every enabled link is initialized, and
-while no link is active.
+while no link is active. After a reset it rises at the third edge after the
+last enabled link raises ``top_link_up``. For a beat with a mask that is not
+allowed the port counts the flits up to the highest set keep bit, and a beat
+with keep 0 as one flit.
 
 A receive beat holds up to four flits of consecutive receive sequence, lane 0
-the oldest, with ``fab_rx_keep`` contiguous from lane 0. Its boundaries follow
-neither packets nor the sender's beats. ``fab_rx_ready`` may fall at any
+the oldest, with ``fab_rx_keep`` contiguous from lane 0. Lanes outside
+``fab_rx_keep`` carry stale data. Its boundaries follow neither packets nor
+the sender's beats. ``fab_rx_ready`` may fall at any
 time, and the port then holds its beat.
 
 Flit formats
@@ -489,9 +495,8 @@ Credits
 A credit is a pulse of one cycle on a credit port and is worth one flit. A
 sender's counter is 0 after its reset, and a sender does not send without a
 credit. Each flit on a link uses one link credit, whatever its kind. A
-granting side returns the credits it owes at most one a cycle, the initial
-grant first, so returns that fall due together are spread over the following
-cycles.
+granting side sends at most one credit a cycle, so credits that fall due
+together, initial or returned, are spread over the following cycles.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +508,7 @@ cycles.
      - One more for each
    * - ``lnk_rx_credit``
      - partition, adapter
-     - ``RX_FIFO_DEPTH`` + 3
+     - ``RX_FIFO_DEPTH`` + 3, which is 7 at the built depth of 4
      - received flit that leaves the receive pipeline, forwarded to the top,
        dropped, or consumed as control or INIT
    * - ``lnk_tx_credit``
@@ -516,11 +521,14 @@ cycles.
      - flit that leaves ``tx_fifo``
    * - ``top_rx_credit``
      - top, partition
-     - 4 a link
-     - flit that leaves ``rx_buffer`` for a bank
+     - 4 a link, in the four cycles after the top's reset
+     - flit that ``rx_buffer`` writes to a bank, from the write edge
 
 A flit sent without a credit is a protocol error of its sender. The partition
-counts up to 255 link credits.
+counts up to 255 link credits. At the link pins, a flit that passes straight
+through the receive pipeline has its credit returned on ``lnk_rx_credit``
+four cycles after it arrives, and a flit that waits for a link credit leaves
+on ``lnk_tx_valid`` five cycles after the ``lnk_tx_credit`` pulse.
 
 Register ring
 =============
@@ -589,7 +597,7 @@ reset leaves them unchanged.
      - ``CREDIT_LIMIT``
      - RW
      - 64
-     - [6:0] credits of each destination. A write of 0 stores 1.
+     - [6:0] credits of each destination
    * - 3
      - ``STATUS``
      - RO
@@ -620,7 +628,7 @@ reset leaves them unchanged.
      - ``REPLAY_TIMEOUT``
      - RW
      - 256
-     - [11:0] cycles. A write of 0 stores 1.
+     - [11:0] cycles
    * - 2
      - ``STATUS``
      - RO
@@ -653,8 +661,14 @@ reset leaves them unchanged.
      - [0] flip one bit, [1] flip two bits, of the next window write. Cleared
        when applied.
 
-The four counters saturate at 0xFFFF, and a write sets them. A
-``LINK_ENABLE`` write applies to beats that reach the spray after it. A
+A write of 0 to ``CREDIT_LIMIT`` or ``REPLAY_TIMEOUT`` stores 1, which a
+read then returns. The four counters saturate at 0xFFFF, and a write sets
+them. ``SEQUENCE[15:0]`` changes at the first edge after a beat is accepted.
+
+A link's window is empty (partition ``STATUS[2]``, top ``STATUS[8+i]`` for
+link i, ``top_window_empty``) when it has no unacknowledged data flit and no
+flit waits in its ``tx_fifo`` or input register. A ``LINK_ENABLE`` write
+changes the active set for the flits that the spray sends after it. A
 disabled link takes no new flit but still sends the flits it holds, replays
 them and carries acknowledgments. Software disables a link only once
 ``STATUS`` shows its window empty.
@@ -669,22 +683,41 @@ Concurrent requests
    * - Requests that meet
      - Outcome
    * - Two links on one reorder bank in one cycle
-     - One write is made and the other flit waits in its ``rx_buffer``. The
-       winner rotates between links. The order is free, nothing is lost and
+     - One write is made and the other flit waits in its ``rx_buffer``. Each
+       bank has a round-robin pointer that moves past the granted link on
+       every grant. The order of the two writes is free, nothing is lost and
        the release stays in sequence order.
    * - A bank write and a release read of one row
      - Cannot occur. Flits with one bank and row differ by a multiple of 512
        in sequence, and the admission rule keeps only one of them in the
        window.
+   * - A bank write and a head advance over that entry
+     - The head advance does not see the write, and passes the entry one
+       edge later at the earliest.
    * - Admission and head advance in one cycle
-     - Admission compares with the head held before the edge.
+     - Admission compares with the head of one cycle earlier. This admits
+       nothing wrongly, because the head never passes a flit that has not
+       been written.
+   * - Two or more links come up in one cycle
+     - The reorder head is taken from the lowest-numbered of them. The
+       announcements of links that come up later are ignored.
    * - A credit total and a consume for one destination in one cycle
      - Both apply, the return first (the count never falls below 0), then
-       the consume. The credit check sees the count held before the edge, so
-       the return frees credit from the next cycle.
+       the consume.
+   * - A credit total and the credit check
+     - A total takes effect in the table at the fifth edge after it reaches
+       the top's boundary register. The check counts the consume of the
+       previous cycle and no return still on its way, so it never allows
+       more than the limit.
    * - Two or more totals for one destination in one cycle
-     - The one furthest ahead of the held total by 1 to 127 is taken. Without
-       a zero point the lowest-numbered link's total is taken.
+     - The totals are compared with each other, and the one furthest ahead
+       is then taken or ignored as a single total would be. While the totals
+       lie within 127 of each other, as in legal operation, this is the total
+       furthest ahead of the held one. Without a zero point the
+       lowest-numbered link's total is taken.
+   * - A change of the active set in the middle of a split beat
+     - The flits already sent keep their links, and the rest of the beat
+       goes to the links active in its own cycle.
    * - A replay and a new flit on the window
      - The replay takes the window and new flits wait in ``tx_fifo``. A flit
        written before the replay starts belongs to the replay.
@@ -695,6 +728,8 @@ Concurrent requests
      - One replay, from the NAK's lseq
    * - Acknowledgment progress and a timer expiry in one cycle
      - The timer restarts and no replay starts.
+   * - The expected flit and a NAK not yet sent
+     - The NAK is withdrawn.
    * - INIT against data, link not initialized
      - Received data flits are dropped, their credits returned, and no error
        is counted. The partition sends only INIT flits.
@@ -706,6 +741,12 @@ Concurrent requests
        pending for the next window write.
    * - A ring read and a hardware update of one register
      - The read returns the value held before the edge.
+   * - A ring request and a node still busy with an access
+     - The request is discarded without a response. The master's one-frame
+       rule keeps this from happening.
+   * - A frame and a node that emits its response
+     - The frame is lost. The master's one-frame rule keeps this from
+       happening.
    * - A ring access against a core reset
      - A node that finds its core in reset before or during the access
        answers with error without waiting. The access has no lasting effect,
@@ -714,7 +755,5 @@ Concurrent requests
        not made.
    * - A ring access against a ring reset
      - No response. A write is made or not, and the order is free.
-   * - A ``LINK_ENABLE`` write and a beat in the spray
-     - A beat that reached the spray before the write keeps its links.
    * - A link failure and flits given to that link
      - Lost with the link's window. ``tx_fatal`` is raised.
