@@ -494,9 +494,7 @@ Concurrent requests).
 
 Each cycle the head advances over up to four consecutive arrived entries, and
 one read of the four banks releases them in the next cycle as one beat, lane 0
-holding the oldest. The head advance does not look at the writes of the same
-cycle, so an entry written at edge e is passed by the head at edge e + 1 at
-the earliest. Released entries clear their bitmap bits.
+holding the oldest. Released entries clear their bitmap bits.
 
 A read is already issued when ``fab_rx_ready`` falls, so two skid entries
 follow it. The first is the banks' own read registers, which hold their output
