@@ -36,17 +36,18 @@ NAKed. In addition it must do the following.
   initialization.
 * Repeat the total of each destination at least once in 256 cycles on some
   link, so that a lost total is repaired without new traffic.
-* Before it acknowledges the port's INIT on any link, count all flits that it
-  took from the port before the port's reset as returned, in each total it
-  sends from then on.
-* Answer the port's INIT on each link with its own INIT, carrying the link
-  sequence of its next data flit on that link and its next transmit sequence.
-  That sequence is the same on all links, so the peer sends no new data until
-  it has announced it on all of them. Its unacknowledged flits toward the port
-  are lost with the reset and are not replayed.
-* Reset the port's core whenever the peer itself resets, because an
-  initialized link answers an INIT with a control flit and otherwise ignores
-  it.
+* Count as returned, in its first total after the port's reset and in every
+  total after it, each flit that it took from the port before the reset.
+* Restart a link on which a CRC-good INIT with ack[10] = 0 arrives while the
+  link is initialized, because the port has been reset. The peer empties its
+  window, whose flits count as lost in flight at the reset, restarts its
+  ``lseq`` at 0, takes the INIT's ``lseq`` as its expected ``lseq`` and the
+  INIT's sequence as the port's announced sequence, and runs the exchange
+  again. A CRC-good INIT with ack[10] = 1 on an initialized link is answered
+  with one control flit.
+* Answer the port's INIT on each link with its own INIT, carrying ``lseq`` 0
+  and its next transmit sequence. That sequence is the same on all links, so
+  the peer sends no new data until it has announced it on all of them.
 
 For the full receive rate the peer sprays its sequence round-robin over the
 four links, so that each link carries one fixed residue and the reorder banks
@@ -56,20 +57,29 @@ Link adapter
 ============
 
 Each adapter abuts its partition's east pins through the top's port buffers.
-It takes the port's core reset. While ``rst_n`` is low it sends no flit and
-no credit, and its count of credits toward the port restarts at zero. It
-drives its first ``lnk_tx_credit`` pulse no earlier than the fourth rising
-edge of ``clk`` after ``rst_n`` rises, by which time the partition's reset
-synchronizer has released. It sends a flit only on a credit.
+It is reset with the port's core reset. While ``rst_n`` is low it sends no
+flit and no credit, and its count of credits toward the port restarts at
+zero. It drives its first ``lnk_tx_credit`` pulse no earlier than the fourth
+rising edge of ``clk`` after ``rst_n`` rises, by which time the partition's
+reset synchronizer has released. It sends a flit only on a credit. It
+delivers every flit that it receives, damaged or not, because a flit lost
+outright also loses its link credit for good.
 
 To keep the receive direction at one flit a cycle, the adapter drives the
 flit that uses a credit at most ``RX_FIFO_DEPTH`` - 1 cycles after the credit
-pulse appears on ``lnk_rx_credit``, which is 7 cycles at the planned depth and
-3 at the smallest. To keep the transmit direction at one flit a cycle it
-grants enough credits on ``lnk_tx_credit`` to cover its loop, to which the
-partition adds at most five cycles from a credit pulse at its pin to the flit
-that uses it. It holds no more than 255 credits outstanding toward the
-partition.
+pulse appears on ``lnk_rx_credit``, which is 3 cycles at the built depth of
+4. To keep the transmit direction at one flit a cycle it grants enough
+credits on ``lnk_tx_credit`` to cover its loop, to which the partition adds
+five cycles from a credit pulse at its pin to the flit that uses it. It holds
+no more than 255 credits outstanding toward the partition.
+
+Reorder macros
+==============
+
+The read registers of the reorder banks serve as the first skid entry behind
+a read, so each ``fakeregfile_128x64`` must hold its read data while
+``ren_in`` is low. The project's behavioural model of the macro does so, and
+a macro view that replaces it must do the same.
 
 Register ring master
 ====================
@@ -96,6 +106,16 @@ reset on a clock edge. The two resets may be asserted together or alone and
 released in any order. What each does alone is given in the specification,
 section Reset of one domain alone. In ``shift`` mode ``scan_mode`` holds both
 synchronized resets inactive.
+
+A core reset of either end of a link must discard every flit in flight in
+both directions, including the flits held in the link adapters, as a link
+retrain does. Without this an INIT sent before the reset cannot be told from
+a fresh one (specification, section Model checking).
+
+The port does not support a reset of the peer alone. Any reset of the switch
+side must come with a core reset of the port, because the port's partitions
+answer an INIT on an initialized link with one control flit and otherwise
+ignore it.
 
 Clocks
 ======
@@ -166,8 +186,8 @@ Scan
 
 Scan is inserted by the flow. Each chain holds registers of one clock only,
 and no chain ends on the first register of a synchronizer. The ``clk`` chains
-hold about 500 registers each (about 4,450 in nine chains in a partition and
-5,650 in eleven in the top, both estimates), and the ``ring_clk`` chains hold
+hold at most about 500 registers each (an estimated 3,850 in nine chains in a
+partition and 5,650 in eleven in the top), and the ``ring_clk`` chains hold
 the ring nodes' registers. Chains shift at 10 ns with ``scan_en`` and
 ``scan_mode`` at 1, so a full load takes about 520 shift cycles, or 5.2 us.
 
