@@ -5,10 +5,12 @@ Design review
 The specification was reviewed against the requirements before design work.
 Each row gives a fault that a concrete case showed, its severity, the change
 made to the specification or the reason for none, and the test or run that
-covers it. Bench
-runs are named by their plusarg. A run marked planned is not yet in the
-repository, so the finding is not yet covered. A later change to the
-architecture is reviewed the same way and added here.
+covers it. Bench runs are named by their plusarg and model checks by their
+name in ``make model``. A run marked planned is not yet in the repository, so
+the finding is not yet covered by it. A later change to the architecture is
+reviewed the same way and added here. Rows R15 and R16 come from a later
+review of the link protocol by model checking (specification, section Model
+checking).
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +28,12 @@ architecture is reviewed the same way and added here.
        edges later, so three flits that the link has acknowledged have
        nowhere to go and the reorder head waits for ever.
      - serious
-     - A four-credit ``rx_buffer`` for each link in the top. Window admission
-       and bank conflicts stall only there.
-     - ``test=backpressure`` with ``fab_rx_ready`` low for at least 200
-       cycles mid-stream, and ``test=link_disable`` with three active links.
-       The scoreboard allows no loss. Planned.
+     - A four-flit ``rx_buffer`` for each link in the top, its entry register
+       among the four. Window admission and bank conflicts stall only there.
+     - ``test=rx_backpressure``, with ``fab_rx_ready`` held low for 250 and
+       400 cycles mid-stream over three and four active links, and a slow
+       plane. The scoreboard allows no loss. The model check
+       ``rx_pipeline``.
    * - R2
      - Sequence 5 arrives as a store from source 12 ending a packet, but the
        banks hold 128 data bits, so the receive lane fields had no source.
@@ -39,7 +42,7 @@ architecture is reviewed the same way and added here.
      - The layer is packet-agnostic. Kind, length and source stay in the
        header flit, the streams carry data and keep (and destination on
        transmit), and the window tag is 22 bits.
-     - The end-to-end data scoreboard of ``test=workload``. Planned.
+     - The end-to-end data scoreboard of ``test=workload``.
    * - R3
      - Two ports back to back both leave reset with zero credits and wait for
        each other for ever. A single total lost to a CRC error with nothing
@@ -48,9 +51,9 @@ architecture is reviewed the same way and added here.
      - The peer is the switch side's transaction layer. It grants by
        absolute totals after link initialization and repeats each
        destination's total at least once in 256 cycles.
-     - ``test=credits``, corrupting the flits that carry totals while a
-       destination has zero credits. Traffic resumes within 256 cycles.
-       Planned.
+     - ``test=credits``, losing on every link the first total of a
+       destination after initialization, and later the totals that return its
+       credits while it has none. Traffic resumes within 256 cycles.
    * - R4
      - Total 128 arrives on plane 2 at cycle t and total 65 on plane 1 at
        t + 3. The table holds 65 and 63 credits are lost for good. A limit
@@ -60,8 +63,9 @@ architecture is reviewed the same way and added here.
      - A total is taken only when (new - held) mod 256 is 1 to 127, the one
        furthest ahead wins within a cycle, and the limit is at most 127 and
        compared signed.
-     - ``test=credits``, delivering totals out of order across links, with an
-       assertion that outstanding flits never exceed the limit. Planned.
+     - ``test=credits``, delivering totals out of order across links and
+       lowering the limit, with the scoreboard's check that outstanding flits
+       never exceed the limit.
    * - R5
      - The kit's macro models OR each write into the old word, so sequence
        512 overwriting row 0 of bank 0 is released as flit 512 OR flit 0. The
@@ -70,8 +74,8 @@ architecture is reviewed the same way and added here.
      - moderate
      - The project's own models behind the ``sram_*`` wrappers, with plain
        overwrite and the Liberty's pins.
-     - ``test=workload``, wrapping every reorder row and window entry at
-       least ten times, on RTL and on the netlist. Planned.
+     - ``test=workload``, which fails unless every reorder row and window
+       entry wraps at least ten times. The run on the netlist is planned.
    * - R6
      - The credit loop through both ports is about 23 cycles before any
        switch delay, so one destination at 64 credits gets at most 2.8 flits
@@ -80,8 +84,8 @@ architecture is reviewed the same way and added here.
      - The sustained rate is specified and measured over at least eight
        destinations. A single destination's rate is its limit over the round
        trip, derived in the specification.
-     - ``test=workload`` over at least eight destinations printing the rate,
-       and ``test=single_dest`` recording one destination's rate. Planned.
+     - ``test=workload`` over 16 destinations printing the rate, and
+       ``test=single_dest`` printing one destination's rate.
    * - R7
      - After a core reset the port's first flit has ``lseq`` 0 while the
        peer expects 300. Sequence 0 falls outside the peer's reorder window
@@ -92,8 +96,9 @@ architecture is reviewed the same way and added here.
        ``lseq``, the reorder head and the credit zero points. Data waits for
        it. Only flits in flight at the reset may be lost.
      - ``test=core_reset``, a core reset alone in mid-traffic, traffic
-       resuming after INIT and a transfer in the first cycle it can be
-       accepted. The message model of ``make model``. Both planned.
+       resuming after INIT and a beat offered in the first cycle it can be
+       accepted. The model check ``link_protocol``, with one core reset of
+       the port at any time.
    * - R8
      - With a 60-cycle round trip and a lost final acknowledgment, replayed
        flits 0 to 19 meet a receiver expecting 20. Its NAK resends 20 to 59,
@@ -103,8 +108,9 @@ architecture is reviewed the same way and added here.
      - A duplicate is dropped and acknowledged. A NAK follows only a CRC
        failure or an ``lseq`` ahead of the expected one.
      - ``test=crc_errors``, a lost acknowledgment after which the replay
-       count stays at one and the rate recovers. The message model of
-       ``make model``. Both planned.
+       count stays at one and the rate recovers, with a peer that fails on a
+       NAK without a failed flit. The model checks ``link_protocol`` and
+       ``link_nak_duplicates``.
    * - R9
      - A double-bit window error fails link 2, the spray still targets it
        and all beats wait within about 8 beats. Disabling the link waits
@@ -115,7 +121,7 @@ architecture is reviewed the same way and added here.
        direction until a core reset and INIT.
      - ``test=link_disable``, disabling a drained link mid-traffic with no
        loss, and ``test=ecc``, a double-bit window error ending in the fatal
-       status and recovery by core reset. Planned.
+       status and recovery by core reset.
    * - R10
      - About 90 mW on 0.053 mm2 is 1.7 W/mm2. With 50 um bumps and one
        feed point each the top alone reads about 2.9%, and 3.9% with a 1%
@@ -134,8 +140,9 @@ architecture is reviewed the same way and added here.
      - The top's size is counted at the first synthesis and the estimate
        corrected, neither padded nor cut. The register files' clocks hang on
        the register tree to halve their hold buffers.
-     - The first synthesis's counts against the estimates in the run table.
-       Planned.
+     - The counts of the first synthesis, recorded with commit e0bbdcf and
+       given in the specification (section Cell count). The top's own cells
+       came to 46,120. The entry in the run table is planned.
    * - R12
      - 4,450 scan flops at 0.3645 um2 take 1,622 um2, so the partition needs
        about 2,900 um2 of cells, and an outline of 154 x 51 um would start
@@ -159,5 +166,28 @@ architecture is reviewed the same way and added here.
      - moderate
      - One sender and per-plane order are stated as requirements on the
        system.
-     - The integration notes, section System requirements. The bench's peer
-       keeps both in all runs (planned).
+     - The integration notes, section System requirements. The bench's
+       switch layer is the one sender in every run, and its link peers keep
+       per-link order.
+   * - R15
+     - After a core reset of the port alone, the port sends INIT with
+       ack[10] = 0. The peer's link is still initialized, so it answers with
+       one control flit and ignores the INIT. The port never receives an
+       INIT and the link never comes up.
+     - serious
+     - The peer restarts a link on a CRC-good INIT with ack[10] = 0 and runs
+       the exchange again. A reset of the peer alone is not supported, so the
+       port's partitions keep their rule.
+     - The model checks ``link_protocol``, which passes with the restart,
+       and ``link_no_restart``, which fails without it. ``test=peer_restart``
+       (planned).
+   * - R16
+     - The peer's INIT and a data flit sent before a core reset of the port
+       reach it after the reset. The stale INIT brings the link up at once,
+       and the data flit acknowledges flits outside the port's empty window.
+     - serious
+     - A core reset of either end discards every flit in flight in both
+       directions, including those held in the link adapters.
+     - The model checks ``link_protocol``, which passes with the discard,
+       and ``link_no_flush``, which fails without it.
+       ``test=reset_in_init`` (planned).
