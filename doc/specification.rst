@@ -875,7 +875,9 @@ minutes, does not build or ends without a verdict fails.
      - fails as it must, flit lost at the boundary
 
 The models are unchanged since that commit. Only the check
-``link_no_restart`` has been renamed.
+``link_no_restart`` has been renamed. A failing check stops at the first
+error that one of its threads finds, so its state count varies from run to
+run.
 
 Link model
 ----------
