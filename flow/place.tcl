@@ -1,0 +1,70 @@
+set_thread_count $::env(THREADS)
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_db $::env(OUT)/pdn.odb
+
+# constraints, every object named must exist
+utl::redirectStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::redirectStringEnd]
+puts -nonewline $sdc_messages
+if {[regexp {not found|no valid objects} $sdc_messages]} {
+  error "a constraint in $::env(SDC) matches nothing"
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+
+# new cells are lvt, so that repair does not raise the slvt share
+set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# scan chains by location
+source $::env(SCAN_STITCH)
+estimate_parasitics -placement
+
+# every endpoint must be constrained, scan paths included
+utl::redirectStringBegin
+check_setup -unconstrained_endpoints -no_clock -loops
+set setup_messages [utl::redirectStringEnd]
+puts -nonewline $setup_messages
+if {[regexp {unconstrained endpoint|no clock|combinational loop} $setup_messages]} {
+  error "timing setup is incomplete"
+}
+
+# port buffers and electrical repair
+# the functional constraints hold the scan controls constant, which would hide their fanout
+# from repair, so the case analysis is lifted until the electrical report
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+
+# legal placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports at the slow corner, electrical ones with the scan controls still free
+set report $::env(OUT)/place.rpt
+report_design_area > $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 >> $report
+
+write_db $::env(OUT)/place.odb
+write_def $::env(OUT)/place.def
+
+# congestion estimate from a global route, not kept
+utl::teeFileBegin $::env(OUT)/place_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(OUT)/place_congestion.drc -verbose
+utl::teeFileEnd
