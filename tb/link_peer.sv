@@ -190,7 +190,7 @@ module link_peer (
     lose_acks_requested++;
   endtask
 
-  // corrupt every flit received until the own replay timer fires
+  // corrupt every flit received until its own replay timer fires
   task automatic ignore_acks();
     ignore_acks_requested++;
   endtask
@@ -337,7 +337,7 @@ module link_peer (
     initialized = 1'b1;
     port_active = 1'b1;
 
-    // acknowledgement of the flits sent here
+    // acknowledgment of the flits sent here
     if (lnk_tx_ack[10]) begin
       distance = lnk_tx_ack[8:0] - ack_pointer;
       span = next_lseq - ack_pointer;

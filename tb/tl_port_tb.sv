@@ -1061,6 +1061,7 @@ module tl_port_tb;
 
   task automatic test_ecc();
     logic [31:0] value;
+    logic [31:0] replays_before;
     int data_before;
     watchdog = 16000;
     start_port();
@@ -1096,9 +1097,11 @@ module tl_port_tb;
     if (value[7:4] != 4'b0100 || value[12] != 1'b1)
       fail($sformatf("top STATUS %h after link 2 failed, expected link_failed 0100 and tx_fatal", value));
     data_before = peer_counts[2][DATA_RECEIVED];
-    run(300);
+    ring_read(3, REPLAYS, replays_before);
+    run(600);
     if (peer_counts[2][DATA_RECEIVED] != data_before)
       fail("failed link 2 still sends data flits");
+    ring_expect(3, REPLAYS, replays_before);
 
     // the receive direction still works, then recovery by core reset
     u_source.stop();
