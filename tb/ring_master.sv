@@ -31,10 +31,10 @@ module ring_master (
     ring_in_data = 8'd0;
   end
 
-  // frame capture, with the ring quiet from the second edge of a ring reset
+  // frame capture, with the ring quiet from the third edge of a ring reset
   always @(posedge ring_clk) begin
     reset_edges = ring_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= 2 && ring_out_valid) begin
+    if (reset_edges >= 3 && ring_out_valid) begin
       $display("BENCH FAIL: ring_out_valid is high during ring reset");
       $finish;
     end

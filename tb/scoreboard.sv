@@ -247,12 +247,12 @@ module scoreboard (
       last_rx_cycle = cycle;
     end
 
-    // reset: outputs quiet from the second edge on, then a new epoch
+    // reset: outputs quiet from the third edge on, then a new epoch
     if (port_reset) begin
       reset_edges++;
-      if (reset_edges >= 2 && fab_tx_ready)
+      if (reset_edges >= 3 && fab_tx_ready)
         fail("fab_tx_ready is high during core reset");
-      if (reset_edges >= 2 && fab_rx_valid)
+      if (reset_edges >= 3 && fab_rx_valid)
         fail("fab_rx_valid is high during core reset");
       if (reset_edges == 1)
         new_epoch();

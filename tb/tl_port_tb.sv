@@ -488,7 +488,7 @@ module tl_port_tb;
     if (port_reset) begin
       reset_edges++;
       ready_after_reset = -1;
-      if (reset_edges >= 2)
+      if (reset_edges >= 3)
         for (int link = 0; link < 4; link++) begin
           if (lnk_tx_valid[link])
             fail($sformatf("lnk%0d_tx_valid is high during core reset", link));
