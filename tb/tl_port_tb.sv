@@ -1126,7 +1126,7 @@ module tl_port_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     bit error;
-    watchdog = 9000;
+    watchdog = 14000;
     start_port();
     set_credit_limit(100);
     ring_write(1, REPLAY_TIMEOUT, 32'd300);
@@ -1167,6 +1167,24 @@ module tl_port_tb;
     drain(3000);
     if (u_score.epochs != 2)
       fail("the reset was not seen by the scoreboard");
+
+    // core resets of the shortest legal length across a write in flight: the write is answered,
+    // and one answered with error leaves the reset value
+    for (int offset = 6; offset <= 18; offset += 3) begin
+      fork
+        ring_access(1'b1, 2, REPLAY_TIMEOUT, 32'd500, value, error);
+        begin
+          repeat (offset) @(posedge ring_clk);
+          core_reset(45);
+        end
+      join
+      wait_up(1500);
+      ring_read(2, REPLAY_TIMEOUT, value);
+      if (error && value != 32'd256)
+        fail($sformatf("a write answered with error during a core reset left REPLAY_TIMEOUT at %0d", value));
+      if (value != 32'd256 && value != 32'd500)
+        fail($sformatf("REPLAY_TIMEOUT reads %0d after a write of 500 across a core reset", value));
+    end
   endtask
 
   task automatic test_ring_reset();
