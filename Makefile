@@ -8,6 +8,12 @@ export THREADS
 .PHONY: all
 all: place
 
+# a stage depends on the digest of its inputs, which is rewritten only when their
+# content changes, so a fresh checkout or a touched file reruns nothing
+digest = @mkdir -p $(@D); sha256sum $^ | sha256sum > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.SECONDEXPANSION:
+
 include tb/bench.mk
 include formal/model.mk
 include flow/synth.mk
