@@ -40,22 +40,27 @@ module credit_table (
   logic [63:0][7:0] held;
   logic [63:0][6:0] outstanding;
 
+  // the counts are stored inverted because the registers have an inverted output only, which
+  // then feeds the reads and the subtraction without an inverter on every bit
+  logic [63:0][6:0] outstanding_inverted;
+
+  assign outstanding = ~outstanding_inverted;
+
   // winning totals, applied to the table in this cycle
   logic [3:0]       win;
-  logic [3:0][63:0] win_select;
+  logic [3:0][5:0]  win_dest;
   logic [3:0][7:0]  win_total;
   logic [3:0][6:0]  win_delta;
 
   // pending consume, applied to the table in this cycle
   logic        consume_valid;
   logic [5:0]  consume_dest;
-  logic [63:0] consume_select;
   logic [2:0]  consume_count;
+  logic [6:0]  consume_outstanding;
 
   // decoded totals, with the order of each pair worked out ahead of the table read
   logic [3:0]       total_valid;
   logic [3:0][5:0]  total_dest;
-  logic [3:0][63:0] total_select;
   logic [3:0][7:0]  total_value;
   logic [3:0][3:0]  total_same;
   logic [3:0][3:0]  total_further;
@@ -81,10 +86,16 @@ module credit_table (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
+      same_next[i][i] = 1'b1;
+      further_next[i][i] = 1'b0;
+      for (int j = i + 1; j < 4; j++) begin
         distance = update_total[i] - update_total[j];
         same_next[i][j] = (update_dest[i] == update_dest[j]);
-        further_next[i][j] = (distance == 8'd0) ? (i < j) : !distance[7];
+        same_next[j][i] = same_next[i][j];
+        further_next[i][j] = !distance[7];
+        further_next[j][i] = distance[7] && (distance[6:0] != 7'd0);
+      end
+      for (int j = 0; j < 4; j++) begin
         behind_next[i][j] = (update_dest[i] == read_dest[j]);
         follows_next[i][j] = (total_dest[i] == read_dest[j]);
       end
@@ -104,7 +115,6 @@ module credit_table (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       total_dest[i] <= update_dest[i];
-      total_select[i] <= 64'd1 << update_dest[i];
       total_value[i] <= update_total[i];
     end
     total_same <= same_next;
@@ -113,11 +123,13 @@ module credit_table (
   end
 
   // table read, bypassed from the winners being applied
-  logic [3:0][7:0] base_next;
-  logic [3:0]      base_valid_next;
+  logic [3:0][63:0] total_select;
+  logic [3:0][7:0]  base_next;
+  logic [3:0]       base_valid_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
+      total_select[i] = 64'd1 << total_dest[i];
       base_next[i] = 8'd0;
       base_valid_next[i] = 1'b0;
       for (int d = 0; d < 64; d++) begin
@@ -143,30 +155,28 @@ module credit_table (
     read_base_valid <= base_valid_next;
   end
 
-  // comparison with the held total, and with each winner being applied, chosen last
-  logic [3:0][7:0]      delta_held;
-  logic [3:0][3:0][7:0] delta_win;
-  logic [3:0]           bypass;
-  logic [3:0][7:0]      delta;
-  logic [3:0]           base_valid;
-  logic [3:0]           ahead;
-  logic [3:0]           candidate;
+  // comparison with the held total, or with the winner being applied to the same destination
+  logic [3:0]      bypass;
+  logic [3:0][7:0] base;
+  logic [3:0][7:0] delta;
+  logic [3:0]      base_valid;
+  logic [3:0]      ahead;
+  logic [3:0]      candidate;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      delta_held[i] = read_value[i] - read_base[i];
       bypass[i] = 1'b0;
-      delta[i] = 8'd0;
+      base[i] = 8'd0;
       for (int j = 0; j < 4; j++) begin
-        delta_win[i][j] = read_value[i] - win_total[j];
         if (win[j] && read_follows[i][j]) begin
           bypass[i] = 1'b1;
-          delta[i] = delta_win[i][j];
+          base[i] = base[i] | win_total[j];
         end
       end
       if (!bypass[i]) begin
-        delta[i] = delta_held[i];
+        base[i] = read_base[i];
       end
+      delta[i] = read_value[i] - base[i];
       base_valid[i] = bypass[i] || read_base_valid[i];
       ahead[i] = (delta[i] != 8'd0) && !delta[i][7];
       candidate[i] = read_valid[i] && (ahead[i] || !base_valid[i]);
@@ -199,7 +209,7 @@ module credit_table (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      win_select[i] <= 64'd1 << read_dest[i];
+      win_dest[i] <= read_dest[i];
       win_total[i] <= read_value[i];
       win_delta[i] <= base_valid[i] ? delta[i][6:0] : 7'd0;
     end
@@ -208,6 +218,7 @@ module credit_table (
   // credit check of both ingress entries against the pending consume, the head chosen last
   logic [1:0][6:0] check_outstanding;
   logic [1:0]      check_zero_point;
+  logic [1:0]      pending;
   logic [1:0][3:0] need;
   logic [1:0][7:0] headroom;
   logic [1:0]      entry_ok;
@@ -220,8 +231,9 @@ module credit_table (
         check_outstanding[e] = check_outstanding[e] | (outstanding[d] & {7{check_select[64*e+d]}});
         check_zero_point[e] = check_zero_point[e] | (zero_point[d] & check_select[64*e+d]);
       end
+      pending[e] = consume_valid && (consume_dest == check_dest[6*e +: 6]);
       need[e] = {1'b0, check_count[3*e +: 3]};
-      if (consume_valid && consume_dest == check_dest[6*e +: 6]) begin
+      if (pending[e]) begin
         need[e] = need[e] + {1'b0, consume_count};
       end
       headroom[e] = {1'b0, limit} - {4'd0, need[e]};
@@ -230,6 +242,50 @@ module credit_table (
   end
 
   assign check_ok = entry_ok[check_slot];
+
+  // rows touched in this cycle
+  logic [3:0][63:0] win_row;
+  logic [63:0]      consume_row;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      win_row[i] = win[i] ? (64'd1 << win_dest[i]) : 64'd0;
+    end
+    consume_row = consume_valid ? (64'd1 << consume_dest) : 64'd0;
+  end
+
+  // one unit writes the consumed row, applying a return to that row first; it starts from the
+  // count read for the check, passed through the writes made in the cycle of the check
+  logic [6:0] consume_returned;
+  logic [6:0] consume_kept;
+  logic [6:0] consume_next;
+  logic [5:0] slot_dest;
+  logic [6:0] slot_outstanding;
+  logic [6:0] slot_returned;
+  logic [6:0] slot_kept;
+  logic [6:0] consume_base;
+
+  always_comb begin
+    consume_returned = 7'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (win[i] && win_dest[i] == consume_dest) begin
+        consume_returned = consume_returned | win_delta[i];
+      end
+    end
+    consume_kept = (consume_outstanding < consume_returned) ? 7'd0 : consume_outstanding - consume_returned;
+    consume_next = consume_kept + {4'd0, consume_count};
+
+    slot_dest = check_dest[6*check_slot +: 6];
+    slot_outstanding = check_outstanding[check_slot];
+    slot_returned = 7'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (win[i] && win_dest[i] == slot_dest) begin
+        slot_returned = slot_returned | win_delta[i];
+      end
+    end
+    slot_kept = (slot_outstanding < slot_returned) ? 7'd0 : slot_outstanding - slot_returned;
+    consume_base = pending[check_slot] ? consume_next : slot_kept;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,18 +296,23 @@ module credit_table (
   end
 
   always_ff @(posedge clk) begin
-    consume_dest <= check_dest[6*check_slot +: 6];
-    consume_select <= check_select[64*check_slot +: 64];
+    consume_dest <= slot_dest;
     consume_count <= check_count[3*check_slot +: 3];
+    consume_outstanding <= consume_base;
   end
 
-  // return then consume, for every destination
+  // the count is read by select and written by destination, which must name the same row
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      select_matches_dest: assert (!accept || check_select[64*check_slot +: 64] == 64'd1 << slot_dest);
+    end
+  end
+
+  // returns of the winners, for every destination
   logic [63:0]      hit;
   logic [63:0][7:0] hit_total;
   logic [63:0][6:0] returned;
-  logic [63:0][2:0] consumed;
-  logic [63:0][7:0] balance;
-  logic [63:0][6:0] next_outstanding;
+  logic [63:0][6:0] kept;
 
   always_comb begin
     for (int d = 0; d < 64; d++) begin
@@ -259,26 +320,22 @@ module credit_table (
       hit_total[d] = 8'd0;
       returned[d] = 7'd0;
       for (int i = 0; i < 4; i++) begin
-        if (win[i] && win_select[i][d]) begin
-          hit[d] = 1'b1;
-          hit_total[d] = hit_total[d] | win_total[i];
-          returned[d] = returned[d] | win_delta[i];
-        end
+        hit[d] = hit[d] | win_row[i][d];
+        hit_total[d] = hit_total[d] | (win_total[i] & {8{win_row[i][d]}});
+        returned[d] = returned[d] | (win_delta[i] & {7{win_row[i][d]}});
       end
-      consumed[d] = (consume_valid && consume_select[d]) ? consume_count : 3'd0;
-      balance[d] = {1'b0, outstanding[d]} + {5'd0, consumed[d]} - {1'b0, returned[d]};
-      next_outstanding[d] = (outstanding[d] < returned[d]) ? {4'd0, consumed[d]} : balance[d][6:0];
+      kept[d] = (outstanding[d] < returned[d]) ? 7'd0 : outstanding[d] - returned[d];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       zero_point <= 64'd0;
-      outstanding <= '0;
+      outstanding_inverted <= '1;
     end else begin
       for (int d = 0; d < 64; d++) begin
         zero_point[d] <= zero_point[d] | hit[d];
-        outstanding[d] <= next_outstanding[d];
+        outstanding_inverted[d] <= ~(consume_row[d] ? consume_next : kept[d]);
       end
     end
   end
