@@ -15,15 +15,17 @@ targets = {
         "halo": (1.08, 2.16),
         "edges": [(r"lnk_.*", "east"), (r".*", "west")],
         "supply_layer": "M6",
+        "tapped_short_rows": False,
         "chains": 10,
         "chain_length": 600,
     },
     "tl_port": {
-        "utilization": (40.0, 80.0),
+        "utilization": (60.0, 85.0),
         "macros": {"tl_link": "R0", "fakeregfile_128x64": ("R0", "MY")},
         "halo": (0.54, 0.54),
         "edges": [(r"lnk[0-3]_.*", "east"), (r"(ring|scan)_.*", "north"), (r".*", "west")],
         "supply_layer": None,
+        "tapped_short_rows": True,
         "chains": 12,
         "chain_length": 800,
     },
@@ -106,17 +108,21 @@ for inst in macros:
     box = bounds(inst.getBBox())
     keepouts.append((inst.getName(), (box[0] - halo_x, box[1] - halo_y,
                                       box[2] + halo_x, box[3] + halo_y)))
-short_rows = 0
+# a row shorter than 14 um gets no tap from the tap placer; at the top the end cells of the
+# short rows in the east strip are tap cells, so there such a row needs one of its own
+taps = [bounds(inst.getBBox()) for inst in block.getInsts()
+        if inst.getMaster().getType() == "CORE_WELLTAP"]
 for row in block.getRows():
     box = bounds(row.getBBox())
     if microns(box[2] - box[0]) < 14.0:
-        short_rows += 1
+        if not targets["tapped_short_rows"]:
+            fail(f"row {row.getName()} is shorter than 14 um")
+        elif not any(inside(tap, box) for tap in taps):
+            fail(f"row {row.getName()} is shorter than 14 um and holds no tap cell")
     for name, keepout in keepouts:
         if overlap(box, keepout):
             fail(f"row {row.getName()} enters the keep-out of {name}")
             break
-if short_rows:
-    fail(f"{short_rows} rows are shorter than 14 um and get no taps")
 for inst in block.getInsts():
     if inst.getMaster().getType() == "BLOCK" or inst.getMaster().isFiller():
         continue

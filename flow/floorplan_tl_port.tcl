@@ -77,6 +77,31 @@ foreach name $banks {
   $inst setPlacementStatus FIRM
 }
 
+# plain channels
+# the rows at the height of a channel end at the partitions' west edge, so that the top's logic
+# stays in the west strip, from which a channel or the east strip is reached only over wires
+set channel_low [expr {$margin + 1.08 + $link_height}]
+set row_end [ord::microns_to_dbu [expr {$link_x - 0.54}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+for {set index 0} {$index < 3} {incr index} {
+  set low [ord::microns_to_dbu $channel_low]
+  set high [ord::microns_to_dbu [expr {$channel_low + $channel}]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low || [$box yMax] > $high} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set origin [$row getOrigin]
+    set sites [expr {($row_end - [lindex $origin 0]) / $site_width}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $site_width
+  }
+  set channel_low [expr {$channel_low + $link_height + $channel}]
+}
+
 # rows and taps
 # the strip east of the partitions keeps its short rows, because each row segment starts and
 # ends with a tap cell on this platform, so the port buffers there sit within 5 um of a tap
@@ -86,8 +111,9 @@ tapcell -distance 25 -halo_width_x 0.54 -halo_width_y 0.54 -row_min_width 4 \
 
 # pins
 # fabric ports on the west edge, transmit north of clk and rst_n and receive south; ring and
-# scan on the north edge; each list is spread in order from the north or the west, bit by bit
-# from the most significant
+# scan on the north edge over the west strip, where the ring node and the partitions' ring and
+# scan pins are; each list is spread in order from the north or the west, bit by bit from the
+# most significant
 proc spread_pins {edge patterns low high} {
   set block [ord::get_db_block]
   set names {}
@@ -136,7 +162,7 @@ spread_pins north {
   ring_in_valid ring_in_sof ring_in_data* ring_clk ring_rst_n
   ring_out_valid ring_out_sof ring_out_data*
   scan_en scan_mode scan_in* scan_out*
-} $margin [expr {$link_x + $link_width}]
+} $margin [expr {$link_x - 0.54}]
 
 # link pins level with the partition's own pins, so that each crosses the strip straight
 foreach name $links {

@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -13,10 +14,28 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_lef_labels = False
+options.lefdef_config.instance_property_name = "name"
 layout = db.Layout()
 layout.read(def_file, options)
-top_name = layout.top_cell().name
-box = layout.top_cell().dbbox()
+top = layout.top_cell()
+top_name = top.name
+box = top.dbbox()
+
+# registers of the transmit path in blue, of the receive path in green, of the ring in grey
+paths = {
+    "TRANSMIT": (r"u_(tx_|window|replay|credit_table|spray|sequencer)", 0x1040ff),
+    "RECEIVE": (r"u_rx_", 0x00a000),
+    "RING": (r"u_(ring_|link_regs|port_regs)", 0x606060),
+}
+path_layers = {name: layout.layer(db.LayerInfo(name)) for name in paths}
+for instance in top.each_inst():
+    name = instance.property("name") or ""
+    if instance.bbox().height() * layout.dbu > 2.0:
+        continue
+    for path, (pattern, _) in paths.items():
+        if re.match(pattern, name.replace("\\", "")):
+            top.shapes(path_layers[path]).insert(instance.bbox())
+            break
 
 view = lay.LayoutView()
 index = view.create_layout(True)
@@ -36,6 +55,7 @@ styles = {
     "M7": (0xd0a000, 1),
     "M4.PIN": (0xd00000, 0),
 }
+styles.update({path: (color, 0) for path, (_, color) in paths.items()})
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()

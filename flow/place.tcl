@@ -52,7 +52,9 @@ estimate_parasitics -placement
 
 # reports at the slow corner, electrical ones with the scan controls still free
 set report $::env(OUT)/place.rpt
-report_design_area > $report
+utl::redirectFileBegin $report
+report_design_area
+utl::redirectFileEnd
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_worst_slack -max -digits 1 >> $report
@@ -64,7 +66,5 @@ write_db $::env(OUT)/place.odb
 write_def $::env(OUT)/place.def
 
 # congestion estimate from a global route, not kept
-utl::teeFileBegin $::env(OUT)/place_congestion.rpt
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(OUT)/place_congestion.drc -verbose
-utl::teeFileEnd

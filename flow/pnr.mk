@@ -14,7 +14,7 @@ tl_port_LIBS = $(LIBS_$(1)) $(call macro_libs,tl_port) $(PNR_BUILD)/tl_link/abst
 tl_link_ROUTING_LAYERS := M2-M5
 tl_port_ROUTING_LAYERS := M2-M7
 tl_link_PLACE_DENSITY := 0.60
-tl_port_PLACE_DENSITY := 0.50
+tl_port_PLACE_DENSITY := 0.70
 
 # inputs from synthesis
 tl_link_NETLIST ?= $(BUILD)/tl_link/synth.v
