@@ -359,7 +359,7 @@ partitions.
    * - M7
      - 0.544 um
      - 10.8 um
-     - vertical straps over the whole die, shared with signals; joined to
+     - vertical straps over the whole die, between the signal wires; joined to
        the partitions' M6 pins and to the top's M6 straps
    * - M8
      - 1.6 um

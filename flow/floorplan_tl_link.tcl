@@ -18,7 +18,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # window macros along the north edge, pins facing south
 # R90 turns the pin edge south with the write pins west and the read pins east; both lower
-# left corners sit on 0.024 + 48k nm, so that every pin lies on an M5 track.
+# left corners sit 24 nm past a multiple of 48 nm, so that every pin lies on an M5 track.
 set block [ord::get_db_block]
 set core_top [expr {$die_height - $margin}]
 set data_macro ""

@@ -1,6 +1,3 @@
-# floorplan, power grid and placement of both levels
-# make tl_link-place, make tl_port-place; PNR_BUILD moves a trial aside
-
 PNR_BUILD ?= $(BUILD)
 
 # kit views from the platform fragment; the partition is an abstract at the top
