@@ -43,26 +43,39 @@ place: tl_link-place tl_port-place
 .SECONDEXPANSION:
 
 # floorplan: outline, macros, pins, rows and taps, then the scan flop swap
-$(PNR_BUILD)/%/floorplan.odb: $$(%_NETLIST) $$(%_SDC) flow/floorplan_%.tcl $(SCAN_SWAP)
-	mkdir -p $(@D)
-	NETLIST=$< $(call openroad_run,$*,floorplan,flow/floorplan_$*.tcl)
+# each stage reruns when the digest of its inputs changes, not their dates
+$(PNR_BUILD)/%/floorplan.digest: $$(%_NETLIST) $$(%_SDC) flow/floorplan_%.tcl $(SCAN_SWAP)
+	$(digest)
 
-$(PNR_BUILD)/tl_port/floorplan.odb: $(PNR_BUILD)/tl_link/abstract/tl_link.lef \
+$(PNR_BUILD)/tl_port/floorplan.digest: $(PNR_BUILD)/tl_link/abstract/tl_link.lef \
 	$(PNR_BUILD)/tl_link/abstract/tl_link_SS.lib
 
+$(PNR_BUILD)/%/floorplan.odb: $(PNR_BUILD)/%/floorplan.digest
+	mkdir -p $(@D)
+	NETLIST=$($*_NETLIST) $(call openroad_run,$*,floorplan,flow/floorplan_$*.tcl)
+
 # power grid
-$(PNR_BUILD)/%/pdn.odb: $(PNR_BUILD)/%/floorplan.odb flow/pdn_%.tcl
+$(PNR_BUILD)/%/pdn.digest: $(PNR_BUILD)/%/floorplan.odb flow/pdn_%.tcl
+	$(digest)
+
+$(PNR_BUILD)/%/pdn.odb: $(PNR_BUILD)/%/pdn.digest
 	$(call openroad_run,$*,pdn,flow/pdn_$*.tcl)
 
 # placement, scan stitch and timing at the slow corner
-$(PNR_BUILD)/%/place.odb: $(PNR_BUILD)/%/pdn.odb flow/place.tcl $(SCAN_STITCH)
+$(PNR_BUILD)/%/place.digest: $(PNR_BUILD)/%/pdn.odb flow/place.tcl $(SCAN_STITCH)
+	$(digest)
+
+$(PNR_BUILD)/%/place.odb: $(PNR_BUILD)/%/place.digest
 	$(call openroad_run,$*,place,flow/place.tcl)
 
 $(PNR_BUILD)/%/place.png: $(PNR_BUILD)/%/place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(PNR_BUILD)/$*/place.def $@ $($*_LEFS)
 
 # partition views for the top, one session a corner; the slow one writes the LEF too
-$(PNR_BUILD)/tl_link/abstract/tl_link_%.lib: $(PNR_BUILD)/tl_link/place.odb flow/abstract.tcl
+$(PNR_BUILD)/tl_link/abstract/views.digest: $(PNR_BUILD)/tl_link/place.odb flow/abstract.tcl
+	$(digest)
+
+$(PNR_BUILD)/tl_link/abstract/tl_link_%.lib: $(PNR_BUILD)/tl_link/abstract/views.digest
 	mkdir -p $(@D)
 	$(call openroad_run,tl_link,abstract_$*,flow/abstract.tcl,$*)
 
