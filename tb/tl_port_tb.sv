@@ -780,7 +780,6 @@ module tl_port_tb;
   endtask
 
   task automatic test_crc_errors();
-    int  corrupt_start [4];
     int  replays_start [4];
     int  replays_end [4];
     int  timer_start;
@@ -809,7 +808,6 @@ module tl_port_tb;
       if (peer_counts[link][DATA_NAKS] != 0 && value == 0)
         fail($sformatf("link %0d was sent %0d NAKs after dropped data flits and shows no replay", link,
                        peer_counts[link][DATA_NAKS]));
-      corrupt_start[link] = peer_counts[link][SENT_CORRUPT];
     end
 
     // lost final ack towards the port on link 1: one timer replay
@@ -875,6 +873,22 @@ module tl_port_tb;
     run(300);
     u_sink.set_ready(70, 1'b0);
     run(400);
+
+    // ready in fixed patterns against beats of every length
+    u_switch.send(3, -1, 4'b1111);
+    u_sink.set_pattern(8'b0000_0010, 2);
+    run(150);
+    u_sink.set_pattern(8'b0000_0011, 3);
+    run(150);
+    u_sink.set_pattern(8'b0000_0101, 3);
+    run(150);
+    u_switch.send(2, -1, 4'b1111);
+    u_sink.set_pattern(8'b0000_0111, 4);
+    run(150);
+    u_sink.set_pattern(8'b0001_1011, 5);
+    run(150);
+    u_sink.set_pattern(8'b0011_0011, 6);
+    run(150);
 
     // four links, the whole window stalled
     u_switch.send(4, -1, 4'b1111);
@@ -1005,7 +1019,7 @@ module tl_port_tb;
   task automatic test_link_disable();
     logic [31:0] value;
     int seq_at_disable;
-    int taken_at_disable;
+    int data_at_disable;
     watchdog = 14000;
     start_port();
     start_traffic(16, 0, 4);
@@ -1040,11 +1054,11 @@ module tl_port_tb;
     four_links = 1'b0;
     ring_write(TOP_NODE, LINK_ENABLE, 32'h7);
     seq_at_disable = u_score.tx_next;
-    taken_at_disable = peer_counts[3][DATA_RECEIVED];
+    data_at_disable = peer_counts[3][DATA_RECEIVED];
     u_source.start(-1, 0, 16, 0, 0, 1'b0);
     run(1000);
-    if (peer_counts[3][DATA_RECEIVED] != taken_at_disable)
-      fail($sformatf("disabled link 3 carried %0d more data flits", peer_counts[3][DATA_RECEIVED] - taken_at_disable));
+    if (peer_counts[3][DATA_RECEIVED] != data_at_disable)
+      fail($sformatf("disabled link 3 carried %0d more data flits", peer_counts[3][DATA_RECEIVED] - data_at_disable));
     ring_expect(TOP_NODE, LINK_ENABLE, 32'h7);
 
     // enable it again
@@ -1052,7 +1066,7 @@ module tl_port_tb;
     run(100);
     four_links = 1'b1;
     run(500);
-    if (peer_counts[3][DATA_RECEIVED] == taken_at_disable)
+    if (peer_counts[3][DATA_RECEIVED] == data_at_disable)
       fail("link 3 carried no data after it was enabled again");
     drain(3000);
     if (seq_at_disable == 0)
