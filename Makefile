@@ -14,6 +14,9 @@ digest = @mkdir -p $(@D); sha256sum $^ | sha256sum > $@.new; cmp -s $@.new $@ &&
 
 .SECONDEXPANSION:
 
+# digests and stage databases are kept, never removed as intermediates
+.SECONDARY:
+
 include tb/bench.mk
 include formal/model.mk
 include flow/synth.mk

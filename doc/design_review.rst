@@ -10,7 +10,8 @@ name in ``make model``. A run marked planned is not yet in the repository, so
 the finding is not yet covered by it. A later change to the architecture is
 reviewed the same way and added here. Rows R15 and R16 come from a later
 review of the link protocol by model checking (specification, section Model
-checking).
+checking), and row R17 from the trial route of the partition's macro pins
+(floorplan document, section Trial route of the macro pins).
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,19 @@ checking).
      - The model checks ``link_protocol``, which passes with the discard,
        and ``link_no_flush``, which fails without it.
        ``test=reset_in_init`` (planned).
+   * - R17
+     - Both window macros are turned R90 to lie along the north edge of the
+       54 um partition. Their pins are 24 nm squares on M4, which the kit
+       allows only as horizontal rectangles. Turned, every pin sits on the
+       macro's south edge, and the router finds no access point
+       (DRT-0073). With the router's rule relaxed it routes, and the kit's
+       rules then report 942 markers on M4.
+     - serious
+     - Open. Upright macros need a partition at least 86.4 um tall, which
+       gives up either the 3:1 outline or the 54% start and doubles the
+       top's area. Window data in two ``fakeram_256x64`` stood upright keeps
+       the outline and the top, and changes the specification's macro list,
+       so it waits for the customer's decision. Routing of the partition
+       waits for it.
+     - The trial route record in the run records. The routed partition
+       (planned).

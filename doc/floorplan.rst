@@ -229,10 +229,18 @@ resolutions are open:
   tall. At 54% that partition is about 110 x 86 um (1.3:1), and at 3:1 it is
   about 259 x 86 um at 24%. Either way the four partitions and three
   channels make the top about 385 um tall and, at 1.1:1, 350 um wide.
-* Wrong-way M4 access to the turned pins, by a technology LEF without M4's
-  ``RECTONLY`` for the router, which sign-off would then judge with the kit's
-  own rules. This needs the router to finish and the route to pass the kit's
-  decks.
+* Wrong-way M4 access to the turned pins. This is ruled out. With the
+  partition's real placement, its macro nets alone routed clean in five
+  detailed-route iterations against a technology LEF without M4's
+  ``RECTONLY``, but the router's own checker, reading the same routing with
+  the kit's technology LEF, reports 942 markers (940 ``Rect Only`` and 2
+  ``Lef58Enclosure`` on M4). The access that the router builds is an L-shaped
+  M4 patch, which the kit does not allow.
+* Window data in two ``fakeram_256x64`` (16.72 x 42.0 um each) side by side,
+  as the reorder banks pair two register files. Upright, both fit the 54 um
+  core with the tag macro, which keeps the outline, the 54% start and the top
+  as planned. This changes the specification's macro list and its locked
+  macro power, so it needs the customer's agreement.
 
 Top outline
 ===========
