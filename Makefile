@@ -44,7 +44,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-lock-function:
-	signoff run signoff/tl_port.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/port_function
+	signoff run signoff/tl_port.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/port_function
 
 ci-link-function:
 	signoff run signoff/tl_link.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/link_function
