@@ -23,6 +23,11 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
 
+# the partition is tested where it stands, so the top's register files need their model too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
