@@ -11,7 +11,7 @@ WINDOW_FLITS = 256
 REORDER_FLITS = 512
 TOTAL_MODULUS = 256
 TOTAL_AHEAD_MAX = 127
-RX_FIFO_DEPTH = 8
+RX_FIFO_DEPTH = 4
 RX_INPUT_STAGES = 3
 RX_BUFFER_CREDITS = 4
 INIT_INTERVAL = 16
@@ -453,9 +453,9 @@ def keep_mask(beat):
 def sequence_distance_bound():
     # flits that can lie between the reorder head and the newest flit sent:
     # the window, and on each link the peer's replay window and the receive
-    # stages (input register, two crc stages, rx_fifo, output register,
-    # rx_buffer entry register and entries)
-    per_link = WINDOW_FLITS + RX_INPUT_STAGES + RX_FIFO_DEPTH + 1 + 1 + RX_BUFFER_CREDITS
+    # stages (input register, two crc stages, rx_fifo, output register, and
+    # rx_buffer, whose credits count its entry register)
+    per_link = WINDOW_FLITS + RX_INPUT_STAGES + RX_FIFO_DEPTH + 1 + RX_BUFFER_CREDITS
     return REORDER_FLITS + LINKS * per_link
 
 

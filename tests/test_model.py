@@ -396,7 +396,7 @@ def test_ready_low_holds_the_head_and_loses_nothing():
 
 
 def test_sequence_distance_stays_far_below_the_modulus():
-    assert tl.sequence_distance_bound() == 1604
+    assert tl.sequence_distance_bound() == 1584
     assert tl.sequence_distance_bound() < tl.SEQUENCE_MODULUS - tl.REORDER_FLITS
 
 
