@@ -86,7 +86,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=single_dest"
+      "+test=single_dest",
+      "+test=peer_restart",
+      "+test=reset_in_init"
     ]
   },
   "spec": "doc/specification.rst",

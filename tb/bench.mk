@@ -1,5 +1,6 @@
 BENCH_BUILD := $(BUILD)/bench
-BENCH_RUNS := workload crc_errors rx_backpressure credits link_disable ecc core_reset ring_reset ring single_dest
+BENCH_RUNS := workload crc_errors rx_backpressure credits link_disable ecc core_reset ring_reset ring single_dest \
+              peer_restart reset_in_init
 BENCH_PERIOD_NS ?= 0.909
 RUN ?= $(BENCH_RUNS)
 

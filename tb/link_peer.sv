@@ -42,6 +42,7 @@ module link_peer (
   output logic [5:0]   update_dest,
   output logic [7:0]   update_total,
   output logic         link_up,
+  output logic         port_up_possible,
   output int           counts [COUNTERS]
 );
   import tl_bench_pkg::*;
@@ -55,6 +56,8 @@ module link_peer (
   localparam int INIT_INTERVAL = 8;
   localparam int REFRESH_INTERVAL = 2;
   localparam int MOST_PORT_CREDITS = 15;
+  localparam int ADAPTER_DEPTH = 8;
+  localparam int PORT_INIT_INTERVAL = 16;
 
   // settings
   int          update_delay = 0;
@@ -65,6 +68,10 @@ module link_peer (
   int          credit_percent = 100;
   int          data_paused_until = 0;
   int          corrupt_update_dest = 0;
+  int          link_delay = 2;
+  int          answer_delay = -1;
+  bit          acks_held = 1'b0;
+  logic [8:0]  ack_hold_lseq = 9'd0;
 
   // one-shot requests, served by the link process
   int          lose_acks_requested = 0;
@@ -87,33 +94,54 @@ module link_peer (
   int          data_naks = 0;
   int          duplicates = 0;
   int          data_taken = 0;
+  int          data_received = 0;
+  int          new_data = 0;
+  int          replayed_data = 0;
   int          inits_received = 0;
+  int          restarts = 0;
+  int          up_count = 0;
   int          last_lost_update_cycle = -1;
+  int          replay_first_new = -1;
+  int          replay_first_old = -1;
 
-  // link state
+  // adapter and link, reset with the port's core reset
+  int          port_credits = 0;
+  int          grants_owed = 0;
+  int          granted = 0;
+  int          reset_age = 0;
+  logic [180:0] down_message [$];
+  logic [31:0] down_crc [$];
+  bit          down_bad [$];
+  int          down_due [$];
+  logic [171:0] up_message [$];
+  int          up_due [$];
+
+  // the port as seen at its pins since its last reset
+  bit          peer_init_delivered = 1'b0;
+  bit          up_possible = 1'b0;
+  logic [8:0]  port_expected = 9'd0;
+  bit          port_episode = 1'b0;
+  int          nak_deadline = -1;
+  int          nak_allowance = 0;
+  bit          port_active = 1'b0;
+  logic [8:0]  port_next = 9'd0;
+  logic [8:0]  acked_delivered = 9'd0;
+  int          last_port_init = -1;
+  int          least_granted = 0;
+  int          ack_progress_cycle = -1;
+
+  // transaction layer, restarted only by an INIT from the port
   bit          initialized = 1'b0;
   bit          got_port_init = 1'b0;
   bit          init_ack_sent = 1'b0;
   int          inits_sent = 0;
-  int          init_wait = 0;
-  int          reset_age = 0;
-  int          port_credits = 0;
-  int          grants_owed = 0;
-  int          granted = 0;
-  int          data_received = 0;
+  int          init_wait = -1;
 
   // receive side of the peer (port transmit)
   logic [8:0]  expected = 9'd0;
   bit          episode = 1'b0;
   bit          ack_due = 1'b0;
   bit          nak_due = 1'b0;
-  int          nak_allowance = 0;
-
-  // the port's receiver as seen from here: a NAK is due after each first drop
-  logic [8:0]  port_expected = 9'd0;
-  bit          port_episode = 1'b0;
-  int          nak_deadline = -1;
-  bit          port_active = 1'b0;
 
   // transmit side of the peer (port receive)
   logic [8:0]  next_lseq = 9'd0;
@@ -155,10 +183,18 @@ module link_peer (
     update_dest = 6'd0;
     update_total = 8'd0;
     link_up = 1'b0;
+    port_up_possible = 1'b0;
     queue_space = QUEUE_DEPTH;
     for (int number = 0; number < COUNTERS; number++)
       counts[number] = 0;
     random_state = 32'h9e37_79b9;
+    for (int slot = 0; slot < HISTORY; slot++)
+      for (int dest = 0; dest < 64; dest++)
+        history[slot][dest] = 8'd0;
+    for (int dest = 0; dest < 64; dest++) begin
+      sent_total[dest] = 8'd0;
+      sent_known[dest] = 1'b0;
+    end
   end
 
   task automatic set_errors(input int send_permille, input int receive_permille, input int kind3);
@@ -183,6 +219,29 @@ module link_peer (
 
   task automatic set_replay_timeout(input int cycles);
     replay_timeout = cycles;
+  endtask
+
+  // cycles each way between the pins and the peer, and before the peer answers an INIT
+  task automatic set_link(input int delay, input int answer);
+    link_delay = delay;
+    answer_delay = answer;
+  endtask
+
+  // acknowledge no further than count flits beyond the expected lseq of now
+  task automatic hold_acks(input int count);
+    ack_hold_lseq = expected + 9'(count);
+    acks_held = 1'b1;
+  endtask
+
+  task automatic release_acks();
+    acks_held = 1'b0;
+    ack_due = 1'b1;
+  endtask
+
+  // first new and first replayed data flit from the port from now on
+  task automatic watch_replay();
+    replay_first_new = -1;
+    replay_first_old = -1;
   endtask
 
   // corrupt every flit sent until a duplicate data flit arrives
@@ -234,26 +293,45 @@ module link_peer (
     return found;
   endfunction
 
-  task automatic restart();
-    initialized = 1'b0;
-    got_port_init = 1'b0;
-    init_ack_sent = 1'b0;
-    inits_sent = 0;
-    // the peers of links 2 and 3 answer the port's INIT late, after their own credits
-    init_wait = index >= 2 ? 12 * index : 0;
-    reset_age = 0;
+  // a link retrain at the port's reset: flits in flight both ways and the adapter's credits are lost
+  task automatic link_reset();
+    down_message.delete();
+    down_crc.delete();
+    down_bad.delete();
+    down_due.delete();
+    up_message.delete();
+    up_due.delete();
     port_credits = 0;
     grants_owed = 0;
     granted = 0;
+    reset_age = 0;
+    peer_init_delivered = 1'b0;
+    up_possible = 1'b0;
+    port_expected = 9'd0;
+    port_episode = 1'b0;
+    nak_deadline = -1;
+    nak_allowance = 0;
+    port_active = 1'b0;
+    port_next = 9'd0;
+    acked_delivered = 9'd0;
+    last_port_init = -1;
+  endtask
+
+  // an INIT without acknowledgment on an initialized link: the port has been reset
+  task automatic restart(input logic [8:0] init_lseq);
+    restarts++;
+    initialized = 1'b0;
+    got_port_init = 1'b1;
+    init_ack_sent = 1'b0;
+    inits_sent = 0;
+    // the switch takes the head to announce one edge after a restart, so the answer waits two
+    init_wait = 1 + (answer_delay >= 2 ? answer_delay : index >= 2 ? 12 * index : 2);
+    expected = init_lseq;
     episode = 1'b0;
     ack_due = 1'b0;
     nak_due = 1'b0;
-    nak_allowance = 0;
-    port_expected = next_lseq;
-    port_episode = 1'b0;
-    nak_deadline = -1;
-    port_active = 1'b0;
-    ack_pointer = next_lseq;
+    next_lseq = 9'd0;
+    ack_pointer = 9'd0;
     replaying = 1'b0;
     timer = 0;
     queue.delete();
@@ -264,12 +342,14 @@ module link_peer (
       sent_known[dest] = 1'b0;
   endtask
 
-  // a flit from the port
-  task automatic receive();
+  task automatic come_up();
+    initialized = 1'b1;
+    up_count++;
+  endtask
+
+  // a flit at the port's transmit pins, taken by the adapter
+  task automatic capture();
     logic [31:0] crc;
-    logic        good;
-    logic [8:0]  distance;
-    logic [8:0]  span;
     crc = tx_flit_crc(lnk_tx_data, lnk_tx_kind, lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack);
     if (granted == 0)
       fail("flit from the port without a link credit");
@@ -279,19 +359,73 @@ module link_peer (
       fail($sformatf("flit from the port has crc %h, expected %h", lnk_tx_crc, crc));
     if (lnk_tx_kind == 2'd3)
       fail("flit from the port has kind 3");
+
+    if (lnk_tx_kind == 2'd2) begin
+      if (lnk_tx_lseq != 9'd0 || lnk_tx_tag != {port_next_seq, 6'd0} || lnk_tx_data != '0 || lnk_tx_ack[9:0] != 10'd0)
+        fail($sformatf("INIT from the port carries lseq %0d tag %h ack %h data %h, expected lseq 0 tag %h",
+                       lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack, lnk_tx_data, {port_next_seq, 6'd0}));
+      if (lnk_tx_ack[10] && !peer_init_delivered)
+        fail("INIT from the port acknowledges an INIT that has not reached it since its reset");
+      if (last_port_init >= 0) begin
+        if (cycle - last_port_init < PORT_INIT_INTERVAL)
+          fail($sformatf("INIT from the port %0d cycles after the one before", cycle - last_port_init));
+        if (cycle - last_port_init > PORT_INIT_INTERVAL && least_granted >= 2)
+          fail($sformatf("INIT from the port %0d cycles after the one before, with link credits held",
+                         cycle - last_port_init));
+      end
+      last_port_init = cycle;
+      least_granted = granted;
+    end else begin
+      if (!up_possible)
+        fail("data or control flit from the port before its link could be initialized");
+    end
+
     if (lnk_tx_kind == 2'd0) begin
       data_received++;
       seen_valid <= 1'b1;
       seen_seq <= lnk_tx_tag[21:6];
       seen_dest <= lnk_tx_tag[5:0];
+
+      // a new flit may leave at most 256 unacknowledged, counting the newest ack the port can hold
+      if (9'(lnk_tx_lseq - port_next) < 9'd256) begin
+        if (lnk_tx_lseq != port_next)
+          fail($sformatf("data flit from the port with lseq %0d, its next new one is %0d", lnk_tx_lseq, port_next));
+        if (9'(lnk_tx_lseq + 9'd1 - acked_delivered) > 9'd256)
+          fail($sformatf("data flit lseq %0d leaves more than 256 unacknowledged, ack %0d reached the port",
+                         lnk_tx_lseq, acked_delivered));
+        port_next = lnk_tx_lseq + 9'd1;
+        new_data++;
+        if (replay_first_new < 0)
+          replay_first_new = cycle;
+      end else begin
+        replayed_data++;
+        if (replay_first_old < 0)
+          replay_first_old = cycle;
+      end
     end
+
+    up_message.push_back({lnk_tx_data, lnk_tx_kind, lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack});
+    up_due.push_back(cycle + link_delay);
+  endtask
+
+  // a flit from the port, after the link
+  task automatic receive(input logic [171:0] message);
+    logic [127:0] data;
+    logic [1:0]   kind;
+    logic [8:0]   lseq;
+    logic [21:0]  tag;
+    logic [10:0]  ack;
+    logic         good;
+    logic [8:0]   distance;
+    logic [8:0]   span;
+    {data, kind, lseq, tag, ack} = message;
 
     // injected errors
     good = 1'b1;
-    if (initialized && port_active && lnk_tx_kind != 2'd2) begin
+    if (initialized && port_active && kind != 2'd2) begin
       if (ignore_acks_requested != ignore_acks_served)
         good = 1'b0;
-      else if (lnk_tx_kind == 2'd0 && corrupt_data_requested != corrupt_data_served) begin
+      else if (kind == 2'd0 && corrupt_data_requested != corrupt_data_served) begin
         good = 1'b0;
         corrupt_data_served++;
       end else if (receive_error_permille != 0 && (random32() % 1000) < 32'(receive_error_permille))
@@ -304,87 +438,84 @@ module link_peer (
       if (!episode) begin
         episode = 1'b1;
         nak_due = 1'b1;
-        if (lnk_tx_kind == 2'd0)
+        if (kind == 2'd0)
           data_naks++;
       end
       return;
     end
 
     // initialization
-    if (lnk_tx_kind == 2'd2) begin
+    if (kind == 2'd2) begin
       inits_received++;
-      if (lnk_tx_lseq != 9'd0 || lnk_tx_tag != {port_next_seq, 6'd0} || lnk_tx_data != '0)
-        fail($sformatf("INIT from the port carries lseq %0d tag %h data %h, expected lseq 0 tag %h",
-                       lnk_tx_lseq, lnk_tx_tag, lnk_tx_data, {port_next_seq, 6'd0}));
-      if (lnk_tx_ack[10] && inits_sent == 0)
-        fail("INIT from the port acknowledges an INIT that was never sent");
       if (initialized) begin
-        ack_due = 1'b1;
+        if (ack[10])
+          ack_due = 1'b1;
+        else
+          restart(lseq);
       end else begin
-        expected = lnk_tx_lseq;
+        expected = lseq;
         got_port_init = 1'b1;
-        if (lnk_tx_ack[10])
-          initialized = 1'b1;
+        if (ack[10])
+          come_up();
       end
       return;
     end
     if (!got_port_init)
       fail("data or control flit from the port before its INIT");
-    if (!lnk_tx_ack[10])
+    if (!ack[10])
       fail("data or control flit from the port without a valid acknowledgment");
-    if (lnk_tx_kind == 2'd1 && (lnk_tx_data != '0 || lnk_tx_lseq != 9'd0 || lnk_tx_tag != 22'd0))
+    if (kind == 2'd1 && (data != '0 || lseq != 9'd0 || tag != 22'd0))
       fail("control flit from the port with data, lseq or tag not 0");
-    initialized = 1'b1;
+    if (!initialized)
+      come_up();
     port_active = 1'b1;
 
     // acknowledgment of the flits sent here
-    if (lnk_tx_ack[10]) begin
-      distance = lnk_tx_ack[8:0] - ack_pointer;
-      span = next_lseq - ack_pointer;
-      if (distance > span)
-        fail($sformatf("ack of lseq %0d outside the window %0d to %0d", lnk_tx_ack[8:0], ack_pointer, next_lseq));
-      if (distance != 9'd0) begin
-        ack_pointer = lnk_tx_ack[8:0];
-        timer = 0;
-      end
-      if (lnk_tx_ack[9]) begin
-        if (nak_allowance == 0)
-          fail($sformatf("NAK of lseq %0d without a failed flit sent", lnk_tx_ack[8:0]));
-        if (9'(port_expected - lnk_tx_ack[8:0]) > 9'd256)
-          fail($sformatf("NAK of lseq %0d, ahead of the %0d flits sent intact", lnk_tx_ack[8:0], port_expected));
-        nak_deadline = -1;
-        nak_allowance = 0;
-        nak_replays++;
-        timer = 0;
-        replaying = (lnk_tx_ack[8:0] != next_lseq);
-        replay_pointer = lnk_tx_ack[8:0];
-      end
+    distance = ack[8:0] - ack_pointer;
+    span = next_lseq - ack_pointer;
+    if (distance > span)
+      fail($sformatf("ack of lseq %0d outside the window %0d to %0d", ack[8:0], ack_pointer, next_lseq));
+    if (distance != 9'd0) begin
+      ack_pointer = ack[8:0];
+      timer = 0;
+    end
+    if (ack[9]) begin
+      if (nak_allowance == 0)
+        fail($sformatf("NAK of lseq %0d without a failed flit sent", ack[8:0]));
+      if (9'(port_expected - ack[8:0]) > 9'd256)
+        fail($sformatf("NAK of lseq %0d, ahead of the %0d flits sent intact", ack[8:0], port_expected));
+      nak_deadline = -1;
+      nak_allowance = 0;
+      nak_replays++;
+      timer = 0;
+      replaying = (ack[8:0] != next_lseq);
+      replay_pointer = ack[8:0];
     end
 
     // data
-    if (lnk_tx_kind == 2'd0) begin
-      if (lnk_tx_lseq == expected) begin
+    if (kind == 2'd0) begin
+      if (lseq == expected) begin
         expected = expected + 9'd1;
         episode = 1'b0;
         ack_due = 1'b1;
         data_taken++;
         taken_valid <= 1'b1;
-        taken_seq <= lnk_tx_tag[21:6];
-        taken_dest <= lnk_tx_tag[5:0];
-        taken_data <= lnk_tx_data;
-      end else if (9'(expected - lnk_tx_lseq) <= 9'd256) begin
+        taken_seq <= tag[21:6];
+        taken_dest <= tag[5:0];
+        taken_data <= data;
+      end else if (9'(expected - lseq) <= 9'd256) begin
         duplicates++;
         ack_due = 1'b1;
         if (lose_acks_requested != lose_acks_served)
           lose_acks_served = lose_acks_requested;
       end else begin
         if (!episode)
-          fail($sformatf("data flit lseq %0d skips ahead of expected %0d", lnk_tx_lseq, expected));
+          fail($sformatf("data flit lseq %0d skips ahead of expected %0d", lseq, expected));
       end
     end
   endtask
 
-  // a flit to the port
+  // a flit to the port, into the link
   task automatic transmit();
     logic [127:0] data;
     logic [1:0]   kind;
@@ -394,6 +525,7 @@ module link_peer (
     logic [14:0]  update;
     logic [180:0] message;
     logic [31:0]  crc;
+    logic [8:0]   acknowledged;
     bit           send;
     bit           corrupt;
     bit           kind3;
@@ -407,7 +539,7 @@ module link_peer (
     tag = 16'd0;
     ack = 11'd0;
     update = 15'd0;
-    if (port_credits == 0)
+    if (port_reset || down_due.size() >= link_delay + ADAPTER_DEPTH)
       return;
     dirty = initialized ? dirty_dest() : -1;
 
@@ -446,7 +578,8 @@ module link_peer (
         kind = 2'd1;
       end
       if (send) begin
-        ack = {1'b1, nak_due, expected};
+        acknowledged = acks_held && 9'(expected - ack_hold_lseq) <= 9'd256 ? ack_hold_lseq : expected;
+        ack = {1'b1, nak_due, acknowledged};
         if (nak_due)
           naks_sent++;
         nak_due = 1'b0;
@@ -492,10 +625,48 @@ module link_peer (
       bit_number = int'(random32() % 181);
       message[bit_number] = !message[bit_number];
     end
-    if (kind != 2'd2) begin
-      if (corrupt || kind3 || (kind == 2'd0 && lseq != port_expected && 9'(lseq - port_expected) < 9'd256)) begin
-        if (!port_episode)
-          nak_deadline = credit_percent == 100 ? cycle + 64 : -1;
+    down_message.push_back(message);
+    down_crc.push_back(crc);
+    down_bad.push_back(corrupt || kind3);
+    down_due.push_back(cycle + link_delay);
+  endtask
+
+  // the adapter drives the oldest flit of the link on a credit from the port
+  task automatic deliver();
+    logic [180:0] message;
+    logic [31:0]  crc;
+    bit           bad;
+    logic [127:0] data;
+    logic [1:0]   kind;
+    logic [8:0]   lseq;
+    logic [15:0]  tag;
+    logic [10:0]  ack;
+    logic [14:0]  update;
+    if (port_reset || down_due.size() == 0 || down_due[0] > cycle || port_credits == 0)
+      return;
+    void'(down_due.pop_front());
+    message = down_message.pop_front();
+    crc = down_crc.pop_front();
+    bad = down_bad.pop_front();
+    {data, kind, lseq, tag, ack, update} = message;
+
+    // the port's receiver as seen from here: a NAK is due after each first drop
+    if (kind == 2'd2 && !bad) begin
+      peer_init_delivered = 1'b1;
+      if (ack[10])
+        up_possible = 1'b1;
+      port_expected = lseq;
+      port_episode = 1'b0;
+    end else if (kind != 2'd2) begin
+      if (!bad && peer_init_delivered) begin
+        up_possible = 1'b1;
+        if (ack[8:0] != acked_delivered)
+          ack_progress_cycle = cycle;
+        acked_delivered = ack[8:0];
+      end
+      if (bad || (kind == 2'd0 && lseq != port_expected && 9'(lseq - port_expected) < 9'd256)) begin
+        if (!port_episode && port_active)
+          nak_deadline = credit_percent == 100 ? cycle + 64 + 2 * link_delay : -1;
         port_episode = 1'b1;
       end else if (kind == 2'd0 && lseq == port_expected) begin
         port_expected = port_expected + 9'd1;
@@ -503,7 +674,7 @@ module link_peer (
         nak_deadline = -1;
       end
     end
-    if (corrupt || kind3) begin
+    if (bad) begin
       sent_corrupt++;
       nak_allowance++;
     end else if (update[14]) begin
@@ -521,6 +692,9 @@ module link_peer (
   endtask
 
   always @(posedge clk) begin
+    // the peers of links 2 and 3 answer the port's first INIT late, after its repeats
+    if (init_wait < 0)
+      init_wait = index >= 2 ? 12 * index : 0;
     taken_valid <= 1'b0;
     seen_valid <= 1'b0;
     update_valid <= 1'b0;
@@ -529,52 +703,62 @@ module link_peer (
     for (int dest = 0; dest < 64; dest++)
       history[cycle & (HISTORY - 1)][dest] = totals[8*dest +: 8];
     if (port_reset) begin
-      restart();
+      link_reset();
     end else begin
       if (reset_age <= GRANT_DELAY)
         reset_age++;
       if (reset_age == GRANT_DELAY)
         grants_owed += CREDITS;
       if (lnk_tx_valid)
-        receive();
-      if (push_valid)
-        queue.push_back({push_seq, push_data});
+        capture();
       if (lnk_rx_credit)
         port_credits++;
       if (port_credits > MOST_PORT_CREDITS)
         fail($sformatf("port granted %0d link credits, more than its receive pipeline holds", port_credits));
-      if (init_wait > 0)
-        init_wait--;
-      if (refresh_wait > 0)
-        refresh_wait--;
-      transmit();
+      if (granted < least_granted)
+        least_granted = granted;
+    end
+    while (up_due.size() != 0 && up_due[0] <= cycle) begin
+      void'(up_due.pop_front());
+      receive(up_message.pop_front());
+    end
+    // data pushed while the link restarts belongs to the epoch before
+    if (push_valid && initialized)
+      queue.push_back({push_seq, push_data});
+    if (init_wait > 0)
+      init_wait--;
+    if (refresh_wait > 0)
+      refresh_wait--;
+    transmit();
+    deliver();
 
-      if (nak_deadline >= 0 && cycle > nak_deadline)
-        fail($sformatf("no NAK from the port within 64 cycles of a failed flit, lseq %0d expected", port_expected));
+    if (nak_deadline >= 0 && cycle > nak_deadline)
+      fail($sformatf("no NAK from the port within %0d cycles of a failed flit, lseq %0d expected",
+                     64 + 2 * link_delay, port_expected));
 
-      // replay timer
-      if (initialized && unacked() != 0) begin
-        timer++;
-        if (timer >= replay_timeout) begin
-          timer = 0;
-          replaying = 1'b1;
-          replay_pointer = ack_pointer;
-          timer_replays++;
-          if (ignore_acks_requested != ignore_acks_served)
-            ignore_acks_served = ignore_acks_requested;
-        end
-      end else begin
+    // replay timer
+    if (initialized && unacked() != 0) begin
+      timer++;
+      if (timer >= replay_timeout) begin
         timer = 0;
+        replaying = 1'b1;
+        replay_pointer = ack_pointer;
+        timer_replays++;
+        if (ignore_acks_requested != ignore_acks_served)
+          ignore_acks_served = ignore_acks_requested;
       end
+    end else begin
+      timer = 0;
+    end
 
-      if (grants_owed > 0 && (credit_percent == 100 || (random32() % 100) < 32'(credit_percent))) begin
-        lnk_tx_credit <= 1'b1;
-        grants_owed--;
-        granted++;
-      end
+    if (!port_reset && grants_owed > 0 && (credit_percent == 100 || (random32() % 100) < 32'(credit_percent))) begin
+      lnk_tx_credit <= 1'b1;
+      grants_owed--;
+      granted++;
     end
     queue_space <= QUEUE_DEPTH - queue.size();
     link_up <= initialized;
+    port_up_possible <= up_possible;
     counts[SENT_CORRUPT] <= sent_corrupt;
     counts[RECEIVED_CORRUPT] <= received_corrupt;
     counts[TIMER_REPLAYS] <= timer_replays;
@@ -590,6 +774,13 @@ module link_peer (
     counts[CORRUPT_DATA_OPEN] <= corrupt_data_requested - corrupt_data_served;
     counts[CORRUPT_UPDATES_OPEN] <= corrupt_updates_requested - corrupt_updates_served;
     counts[DATA_NAKS] <= data_naks;
+    counts[RESTARTS] <= restarts;
+    counts[UP_COUNT] <= up_count;
+    counts[NEW_DATA] <= new_data;
+    counts[REPLAYED_DATA] <= replayed_data;
+    counts[REPLAY_FIRST_NEW] <= replay_first_new;
+    counts[REPLAY_FIRST_OLD] <= replay_first_old;
+    counts[ACK_PROGRESS] <= ack_progress_cycle;
   end
 
 endmodule

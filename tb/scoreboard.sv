@@ -24,7 +24,9 @@ module scoreboard (
   input  logic [23:0]  update_dest,
   input  logic [31:0]  update_total,
 
+  input  int           rx_epoch,
   input  int           rx_epoch_serial,
+  input  int           rx_openings,
   input  int           rx_next_serial,
   input  int           credit_limit,
   input  logic         four_links,
@@ -50,14 +52,26 @@ module scoreboard (
   logic [7:0]   held [64];
   int           outstanding [64];
   int           peak_outstanding = 0;
+  int           peak_by_dest [64];
   int           seen_count [64];
   int           last_seen_cycle [64];
 
-  // receive direction
+  // receive direction, closed from a reset until the peers open a new epoch
   int           rx_expected = 0;
+  int           rx_epoch_seen = 0;
+  int           rx_openings_seen = 0;
+  bit           rx_closed = 1'b0;
   bit           rx_held = 1'b0;
   logic [511:0] rx_held_data;
   logic [3:0]   rx_held_keep;
+
+  // beats held in their first cycle and followed at once by a beat of another length
+  int           stalled_keep_changes = 0;
+  bit           rx_beat_new = 1'b1;
+  bit           rx_stalled_first = 1'b0;
+  bit           rx_last_stalled_first = 1'b0;
+  logic [3:0]   rx_last_keep = 4'd0;
+  bit           rx_transferred = 1'b0;
 
   // totals that the port must ignore or choose between
   int           stale_updates = 0;
@@ -83,6 +97,7 @@ module scoreboard (
       outstanding[d] = 0;
       seen_count[d] = 0;
       last_seen_cycle[d] = -1;
+      peak_by_dest[d] = 0;
     end
   end
 
@@ -217,6 +232,8 @@ module scoreboard (
           last_seen_cycle[dest] = cycle;
           if (outstanding[dest] > peak_outstanding)
             peak_outstanding = outstanding[dest];
+          if (outstanding[dest] > peak_by_dest[dest])
+            peak_by_dest[dest] = outstanding[dest];
           if (outstanding[dest] > credit_limit)
             fail($sformatf("destination %0d has %0d flits outstanding, limit %0d", dest, outstanding[dest], credit_limit));
         end
@@ -230,6 +247,16 @@ module scoreboard (
     rx_held_keep = fab_rx_keep;
 
     // fabric receive, in sequence order
+    if (rx_epoch != rx_epoch_seen) begin
+      rx_epoch_seen = rx_epoch;
+      rx_expected = rx_epoch_serial;
+    end
+    if (rx_openings != rx_openings_seen) begin
+      rx_openings_seen = rx_openings;
+      rx_closed = 1'b0;
+    end
+    if (fab_rx_valid && fab_rx_ready && !port_reset && rx_closed)
+      fail("fab_rx delivered a beat after a core reset, before the peers announced a new head");
     if (fab_rx_valid && fab_rx_ready && !port_reset) begin
       if (!contiguous(fab_rx_keep))
         fail($sformatf("fab_rx_keep %b is not contiguous from lane 0", fab_rx_keep));
@@ -246,6 +273,19 @@ module scoreboard (
       rx_beats++;
       last_rx_cycle = cycle;
     end
+    if (fab_rx_valid && !port_reset) begin
+      if (rx_beat_new) begin
+        if (rx_transferred && rx_last_stalled_first && fab_rx_keep != rx_last_keep)
+          stalled_keep_changes++;
+        rx_stalled_first = !fab_rx_ready;
+      end
+      rx_beat_new = fab_rx_ready;
+      if (fab_rx_ready) begin
+        rx_last_stalled_first = rx_stalled_first;
+        rx_last_keep = fab_rx_keep;
+      end
+    end
+    rx_transferred = fab_rx_valid && fab_rx_ready && !port_reset;
 
     // reset: outputs quiet from the third edge on, then a new epoch
     if (port_reset) begin
@@ -256,7 +296,7 @@ module scoreboard (
         fail("fab_rx_valid is high during core reset");
       if (reset_edges == 1)
         new_epoch();
-      rx_expected = rx_epoch_serial;
+      rx_closed = 1'b1;
     end else begin
       reset_edges = 0;
     end

@@ -16,7 +16,14 @@ package tl_bench_pkg;
   localparam int CORRUPT_DATA_OPEN = 12;
   localparam int CORRUPT_UPDATES_OPEN = 13;
   localparam int DATA_NAKS = 14;
-  localparam int COUNTERS = 15;
+  localparam int RESTARTS = 15;
+  localparam int UP_COUNT = 16;
+  localparam int NEW_DATA = 17;
+  localparam int REPLAYED_DATA = 18;
+  localparam int REPLAY_FIRST_NEW = 19;
+  localparam int REPLAY_FIRST_OLD = 20;
+  localparam int ACK_PROGRESS = 21;
+  localparam int COUNTERS = 22;
 
   // crc-32, polynomial 04c11db7, not reflected, no final inversion
   function automatic logic [31:0] crc32(input logic [180:0] message, input int length);

@@ -7,6 +7,7 @@ module tl_port_tb;
   localparam int RING_WAIT = 120;
   localparam int TOP_NODE = 0;
   localparam int WORKLOAD_WINDOW = 2500;
+  localparam int REPLAY_SLACK = 24;
 
   // top registers
   localparam int ID = 0;
@@ -77,7 +78,9 @@ module tl_port_tb;
   int           queue_space [4];
   logic [511:0] totals;
   logic [15:0]  init_head;
+  int           epoch;
   int           epoch_serial;
+  int           openings;
   int           next_serial;
   logic [15:0]  tx_next_seq;
   logic [3:0]   taken_valid;
@@ -91,6 +94,7 @@ module tl_port_tb;
   logic [23:0]  update_dest;
   logic [31:0]  update_total;
   logic [3:0]   link_up;
+  logic [3:0]   up_possible;
   int           peer_counts [4][COUNTERS];
 
   wire          port_reset = !rst_n;
@@ -238,7 +242,8 @@ module tl_port_tb;
 
   switch_layer u_switch (
     .clk          (clk),
-    .port_reset   (port_reset),
+    .peers_up     (link_up),
+    .peer_counts  (peer_counts),
     .push_valid   (push_valid),
     .push_seq     (push_seq),
     .push_data    (push_data),
@@ -247,7 +252,9 @@ module tl_port_tb;
     .taken_dest   (taken_dest),
     .totals       (totals),
     .init_head    (init_head),
+    .epoch        (epoch),
     .epoch_serial (epoch_serial),
+    .openings     (openings),
     .next_serial  (next_serial)
   );
 
@@ -274,7 +281,9 @@ module tl_port_tb;
     .update_valid    (update_valid),
     .update_dest     (update_dest),
     .update_total    (update_total),
+    .rx_epoch        (epoch),
     .rx_epoch_serial (epoch_serial),
+    .rx_openings     (openings),
     .rx_next_serial  (next_serial),
     .credit_limit    (credit_limit),
     .four_links      (four_links),
@@ -321,6 +330,7 @@ module tl_port_tb;
     .update_dest   (update_dest[5:0]),
     .update_total  (update_total[7:0]),
     .link_up       (link_up[0]),
+    .port_up_possible (up_possible[0]),
     .counts        (peer_counts[0])
   );
 
@@ -364,6 +374,7 @@ module tl_port_tb;
     .update_dest   (update_dest[11:6]),
     .update_total  (update_total[15:8]),
     .link_up       (link_up[1]),
+    .port_up_possible (up_possible[1]),
     .counts        (peer_counts[1])
   );
 
@@ -407,6 +418,7 @@ module tl_port_tb;
     .update_dest   (update_dest[17:12]),
     .update_total  (update_total[23:16]),
     .link_up       (link_up[2]),
+    .port_up_possible (up_possible[2]),
     .counts        (peer_counts[2])
   );
 
@@ -450,6 +462,7 @@ module tl_port_tb;
     .update_dest   (update_dest[23:18]),
     .update_total  (update_total[31:24]),
     .link_up       (link_up[3]),
+    .port_up_possible (up_possible[3]),
     .counts        (peer_counts[3])
   );
 
@@ -462,6 +475,7 @@ module tl_port_tb;
   int rx_probe_end = -1;
   int reset_edges = 0;
   int ready_after_reset = -1;
+  int links_up_after_reset = -1;
   bit ready_offered = 1'b0;
 
   always @(posedge clk) begin
@@ -496,14 +510,22 @@ module tl_port_tb;
             fail($sformatf("lnk%0d_rx_credit is high during core reset", link));
         end
     end else begin
-      if (reset_edges != 0)
+      if (reset_edges != 0) begin
         ready_after_reset = 0;
+        links_up_after_reset = -1;
+      end
       reset_edges = 0;
+      if (links_up_after_reset < 0 && &up_possible)
+        links_up_after_reset = cycle;
       if (ready_after_reset == 0 && fab_tx_ready) begin
         ready_after_reset = cycle;
         ready_offered = fab_tx_valid;
       end
     end
+
+    // no transfer before every link has had the flit that can bring it up
+    if (fab_tx_ready && !port_reset && !(&up_possible))
+      fail($sformatf("fab_tx_ready is high while links %b have not had the flit that brings them up", ~up_possible));
 
     if (cycle > watchdog)
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
@@ -552,6 +574,60 @@ module tl_port_tb;
       1: u_peer1.corrupt_updates(dest, count);
       2: u_peer2.corrupt_updates(dest, count);
       default: u_peer3.corrupt_updates(dest, count);
+    endcase
+  endtask
+
+  task automatic peer_link(input int link, input int delay, input int answer);
+    case (link)
+      0: u_peer0.set_link(delay, answer);
+      1: u_peer1.set_link(delay, answer);
+      2: u_peer2.set_link(delay, answer);
+      default: u_peer3.set_link(delay, answer);
+    endcase
+  endtask
+
+  task automatic peer_hold_acks(input int link, input int count);
+    case (link)
+      0: u_peer0.hold_acks(count);
+      1: u_peer1.hold_acks(count);
+      2: u_peer2.hold_acks(count);
+      default: u_peer3.hold_acks(count);
+    endcase
+  endtask
+
+  task automatic peer_release_acks(input int link);
+    case (link)
+      0: u_peer0.release_acks();
+      1: u_peer1.release_acks();
+      2: u_peer2.release_acks();
+      default: u_peer3.release_acks();
+    endcase
+  endtask
+
+  task automatic peer_watch_replay(input int link);
+    case (link)
+      0: u_peer0.watch_replay();
+      1: u_peer1.watch_replay();
+      2: u_peer2.watch_replay();
+      default: u_peer3.watch_replay();
+    endcase
+  endtask
+
+  task automatic peer_lose_acks(input int link);
+    case (link)
+      0: u_peer0.lose_acks();
+      1: u_peer1.lose_acks();
+      2: u_peer2.lose_acks();
+      default: u_peer3.lose_acks();
+    endcase
+  endtask
+
+  task automatic peer_corrupt_next_data(input int link);
+    case (link)
+      0: u_peer0.corrupt_next_data();
+      1: u_peer1.corrupt_next_data();
+      2: u_peer2.corrupt_next_data();
+      default: u_peer3.corrupt_next_data();
     endcase
   endtask
 
@@ -704,6 +780,18 @@ module tl_port_tb;
     rx_rate = real'(u_score.rx_flits - rx_start) / real'(cycles);
   endtask
 
+  // a timer replay leaves between REPLAY_TIMEOUT and REPLAY_TIMEOUT + REPLAY_SLACK cycles after its start
+  // point at the pins: the last ack that moved the pointer, or the first flit into an empty window
+  task automatic check_replay_time(input int link, input int start, input int timeout);
+    int replayed;
+    replayed = peer_counts[link][REPLAY_FIRST_OLD];
+    if (start < 0 || replayed < 0)
+      fail($sformatf("link %0d: no start point (%0d) or no replayed flit (%0d) to time", link, start, replayed));
+    if (replayed - start < timeout || replayed - start > timeout + REPLAY_SLACK)
+      fail($sformatf("link %0d replayed %0d cycles after its timer started, REPLAY_TIMEOUT %0d", link,
+                     replayed - start, timeout));
+  endtask
+
   task automatic core_reset(input int cycles);
     #(period_ns * 0.4);
     rst_n = 1'b0;
@@ -786,7 +874,7 @@ module tl_port_tb;
     real tx_rate;
     real rx_rate;
     logic [31:0] value;
-    watchdog = 16000;
+    watchdog = 20000;
     start_port();
 
     // random crc errors and kind 3 flits towards the port, then both ways
@@ -810,18 +898,23 @@ module tl_port_tb;
                        peer_counts[link][DATA_NAKS]));
     end
 
-    // lost final ack towards the port on link 1: one timer replay
-    u_source.start(-1, 0, 16, 0, 4, 1'b0);
-    run(200);
-    u_peer1.lose_acks();
-    run(20);
-    u_source.stop();
-    for (int waited = 0; peer_counts[1][LOSE_ACKS_OPEN] != 0; waited++) begin
-      if (waited > 1000)
-        fail("link 1 never replayed after its final ack was lost");
-      @(posedge clk);
+    // lost final acks towards the port on each link: one timer replay each, REPLAY_TIMEOUT after the
+    // last ack that moved its pointer
+    for (int link = 0; link < 4; link++) begin
+      u_source.start(-1, 0, 16, 0, 4, 1'b0);
+      run(200);
+      peer_watch_replay(link);
+      peer_lose_acks(link);
+      run(20);
+      u_source.stop();
+      for (int waited = 0; peer_counts[link][LOSE_ACKS_OPEN] != 0; waited++) begin
+        if (waited > 1000)
+          fail($sformatf("link %0d never replayed after its final ack was lost", link));
+        @(posedge clk);
+      end
+      check_replay_time(link, peer_counts[link][ACK_PROGRESS], 256);
+      drain(500);
     end
-    drain(500);
 
     // lost final ack from the port on link 2: one replay by the peer, no NAK
     timer_start = peer_counts[2][TIMER_REPLAYS];
@@ -852,15 +945,16 @@ module tl_port_tb;
       ring_read(link + 1, REPLAYS, value);
       replays_end[link] = int'(value) - replays_start[link];
     end
-    ring_expect(2, CRC_ERRORS, 32'(peer_counts[1][SENT_CORRUPT]));
-    if (replays_end[1] != 1)
-      fail($sformatf("link 1 counted %0d replays after one lost ack, expected one", replays_end[1]));
-    if (replays_end[0] != 0 || replays_end[3] != 0 || replays_end[2] != 0)
-      fail($sformatf("replays on links 0, 2 and 3 rose by %0d, %0d and %0d", replays_end[0], replays_end[2], replays_end[3]));
+    for (int link = 0; link < 4; link++) begin
+      ring_expect(link + 1, CRC_ERRORS, 32'(peer_counts[link][SENT_CORRUPT]));
+      if (replays_end[link] != 1)
+        fail($sformatf("link %0d counted %0d replays after one lost ack, expected one", link, replays_end[link]));
+    end
   endtask
 
   task automatic test_rx_backpressure();
-    watchdog = 9000;
+    int changes_start;
+    watchdog = 11000;
     start_port();
 
     // three active links on the receive side
@@ -890,6 +984,22 @@ module tl_port_tb;
     u_sink.set_pattern(8'b0011_0011, 6);
     run(150);
 
+    // light traffic, so that beats of different lengths follow one another into the skid entries
+    changes_start = u_score.stalled_keep_changes;
+    for (int rate = 1; rate <= 2; rate++) begin
+      u_switch.send(rate, -1, 4'b1111);
+      u_sink.set_pattern(8'b0000_0010, 2);
+      run(150);
+      u_sink.set_pattern(8'b0000_0110, 3);
+      run(150);
+      u_sink.set_ready(50, 1'b0);
+      run(200);
+    end
+    $display("%0d beats held in their first cycle were followed by a beat of another length",
+             u_score.stalled_keep_changes - changes_start);
+    if (u_score.stalled_keep_changes - changes_start < 20)
+      fail("too few beats of another length behind a held beat");
+
     // four links, the whole window stalled
     u_switch.send(4, -1, 4'b1111);
     u_sink.set_ready(100, 1'b1);
@@ -914,7 +1024,8 @@ module tl_port_tb;
     int seen_start;
     int lost;
     int resumed;
-    watchdog = 12000;
+    int bound;
+    watchdog = 16000;
 
     // the first total of destination 3 after initialization is lost on every link
     for (int link = 0; link < 4; link++)
@@ -1014,13 +1125,38 @@ module tl_port_tb;
              u_score.peak_outstanding, u_score.stale_updates, u_score.crowded_updates);
     if (u_score.stale_updates == 0 || u_score.crowded_updates == 0)
       fail("the run delivered no stale total or no two totals of one destination in one cycle");
+
+    // A limit of four on every destination, four destinations at a time in beats of four flits, with
+    // each total arriving on every link at a different delay: every beat waits for the return of the
+    // one before to its destination.
+    set_credit_limit(4);
+    u_switch.set_return_delay(30);
+    for (int dest = 0; dest < 64; dest++)
+      u_score.peak_by_dest[dest] = 0;
+    for (int link = 0; link < 4; link++)
+      peer_update_delay(link, 3 * link);
+    u_switch.send(2, -1, 4'b1111);
+    for (int group = 0; group < 16; group++) begin
+      u_source.start(-1, 4 * group, 4, 0, 4, 1'b0);
+      run(150);
+    end
+    drain(3000);
+    bound = 0;
+    for (int dest = 0; dest < 64; dest++)
+      if (u_score.peak_by_dest[dest] == 4)
+        bound++;
+    if (bound != 64)
+      fail($sformatf("only %0d of 64 destinations reached their limit of 4", bound));
+    u_switch.set_return_delay(10);
   endtask
 
   task automatic test_link_disable();
     logic [31:0] value;
     int seq_at_disable;
     int data_at_disable;
-    watchdog = 14000;
+    int new_start [4];
+    int replayed_start [4];
+    watchdog = 32000;
     start_port();
     start_traffic(16, 0, 4);
     run(500);
@@ -1071,31 +1207,103 @@ module tl_port_tb;
     drain(3000);
     if (seq_at_disable == 0)
       fail("no traffic before the disable");
+
+    // k flits held unacknowledged on every link: the window shows them, and the timer replays them
+    for (int node = 1; node <= 4; node++)
+      ring_write(node, REPLAY_TIMEOUT, 32'd600);
+    for (int count = 1; count <= 8; count++) begin
+      for (int link = 0; link < 4; link++) begin
+        peer_hold_acks(link, 0);
+        peer_watch_replay(link);
+        new_start[link] = peer_counts[link][NEW_DATA];
+        replayed_start[link] = peer_counts[link][REPLAYED_DATA];
+      end
+      u_source.start(count, 0, 16, 0, 4, 1'b0);
+      for (int waited = 0; !held_flits(new_start, count); waited++) begin
+        if (waited > 200)
+          fail($sformatf("%0d flits on every link never reached the peers", count));
+        @(posedge clk);
+      end
+      run(20);
+      ring_read(TOP_NODE, STATUS, value);
+      if (value[11:8] != 4'd0)
+        fail($sformatf("top STATUS %h shows a window empty with %0d flits unacknowledged on each link", value, count));
+      for (int link = 0; link < 4; link++) begin
+        for (int waited = 0; peer_counts[link][REPLAYED_DATA] - replayed_start[link] < count; waited++) begin
+          if (waited > 800)
+            fail($sformatf("link %0d never replayed its %0d unacknowledged flits", link, count));
+          @(posedge clk);
+        end
+        check_replay_time(link, peer_counts[link][REPLAY_FIRST_NEW], 600);
+      end
+      run(4);
+      for (int link = 0; link < 4; link++) begin
+        if (peer_counts[link][REPLAYED_DATA] - replayed_start[link] != count)
+          fail($sformatf("link %0d replayed %0d flits with %0d unacknowledged", link,
+                         peer_counts[link][REPLAYED_DATA] - replayed_start[link], count));
+        peer_release_acks(link);
+      end
+      run(40);
+      ring_expect(TOP_NODE, STATUS, 32'h0f0f);
+    end
+
+    // a full window: every link stops at 256 unacknowledged flits until the acks come
+    for (int link = 0; link < 4; link++) begin
+      peer_hold_acks(link, 0);
+      new_start[link] = peer_counts[link][NEW_DATA];
+    end
+    u_source.start(-1, 0, 16, 0, 4, 1'b0);
+    for (int waited = 0; !held_flits(new_start, 256); waited++) begin
+      if (waited > 500)
+        fail("the links never reached 256 unacknowledged flits");
+      @(posedge clk);
+    end
+    run(100);
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][NEW_DATA] - new_start[link] != 256)
+        fail($sformatf("link %0d sent %0d new flits with its acks held", link, peer_counts[link][NEW_DATA] - new_start[link]));
+    ring_read(4, LINK_STATUS, value);
+    if (value[2] != 1'b0)
+      fail($sformatf("link 3 STATUS %h shows its window empty with 256 flits unacknowledged", value));
+    for (int link = 0; link < 4; link++)
+      peer_release_acks(link);
+    run(300);
+    drain(3000);
+    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
   endtask
+
+  function automatic bit held_flits(input int start [4], input int count);
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][NEW_DATA] - start[link] != count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic test_ecc();
     logic [31:0] value;
     logic [31:0] replays_before;
     int data_before;
-    watchdog = 16000;
+    watchdog = 30000;
     start_port();
     start_traffic(8, 0, 2);
     run(200);
     drain(2000);
 
-    // single-bit error in a window entry of link 1, read back by a replay
-    ring_write(2, ECC_INJECT, 32'h1);
-    ring_expect(2, ECC_INJECT, 32'h1);
-    u_peer1.corrupt_next_data();
-    u_source.start(40, 0, 8, 0, 4, 1'b0);
-    run(300);
-    drain(2000);
-    if (peer_counts[1][CORRUPT_DATA_OPEN] != 0)
-      fail("link 1 carried no data flit after the injection was armed");
-    ring_expect(2, ECC_CORRECTED, 32'd1);
-    ring_expect(2, ECC_UNCORRECTABLE, 32'd0);
-    ring_expect(2, ECC_INJECT, 32'd0);
-    ring_expect(2, LINK_STATUS, 32'h5);
+    // single-bit error in a window entry of each link, read back by a replay
+    for (int link = 0; link < 4; link++) begin
+      ring_write(link + 1, ECC_INJECT, 32'h1);
+      ring_expect(link + 1, ECC_INJECT, 32'h1);
+      peer_corrupt_next_data(link);
+      u_source.start(40, 0, 8, 0, 4, 1'b0);
+      run(300);
+      drain(2000);
+      if (peer_counts[link][CORRUPT_DATA_OPEN] != 0)
+        fail($sformatf("link %0d carried no data flit after the injection was armed", link));
+      ring_expect(link + 1, ECC_CORRECTED, 32'd1);
+      ring_expect(link + 1, ECC_UNCORRECTABLE, 32'd0);
+      ring_expect(link + 1, ECC_INJECT, 32'd0);
+      ring_expect(link + 1, LINK_STATUS, 32'h5);
+    end
 
     // double-bit error in a window entry of link 2: the link fails
     four_links = 1'b0;
@@ -1135,11 +1343,43 @@ module tl_port_tb;
     start_traffic(8, 0, 4);
     run(600);
     drain(2000);
+
+    // double-bit errors on the other three links, then a second recovery
+    four_links = 1'b0;
+    for (int link = 0; link < 4; link++)
+      if (link != 2) begin
+        ring_write(link + 1, ECC_INJECT, 32'h2);
+        peer_corrupt_next_data(link);
+      end
+    start_traffic(8, 0, 2);
+    run(400);
+    ring_read(TOP_NODE, STATUS, value);
+    if (value[7:4] != 4'b1011 || value[12] != 1'b1)
+      fail($sformatf("top STATUS %h after links 0, 1 and 3 failed, expected link_failed 1011 and tx_fatal", value));
+    for (int link = 0; link < 4; link++)
+      if (link != 2)
+        ring_expect(link + 1, ECC_UNCORRECTABLE, 32'd1);
+    u_source.stop();
+    u_switch.send(0, 0, 4'b1111);
+    for (int waited = 0; u_score.rx_missing() != 0; waited++) begin
+      if (waited > 2000)
+        fail("receive traffic stalled after links 0, 1 and 3 failed");
+      @(posedge clk);
+    end
+    run(50);
+    core_reset(60);
+    wait_up(1500);
+    four_links = 1'b1;
+    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
+    start_traffic(8, 0, 4);
+    run(600);
+    drain(2000);
   endtask
 
   task automatic test_core_reset();
     logic [31:0] value;
     bit error;
+    int restarts_before [4];
     watchdog = 14000;
     start_port();
     set_credit_limit(100);
@@ -1148,6 +1388,8 @@ module tl_port_tb;
     run(600);
 
     // reset in mid-traffic, with the source still offering its beat
+    for (int link = 0; link < 4; link++)
+      restarts_before[link] = peer_counts[link][RESTARTS];
     fork
       core_reset(1000);
       begin
@@ -1174,6 +1416,12 @@ module tl_port_tb;
       fail("fab_tx_ready never rose after the reset");
     if (!ready_offered)
       fail("no beat was offered when fab_tx_ready first rose after the reset");
+    $display("fab_tx_ready rose %0d cycles after the last link had the flit that brings it up",
+             ready_after_reset - links_up_after_reset);
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][RESTARTS] - restarts_before[link] != 1)
+        fail($sformatf("peer of link %0d restarted %0d times on one core reset", link,
+                       peer_counts[link][RESTARTS] - restarts_before[link]));
     run(800);
     ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd64);
     ring_expect(1, REPLAY_TIMEOUT, 32'd256);
@@ -1201,6 +1449,91 @@ module tl_port_tb;
     end
   endtask
 
+  // traffic of the new epoch both ways after a reset
+  task automatic wait_traffic(input int limit);
+    for (int waited = 0; u_score.rx_expected - epoch_serial < 16 || u_score.tx_arrived_count < 16; waited++) begin
+      if (waited > limit)
+        fail($sformatf("%0d received and %0d transmitted flits %0d cycles after the links came up",
+                       u_score.rx_expected - epoch_serial, u_score.tx_arrived_count, limit));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_peer_restart();
+    logic [15:0] head;
+    logic [31:0] random_state;
+    int first;
+    int restarts_before [4];
+    watchdog = 70000;
+    for (int link = 0; link < 4; link++)
+      peer_link(link, 4, -1);
+    start_port();
+    start_traffic(16, 0, 4);
+    run(200);
+
+    // Each core reset is seen by the peers only through the port's INIT. Every reorder row
+    // takes the head once, and each link comes up first in turn.
+    random_state = 32'h2545_f491;
+    for (int round = 0; round < 128; round++) begin
+      random_state = xorshift32(random_state);
+      head = {random_state[15:9], 7'(round), random_state[1:0]};
+      u_switch.request_head(head);
+      first = round % 4;
+      for (int link = 0; link < 4; link++) begin
+        peer_link(link, 4, 2 + 20 * ((link + 4 - first) % 4));
+        restarts_before[link] = peer_counts[link][RESTARTS];
+      end
+      core_reset(45 + round % 5);
+      wait_up(1500);
+      if (init_head != head)
+        fail($sformatf("the peers announced head %h, %h was asked for", init_head, head));
+      for (int link = 0; link < 4; link++)
+        if (peer_counts[link][RESTARTS] - restarts_before[link] != 1)
+          fail($sformatf("peer of link %0d restarted %0d times on one core reset", link,
+                         peer_counts[link][RESTARTS] - restarts_before[link]));
+      wait_traffic(400);
+    end
+    drain(3000);
+    if (u_score.epochs != 129)
+      fail($sformatf("%0d epochs seen by the scoreboard, 129 expected", u_score.epochs));
+  endtask
+
+  task automatic test_reset_in_init();
+    int restarts_before;
+    watchdog = 40000;
+    for (int link = 0; link < 4; link++)
+      peer_link(link, 6, -1);
+    start_port();
+    start_traffic(16, 0, 4);
+    run(300);
+
+    // a second core reset at every point of the INIT exchange that follows the first, with
+    // flits in flight both ways
+    for (int offset = 0; offset <= 66; offset += 3) begin
+      restarts_before = total_restarts();
+      core_reset(45);
+      for (int waited = 0; total_restarts() == restarts_before; waited++) begin
+        if (waited > 300)
+          fail("no peer restarted after a core reset");
+        @(posedge clk);
+      end
+      run(offset);
+      core_reset(45);
+      wait_up(1500);
+      wait_traffic(400);
+      run(50);
+    end
+    drain(3000);
+  endtask
+
+  function automatic int total_restarts();
+    int total;
+    total = 0;
+    for (int link = 0; link < 4; link++)
+      total += peer_counts[link][RESTARTS];
+    return total;
+  endfunction
+
   task automatic test_ring_reset();
     logic [31:0] value;
     logic [23:0] head;
@@ -1226,11 +1559,12 @@ module tl_port_tb;
     if (answered)
       fail("the access cut by the ring reset was answered");
 
-    // the first access the master may make: its first byte at the fourth ring_clk edge
+    // The synchronized ring reset rises after the second ring_clk edge, so the third edge is the
+    // first at which the top node takes a byte. The master's rule allows the fourth at the earliest.
     repeat (5) @(posedge ring_clk);
-    ring_transfer(1'b0, TOP_NODE, CREDIT_LIMIT, 32'd0, 3, RING_WAIT, value, head, answered);
+    ring_transfer(1'b0, TOP_NODE, CREDIT_LIMIT, 32'd0, 2, RING_WAIT, value, head, answered);
     if (!answered)
-      fail("no response to a ring read at the fourth ring_clk edge after the ring reset");
+      fail("no response to a ring read whose first byte came at the third ring_clk edge after the ring reset");
     check_response(1'b0, TOP_NODE, CREDIT_LIMIT, head, value);
     if (head[10] || value != 32'd100)
       fail($sformatf("CREDIT_LIMIT reads %0d (error %b) after the ring reset, expected 100", value, head[10]));
@@ -1239,12 +1573,14 @@ module tl_port_tb;
     if (tx_rate < 3.9 || rx_rate < 3.9)
       fail($sformatf("core traffic slowed during the ring reset: transmit %0.3f, receive %0.3f", tx_rate, rx_rate));
 
-    // a write in the first ring cycle after a ring reset is ignored
-    u_ring.assert_reset();
-    repeat (5) @(posedge ring_clk);
-    ring_transfer(1'b1, TOP_NODE, CREDIT_LIMIT, 32'd5, 0, 60, value, head, answered);
-    if (answered)
-      fail($sformatf("a write in the first ring cycle after the ring reset was answered with %h", head));
+    // writes whose first byte comes at the first or second edge, while the ring is still in reset, are ignored
+    for (int lead = 0; lead <= 1; lead++) begin
+      u_ring.assert_reset();
+      repeat (5) @(posedge ring_clk);
+      ring_transfer(1'b1, TOP_NODE, CREDIT_LIMIT, 32'd5, lead, 60, value, head, answered);
+      if (answered)
+        fail($sformatf("a write at ring_clk edge %0d after the ring reset was answered with %h", lead + 1, head));
+    end
     ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd100);
     run(300);
     drain(3000);
@@ -1390,6 +1726,8 @@ module tl_port_tb;
       "ring_reset":      test_ring_reset();
       "ring":            test_ring();
       "single_dest":     test_single_dest();
+      "peer_restart":    test_peer_restart();
+      "reset_in_init":   test_reset_in_init();
       default:           fail($sformatf("no test %s", test_name));
     endcase
     $display("test %s done at cycle %0d", test_name, cycle);
