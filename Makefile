@@ -21,6 +21,7 @@ include tb/bench.mk
 include formal/model.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/checks.mk
 
 # continuous integration: every step runs, and the summary line counts them
 CI_OUT := $(BUILD)/ci
