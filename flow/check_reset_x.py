@@ -29,21 +29,23 @@ control = {
                + ["ring_out_valid", "ring_out_sof"],
 }[arguments.level]
 
+sources = [arguments.netlist] + arguments.cells + arguments.macros
+if arguments.level == "tl_port":
+    if not arguments.partition:
+        fail("the top needs the partition's netlist")
+    sources.append(arguments.partition)
+for source in sources:
+    if not os.path.isfile(source):
+        fail(f"{source} is missing")
+
 ports = module_ports(arguments.netlist, arguments.level)
 outputs = {name for direction, name, width in ports if direction == "output"}
 for signal in control:
     if signal.split("[")[0] not in outputs:
         fail(f"{arguments.netlist}: control output {signal} is not a port of {arguments.level}")
 
-sources = [arguments.netlist] + arguments.cells + arguments.macros
 if arguments.level == "tl_port":
-    if not arguments.partition:
-        fail("the top needs the partition's netlist")
     module_ports(arguments.partition, "tl_link")
-    sources.append(arguments.partition)
-for source in sources:
-    if not os.path.isfile(source):
-        fail(f"{source} is missing")
 
 # bench: idle inputs, both resets asserted from time 0, then released together
 lines = ["`timescale 1ps/1ps", "module reset_x_bench;"]
