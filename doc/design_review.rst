@@ -143,7 +143,8 @@ checking), and row R17 from the trial route of the partition's macro pins
        the register tree to halve their hold buffers.
      - The counts of the first synthesis, recorded with commit e0bbdcf and
        given in the specification (section Cell count). The top's own cells
-       came to 46,120. The entry in the run table is planned.
+       came to 46,120 and, after the credit table was rewritten, 40,610
+       (run records, synthesis).
    * - R12
      - 4,450 scan flops at 0.3645 um2 take 1,622 um2, so the partition needs
        about 2,900 um2 of cells, and an outline of 154 x 51 um would start
@@ -151,7 +152,8 @@ checking), and row R17 from the trial route of the partition's macro pins
      - moderate
      - 0.155 um2 a cell, a 162 x 54 um partition and a die of about 253 x
        230 um.
-     - The floorplan check's utilization at the first placement. Planned.
+     - The floorplan check at the first placement: the partition is
+       168.048 x 56.160 um and starts at 54.0% (run records, placement).
    * - R13
      - A 240 ps derated macro read (an estimate from the typical view), 16
        XOR levels (554 ps with OCV), setup, uncertainty and fan-out buffering
@@ -159,8 +161,9 @@ checking), and row R17 from the trial route of the partition's macro pins
      - moderate
      - The replay read data and the corrected flit are registered ahead of
        the link multiplexer, on the replay path only.
-     - Placed timing of the replay path at SS, with its report lines in the
-       run records. Planned.
+     - Placed timing of the replay path at SS: the corrected flit arrives at
+       543 ps against 853 ps required (run records, placement, an estimate
+       from the macro's typical view).
    * - R14
      - Two sending transaction layers would leave gaps that hang the
        reorder head and put equal sequence numbers in one bank row.
@@ -180,8 +183,8 @@ checking), and row R17 from the trial route of the partition's macro pins
        the exchange again. A reset of the peer alone is not supported, so the
        port's partitions keep their rule.
      - The model checks ``link_protocol``, which passes with the restart,
-       and ``link_no_restart``, which fails without it. ``test=peer_restart``
-       (planned).
+       and ``link_no_restart``, which fails without it. ``test=peer_restart``,
+       whose peer restarts only on the port's INIT.
    * - R16
      - The peer's INIT and a data flit sent before a core reset of the port
        reach it after the reset. The stale INIT brings the link up at once,
@@ -191,7 +194,8 @@ checking), and row R17 from the trial route of the partition's macro pins
        directions, including those held in the link adapters.
      - The model checks ``link_protocol``, which passes with the discard,
        and ``link_no_flush``, which fails without it.
-       ``test=reset_in_init`` (planned).
+       ``test=reset_in_init``, whose link drops the flits in flight at the
+       port's reset.
    * - R17
      - Both window macros are turned R90 to lie along the north edge of the
        54 um partition. Their pins are 24 nm squares on M4, which the kit

@@ -948,7 +948,7 @@ Counterexamples
 ---------------
 
 Each failing check shows a fault that its rule prevents, and each becomes a
-bench run. A run marked planned is not yet in the testbench.
+bench run.
 
 .. list-table::
    :header-rows: 1
@@ -962,13 +962,13 @@ bench run. A run marked planned is not yet in the testbench.
        core reset of the port alone the peer never sends INIT again, so the
        port's link never comes up.
      - ``test=peer_restart``, a core reset in mid-traffic with a peer that
-       learns of it only from the port's INIT (planned)
+       learns of it only from the port's INIT
    * - ``link_no_flush``
      - The peer's INIT and a data flit from before the reset reach the port
        after it. The stale INIT brings the link up at once, and the data
        flit acknowledges flits outside the port's empty window.
      - ``test=reset_in_init``, a core reset during the INIT exchange with
-       flits in flight both ways (planned)
+       flits in flight both ways
    * - ``link_nak_duplicates``
      - A duplicate is NAKed, so a NAK follows a flit that was neither lost
        nor corrupted.
