@@ -58,6 +58,8 @@ module link_peer (
   localparam int MOST_PORT_CREDITS = 15;
   localparam int ADAPTER_DEPTH = 8;
   localparam int PORT_INIT_INTERVAL = 16;
+  // the port samples a credit at the edge after it is driven, and its flit leaves five cycles later
+  localparam int CREDIT_TO_FLIT = 1 + 5;
 
   // settings
   int          update_delay = 0;
@@ -109,6 +111,7 @@ module link_peer (
   int          grants_owed = 0;
   int          granted = 0;
   int          reset_age = 0;
+  int          grant_cycles [$];
   logic [180:0] down_message [$];
   logic [31:0] down_crc [$];
   bit          down_bad [$];
@@ -305,6 +308,7 @@ module link_peer (
     grants_owed = 0;
     granted = 0;
     reset_age = 0;
+    grant_cycles.delete();
     peer_init_delivered = 1'b0;
     up_possible = 1'b0;
     port_expected = 9'd0;
@@ -353,6 +357,9 @@ module link_peer (
     crc = tx_flit_crc(lnk_tx_data, lnk_tx_kind, lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack);
     if (granted == 0)
       fail("flit from the port without a link credit");
+    if (cycle - grant_cycles[0] < CREDIT_TO_FLIT)
+      fail($sformatf("flit from the port %0d cycles after the oldest credit it holds was granted", cycle - grant_cycles[0]));
+    void'(grant_cycles.pop_front());
     granted--;
     grants_owed++;
     if (crc != lnk_tx_crc)
@@ -755,6 +762,7 @@ module link_peer (
       lnk_tx_credit <= 1'b1;
       grants_owed--;
       granted++;
+      grant_cycles.push_back(cycle);
     end
     queue_space <= QUEUE_DEPTH - queue.size();
     link_up <= initialized;

@@ -68,11 +68,6 @@ module switch_layer (
     spray_links = links;
   endtask
 
-  // cycles from a flit taken to its count in the totals, below RETURN_SLOTS
-  task automatic set_return_delay(input int delay);
-    return_delay = delay;
-  endtask
-
   task automatic hold_totals(input bit hold);
     totals_held = hold;
   endtask

@@ -1126,18 +1126,17 @@ module tl_port_tb;
     if (u_score.stale_updates == 0 || u_score.crowded_updates == 0)
       fail("the run delivered no stale total or no two totals of one destination in one cycle");
 
-    // A limit of four on every destination, four destinations at a time in beats of four flits, with
-    // each total arriving on every link at a different delay: every beat waits for the return of the
-    // one before to its destination.
+    // A limit of four on each destination in turn, with back-to-back beats of four flits. Every total
+    // comes first on link 0 and again on the other links at least 12 cycles later, so a total taken
+    // twice lets a beat through before the one ahead of it returns.
     set_credit_limit(4);
-    u_switch.set_return_delay(30);
     for (int dest = 0; dest < 64; dest++)
       u_score.peak_by_dest[dest] = 0;
     for (int link = 0; link < 4; link++)
-      peer_update_delay(link, 3 * link);
+      peer_update_delay(link, link == 0 ? 0 : 8 + 4 * link);
     u_switch.send(2, -1, 4'b1111);
-    for (int group = 0; group < 16; group++) begin
-      u_source.start(-1, 4 * group, 4, 0, 4, 1'b0);
+    for (int dest = 0; dest < 64; dest++) begin
+      u_source.start(-1, dest, 1, 0, 4, 1'b0);
       run(150);
     end
     drain(3000);
@@ -1147,7 +1146,6 @@ module tl_port_tb;
         bound++;
     if (bound != 64)
       fail($sformatf("only %0d of 64 destinations reached their limit of 4", bound));
-    u_switch.set_return_delay(10);
   endtask
 
   task automatic test_link_disable();
