@@ -32,7 +32,9 @@ routing waits for a change of the partition's floorplan (see Open).
 | Partition outline | about 3:1 at 54% | 168.048 x 56.160 um, 54.0% at the floorplan | `doc/floorplan.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 241.920 x 265.680 um (1.098), channels 10.8 um | `doc/floorplan.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0, `tl_port` 1,112 | `runs/placement.rst`, commit cc0efdb |
-| SLVT share | at most 25% of cells | 12.0% and 13.1% synthesized | `runs/synthesis.rst` |
+| SLVT share | at most 25% of cells | `tl_link` 7.0%, `tl_port` 7.5% placed | `make check-slvt`, commit cc0efdb databases |
+| Control outputs after reset, four-state | none unknown | none of 11 and 16 unknown | `make check-reset-x`, commit cc0efdb netlists |
+| Scan shift through every chain | every chain | 10 and 52 chains shift | `make check-scan`, commit cc0efdb databases |
 | Line and branch coverage | 90% | passed (sign-off `coverage`) | commit 22868ef working tree |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passed | commit 22868ef working tree |
 | Static IR drop, routing, DRC, LVS, sign-off timing | sign-off | not run yet | |
@@ -67,8 +69,10 @@ Each miss with its figure stands in `signoff/pending`.
   loosely than the requirements do.
 - The mutant bar over all modules (25 of 30 against 26).
 - Not run yet: the clock tree, routing, GDS, the whole sign-off at either
-  level, flat timing, the four-state reset simulation, the scan shift
-  simulation, and the IR drop of the two levels added.
+  level, flat timing, and the IR drop of the two levels added. The project's
+  own checks of the reset, the SLVT share and the scan chains (`make
+  check-reset-x`, `check-slvt`, `check-scan`, each seen to fail on its bad
+  input by `make checks-fail`) are not in CI yet.
 
 ## Building and testing
 
@@ -86,6 +90,7 @@ and ends with a line of passed and failed steps.
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
+| `make check-reset-x`, `check-slvt`, `check-scan` | the project's own four-state reset, SLVT share and scan shift checks |
 | `signoff run signoff/tl_port.toml` | the project's sign-off (see below) |
 
 Each stage writes its database under `build/<level>/` and reruns only when
