@@ -20,11 +20,11 @@ routing waits for a change of the partition's floorplan (see Open).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Transmit rate, 4 links, 8 or more destinations | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 6cbcd79 |
-| Receive rate | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 6cbcd79 |
-| Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 6cbcd79 |
-| Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 6cbcd79 |
-| Single destination at the default limit | recorded | 2.219 flits a cycle | bench `test=single_dest`, commit 6cbcd79 |
+| Transmit rate, 4 links, 8 or more destinations | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 751e72f |
+| Receive rate | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 751e72f |
+| Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 751e72f |
+| Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 751e72f |
+| Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 751e72f |
 | Clock | 909 ps at SS 0.63 V 100 C | placed, ideal clocks: `tl_link` +14.7 ps, `tl_port` +36.1 ps (estimate) | `runs/placement.rst`, commit cc0efdb |
 | Cells, each partition | about 19,000 | 18,759 synthesized, 19,193 placed | `runs/synthesis.rst`, commits e0bbdcf and cc0efdb |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 40,610 synthesized | `runs/synthesis.rst`, commit 72e8231 |
@@ -35,8 +35,8 @@ routing waits for a change of the partition's floorplan (see Open).
 | SLVT share | at most 25% of cells | `tl_link` 7.0%, `tl_port` 7.5% placed | `make check-slvt`, commit cc0efdb databases |
 | Control outputs after reset, four-state | none unknown | none of 11 and 16 unknown | `make check-reset-x`, commit cc0efdb netlists |
 | Scan shift through every chain | every chain | 10 and 52 chains shift | `make check-scan`, commit cc0efdb databases |
-| Line and branch coverage | 90% | passed (sign-off `coverage`) | commit 22868ef working tree |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passed | commit 22868ef working tree |
+| Line and branch coverage | 90% each | 99.6% of lines, 98.7% of branches | sign-off `coverage`, commit 751e72f |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants`, commit 751e72f |
 | Static IR drop, routing, DRC, LVS, sign-off timing | sign-off | not run yet | |
 
 ## Closed
@@ -45,8 +45,9 @@ routing waits for a change of the partition's floorplan (see Open).
   documents, and the design review with items R1 to R17.
 - Model checks of the link protocol and the receive pipeline (`make model`),
   whose two protocol findings are in the specification.
-- The full RTL of both levels and the self-checking testbench; sign-off's
-  `lock`, `design` and `bench` pass on both levels.
+- The full RTL of both levels and the self-checking testbench of twelve
+  runs; sign-off's `lock`, `design` and `bench` pass on both levels, and its
+  `coverage` and `mutants` at the top.
 - Synthesis, constraints of both modes, scan swap and stitch, floorplan, power
   grid and placement of both levels at full size, with setup met at SS before
   the clock tree. Sign-off's early check passes on the placed partition.
@@ -67,7 +68,6 @@ Each miss with its figure stands in `signoff/pending`.
   The locked planned sizes (38,000 a partition, 32,000 the top) are twice the
   specification's estimates, so sign-off's size check holds the design more
   loosely than the requirements do.
-- The mutant bar over all modules (25 of 30 against 26).
 - Not run yet: the clock tree, routing, GDS, the whole sign-off at either
   level, flat timing, and the IR drop of the two levels added. The project's
   own checks of the reset, the SLVT share and the scan chains (`make
