@@ -24,6 +24,7 @@ module fabric_source (
   int          next_number = 0;
   int          rotation = 0;
   logic [31:0] random_state = 32'h1234_5678;
+  logic [31:0] noise_state = 32'h2f6b_1a93;
 
   initial begin
     fab_tx_valid = 1'b0;
@@ -90,6 +91,14 @@ module fabric_source (
         fab_tx_valid <= 1'b1;
         if (beats_wanted > 0)
           beats_wanted--;
+      end else begin
+        // fields are free while valid is low
+        for (int word = 0; word < 16; word++) begin
+          noise_state = xorshift32(noise_state);
+          fab_tx_data[32*word +: 32] <= noise_state;
+        end
+        fab_tx_keep <= noise_state[7:4];
+        fab_tx_dest <= noise_state[13:8];
       end
     end
   end

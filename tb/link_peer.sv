@@ -58,6 +58,7 @@ module link_peer (
   localparam int MOST_PORT_CREDITS = 15;
   localparam int ADAPTER_DEPTH = 8;
   localparam int PORT_INIT_INTERVAL = 16;
+  localparam int NAK_TO_REPLAY = 40;
   // the port samples a credit at the edge after it is driven, and its flit leaves five cycles later
   localparam int CREDIT_TO_FLIT = 1 + 5;
 
@@ -72,6 +73,7 @@ module link_peer (
   int          corrupt_update_dest = 0;
   int          link_delay = 2;
   int          answer_delay = -1;
+  bit          nak_replays_due = 1'b1;
   bit          acks_held = 1'b0;
   logic [8:0]  ack_hold_lseq = 9'd0;
 
@@ -132,6 +134,8 @@ module link_peer (
   int          last_port_init = -1;
   int          least_granted = 0;
   int          ack_progress_cycle = -1;
+  int          nak_replay_deadline = -1;
+  logic [8:0]  nak_replay_lseq = 9'd0;
 
   // transaction layer, restarted only by an INIT from the port
   bit          initialized = 1'b0;
@@ -164,6 +168,7 @@ module link_peer (
   int          refresh_pointer = 0;
   int          refresh_wait = 0;
   logic [31:0] random_state;
+  logic [31:0] noise_state;
 
   initial begin
     lnk_tx_credit = 1'b0;
@@ -191,6 +196,7 @@ module link_peer (
     for (int number = 0; number < COUNTERS; number++)
       counts[number] = 0;
     random_state = 32'h9e37_79b9;
+    noise_state = 32'h6c8e_9cf5;
     for (int slot = 0; slot < HISTORY; slot++)
       for (int dest = 0; dest < 64; dest++)
         history[slot][dest] = 8'd0;
@@ -234,6 +240,11 @@ module link_peer (
   task automatic hold_acks(input int count);
     ack_hold_lseq = expected + 9'(count);
     acks_held = 1'b1;
+  endtask
+
+  // a failing window sends no replay after a NAK
+  task automatic expect_nak_replays(input bit due);
+    nak_replays_due = due;
   endtask
 
   task automatic release_acks();
@@ -319,6 +330,7 @@ module link_peer (
     port_next = 9'd0;
     acked_delivered = 9'd0;
     last_port_init = -1;
+    nak_replay_deadline = -1;
   endtask
 
   // an INIT without acknowledgment on an initialized link: the port has been reset
@@ -409,6 +421,8 @@ module link_peer (
         if (replay_first_old < 0)
           replay_first_old = cycle;
       end
+      if (lnk_tx_lseq == nak_replay_lseq)
+        nak_replay_deadline = -1;
     end
 
     up_message.push_back({lnk_tx_data, lnk_tx_kind, lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack});
@@ -649,8 +663,18 @@ module link_peer (
     logic [15:0]  tag;
     logic [10:0]  ack;
     logic [14:0]  update;
-    if (port_reset || down_due.size() == 0 || down_due[0] > cycle || port_credits == 0)
+    if (port_reset || down_due.size() == 0 || down_due[0] > cycle || port_credits == 0) begin
+      // fields are free while valid is low
+      noise_state = xorshift32(noise_state);
+      lnk_rx_data <= {noise_state, ~noise_state, noise_state ^ 32'h3c3c_3c3c, ~noise_state ^ 32'h3c3c_3c3c};
+      lnk_rx_kind <= noise_state[9:8];
+      lnk_rx_lseq <= noise_state[24:16];
+      lnk_rx_tag <= noise_state[31:16];
+      lnk_rx_ack <= noise_state[20:10];
+      lnk_rx_update <= noise_state[14:0];
+      lnk_rx_crc <= ~noise_state;
       return;
+    end
     void'(down_due.pop_front());
     message = down_message.pop_front();
     crc = down_crc.pop_front();
@@ -670,6 +694,12 @@ module link_peer (
         if (ack[8:0] != acked_delivered)
           ack_progress_cycle = cycle;
         acked_delivered = ack[8:0];
+
+        // a NAK behind the port's newest flit must bring a replay from its lseq
+        if (ack[9] && port_active && ack[8:0] != port_next && nak_replays_due && credit_percent == 100) begin
+          nak_replay_lseq = ack[8:0];
+          nak_replay_deadline = cycle + NAK_TO_REPLAY + 2 * link_delay;
+        end
       end
       if (bad || (kind == 2'd0 && lseq != port_expected && 9'(lseq - port_expected) < 9'd256)) begin
         if (!port_episode && port_active)
@@ -739,6 +769,9 @@ module link_peer (
     transmit();
     deliver();
 
+    if (nak_replay_deadline >= 0 && cycle > nak_replay_deadline)
+      fail($sformatf("no replay of lseq %0d within %0d cycles of the NAK that asked for it", nak_replay_lseq,
+                     NAK_TO_REPLAY + 2 * link_delay));
     if (nak_deadline >= 0 && cycle > nak_deadline)
       fail($sformatf("no NAK from the port within %0d cycles of a failed flit, lseq %0d expected",
                      64 + 2 * link_delay, port_expected));

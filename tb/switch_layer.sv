@@ -68,6 +68,11 @@ module switch_layer (
     spray_links = links;
   endtask
 
+  // a total that runs ahead of the flits taken, as one counting flits from before a reset late
+  task automatic add_to_total(input int dest, input int count);
+    taken_total[dest] += 8'(count);
+  endtask
+
   task automatic hold_totals(input bit hold);
     totals_held = hold;
   endtask

@@ -64,14 +64,16 @@ package tl_bench_pkg;
     return x;
   endfunction
 
-  // flit data from the fabric source, unique per flit number
+  // flit data from the fabric source, unique per flit number, with every bit of every lane toggling
   function automatic logic [127:0] tx_pattern(input int number);
-    return {number, mix32(number ^ 32'h1357_9bdf), mix32(number ^ 32'h2468_ace0), mix32(number ^ 32'h0f0f_3c3c)};
+    return {number ^ mix32(number ^ 32'h7a3c_5e91), mix32(number ^ 32'h1357_9bdf), mix32(number ^ 32'h2468_ace0),
+            mix32(number ^ 32'h0f0f_3c3c)};
   endfunction
 
   // flit data from the switch, unique per serial number
   function automatic logic [127:0] rx_pattern(input int serial);
-    return {mix32(serial ^ 32'h5a5a_0001), serial, mix32(serial ^ 32'h5a5a_0002), mix32(serial ^ 32'h5a5a_0003)};
+    return {mix32(serial ^ 32'h5a5a_0001), serial ^ mix32(serial ^ 32'h5a5a_0004), mix32(serial ^ 32'h5a5a_0002),
+            mix32(serial ^ 32'h5a5a_0003)};
   endfunction
 
   function automatic logic [31:0] xorshift32(input logic [31:0] state);

@@ -8,6 +8,8 @@ module tl_port_tb;
   localparam int TOP_NODE = 0;
   localparam int WORKLOAD_WINDOW = 2500;
   localparam int REPLAY_SLACK = 24;
+  // cycles for the flits already in a link and its adapter to reach the port
+  localparam int LINK_SETTLE = 40;
 
   // top registers
   localparam int ID = 0;
@@ -622,6 +624,15 @@ module tl_port_tb;
     endcase
   endtask
 
+  task automatic peer_expect_nak_replays(input int link, input bit due);
+    case (link)
+      0: u_peer0.expect_nak_replays(due);
+      1: u_peer1.expect_nak_replays(due);
+      2: u_peer2.expect_nak_replays(due);
+      default: u_peer3.expect_nak_replays(due);
+    endcase
+  endtask
+
   task automatic peer_corrupt_next_data(input int link);
     case (link)
       0: u_peer0.corrupt_next_data();
@@ -889,6 +900,7 @@ module tl_port_tb;
     drain(4000);
     for (int link = 0; link < 4; link++)
       peer_errors(link, 0, 0, 0);
+    run(LINK_SETTLE);
     for (int link = 0; link < 4; link++) begin
       ring_expect(link + 1, CRC_ERRORS, 32'(peer_counts[link][SENT_CORRUPT]));
       ring_read(link + 1, REPLAYS, value);
@@ -1025,7 +1037,7 @@ module tl_port_tb;
     int lost;
     int resumed;
     int bound;
-    watchdog = 16000;
+    watchdog = 50000;
 
     // the first total of destination 3 after initialization is lost on every link
     for (int link = 0; link < 4; link++)
@@ -1126,19 +1138,34 @@ module tl_port_tb;
     if (u_score.stale_updates == 0 || u_score.crowded_updates == 0)
       fail("the run delivered no stale total or no two totals of one destination in one cycle");
 
-    // A limit of four on each destination in turn, with back-to-back beats of four flits. Every total
-    // comes first on link 0 and again on the other links at least 12 cycles later, so a total taken
-    // twice lets a beat through before the one ahead of it returns.
+    // Totals five ahead of the flits taken on every destination, which must leave each count at zero
+    run(100);
+    for (int dest = 0; dest < 64; dest++)
+      u_switch.add_to_total(dest, 5);
+    run(300);
+
+    // A limit of four on each destination in turn, with back-to-back beats of four flits. Each total
+    // comes first on one link and again on the others at least 12 cycles later, so a total taken
+    // twice lets a beat through before the one ahead of it returns, and a count left above zero
+    // keeps the destination below its limit.
     set_credit_limit(4);
     for (int dest = 0; dest < 64; dest++)
       u_score.peak_by_dest[dest] = 0;
-    for (int link = 0; link < 4; link++)
-      peer_update_delay(link, link == 0 ? 0 : 8 + 4 * link);
     u_switch.send(2, -1, 4'b1111);
-    for (int dest = 0; dest < 64; dest++) begin
-      u_source.start(-1, dest, 1, 0, 4, 1'b0);
-      run(150);
-    end
+    for (int dest = 0; dest < 64; dest++)
+      for (int first = 0; first < 4; first++) begin
+        for (int link = 0; link < 4; link++)
+          peer_update_delay(link, link == first ? 0 : 8 + 4 * ((link + 4 - first) % 4));
+        u_source.start(-1, dest, 1, 0, 4, 1'b0);
+        run(70);
+        u_source.stop();
+        for (int waited = 0; !u_source.idle(); waited++) begin
+          if (waited > 200)
+            fail($sformatf("the last beat to destination %0d was never taken", dest));
+          @(posedge clk);
+        end
+        run(40);
+      end
     drain(3000);
     bound = 0;
     for (int dest = 0; dest < 64; dest++)
@@ -1305,6 +1332,7 @@ module tl_port_tb;
 
     // double-bit error in a window entry of link 2: the link fails
     four_links = 1'b0;
+    peer_expect_nak_replays(2, 1'b0);
     ring_write(3, ECC_INJECT, 32'h2);
     u_peer2.corrupt_next_data();
     start_traffic(8, 0, 2);
@@ -1333,6 +1361,7 @@ module tl_port_tb;
     end
     run(50);
     core_reset(60);
+    peer_expect_nak_replays(2, 1'b1);
     wait_up(1500);
     four_links = 1'b1;
     ring_expect(TOP_NODE, STATUS, 32'h0f0f);
@@ -1344,6 +1373,8 @@ module tl_port_tb;
 
     // double-bit errors on the other three links, then a second recovery
     four_links = 1'b0;
+    for (int link = 0; link < 4; link++)
+      peer_expect_nak_replays(link, link == 2);
     for (int link = 0; link < 4; link++)
       if (link != 2) begin
         ring_write(link + 1, ECC_INJECT, 32'h2);
@@ -1366,6 +1397,8 @@ module tl_port_tb;
     end
     run(50);
     core_reset(60);
+    for (int link = 0; link < 4; link++)
+      peer_expect_nak_replays(link, 1'b1);
     wait_up(1500);
     four_links = 1'b1;
     ring_expect(TOP_NODE, STATUS, 32'h0f0f);
@@ -1677,7 +1710,7 @@ module tl_port_tb;
     errors_answered = peer_counts[1][SENT_CORRUPT];
     run(50);
     peer_errors(1, 0, 0, 0);
-    run(2);
+    run(LINK_SETTLE);
     errors_end = peer_counts[1][SENT_CORRUPT];
     drain(3000);
     ring_read(2, CRC_ERRORS, value);
