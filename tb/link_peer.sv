@@ -107,6 +107,9 @@ module link_peer (
   int          last_lost_update_cycle = -1;
   int          replay_first_new = -1;
   int          replay_first_old = -1;
+  int          discarded_down = 0;
+  int          discarded_up = 0;
+  int          discarded_inits = 0;
 
   // adapter and link, reset with the port's core reset
   int          port_credits = 0;
@@ -307,8 +310,16 @@ module link_peer (
     return found;
   endfunction
 
-  // a link retrain at the port's reset: flits in flight both ways and the adapter's credits are lost
+  // a link retrain at the port's reset, which loses the flits in flight both ways and the adapter's credits
   task automatic link_reset();
+    discarded_down += down_due.size();
+    discarded_up += up_due.size();
+    for (int k = 0; k < down_message.size(); k++)
+      if (down_message[k][52:51] == 2'd2)
+        discarded_inits++;
+    for (int k = 0; k < up_message.size(); k++)
+      if (up_message[k][43:42] == 2'd2)
+        discarded_inits++;
     down_message.delete();
     down_crc.delete();
     down_bad.delete();
@@ -333,7 +344,7 @@ module link_peer (
     nak_replay_deadline = -1;
   endtask
 
-  // an INIT without acknowledgment on an initialized link: the port has been reset
+  // an INIT without acknowledgment on an initialized link, so the port has been reset
   task automatic restart(input logic [8:0] init_lseq);
     restarts++;
     initialized = 1'b0;
@@ -681,7 +692,7 @@ module link_peer (
     bad = down_bad.pop_front();
     {data, kind, lseq, tag, ack, update} = message;
 
-    // the port's receiver as seen from here: a NAK is due after each first drop
+    // the port's receiver as seen from here, with a NAK due after each first drop
     if (kind == 2'd2 && !bad) begin
       peer_init_delivered = 1'b1;
       if (ack[10])
@@ -822,6 +833,9 @@ module link_peer (
     counts[REPLAY_FIRST_NEW] <= replay_first_new;
     counts[REPLAY_FIRST_OLD] <= replay_first_old;
     counts[ACK_PROGRESS] <= ack_progress_cycle;
+    counts[DISCARDED_DOWN] <= discarded_down;
+    counts[DISCARDED_UP] <= discarded_up;
+    counts[DISCARDED_INITS] <= discarded_inits;
   end
 
 endmodule

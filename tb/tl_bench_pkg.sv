@@ -23,7 +23,10 @@ package tl_bench_pkg;
   localparam int REPLAY_FIRST_NEW = 19;
   localparam int REPLAY_FIRST_OLD = 20;
   localparam int ACK_PROGRESS = 21;
-  localparam int COUNTERS = 22;
+  localparam int DISCARDED_DOWN = 22;
+  localparam int DISCARDED_UP = 23;
+  localparam int DISCARDED_INITS = 24;
+  localparam int COUNTERS = 25;
 
   // crc-32, polynomial 04c11db7, not reflected, no final inversion
   function automatic logic [31:0] crc32(input logic [180:0] message, input int length);

@@ -791,8 +791,8 @@ module tl_port_tb;
     rx_rate = real'(u_score.rx_flits - rx_start) / real'(cycles);
   endtask
 
-  // a timer replay leaves between REPLAY_TIMEOUT and REPLAY_TIMEOUT + REPLAY_SLACK cycles after its start
-  // point at the pins: the last ack that moved the pointer, or the first flit into an empty window
+  // A timer replay reaches the pins REPLAY_TIMEOUT to REPLAY_TIMEOUT + REPLAY_SLACK cycles after its start
+  // point there, which is the last ack that moved the pointer or the first flit into an empty window.
   task automatic check_replay_time(input int link, input int start, input int timeout);
     int replayed;
     replayed = peer_counts[link][REPLAY_FIRST_OLD];
@@ -910,8 +910,7 @@ module tl_port_tb;
                        peer_counts[link][DATA_NAKS]));
     end
 
-    // lost final acks towards the port on each link: one timer replay each, REPLAY_TIMEOUT after the
-    // last ack that moved its pointer
+    // lost final acks towards the port on each link, one timed replay each
     for (int link = 0; link < 4; link++) begin
       u_source.start(-1, 0, 16, 0, 4, 1'b0);
       run(200);
@@ -996,7 +995,7 @@ module tl_port_tb;
     u_sink.set_pattern(8'b0011_0011, 6);
     run(150);
 
-    // light traffic, so that beats of different lengths follow one another into the skid entries
+    // light traffic, so that beats of different lengths meet in the skid entries
     changes_start = u_score.stalled_keep_changes;
     for (int rate = 1; rate <= 2; rate++) begin
       u_switch.send(rate, -1, 4'b1111);
@@ -1138,16 +1137,15 @@ module tl_port_tb;
     if (u_score.stale_updates == 0 || u_score.crowded_updates == 0)
       fail("the run delivered no stale total or no two totals of one destination in one cycle");
 
-    // Totals five ahead of the flits taken on every destination, which must leave each count at zero
+    // totals five ahead of the flits taken, which leave every count at zero
     run(100);
     for (int dest = 0; dest < 64; dest++)
       u_switch.add_to_total(dest, 5);
     run(300);
 
-    // A limit of four on each destination in turn, with back-to-back beats of four flits. Each total
-    // comes first on one link and again on the others at least 12 cycles later, so a total taken
-    // twice lets a beat through before the one ahead of it returns, and a count left above zero
-    // keeps the destination below its limit.
+    // A limit of four on each destination in turn, in back-to-back beats of four flits, with each total
+    // first on one link and 12 or more cycles later on the others. A total taken twice lets a beat
+    // through early, and a count left above zero holds the destination below its limit.
     set_credit_limit(4);
     for (int dest = 0; dest < 64; dest++)
       u_score.peak_by_dest[dest] = 0;
@@ -1233,7 +1231,7 @@ module tl_port_tb;
     if (seq_at_disable == 0)
       fail("no traffic before the disable");
 
-    // k flits held unacknowledged on every link: the window shows them, and the timer replays them
+    // one to eight flits held unacknowledged on every link, then replayed by the timer
     for (int node = 1; node <= 4; node++)
       ring_write(node, REPLAY_TIMEOUT, 32'd600);
     for (int count = 1; count <= 8; count++) begin
@@ -1272,7 +1270,7 @@ module tl_port_tb;
       ring_expect(TOP_NODE, STATUS, 32'h0f0f);
     end
 
-    // a full window: every link stops at 256 unacknowledged flits until the acks come
+    // a full window of 256 unacknowledged flits on every link
     for (int link = 0; link < 4; link++) begin
       peer_hold_acks(link, 0);
       new_start[link] = peer_counts[link][NEW_DATA];
@@ -1531,6 +1529,9 @@ module tl_port_tb;
 
   task automatic test_reset_in_init();
     int restarts_before;
+    int discarded_down;
+    int discarded_up;
+    int discarded_inits;
     watchdog = 40000;
     for (int link = 0; link < 4; link++)
       peer_link(link, 6, -1);
@@ -1555,6 +1556,18 @@ module tl_port_tb;
       run(50);
     end
     drain(3000);
+    discarded_down = 0;
+    discarded_up = 0;
+    discarded_inits = 0;
+    for (int link = 0; link < 4; link++) begin
+      discarded_down += peer_counts[link][DISCARDED_DOWN];
+      discarded_up += peer_counts[link][DISCARDED_UP];
+      discarded_inits += peer_counts[link][DISCARDED_INITS];
+    end
+    $display("the resets discarded %0d flits on the way to the port and %0d from it, %0d of them INIT",
+             discarded_down, discarded_up, discarded_inits);
+    if (discarded_down == 0 || discarded_up == 0 || discarded_inits == 0)
+      fail("the resets found no flit, or no INIT, in flight");
   endtask
 
   function automatic int total_restarts();
@@ -1604,7 +1617,7 @@ module tl_port_tb;
     if (tx_rate < 3.9 || rx_rate < 3.9)
       fail($sformatf("core traffic slowed during the ring reset: transmit %0.3f, receive %0.3f", tx_rate, rx_rate));
 
-    // writes whose first byte comes at the first or second edge, while the ring is still in reset, are ignored
+    // a write at the first or second edge, still in reset, is ignored
     for (int lead = 0; lead <= 1; lead++) begin
       u_ring.assert_reset();
       repeat (5) @(posedge ring_clk);
