@@ -50,7 +50,6 @@ module link_peer (
   timeprecision 1ps;
 
   localparam int CREDITS = 16;
-  localparam int GRANT_DELAY = 4;
   localparam int QUEUE_DEPTH = 256;
   localparam int HISTORY = 64;
   localparam int INIT_INTERVAL = 8;
@@ -73,6 +72,7 @@ module link_peer (
   int          corrupt_update_dest = 0;
   int          link_delay = 2;
   int          answer_delay = -1;
+  int          grant_delay = 4;
   bit          nak_replays_due = 1'b1;
   bit          acks_held = 1'b0;
   logic [8:0]  ack_hold_lseq = 9'd0;
@@ -117,6 +117,7 @@ module link_peer (
   int          granted = 0;
   int          reset_age = 0;
   int          grant_cycles [$];
+  bit          first_since_reset = 1'b0;
   logic [180:0] down_message [$];
   logic [31:0] down_crc [$];
   bit          down_bad [$];
@@ -133,6 +134,7 @@ module link_peer (
   int          nak_allowance = 0;
   bit          port_active = 1'b0;
   logic [8:0]  port_next = 9'd0;
+  logic [149:0] port_copy [512];
   logic [8:0]  acked_delivered = 9'd0;
   int          last_port_init = -1;
   int          least_granted = 0;
@@ -239,6 +241,11 @@ module link_peer (
     answer_delay = answer;
   endtask
 
+  // edges from the port's reset to the first link credit, at least 4
+  task automatic set_grant_delay(input int delay);
+    grant_delay = delay;
+  endtask
+
   // acknowledge no further than count flits beyond the expected lseq of now
   task automatic hold_acks(input int count);
     ack_hold_lseq = expected + 9'(count);
@@ -331,6 +338,7 @@ module link_peer (
     granted = 0;
     reset_age = 0;
     grant_cycles.delete();
+    first_since_reset = 1'b1;
     peer_init_delivered = 1'b0;
     up_possible = 1'b0;
     port_expected = 9'd0;
@@ -382,6 +390,10 @@ module link_peer (
       fail("flit from the port without a link credit");
     if (cycle - grant_cycles[0] < CREDIT_TO_FLIT)
       fail($sformatf("flit from the port %0d cycles after the oldest credit it holds was granted", cycle - grant_cycles[0]));
+    // the first INIT after a reset waits for the first credit
+    if (first_since_reset && cycle - grant_cycles[0] != CREDIT_TO_FLIT)
+      fail($sformatf("first flit from the port after its reset %0d cycles after its first credit", cycle - grant_cycles[0]));
+    first_since_reset = 1'b0;
     void'(grant_cycles.pop_front());
     granted--;
     grants_owed++;
@@ -424,10 +436,14 @@ module link_peer (
           fail($sformatf("data flit lseq %0d leaves more than 256 unacknowledged, ack %0d reached the port",
                          lnk_tx_lseq, acked_delivered));
         port_next = lnk_tx_lseq + 9'd1;
+        port_copy[lnk_tx_lseq] = {lnk_tx_tag, lnk_tx_data};
         new_data++;
         if (replay_first_new < 0)
           replay_first_new = cycle;
       end else begin
+        if ({lnk_tx_tag, lnk_tx_data} != port_copy[lnk_tx_lseq])
+          fail($sformatf("replayed flit lseq %0d carries tag %h data %h, first sent with %h", lnk_tx_lseq, lnk_tx_tag,
+                         lnk_tx_data, port_copy[lnk_tx_lseq]));
         replayed_data++;
         if (replay_first_old < 0)
           replay_first_old = cycle;
@@ -753,9 +769,9 @@ module link_peer (
     if (port_reset) begin
       link_reset();
     end else begin
-      if (reset_age <= GRANT_DELAY)
+      if (reset_age <= grant_delay)
         reset_age++;
-      if (reset_age == GRANT_DELAY)
+      if (reset_age == grant_delay)
         grants_owed += CREDITS;
       if (lnk_tx_valid)
         capture();

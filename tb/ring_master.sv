@@ -20,9 +20,9 @@ module ring_master (
   logic [7:0] response [FRAME_BYTES];
   int         byte_count = 0;
   int         responses = 0;
-  int         partial_frames = 0;
   int         accesses = 0;
   int         reset_edges = 0;
+  bit         framed = 1'b0;
 
   initial begin
     ring_rst_n = 1'b0;
@@ -31,32 +31,42 @@ module ring_master (
     ring_in_data = 8'd0;
   end
 
-  // frame capture, with the ring quiet from the third edge of a ring reset
+  // Frame capture, with the ring quiet from the third edge of a ring reset. Every byte out
+  // belongs to a whole frame, but for the rest of a frame that a ring reset cut or that came
+  // before the ring left reset, up to the first frame after the reset.
   always @(posedge ring_clk) begin
     reset_edges = ring_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= 3 && ring_out_valid) begin
-      $display("BENCH FAIL: ring_out_valid is high during ring reset");
-      $finish;
-    end
-    if (ring_out_valid) begin
-      if (ring_out_sof) begin
-        if (byte_count != 0)
-          partial_frames++;
-        byte_count = 0;
-      end
-      if (byte_count < FRAME_BYTES) begin
+    if (reset_edges >= 3 && ring_out_valid)
+      fail("ring_out_valid is high during ring reset");
+    if (!ring_rst_n) begin
+      byte_count = 0;
+      framed = 1'b0;
+    end else if (ring_out_valid && ring_out_sof) begin
+      if (byte_count != 0 && byte_count != FRAME_BYTES)
+        fail($sformatf("a frame on ring_out starts after %0d bytes of the one before", byte_count));
+      framed = 1'b1;
+      frame[0] = ring_out_data;
+      byte_count = 1;
+    end else if (ring_out_valid) begin
+      if (byte_count != 0 && byte_count != FRAME_BYTES) begin
         frame[byte_count] = ring_out_data;
         byte_count++;
         if (byte_count == FRAME_BYTES) begin
           response = frame;
           responses++;
         end
+      end else if (framed) begin
+        fail($sformatf("byte %h on ring_out outside a frame", ring_out_data));
       end
     end else if (byte_count != 0 && byte_count != FRAME_BYTES) begin
-      partial_frames++;
-      byte_count = 0;
+      fail($sformatf("a frame on ring_out ends after %0d bytes", byte_count));
     end
   end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: ring: %s", message);
+    $finish;
+  endfunction
 
   task automatic next_edge();
     @(posedge ring_clk);

@@ -8,6 +8,8 @@ module tl_port_tb;
   localparam int TOP_NODE = 0;
   localparam int WORKLOAD_WINDOW = 2500;
   localparam int REPLAY_SLACK = 24;
+  // register stages from pin to pin each way, as the specification's pipeline table gives them
+  localparam int LATENCY_STAGES = 8;
   // cycles for the flits already in a link and its adapter to reach the port
   localparam int LINK_SETTLE = 40;
 
@@ -99,7 +101,8 @@ module tl_port_tb;
   logic [3:0]   up_possible;
   int           peer_counts [4][COUNTERS];
 
-  wire          port_reset = !rst_n;
+  logic         scan_mode = 1'b0;
+  wire          port_reset = !rst_n && !scan_mode;
 
   // clocks
   initial begin
@@ -212,7 +215,7 @@ module tl_port_tb;
     .ring_out_sof   (ring_out_sof),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (52'd0),
     .scan_out       (scan_out)
   );
@@ -588,6 +591,15 @@ module tl_port_tb;
     endcase
   endtask
 
+  task automatic peer_grant_delay(input int link, input int delay);
+    case (link)
+      0: u_peer0.set_grant_delay(delay);
+      1: u_peer1.set_grant_delay(delay);
+      2: u_peer2.set_grant_delay(delay);
+      default: u_peer3.set_grant_delay(delay);
+    endcase
+  endtask
+
   task automatic peer_hold_acks(input int link, input int count);
     case (link)
       0: u_peer0.hold_acks(count);
@@ -819,28 +831,37 @@ module tl_port_tb;
     realtime window_end;
     int  taken_start [4];
     int  rx_start;
+    int  tx_latency [4];
+    int  rx_latency [4];
     logic [31:0] value;
     watchdog = 9000;
     u_switch.set_sequence_base(16'hf000);
     start_port();
 
-    // first flit on an idle port, each way
-    run(40);
-    probe_requested++;
-    u_source.start(1, 0, 1, 0, 1, 1'b0);
-    for (int waited = 0; tx_probe_end < 0; waited++) begin
-      if (waited > 200)
-        fail("transmit probe flit never reached a link");
-      @(posedge clk);
-    end
-    run(40);
-    probe_requested++;
-    run(1);
-    u_switch.send(1, 1, 4'b1111);
-    for (int waited = 0; rx_probe_end < 0; waited++) begin
-      if (waited > 200)
-        fail("receive probe flit never reached fab_rx");
-      @(posedge clk);
+    // first flit on an idle port, each way, once at each sequence residue
+    for (int residue = 0; residue < 4; residue++) begin
+      run(40);
+      probe_requested++;
+      u_source.start(1, 0, 1, 0, 1, 1'b0);
+      for (int waited = 0; tx_probe_end < 0; waited++) begin
+        if (waited > 200)
+          fail("transmit probe flit never reached a link");
+        @(posedge clk);
+      end
+      tx_latency[residue] = tx_probe_end - tx_probe_start;
+      run(40);
+      probe_requested++;
+      run(1);
+      u_switch.send(1, 1, 4'b1111);
+      for (int waited = 0; rx_probe_end < 0; waited++) begin
+        if (waited > 200)
+          fail("receive probe flit never reached fab_rx");
+        @(posedge clk);
+      end
+      rx_latency[residue] = rx_probe_end - rx_probe_start;
+      if (tx_latency[residue] != LATENCY_STAGES || rx_latency[residue] != LATENCY_STAGES)
+        fail($sformatf("flit of sequence residue %0d took %0d cycles to transmit and %0d to receive, %0d expected",
+                       residue, tx_latency[residue], rx_latency[residue], LATENCY_STAGES));
     end
     run(40);
 
@@ -872,8 +893,8 @@ module tl_port_tb;
       fail($sformatf("only %0d spray checks for %0d flits", u_score.spray_checks, u_score.tx_next));
     $display("FIGURE tx_flits_per_cycle %0.3f", tx_rate);
     $display("FIGURE rx_flits_per_cycle %0.3f", rx_rate);
-    $display("FIGURE tx_latency_cycles %0d", tx_probe_end - tx_probe_start);
-    $display("FIGURE rx_latency_cycles %0d", rx_probe_end - rx_probe_start);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency.max()[0]);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency.max()[0]);
     $display("FIGURE window_start_ns %0.1f", window_start);
     $display("FIGURE window_end_ns %0.1f", window_end);
   endtask
@@ -1231,9 +1252,9 @@ module tl_port_tb;
     if (seq_at_disable == 0)
       fail("no traffic before the disable");
 
-    // one to eight flits held unacknowledged on every link, then replayed by the timer
+    // one to eight flits held unacknowledged on every link, then replayed twice by the timer
     for (int node = 1; node <= 4; node++)
-      ring_write(node, REPLAY_TIMEOUT, 32'd600);
+      ring_write(node, REPLAY_TIMEOUT, 32'd400);
     for (int count = 1; count <= 8; count++) begin
       for (int link = 0; link < 4; link++) begin
         peer_hold_acks(link, 0);
@@ -1252,17 +1273,17 @@ module tl_port_tb;
       if (value[11:8] != 4'd0)
         fail($sformatf("top STATUS %h shows a window empty with %0d flits unacknowledged on each link", value, count));
       for (int link = 0; link < 4; link++) begin
-        for (int waited = 0; peer_counts[link][REPLAYED_DATA] - replayed_start[link] < count; waited++) begin
-          if (waited > 800)
-            fail($sformatf("link %0d never replayed its %0d unacknowledged flits", link, count));
+        for (int waited = 0; peer_counts[link][REPLAYED_DATA] - replayed_start[link] < 2 * count; waited++) begin
+          if (waited > 1000)
+            fail($sformatf("link %0d never replayed its %0d unacknowledged flits twice", link, count));
           @(posedge clk);
         end
-        check_replay_time(link, peer_counts[link][REPLAY_FIRST_NEW], 600);
+        check_replay_time(link, peer_counts[link][REPLAY_FIRST_NEW], 400);
       end
       run(4);
       for (int link = 0; link < 4; link++) begin
-        if (peer_counts[link][REPLAYED_DATA] - replayed_start[link] != count)
-          fail($sformatf("link %0d replayed %0d flits with %0d unacknowledged", link,
+        if (peer_counts[link][REPLAYED_DATA] - replayed_start[link] != 2 * count)
+          fail($sformatf("link %0d replayed %0d flits in two replays of %0d unacknowledged", link,
                          peer_counts[link][REPLAYED_DATA] - replayed_start[link], count));
         peer_release_acks(link);
       end
@@ -1409,6 +1430,7 @@ module tl_port_tb;
     logic [31:0] value;
     bit error;
     int restarts_before [4];
+    int epochs_before;
     watchdog = 14000;
     start_port();
     set_credit_limit(100);
@@ -1476,6 +1498,24 @@ module tl_port_tb;
       if (value != 32'd256 && value != 32'd500)
         fail($sformatf("REPLAY_TIMEOUT reads %0d after a write of 500 across a core reset", value));
     end
+
+    // scan_mode holds every synchronized core reset inactive, so a reset pulse then changes nothing
+    set_credit_limit(100);
+    epochs_before = u_score.epochs;
+    for (int link = 0; link < 4; link++)
+      restarts_before[link] = peer_counts[link][RESTARTS];
+    start_traffic(16, 0, 4);
+    run(200);
+    scan_mode = 1'b1;
+    run(2);
+    core_reset(50);
+    run(2);
+    scan_mode = 1'b0;
+    run(200);
+    drain(3000);
+    if (u_score.epochs != epochs_before || total_restarts() != restarts_before.sum())
+      fail("a core reset pulse with scan_mode high reset the port");
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd100);
   endtask
 
   // traffic of the new epoch both ways after a reset
@@ -1493,7 +1533,7 @@ module tl_port_tb;
     logic [31:0] random_state;
     int first;
     int restarts_before [4];
-    watchdog = 70000;
+    watchdog = 40000;
     for (int link = 0; link < 4; link++)
       peer_link(link, 4, -1);
     start_port();
@@ -1501,7 +1541,8 @@ module tl_port_tb;
     run(200);
 
     // Each core reset is seen by the peers only through the port's INIT. Every reorder row
-    // takes the head once, and each link comes up first in turn.
+    // takes the head once, each link comes up first in turn, and the first link credit comes
+    // four to eight edges after the reset.
     random_state = 32'h2545_f491;
     for (int round = 0; round < 128; round++) begin
       random_state = xorshift32(random_state);
@@ -1510,6 +1551,7 @@ module tl_port_tb;
       first = round % 4;
       for (int link = 0; link < 4; link++) begin
         peer_link(link, 4, 2 + 20 * ((link + 4 - first) % 4));
+        peer_grant_delay(link, 4 + (round + link) % 5);
         restarts_before[link] = peer_counts[link][RESTARTS];
       end
       core_reset(45 + round % 5);
@@ -1532,7 +1574,7 @@ module tl_port_tb;
     int discarded_down;
     int discarded_up;
     int discarded_inits;
-    watchdog = 40000;
+    watchdog = 15000;
     for (int link = 0; link < 4; link++)
       peer_link(link, 6, -1);
     start_port();
