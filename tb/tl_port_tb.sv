@@ -832,36 +832,39 @@ module tl_port_tb;
     int  taken_start [4];
     int  rx_start;
     int  tx_latency [4];
-    int  rx_latency [4];
+    int  rx_latency [16];
     logic [31:0] value;
     watchdog = 9000;
     u_switch.set_sequence_base(16'hf000);
     start_port();
 
-    // first flit on an idle port, each way, once at each sequence residue
-    for (int residue = 0; residue < 4; residue++) begin
-      run(40);
-      probe_requested++;
-      u_source.start(1, 0, 1, 0, 1, 1'b0);
-      for (int waited = 0; tx_probe_end < 0; waited++) begin
-        if (waited > 200)
-          fail("transmit probe flit never reached a link");
-        @(posedge clk);
+    // first flit on an idle port, transmitted at each sequence residue and received at each
+    // residue on each link
+    for (int probe = 0; probe < 16; probe++) begin
+      if (probe < 4) begin
+        run(40);
+        probe_requested++;
+        u_source.start(1, 0, 1, 0, 1, 1'b0);
+        for (int waited = 0; tx_probe_end < 0; waited++) begin
+          if (waited > 200)
+            fail("transmit probe flit never reached a link");
+          @(posedge clk);
+        end
+        tx_latency[probe] = tx_probe_end - tx_probe_start;
       end
-      tx_latency[residue] = tx_probe_end - tx_probe_start;
       run(40);
       probe_requested++;
       run(1);
-      u_switch.send(1, 1, 4'b1111);
+      u_switch.send(1, 1, 4'b0001 << (probe / 4));
       for (int waited = 0; rx_probe_end < 0; waited++) begin
         if (waited > 200)
           fail("receive probe flit never reached fab_rx");
         @(posedge clk);
       end
-      rx_latency[residue] = rx_probe_end - rx_probe_start;
-      if (tx_latency[residue] != LATENCY_STAGES || rx_latency[residue] != LATENCY_STAGES)
-        fail($sformatf("flit of sequence residue %0d took %0d cycles to transmit and %0d to receive, %0d expected",
-                       residue, tx_latency[residue], rx_latency[residue], LATENCY_STAGES));
+      rx_latency[probe] = rx_probe_end - rx_probe_start;
+      if ((probe < 4 && tx_latency[probe] != LATENCY_STAGES) || rx_latency[probe] != LATENCY_STAGES)
+        fail($sformatf("probe %0d took %0d cycles to transmit and %0d to receive, %0d expected", probe,
+                       tx_latency[probe % 4], rx_latency[probe], LATENCY_STAGES));
     end
     run(40);
 
