@@ -95,7 +95,7 @@
   "spec": "doc/specification.rst",
   "model": "model/tl_model.py",
   "macros": [
-    "fakeram_256x128",
+    "fakeram_256x64",
     "fakeram7_256x34",
     "fakeregfile_128x64",
     "tl_link"

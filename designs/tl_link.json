@@ -94,7 +94,7 @@
   "spec": "doc/specification.rst",
   "model": "model/tl_model.py",
   "macros": [
-    "fakeram_256x128",
+    "fakeram_256x64",
     "fakeram7_256x34"
   ],
   "platform": "asap7",

@@ -12,7 +12,7 @@ check-scan: $(addprefix check-scan-,$(LEVEL))
 # they double the run time
 KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(CHECKS_BUILD)/cells/asap7_L.v $(CHECKS_BUILD)/cells/asap7_SL.v
-MACRO_MODELS := sim/fakeram_256x128.v sim/fakeram7_256x34.v sim/fakeregfile_128x64.v
+MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_256x34.v sim/fakeregfile_128x64.v
 sim_models = --cells $(CELL_MODELS) --macros $(MACRO_MODELS)
 
 $(CHECKS_BUILD)/cells/asap7_%.v: $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)

@@ -18,7 +18,7 @@ STDCELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 
 # the macros have a typical view only
-MACROS_tl_link := fakeram_256x128 fakeram7_256x34
+MACROS_tl_link := fakeram_256x64 fakeram7_256x34
 MACROS_tl_port := fakeregfile_128x64
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)

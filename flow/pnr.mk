@@ -13,6 +13,9 @@ tl_port_ROUTING_LAYERS := M2-M7
 tl_link_PLACE_DENSITY := 0.60
 tl_port_PLACE_DENSITY := 0.70
 
+# top-level settings of their own, which may replace those above
+-include flow/pnr_tl_port.mk
+
 # inputs from synthesis
 tl_link_NETLIST ?= $(BUILD)/tl_link/synth.v
 tl_port_NETLIST ?= $(BUILD)/tl_port/synth.v

@@ -25,8 +25,8 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x34"

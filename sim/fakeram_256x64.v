@@ -1,14 +1,14 @@
 // a write replaces the word, where the kit's model ORs it into the old one
-module fakeram_256x128 (
+module fakeram_256x64 (
   input              clk,
   input              ce_in,
   input              we_in,
   input      [7:0]   addr_in,
-  input      [127:0] wd_in,
-  output reg [127:0] rd_out
+  input      [63:0]  wd_in,
+  output reg [63:0] rd_out
 );
 
-  reg [127:0] mem [0:255];
+  reg [63:0] mem [0:255];
 
   always @(posedge clk) begin
     if (ce_in) begin
