@@ -25,7 +25,7 @@ include flow/checks.mk
 
 # continuous integration: every step runs, and the summary line counts them
 CI_OUT := $(BUILD)/ci
-CI_STEPS := lock-function link-function model-test link-flow link-early port-synth port-early floorplan-check
+CI_STEPS := lock-function link-function forced-bench model-test link-flow link-early port-synth port-early floorplan-check
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -45,10 +45,14 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-lock-function:
-	signoff run signoff/tl_port.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/port_function
+	signoff run signoff/tl_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/port_function
 
 ci-link-function:
-	signoff run signoff/tl_link.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/link_function
+	signoff run signoff/tl_link.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/link_function
+
+# the bench run that forces a level's synchronized reset, which sign-off's bench may not do
+ci-forced-bench:
+	$(MAKE) --no-print-directory BUILD=$(CI_OUT)/forced bench RUN="$(FORCED_RUNS)"
 
 ci-model-test:
 	python3 -m pytest -q tests

@@ -80,15 +80,15 @@
     "plusargs": [
       "+test=workload",
       "+test=crc_errors",
-      "+test=rx_backpressure",
-      "+test=credits",
+      "+test=rx_backpressure,rx_stall_totals",
+      "+test=credits,stale_total",
       "+test=link_disable",
       "+test=ecc",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,core_reset_adapter_live",
+      "+test=ring_reset,ring_reset_mid_write",
       "+test=ring",
-      "+test=single_dest",
-      "+test=peer_restart",
+      "+test=single_dest,reset_full_dest",
+      "+test=peer_restart,adapter_reset",
       "+test=reset_in_init"
     ]
   },

@@ -10,8 +10,10 @@ name in ``make model``. A run marked planned is not yet in the repository, so
 the finding is not yet covered by it. A later change to the architecture is
 reviewed the same way and added here. Rows R15 and R16 come from a later
 review of the link protocol by model checking (specification, section Model
-checking), and row R17 from the trial route of the partition's macro pins
-(floorplan document, section Trial route of the macro pins).
+checking), row R17 from the trial route of the partition's macro pins
+(floorplan document, section Trial route of the macro pins), and rows R18 to
+R23 from a second review of the plan, which worked six cases through the
+resets, the credit loops and the credit totals.
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +206,102 @@ checking), and row R17 from the trial route of the partition's macro pins
        (DRT-0073). With the router's rule relaxed it routes, and the kit's
        rules then report 942 markers on M4.
      - serious
-     - Open. Upright macros need a partition at least 86.4 um tall, which
-       gives up either the 3:1 outline or the 54% start and doubles the
-       top's area. Window data in two ``fakeram_256x64`` stood upright keeps
-       the outline and the top, and changes the specification's macro list,
-       so it waits for the customer's decision. Routing of the partition
-       waits for it.
+     - The window data is held in two ``fakeram_256x64`` (bits [63:0] and
+       [127:64]) that stand upright, which keeps the 3:1 outline at 54% and
+       the top's area. A single upright ``fakeram_256x128`` would need a
+       partition at least 86.4 um tall. The requirements' macro count becomes
+       20 instead of 16, and this deviation waits for the customer's
+       acceptance.
      - The trial route record in the run records. The routed partition
        (planned).
+   * - R18
+     - ``rst_n`` resets the port while its link adapter stays up. The
+       partition's link credit count returns to zero, but the adapter still
+       counts the credits that it granted before and grants none, so the
+       partition's INIT never leaves and the link stays down. The other way
+       the partition grants its receive credits again on top of those that
+       the adapter kept, and the adapter overruns the receive pipeline.
+     - serious
+     - Up levels on every credit boundary. The partition drives
+       ``lnk_port_up`` and the adapter ``lnk_adapter_up``. While a side sees
+       the other down it clears its credit count or forgets its grants, and a
+       receiver grants its free entries again only once it sees the sender
+       up. The adapter may be reset alone.
+     - ``test=core_reset_adapter_live``, a core reset alone with the adapter
+       live, and ``test=adapter_reset``, the adapter alone reset in
+       mid-traffic on one link and on all links. The reference model's
+       boundary tests, which also fail without the levels.
+   * - R19
+     - The fabric holds ``fab_rx_ready`` low until its own transmit beat has
+       left, and that beat waits for a credit total. The reorder window, the
+       ``rx_buffer`` entries and ``rx_fifo`` fill, the partition's receive
+       stages hold, and the control flit that carries the total waits behind
+       held data. Neither direction moves again.
+     - serious
+     - The receiver never holds the link. Acknowledgment, NAK, total and
+       INIT fields of every CRC-good flit are used, totals pass to the top
+       without a credit, and link credits return as flits are captured. An
+       expected flit that finds ``rx_fifo`` full is dropped and its NAK held
+       until ``rx_fifo`` is empty, so go-back-N resends it.
+     - ``test=rx_stall_totals``, with ``fab_rx_ready`` low until a beat that
+       needs a new total has left, and ``test=rx_backpressure``. The
+       reference model's tests of the drop and the held NAK.
+   * - R20
+     - A total for destination 5 is held back on plane 1 while 200 flits of
+       that destination return on the other planes. In 8 bits it then reads
+       as 56 ahead of the held total instead of 200 behind, so the table
+       takes it, and the later totals create credits that the destination
+       does not have.
+     - serious
+     - Credit totals of 16 bits on the link and on ``top_rx_update``, taken
+       when (T - held) mod 65536 is 1 to 32767, the furthest ahead winning
+       within a cycle.
+     - ``test=stale_total``, a total delayed by more than 128 flits of
+       progress on the other links, with assertions that outstanding flits
+       never exceed the limit and no destination buffer overruns. The
+       reference model's stale-total tests.
+   * - R21
+     - A core reset comes while destination 9's buffer holds the flits that
+       the port sent before it. The peer's first total after INIT sets the
+       port's zero point, and the port sends ``CREDIT_LIMIT`` more flits into
+       the still full buffer, which overruns.
+     - serious
+     - No change of the port. A peer duty: the peer withholds a
+       destination's first total after the exchange until every flit that
+       the port sent to it before the reset has left its buffer (integration
+       notes, section Peer duties).
+     - ``test=reset_full_dest``, a core reset with the destination buffers
+       full, whose peer drains them at a set rate and fails on an overrun.
+   * - R22
+     - One partition leaves reset three cycles after the top. The top's
+       ``rx_buffer`` sends its four initial credits in the first cycles after
+       its own release, into a partition whose counter is still held at
+       zero, and that link's receive path never gets a credit. The
+       specification's argument that synchronizers fed by one reset release
+       at most one cycle apart does not hold across a hierarchy.
+     - serious
+     - The up levels ``top_port_up`` and ``top_partition_up`` on both
+       boundary loops, as in R18. The levels may leave reset any number of
+       cycles apart.
+     - ``test=staggered_release``, a partition or the top leaving reset 1, 3
+       and 5 cycles after the others by forcing its synchronized reset, with
+       full rate after INIT and no credit lost.
+   * - R23
+     - ``ring_rst_n`` falls just before a ``ring_clk`` edge while the top's
+       node holds a write of ``CREDIT_LIMIT``. The synchronizer's output falls
+       at once, and each register takes the reset at that edge or the next
+       by its own path delay. The request stays raised for one more edge
+       with part of its data cleared, and the core writes a value that was
+       never sent.
+     - serious
+     - ``reset_sync`` passes its output through two further registers
+       without a reset, so the assertion also reaches every register of the
+       domain at one edge, the third after the pin falls. Release follows at
+       the fifth edge after the pin rises.
+     - Sign-off's ``crossings`` check, which finds the raw resets reaching
+       only the first two registers of each ``reset_sync``.
+       ``test=ring_reset_mid_write`` asserts ``ring_rst_n`` at random phases
+       around a ring write and checks that the register holds the old or the
+       new value and that core traffic continues. It checks the outcome only:
+       zero-delay simulation resets every register at one edge, so it passed
+       with the old synchronizer too and cannot show the hazard itself.

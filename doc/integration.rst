@@ -29,15 +29,23 @@ Peer duties
 The peer is the switch side's transaction layer, not another ``tl_port``. It
 follows the link protocol of the specification, with at most 256
 unacknowledged data flits on each link and duplicates acknowledged rather than
-NAKed. In addition it must do the following.
+NAKed. A NAK from the port may come many cycles after the flit that it
+answers, because the port holds the NAK of a flit dropped on a full
+``rx_fifo`` until that FIFO is empty. In addition the peer must do the
+following.
 
-* Grant destination credits as cumulative 8-bit totals, one credit for each
+* Grant destination credits as cumulative 16-bit totals, one credit for each
   flit of that destination that it has taken, starting right after link
   initialization.
 * Repeat the total of each destination at least once in 256 cycles on some
   link, so that a lost total is repaired without new traffic.
 * Count as returned, in its first total after the port's reset and in every
   total after it, each flit that it took from the port before the reset.
+* Withhold a destination's first total after the INIT exchange until every
+  flit that the port sent to that destination before its reset has left the
+  destination's buffer. The first total sets the port's zero point, and the
+  port then sends up to ``CREDIT_LIMIT`` flits on it, so a buffer that still
+  held flits from before the reset would overrun.
 * Restart a link on which a CRC-good INIT with ack[10] = 0 arrives while the
   link is initialized, because the port has been reset. The peer empties its
   window, whose flits count as lost in flight at the reset, restarts its
@@ -57,21 +65,41 @@ Link adapter
 ============
 
 Each adapter abuts its partition's east pins through the top's port buffers.
-It is reset with the port's core reset. While ``rst_n`` is low it sends no
-flit and no credit, and its count of credits toward the port restarts at
-zero. It drives its first ``lnk_tx_credit`` pulse no earlier than the fourth
-rising edge of ``clk`` after ``rst_n`` rises, by which time the partition's
-reset synchronizer has released. It sends a flit only on a credit. It
-delivers every flit that it receives, damaged or not, because a flit lost
-outright also loses its link credit for good.
+It has its own reset, which need not come with the port's, and it may be
+reset alone in mid-traffic. The two sides learn of each other's
+reset from the up levels (specification, section Up levels), and the adapter
+must do the following.
 
-To keep the receive direction at one flit a cycle, the adapter drives the
-flit that uses a credit at most ``RX_FIFO_DEPTH`` - 1 cycles after the credit
-pulse appears on ``lnk_rx_credit``, which is 3 cycles at the built depth of
-4. To keep the transmit direction at one flit a cycle it grants enough
-credits on ``lnk_tx_credit`` to cover its loop, to which the partition adds
-five cycles from a credit pulse at its pin to the flit that uses it. It holds
-no more than 255 credits outstanding toward the partition.
+* Drive ``lnk_adapter_up`` from a register, 0 while its own reset is active
+  and 1 once it is ready to count and grant credits.
+* Register ``lnk_port_up`` before use. While it is registered as 0, clear its
+  count of credits toward the port and discard the flits that it holds
+  toward the port. When it falls, the adapter and the link discard every
+  flit in flight in both directions, as a link retrain does.
+* Grant its full transmit buffer depth on ``lnk_tx_credit`` after
+  ``lnk_port_up`` is registered as 1, one pulse a cycle, and then one credit
+  for each flit that it frees. It holds no more than 255 credits outstanding
+  toward the partition.
+* Send a flit on ``lnk_rx_valid`` only on a credit from ``lnk_rx_credit``
+  received while both levels were up. A flit without a credit is an adapter
+  fault.
+* Deliver every flit that it receives, damaged or not, because a flit lost
+  outright also loses its link credit until the next reset of either side.
+
+The partition grants ``LINK_RX_CREDITS`` (8) after it has registered
+``lnk_adapter_up`` as 1 and one more credit for each flit that it captures,
+from the edge after the capture, whatever becomes of the flit. To keep the
+receive direction at one flit a cycle the adapter drives the flit that uses a
+credit at most 7 edges after the edge that drove the credit pulse (T = 7 in
+the specification, section Credit round trips). To keep the transmit
+direction at one flit a cycle it grants enough credits on ``lnk_tx_credit``
+to cover its loop, to which the partition adds five cycles from a credit
+pulse at its pin to the flit that uses it.
+
+When the adapter is reset alone, the flits that it held and those in flight
+are lost. The port's go-back-N sends the lost data flits again after a NAK
+or on its replay timer, and the peer does the same for the port's receive
+direction, so nothing beyond the flits in flight is lost.
 
 Reorder macros
 ==============
@@ -92,30 +120,50 @@ counted from 0 at the master, takes a request sent with B0 = 5p + n.
 The master keeps one frame on the ring at a time. It sends the next frame only
 after the response, or a request that no node took, has come back to it. For
 up to four ``ring_clk`` cycles after ``rst_n`` rises a node may still answer
-with error, and the master then repeats the access. Its first frame after
-``ring_rst_n`` rises starts no earlier than the fourth rising edge of
-``ring_clk``, and bytes sent earlier are ignored.
+with error, and the master then repeats the access.
+
+A ring node takes its first byte at the fifth rising edge of ``ring_clk``
+after ``ring_rst_n`` rises, and at the sixth if its synchronizer's first
+register resolves late. The master's first frame after a ring reset must
+therefore start with a byte sampled at the sixth edge or later. Bytes sampled
+earlier may be ignored, and a frame that loses its first bytes gets no
+response.
 
 Resets
 ======
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and each is held low
-for at least four cycles of the slower clock, ``ring_clk`` (40 ns). Both
-clocks run while a reset is low, because all registers but the synchronizers
-reset on a clock edge. The two resets may be asserted together or alone and
-released in any order. What each does alone is given in the specification,
-section Reset of one domain alone. In ``shift`` mode ``scan_mode`` holds both
-synchronized resets inactive.
+``rst_n`` and ``ring_rst_n`` are asynchronous and each is held low for at
+least four cycles of the slower clock, ``ring_clk`` (40 ns). Both clocks run
+while a reset is low, because all registers but the synchronizers reset on a
+clock edge. Each reset reaches its logic at the third rising edge of its
+clock after the pin falls and releases it at the fifth after the pin rises
+(specification, section Clocks, resets and modes). A transfer that the port
+takes at the first two edges after the pin falls is lost in the reset. The
+two resets may be asserted together or alone and released in any order. What
+each does alone is given in the specification, section Reset of one domain
+alone.
 
-A core reset of either end of a link must discard every flit in flight in
-both directions, including the flits held in the link adapters, as a link
-retrain does. Without this an INIT sent before the reset cannot be told from
-a fresh one (specification, section Model checking).
+The partitions and the top may leave reset any number of cycles apart, as
+may a link adapter and its partition, because every credit loop across
+their boundaries waits for both up levels. Each reset of a level must last
+at least three cycles of ``clk`` at its logic, which the 40 ns minimum gives
+many times over. A shorter pulse on ``rst_n`` is not supported.
+
+In ``shift`` mode ``scan_mode`` holds both synchronized resets inactive. The
+synchronizer still passes a low pin on, and keeps its output low for four
+edges after the pin rises, so a reset pin that was low in ``shift`` mode must
+be high for at least five edges of its clock before ``scan_mode`` falls.
+
+When the port's core is reset the adapter and the link discard every flit in
+flight in both directions, including the flits held in the adapter, as a
+link retrain does (section Link adapter). Without this an INIT sent before
+the reset cannot be told from a fresh one (specification, section Model
+checking).
 
 The port does not support a reset of the peer alone. Any reset of the switch
 side must come with a core reset of the port, because the port's partitions
 answer an INIT on an initialized link with one control flit and otherwise
-ignore it.
+ignore it. A reset of a link adapter alone is supported.
 
 Clocks
 ======
@@ -166,13 +214,14 @@ specification, section Sizes and margins.
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
    * - ``tl_link``
      - east
-     - ``lnk_tx_*`` and ``lnk_tx_credit`` along the transmit rows, then
-       ``lnk_rx_*`` and ``lnk_rx_credit`` along the receive rows
+     - ``lnk_tx_*`` and ``lnk_tx_credit`` along the transmit rows,
+       ``lnk_port_up`` and ``lnk_adapter_up``, then ``lnk_rx_credit`` and
+       ``lnk_rx_*`` along the receive rows
    * - ``tl_link``
      - west
      - clocks, resets, ``ring_*`` and ``scan_*``, then ``top_tx_*`` along the
-       transmit rows and ``top_rx_*`` with the status outputs along the
-       receive rows
+       transmit rows, ``top_port_up`` and ``top_partition_up`` with the
+       status outputs, and ``top_rx_*`` along the receive rows
 
 Power
 =====

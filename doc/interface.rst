@@ -44,7 +44,7 @@ Timing
      -
    * - ``rst_n``, ``ring_rst_n``
      -
-     - asserted asynchronously, released through a synchronizer
+     - asynchronous, asserted and released through a synchronizer
      -
    * - ports of ``tl_link``
      - as the top
@@ -125,7 +125,8 @@ Top level ports
      -
      - east
      - The ``lnk_*`` ports of partition i (i = 0 to 3), named with the
-       partition's name less ``lnk_`` (``lnk0_tx_valid``, ``lnk2_rx_credit``)
+       partition's name less ``lnk_`` (``lnk0_tx_valid``, ``lnk2_rx_credit``,
+       ``lnk3_adapter_up``)
    * - ``ring_clk``
      - in
      - 1
@@ -257,8 +258,8 @@ The link ports are on the east edge and all other ports on the west edge.
      - As ``lnk_tx_ack``
    * - ``lnk_rx_update``
      - in
-     - 15
-     - [14] valid, [13:8] destination, [7:0] credit total
+     - 23
+     - [22] valid, [21:16] destination, [15:0] credit total
    * - ``lnk_rx_crc``
      - in
      - 32
@@ -267,6 +268,14 @@ The link ports are on the east edge and all other ports on the west edge.
      - out
      - 1
      - One more flit may be sent to the partition
+   * - ``lnk_port_up``
+     - out
+     - 1
+     - The partition's core logic is out of reset, from a register
+   * - ``lnk_adapter_up``
+     - in
+     - 1
+     - The link adapter is up, from a register of the adapter
    * - ``top_tx_valid``
      - in
      - 1
@@ -305,8 +314,17 @@ The link ports are on the east edge and all other ports on the west edge.
      - One more ``rx_buffer`` entry for the partition
    * - ``top_rx_update``
      - out
-     - 15
+     - 23
      - Credit total from a CRC-good received flit, as ``lnk_rx_update``
+   * - ``top_partition_up``
+     - out
+     - 1
+     - The partition's core logic is out of reset, the register of
+       ``lnk_port_up``
+   * - ``top_port_up``
+     - in
+     - 1
+     - The top's core logic is out of reset, from a register of the top
    * - ``top_link_up``
      - out
      - 1
@@ -337,8 +355,8 @@ both levels, and flow control across it is by credits only.
 ``top_tx_next_seq`` is stable from a core reset until the port sends its
 first data flit, which waits until every enabled link is initialized. It
 changes at the second edge after a beat is accepted.
-``top_rx_update[14]`` is 1 for one cycle for each CRC-good flit whose update
-field is valid.
+``top_rx_update[22]`` is 1 for one cycle for each CRC-good flit whose update
+field is valid, whether or not the flit's data is kept.
 
 Fabric streams
 ==============
@@ -396,7 +414,7 @@ tables below, most significant bit first.
      - [10:0]
      - ``lnk_tx_ack[10:0]``
 
-.. list-table:: Receive flit (181 bits)
+.. list-table:: Receive flit (189 bits)
    :header-rows: 1
    :widths: 25 25 50
 
@@ -404,23 +422,23 @@ tables below, most significant bit first.
      - CRC message bits
      - Port
    * - data
-     - [180:53]
+     - [188:61]
      - ``lnk_rx_data[127:0]``
    * - kind
-     - [52:51]
+     - [60:59]
      - ``lnk_rx_kind[1:0]``
    * - lseq
-     - [50:42]
+     - [58:50]
      - ``lnk_rx_lseq[8:0]``
    * - tag
-     - [41:26]
+     - [49:34]
      - ``lnk_rx_tag[15:0]``
    * - ack
-     - [25:15]
+     - [33:23]
      - ``lnk_rx_ack[10:0]``
    * - update
-     - [14:0]
-     - ``lnk_rx_update[14:0]``
+     - [22:0]
+     - ``lnk_rx_update[22:0]``
 
 .. list-table:: Field values by kind
    :header-rows: 1
@@ -484,23 +502,26 @@ is no final inversion.
        ack {1, 0, 9'd0}, other fields 0
      - 0x702b86d7
    * - Receive, all fields 0
-     - 0x7a131b8d
+     - 0xdc254631
    * - Receive, the same data, kind 0, lseq 5, tag 16'h1234,
-       ack {1, 0, 9'd3}, update {1, 6'h2a, 8'h40}
-     - 0xd5b77025
+       ack {1, 0, 9'd3}, update {1, 6'h2a, 16'h0040}
+     - 0xc4ee19b9
 
 Credits
 =======
 
 A credit is a pulse of one cycle on a credit port and is worth one flit. A
-sender's counter is 0 after its reset, and a sender does not send without a
-credit. Each flit on a link uses one link credit, whatever its kind. A
-granting side sends at most one credit a cycle, so credits that fall due
-together, initial or returned, are spread over the following cycles.
+sender's counter is 0 after its reset and while the receiver's up level is
+registered as 0, and a sender does not send without a credit. Each flit on a
+link uses one link credit, whatever its kind. A granting side sends at most
+one credit a cycle, so credits that fall due together, initial or returned,
+are spread over the following cycles. A receiver grants nothing while the
+sender's up level is registered as 0, and starts its initial grant in the
+first cycle in which it is registered as 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 22 40
+   :widths: 18 18 28 36
 
    * - Port
      - From, to
@@ -508,27 +529,61 @@ together, initial or returned, are spread over the following cycles.
      - One more for each
    * - ``lnk_rx_credit``
      - partition, adapter
-     - ``RX_FIFO_DEPTH`` + 3, which is 7 at the built depth of 4
-     - received flit that leaves the receive pipeline, forwarded to the top,
-       dropped, or consumed as control or INIT
+     - ``LINK_RX_CREDITS`` (8)
+     - flit captured in the input register while ``lnk_adapter_up`` is 1,
+       whatever becomes of it
    * - ``lnk_tx_credit``
      - adapter, partition
-     - set by the adapter
+     - the adapter's transmit buffer depth
      - flit that the adapter frees
    * - ``top_tx_credit``
      - partition, top
-     - ``TX_FIFO_DEPTH`` (8)
+     - the free ``tx_fifo`` entries, ``TX_FIFO_DEPTH`` (8) after a reset
      - flit that leaves ``tx_fifo``
    * - ``top_rx_credit``
      - top, partition
-     - 4 a link, in the four cycles after the top's reset
+     - the free ``rx_buffer`` entries, 4 after a reset
      - flit that ``rx_buffer`` writes to a bank, from the write edge
 
 A flit sent without a credit is a protocol error of its sender. The partition
-counts up to 255 link credits. At the link pins, a flit that passes straight
-through the receive pipeline has its credit returned on ``lnk_rx_credit``
-four cycles after it arrives, and a flit that waits for a link credit leaves
-on ``lnk_tx_valid`` five cycles after the ``lnk_tx_credit`` pulse.
+counts up to 255 link credits. At the link pins, the credit of a flit
+captured at edge e is driven on ``lnk_rx_credit`` from edge e + 1, and a flit
+that waits for a link credit leaves on ``lnk_tx_valid`` five cycles after the
+``lnk_tx_credit`` pulse.
+
+Up levels
+=========
+
+Each level drives an up level from a register that is 1 while its core logic
+is out of reset, and registers the level of the other side of each credit
+loop before using it (Transaction layer specification, section Up levels).
+Edges below are rising edges of ``clk`` counted from the change of
+``rst_n``, the first being edge 1, as simulation gives them. In silicon a
+synchronizer register that resolves late adds one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Port
+     - Behaviour
+   * - ``lnk_port_up``, ``top_partition_up``
+     - 0 from edge 3 after ``rst_n`` falls, 1 from edge 5 after it rises.
+       One register drives both.
+   * - ``top_port_up`` of every partition
+     - 0 from edge 3 after ``rst_n`` falls, 1 from edge 5 after it rises
+   * - ``lnk_adapter_up``
+     - Driven by the adapter from a register, 0 while the adapter's own
+       reset is active. Taken by the partition from edge 5 after its
+       ``rst_n`` rises.
+
+While ``lnk_adapter_up`` is registered as 0 the partition sends no flit on
+``lnk_tx_valid``, including those already in its CRC stages, drives no
+``lnk_rx_credit`` and discards every flit on ``lnk_rx_valid``. With all
+levels released together the first ``lnk_rx_credit`` pulse comes at edge 6
+after ``rst_n`` rises, and the first ``top_tx_credit`` and ``top_rx_credit``
+pulses at edge 7. The first ``lnk_tx_credit`` that the partition can count is
+the one it samples at edge 5.
 
 Register ring
 =============
@@ -712,7 +767,7 @@ Concurrent requests
    * - Two or more totals for one destination in one cycle
      - The totals are compared with each other, and the one furthest ahead
        is then taken or ignored as a single total would be. While the totals
-       lie within 127 of each other, as in legal operation, this is the total
+       lie within 32,767 of each other, as in legal operation, this is the total
        furthest ahead of the held one. Without a zero point the
        lowest-numbered link's total is taken.
    * - A change of the active set in the middle of a split beat
@@ -728,8 +783,24 @@ Concurrent requests
      - One replay, from the NAK's lseq
    * - Acknowledgment progress and a timer expiry in one cycle
      - The timer restarts and no replay starts.
-   * - The expected flit and a NAK not yet sent
+   * - The expected flit and a NAK not yet sent, or held
      - The NAK is withdrawn.
+   * - The expected flit and a full ``rx_fifo``
+     - The flit is dropped without an acknowledgment and a NAK is held until
+       ``rx_fifo`` is empty. A flit that leaves ``rx_fifo`` in the same cycle
+       makes room.
+   * - A full ``rx_fifo`` and the other fields of a flit
+     - The acknowledgment, NAK, credit total and INIT fields of a CRC-good
+       flit are used, and a total passes to ``top_rx_update``. Only the data
+       is dropped.
+   * - A flit on ``lnk_rx_valid`` with ``lnk_adapter_up`` at 0 in its cycle
+     - The flit is discarded and returns no credit.
+   * - A credit pulse and the fall of the other side's up level
+     - A pulse that reaches the sender after it has registered the level as
+       0 is not counted. The receiver grants it again once both sides are up.
+   * - ``rst_n`` falls and a transfer at edge 1, 2 or 3 after it
+     - The transfer is taken, and is lost in the reset at edge 3. Outputs
+       read as 0 from edge 4.
    * - INIT against data, link not initialized
      - Received data flits are dropped, their credits returned, and no error
        is counted. The partition sends only INIT flits.

@@ -36,8 +36,10 @@ on the east edge and the register ring on the north edge.
    * - Cells (estimate)
      - about 92,000, 19,000 in each partition and 16,000 of the top's own
    * - Macros
-     - each partition one ``fakeram_256x128`` and one ``fakeram7_256x34``,
-       the top eight ``fakeregfile_128x64``
+     - each partition two ``fakeram_256x64`` and one ``fakeram7_256x34``,
+       the top eight ``fakeregfile_128x64``, 20 in all (the requirements
+       name one 256x128 macro in each partition, 16 in all, and the change
+       waits for the customer's acceptance, design review item R17)
    * - Static IR drop
      - 3% of the supply on each rail, 0.5% in the partition and 2.5% in the
        top
@@ -75,17 +77,19 @@ Units
      - Link sequence, window write, ECC encode, link multiplexer, CRC generate
    * - ``window``
      - partition
-     - 256-flit retransmission buffer in two macros
+     - 256-flit retransmission buffer in three macros
    * - ``replay``
      - partition
      - Acknowledgment pointer, replay timer, go-back-N replay through ECC
        correction
    * - ``rx_link``
      - partition
-     - CRC check, link sequence check, acknowledgments, link initialization
+     - CRC check, link sequence check, acknowledgments, link initialization,
+       link credits (``LINK_RX_CREDITS``, 8)
    * - ``rx_fifo``
      - partition
-     - ``RX_FIFO_DEPTH`` entries (4, legal 4 to 12)
+     - ``RX_FIFO_DEPTH`` entries (4, legal 4 to 12), the only place where
+       the partition holds received flits
    * - ``rx_buffer``
      - top
      - Four flits for each link (entry register and three queue slots), the
@@ -105,6 +109,10 @@ Units
    * - ``sram_window_data``, ``sram_window_tag``, ``sram_reorder``
      - partition, top
      - Macro wrappers
+   * - ``credit_grant``
+     - partition
+     - Credit counter of a receiver, with the initial grant after the
+       sender comes up
    * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - both
      - Clock gate, two-register synchronizer and reset synchronizer wrappers
@@ -129,10 +137,12 @@ each partition the flit passes
 ``tx_fifo``, takes its link sequence, is written to the window and leaves
 through two CRC stages and the output register.
 
-On the receive side ``rx_link`` checks the CRC and the link sequence of each
-flit. An accepted data flit passes ``rx_fifo`` and the partition's output
-register to the top's ``rx_buffer``, which admits it to the reorder buffer
-when its sequence is inside the reorder window and its bank is free. The
+On the receive side ``rx_link`` takes one flit a cycle and never stalls the
+link. It checks the CRC and the link sequence of each flit. An accepted data
+flit passes ``rx_fifo`` and the partition's output register to the top's
+``rx_buffer``, which admits it to the reorder buffer when its sequence is
+inside the reorder window and its bank is free. A flit that finds
+``rx_fifo`` full is dropped and sent again by go-back-N. The
 reorder buffer releases flits in sequence order, up to four a cycle, through
 ``rx_egress`` to the fabric. A released beat holds consecutive sequences and
 may join flits of several packets.
@@ -230,54 +240,165 @@ Clocks, resets and modes
      - both 10 ns
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low, asserted asynchronously and released through a two-register
-``reset_sync`` in each level, one for each domain. All other registers are
-reset synchronously from the synchronized reset, because no ASAP7 scan
-register has an asynchronous reset. In shift mode ``scan_mode`` holds the
+active low and are synchronized in each level by one ``reset_sync`` for each
+domain. Its first two registers are cleared asynchronously by the pin and set
+again at the first two edges after the pin rises. Two further registers
+without a reset pass their output on, so that the assertion reaches the
+logic at a clock edge as the release does. All other registers are reset
+synchronously from the last register's output, because no ASAP7 scan
+register has an asynchronous reset, and every register of a domain therefore
+takes its reset at one edge. In shift mode ``scan_mode`` holds the
 synchronized resets inactive and the clock gates open.
 
-Two synchronizers fed by one reset release at most one cycle apart. Signals
-that cross the partition boundary leave a register and enter one,
-so a credit granted at the first edge after one level's release is captured
-by the other level after that level's release. The four partitions and the
-top may therefore leave reset in different cycles without losing a grant.
+Edges are counted as the rising edges of the domain's clock after the pin
+changes, the first being edge 1. The table gives the figures of simulation.
+In silicon a synchronizer register that resolves late adds one edge to every
+figure of its level.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Event
+     - ``rst_n``, ``clk`` edge
+     - ``ring_rst_n``, ``ring_clk`` edge
+   * - Synchronized reset falls after edge
+     - 2
+     - 2
+   * - Last input taken before the reset, at edge
+     - 2
+     - 2
+   * - Registers take their reset values and outputs are quiet, from edge
+     - 3
+     - 3
+   * - Synchronized reset rises after edge
+     - 4
+     - 4
+   * - Registers leave their reset values and the first input is taken, at
+       edge
+     - 5
+     - 5
+
+Outputs are driven quiet after edge 3, so the other side still sees a ready,
+valid or credit output as it was before the reset at edges 1 to 3. A transfer
+completed at edge 1, 2 or 3 after the pin falls (a fabric beat, a flit, a
+credit or a ring byte) enters logic that is reset at edge 3 and is lost with
+the other flits in flight.
+
+Up levels
+---------
+
+Every credit loop across the boundary of a level has a sender, which counts
+credits and sends flits, and a receiver, which grants credits. The loops are
+the link receive loop (adapter to partition), the link transmit loop
+(partition to adapter), the transmit loop from the top to each partition's
+``tx_fifo`` and the receive loop from each partition's ``rx_fifo`` to the
+top's ``rx_buffer``. Each side drives an up level from a register that is 1
+while its own core logic is out of reset, and takes the other side's level
+through one register before use.
+
+.. list-table:: Up levels
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Level
+     - Driven by
+     - Registered by
+   * - ``lnk_port_up``, ``top_partition_up``
+     - the partition's ``core_up``
+     - the link adapter, and the top (``partition_up``)
+   * - ``top_port_up``
+     - the top's ``core_up``, to every partition
+     - each partition (``top_up``)
+   * - ``lnk_adapter_up``
+     - the link adapter, from a register
+     - the partition (``adapter_up``)
+
+A level's own up level is 0 from the edge at which its registers take their
+reset (edge 3 after ``rst_n`` falls) and 1 from the first edge after the
+release (edge 5 after ``rst_n`` rises). Both sides of every loop follow
+these rules.
+
+* While the other side's registered level is 0, or its own logic is in
+  reset, a sender clears its credit count and sends nothing, and a receiver
+  grants nothing and forgets the credits that it has granted.
+* In the first cycle in which the other side's registered level is 1, the
+  receiver starts to grant every entry that it has free (its full depth after
+  its own reset), and then one credit for each entry freed, at most one
+  credit a cycle.
+* A flit that reaches a receiver while the sender's level is 0 is discarded.
+
+A sender's credits therefore always come from grants made after both sides
+were last seen up, and a receiver's free entries are counted by the receiver
+alone. The partitions and the top may leave reset any number of cycles apart,
+and either side of a boundary may be reset alone, without a lost credit or an
+overrun entry. Each logic reset must last at least three cycles, the time
+that a level takes to reach the other side and stop its grants. The shortest
+``rst_n`` pulse allowed (integration notes, section Resets) gives about 44.
+
+At the partition boundary a flit and its sender's level leave registers that
+one synchronized reset clears at the same edge, so a flit never arrives with
+the level at 0, and only the link receiver, whose sender is the adapter,
+checks for it.
+
+When all levels leave reset together, ``lnk_port_up``, ``top_partition_up``
+and ``top_port_up`` rise at edge 5 after ``rst_n`` rises. The partition
+drives its first ``lnk_rx_credit`` pulse at edge 6 if ``lnk_adapter_up`` was
+1 at edge 5, and the first ``top_tx_credit`` and ``top_rx_credit`` pulses
+come at edge 7. The partition takes ``lnk_tx_credit`` from edge 5 and counts
+it while ``adapter_up`` is 1. The reference model checks the rules on one
+boundary with resets of either side at random times (its ``CreditBoundary``)
+and shows that without the levels a reset of the receiver overruns it and a
+late sender loses credits.
 
 Reset of one domain alone
 -------------------------
 
-Either reset may be asserted alone in mid-traffic.
+Either reset may be asserted alone in mid-traffic, and a link adapter may be
+reset alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 30 27 27
 
    * -
      - Core reset (``rst_n``) alone
      - Ring reset (``ring_rst_n``) alone
+     - Link adapter reset alone
    * - Cleared
      - Destination credits, sequence numbers, reorder buffer and bitmap,
        windows, FIFOs, link state, counters and configuration registers
      - Ring nodes and the access in flight
+     - The adapter's credit counts and the flits that it holds
    * - Kept
      - The ring, which keeps forwarding frames
      - Core traffic and the values of the core registers
+     - All state of the port, with the link's windows and sequences
    * - Ring accesses
      - Answered with error by a node whose core is in reset, and not
        made
      - The access in flight is dropped without a response
+     - Not affected
    * - After release
      - Flow-control counters start at zero and fill by grants. Each link runs
        its initialization, and data waits for it.
-     - The ring accepts frames again (see the integration notes, section
-       Resets)
+     - The ring takes frames again from edge 5 (integration notes, section
+       Register ring master)
+     - The partition grants ``LINK_RX_CREDITS`` again. Flits lost with the
+       adapter are sent again by go-back-N, after a NAK or the replay timer.
 
-While a domain is in reset no port accepts a transfer into it. During a core
-reset ``fab_tx_ready``, ``fab_rx_valid`` and ``lnk_tx_valid`` are 0, no credit
-is returned on a link or across the partition boundary, and the core-domain
-inputs are ignored. During a ring reset ``ring_out_valid`` is 0 and ring bytes
-are ignored. Flits in flight when a core reset is asserted are lost, in both
+While a domain is in reset no port accepts a transfer into it. From edge 3 of
+a core reset ``fab_tx_ready``, ``fab_rx_valid``, ``lnk_tx_valid``, every
+credit output and every up level are 0, and the core-domain inputs are
+ignored until edge 5 after the release. From edge 3 of a ring reset
+``ring_out_valid`` is 0, and ring bytes are ignored until edge 5 after the
+release. Flits in flight when a core reset is asserted may be lost, in both
 directions and on all links. The peer learns of the reset from the
 initialization exchange.
+
+While ``lnk_adapter_up`` is registered as 0 the partition sends nothing on
+its link, drops the flits already in its CRC stages, grants no link credit
+and discards the flits that it receives. Its link state and windows are kept.
 
 Link protocol
 =============
@@ -305,9 +426,9 @@ link initialization when no data is waiting.
 Receiver
 --------
 
-The receiver checks the CRC of each flit, and counts each failure in
-``CRC_ERRORS``. A CRC-good data flit is
-then sorted by its ``lseq`` against the expected value E:
+The receiver takes one flit a cycle and never holds the link. It checks the
+CRC of each flit and counts each failure in ``CRC_ERRORS``. A CRC-good data
+flit is then sorted by its ``lseq`` against the expected value E:
 
 .. list-table::
    :header-rows: 1
@@ -315,26 +436,48 @@ then sorted by its ``lseq`` against the expected value E:
 
    * - Condition
      - Action
-   * - ``lseq`` = E
+   * - ``lseq`` = E, ``rx_fifo`` has room
      - Accepted to ``rx_fifo``, E advances by one
+   * - ``lseq`` = E, ``rx_fifo`` full
+     - Dropped without an acknowledgment, and a NAK is held
    * - (E - ``lseq``) mod 512 in 1 to 256
      - Duplicate. Dropped, and the acknowledgment is sent again. Never NAKed.
    * - otherwise (ahead of E)
      - Dropped. The first drop of an episode sends one NAK.
 
+``rx_fifo`` has room when it holds fewer than ``RX_FIFO_DEPTH`` flits,
+counting the accepted flit on its way into it, or when a flit leaves it in
+the same cycle.
+
 A CRC failure also drops the flit and counts as a drop of the episode. The
 episode ends when the expected flit is accepted. The NAK rides on the first
 flit sent after the drop, and a NAK that no flit has carried yet is withdrawn
-when the expected flit arrives first. An episode therefore carries at most one
-NAK. Dropping and acknowledging duplicates keeps a timer replay from starting
-a chain of replays.
+when the expected flit is accepted first.
 
-The acknowledgment and credit-total fields of each CRC-good data or control
-flit are used, duplicates included. A link that is not initialized ignores
-acknowledgment fields and sends no NAK on a CRC failure. The acknowledgment
-field of an INIT flit carries the initialization handshake and is never taken
-as an acknowledgment. Its credit-total field is used like that of any other
-flit.
+A drop on a full ``rx_fifo`` opens an episode, or continues the open one, so
+that the flits behind it are ahead of E and dropped. Its NAK is held until
+``rx_fifo`` is empty, with no flit stored and none on its way in, and then
+rides on the next flit sent, so that the go-back-N replay that it asks for
+finds room. A held NAK is withdrawn when the expected flit is accepted first,
+for example from a replay on the peer's timer. An episode therefore carries
+at most one NAK for its first drop and one more for each time that
+``rx_fifo`` fills, and every NAK follows a dropped or damaged flit. Dropping
+and acknowledging duplicates keeps a timer replay from starting a chain of
+replays.
+
+The acknowledgment, NAK, credit-total and INIT fields of each CRC-good flit
+are used whether or not its data is kept, duplicates and drops on a full
+``rx_fifo`` included. Credit totals pass to the top on ``top_rx_update``
+without a credit. A link that is not initialized ignores acknowledgment
+fields and sends no NAK on a CRC failure. The acknowledgment field of an INIT
+flit carries the initialization handshake and is never taken as an
+acknowledgment. Its credit-total field is used like that of any other flit.
+
+Link credits do not depend on ``rx_fifo``. After ``adapter_up`` is seen 1 the
+partition grants ``LINK_RX_CREDITS`` (8) and then one credit for each flit
+captured in its input register, from the edge after the capture. The
+adapter may send only on a credit, and a flit without one is an adapter
+fault.
 
 Transmitter and replay
 ----------------------
@@ -369,8 +512,9 @@ replay. The receiver drops the second copies as duplicates.
 Window and ECC
 --------------
 
-The window has 256 entries, addressed by ``lseq[7:0]``. The data macro holds
-the 128 data bits, and the tag macro holds the 22-bit tag (sequence and
+The window has 256 entries, addressed by ``lseq[7:0]``. Two data macros hold
+the 128 data bits, bits [63:0] in ``u_low`` and [127:64] in ``u_high``,
+written and read together, and the tag macro holds the 22-bit tag (sequence and
 destination) in bits [21:0] and 9 SEC-DED check bits over data and tag in bits
 [30:22]. Bits [33:31] are written 0. A replay read is registered, corrected
 and registered again before the link multiplexer, because the macro read
@@ -435,12 +579,13 @@ same transmit sequence (0 after the reset).
 Credit scheme
 =============
 
-Three credit loops guard the data path. Each link adapter and its partition
-exchange link credits, each partition and the top exchange boundary credits in
-both directions, and the peer returns destination credits as cumulative
-totals. Each counter starts at zero after its reset and is filled by
-grants from the receiver, so no level depends on another's reset order. The
-pulse rules at the pins are given in the interface document (Transaction layer
+Three kinds of credit guard the data path. Each link adapter and its
+partition exchange link credits, each partition and the top exchange boundary
+credits in both directions, and the peer returns destination credits as
+cumulative totals. Each link and boundary counter starts at zero after its
+reset and is filled by grants from the receiver once both sides are up
+(section Up levels), so no level depends on another's reset order. The pulse
+rules at the pins are given in the interface document (Transaction layer
 interface, section Credits). Their sizes are derived in section Sizes and
 margins below.
 
@@ -448,16 +593,17 @@ Destination credits
 -------------------
 
 The credit table holds, for each destination d, ``zp_valid[d]``, ``held[d]``
-(the last 8-bit total taken) and ``outstanding[d]`` (flits sent to d and not
+(the last 16-bit total taken) and ``outstanding[d]`` (flits sent to d and not
 yet returned, 0 to 127). A core reset clears ``zp_valid`` and ``outstanding``.
 Totals arrive from any link on ``top_rx_update``.
 
 * A total T for d without a zero point sets ``held[d]`` to T and
   ``zp_valid[d]``, and returns nothing.
-* Otherwise delta = (T - ``held[d]``) mod 256. A delta of 1 to 127 sets
+* Otherwise delta = (T - ``held[d]``) mod 65536. A delta of 1 to 32767 sets
   ``held[d]`` to T and lowers ``outstanding[d]`` by delta, never below 0. Any
   other delta is stale and ignored, so an old total on a slower plane changes
-  nothing.
+  nothing however many flits the other planes have returned since, up to
+  32,767.
 * A beat of k flits to d is accepted only if ``zp_valid[d]`` is set and
   ``CREDIT_LIMIT`` - ``outstanding[d]`` is at least k, compared signed.
 
@@ -467,12 +613,17 @@ document (Transaction layer interface, section Concurrent requests).
 Because the comparison is signed, lowering ``CREDIT_LIMIT`` below the
 outstanding count stops traffic to that destination until enough credit
 returns. A lost total is repaired by the next one, since totals are cumulative
-and the peer repeats each one at least every 256 cycles. The port sends no
-data before all enabled links are initialized, so a total that still counts
-flits from before the reset lowers an outstanding count of zero and creates no
-credit. A total of that kind that is lost on all links and replaced only
-after traffic has started would create that many spare credits once. The peer
-avoids this by the duty given in the integration notes, section Peer duties.
+and the peer repeats each one at least every 256 cycles.
+
+After a core reset the port sends nothing to a destination before the first
+total after INIT, which sets its zero point. The flits that the port sent to
+d before the reset may still be in d's buffer at that time, and the zero
+point would then allow ``CREDIT_LIMIT`` flits on top of them. The peer
+therefore withholds d's first total after the exchange until every flit that
+the port sent to d before the reset has left d's buffer (integration notes,
+section Peer duties). The port sends no data before all enabled links are
+initialized, so a later total that still counts flits from before the reset
+lowers an outstanding count of zero and creates no credit.
 
 Reorder buffer
 ==============
@@ -540,11 +691,12 @@ Floorplan
 
 Each partition is about 162 x 54 um (3:1, long side east-west) at a starting
 utilization of 54%, derived in section Sizes and margins. Its top-side pins
-are on the west edge and its link pins on the east edge. The
-``fakeram_256x128`` is 84 um tall and cannot stand upright in a 54 um
-partition, so both macros are rotated (R90 or R270, which their LEF symmetry
-allows) to 84.0 x 16.7 um and 42.0 x 8.9 um. They are placed along the north
-edge with their pins facing south into the logic. Transmit logic runs west to
+are on the west edge and its link pins on the east edge. The window's three
+macros, two ``fakeram_256x64`` of 16.7 x 42.0 um and the ``fakeram7_256x34``
+of 8.9 x 42.0 um, stand upright against the north edge, because the pins of
+a turned macro cannot be reached in this kit (design review, item R17). A
+single ``fakeram_256x128`` is 84 um tall and does not fit the 54 um height
+upright. Transmit logic runs west to
 east along the middle rows and receive logic along the south rows. The
 partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 and
 M6 straps, with supply pins on M6.
@@ -593,8 +745,9 @@ levels add, so the limit is shared out.
 
 The 90 mW is an estimate, about 1.6 W/mm2 on the 0.058 mm2 die, and splits
 between the levels by cell count. A third of it is in the macros, modelled at
-3 mW for each ``fakeram_256x128`` and 1.5 mW for each smaller macro as the
-targets fix them, which gives 4.5 mW in each partition and 12 mW in the top.
+1.5 mW for each macro smaller than 256x128 as the targets fix them, which
+gives 4.5 mW in each partition (two ``fakeram_256x64`` and the tag macro) and
+12 mW in the top.
 These macro figures rest on an abstract model. The top is fed from C4 bumps
 50 um apart for each rail. Each bump is given to sign-off as the set of points
 on the M9 straps under its 16 um pad, because a single point for each bump
@@ -619,7 +772,7 @@ Partition area
      - 1,323 um2
    * - 19,000 cells, about 0.155 um2 each
      - 2,945 um2
-   * - ``fakeram_256x128``, 16.72 x 84.0 um
+   * - two ``fakeram_256x64``, 16.72 x 42.0 um each
      - 1,404 um2
    * - ``fakeram7_256x34``, 8.93 x 42.0 um
      - 375 um2
@@ -638,39 +791,54 @@ takes the lower end.
 Cell count
 ----------
 
-The flow's first synthesis gave the counts below, which are recorded with
-commit e0bbdcf, the commit that set ``RX_FIFO_DEPTH`` to 4. The top does not
-depend on that depth.
+The flow's synthesis gave the counts below. The counts at both depths are
+recorded with commit e0bbdcf, the commit that set ``RX_FIFO_DEPTH`` to 4,
+those after the rewrite of the credit table with commit 72e8231. The last
+row is the synthesis (``make synth``) of the change that added the up
+levels, the receiver that never holds the link and the 16-bit credit totals.
+The top does not depend on ``RX_FIFO_DEPTH``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 20 20 20
 
-   * - Level
-     - Estimate
-     - ``RX_FIFO_DEPTH`` 8
-     - ``RX_FIFO_DEPTH`` 4
-   * - ``tl_link``, each
+   * - Design
+     - ``tl_link``, each
+     - ``tl_port``, own cells
+     - Port, four partitions and the top
+   * - Estimate
      - 19,000
-     - 20,560
-     - 18,759
-   * - ``tl_port``, own cells
      - 16,000
-     - 46,120
-     - 46,120
-   * - Port, four partitions and the top
      - 92,000
+   * - ``RX_FIFO_DEPTH`` 8
+     - 20,560
+     - 46,120
      - 128,360
+   * - ``RX_FIFO_DEPTH`` 4
+     - 18,759
+     - 46,120
      - 121,156
+   * - Credit table rewritten
+     - 18,759
+     - 40,610
+     - 115,646
+   * - Up levels, receiver without stalls, 16-bit totals
+     - 18,347
+     - 46,313
+     - 119,701
 
-The port is above its estimated size at every legal depth, and a depth of 4
-comes nearest. At that depth ``test=workload`` still moves 4.000 flits a cycle
-in each direction at the same commit. The excess has four causes:
+The 16-bit totals add 512 registers of held totals to the credit table and
+widen its read and compare paths, about 5,700 cells in the top. The
+partition lost about 400 cells, because its receive stages never hold and
+their registers need no enable. The port is above its estimated size at
+every legal depth, and a depth of 4 comes nearest. At that depth
+``test=workload`` still moves 4.000 flits a cycle in each direction. The
+excess has four causes:
 
 * ``DFFHQN`` cells, the only registers that the scan swap can replace, have
   an inverted output only. This adds about 2,700 inverters in each partition
   and 3,000 in the top.
-* The credit table of 64 destinations takes about 14,000 cells, and its
+* The credit table of 64 destinations takes about 19,000 cells, and its
   reduction is open.
 * The top's 512-bit pipelines on both fabric streams.
 * The mapping adds about 5,250 buffers in the top.
@@ -721,12 +889,11 @@ with nothing stalled.
      - at most 5
      - 8
      - 3
-   * - Link receive, adapter to ``rx_fifo``
-     - partition credit register, adapter turnaround T, input register, two
-       CRC stages, ``rx_fifo`` exit
-     - T + 4
-     - ``RX_FIFO_DEPTH`` + 3
-     - ``RX_FIFO_DEPTH`` - T - 1
+   * - Link receive, adapter to partition
+     - partition credit register, adapter turnaround T, input register
+     - T + 1
+     - ``LINK_RX_CREDITS`` (8)
+     - 7 - T
 
 Each ``rx_buffer`` holds four flits, its entry register and three queue
 slots, and grants four credits. The boundary crossing of its loop takes three
@@ -736,15 +903,15 @@ therefore sustain one flit a cycle with no cycle to spare. The partition must
 drive a flit within two edges of the credit pulse, which it does, and a
 register added on this loop must come with a fifth entry.
 
-The link receive grant covers the input register and the two CRC stages with
-three credits beyond the FIFO, so a flit sent on a credit always has a place,
-even when ``rx_fifo`` is full and the stages hold. At the built depth of 4,
-the smallest legal one, the full rate needs an adapter turnaround T of at
-most 3 cycles, and each further entry allows one cycle more. An adapter that
-registers the credit and its flit turns a credit around in T = 2 cycles,
-which leaves a margin of one cycle. Depth therefore changes the size and the
-tolerance to a slower adapter but not the rate. The integration notes,
-section Link adapter, give the adapter's side of the loop.
+The receiver never holds a flit, so a link credit returns from the edge after
+the flit sent on it is captured in the input register, whatever the state of
+``rx_fifo``. T counts the edges from the one that drives the credit pulse to
+the one at which the partition captures the flit sent on it. Eight credits
+sustain the full rate for T up to 7. An adapter that registers the credit and
+its flit has T = 2, which leaves a margin of five cycles. ``RX_FIFO_DEPTH``
+therefore sets only how long a stall of the top ``rx_fifo`` absorbs before it
+drops flits. The integration notes, section Link adapter, give the adapter's
+side of the loop.
 
 Single destination
 ------------------
@@ -786,10 +953,14 @@ under 256 cycles, the window's depth. ``REPLAY_TIMEOUT`` must exceed that
 round trip, and its reset value of 256 exceeds any round trip at which the
 link keeps its full rate. Software that sets it must keep to this.
 
-While the top holds the receive path, received flits wait in ``rx_fifo`` and
-the input stages, and no new flit is acknowledged. A hold longer than
-``REPLAY_TIMEOUT`` therefore makes the peer replay on its timer. The replay is
-harmless, because the port drops the copies as duplicates.
+While the top holds the receive path, ``rx_fifo`` fills and the flits behind
+it are dropped unacknowledged. The NAK held for the first drop asks for a
+replay once ``rx_fifo`` has drained, and a hold longer than
+``REPLAY_TIMEOUT`` also makes the peer replay on its timer. Either replay is
+judged flit by flit as any other, and copies of flits already accepted are
+dropped as duplicates. Acknowledgments and credit totals keep flowing, so a
+transmit beat that waits for a new total is never held behind a stalled
+receive path.
 
 The link sequence needs 9 bits because a receiver must tell up to 256
 duplicates behind it from up to 255 flits ahead of it. At full rate over four
@@ -943,6 +1114,25 @@ The receive model contains only the stalls and bypasses of the design. The
 head advance does not see the writes of its own cycle, the head advances only
 while the read registers or the skid entry is free, admission checks the
 window, and ``rx_buffer`` grants no more credits than it holds.
+
+Changes after the models
+------------------------
+
+The up levels, the receiver that never holds the link and the 16-bit credit
+totals came after the models, and the models were not changed for them.
+``make model`` runs them as before.
+
+* In the receive model the link credit into ``rx_fifo`` now stands for the
+  room check at acceptance. A flit that finds no room is dropped and arrives
+  again later in its link's order, which the model's delivery after any delay
+  covers.
+* The link model has no ``rx_fifo``. A drop on a full ``rx_fifo`` is a loss
+  to it, but the model sends the NAK of a loss with the next flit and never
+  holds it until a FIFO drains, so the held NAK is checked only by the bench
+  (``test=rx_backpressure`` and ``test=rx_stall_totals``) and the reference
+  model's tests.
+* Credit totals and the up levels lie outside both models. The reference
+  model checks the levels on one boundary (section Up levels).
 
 Counterexamples
 ---------------

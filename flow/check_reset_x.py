@@ -20,12 +20,13 @@ arguments = parser.parse_args()
 links = range(4)
 control = {
     "tl_link": ["lnk_tx_valid", "lnk_tx_kind", "lnk_rx_credit", "top_tx_credit", "top_rx_valid",
-                "top_rx_update[14]", "top_link_up", "top_link_failed", "top_window_empty",
-                "ring_out_valid", "ring_out_sof"],
+                "top_rx_update[22]", "top_link_up", "top_link_failed", "top_window_empty",
+                "lnk_port_up", "top_partition_up", "ring_out_valid", "ring_out_sof"],
     "tl_port": ["fab_tx_ready", "fab_rx_valid"]
                + [f"lnk{link}_tx_valid" for link in links]
                + [f"lnk{link}_tx_kind" for link in links]
                + [f"lnk{link}_rx_credit" for link in links]
+               + [f"lnk{link}_port_up" for link in links]
                + ["ring_out_valid", "ring_out_sof"],
 }[arguments.level]
 

@@ -9,11 +9,13 @@ SEQUENCE_MODULUS = 1 << 16
 LSEQ_MODULUS = 512
 WINDOW_FLITS = 256
 REORDER_FLITS = 512
-TOTAL_MODULUS = 256
-TOTAL_AHEAD_MAX = 127
+TOTAL_MODULUS = 1 << 16
+TOTAL_AHEAD_MAX = (1 << 15) - 1
 RX_FIFO_DEPTH = 4
 RX_INPUT_STAGES = 3
 RX_BUFFER_CREDITS = 4
+TX_FIFO_DEPTH = 8
+LINK_RX_CREDITS = 8
 INIT_INTERVAL = 16
 CRC_POLYNOMIAL = 0x04C11DB7
 
@@ -51,7 +53,7 @@ def tx_flit_crc(data, kind, lseq, tag, ack):
 
 
 def rx_flit_crc(data, kind, lseq, tag, ack, update):
-    return crc32(*concatenate([(data, 128), (kind, 2), (lseq, 9), (tag, 16), (ack, 11), (update, 15)]))
+    return crc32(*concatenate([(data, 128), (kind, 2), (lseq, 9), (tag, 16), (ack, 11), (update, 23)]))
 
 
 def ahead(new, old, modulus):
@@ -79,9 +81,10 @@ class Flit:
     data: int = 0
     ack: Ack = Ack()
     crc_good: bool = True
+    update: tuple = None
 
     def corrupted(self):
-        return Flit(self.kind, self.lseq, self.sequence, self.destination, self.data, self.ack, False)
+        return Flit(self.kind, self.lseq, self.sequence, self.destination, self.data, self.ack, False, self.update)
 
 
 # per-destination credits
@@ -185,12 +188,85 @@ class Spray:
         return sent
 
 
+# one credit loop across a boundary, cycle by cycle: the receiver holds depth
+# entries and grants, the sender counts. Each side drives its up level from a
+# register and takes the other side's through one register. A flit leaves the
+# sender's output register and enters the receiver's entry register at the
+# next edge. With levels False both sides ignore the levels, which shows the
+# faults that the levels prevent.
+
+class CreditBoundary:
+    def __init__(self, depth, levels=True):
+        self.depth = depth
+        self.levels = levels
+        self.overruns = 0
+        self.sender_reset()
+        self.receiver_reset()
+
+    def sender_reset(self):
+        self.sender_up = False
+        self.sender_sees = False
+        self.credit_in = False
+        self.count = 0
+        self.out = False
+
+    def receiver_reset(self):
+        self.receiver_up = False
+        self.receiver_sees = False
+        self.owed = self.depth
+        self.credit = False
+        self.held = 0
+
+    def cycle(self, sender_reset=False, receiver_reset=False, want=True, drain=True):
+        sender_sees = self.sender_sees or not self.levels
+        receiver_sees = self.receiver_sees or not self.levels
+        send = want and sender_sees and (self.count > 0 or self.credit_in) and not sender_reset
+        drained = drain and self.held > 0 and not receiver_reset
+        arrival = self.out
+        credit = self.credit
+        sender_up = self.sender_up
+        receiver_up = self.receiver_up
+
+        if sender_reset:
+            self.sender_reset()
+        else:
+            self.count = self.count + int(self.credit_in) - int(send) if sender_sees else 0
+            self.credit_in = credit
+            self.sender_sees = receiver_up
+            self.sender_up = True
+            self.out = send
+
+        if receiver_reset:
+            self.receiver_reset()
+            return send
+        self.held += int(arrival) - int(drained)
+        if self.held > self.depth:
+            self.overruns += 1
+            self.held = self.depth
+        if receiver_sees:
+            pending = self.owed + int(drained)
+            self.credit = pending > 0
+            self.owed = pending - int(self.credit)
+        else:
+            self.owed = self.depth - self.held
+            self.credit = False
+        self.receiver_sees = sender_up
+        self.receiver_up = True
+        return send
+
+    def credits_in_loop(self):
+        # every entry is free, owed, on its way back or held by the sender
+        return self.owed + int(self.credit) + int(self.credit_in) + self.count + int(self.out) + self.held
+
+
 # one end of a link: go-back-N transmit and replay, receive check, INIT
 
 class LinkEnd:
-    def __init__(self, replay_timeout=256, restart_on_peer_init=True):
+    # rx_fifo_depth None stands for a receive path that the top never holds
+    def __init__(self, replay_timeout=256, restart_on_peer_init=True, rx_fifo_depth=None):
         self.replay_timeout = replay_timeout
         self.restart_on_peer_init = restart_on_peer_init
+        self.rx_fifo_depth = rx_fifo_depth
         self.core_reset(next_sequence=0)
 
     def core_reset(self, next_sequence):
@@ -201,7 +277,11 @@ class LinkEnd:
         self.replays = 0
         self.naks_sent = 0
         self.duplicates = 0
+        self.dropped_full = 0
         self.delivered = []
+        self.totals = []
+        self.rx_fifo = deque()
+        self.nak_fifo_levels = []
         self.restart()
 
     def restart(self):
@@ -216,6 +296,7 @@ class LinkEnd:
         self.expected = 0
         self.head = None
         self.episode = False
+        self.nak_held = False
         self.nak_due = False
         self.ack_due = False
 
@@ -267,6 +348,23 @@ class LinkEnd:
             self.episode = True
             self.nak_due = True
             self.naks_sent += 1
+            self.nak_fifo_levels.append(len(self.rx_fifo))
+
+    def rx_fifo_full(self):
+        return self.rx_fifo_depth is not None and len(self.rx_fifo) >= self.rx_fifo_depth
+
+    # the top takes up to count flits from rx_fifo; a NAK held for a drop on a
+    # full fifo is released once the fifo is empty
+    def drain(self, count=1):
+        for _ in range(count):
+            if not self.rx_fifo:
+                break
+            self.delivered.append(self.rx_fifo.popleft())
+        if self.nak_held and not self.rx_fifo:
+            self.nak_held = False
+            self.nak_due = True
+            self.naks_sent += 1
+            self.nak_fifo_levels.append(0)
 
     def adopt_init(self, flit):
         self.expected = flit.lseq
@@ -282,6 +380,10 @@ class LinkEnd:
             if self.initialized:
                 self.open_episode()
             return
+
+        # totals pass on from every good flit, whether or not its data is kept
+        if flit.update is not None:
+            self.totals.append(flit.update)
 
         if flit.kind == Kind.INIT:
             if self.initialized:
@@ -305,10 +407,17 @@ class LinkEnd:
             return
 
         behind = ahead(self.expected, flit.lseq, LSEQ_MODULUS)
-        if behind == 0:
-            self.delivered.append((flit.sequence, flit.destination, flit.data))
+        if behind == 0 and self.rx_fifo_full():
+            # dropped unacknowledged, the first drop of an episode
+            self.dropped_full += 1
+            self.episode = True
+            self.nak_held = True
+        elif behind == 0:
+            self.rx_fifo.append((flit.sequence, flit.destination, flit.data))
             self.expected = (self.expected + 1) % LSEQ_MODULUS
             self.episode = False
+            self.nak_held = False
+            self.nak_due = False
             self.ack_due = True
         elif behind <= WINDOW_FLITS:
             self.duplicates += 1
@@ -380,8 +489,9 @@ class Channel:
         self.in_flight.clear()
 
 
-def run_link(near, far, forward, backward, cycles, start=0, events=None):
-    # events: cycle -> callable, run at the start of that cycle
+def run_link(near, far, forward, backward, cycles, start=0, events=None, far_ready=None):
+    # events: cycle -> callable, run at the start of that cycle; far_ready(cycle)
+    # says whether the far end's top takes a flit from its rx_fifo in that cycle
     for cycle in range(start, start + cycles):
         if events and cycle in events:
             events[cycle]()
@@ -391,6 +501,9 @@ def run_link(near, far, forward, backward, cycles, start=0, events=None):
         incoming = backward.take(cycle)
         if incoming is not None:
             near.receive(incoming)
+        near.drain()
+        if far_ready is None or far_ready(cycle):
+            far.drain()
         forward.put(cycle, near.transmit())
         backward.put(cycle, far.transmit())
     return start + cycles

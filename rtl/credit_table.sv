@@ -2,7 +2,7 @@ module credit_table (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic [59:0]  link_update,
+  input  logic [91:0]  link_update,
   input  logic [6:0]   limit,
 
   input  logic         check_slot,
@@ -14,31 +14,31 @@ module credit_table (
 );
 
   // boundary registers for the credit totals
-  logic [3:0]      update_valid;
-  logic [3:0][5:0] update_dest;
-  logic [3:0][7:0] update_total;
+  logic [3:0]       update_valid;
+  logic [3:0][5:0]  update_dest;
+  logic [3:0][15:0] update_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 4'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        update_valid[i] <= link_update[15*i+14];
+        update_valid[i] <= link_update[23*i+22];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      update_dest[i] <= link_update[15*i+8 +: 6];
-      update_total[i] <= link_update[15*i +: 8];
+      update_dest[i] <= link_update[23*i+16 +: 6];
+      update_total[i] <= link_update[23*i +: 16];
     end
   end
 
   // table
-  logic [63:0]      zero_point;
-  logic [63:0][7:0] held;
-  logic [63:0][6:0] outstanding;
+  logic [63:0]       zero_point;
+  logic [63:0][15:0] held;
+  logic [63:0][6:0]  outstanding;
 
   // the counts are stored inverted because the registers have an inverted output only, which
   // then feeds the reads and the subtraction without an inverter on every bit
@@ -49,7 +49,7 @@ module credit_table (
   // winning totals, applied to the table in this cycle
   logic [3:0]       win;
   logic [3:0][5:0]  win_dest;
-  logic [3:0][7:0]  win_total;
+  logic [3:0][15:0] win_total;
   logic [3:0][6:0]  win_delta;
 
   // pending consume, applied to the table in this cycle
@@ -61,7 +61,7 @@ module credit_table (
   // decoded totals, with the order of each pair worked out ahead of the table read
   logic [3:0]       total_valid;
   logic [3:0][5:0]  total_dest;
-  logic [3:0][7:0]  total_value;
+  logic [3:0][15:0] total_value;
   logic [3:0][3:0]  total_same;
   logic [3:0][3:0]  total_further;
   logic [3:0][3:0]  total_behind;
@@ -69,11 +69,11 @@ module credit_table (
   // read totals with their held total
   logic [3:0]       read_valid;
   logic [3:0][5:0]  read_dest;
-  logic [3:0][7:0]  read_value;
+  logic [3:0][15:0] read_value;
   logic [3:0][3:0]  read_same;
   logic [3:0][3:0]  read_further;
   logic [3:0][3:0]  read_follows;
-  logic [3:0][7:0]  read_base;
+  logic [3:0][15:0] read_base;
   logic [3:0]       read_base_valid;
 
   // behind and follows mark a total for the destination of a total two stages or one stage
@@ -82,7 +82,7 @@ module credit_table (
   logic [3:0][3:0] further_next;
   logic [3:0][3:0] behind_next;
   logic [3:0][3:0] follows_next;
-  logic [7:0]      distance;
+  logic [15:0]     distance;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -92,8 +92,8 @@ module credit_table (
         distance = update_total[i] - update_total[j];
         same_next[i][j] = (update_dest[i] == update_dest[j]);
         same_next[j][i] = same_next[i][j];
-        further_next[i][j] = !distance[7];
-        further_next[j][i] = distance[7] && (distance[6:0] != 7'd0);
+        further_next[i][j] = !distance[15];
+        further_next[j][i] = distance[15] && (distance[14:0] != 15'd0);
       end
       for (int j = 0; j < 4; j++) begin
         behind_next[i][j] = (update_dest[i] == read_dest[j]);
@@ -124,16 +124,16 @@ module credit_table (
 
   // table read, bypassed from the winners being applied
   logic [3:0][63:0] total_select;
-  logic [3:0][7:0]  base_next;
+  logic [3:0][15:0] base_next;
   logic [3:0]       base_valid_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       total_select[i] = 64'd1 << total_dest[i];
-      base_next[i] = 8'd0;
+      base_next[i] = 16'd0;
       base_valid_next[i] = 1'b0;
       for (int d = 0; d < 64; d++) begin
-        base_next[i] = base_next[i] | (held[d] & {8{total_select[i][d]}});
+        base_next[i] = base_next[i] | (held[d] & {16{total_select[i][d]}});
         base_valid_next[i] = base_valid_next[i] | (zero_point[d] & total_select[i][d]);
       end
       for (int j = 0; j < 4; j++) begin
@@ -156,17 +156,17 @@ module credit_table (
   end
 
   // comparison with the held total, or with the winner being applied to the same destination
-  logic [3:0]      bypass;
-  logic [3:0][7:0] base;
-  logic [3:0][7:0] delta;
-  logic [3:0]      base_valid;
-  logic [3:0]      ahead;
-  logic [3:0]      candidate;
+  logic [3:0]       bypass;
+  logic [3:0][15:0] base;
+  logic [3:0][15:0] delta;
+  logic [3:0]       base_valid;
+  logic [3:0]       ahead;
+  logic [3:0]       candidate;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       bypass[i] = 1'b0;
-      base[i] = 8'd0;
+      base[i] = 16'd0;
       for (int j = 0; j < 4; j++) begin
         if (win[j] && read_follows[i][j]) begin
           bypass[i] = 1'b1;
@@ -178,7 +178,7 @@ module credit_table (
       end
       delta[i] = read_value[i] - base[i];
       base_valid[i] = bypass[i] || read_base_valid[i];
-      ahead[i] = (delta[i] != 8'd0) && !delta[i][7];
+      ahead[i] = (delta[i] != 16'd0) && !delta[i][15];
       candidate[i] = read_valid[i] && (ahead[i] || !base_valid[i]);
     end
   end
@@ -207,11 +207,16 @@ module credit_table (
     end
   end
 
+  // a return larger than any count clears it, so it is cut to the largest count
+  function automatic logic [6:0] returned_of(input logic [15:0] difference);
+    return (difference[14:7] != 8'd0) ? 7'h7F : difference[6:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       win_dest[i] <= read_dest[i];
       win_total[i] <= read_value[i];
-      win_delta[i] <= base_valid[i] ? delta[i][6:0] : 7'd0;
+      win_delta[i] <= base_valid[i] ? returned_of(delta[i]) : 7'd0;
     end
   end
 
@@ -309,19 +314,19 @@ module credit_table (
   end
 
   // returns of the winners, for every destination
-  logic [63:0]      hit;
-  logic [63:0][7:0] hit_total;
+  logic [63:0]       hit;
+  logic [63:0][15:0] hit_total;
   logic [63:0][6:0] returned;
   logic [63:0][6:0] kept;
 
   always_comb begin
     for (int d = 0; d < 64; d++) begin
       hit[d] = 1'b0;
-      hit_total[d] = 8'd0;
+      hit_total[d] = 16'd0;
       returned[d] = 7'd0;
       for (int i = 0; i < 4; i++) begin
         hit[d] = hit[d] | win_row[i][d];
-        hit_total[d] = hit_total[d] | (win_total[i] & {8{win_row[i][d]}});
+        hit_total[d] = hit_total[d] | (win_total[i] & {16{win_row[i][d]}});
         returned[d] = returned[d] | (win_delta[i] & {7{win_row[i][d]}});
       end
       kept[d] = (outstanding[d] < returned[d]) ? 7'd0 : outstanding[d] - returned[d];

@@ -7,6 +7,7 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic synchronized;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -18,7 +19,15 @@ module reset_sync (
     end
   end
 
+  // the assertion is synchronized as well, so that every register of the
+  // domain takes the reset at one edge and never in the middle of a cycle
+  sync_2ff u_assertion (
+    .clk (clk),
+    .d   (stage2),
+    .q   (synchronized)
+  );
+
   // scan shift must not be disturbed by a reset
-  assign rst_n_out = stage2 | scan_mode;
+  assign rst_n_out = synchronized | scan_mode;
 
 endmodule

@@ -6,6 +6,7 @@ module rx_buffer (
   input  logic [127:0] in_data,
   input  logic [15:0]  in_seq,
   output logic         credit,
+  input  logic         sender_up,
   input  logic [15:0]  head,
   input  logic         head_valid,
   output logic [3:0]   out_request,
@@ -176,12 +177,18 @@ module rx_buffer (
     end
   end
 
-  // credits: the first four after reset, then one per flit written to a bank
+  // credits: the free entries once the partition is up, then one per flit written to a bank
   logic [2:0] credit_owed;
+  logic [2:0] held;
+
+  assign held = 3'(entry_valid) + 3'(queue_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_owed <= 3'(CREDITS);
+      credit <= 1'b0;
+    end else if (!sender_up) begin
+      credit_owed <= 3'(CREDITS) - held + 3'(out_taken);
       credit <= 1'b0;
     end else begin
       credit <= out_taken | (credit_owed != 3'd0);

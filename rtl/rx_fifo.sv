@@ -4,12 +4,13 @@ module rx_fifo #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         top_up,
 
   input  logic         push_valid,
   input  logic [127:0] push_data,
   input  logic [15:0]  push_seq,
-  output logic         full,
-  output logic         pop,
+  output logic         room,
+  output logic         empty,
 
   input  logic         top_rx_credit,
   output logic         top_rx_valid,
@@ -20,12 +21,13 @@ module rx_fifo #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // credits from the top's receive buffer
+  // credits from the top's receive buffer, none while the top is down
   logic       credit_in;
   logic [3:0] top_credits;
   logic       credit_available;
+  logic       pop;
 
-  assign credit_available = (top_credits != 4'd0) || credit_in;
+  assign credit_available = top_up && ((top_credits != 4'd0) || credit_in);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -33,7 +35,11 @@ module rx_fifo #(
       top_credits <= 4'd0;
     end else begin
       credit_in <= top_rx_credit;
-      top_credits <= top_credits + 4'(credit_in) - 4'(pop);
+      if (top_up) begin
+        top_credits <= top_credits + 4'(credit_in) - 4'(pop);
+      end else begin
+        top_credits <= 4'd0;
+      end
     end
   end
 
@@ -45,13 +51,18 @@ module rx_fifo #(
   logic                    bypass;
   logic                    push;
   logic                    pop_stored;
+  logic                    at_limit;
 
   assign stored = (count != '0);
-  assign full = (count == COUNT_BITS'(DEPTH));
   assign pop = (stored || push_valid) && credit_available;
   assign bypass = !stored && pop;
-  assign push = push_valid && !full && !bypass;
+  assign push = push_valid && !bypass;
   assign pop_stored = pop && stored;
+
+  // a flit is accepted only if it finds a place, counting the one on its way in
+  assign at_limit = (count == COUNT_BITS'(DEPTH)) || (push_valid && (count == COUNT_BITS'(DEPTH - 1)));
+  assign room = !at_limit || pop;
+  assign empty = !stored && !push_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,6 +112,13 @@ module rx_fifo #(
       if (pop) begin
         {top_rx_seq, top_rx_data} <= stored ? entry[read_pointer] : {push_seq, push_data};
       end
+    end
+  end
+
+  // the room rule leaves no push waiting on a full fifo
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      no_overflow: assert (!(push_valid && count == COUNT_BITS'(DEPTH)));
     end
   end
 

@@ -11,6 +11,8 @@ module spray (
   output logic         finish,
 
   input  logic [3:0]   active_next,
+  input  logic [3:0]   partition_up,
+  input  logic [3:0]   partition_up_next,
 
   output logic [3:0]   top_tx_valid,
   output logic [511:0] top_tx_data,
@@ -18,7 +20,9 @@ module spray (
   input  logic [3:0]   top_tx_credit
 );
 
-  // partition credits
+  // partition credits, cleared while a partition is down
+  // has_credit takes the level that partition_up takes at the same edge, so that no
+  // flit leaves on a count that is being cleared.
   logic [3:0]      credit_in;
   logic [3:0][3:0] credit_count;
   logic [3:0][3:0] credit_next;
@@ -27,7 +31,7 @@ module spray (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      credit_next[l] = credit_count[l] + {3'd0, credit_in[l]} - {3'd0, send[l]};
+      credit_next[l] = partition_up[l] ? credit_count[l] + {3'd0, credit_in[l]} - {3'd0, send[l]} : 4'd0;
     end
   end
 
@@ -40,7 +44,7 @@ module spray (
       credit_in <= top_tx_credit;
       credit_count <= credit_next;
       for (int l = 0; l < 4; l++) begin
-        has_credit[l] <= (credit_next[l] != 4'd0);
+        has_credit[l] <= partition_up_next[l] && (credit_next[l] != 4'd0);
       end
     end
   end

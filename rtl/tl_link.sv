@@ -1,5 +1,6 @@
 module tl_link #(
-  parameter int RX_FIFO_DEPTH = 4
+  parameter int RX_FIFO_DEPTH = 4,
+  parameter int LINK_RX_CREDITS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,9 +26,12 @@ module tl_link #(
   input  logic [8:0]   lnk_rx_lseq,
   input  logic [15:0]  lnk_rx_tag,
   input  logic [10:0]  lnk_rx_ack,
-  input  logic [14:0]  lnk_rx_update,
+  input  logic [22:0]  lnk_rx_update,
   input  logic [31:0]  lnk_rx_crc,
   output logic         lnk_rx_credit,
+
+  output logic         lnk_port_up,
+  input  logic         lnk_adapter_up,
 
   input  logic         top_tx_valid,
   input  logic [127:0] top_tx_data,
@@ -39,7 +43,10 @@ module tl_link #(
   output logic [127:0] top_rx_data,
   output logic [15:0]  top_rx_seq,
   input  logic         top_rx_credit,
-  output logic [14:0]  top_rx_update,
+  output logic [22:0]  top_rx_update,
+
+  output logic         top_partition_up,
+  input  logic         top_port_up,
 
   output logic         top_link_up,
   output logic [15:0]  top_rx_head,
@@ -75,6 +82,26 @@ module tl_link #(
     .rst_n_out (ring_core_rst_n)
   );
 
+  // up levels, the own one to both neighbours and theirs through one register
+  logic core_up;
+  logic adapter_up;
+  logic top_up;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_up <= 1'b0;
+      adapter_up <= 1'b0;
+      top_up <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+      adapter_up <= lnk_adapter_up;
+      top_up <= top_port_up;
+    end
+  end
+
+  assign lnk_port_up = core_up;
+  assign top_partition_up = core_up;
+
   // quasi-static sequence for the init flit
   logic [15:0] next_seq;
 
@@ -97,6 +124,7 @@ module tl_link #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .top_up        (top_up),
     .top_tx_valid  (top_tx_valid),
     .top_tx_data   (top_tx_data),
     .top_tx_tag    (top_tx_tag),
@@ -216,6 +244,7 @@ module tl_link #(
     .lnk_tx_ack          (lnk_tx_ack),
     .lnk_tx_crc          (lnk_tx_crc),
     .lnk_tx_credit       (lnk_tx_credit),
+    .adapter_up          (adapter_up),
     .head_valid          (head_valid),
     .head_data           (head_data),
     .head_tag            (head_tag),
@@ -248,11 +277,11 @@ module tl_link #(
   logic         push_valid;
   logic [127:0] push_data;
   logic [15:0]  push_seq;
-  logic         fifo_full;
-  logic         fifo_pop;
+  logic         rx_fifo_room;
+  logic         rx_fifo_empty;
 
   rx_link #(
-    .RX_FIFO_DEPTH (RX_FIFO_DEPTH)
+    .LINK_RX_CREDITS (LINK_RX_CREDITS)
   ) u_rx_link (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -265,6 +294,7 @@ module tl_link #(
     .lnk_rx_update     (lnk_rx_update),
     .lnk_rx_crc        (lnk_rx_crc),
     .lnk_rx_credit     (lnk_rx_credit),
+    .adapter_up        (adapter_up),
     .got_peer_init     (got_peer_init),
     .link_up           (link_up),
     .init_received     (init_received),
@@ -284,8 +314,8 @@ module tl_link #(
     .push_valid        (push_valid),
     .push_data         (push_data),
     .push_seq          (push_seq),
-    .fifo_full         (fifo_full),
-    .fifo_pop          (fifo_pop)
+    .fifo_room         (rx_fifo_room),
+    .fifo_empty        (rx_fifo_empty)
   );
 
   rx_fifo #(
@@ -294,11 +324,12 @@ module tl_link #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .top_up        (top_up),
     .push_valid    (push_valid),
     .push_data     (push_data),
     .push_seq      (push_seq),
-    .full          (fifo_full),
-    .pop           (fifo_pop),
+    .room          (rx_fifo_room),
+    .empty         (rx_fifo_empty),
     .top_rx_credit (top_rx_credit),
     .top_rx_valid  (top_rx_valid),
     .top_rx_data   (top_rx_data),

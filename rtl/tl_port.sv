@@ -27,9 +27,11 @@ module tl_port (
   input  logic [8:0]   lnk0_rx_lseq,
   input  logic [15:0]  lnk0_rx_tag,
   input  logic [10:0]  lnk0_rx_ack,
-  input  logic [14:0]  lnk0_rx_update,
+  input  logic [22:0]  lnk0_rx_update,
   input  logic [31:0]  lnk0_rx_crc,
   output logic         lnk0_rx_credit,
+  output logic         lnk0_port_up,
+  input  logic         lnk0_adapter_up,
 
   output logic         lnk1_tx_valid,
   output logic [127:0] lnk1_tx_data,
@@ -45,9 +47,11 @@ module tl_port (
   input  logic [8:0]   lnk1_rx_lseq,
   input  logic [15:0]  lnk1_rx_tag,
   input  logic [10:0]  lnk1_rx_ack,
-  input  logic [14:0]  lnk1_rx_update,
+  input  logic [22:0]  lnk1_rx_update,
   input  logic [31:0]  lnk1_rx_crc,
   output logic         lnk1_rx_credit,
+  output logic         lnk1_port_up,
+  input  logic         lnk1_adapter_up,
 
   output logic         lnk2_tx_valid,
   output logic [127:0] lnk2_tx_data,
@@ -63,9 +67,11 @@ module tl_port (
   input  logic [8:0]   lnk2_rx_lseq,
   input  logic [15:0]  lnk2_rx_tag,
   input  logic [10:0]  lnk2_rx_ack,
-  input  logic [14:0]  lnk2_rx_update,
+  input  logic [22:0]  lnk2_rx_update,
   input  logic [31:0]  lnk2_rx_crc,
   output logic         lnk2_rx_credit,
+  output logic         lnk2_port_up,
+  input  logic         lnk2_adapter_up,
 
   output logic         lnk3_tx_valid,
   output logic [127:0] lnk3_tx_data,
@@ -81,9 +87,11 @@ module tl_port (
   input  logic [8:0]   lnk3_rx_lseq,
   input  logic [15:0]  lnk3_rx_tag,
   input  logic [10:0]  lnk3_rx_ack,
-  input  logic [14:0]  lnk3_rx_update,
+  input  logic [22:0]  lnk3_rx_update,
   input  logic [31:0]  lnk3_rx_crc,
   output logic         lnk3_rx_credit,
+  output logic         lnk3_port_up,
+  input  logic         lnk3_adapter_up,
 
   input  logic         ring_clk,
   input  logic         ring_rst_n,
@@ -131,11 +139,26 @@ module tl_port (
   logic [511:0] top_rx_data;
   logic [63:0]  top_rx_seq;
   logic [3:0]   top_rx_credit;
-  logic [59:0]  top_rx_update;
+  logic [91:0]  top_rx_update;
+  logic [3:0]   top_partition_up;
   logic [3:0]   top_link_up;
   logic [63:0]  top_rx_head;
   logic [3:0]   top_link_failed;
   logic [3:0]   top_window_empty;
+
+  // up levels, the own one to every partition and theirs through one register
+  logic       core_up;
+  logic [3:0] partition_up;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_up <= 1'b0;
+      partition_up <= 4'd0;
+    end else begin
+      core_up <= 1'b1;
+      partition_up <= top_partition_up;
+    end
+  end
 
   // ring chain, entry i feeds u_link<i>
   logic [4:0]  chain_valid;
@@ -318,6 +341,8 @@ module tl_port (
     .beat_sequence (beat_sequence),
     .finish        (finish),
     .active_next   (active),
+    .partition_up  (partition_up),
+    .partition_up_next (top_partition_up),
     .top_tx_valid  (top_tx_valid),
     .top_tx_data   (top_tx_data),
     .top_tx_tag    (top_tx_tag),
@@ -341,6 +366,7 @@ module tl_port (
     .link_rx_data   (top_rx_data),
     .link_rx_seq    (top_rx_seq),
     .link_rx_credit (top_rx_credit),
+    .partition_up   (partition_up),
     .link_up        (link_up),
     .link_head      (link_head),
     .fab_rx_valid   (fab_rx_valid),
@@ -377,6 +403,8 @@ module tl_port (
     .lnk_rx_update    (lnk0_rx_update),
     .lnk_rx_crc       (lnk0_rx_crc),
     .lnk_rx_credit    (lnk0_rx_credit),
+    .lnk_port_up      (lnk0_port_up),
+    .lnk_adapter_up   (lnk0_adapter_up),
     .top_tx_valid     (top_tx_valid[0]),
     .top_tx_data      (top_tx_data[127:0]),
     .top_tx_tag       (top_tx_tag[21:0]),
@@ -386,7 +414,9 @@ module tl_port (
     .top_rx_data      (top_rx_data[127:0]),
     .top_rx_seq       (top_rx_seq[15:0]),
     .top_rx_credit    (top_rx_credit[0]),
-    .top_rx_update    (top_rx_update[14:0]),
+    .top_rx_update    (top_rx_update[22:0]),
+    .top_partition_up (top_partition_up[0]),
+    .top_port_up      (core_up),
     .top_link_up      (top_link_up[0]),
     .top_rx_head      (top_rx_head[15:0]),
     .top_link_failed  (top_link_failed[0]),
@@ -425,6 +455,8 @@ module tl_port (
     .lnk_rx_update    (lnk1_rx_update),
     .lnk_rx_crc       (lnk1_rx_crc),
     .lnk_rx_credit    (lnk1_rx_credit),
+    .lnk_port_up      (lnk1_port_up),
+    .lnk_adapter_up   (lnk1_adapter_up),
     .top_tx_valid     (top_tx_valid[1]),
     .top_tx_data      (top_tx_data[255:128]),
     .top_tx_tag       (top_tx_tag[43:22]),
@@ -434,7 +466,9 @@ module tl_port (
     .top_rx_data      (top_rx_data[255:128]),
     .top_rx_seq       (top_rx_seq[31:16]),
     .top_rx_credit    (top_rx_credit[1]),
-    .top_rx_update    (top_rx_update[29:15]),
+    .top_rx_update    (top_rx_update[45:23]),
+    .top_partition_up (top_partition_up[1]),
+    .top_port_up      (core_up),
     .top_link_up      (top_link_up[1]),
     .top_rx_head      (top_rx_head[31:16]),
     .top_link_failed  (top_link_failed[1]),
@@ -473,6 +507,8 @@ module tl_port (
     .lnk_rx_update    (lnk2_rx_update),
     .lnk_rx_crc       (lnk2_rx_crc),
     .lnk_rx_credit    (lnk2_rx_credit),
+    .lnk_port_up      (lnk2_port_up),
+    .lnk_adapter_up   (lnk2_adapter_up),
     .top_tx_valid     (top_tx_valid[2]),
     .top_tx_data      (top_tx_data[383:256]),
     .top_tx_tag       (top_tx_tag[65:44]),
@@ -482,7 +518,9 @@ module tl_port (
     .top_rx_data      (top_rx_data[383:256]),
     .top_rx_seq       (top_rx_seq[47:32]),
     .top_rx_credit    (top_rx_credit[2]),
-    .top_rx_update    (top_rx_update[44:30]),
+    .top_rx_update    (top_rx_update[68:46]),
+    .top_partition_up (top_partition_up[2]),
+    .top_port_up      (core_up),
     .top_link_up      (top_link_up[2]),
     .top_rx_head      (top_rx_head[47:32]),
     .top_link_failed  (top_link_failed[2]),
@@ -521,6 +559,8 @@ module tl_port (
     .lnk_rx_update    (lnk3_rx_update),
     .lnk_rx_crc       (lnk3_rx_crc),
     .lnk_rx_credit    (lnk3_rx_credit),
+    .lnk_port_up      (lnk3_port_up),
+    .lnk_adapter_up   (lnk3_adapter_up),
     .top_tx_valid     (top_tx_valid[3]),
     .top_tx_data      (top_tx_data[511:384]),
     .top_tx_tag       (top_tx_tag[87:66]),
@@ -530,7 +570,9 @@ module tl_port (
     .top_rx_data      (top_rx_data[511:384]),
     .top_rx_seq       (top_rx_seq[63:48]),
     .top_rx_credit    (top_rx_credit[3]),
-    .top_rx_update    (top_rx_update[59:45]),
+    .top_rx_update    (top_rx_update[91:69]),
+    .top_partition_up (top_partition_up[3]),
+    .top_port_up      (core_up),
     .top_link_up      (top_link_up[3]),
     .top_rx_head      (top_rx_head[63:48]),
     .top_link_failed  (top_link_failed[3]),

@@ -2,6 +2,7 @@ module tx_fifo (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         top_up,
 
   input  logic         top_tx_valid,
   input  logic [127:0] top_tx_data,
@@ -88,14 +89,20 @@ module tx_fifo (
   assign {head_tag, head_data} = stored ? entry[read_pointer] : {in_tag, in_data};
   assign empty = !stored && !in_valid;
 
-  // one credit for every flit that leaves, after the initial grant
+  // the free entries once the top is up, then one credit for every flit that leaves
+  logic [3:0] free;
+
+  assign free = 4'(DEPTH) - count - 4'(in_valid);
+
   credit_grant #(
-    .INITIAL (DEPTH)
+    .DEPTH (DEPTH)
   ) u_credit (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .released ({1'b0, pop}),
-    .credit   (top_tx_credit)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sender_up (top_up),
+    .free      (free),
+    .released  (pop),
+    .credit    (top_tx_credit)
   );
 
 endmodule

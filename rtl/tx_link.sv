@@ -10,6 +10,7 @@ module tx_link (
   output logic [10:0]  lnk_tx_ack,
   output logic [31:0]  lnk_tx_crc,
   input  logic         lnk_tx_credit,
+  input  logic         adapter_up,
 
   input  logic         head_valid,
   input  logic [127:0] head_data,
@@ -46,7 +47,7 @@ module tx_link (
   localparam logic [1:0] KIND_CONTROL = 2'd1;
   localparam logic [1:0] KIND_INIT = 2'd2;
 
-  // link credits from the adapter
+  // link credits from the adapter, none while it is down
   logic       credit_in;
   logic [7:0] link_credits;
   logic       send_replay;
@@ -54,10 +55,10 @@ module tx_link (
   logic       send_control;
   logic       consume;
 
-  assign credit_available = (link_credits != 8'd0) || credit_in;
+  assign credit_available = adapter_up && ((link_credits != 8'd0) || credit_in);
 
   // link mux, where a replayed flit holds its credit already and goes first
-  assign send_replay = replay_valid && !replay_double_error && !failed;
+  assign send_replay = replay_valid && !replay_double_error && !failed && adapter_up;
   assign refund = replay_valid && !send_replay;
   assign send_new = link_up && !failed && !replay_busy && head_valid && credit_available
       && !window_full;
@@ -76,7 +77,11 @@ module tx_link (
       next_lseq <= 9'd0;
     end else begin
       credit_in <= lnk_tx_credit;
-      link_credits <= link_credits + 8'(credit_in) + 8'(refund) - 8'(consume);
+      if (adapter_up) begin
+        link_credits <= link_credits + 8'(credit_in) + 8'(refund) - 8'(consume);
+      end else begin
+        link_credits <= 8'd0;
+      end
       next_lseq <= next_lseq + 9'(send_new);
     end
   end
@@ -151,6 +156,8 @@ module tx_link (
   logic [31:0]  sum_lower;
 
   // crc stage two
+  // A flit still in the stages when the adapter goes down is dropped, so that
+  // nothing reaches an adapter that has seen its own reset.
   logic         crc_valid;
   logic [127:0] crc_data;
   logic [1:0]   crc_kind;
@@ -165,9 +172,9 @@ module tx_link (
       crc_valid <= 1'b0;
       lnk_tx_valid <= 1'b0;
     end else begin
-      sum_valid <= mux_valid;
-      crc_valid <= sum_valid;
-      lnk_tx_valid <= crc_valid;
+      sum_valid <= mux_valid && adapter_up;
+      crc_valid <= sum_valid && adapter_up;
+      lnk_tx_valid <= crc_valid && adapter_up;
     end
   end
 

@@ -83,3 +83,36 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# clock-domain crossings of the ring node and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "asynchronous core reset, asserted at once and released through the two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "asynchronous ring reset, asserted at once and released through the two-register synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "four-phase handshake between the ring shell and the core register file, each level through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_assertion.stage2"]
+reason = "the core-in-reset level, read by the ring shell through sync_2ff to answer with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "held by the ring shell from before the request rises until the acknowledge is seen, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_data", "u_ring_node.response_fault"]
+reason = "held by the core from before the acknowledge rises until the request falls, and taken by the shell only on the synchronized acknowledge"

@@ -41,6 +41,7 @@ module fabric_source (
     gap_percent = gaps;
     lane_count = lanes;
     random_dest = dest_random;
+    rotation = 0;
     running = 1'b1;
   endtask
 

@@ -3,6 +3,7 @@ module link_peer (
   input  int           cycle,
   input  int           index,
   input  logic         port_reset,
+  input  logic         adapter_reset,
 
   input  logic         lnk_tx_valid,
   input  logic [127:0] lnk_tx_data,
@@ -19,19 +20,25 @@ module link_peer (
   output logic [8:0]   lnk_rx_lseq,
   output logic [15:0]  lnk_rx_tag,
   output logic [10:0]  lnk_rx_ack,
-  output logic [14:0]  lnk_rx_update,
+  output logic [22:0]  lnk_rx_update,
   output logic [31:0]  lnk_rx_crc,
   input  logic         lnk_rx_credit,
+  input  logic         lnk_port_up,
+  output logic         lnk_adapter_up,
 
   input  logic         push_valid,
   input  logic [15:0]  push_seq,
   input  logic [127:0] push_data,
   output int           queue_space,
   input  logic [15:0]  init_head,
-  input  logic [511:0] totals,
+  input  logic [1023:0] totals,
+  input  logic         withhold_all,
+  input  logic         first_marked,
+  input  logic [1023:0] first_totals,
   input  logic [15:0]  port_next_seq,
 
   output logic         taken_valid,
+  output logic         taken_old,
   output logic [15:0]  taken_seq,
   output logic [5:0]   taken_dest,
   output logic [127:0] taken_data,
@@ -40,7 +47,7 @@ module link_peer (
   output logic [5:0]   seen_dest,
   output logic         update_valid,
   output logic [5:0]   update_dest,
-  output logic [7:0]   update_total,
+  output logic [15:0]  update_total,
   output logic         link_up,
   output logic         port_up_possible,
   output int           counts [COUNTERS]
@@ -49,17 +56,22 @@ module link_peer (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CREDITS = 16;
+  localparam int ADAPTER_TX_DEPTH = 16;
   localparam int QUEUE_DEPTH = 256;
-  localparam int HISTORY = 64;
+  localparam int HISTORY = 512;
   localparam int INIT_INTERVAL = 8;
   localparam int REFRESH_INTERVAL = 2;
-  localparam int MOST_PORT_CREDITS = 15;
   localparam int ADAPTER_DEPTH = 8;
   localparam int PORT_INIT_INTERVAL = 16;
   localparam int NAK_TO_REPLAY = 40;
   // the port samples a credit at the edge after it is driven, and its flit leaves five cycles later
   localparam int CREDIT_TO_FLIT = 1 + 5;
+  // The port captures a flit at the edge after it is driven and returns its credit at the next,
+  // so the credit is seen here three cycles after the flit was driven, and one a cycle when
+  // several are owed.
+  localparam int RETURN_CYCLES = 3;
+  // flits that an adapter reset may take from the port's output stages
+  localparam int PIPELINE_LOSS = 4;
 
   // settings
   int          update_delay = 0;
@@ -72,8 +84,9 @@ module link_peer (
   int          corrupt_update_dest = 0;
   int          link_delay = 2;
   int          answer_delay = -1;
-  int          grant_delay = 4;
+  int          grant_delay = 0;
   bit          nak_replays_due = 1'b1;
+  bit          prompt_after_reset = 1'b0;
   bit          acks_held = 1'b0;
   logic [8:0]  ack_hold_lseq = 9'd0;
 
@@ -110,15 +123,34 @@ module link_peer (
   int          discarded_down = 0;
   int          discarded_up = 0;
   int          discarded_inits = 0;
+  int          adapter_resets = 0;
+  int          room_naks = 0;
+  int          longest_return = 0;
 
-  // adapter and link, reset with the port's core reset
+  // bench switches that break a duty of the adapter, for seeing a run fail
+  bit          keeps_level = 1'b0;
+  bit          keeps_counts = 1'b0;
+
+  // adapter, with its own reset, and the link
+  bit          port_up_seen = 1'b0;
+  int          up_age = 0;
   int          port_credits = 0;
-  int          grants_owed = 0;
+  int          initial_credits_due = 0;
+  int          unreturned [$];
+  bit          granting = 1'b0;
+  int          port_seen_cycle = -1;
+  int          level_up_cycle = -1;
+  bit          level_before = 1'b0;
+  bit          adapter_down = 1'b0;
+  bit          port_seen_before = 1'b0;
+  int          grants_owed = ADAPTER_TX_DEPTH;
   int          granted = 0;
-  int          reset_age = 0;
   int          grant_cycles [$];
   bit          first_since_reset = 1'b0;
-  logic [180:0] down_message [$];
+  bit          first_since_adapter = 1'b0;
+  int          lost_up = 0;
+  int          lost_down = 0;
+  logic [188:0] down_message [$];
   logic [31:0] down_crc [$];
   bit          down_bad [$];
   int          down_due [$];
@@ -135,12 +167,18 @@ module link_peer (
   bit          port_active = 1'b0;
   logic [8:0]  port_next = 9'd0;
   logic [149:0] port_copy [512];
+  bit          copy_known [512];
+  int          skip_allowed = 0;
   logic [8:0]  acked_delivered = 9'd0;
   int          last_port_init = -1;
   int          least_granted = 0;
   int          ack_progress_cycle = -1;
   int          nak_replay_deadline = -1;
   logic [8:0]  nak_replay_lseq = 9'd0;
+  bit          delivered_since_nak [512];
+  int          port_resets = 0;
+  int          port_resets_at_init = 0;
+  bit          port_reset_before = 1'b1;
 
   // transaction layer, restarted only by an INIT from the port
   bit          initialized = 1'b0;
@@ -166,8 +204,8 @@ module link_peer (
   logic [143:0] queue [$];
 
   // credit totals
-  logic [7:0]  history [HISTORY][64];
-  logic [7:0]  sent_total [64];
+  logic [15:0] history [HISTORY][64];
+  logic [15:0] sent_total [64];
   bit          sent_known [64];
   int          dirty_pointer = 0;
   int          refresh_pointer = 0;
@@ -183,9 +221,11 @@ module link_peer (
     lnk_rx_lseq = 9'd0;
     lnk_rx_tag = 16'd0;
     lnk_rx_ack = 11'd0;
-    lnk_rx_update = 15'd0;
+    lnk_rx_update = 23'd0;
     lnk_rx_crc = 32'd0;
+    lnk_adapter_up = 1'b0;
     taken_valid = 1'b0;
+    taken_old = 1'b0;
     seen_valid = 1'b0;
     update_valid = 1'b0;
     taken_seq = 16'd0;
@@ -194,7 +234,7 @@ module link_peer (
     seen_seq = 16'd0;
     seen_dest = 6'd0;
     update_dest = 6'd0;
-    update_total = 8'd0;
+    update_total = 16'd0;
     link_up = 1'b0;
     port_up_possible = 1'b0;
     queue_space = QUEUE_DEPTH;
@@ -204,12 +244,34 @@ module link_peer (
     noise_state = 32'h6c8e_9cf5;
     for (int slot = 0; slot < HISTORY; slot++)
       for (int dest = 0; dest < 64; dest++)
-        history[slot][dest] = 8'd0;
+        history[slot][dest] = 16'd0;
     for (int dest = 0; dest < 64; dest++) begin
-      sent_total[dest] = 8'd0;
+      sent_total[dest] = 16'd0;
       sent_known[dest] = 1'b0;
     end
+    for (int lseq = 0; lseq < 512; lseq++)
+      delivered_since_nak[lseq] = 1'b0;
+    keeps_level = $test$plusargs("break=adapter_level");
+    keeps_counts = $test$plusargs("break=adapter_counts");
   end
+
+  // settings at the start of a run
+  task automatic defaults();
+    update_delay = 0;
+    send_error_permille = 0;
+    receive_error_permille = 0;
+    kind3_permille = 0;
+    replay_timeout = 200;
+    credit_percent = 100;
+    data_paused_until = 0;
+    link_delay = 2;
+    answer_delay = -1;
+    grant_delay = 0;
+    nak_replays_due = 1'b1;
+    prompt_after_reset = 1'b0;
+    if (acks_held)
+      release_acks();
+  endtask
 
   task automatic set_errors(input int send_permille, input int receive_permille, input int kind3);
     send_error_permille = send_permille;
@@ -241,7 +303,7 @@ module link_peer (
     answer_delay = answer;
   endtask
 
-  // edges from the port's reset to the first link credit, at least 4
+  // cycles from the port's up level seen here to the first link credit
   task automatic set_grant_delay(input int delay);
     grant_delay = delay;
   endtask
@@ -250,6 +312,11 @@ module link_peer (
   task automatic hold_acks(input int count);
     ack_hold_lseq = expected + 9'(count);
     acks_held = 1'b1;
+  endtask
+
+  // with flits waiting in the port, its first flit after an adapter reset uses the first credit
+  task automatic expect_prompt_flit(input bit due);
+    prompt_after_reset = due;
   endtask
 
   // a failing window sends no replay after a NAK
@@ -301,8 +368,15 @@ module link_peer (
     $finish;
   endfunction
 
-  function automatic logic [7:0] delayed_total(input int dest);
+  function automatic logic [15:0] delayed_total(input int dest);
     return history[(cycle - update_delay) & (HISTORY - 1)][dest];
+  endfunction
+
+  // after a reset of the port no total is sent that counts a flit still in a destination buffer
+  function automatic bit sendable(input int dest);
+    logic [15:0] behind;
+    behind = first_totals[16*dest +: 16] - delayed_total(dest);
+    return !withhold_all && !(first_marked && behind != 16'd0 && !behind[15]);
   endfunction
 
   function automatic int dirty_dest();
@@ -311,33 +385,14 @@ module link_peer (
     found = -1;
     for (int k = 0; k < 64; k++) begin
       dest = (dirty_pointer + k) % 64;
-      if (found < 0 && (!sent_known[dest] || sent_total[dest] != delayed_total(dest)))
+      if (found < 0 && sendable(dest) && (!sent_known[dest] || sent_total[dest] != delayed_total(dest)))
         found = dest;
     end
     return found;
   endfunction
 
-  // a link retrain at the port's reset, which loses the flits in flight both ways and the adapter's credits
-  task automatic link_reset();
-    discarded_down += down_due.size();
-    discarded_up += up_due.size();
-    for (int k = 0; k < down_message.size(); k++)
-      if (down_message[k][52:51] == 2'd2)
-        discarded_inits++;
-    for (int k = 0; k < up_message.size(); k++)
-      if (up_message[k][43:42] == 2'd2)
-        discarded_inits++;
-    down_message.delete();
-    down_crc.delete();
-    down_bad.delete();
-    down_due.delete();
-    up_message.delete();
-    up_due.delete();
-    port_credits = 0;
-    grants_owed = 0;
-    granted = 0;
-    reset_age = 0;
-    grant_cycles.delete();
+  // the port's state as seen at its pins, from its core reset on
+  task automatic port_view_reset();
     first_since_reset = 1'b1;
     peer_init_delivered = 1'b0;
     up_possible = 1'b0;
@@ -350,6 +405,47 @@ module link_peer (
     acked_delivered = 9'd0;
     last_port_init = -1;
     nak_replay_deadline = -1;
+    lost_down = 0;
+    skip_allowed = 0;
+    for (int lseq = 0; lseq < 512; lseq++)
+      delivered_since_nak[lseq] = 1'b0;
+  endtask
+
+  // A reset of the adapter, or the port going down, retrains the link, which loses the flits in
+  // flight both ways. After an adapter reset go-back-N repairs the loss.
+  task automatic retrain();
+    discarded_down += down_due.size();
+    discarded_up += up_due.size();
+    for (int k = 0; k < down_message.size(); k++)
+      if (down_message[k][60:59] == 2'd2)
+        discarded_inits++;
+    for (int k = 0; k < up_message.size(); k++)
+      if (up_message[k][43:42] == 2'd2)
+        discarded_inits++;
+    // the port may also drop the flits in its own output stages
+    lost_down++;
+    lost_up++;
+    skip_allowed = PIPELINE_LOSS;
+    down_message.delete();
+    down_crc.delete();
+    down_bad.delete();
+    down_due.delete();
+    up_message.delete();
+    up_due.delete();
+    forget_port();
+  endtask
+
+  // the adapter's counts toward the port restart while the port is down or the adapter in reset
+  task automatic forget_port();
+    up_age = 0;
+    port_credits = 0;
+    initial_credits_due = LINK_RX_CREDITS;
+    unreturned.delete();
+    granting = 1'b0;
+    port_seen_cycle = -1;
+    grants_owed = ADAPTER_TX_DEPTH;
+    granted = 0;
+    grant_cycles.delete();
   endtask
 
   // an INIT without acknowledgment on an initialized link, so the port has been reset
@@ -361,6 +457,7 @@ module link_peer (
     inits_sent = 0;
     // the switch takes the head to announce one edge after a restart, so the answer waits two
     init_wait = 1 + (answer_delay >= 2 ? answer_delay : index >= 2 ? 12 * index : 2);
+    lost_up = 0;
     expected = init_lseq;
     episode = 1'b0;
     ack_due = 1'b0;
@@ -370,9 +467,10 @@ module link_peer (
     replaying = 1'b0;
     timer = 0;
     queue.delete();
+    port_resets_at_init = port_resets;
     for (int slot = 0; slot < HISTORY; slot++)
       for (int dest = 0; dest < 64; dest++)
-        history[slot][dest] = totals[8*dest +: 8];
+        history[slot][dest] = totals[16*dest +: 16];
     for (int dest = 0; dest < 64; dest++)
       sent_known[dest] = 1'b0;
   endtask
@@ -382,26 +480,51 @@ module link_peer (
     up_count++;
   endtask
 
-  // a flit at the port's transmit pins, taken by the adapter
-  task automatic capture();
+  // A flit at the port's transmit pins, taken into the adapter's buffer, which has room for
+  // the credits granted since the port was last seen up, or lost while the adapter is in reset.
+  // The port's first edges in reset may still send a flit, which is not held to the state of
+  // the port's new start.
+  task automatic capture(input bit lost);
     logic [31:0] crc;
     crc = tx_flit_crc(lnk_tx_data, lnk_tx_kind, lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack);
-    if (granted == 0)
-      fail("flit from the port without a link credit");
-    if (cycle - grant_cycles[0] < CREDIT_TO_FLIT)
-      fail($sformatf("flit from the port %0d cycles after the oldest credit it holds was granted", cycle - grant_cycles[0]));
-    // the first INIT after a reset waits for the first credit
-    if (first_since_reset && cycle - grant_cycles[0] != CREDIT_TO_FLIT)
-      fail($sformatf("first flit from the port after its reset %0d cycles after its first credit", cycle - grant_cycles[0]));
-    first_since_reset = 1'b0;
-    void'(grant_cycles.pop_front());
-    granted--;
-    grants_owed++;
     if (crc != lnk_tx_crc)
       fail($sformatf("flit from the port has crc %h, expected %h", lnk_tx_crc, crc));
     if (lnk_tx_kind == 2'd3)
       fail("flit from the port has kind 3");
+    if (lost) begin
+      discarded_up++;
+      lost_up++;
+    end else begin
+      take_flit();
+    end
+    if (port_reset)
+      return;
+    check_flit();
+  endtask
 
+  task automatic take_flit();
+    if (granted == 0)
+      fail("flit from the port without a link credit, which overruns the adapter's buffer");
+    if (cycle - grant_cycles[0] < CREDIT_TO_FLIT)
+      fail($sformatf("flit from the port %0d cycles after the oldest credit it holds was granted", cycle - grant_cycles[0]));
+    // the first INIT after a reset waits for the first credit
+    if (first_since_reset && !port_reset && cycle - grant_cycles[0] != CREDIT_TO_FLIT)
+      fail($sformatf("first flit from the port after its reset %0d cycles after its first credit", cycle - grant_cycles[0]));
+    if (first_since_adapter && cycle - grant_cycles[0] != CREDIT_TO_FLIT)
+      fail($sformatf("first flit from the port after an adapter reset %0d cycles after its first credit",
+                     cycle - grant_cycles[0]));
+    first_since_adapter = 1'b0;
+    if (!port_reset)
+      first_since_reset = 1'b0;
+    void'(grant_cycles.pop_front());
+    granted--;
+    grants_owed++;
+    up_message.push_back({lnk_tx_data, lnk_tx_kind, lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack});
+    up_due.push_back(cycle + link_delay);
+  endtask
+
+  // the flit against the port's state as seen at its pins
+  task automatic check_flit();
     if (lnk_tx_kind == 2'd2) begin
       if (lnk_tx_lseq != 9'd0 || lnk_tx_tag != {port_next_seq, 6'd0} || lnk_tx_data != '0 || lnk_tx_ack[9:0] != 10'd0)
         fail($sformatf("INIT from the port carries lseq %0d tag %h ack %h data %h, expected lseq 0 tag %h",
@@ -428,10 +551,16 @@ module link_peer (
       seen_seq <= lnk_tx_tag[21:6];
       seen_dest <= lnk_tx_tag[5:0];
 
-      // a new flit may leave at most 256 unacknowledged, counting the newest ack the port can hold
+      // A new flit may leave at most 256 unacknowledged, counting the newest ack the port can hold.
+      // After an adapter reset the flits that the port had in its output stages may never appear
+      // but in a replay.
       if (9'(lnk_tx_lseq - port_next) < 9'd256) begin
-        if (lnk_tx_lseq != port_next)
+        if (lnk_tx_lseq != port_next && 9'(lnk_tx_lseq - port_next) > 9'(skip_allowed))
           fail($sformatf("data flit from the port with lseq %0d, its next new one is %0d", lnk_tx_lseq, port_next));
+        for (logic [8:0] skipped = port_next; skipped != lnk_tx_lseq; skipped++)
+          copy_known[skipped] = 1'b0;
+        skip_allowed = 0;
+        copy_known[lnk_tx_lseq] = 1'b1;
         if (9'(lnk_tx_lseq + 9'd1 - acked_delivered) > 9'd256)
           fail($sformatf("data flit lseq %0d leaves more than 256 unacknowledged, ack %0d reached the port",
                          lnk_tx_lseq, acked_delivered));
@@ -441,6 +570,10 @@ module link_peer (
         if (replay_first_new < 0)
           replay_first_new = cycle;
       end else begin
+        if (!copy_known[lnk_tx_lseq]) begin
+          port_copy[lnk_tx_lseq] = {lnk_tx_tag, lnk_tx_data};
+          copy_known[lnk_tx_lseq] = 1'b1;
+        end
         if ({lnk_tx_tag, lnk_tx_data} != port_copy[lnk_tx_lseq])
           fail($sformatf("replayed flit lseq %0d carries tag %h data %h, first sent with %h", lnk_tx_lseq, lnk_tx_tag,
                          lnk_tx_data, port_copy[lnk_tx_lseq]));
@@ -451,9 +584,6 @@ module link_peer (
       if (lnk_tx_lseq == nak_replay_lseq)
         nak_replay_deadline = -1;
     end
-
-    up_message.push_back({lnk_tx_data, lnk_tx_kind, lnk_tx_lseq, lnk_tx_tag, lnk_tx_ack});
-    up_due.push_back(cycle + link_delay);
   endtask
 
   // a flit from the port, after the link
@@ -503,6 +633,7 @@ module link_peer (
       end else begin
         expected = lseq;
         got_port_init = 1'b1;
+        port_resets_at_init = port_resets;
         if (ack[10])
           come_up();
       end
@@ -527,13 +658,19 @@ module link_peer (
       ack_pointer = ack[8:0];
       timer = 0;
     end
+    // a NAK follows a failed flit, a flit lost in the adapter, or the expected flit dropped for want of room
     if (ack[9]) begin
-      if (nak_allowance == 0)
-        fail($sformatf("NAK of lseq %0d without a failed flit sent", ack[8:0]));
+      if (nak_allowance == 0 && lost_down == 0 && !delivered_since_nak[ack[8:0]])
+        fail($sformatf("NAK of lseq %0d without a failed, lost or delivered flit of that lseq", ack[8:0]));
       if (9'(port_expected - ack[8:0]) > 9'd256)
         fail($sformatf("NAK of lseq %0d, ahead of the %0d flits sent intact", ack[8:0], port_expected));
+      if (nak_allowance == 0 && lost_down == 0)
+        room_naks++;
+      for (int k = 0; k < 512; k++)
+        delivered_since_nak[k] = 1'b0;
       nak_deadline = -1;
       nak_allowance = 0;
+      lost_down = 0;
       nak_replays++;
       timer = 0;
       replaying = (ack[8:0] != next_lseq);
@@ -548,6 +685,7 @@ module link_peer (
         ack_due = 1'b1;
         data_taken++;
         taken_valid <= 1'b1;
+        taken_old <= port_resets != port_resets_at_init;
         taken_seq <= tag[21:6];
         taken_dest <= tag[5:0];
         taken_data <= data;
@@ -556,9 +694,12 @@ module link_peer (
         ack_due = 1'b1;
         if (lose_acks_requested != lose_acks_served)
           lose_acks_served = lose_acks_requested;
-      end else begin
-        if (!episode)
+      end else if (!episode) begin
+        if (lost_up == 0)
           fail($sformatf("data flit lseq %0d skips ahead of expected %0d", lseq, expected));
+        lost_up = 0;
+        episode = 1'b1;
+        nak_due = 1'b1;
       end
     end
   endtask
@@ -570,8 +711,8 @@ module link_peer (
     logic [8:0]   lseq;
     logic [15:0]  tag;
     logic [10:0]  ack;
-    logic [14:0]  update;
-    logic [180:0] message;
+    logic [22:0]  update;
+    logic [188:0] message;
     logic [31:0]  crc;
     logic [8:0]   acknowledged;
     bit           send;
@@ -586,8 +727,9 @@ module link_peer (
     lseq = 9'd0;
     tag = 16'd0;
     ack = 11'd0;
-    update = 15'd0;
-    if (port_reset || down_due.size() >= link_delay + ADAPTER_DEPTH)
+    update = 23'd0;
+    // nothing enters the link while it retrains
+    if (adapter_reset || !port_up_seen || down_due.size() >= link_delay + ADAPTER_DEPTH)
       return;
     dirty = initialized ? dirty_dest() : -1;
 
@@ -632,18 +774,22 @@ module link_peer (
           naks_sent++;
         nak_due = 1'b0;
         ack_due = 1'b0;
-        // every destination is repeated at least every 128 cycles
+        // every destination that may be sent is repeated at least every 128 cycles
         dest = refresh_wait == 0 ? -1 : dirty;
         if (dest >= 0) begin
           dirty_pointer = (dest + 1) % 64;
         end else begin
-          dest = refresh_pointer;
-          refresh_pointer = (refresh_pointer + 1) % 64;
+          for (int k = 0; k < 64 && dest < 0; k++)
+            if (sendable((refresh_pointer + k) % 64))
+              dest = (refresh_pointer + k) % 64;
+          refresh_pointer = dest < 0 ? refresh_pointer : (dest + 1) % 64;
           refresh_wait = REFRESH_INTERVAL;
         end
-        update = {1'b1, 6'(dest), delayed_total(dest)};
-        sent_total[dest] = delayed_total(dest);
-        sent_known[dest] = 1'b1;
+        if (dest >= 0) begin
+          update = {1'b1, 6'(dest), delayed_total(dest)};
+          sent_total[dest] = delayed_total(dest);
+          sent_known[dest] = 1'b1;
+        end
       end
     end
     if (!send)
@@ -655,8 +801,8 @@ module link_peer (
     if (kind != 2'd2 && port_active) begin
       if (lose_acks_requested != lose_acks_served)
         corrupt = 1'b1;
-      else if (corrupt_updates_requested != corrupt_updates_served && update[14] &&
-               update[13:8] == 6'(corrupt_update_dest)) begin
+      else if (corrupt_updates_requested != corrupt_updates_served && update[22] &&
+               update[21:16] == 6'(corrupt_update_dest)) begin
         corrupt = 1'b1;
         corrupt_updates_served++;
         last_lost_update_cycle = cycle;
@@ -668,9 +814,9 @@ module link_peer (
     if (kind3)
       kind = 2'd3;
     message = {data, kind, lseq, tag, ack, update};
-    crc = crc32(message, 181);
+    crc = crc32(message, 189);
     if (corrupt) begin
-      bit_number = int'(random32() % 181);
+      bit_number = int'(random32() % 189);
       message[bit_number] = !message[bit_number];
     end
     down_message.push_back(message);
@@ -679,9 +825,55 @@ module link_peer (
     down_due.push_back(cycle + link_delay);
   endtask
 
+  // flits that reach the adapter while the port is down are dropped
+  task automatic discard_toward_port();
+    while (down_due.size() != 0 && down_due[0] <= cycle) begin
+      if (down_message[0][60:59] == 2'd2)
+        discarded_inits++;
+      void'(down_due.pop_front());
+      void'(down_message.pop_front());
+      void'(down_crc.pop_front());
+      void'(down_bad.pop_front());
+      discarded_down++;
+    end
+  endtask
+
+  // A link credit from the port, its initial grant first and then one for each flit driven to it.
+  // Once the grant has started the port never holds back a credit that it owes, because its
+  // receiver takes every flit.
+  task automatic take_credits();
+    int first_due;
+    if (port_seen_cycle < 0)
+      port_seen_cycle = cycle;
+    if (lnk_rx_credit && !granting) begin
+      // the first credit comes in the first cycle that the port and the adapter are both up
+      first_due = port_seen_cycle > level_up_cycle + 2 ? port_seen_cycle : level_up_cycle + 2;
+      if (cycle != first_due)
+        fail($sformatf("first link credit from the port %0d cycles after the port and the adapter were up, %0d expected",
+                       cycle - port_seen_cycle, first_due - port_seen_cycle));
+    end
+    if (lnk_rx_credit) begin
+      granting = 1'b1;
+      if (initial_credits_due > 0) begin
+        initial_credits_due--;
+      end else if (unreturned.size() != 0) begin
+        if (cycle - unreturned[0] > longest_return)
+          longest_return = cycle - unreturned[0];
+        void'(unreturned.pop_front());
+      end else begin
+        fail($sformatf("link credit from the port beyond its %0d, with %0d held here", LINK_RX_CREDITS, port_credits));
+      end
+      port_credits++;
+    end else if (granting && !port_reset &&
+                 (initial_credits_due > 0 || (unreturned.size() != 0 && cycle - unreturned[0] >= RETURN_CYCLES))) begin
+      fail($sformatf("the port returns no link credit while it owes %0d, the oldest for a flit driven %0d cycles ago",
+                     initial_credits_due + unreturned.size(), unreturned.size() != 0 ? cycle - unreturned[0] : 0));
+    end
+  endtask
+
   // the adapter drives the oldest flit of the link on a credit from the port
   task automatic deliver();
-    logic [180:0] message;
+    logic [188:0] message;
     logic [31:0]  crc;
     bit           bad;
     logic [127:0] data;
@@ -689,8 +881,8 @@ module link_peer (
     logic [8:0]   lseq;
     logic [15:0]  tag;
     logic [10:0]  ack;
-    logic [14:0]  update;
-    if (port_reset || down_due.size() == 0 || down_due[0] > cycle || port_credits == 0) begin
+    logic [22:0]  update;
+    if (adapter_reset || !port_up_seen || down_due.size() == 0 || down_due[0] > cycle || port_credits == 0) begin
       // fields are free while valid is low
       noise_state = xorshift32(noise_state);
       lnk_rx_data <= {noise_state, ~noise_state, noise_state ^ 32'h3c3c_3c3c, ~noise_state ^ 32'h3c3c_3c3c};
@@ -698,7 +890,7 @@ module link_peer (
       lnk_rx_lseq <= noise_state[24:16];
       lnk_rx_tag <= noise_state[31:16];
       lnk_rx_ack <= noise_state[20:10];
-      lnk_rx_update <= noise_state[14:0];
+      lnk_rx_update <= {noise_state[7:0], noise_state[14:0]};
       lnk_rx_crc <= ~noise_state;
       return;
     end
@@ -728,6 +920,8 @@ module link_peer (
           nak_replay_deadline = cycle + NAK_TO_REPLAY + 2 * link_delay;
         end
       end
+      if (!bad && kind == 2'd0)
+        delivered_since_nak[lseq] = 1'b1;
       if (bad || (kind == 2'd0 && lseq != port_expected && 9'(lseq - port_expected) < 9'd256)) begin
         if (!port_episode && port_active)
           nak_deadline = credit_percent == 100 ? cycle + 64 + 2 * link_delay : -1;
@@ -741,15 +935,16 @@ module link_peer (
     if (bad) begin
       sent_corrupt++;
       nak_allowance++;
-    end else if (update[14]) begin
+    end else if (update[22]) begin
       update_valid <= 1'b1;
-      update_dest <= update[13:8];
-      update_total <= update[7:0];
+      update_dest <= update[21:16];
+      update_total <= update[15:0];
     end
     {lnk_rx_data, lnk_rx_kind, lnk_rx_lseq, lnk_rx_tag, lnk_rx_ack, lnk_rx_update} <= message;
     lnk_rx_crc <= crc;
     lnk_rx_valid <= 1'b1;
     port_credits--;
+    unreturned.push_back(cycle);
     sent_flits++;
     if (kind == 2'd0)
       sent_data++;
@@ -765,20 +960,43 @@ module link_peer (
     lnk_rx_valid <= 1'b0;
     lnk_tx_credit <= 1'b0;
     for (int dest = 0; dest < 64; dest++)
-      history[cycle & (HISTORY - 1)][dest] = totals[8*dest +: 8];
-    if (port_reset) begin
-      link_reset();
-    end else begin
-      if (reset_age <= grant_delay)
-        reset_age++;
-      if (reset_age == grant_delay)
-        grants_owed += CREDITS;
+      history[cycle & (HISTORY - 1)][dest] = totals[16*dest +: 16];
+    if (port_reset && !port_reset_before)
+      port_resets++;
+    port_reset_before = port_reset;
+    if (port_reset)
+      port_view_reset();
+
+    // adapter, toward and from the port
+    if (lnk_adapter_up && !level_before)
+      level_up_cycle = cycle;
+    level_before = lnk_adapter_up;
+    if (adapter_reset) begin
+      if (!adapter_down)
+        adapter_resets++;
+      adapter_down = 1'b1;
+      // a flit that the port had started before it saw the adapter go down is lost here
       if (lnk_tx_valid)
-        capture();
-      if (lnk_rx_credit)
-        port_credits++;
-      if (port_credits > MOST_PORT_CREDITS)
-        fail($sformatf("port granted %0d link credits, more than its receive pipeline holds", port_credits));
+        capture(1'b1);
+      retrain();
+      first_since_adapter = prompt_after_reset;
+    end else begin
+      adapter_down = 1'b0;
+      if (!port_up_seen && port_seen_before && !keeps_counts)
+        retrain();
+      else if (!port_up_seen && !keeps_counts)
+        forget_port();
+      if (!port_up_seen)
+        discard_toward_port();
+    end
+    port_seen_before = port_up_seen;
+    if (!adapter_reset) begin
+      if (lnk_tx_valid)
+        capture(1'b0);
+      if (port_up_seen)
+        take_credits();
+      else if (lnk_rx_credit)
+        fail("link credit from the port while its up level is low");
       if (granted < least_granted)
         least_granted = granted;
     end
@@ -818,12 +1036,19 @@ module link_peer (
       timer = 0;
     end
 
-    if (!port_reset && grants_owed > 0 && (credit_percent == 100 || (random32() % 100) < 32'(credit_percent))) begin
+    // the adapter grants its buffer once it has seen the port up
+    if (!adapter_reset && port_up_seen && up_age >= grant_delay && grants_owed > 0 &&
+        (credit_percent == 100 || (random32() % 100) < 32'(credit_percent))) begin
       lnk_tx_credit <= 1'b1;
       grants_owed--;
       granted++;
       grant_cycles.push_back(cycle);
     end
+    if (port_up_seen && up_age < grant_delay)
+      up_age++;
+    port_up_seen = !adapter_reset && lnk_port_up;
+    lnk_adapter_up <= !adapter_reset || keeps_level;
+
     queue_space <= QUEUE_DEPTH - queue.size();
     link_up <= initialized;
     port_up_possible <= up_possible;
@@ -852,6 +1077,11 @@ module link_peer (
     counts[DISCARDED_DOWN] <= discarded_down;
     counts[DISCARDED_UP] <= discarded_up;
     counts[DISCARDED_INITS] <= discarded_inits;
+    counts[RX_CREDITS_HELD] <= initial_credits_due == 0 ? port_credits + unreturned.size() : -1;
+    counts[ADAPTER_RESETS] <= adapter_resets;
+    counts[ROOM_NAKS] <= room_naks;
+    counts[LONGEST_RETURN] <= longest_return;
+    counts[TX_CREDITS_HELD] <= granted;
   end
 
 endmodule

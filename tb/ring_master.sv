@@ -22,6 +22,7 @@ module ring_master (
   int         responses = 0;
   int         accesses = 0;
   int         reset_edges = 0;
+  int         release_edges = 0;
   bit         framed = 1'b0;
 
   initial begin
@@ -31,12 +32,13 @@ module ring_master (
     ring_in_data = 8'd0;
   end
 
-  // Frame capture, with the ring quiet from the third edge of a ring reset. Every byte out
+  // Frame capture, with the ring quiet from the fourth edge of a ring reset. Every byte out
   // belongs to a whole frame, but for the rest of a frame that a ring reset cut or that came
   // before the ring left reset, up to the first frame after the reset.
   always @(posedge ring_clk) begin
     reset_edges = ring_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= 3 && ring_out_valid)
+    release_edges = ring_rst_n ? release_edges + 1 : 0;
+    if (reset_edges >= 4 && ring_out_valid)
       fail("ring_out_valid is high during ring reset");
     if (!ring_rst_n) begin
       byte_count = 0;
@@ -78,6 +80,11 @@ module ring_master (
     ring_rst_n = 1'b0;
   endtask
 
+  // at once, at any phase of ring_clk
+  task automatic assert_reset_now();
+    ring_rst_n = 1'b0;
+  endtask
+
   task automatic release_reset();
     next_edge();
     ring_rst_n = 1'b1;
@@ -102,6 +109,11 @@ module ring_master (
     if (release_lead >= 0) begin
       ring_rst_n = 1'b1;
       repeat (release_lead)
+        next_edge();
+    end else begin
+      // the first byte after a ring reset comes at the sixth edge at the earliest, one more than
+      // the node needs in simulation, for a synchronizer that resolves late
+      while (release_edges < 5)
         next_edge();
     end
     seen = responses;

@@ -14,6 +14,7 @@ module scoreboard (
   input  logic [3:0]   fab_rx_keep,
 
   input  logic [3:0]   taken_valid,
+  input  logic [3:0]   taken_old,
   input  logic [63:0]  taken_seq,
   input  logic [23:0]  taken_dest,
   input  logic [511:0] taken_data,
@@ -22,7 +23,7 @@ module scoreboard (
   input  logic [23:0]  seen_dest,
   input  logic [3:0]   update_valid,
   input  logic [23:0]  update_dest,
-  input  logic [31:0]  update_total,
+  input  logic [63:0]  update_total,
 
   input  int           rx_epoch,
   input  int           rx_epoch_serial,
@@ -49,7 +50,7 @@ module scoreboard (
 
   // credits as the port may see them at the earliest
   bit           zero_point [64];
-  logic [7:0]   held [64];
+  logic [15:0]  held [64];
   int           outstanding [64];
   int           peak_outstanding = 0;
   int           peak_by_dest [64];
@@ -73,9 +74,11 @@ module scoreboard (
   logic [3:0]   rx_last_keep = 4'd0;
   bit           rx_transferred = 1'b0;
 
-  // totals that the port must ignore or choose between
+  // totals that the port must ignore or choose between, and stale ones that 8 bits would take as ahead
   int           stale_updates = 0;
   int           crowded_updates = 0;
+  int           far_stale_updates = 0;
+  int           old_flits = 0;
 
   // counts for the run
   int           tx_flits = 0;
@@ -93,7 +96,7 @@ module scoreboard (
       last_seq[link] = -1;
     for (int d = 0; d < 64; d++) begin
       zero_point[d] = 1'b0;
-      held[d] = 8'd0;
+      held[d] = 16'd0;
       outstanding[d] = 0;
       seen_count[d] = 0;
       last_seen_cycle[d] = -1;
@@ -138,7 +141,7 @@ module scoreboard (
     int   lanes;
     int   seq;
     int   dest;
-    logic [7:0] delta;
+    logic [15:0] delta;
 
     // fabric transmit, numbered as the port must number it
     if (fab_tx_valid && fab_tx_ready) begin
@@ -161,9 +164,12 @@ module scoreboard (
       last_tx_cycle = cycle;
     end
 
-    // flits taken by the peers in link order
+    // flits taken by the peers in link order; those sent before the port's last reset are not followed
     for (int link = 0; link < 4; link++)
-      if (taken_valid[link]) begin
+      if (taken_valid[link] && taken_old[link])
+        old_flits++;
+    for (int link = 0; link < 4; link++)
+      if (taken_valid[link] && !taken_old[link]) begin
         seq = int'(taken_seq[16*link +: 16]);
         dest = int'(taken_dest[6*link +: 6]);
         if (seq >= tx_next)
@@ -186,21 +192,23 @@ module scoreboard (
     for (int link = 0; link < 4; link++)
       for (int other = 0; other < link; other++)
         if (update_valid[link] && update_valid[other] && update_dest[6*link +: 6] == update_dest[6*other +: 6] &&
-            update_total[8*link +: 8] != update_total[8*other +: 8])
+            update_total[16*link +: 16] != update_total[16*other +: 16])
           crowded_updates++;
     for (int link = 0; link < 4; link++)
       if (update_valid[link]) begin
         dest = int'(update_dest[6*link +: 6]);
         if (!zero_point[dest]) begin
           zero_point[dest] = 1'b1;
-          held[dest] = update_total[8*link +: 8];
+          held[dest] = update_total[16*link +: 16];
         end else begin
-          delta = update_total[8*link +: 8] - held[dest];
-          if (delta != 8'd0 && delta < 8'd128) begin
-            held[dest] = update_total[8*link +: 8];
+          delta = update_total[16*link +: 16] - held[dest];
+          if (delta != 16'd0 && !delta[15]) begin
+            held[dest] = update_total[16*link +: 16];
             outstanding[dest] = outstanding[dest] > int'(delta) ? outstanding[dest] - int'(delta) : 0;
-          end else if (delta != 8'd0) begin
+          end else if (delta != 16'd0) begin
             stale_updates++;
+            if (16'(-delta) > 16'd128)
+              far_stale_updates++;
           end
         end
       end
@@ -287,14 +295,15 @@ module scoreboard (
     end
     rx_transferred = fab_rx_valid && fab_rx_ready && !port_reset;
 
-    // reset: outputs quiet from the third edge on, then a new epoch
+    // reset: outputs quiet from the fourth edge on, then a new epoch
     if (port_reset) begin
       reset_edges++;
-      if (reset_edges >= 3 && fab_tx_ready)
+      if (reset_edges >= 4 && fab_tx_ready)
         fail("fab_tx_ready is high during core reset");
-      if (reset_edges >= 3 && fab_rx_valid)
+      if (reset_edges >= 4 && fab_rx_valid)
         fail("fab_rx_valid is high during core reset");
-      if (reset_edges == 1)
+      // beats taken up to the third edge meet the reset in the port and are lost with it
+      if (reset_edges == 3)
         new_epoch();
       rx_closed = 1'b1;
     end else begin

@@ -1,5 +1,7 @@
 module switch_layer (
   input  logic         clk,
+  input  int           cycle,
+  input  int           buffer_size,
   input  logic [3:0]   peers_up,
   input  int           peer_counts [4][tl_bench_pkg::COUNTERS],
   output logic [3:0]   push_valid,
@@ -8,7 +10,10 @@ module switch_layer (
   input  int           queue_space [4],
   input  logic [3:0]   taken_valid,
   input  logic [23:0]  taken_dest,
-  output logic [511:0] totals,
+  output logic [1023:0] totals,
+  output logic         withhold_all,
+  output logic         first_marked,
+  output logic [1023:0] first_totals,
   output logic [15:0]  init_head,
   output int           epoch,
   output int           epoch_serial,
@@ -19,20 +24,30 @@ module switch_layer (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int RETURN_SLOTS = 64;
-
   // settings
   int          flits_per_cycle = 0;
   int          flits_wanted = -1;
   logic [3:0]  spray_links = 4'b1111;
   bit          totals_held = 1'b0;
   int          return_delay = 10;
+  int          drain_interval = 0;
+  logic [63:0] drain_stopped = '0;
+  bit          withholding = 1'b1;
   logic [15:0] sequence_base = 16'd0;
 
   int          pointer = 0;
-  logic [7:0]  taken_total [64];
-  logic [7:0]  returns [RETURN_SLOTS][64];
-  int          slot = 0;
+  logic [15:0] taken_total [64];
+
+  // destination buffers: arrival cycle of each flit, in order
+  int          arrivals [64][$];
+  int          last_departure [64];
+  int          peak_occupancy [64];
+  int          overruns = 0;
+
+  // first total of each destination after a reset of the port
+  bit          marks_pending = 1'b0;
+  bit          marks_valid = 1'b0;
+  logic [15:0] mark_total [64];
 
   // epochs of the receive sequence
   bit          frozen = 1'b1;
@@ -46,6 +61,9 @@ module switch_layer (
     push_seq = '0;
     push_data = '0;
     totals = '0;
+    withhold_all = 1'b0;
+    first_marked = 1'b0;
+    first_totals = '0;
     init_head = 16'd0;
     epoch = 0;
     epoch_serial = 0;
@@ -55,12 +73,25 @@ module switch_layer (
       restarts_seen[link] = 0;
       up_mark[link] = 0;
     end
-    for (int d = 0; d < 64; d++)
-      taken_total[d] = 8'd0;
-    for (int s = 0; s < RETURN_SLOTS; s++)
-      for (int d = 0; d < 64; d++)
-        returns[s][d] = 8'd0;
+    for (int d = 0; d < 64; d++) begin
+      taken_total[d] = 16'd0;
+      mark_total[d] = 16'd0;
+      last_departure[d] = -1000000;
+      peak_occupancy[d] = 0;
+    end
+    // a bench switch that breaks the duty, for seeing reset_full_dest fail
+    if ($test$plusargs("break=withheld_total"))
+      withholding = 1'b0;
   end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: switch cycle %0d: %s", cycle, message);
+    $finish;
+  endfunction
+
+  function automatic int occupancy(input int dest);
+    return arrivals[dest].size();
+  endfunction
 
   task automatic send(input int rate, input int count, input logic [3:0] links);
     flits_per_cycle = rate;
@@ -70,7 +101,22 @@ module switch_layer (
 
   // a total that runs ahead of the flits taken, as one counting flits from before a reset late
   task automatic add_to_total(input int dest, input int count);
-    taken_total[dest] += 8'(count);
+    taken_total[dest] += 16'(count);
+  endtask
+
+  task automatic defaults();
+    flits_per_cycle = 0;
+    flits_wanted = 0;
+    totals_held = 1'b0;
+    return_delay = 10;
+    drain_interval = 0;
+    drain_stopped = '0;
+  endtask
+
+  // each destination lets a flit go at most once in this many cycles (0 for no limit)
+  task automatic set_drain(input int interval, input logic [63:0] stopped);
+    drain_interval = interval;
+    drain_stopped = stopped;
   endtask
 
   task automatic hold_totals(input bit hold);
@@ -88,22 +134,32 @@ module switch_layer (
     head_requested = 1'b1;
   endtask
 
-  // credit totals: a flit taken by a peer counts after the return delay
+  // Destination buffers of buffer_size flits. A flit taken by a peer stays at least the return
+  // delay and counts in the total of its destination when it leaves.
   always @(posedge clk) begin
-    int later;
+    int dest;
     for (int link = 0; link < 4; link++)
       if (taken_valid[link]) begin
-        later = (slot + return_delay) % RETURN_SLOTS;
-        returns[later][taken_dest[6*link +: 6]] += 8'd1;
+        dest = int'(taken_dest[6*link +: 6]);
+        arrivals[dest].push_back(cycle);
+        if (occupancy(dest) > peak_occupancy[dest])
+          peak_occupancy[dest] = occupancy(dest);
+        if (occupancy(dest) > buffer_size) begin
+          overruns++;
+          fail($sformatf("buffer of destination %0d overrun, %0d flits in %0d entries", dest, occupancy(dest),
+                         buffer_size));
+        end
       end
-    for (int d = 0; d < 64; d++) begin
-      taken_total[d] += returns[slot][d];
-      returns[slot][d] = 8'd0;
-    end
-    slot = (slot + 1) % RETURN_SLOTS;
+    for (int d = 0; d < 64; d++)
+      while (occupancy(d) != 0 && !drain_stopped[d] && cycle >= arrivals[d][0] + return_delay &&
+             (drain_interval == 0 || cycle - last_departure[d] >= drain_interval)) begin
+        void'(arrivals[d].pop_front());
+        last_departure[d] = cycle;
+        taken_total[d] += 16'd1;
+      end
     if (!totals_held)
       for (int d = 0; d < 64; d++)
-        totals[8*d +: 8] <= taken_total[d];
+        totals[16*d +: 16] <= taken_total[d];
   end
 
   // receive stream of the port: one sender, round robin over the spray links. A restart of
@@ -121,6 +177,8 @@ module switch_layer (
     for (int peer = 0; peer < 4; peer++)
       if (peer_counts[peer][RESTARTS] != restarts_seen[peer]) begin
         restarts_seen[peer] = peer_counts[peer][RESTARTS];
+        // every first total waits until the flits from before the reset have left their buffers
+        marks_pending = withholding;
         if (!frozen) begin
           frozen = 1'b1;
           for (int other = 0; other < 4; other++)
@@ -142,8 +200,18 @@ module switch_layer (
       if (ready) begin
         frozen = 1'b0;
         openings <= openings + 1;
+        if (marks_pending) begin
+          for (int d = 0; d < 64; d++)
+            mark_total[d] = taken_total[d] + 16'(occupancy(d));
+          marks_valid = 1'b1;
+        end
+        marks_pending = 1'b0;
       end
     end
+    withhold_all <= marks_pending;
+    first_marked <= marks_valid;
+    for (int d = 0; d < 64; d++)
+      first_totals[16*d +: 16] <= mark_total[d];
     if (!frozen) begin
       sent = 0;
       while (sent < flits_per_cycle && flits_wanted != 0 && spray_links != 4'd0) begin

@@ -26,10 +26,18 @@ package tl_bench_pkg;
   localparam int DISCARDED_DOWN = 22;
   localparam int DISCARDED_UP = 23;
   localparam int DISCARDED_INITS = 24;
-  localparam int COUNTERS = 25;
+  localparam int RX_CREDITS_HELD = 25;
+  localparam int ADAPTER_RESETS = 26;
+  localparam int ROOM_NAKS = 27;
+  localparam int LONGEST_RETURN = 28;
+  localparam int TX_CREDITS_HELD = 29;
+  localparam int COUNTERS = 30;
+
+  // link receive credits that the partition grants once it sees the adapter up
+  localparam int LINK_RX_CREDITS = 8;
 
   // crc-32, polynomial 04c11db7, not reflected, no final inversion
-  function automatic logic [31:0] crc32(input logic [180:0] message, input int length);
+  function automatic logic [31:0] crc32(input logic [188:0] message, input int length);
     logic [31:0] crc;
     logic feedback;
     crc = 32'hffff_ffff;
@@ -45,15 +53,15 @@ package tl_bench_pkg;
   function automatic logic [31:0] tx_flit_crc(input logic [127:0] data, input logic [1:0] kind,
                                               input logic [8:0] lseq, input logic [21:0] tag,
                                               input logic [10:0] ack);
-    logic [180:0] message;
-    message = {9'd0, data, kind, lseq, tag, ack};
+    logic [188:0] message;
+    message = {17'd0, data, kind, lseq, tag, ack};
     return crc32(message, 172);
   endfunction
 
   function automatic logic [31:0] rx_flit_crc(input logic [127:0] data, input logic [1:0] kind,
                                               input logic [8:0] lseq, input logic [15:0] tag,
-                                              input logic [10:0] ack, input logic [14:0] update);
-    return crc32({data, kind, lseq, tag, ack, update}, 181);
+                                              input logic [10:0] ack, input logic [22:0] update);
+    return crc32({data, kind, lseq, tag, ack, update}, 189);
   endfunction
 
   function automatic logic [31:0] mix32(input logic [31:0] value);

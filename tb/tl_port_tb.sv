@@ -64,9 +64,11 @@ module tl_port_tb;
   logic [8:0]   lnk_rx_lseq [4];
   logic [15:0]  lnk_rx_tag [4];
   logic [10:0]  lnk_rx_ack [4];
-  logic [14:0]  lnk_rx_update [4];
+  logic [22:0]  lnk_rx_update [4];
   logic [31:0]  lnk_rx_crc [4];
   logic         lnk_rx_credit [4];
+  logic         lnk_port_up [4];
+  logic         lnk_adapter_up [4];
 
   logic         ring_in_valid;
   logic         ring_in_sof;
@@ -80,7 +82,10 @@ module tl_port_tb;
   logic [63:0]  push_seq;
   logic [511:0] push_data;
   int           queue_space [4];
-  logic [511:0] totals;
+  logic [1023:0] totals;
+  logic         withhold_all;
+  logic         first_marked;
+  logic [1023:0] first_totals;
   logic [15:0]  init_head;
   int           epoch;
   int           epoch_serial;
@@ -88,6 +93,7 @@ module tl_port_tb;
   int           next_serial;
   logic [15:0]  tx_next_seq;
   logic [3:0]   taken_valid;
+  logic [3:0]   taken_old;
   logic [63:0]  taken_seq;
   logic [23:0]  taken_dest;
   logic [511:0] taken_data;
@@ -96,13 +102,18 @@ module tl_port_tb;
   logic [23:0]  seen_dest;
   logic [3:0]   update_valid;
   logic [23:0]  update_dest;
-  logic [31:0]  update_total;
+  logic [63:0]  update_total;
   logic [3:0]   link_up;
   logic [3:0]   up_possible;
   int           peer_counts [4][COUNTERS];
 
   logic         scan_mode = 1'b0;
   wire          port_reset = !rst_n && !scan_mode;
+
+  // each adapter is reset with the port unless a run lets it run on, and may be reset alone
+  bit           adapters_follow = 1'b1;
+  logic [3:0]   adapter_held = 4'd0;
+  wire  [3:0]   adapter_reset = {4{adapters_follow && port_reset}} | adapter_held;
 
   // clocks
   initial begin
@@ -155,6 +166,8 @@ module tl_port_tb;
     .lnk0_rx_update (lnk_rx_update[0]),
     .lnk0_rx_crc    (lnk_rx_crc[0]),
     .lnk0_rx_credit (lnk_rx_credit[0]),
+    .lnk0_port_up   (lnk_port_up[0]),
+    .lnk0_adapter_up (lnk_adapter_up[0]),
     .lnk1_tx_valid  (lnk_tx_valid[1]),
     .lnk1_tx_data   (lnk_tx_data[1]),
     .lnk1_tx_kind   (lnk_tx_kind[1]),
@@ -172,6 +185,8 @@ module tl_port_tb;
     .lnk1_rx_update (lnk_rx_update[1]),
     .lnk1_rx_crc    (lnk_rx_crc[1]),
     .lnk1_rx_credit (lnk_rx_credit[1]),
+    .lnk1_port_up   (lnk_port_up[1]),
+    .lnk1_adapter_up (lnk_adapter_up[1]),
     .lnk2_tx_valid  (lnk_tx_valid[2]),
     .lnk2_tx_data   (lnk_tx_data[2]),
     .lnk2_tx_kind   (lnk_tx_kind[2]),
@@ -189,6 +204,8 @@ module tl_port_tb;
     .lnk2_rx_update (lnk_rx_update[2]),
     .lnk2_rx_crc    (lnk_rx_crc[2]),
     .lnk2_rx_credit (lnk_rx_credit[2]),
+    .lnk2_port_up   (lnk_port_up[2]),
+    .lnk2_adapter_up (lnk_adapter_up[2]),
     .lnk3_tx_valid  (lnk_tx_valid[3]),
     .lnk3_tx_data   (lnk_tx_data[3]),
     .lnk3_tx_kind   (lnk_tx_kind[3]),
@@ -206,6 +223,8 @@ module tl_port_tb;
     .lnk3_rx_update (lnk_rx_update[3]),
     .lnk3_rx_crc    (lnk_rx_crc[3]),
     .lnk3_rx_credit (lnk_rx_credit[3]),
+    .lnk3_port_up   (lnk_port_up[3]),
+    .lnk3_adapter_up (lnk_adapter_up[3]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
@@ -247,6 +266,8 @@ module tl_port_tb;
 
   switch_layer u_switch (
     .clk          (clk),
+    .cycle        (cycle),
+    .buffer_size  (credit_limit),
     .peers_up     (link_up),
     .peer_counts  (peer_counts),
     .push_valid   (push_valid),
@@ -256,6 +277,9 @@ module tl_port_tb;
     .taken_valid  (taken_valid),
     .taken_dest   (taken_dest),
     .totals       (totals),
+    .withhold_all (withhold_all),
+    .first_marked (first_marked),
+    .first_totals (first_totals),
     .init_head    (init_head),
     .epoch        (epoch),
     .epoch_serial (epoch_serial),
@@ -277,6 +301,7 @@ module tl_port_tb;
     .fab_rx_data     (fab_rx_data),
     .fab_rx_keep     (fab_rx_keep),
     .taken_valid     (taken_valid),
+    .taken_old       (taken_old),
     .taken_seq       (taken_seq),
     .taken_dest      (taken_dest),
     .taken_data      (taken_data),
@@ -300,6 +325,7 @@ module tl_port_tb;
     .cycle         (cycle),
     .index         (0),
     .port_reset    (port_reset),
+    .adapter_reset (adapter_reset[0]),
     .lnk_tx_valid  (lnk_tx_valid[0]),
     .lnk_tx_data   (lnk_tx_data[0]),
     .lnk_tx_kind   (lnk_tx_kind[0]),
@@ -317,14 +343,20 @@ module tl_port_tb;
     .lnk_rx_update (lnk_rx_update[0]),
     .lnk_rx_crc    (lnk_rx_crc[0]),
     .lnk_rx_credit (lnk_rx_credit[0]),
+    .lnk_port_up   (lnk_port_up[0]),
+    .lnk_adapter_up (lnk_adapter_up[0]),
     .push_valid    (push_valid[0]),
     .push_seq      (push_seq[15:0]),
     .push_data     (push_data[127:0]),
     .queue_space   (queue_space[0]),
     .init_head     (init_head),
     .totals        (totals),
+    .withhold_all  (withhold_all),
+    .first_marked  (first_marked),
+    .first_totals  (first_totals),
     .port_next_seq (tx_next_seq),
     .taken_valid   (taken_valid[0]),
+    .taken_old     (taken_old[0]),
     .taken_seq     (taken_seq[15:0]),
     .taken_dest    (taken_dest[5:0]),
     .taken_data    (taken_data[127:0]),
@@ -333,7 +365,7 @@ module tl_port_tb;
     .seen_dest     (seen_dest[5:0]),
     .update_valid  (update_valid[0]),
     .update_dest   (update_dest[5:0]),
-    .update_total  (update_total[7:0]),
+    .update_total  (update_total[15:0]),
     .link_up       (link_up[0]),
     .port_up_possible (up_possible[0]),
     .counts        (peer_counts[0])
@@ -344,6 +376,7 @@ module tl_port_tb;
     .cycle         (cycle),
     .index         (1),
     .port_reset    (port_reset),
+    .adapter_reset (adapter_reset[1]),
     .lnk_tx_valid  (lnk_tx_valid[1]),
     .lnk_tx_data   (lnk_tx_data[1]),
     .lnk_tx_kind   (lnk_tx_kind[1]),
@@ -361,14 +394,20 @@ module tl_port_tb;
     .lnk_rx_update (lnk_rx_update[1]),
     .lnk_rx_crc    (lnk_rx_crc[1]),
     .lnk_rx_credit (lnk_rx_credit[1]),
+    .lnk_port_up   (lnk_port_up[1]),
+    .lnk_adapter_up (lnk_adapter_up[1]),
     .push_valid    (push_valid[1]),
     .push_seq      (push_seq[31:16]),
     .push_data     (push_data[255:128]),
     .queue_space   (queue_space[1]),
     .init_head     (init_head),
     .totals        (totals),
+    .withhold_all  (withhold_all),
+    .first_marked  (first_marked),
+    .first_totals  (first_totals),
     .port_next_seq (tx_next_seq),
     .taken_valid   (taken_valid[1]),
+    .taken_old     (taken_old[1]),
     .taken_seq     (taken_seq[31:16]),
     .taken_dest    (taken_dest[11:6]),
     .taken_data    (taken_data[255:128]),
@@ -377,7 +416,7 @@ module tl_port_tb;
     .seen_dest     (seen_dest[11:6]),
     .update_valid  (update_valid[1]),
     .update_dest   (update_dest[11:6]),
-    .update_total  (update_total[15:8]),
+    .update_total  (update_total[31:16]),
     .link_up       (link_up[1]),
     .port_up_possible (up_possible[1]),
     .counts        (peer_counts[1])
@@ -388,6 +427,7 @@ module tl_port_tb;
     .cycle         (cycle),
     .index         (2),
     .port_reset    (port_reset),
+    .adapter_reset (adapter_reset[2]),
     .lnk_tx_valid  (lnk_tx_valid[2]),
     .lnk_tx_data   (lnk_tx_data[2]),
     .lnk_tx_kind   (lnk_tx_kind[2]),
@@ -405,14 +445,20 @@ module tl_port_tb;
     .lnk_rx_update (lnk_rx_update[2]),
     .lnk_rx_crc    (lnk_rx_crc[2]),
     .lnk_rx_credit (lnk_rx_credit[2]),
+    .lnk_port_up   (lnk_port_up[2]),
+    .lnk_adapter_up (lnk_adapter_up[2]),
     .push_valid    (push_valid[2]),
     .push_seq      (push_seq[47:32]),
     .push_data     (push_data[383:256]),
     .queue_space   (queue_space[2]),
     .init_head     (init_head),
     .totals        (totals),
+    .withhold_all  (withhold_all),
+    .first_marked  (first_marked),
+    .first_totals  (first_totals),
     .port_next_seq (tx_next_seq),
     .taken_valid   (taken_valid[2]),
+    .taken_old     (taken_old[2]),
     .taken_seq     (taken_seq[47:32]),
     .taken_dest    (taken_dest[17:12]),
     .taken_data    (taken_data[383:256]),
@@ -421,7 +467,7 @@ module tl_port_tb;
     .seen_dest     (seen_dest[17:12]),
     .update_valid  (update_valid[2]),
     .update_dest   (update_dest[17:12]),
-    .update_total  (update_total[23:16]),
+    .update_total  (update_total[47:32]),
     .link_up       (link_up[2]),
     .port_up_possible (up_possible[2]),
     .counts        (peer_counts[2])
@@ -432,6 +478,7 @@ module tl_port_tb;
     .cycle         (cycle),
     .index         (3),
     .port_reset    (port_reset),
+    .adapter_reset (adapter_reset[3]),
     .lnk_tx_valid  (lnk_tx_valid[3]),
     .lnk_tx_data   (lnk_tx_data[3]),
     .lnk_tx_kind   (lnk_tx_kind[3]),
@@ -449,14 +496,20 @@ module tl_port_tb;
     .lnk_rx_update (lnk_rx_update[3]),
     .lnk_rx_crc    (lnk_rx_crc[3]),
     .lnk_rx_credit (lnk_rx_credit[3]),
+    .lnk_port_up   (lnk_port_up[3]),
+    .lnk_adapter_up (lnk_adapter_up[3]),
     .push_valid    (push_valid[3]),
     .push_seq      (push_seq[63:48]),
     .push_data     (push_data[511:384]),
     .queue_space   (queue_space[3]),
     .init_head     (init_head),
     .totals        (totals),
+    .withhold_all  (withhold_all),
+    .first_marked  (first_marked),
+    .first_totals  (first_totals),
     .port_next_seq (tx_next_seq),
     .taken_valid   (taken_valid[3]),
+    .taken_old     (taken_old[3]),
     .taken_seq     (taken_seq[63:48]),
     .taken_dest    (taken_dest[23:18]),
     .taken_data    (taken_data[511:384]),
@@ -465,7 +518,7 @@ module tl_port_tb;
     .seen_dest     (seen_dest[23:18]),
     .update_valid  (update_valid[3]),
     .update_dest   (update_dest[23:18]),
-    .update_total  (update_total[31:24]),
+    .update_total  (update_total[63:48]),
     .link_up       (link_up[3]),
     .port_up_possible (up_possible[3]),
     .counts        (peer_counts[3])
@@ -479,9 +532,15 @@ module tl_port_tb;
   int rx_probe_start = -1;
   int rx_probe_end = -1;
   int reset_edges = 0;
+  int release_edges = 1000;
   int ready_after_reset = -1;
   int links_up_after_reset = -1;
   bit ready_offered = 1'b0;
+
+  // a level held in reset after the others by the forcing top (-1 none, 0 to 3 a partition, 4 the top)
+  int late_level = -1;
+  int late_edges = 0;
+  bit forcing_top = 1'b0;
 
   always @(posedge clk) begin
     if (probe_requested != probe_served) begin
@@ -503,23 +562,36 @@ module tl_port_tb;
     if (rx_probe_start >= 0 && rx_probe_end < 0 && fab_rx_valid && fab_rx_ready)
       rx_probe_end = cycle;
 
-    // quiet link pins while the port is in reset
+    // Quiet link pins while the port is in reset, and the up levels. The reset reaches the logic at
+    // the third edge, so the pins are sampled quiet from the fourth. After the release the up levels
+    // rise at the fifth edge, unless a level is held late.
     if (port_reset) begin
       reset_edges++;
       ready_after_reset = -1;
-      if (reset_edges >= 3)
+      if (reset_edges >= 4)
         for (int link = 0; link < 4; link++) begin
           if (lnk_tx_valid[link])
             fail($sformatf("lnk%0d_tx_valid is high during core reset", link));
           if (lnk_rx_credit[link])
             fail($sformatf("lnk%0d_rx_credit is high during core reset", link));
+          if (lnk_port_up[link])
+            fail($sformatf("lnk%0d_port_up is high at edge %0d of a core reset", link, reset_edges - 1));
         end
     end else begin
       if (reset_edges != 0) begin
         ready_after_reset = 0;
         links_up_after_reset = -1;
+        release_edges = reset_edges >= 4 ? 0 : 1000;
       end
       reset_edges = 0;
+      if (release_edges < 1000)
+        release_edges++;
+      for (int link = 0; link < 4; link++) begin
+        if (release_edges <= 5 + (late_level == link ? late_edges : 0) && lnk_port_up[link])
+          fail($sformatf("lnk%0d_port_up is high after edge %0d after the core reset", link, release_edges - 1));
+        if (release_edges >= 6 + (late_level == link ? late_edges : 0) && !lnk_port_up[link])
+          fail($sformatf("lnk%0d_port_up is low after edge %0d after the core reset", link, release_edges - 1));
+      end
       if (links_up_after_reset < 0 && &up_possible)
         links_up_after_reset = cycle;
       if (ready_after_reset == 0 && fab_tx_ready) begin
@@ -642,6 +714,24 @@ module tl_port_tb;
       1: u_peer1.expect_nak_replays(due);
       2: u_peer2.expect_nak_replays(due);
       default: u_peer3.expect_nak_replays(due);
+    endcase
+  endtask
+
+  task automatic peer_prompt_after_reset(input int link, input bit due);
+    case (link)
+      0: u_peer0.expect_prompt_flit(due);
+      1: u_peer1.expect_prompt_flit(due);
+      2: u_peer2.expect_prompt_flit(due);
+      default: u_peer3.expect_prompt_flit(due);
+    endcase
+  endtask
+
+  task automatic peer_defaults(input int link);
+    case (link)
+      0: u_peer0.defaults();
+      1: u_peer1.defaults();
+      2: u_peer2.defaults();
+      default: u_peer3.defaults();
     endcase
   endtask
 
@@ -769,7 +859,21 @@ module tl_port_tb;
     run(4);
     #(period_ns * 0.3);
     rst_n = 1'b1;
+    credit_limit = 64;
     wait_up(1500);
+  endtask
+
+  // the next run of a list starts from the settings of a fresh bench
+  task automatic next_run();
+    drain(5000);
+    for (int link = 0; link < 4; link++)
+      peer_defaults(link);
+    u_switch.defaults();
+    four_links = 1'b1;
+    adapters_follow = 1'b1;
+    adapter_held = 4'd0;
+    late_level = -1;
+    run(LINK_SETTLE);
   endtask
 
   task automatic start_traffic(input int destinations, input int lanes, input int rx_rate);
@@ -782,6 +886,7 @@ module tl_port_tb;
     u_switch.send(0, 0, 4'b1111);
   endtask
 
+  // every flit of both directions arrives, and each adapter holds the port's whole receive grant
   task automatic drain(input int limit);
     stop_traffic();
     u_sink.set_ready(100, 1'b0);
@@ -791,6 +896,11 @@ module tl_port_tb;
                        u_score.tx_missing(), u_score.rx_missing(), limit));
       @(posedge clk);
     end
+    run(LINK_SETTLE);
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][RX_CREDITS_HELD] != LINK_RX_CREDITS)
+        fail($sformatf("adapter of link %0d holds and owes %0d link credits after the traffic, %0d granted",
+                       link, peer_counts[link][RX_CREDITS_HELD], LINK_RX_CREDITS));
   endtask
 
   task automatic measure(input int cycles, output real tx_rate, output real rx_rate);
@@ -834,7 +944,7 @@ module tl_port_tb;
     int  tx_latency [4];
     int  rx_latency [16];
     logic [31:0] value;
-    watchdog = 9000;
+    watchdog = cycle + 9000;
     u_switch.set_sequence_base(16'hf000);
     start_port();
 
@@ -909,7 +1019,7 @@ module tl_port_tb;
     real tx_rate;
     real rx_rate;
     logic [31:0] value;
-    watchdog = 20000;
+    watchdog = cycle + 20000;
     start_port();
 
     // random crc errors and kind 3 flits towards the port, then both ways
@@ -989,7 +1099,7 @@ module tl_port_tb;
 
   task automatic test_rx_backpressure();
     int changes_start;
-    watchdog = 11000;
+    watchdog = cycle + 11000;
     start_port();
 
     // three active links on the receive side
@@ -1060,7 +1170,7 @@ module tl_port_tb;
     int lost;
     int resumed;
     int bound;
-    watchdog = 50000;
+    watchdog = cycle + 50000;
 
     // the first total of destination 3 after initialization is lost on every link
     for (int link = 0; link < 4; link++)
@@ -1203,7 +1313,7 @@ module tl_port_tb;
     int data_at_disable;
     int new_start [4];
     int replayed_start [4];
-    watchdog = 32000;
+    watchdog = cycle + 32000;
     start_port();
     start_traffic(16, 0, 4);
     run(500);
@@ -1330,7 +1440,7 @@ module tl_port_tb;
     logic [31:0] value;
     logic [31:0] replays_before;
     int data_before;
-    watchdog = 30000;
+    watchdog = cycle + 30000;
     start_port();
     start_traffic(8, 0, 2);
     run(200);
@@ -1434,7 +1544,9 @@ module tl_port_tb;
     bit error;
     int restarts_before [4];
     int epochs_before;
-    watchdog = 14000;
+    int epochs_start;
+    watchdog = cycle + 14000;
+    epochs_start = u_score.epochs;
     start_port();
     set_credit_limit(100);
     ring_write(1, REPLAY_TIMEOUT, 32'd300);
@@ -1481,7 +1593,7 @@ module tl_port_tb;
     ring_expect(1, REPLAY_TIMEOUT, 32'd256);
     ring_expect(3, REPLAY_TIMEOUT, 32'd256);
     drain(3000);
-    if (u_score.epochs != 2)
+    if (u_score.epochs != epochs_start + 2)
       fail("the reset was not seen by the scoreboard");
 
     // core resets of the shortest legal length across a write in flight: the write is answered,
@@ -1512,7 +1624,7 @@ module tl_port_tb;
     scan_mode = 1'b1;
     run(2);
     core_reset(50);
-    run(2);
+    run(5);
     scan_mode = 1'b0;
     run(200);
     drain(3000);
@@ -1536,7 +1648,9 @@ module tl_port_tb;
     logic [31:0] random_state;
     int first;
     int restarts_before [4];
-    watchdog = 40000;
+    int epochs_start;
+    watchdog = cycle + 40000;
+    epochs_start = u_score.epochs;
     for (int link = 0; link < 4; link++)
       peer_link(link, 4, -1);
     start_port();
@@ -1545,7 +1659,7 @@ module tl_port_tb;
 
     // Each core reset is seen by the peers only through the port's INIT. Every reorder row
     // takes the head once, each link comes up first in turn, and the first link credit comes
-    // four to eight edges after the reset.
+    // up to four edges after the adapter has seen the port up.
     random_state = 32'h2545_f491;
     for (int round = 0; round < 128; round++) begin
       random_state = xorshift32(random_state);
@@ -1554,7 +1668,7 @@ module tl_port_tb;
       first = round % 4;
       for (int link = 0; link < 4; link++) begin
         peer_link(link, 4, 2 + 20 * ((link + 4 - first) % 4));
-        peer_grant_delay(link, 4 + (round + link) % 5);
+        peer_grant_delay(link, (round + link) % 5);
         restarts_before[link] = peer_counts[link][RESTARTS];
       end
       core_reset(45 + round % 5);
@@ -1568,8 +1682,8 @@ module tl_port_tb;
       wait_traffic(400);
     end
     drain(3000);
-    if (u_score.epochs != 129)
-      fail($sformatf("%0d epochs seen by the scoreboard, 129 expected", u_score.epochs));
+    if (u_score.epochs - epochs_start != 129)
+      fail($sformatf("%0d epochs seen by the scoreboard, 129 expected", u_score.epochs - epochs_start));
   endtask
 
   task automatic test_reset_in_init();
@@ -1577,7 +1691,7 @@ module tl_port_tb;
     int discarded_down;
     int discarded_up;
     int discarded_inits;
-    watchdog = 15000;
+    watchdog = cycle + 15000;
     for (int link = 0; link < 4; link++)
       peer_link(link, 6, -1);
     start_port();
@@ -1629,7 +1743,7 @@ module tl_port_tb;
     bit answered;
     real tx_rate;
     real rx_rate;
-    watchdog = 9000;
+    watchdog = cycle + 9000;
     start_port();
     set_credit_limit(100);
     ring_write(4, REPLAY_TIMEOUT, 32'd777);
@@ -1648,12 +1762,12 @@ module tl_port_tb;
     if (answered)
       fail("the access cut by the ring reset was answered");
 
-    // The synchronized ring reset rises after the second ring_clk edge, so the third edge is the
-    // first at which the top node takes a byte. The master's rule allows the fourth at the earliest.
+    // The synchronized ring reset rises after the fourth ring_clk edge, so the fifth edge is the
+    // first at which the top node takes a byte.
     repeat (5) @(posedge ring_clk);
-    ring_transfer(1'b0, TOP_NODE, CREDIT_LIMIT, 32'd0, 2, RING_WAIT, value, head, answered);
+    ring_transfer(1'b0, TOP_NODE, CREDIT_LIMIT, 32'd0, 4, RING_WAIT, value, head, answered);
     if (!answered)
-      fail("no response to a ring read whose first byte came at the third ring_clk edge after the ring reset");
+      fail("no response to a ring read whose first byte came at the fifth ring_clk edge after the ring reset");
     check_response(1'b0, TOP_NODE, CREDIT_LIMIT, head, value);
     if (head[10] || value != 32'd100)
       fail($sformatf("CREDIT_LIMIT reads %0d (error %b) after the ring reset, expected 100", value, head[10]));
@@ -1662,8 +1776,8 @@ module tl_port_tb;
     if (tx_rate < 3.9 || rx_rate < 3.9)
       fail($sformatf("core traffic slowed during the ring reset: transmit %0.3f, receive %0.3f", tx_rate, rx_rate));
 
-    // a write at the first or second edge, still in reset, is ignored
-    for (int lead = 0; lead <= 1; lead++) begin
+    // a write from the first to the fourth edge, still in reset, is ignored
+    for (int lead = 0; lead <= 3; lead++) begin
       u_ring.assert_reset();
       repeat (5) @(posedge ring_clk);
       ring_transfer(1'b1, TOP_NODE, CREDIT_LIMIT, 32'd5, lead, 60, value, head, answered);
@@ -1683,7 +1797,7 @@ module tl_port_tb;
     int errors_start;
     int errors_answered;
     int errors_end;
-    watchdog = 55000;
+    watchdog = cycle + 55000;
     start_port();
     run(200);
 
@@ -1791,7 +1905,7 @@ module tl_port_tb;
   task automatic test_single_dest();
     real tx_rate;
     real rx_rate;
-    watchdog = 6000;
+    watchdog = cycle + 6000;
     start_port();
     u_source.start(-1, 9, 1, 0, 4, 1'b0);
     run(300);
@@ -1802,24 +1916,402 @@ module tl_port_tb;
       fail("a single destination made no progress");
   endtask
 
+  // With no link credit returned on one link, the port sends on every link credit that it holds
+  // there and then keeps for that link what its transmit FIFO and the top's stages hold, one flit
+  // of every beat of four. A lost boundary credit of that link lowers the count.
+  task automatic hold_link_credits(output int kept [4]);
+    int beats_start;
+    int sent_start;
+    int last;
+    for (int link = 0; link < 4; link++) begin
+      peer_credit_return(link, 0);
+      sent_start = peer_counts[link][NEW_DATA];
+      beats_start = u_source.beats_sent;
+      u_source.start(-1, 0, 16, 0, 4, 1'b0);
+      last = -1;
+      for (int quiet = 0; quiet < 100; quiet++) begin
+        if (u_source.beats_sent != last) begin
+          last = u_source.beats_sent;
+          quiet = 0;
+        end
+        if (cycle > watchdog - 100)
+          fail($sformatf("the port never stopped taking beats with no link credit returned on link %0d", link));
+        @(posedge clk);
+      end
+      if (peer_counts[link][TX_CREDITS_HELD] != 0)
+        fail($sformatf("the port left %0d link credits of link %0d unused with flits waiting",
+                       peer_counts[link][TX_CREDITS_HELD], link));
+      kept[link] = u_source.beats_sent - beats_start - (peer_counts[link][NEW_DATA] - sent_start);
+      u_source.stop();
+      peer_credit_return(link, 100);
+      drain(3000);
+    end
+    $display("the port keeps %0d, %0d, %0d and %0d flits for a link with no link credit", kept[0], kept[1], kept[2], kept[3]);
+  endtask
+
+  task automatic reset_adapters(input logic [3:0] links, input int cycles);
+    #(period_ns * 0.4);
+    adapter_held = adapter_held | links;
+    run(cycles);
+    #(period_ns * 0.6);
+    adapter_held = adapter_held & ~links;
+  endtask
+
+  function automatic int total_count(input int counter);
+    int total;
+    total = 0;
+    for (int link = 0; link < 4; link++)
+      total += peer_counts[link][counter];
+    return total;
+  endfunction
+
+  task automatic test_adapter_reset();
+    int baseline [4];
+    int kept [4];
+    int new_start [4];
+    int taken_start [4];
+    int resets_start;
+    int discarded_start;
+    logic [3:0] links;
+    watchdog = cycle + 40000;
+    start_port();
+    adapters_follow = 1'b0;
+    hold_link_credits(baseline);
+    resets_start = total_count(ADAPTER_RESETS);
+    discarded_start = total_count(DISCARDED_DOWN) + total_count(DISCARDED_UP);
+    for (int link = 0; link < 4; link++)
+      peer_prompt_after_reset(link, 1'b1);
+    start_traffic(16, 4, 4);
+    run(300);
+
+    // each link alone, then all four, for 3 to 26 cycles in mid-traffic
+    for (int round = 0; round < 12; round++) begin
+      links = round < 8 ? 4'b0001 << (round % 4) : 4'b1111;
+      for (int link = 0; link < 4; link++) begin
+        new_start[link] = peer_counts[link][NEW_DATA];
+        taken_start[link] = peer_counts[link][DATA_TAKEN];
+      end
+      reset_adapters(links, 3 + (round * 7) % 24);
+      for (int waited = 0; !links_progress(new_start, taken_start, 32); waited++) begin
+        if (waited > 2000)
+          fail($sformatf("traffic did not resume on every link after adapters %b were reset", links));
+        @(posedge clk);
+      end
+      run(40 + (round * 13) % 60);
+    end
+    drain(4000);
+    for (int link = 0; link < 4; link++)
+      peer_prompt_after_reset(link, 1'b0);
+    hold_link_credits(kept);
+    if (kept != baseline)
+      fail($sformatf("the port keeps %p flits for a link with no link credit after the adapter resets, %p before",
+                     kept, baseline));
+    if (total_count(ADAPTER_RESETS) - resets_start != 24)
+      fail($sformatf("%0d adapter resets seen, 24 made", total_count(ADAPTER_RESETS) - resets_start));
+    $display("the adapter resets lost %0d flits in flight, go-back-N resent them",
+             total_count(DISCARDED_DOWN) + total_count(DISCARDED_UP) - discarded_start);
+    if (total_count(DISCARDED_DOWN) + total_count(DISCARDED_UP) == discarded_start)
+      fail("the adapter resets found no flit in flight");
+  endtask
+
+  function automatic bit links_progress(input int new_start [4], input int taken_start [4], input int count);
+    for (int link = 0; link < 4; link++)
+      if (peer_counts[link][NEW_DATA] - new_start[link] < count || peer_counts[link][DATA_TAKEN] - taken_start[link] < count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_core_reset_adapter_live();
+    int baseline [4];
+    int kept [4];
+    int restarts_before [4];
+    int resets_start;
+    int old_start;
+    watchdog = cycle + 30000;
+    start_port();
+    adapters_follow = 1'b0;
+    hold_link_credits(baseline);
+    resets_start = total_count(ADAPTER_RESETS);
+    old_start = u_score.old_flits;
+    start_traffic(16, 4, 4);
+    run(300);
+
+    // rst_n alone in mid-traffic, over links of several lengths
+    for (int round = 0; round < 4; round++) begin
+      for (int link = 0; link < 4; link++) begin
+        restarts_before[link] = peer_counts[link][RESTARTS];
+        peer_link(link, 2 + round + link, -1);
+      end
+      core_reset(45 + 7 * round);
+      wait_up(1500);
+      for (int link = 0; link < 4; link++)
+        if (peer_counts[link][RESTARTS] - restarts_before[link] != 1)
+          fail($sformatf("peer of link %0d restarted %0d times on one core reset", link,
+                         peer_counts[link][RESTARTS] - restarts_before[link]));
+      wait_traffic(400);
+      run(100 + 37 * round);
+    end
+    drain(3000);
+    hold_link_credits(kept);
+    if (kept != baseline)
+      fail($sformatf("the port keeps %p flits for a link with no link credit after the core resets, %p before", kept,
+                     baseline));
+    if (total_count(ADAPTER_RESETS) != resets_start)
+      fail("an adapter was reset");
+    $display("%0d flits from before the resets reached the peers after them", u_score.old_flits - old_start);
+  endtask
+
+  task automatic test_rx_stall_totals();
+    int seen_start;
+    int replays_start;
+    watchdog = cycle + 20000;
+    start_port();
+    set_credit_limit(16);
+
+    // the fabric takes nothing while the switch sends at full rate, so the port's receive side fills
+    replays_start = total_count(TIMER_REPLAYS);
+    u_sink.set_ready(100, 1'b1);
+    u_switch.send(4, -1, 4'b1111);
+    run(800);
+
+    // Eight beats of four to one destination at a limit of 16: the last four need totals that
+    // arrive while the receive side is full.
+    seen_start = u_score.seen_count[5];
+    u_source.start(8, 5, 1, 0, 4, 1'b0);
+    for (int waited = 0; u_score.seen_count[5] - seen_start < 32; waited++) begin
+      if (waited > 3000)
+        fail($sformatf("only %0d of 32 flits to destination 5 left with the fabric receive stream held",
+                       u_score.seen_count[5] - seen_start));
+      @(posedge clk);
+    end
+    if (fab_rx_ready)
+      fail("fab_rx_ready rose before the beats that needed new totals had left");
+    $display("the flits that needed new totals left after %0d peer timer replays in the stall",
+             total_count(TIMER_REPLAYS) - replays_start);
+    if (total_count(TIMER_REPLAYS) == replays_start)
+      fail("the peers never replayed, so the port's receive side was not full");
+    u_sink.set_ready(100, 1'b0);
+    drain(6000);
+    $display("%0d NAKs for flits dropped for want of room", total_count(ROOM_NAKS));
+  endtask
+
+  task automatic test_stale_total();
+    int far_start;
+    watchdog = cycle + 12000;
+    start_port();
+
+    // One destination held to a limit of 16, moving about half a flit a cycle, while the totals of
+    // link 3 lag by 400 cycles, about 190 flits. Eight bits would read such a total as ahead and
+    // return credits that the destination has not freed, which a burst of four cycles then uses.
+    set_credit_limit(16);
+    peer_update_delay(3, 400);
+    far_start = u_score.far_stale_updates;
+    u_source.start(-1, 0, 1, 0, 4, 1'b0);
+    u_switch.send(2, -1, 4'b1111);
+    run(2500);
+    drain(3000);
+    peer_update_delay(3, 0);
+    $display("%0d totals more than 128 behind the held one, peak outstanding %0d", u_score.far_stale_updates - far_start,
+             u_score.peak_outstanding);
+    if (u_score.far_stale_updates - far_start < 100)
+      fail("too few totals more than 128 behind the held one");
+  endtask
+
+  function automatic bit buffers_empty(input int destinations);
+    for (int dest = 0; dest < destinations; dest++)
+      if (u_switch.occupancy(dest) != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit buffers_full(input int destinations);
+    for (int dest = 0; dest < destinations; dest++)
+      if (u_switch.occupancy(dest) != credit_limit)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_reset_full_dest();
+    int seen_start [16];
+    watchdog = cycle + 30000;
+    start_port();
+
+    // destinations 0 to 15 stop emptying their buffers, which fill to the limit, and the port is
+    // then reset, with the adapters running on and then with them
+    for (int round = 0; round < 2; round++) begin
+      for (int waited = 0; !buffers_empty(16); waited++) begin
+        if (waited > 2000)
+          fail("the destination buffers never emptied");
+        @(posedge clk);
+      end
+      u_switch.set_drain(0, 64'h0000_0000_0000_ffff);
+      u_source.start(-1, 0, 16, 0, 4, 1'b0);
+      for (int waited = 0; !buffers_full(16); waited++) begin
+        if (waited > 2000)
+          fail("the destination buffers never filled");
+        @(posedge clk);
+      end
+      run(50);
+      adapters_follow = round == 1;
+      u_switch.set_drain(8, 64'd0);
+      core_reset(50);
+      wait_up(1500);
+      for (int dest = 0; dest < 16; dest++)
+        seen_start[dest] = u_score.seen_count[dest];
+      run(1500);
+      drain(3000);
+      u_switch.set_drain(0, 64'd0);
+      for (int dest = 0; dest < 16; dest++)
+        if (u_score.seen_count[dest] - seen_start[dest] < 2 * credit_limit)
+          fail($sformatf("destination %0d took %0d flits after the reset", dest, u_score.seen_count[dest] - seen_start[dest]));
+    end
+    adapters_follow = 1'b1;
+  endtask
+
+  task automatic test_staggered_release();
+    int baseline [4];
+    int kept [4];
+    real tx_rate;
+    real rx_rate;
+    watchdog = cycle + 80000;
+    if (!forcing_top)
+      fail("staggered_release holds a synchronized reset and runs only under tl_port_release_tb");
+    start_port();
+    hold_link_credits(baseline);
+
+    // the top or one partition leaves reset 1, 3 or 5 cycles after the rest
+    for (int level = 0; level < 5; level++)
+      for (int delay = 1; delay <= 5; delay += 2) begin
+        late_level = level;
+        late_edges = delay;
+        core_reset(45);
+        wait_up(1500);
+        start_traffic(16, 4, 4);
+        run(200);
+        measure(1000, tx_rate, rx_rate);
+        if (tx_rate < 3.99 || rx_rate < 3.99)
+          fail($sformatf("%s left reset %0d cycles late, then %0.3f flits a cycle transmitted and %0.3f received",
+                         level == 4 ? "the top" : $sformatf("partition %0d", level), delay, tx_rate, rx_rate));
+        drain(3000);
+        late_level = -1;
+        hold_link_credits(kept);
+        if (kept != baseline)
+          fail($sformatf("the port keeps %p flits for a link with no link credit after %s left reset %0d cycles late, %p before",
+                         kept, level == 4 ? "the top" : $sformatf("partition %0d", level), delay, baseline));
+      end
+  endtask
+
+  task automatic test_ring_reset_mid_write();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] random_state;
+    logic [23:0] head;
+    bit answered;
+    int kept_old;
+    int took_new;
+    int tx_start;
+    int rx_start;
+    int cycle_start;
+    real tx_rate;
+    real rx_rate;
+    watchdog = cycle + 90000;
+    start_port();
+    set_credit_limit(85);
+    previous = 85;
+    kept_old = 0;
+    took_new = 0;
+    // a flit a cycle each way, so that the transmit sequence does not wrap within the run
+    u_source.start(-1, 4, 16, 75, 4, 1'b0);
+    u_switch.send(1, -1, 4'b1111);
+    run(200);
+    tx_start = u_score.tx_flits;
+    rx_start = u_score.rx_flits;
+    cycle_start = cycle;
+
+    // a ring reset at a random time from the first byte of a CREDIT_LIMIT write to its response
+    random_state = 32'h6d2b_79f5;
+    for (int round = 0; round < 32; round++) begin
+      written = previous == 85 ? 106 : 85;
+      credit_limit = 106;
+      random_state = xorshift32(random_state);
+      fork
+        ring_transfer(1'b1, TOP_NODE, CREDIT_LIMIT, written, -1, 30, value, head, answered);
+        begin
+          #(real'(random_state % 32'd280000) / 1000.0);
+          u_ring.assert_reset_now();
+        end
+      join
+      repeat (5) @(posedge ring_clk);
+      u_ring.release_reset();
+      repeat (6) @(posedge ring_clk);
+      ring_read(TOP_NODE, CREDIT_LIMIT, value);
+      if (value != previous && value != written)
+        fail($sformatf("CREDIT_LIMIT reads %0d after a write of %0d over %0d was cut by a ring reset", value, written,
+                       previous));
+      ring_expect(TOP_NODE, LINK_ENABLE, 32'hf);
+      if (value == written)
+        took_new++;
+      else
+        kept_old++;
+      previous = value;
+      if (value < 106)
+        run(64);
+      credit_limit = int'(value);
+    end
+    tx_rate = real'(u_score.tx_flits - tx_start) / real'(cycle - cycle_start);
+    rx_rate = real'(u_score.rx_flits - rx_start) / real'(cycle - cycle_start);
+    $display("%0d writes kept the old value and %0d took the new one; %0.3f flits a cycle transmitted and %0.3f received",
+             kept_old, took_new, tx_rate, rx_rate);
+    if (kept_old < 5 || took_new < 5)
+      fail("too few ring resets before or after the write took effect");
+    if (tx_rate < 0.9 || rx_rate < 0.95)
+      fail("core traffic slowed across the ring resets");
+    drain(3000);
+  endtask
+
+  // A run is a list of tests, separated by commas, each from the settings of a fresh bench, because
+  // sign-off allows twelve runs.
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "workload":        test_workload();
-      "crc_errors":      test_crc_errors();
-      "rx_backpressure": test_rx_backpressure();
-      "credits":         test_credits();
-      "link_disable":    test_link_disable();
-      "ecc":             test_ecc();
-      "core_reset":      test_core_reset();
-      "ring_reset":      test_ring_reset();
-      "ring":            test_ring();
-      "single_dest":     test_single_dest();
-      "peer_restart":    test_peer_restart();
-      "reset_in_init":   test_reset_in_init();
-      default:           fail($sformatf("no test %s", test_name));
-    endcase
-    $display("test %s done at cycle %0d", test_name, cycle);
+    string list;
+    string tests [$];
+    int first;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      if (k != 0)
+        next_run();
+      case (test_name)
+        "workload":                test_workload();
+        "crc_errors":              test_crc_errors();
+        "rx_backpressure":         test_rx_backpressure();
+        "credits":                 test_credits();
+        "link_disable":            test_link_disable();
+        "ecc":                     test_ecc();
+        "core_reset":              test_core_reset();
+        "ring_reset":              test_ring_reset();
+        "ring":                    test_ring();
+        "single_dest":             test_single_dest();
+        "peer_restart":            test_peer_restart();
+        "reset_in_init":           test_reset_in_init();
+        "adapter_reset":           test_adapter_reset();
+        "core_reset_adapter_live": test_core_reset_adapter_live();
+        "rx_stall_totals":         test_rx_stall_totals();
+        "stale_total":             test_stale_total();
+        "reset_full_dest":         test_reset_full_dest();
+        "staggered_release":       test_staggered_release();
+        "ring_reset_mid_write":    test_ring_reset_mid_write();
+        default:                   fail($sformatf("no test %s", test_name));
+      endcase
+      $display("test %s done at cycle %0d", test_name, cycle);
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -33,7 +33,8 @@ def test_crc_reference_values():
     data = 0x00112233445566778899AABBCCDDEEFF
     assert tl.tx_flit_crc(0, 0, 0, 0, 0) == 0xEC4FCCBE
     assert tl.tx_flit_crc(data, 0, 5, (0x1234 << 6) | 0x2A, (1 << 10) | 3) == 0x165C22EB
-    assert tl.rx_flit_crc(data, 0, 5, 0x1234, (1 << 10) | 3, (1 << 14) | (0x2A << 8) | 0x40) == 0xD5B77025
+    assert tl.rx_flit_crc(0, 0, 0, 0, 0, 0) == 0xDC254631
+    assert tl.rx_flit_crc(data, 0, 5, 0x1234, (1 << 10) | 3, (1 << 22) | (0x2A << 16) | 0x40) == 0xC4EE19B9
 
 
 # R3: credits come only from the peer's totals, and a lost total is repaired
@@ -78,19 +79,39 @@ def test_stale_total_from_a_slower_plane_is_ignored():
 
 
 def test_furthest_total_of_one_cycle_wins():
-    table = table_with_zero_point(destination=7, total=250)
+    table = table_with_zero_point(destination=7, total=65530)
     table.consume(7, 60)
     table.take_totals([(0, 7, 4), (3, 7, 20), (1, 7, 12)])
     assert table.held[7] == 20
     assert table.outstanding[7] == 34
 
 
-def test_total_ahead_by_more_than_127_is_ignored():
+def test_total_ahead_by_half_the_range_or_more_is_ignored():
     table = table_with_zero_point(destination=0, total=10)
     table.consume(0, 50)
-    table.take_totals([(0, 0, 10 + 128)])
+    table.take_totals([(0, 0, 10 + 32768)])
     assert table.held[0] == 10
     assert table.outstanding[0] == 50
+    table.take_totals([(0, 0, 10 + 32767)])
+    assert table.held[0] == 10 + 32767
+    assert table.outstanding[0] == 0
+
+
+# case 3: a total held back on one plane while 200 flits return on the others
+# reads as stale in 16 bits; in 8 bits it read as 116 ahead and made credits
+
+def test_total_delayed_past_128_returns_is_ignored():
+    table = table_with_zero_point(destination=4, total=0)
+    table.consume(4, 64)
+    table.take_totals([(1, 4, 60)])
+    table.consume(4, 60)
+    table.take_totals([(2, 4, 200)])
+    assert table.held[4] == 200
+    outstanding = table.outstanding[4]
+    table.take_totals([(3, 4, 60)])
+    assert table.held[4] == 200
+    assert table.outstanding[4] == outstanding
+    assert 1 <= tl.ahead(60, 200, 256) <= 127
 
 
 def test_returned_credits_never_drive_outstanding_below_zero():
@@ -432,3 +453,110 @@ def test_link_registers():
     assert registers.access(8) == (0, True)
     registers.core_reset()
     assert registers.access(3) == (0, False)
+
+
+# case 2: the receiver never stalls; a full rx_fifo drops the expected flit and
+# holds its NAK until the fifo is empty, while totals keep passing
+
+def test_full_rx_fifo_drops_and_sends_its_nak_once_the_fifo_is_empty():
+    near = tl.LinkEnd()
+    far = tl.LinkEnd(rx_fifo_depth=tl.RX_FIFO_DEPTH)
+    forward = tl.Channel(6)
+    backward = tl.Channel(6)
+    cycle = bring_up(near, far, forward, backward)
+    for sequence in range(60):
+        near.send(sequence)
+    stall = range(cycle + 10, cycle + 60)
+    tl.run_link(near, far, forward, backward, 1500, start=cycle, far_ready=lambda c: c not in stall)
+
+    assert [entry[0] for entry in far.delivered] == list(range(60))
+    assert far.dropped_full > 0
+    assert far.naks_sent >= 1
+    assert far.nak_fifo_levels and all(level == 0 for level in far.nak_fifo_levels)
+    assert near.window_empty
+
+
+def test_totals_pass_while_rx_fifo_is_full():
+    end = tl.LinkEnd(rx_fifo_depth=1)
+    end.receive(tl.Flit(tl.Kind.INIT, 0, 0, ack=tl.Ack(True, False, 0)))
+    end.receive(tl.Flit(tl.Kind.DATA, 0, 0, data=1, ack=tl.Ack(True, False, 0), update=(3, 10)))
+    assert end.rx_fifo_full()
+    end.receive(tl.Flit(tl.Kind.DATA, 1, 1, data=2, ack=tl.Ack(True, False, 0), update=(3, 11)))
+    end.receive(tl.Flit(tl.Kind.CONTROL, ack=tl.Ack(True, False, 0), update=(5, 7)))
+    assert end.totals == [(3, 10), (3, 11), (5, 7)]
+    assert end.dropped_full == 1
+    assert end.nak_held and not end.nak_due
+    end.drain()
+    assert end.nak_due and end.expected == 1
+
+
+# cases 1 and 5: credit boundaries with up levels
+
+def test_boundary_of_four_credits_sustains_one_flit_a_cycle():
+    boundary = tl.CreditBoundary(depth=tl.RX_BUFFER_CREDITS)
+    sent = sum(boundary.cycle() for _ in range(1000))
+    assert sent >= 990
+    assert boundary.overruns == 0
+
+
+def run_boundary(boundary, sender_resets, receiver_resets, cycles, drain_rate, generator):
+    for cycle in range(cycles):
+        boundary.cycle(sender_reset=cycle in sender_resets, receiver_reset=cycle in receiver_resets,
+                       want=generator.random() < 0.9, drain=generator.random() < drain_rate)
+
+
+# every logic reset lasts at least three cycles, the time a level takes to reach
+# the other side and clear what it had granted
+
+def test_reset_of_either_side_alone_overruns_nothing_and_loses_no_credit():
+    generator = random.Random(11)
+    for trial in range(200):
+        depth = generator.choice([tl.RX_BUFFER_CREDITS, tl.TX_FIFO_DEPTH])
+        boundary = tl.CreditBoundary(depth)
+        resets = [set(), set()]
+        for _ in range(3):
+            start = generator.randrange(20, 400)
+            resets[generator.randrange(2)].update(range(start, start + generator.randrange(3, 30)))
+        run_boundary(boundary, resets[0], resets[1], 500, generator.choice([0.2, 0.6, 1.0]), generator)
+        assert boundary.overruns == 0
+        run_boundary(boundary, set(), set(), 40, 1.0, generator)
+        assert boundary.credits_in_loop() == depth
+
+
+def test_staggered_release_loses_no_credit():
+    generator = random.Random(5)
+    for lead in range(-5, 6):
+        boundary = tl.CreditBoundary(tl.RX_BUFFER_CREDITS)
+        sender_reset = set(range(0, 10 + max(lead, 0)))
+        receiver_reset = set(range(0, 10 + max(-lead, 0)))
+        run_boundary(boundary, sender_reset, receiver_reset, 200, 1.0, generator)
+        assert boundary.overruns == 0
+        assert boundary.credits_in_loop() == tl.RX_BUFFER_CREDITS
+
+
+def receiver_reset_under_idle_sender(levels):
+    boundary = tl.CreditBoundary(tl.TX_FIFO_DEPTH, levels=levels)
+    for _ in range(50):
+        boundary.cycle(want=False)
+    for _ in range(10):
+        boundary.cycle(receiver_reset=True, want=False)
+    for _ in range(40):
+        boundary.cycle(drain=False)
+    return boundary
+
+
+def test_receiver_reset_clears_the_credits_an_idle_sender_held():
+    boundary = receiver_reset_under_idle_sender(levels=True)
+    assert boundary.overruns == 0
+    assert boundary.held == tl.TX_FIFO_DEPTH
+
+
+def test_without_levels_a_receiver_reset_overruns_and_a_late_sender_loses_credits():
+    # case 1: the receiver's fresh grant meets the credits the sender kept
+    assert receiver_reset_under_idle_sender(levels=False).overruns > 0
+    generator = random.Random(3)
+
+    # case 5: the receiver leaves reset three cycles first and grants into a sender in reset
+    boundary = tl.CreditBoundary(tl.RX_BUFFER_CREDITS, levels=False)
+    run_boundary(boundary, set(range(0, 13)), set(range(0, 10)), 200, 1.0, generator)
+    assert boundary.credits_in_loop() < tl.RX_BUFFER_CREDITS
