@@ -49,12 +49,12 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# scan, north edge: the own chains are 0 to 11 and each partition's follow in
+# scan, north edge: the own chains are 0 to 17 and each partition's follow in
 # tens; the last of each group of chains is the ring clock's
-set ring_chains {11 21 31 41 51}
+set ring_chains {17 27 37 47 57}
 set core_scan_inputs {scan_en scan_mode}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 52} {incr chain} {
+for {set chain 0} {$chain < 58} {incr chain} {
   if {$chain ni $ring_chains} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"

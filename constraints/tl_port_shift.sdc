@@ -29,7 +29,7 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # ring clock ports: the ring and the last chain of each group
-set ring_chains {11 21 31 41 51}
+set ring_chains {17 27 37 47 57}
 set ring_inputs [concat [get_ports ring_in_*] [get_ports [lmap chain $ring_chains { string cat "scan_in\[$chain\]" }]]]
 set ring_outputs [concat [get_ports ring_out_*] [get_ports [lmap chain $ring_chains { string cat "scan_out\[$chain\]" }]]]
 set_input_delay {*}$ring -max 5000 $ring_inputs

@@ -254,17 +254,18 @@ the ring nodes' registers. Chains shift at 10 ns with ``scan_en`` and
      - ``scan_in[9]``
      - ``ring_clk`` chain
    * - ``tl_port``
-     - ``scan_in[10:0]``
+     - ``scan_in[16:0]``
      - the top's ``clk`` chains
    * - ``tl_port``
-     - ``scan_in[11]``
+     - ``scan_in[17]``
      - the top's ``ring_clk`` chain
    * - ``tl_port``
-     - ``scan_in[12+10i+j]``
+     - ``scan_in[18+10i+j]``
      - bit j of ``u_link<i>``
 
 Each ``scan_out`` bit ends the chain that the same ``scan_in`` bit starts. The
-port has 52 chains, 40 of them inside the partitions.
+port has 58 chains, 40 of them inside the partitions, of about 500 flops
+each.
 
 Hand-off views
 ==============

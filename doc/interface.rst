@@ -169,12 +169,12 @@ Top level ports
      - Holds synchronized resets inactive and clock gates open
    * - ``scan_in``
      - in
-     - 52
+     - 58
      - north
      - Chain inputs (integration notes, section Scan)
    * - ``scan_out``
      - out
-     - 52
+     - 58
      - north
      - Chain outputs
 

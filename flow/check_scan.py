@@ -71,7 +71,7 @@ for source in [arguments.database, arguments.stitch_log] + arguments.cells + arg
         fail(f"{source} is missing")
 
 # expected chains: the level's own, and at the top each partition's chains at
-# bits 12 + 10 i + j (integration notes, section Scan)
+# the bits after the top's own chains, ten for each partition (integration notes, section Scan)
 own = stitched_chains(arguments.stitch_log)
 expected = {index: (f"chain {index} {domain}",) + chain[1:]
             for index, chain in own.items() for domain in [chain[0]]}

@@ -59,13 +59,15 @@ foreach name [lreverse $links] {
 }
 
 # reorder banks in two facing columns across the reorder logic, halves of one bank side by side
-# the west column is mirrored so that its pins face east; both columns are centred on the die
+# the west column is mirrored so that its pins face east
+# The columns block M1 to M4, so they stand at the south end beside the receive pins and leave the
+# north half, where the transmit path runs from the west edge to the spray by the partitions, free
+# for east-west wires on every layer.
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set column_x [list 16.2 [expr {16.2 + $bank_width + 17.28}]]
-set column_height [expr {4 * $bank_height + 3 * 0.48}]
-set bank_y [expr {floor(($die_height - $column_height) / 2 / 0.048) * 0.048}]
+set bank_y [expr {ceil(($margin + 0.54) / 0.048) * 0.048}]
 foreach name $banks {
   if {![regexp {bank\\?\[(\d+)\\?\].*half\\?\[(\d+)} $name -> row half]} {
     error "register file $name names no bank and half"

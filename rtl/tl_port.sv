@@ -104,8 +104,8 @@ module tl_port (
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [51:0]  scan_in,
-  output logic [51:0]  scan_out
+  input  logic [57:0]  scan_in,
+  output logic [57:0]  scan_out
 );
 
   // resets
@@ -127,7 +127,7 @@ module tl_port (
   );
 
   // scan chains are stitched by the flow; the top's own chains are tied off here
-  assign scan_out[11:0] = 12'd0;
+  assign scan_out[17:0] = 18'd0;
 
   // partition signals
   logic [3:0]   top_tx_valid;
@@ -384,8 +384,8 @@ module tl_port (
     .ring_rst_n       (ring_rst_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
-    .scan_in          (scan_in[21:12]),
-    .scan_out         (scan_out[21:12]),
+    .scan_in          (scan_in[27:18]),
+    .scan_out         (scan_out[27:18]),
     .lnk_tx_valid     (lnk0_tx_valid),
     .lnk_tx_data      (lnk0_tx_data),
     .lnk_tx_kind      (lnk0_tx_kind),
@@ -436,8 +436,8 @@ module tl_port (
     .ring_rst_n       (ring_rst_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
-    .scan_in          (scan_in[31:22]),
-    .scan_out         (scan_out[31:22]),
+    .scan_in          (scan_in[37:28]),
+    .scan_out         (scan_out[37:28]),
     .lnk_tx_valid     (lnk1_tx_valid),
     .lnk_tx_data      (lnk1_tx_data),
     .lnk_tx_kind      (lnk1_tx_kind),
@@ -488,8 +488,8 @@ module tl_port (
     .ring_rst_n       (ring_rst_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
-    .scan_in          (scan_in[41:32]),
-    .scan_out         (scan_out[41:32]),
+    .scan_in          (scan_in[47:38]),
+    .scan_out         (scan_out[47:38]),
     .lnk_tx_valid     (lnk2_tx_valid),
     .lnk_tx_data      (lnk2_tx_data),
     .lnk_tx_kind      (lnk2_tx_kind),
@@ -540,8 +540,8 @@ module tl_port (
     .ring_rst_n       (ring_rst_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
-    .scan_in          (scan_in[51:42]),
-    .scan_out         (scan_out[51:42]),
+    .scan_in          (scan_in[57:48]),
+    .scan_out         (scan_out[57:48]),
     .lnk_tx_valid     (lnk3_tx_valid),
     .lnk_tx_data      (lnk3_tx_data),
     .lnk_tx_kind      (lnk3_tx_kind),

@@ -1,4 +1,5 @@
-include = "signoff/tl_port.limits.toml"
+# the bump feed points for the static drop, a copy of what the power grid stage writes
+include = ["signoff/tl_port.limits.toml", "signoff/tl_port_power.toml"]
 patience = 6
 
 [files]
@@ -16,9 +17,9 @@ sdc = ["constraints/tl_port_shift.sdc"]
 
 [[macro]]
 name = "tl_link"
-lef = "build/tl_link/tl_link.lef"
+lef = "build/tl_link/abstract/tl_link.lef"
 gds = "build/tl_link/final.gds"
-lib = { slow = "build/tl_link/tl_link_slow.lib", typical = "build/tl_link/tl_link_typical.lib", fast = "build/tl_link/tl_link_fast.lib" }
+lib = { slow = "build/tl_link/abstract/tl_link_SS.lib", typical = "build/tl_link/abstract/tl_link_TT.lib", fast = "build/tl_link/abstract/tl_link_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -37,3 +38,40 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement; the RTL declares the ports and ties the outputs low"
+
+[[rebuilt]]
+committed = "signoff/tl_port_power.toml"
+built = "build/tl_port/power_sources.toml"
+
+# clock-domain crossings of the ring node and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "asynchronous core reset, asserted at once and released through the two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "asynchronous ring reset, asserted at once and released through the two-register synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "four-phase handshake between the ring shell and the core register file, each level through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_assertion.stage2"]
+reason = "the core-in-reset level, read by the ring shell through sync_2ff to answer with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "held by the ring shell from before the request rises until the acknowledge is seen, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_data", "u_ring_node.response_fault"]
+reason = "held by the core from before the acknowledge rises until the request falls, and taken by the shell only on the synchronized acknowledge"

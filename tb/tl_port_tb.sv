@@ -76,7 +76,7 @@ module tl_port_tb;
   logic         ring_out_valid;
   logic         ring_out_sof;
   logic [7:0]   ring_out_data;
-  logic [51:0]  scan_out;
+  logic [57:0]  scan_out;
 
   logic [3:0]   push_valid;
   logic [63:0]  push_seq;
@@ -235,7 +235,7 @@ module tl_port_tb;
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
     .scan_mode      (scan_mode),
-    .scan_in        (52'd0),
+    .scan_in        (58'd0),
     .scan_out       (scan_out)
   );
 

@@ -1,0 +1,102 @@
+# placement
+# The west strip is over half full of the top's own cells, and the overflow that is left once the
+# register files stand clear of the transmit path lies in spots of dense pins. Routability-driven
+# placement spreads those spots. A lower target density instead pushes cells into the strips beside
+# and above the partitions, from which every wire must climb to M7.
+tl_port_PLACE_ROUTABILITY := 1
+
+# bump feed points
+# sign-off includes a committed copy of the power grid stage's points, and its rebuilt
+# check holds that copy to the one built here
+.PHONY: tl_port-power-sources
+tl_port-power-sources: $(PNR_BUILD)/tl_port/pdn.odb
+	cp $(PNR_BUILD)/tl_port/power_sources.toml signoff/tl_port_power.toml
+
+# flat timing across both levels, one sta session a corner
+# FLAT_VIEWS=signoff reads each level's final netlist and extracted parasitics from its sign-off
+# run, with the clocks propagated. FLAT_VIEWS=place reads the placed databases instead, with
+# estimated parasitics and ideal clocks, for use before routing.
+FLAT_VIEWS ?= signoff
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FLAT_OUT = $(PNR_BUILD)/flat/$(FLAT_VIEWS)
+FLAT_CHECKS_SS := setup hold
+FLAT_CHECKS_FF := hold
+flat_libs = $(LIBS_$(1)) $(call macro_libs,tl_link) $(call macro_libs,tl_port)
+
+ifeq ($(FLAT_VIEWS),place)
+flat_netlist = $(FLAT_OUT)/$(1).v
+flat_spef = $(FLAT_OUT)/$(1).spef
+FLAT_PROPAGATED := 0
+FLAT_INPUTS = $(foreach level,tl_link tl_port,$(FLAT_OUT)/$(level).v $(FLAT_OUT)/$(level).spef)
+else
+flat_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+FLAT_PROPAGATED := 1
+FLAT_INPUTS =
+endif
+
+flat_env = CORNER=$(1) CHECKS="$(FLAT_CHECKS_$(1))" LIBS="$(call flat_libs,$(1))" \
+	TOP_NETLIST=$(call flat_netlist,tl_port) LINK_NETLIST=$(call flat_netlist,tl_link) \
+	TOP_SPEF=$(call flat_spef,tl_port,$(1)) LINK_SPEF=$(call flat_spef,tl_link,$(1)) \
+	SDC=$(tl_port_SDC) PROPAGATED=$(FLAT_PROPAGATED)
+flat_sta = sta -threads $(THREADS) -no_init -no_splash -exit flow/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-SS flat-timing-FF flat-timing-fails
+flat-timing: flat-timing-SS flat-timing-FF
+
+flat-timing-SS flat-timing-FF: flat-timing-%: $$(FLAT_INPUTS)
+	mkdir -p $(FLAT_OUT)
+	$(call flat_env,$*) $(flat_sta) > $(FLAT_OUT)/$*.log 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL) flat|^FAIL flat timing' $(FLAT_OUT)/$*.log; exit $$status
+
+# netlist and estimated parasitics of a placed level
+define placed_views
+source $(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib {$(call $(1)_LIBS,SS)} { read_liberty $$lib }
+read_db $(PNR_BUILD)/$(1)/place.odb
+source $(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement -spef_file $(PNR_BUILD)/flat/place/$(1).spef
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$$master getName]]} { lappend physical [$$master getName] }
+  }
+}
+write_verilog -remove_cells $$physical $(PNR_BUILD)/flat/place/$(1).v
+endef
+
+$(PNR_BUILD)/flat/place:
+	mkdir -p $@
+
+$(PNR_BUILD)/flat/place/%.spef: $(PNR_BUILD)/%/place.odb | $(PNR_BUILD)/flat/place
+	$(file >$(@D)/$*_views.tcl,$(call placed_views,$*))
+	openroad -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/$*_views.log $(@D)/$*_views.tcl
+
+$(PNR_BUILD)/flat/place/%.v: $(PNR_BUILD)/flat/place/%.spef
+	test -f $@
+
+# the script must fail when one net of the partition's parasitics is missing
+FLAT_CASE := $(PNR_BUILD)/flat/case
+flat-timing-fails: $$(FLAT_INPUTS)
+	mkdir -p $(FLAT_CASE)
+	python3 tests/cases/spef_drop_net.py $(call flat_spef,tl_link,SS) $(FLAT_CASE)/tl_link.spef
+	$(call flat_env,SS) LINK_SPEF=$(FLAT_CASE)/tl_link.spef $(flat_sta) > $(FLAT_CASE)/SS.log 2>&1; \
+		status=$$?; tail -1 $(FLAT_CASE)/SS.log; test $$status -eq 1
+	grep -q "^FAIL flat timing SS: 4 loaded drivers unannotated" $(FLAT_CASE)/SS.log
+
+# static drop of both levels added, against the specification's 3% a rail
+.PHONY: check-ir check-ir-fails
+check-ir:
+	python3 flow/check_ir.py $(SIGNOFF_OUT)/tl_link/report.json $(SIGNOFF_OUT)/tl_port/report.json
+
+# the sum must fail on a top over its share, and on a top whose ir check could not run
+IR_CASE := $(PNR_BUILD)/ir_case
+check-ir-fails:
+	mkdir -p $(IR_CASE)
+	python3 flow/check_ir.py tests/cases/ir_tl_link.json tests/cases/ir_tl_port_over.json \
+		> $(IR_CASE)/over.log 2>&1; status=$$?; cat $(IR_CASE)/over.log; test $$status -eq 1
+	grep -qx "FAIL VDD: tl_link 0.460% + tl_port 2.610% = 3.070% (limit 3%)" $(IR_CASE)/over.log
+	python3 flow/check_ir.py tests/cases/ir_tl_link.json tests/cases/ir_tl_port_missing.json \
+		> $(IR_CASE)/missing.log 2>&1; status=$$?; cat $(IR_CASE)/missing.log; test $$status -eq 1
+	grep -q "^FAIL tests/cases/ir_tl_port_missing.json: ir did not measure a drop" $(IR_CASE)/missing.log
+	@echo "check-ir-fails: the sum failed on both bad inputs"
