@@ -69,3 +69,54 @@ ci-port-early: synth-tl_port
 
 ci-floorplan-check: tl_link-place
 	openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_link $(BUILD)/tl_link
+
+# sign-off from a clean checkout: both levels to GDS with the partition's views, the command at
+# each level, then the project's own checks; every step runs, and the summary counts them
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS := link-layout port-layout link-signoff port-signoff flat-timing check-ir check-reset-x \
+	check-slvt check-scan check-floorplan
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  printf "%-16s %-4s %6d s\n" $$step $$verdict $$(( $$(date +%s) - start )); \
+	  [ $$verdict = pass ] || tail -15 $(SIGNOFF_OUT)/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-link-layout: tl_link-gds tl_link-abstract
+
+signoff-port-layout: tl_port-gds
+
+signoff-link-signoff: tl_link-gds
+	signoff run signoff/tl_link.toml -j $(THREADS)
+
+signoff-port-signoff: tl_port-gds tl_link-abstract
+	signoff run signoff/tl_port.toml -j $(THREADS)
+
+signoff-flat-timing: flat-timing
+
+signoff-check-ir: check-ir
+
+signoff-check-reset-x: check-reset-x
+
+signoff-check-slvt:
+	$(MAKE) --no-print-directory check-slvt CHECK_STAGE=final
+
+signoff-check-scan:
+	$(MAKE) --no-print-directory check-scan CHECK_STAGE=final
+
+signoff-check-floorplan: tl_link-final tl_port-final
+	openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_link $(PNR_BUILD)/tl_link \
+		$(PNR_BUILD)/tl_link/final.odb
+	openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_port $(PNR_BUILD)/tl_port \
+		$(PNR_BUILD)/tl_port/final.odb

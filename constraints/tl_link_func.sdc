@@ -14,6 +14,16 @@ set_case_analysis 0 [get_ports scan_en]
 # functional mode: resets and clock gates not overridden
 set_case_analysis 0 [get_ports scan_mode]
 
+# scan inputs in the functional mode
+# With scan_en at 0 every scan register takes D, so the setup of its SI is not a constraint
+# here; the shift mode times it at 10 ns. Its hold stays timed, because a shift's hold does not
+# depend on the period. The registers are scan cells only from the floorplan on.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+  # false path for setup only: SI is not selected while scan_en is 0
+  set_false_path -setup -to $scan_data_pins
+}
+
 # port environment
 # the session that writes the block's timing views sets timing_view, because
 # write_timing_model counts a clock port's driver into every arc

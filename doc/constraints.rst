@@ -140,9 +140,11 @@ from the top's north edge over up to about 200 um of repeated wire, taken as
 Exceptions
 ==========
 
-Every exception stands with its reason in a comment right above it. No
-exception lies inside one clock: there is no false path and no multicycle
-path between registers of one clock, in either mode.
+Every exception stands with its reason in a comment right above it. One
+exception lies inside one clock, the setup of the scan inputs in ``func``,
+and its proof is structural: the case analysis holds every SE pin at 0, and
+the scan cell then selects D. There is no multicycle path, and no other
+false path between registers of one clock, in either mode.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +176,14 @@ path between registers of one clock, in either mode.
    * - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
      - both
      - An asynchronous reset has no hold relation to either clock.
+   * - ``set_false_path -setup`` to the SI pin of every scan register
+     - ``func``
+     - With ``scan_en`` held at 0 a scan register takes D, so SI is never
+       captured in this mode. The shift mode times the same paths for setup at
+       10 ns. Hold stays timed in both modes, because the hold of a shift does
+       not depend on the period and the flow repairs hold in ``func``. The
+       pins exist from the floorplan on, so the constraint is made only where
+       they are found.
 
 Scan insertion
 ==============

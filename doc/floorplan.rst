@@ -5,12 +5,15 @@ Floorplan and power grid
 The port is laid out at two levels. The partition ``tl_link`` is placed and
 powered once and used four times, and the top ``tl_port`` stacks its four
 copies down the east side, with the top's own logic and the reorder banks in
-a strip to the west. Each level is built by ``flow/pnr.mk`` in three stages,
+a strip to the west. Each level is built by ``flow/pnr.mk`` in stages,
 each reading the previous stage's database: ``floorplan`` (outline, macros,
-pins, rows and taps, scan flop swap), ``pdn`` (power grid) and ``place``
-(placement, scan stitch, repair and reports). The partition's placed database
-also gives the abstract and timing views that the top uses until the
-partition is routed.
+pins, rows and taps, scan flop swap), ``pdn`` (power grid), ``place``
+(placement, scan stitch, repair and reports), ``cts`` (clock tree, setup and
+hold repair at SS and FF), ``grt`` (global route, which stops on overflow,
+and repair on its parasitics), ``route`` (detailed route), ``final`` (fill,
+the final database, DEF and netlist, extracted parasitics) and the GDS. The
+partition's final database gives the abstract and timing views that the top
+uses, one session a corner.
 
 Partition outline
 =================
@@ -29,7 +32,8 @@ at about 3:1. Utilization counts cells, tap cells and macros over the core.
      - 2,719 um2
    * - Scan flops, 4,214 x 0.073 um2 more for ``SDFHx1`` than ``DFFHQNx1``
      - 307 um2
-   * - ``fakeram_256x128`` (16.72 x 84.0 um) and ``fakeram7_256x34`` (8.93 x 42.0 um)
+   * - Two ``fakeram_256x64`` (16.72 x 42.0 um) and one ``fakeram7_256x34``
+       (8.93 x 42.0 um)
      - 1,780 um2
    * - Tap and end cells, about 1,000 of 0.029 um2
      - 29 um2
@@ -49,60 +53,87 @@ cells off the pin edges and lets the M6 straps run to the die edge.
 Window macros
 -------------
 
-The ``fakeram_256x128`` is 84 um tall and cannot stand upright in a 54 um
-partition, so both window macros are turned by R90 and lie along the north
-edge of the core, 84.0 x 16.72 um and 42.0 x 8.93 um, with their pins facing
-south into the logic. Every pin of these macros is on one edge, in the order
-read data, write data, address and controls. Turned by R90, the write data
-and the controls are at each macro's west end and the read data at its east
-end, so the two macros sit side by side in data-flow order: the data macro
-at the west, where the transmit FIFO writes it, and the tag macro east of it,
-whose read data and the data macro's meet at the correction and CRC logic on
-the way to the east edge.
+The window data is held in two ``fakeram_256x64``, the low and the high 64
+bits, and the tag and check bits in one ``fakeram7_256x34``. All three stand
+upright (R0 or MY), 42.0 um tall. A turned macro has its pins on its south or
+north edge, and no pin of a turned macro can be reached in this kit (see
+Trial route of the macro pins below). Upright, every pin is an M4 square on
+the macro's west edge (east edge in MY) and is left on M4 in its own
+direction.
+
+Because a macro blocks M1 to M4 and the partition routes signals on M2 to M5
+only, no signal crosses a macro east-west. Every net from one side of a
+macro to the other must pass in the bands above and below it, 14.16 um of
+die height in all. Those bands hold 46.7 horizontal tracks per um (M2 7 per
+0.27 um row, M4 one per 0.048 um), so 661 tracks cross each macro column. A
+macro column in the middle of the partition is crossed by both flit paths,
+and the first placements put 450 to 700 nets across it (run record Upright
+window macros in the partition). At either end, a macro column is crossed by
+the port nets of its own edge and little else: 394 on the west edge and 421
+on the east edge. The macros therefore stand at the two ends of the core,
+centred on its height, so that each band is 7.1 um tall and the pins on
+either half of an edge reach the nearer band.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 25 30
+   :widths: 30 12 22 36
 
    * - Instance
      - Orientation
      - Lower left corner
-     - Placed size
-   * - ``u_window.u_data.u_macro``
-     - R90
-     - 21.000, 38.352 um
-     - 84.00 x 16.72 um
+     - Pins face
    * - ``u_window.u_tag.u_macro``
-     - R90
-     - 105.000, 46.128 um
-     - 42.00 x 8.93 um
+     - R0
+     - 18.384, 7.056 um
+     - west, the port channel
+   * - ``u_window.u_data.u_low``
+     - MY
+     - 27.314, 7.056 um
+     - east, the logic
+   * - ``u_window.u_data.u_high``
+     - R0
+     - 132.960, 7.056 um
+     - west, the logic
 
-The two abut, and both lower left corners lie on 0.024 + 0.048k um, which puts
-every macro pin on an M5 track and its y centre on an M4 track. The row
-segments west of the data macro and east of the tag macro are 18.8 um long,
-more than the 14 um below which a row beside a macro gets no tap. The keep-out
-around the macros is 1.08 um at the sides and 2.16 um on the pin side, where
-no rows are made, so that the pins can be reached on M5 from the south.
+The tag macro and the low half stand back to back at the west end, 17.3 um
+from the core's edge. The high half stands at the east end, 17.3 um from the
+core's edge, with the link ports' channel behind it. The tag macro faces the
+west channel because its 79 pins there add less to the west crossing
+than the 139 of a data half would. Each lower left corner lies on a multiple
+of 0.048 um in y, which puts every macro pin on an M4 track. The channels
+keep 16.2 um of rows outside the keep-out, more than the 14 um below which a
+row beside a macro gets no tap.
+
+The keep-out is 1.08 um on each side of a macro. No rows are made above or
+below the macros, so that both bands carry only wires. The global router
+counts 88% of the tracks of M2 to M5 in the partition (an adjustment of 0.12
+instead of 0.25), because the bands hold no cell pins to reserve tracks for.
+At 0.25 it counts 496 tracks across a macro column, fewer than the west
+crossing of about 470 nets and the wires that turn into the bands, and the
+first route of this floorplan overflowed by 523. At 0.15 the placed
+partition routed without overflow, and after the clock tree and its hold
+buffers two nets were still short at the west end (overflow 91), which 0.12
+cleared.
 
 Transmit and receive placement
 ------------------------------
 
-No region or fence is used. The transmit path runs from the ``top_tx`` pins
-in the middle of the west edge through the transmit FIFO to the macros' write
-pins and from their read pins through correction and CRC to the ``lnk_tx``
-pins in the upper half of the east edge, so the placer pulls it along the
-middle rows under the macros. The receive path runs from the ``lnk_rx`` pins
-in the lower half of the east edge to the ``top_rx`` pins in the lower half
-of the west edge and has no macro, so it settles in the south rows. Fences
-would add a legalization hazard (clock and repair buffers join no group)
-and gain nothing that the pins and macros do not already fix.
+No region or fence is used. In the placed partition the west channel holds
+the registers behind the ``top_tx`` pins (the transmit FIFO's input stage),
+and the east channel the link output registers (north) and input registers
+(south), each next to its pins. Between the two ends the transmit path runs
+along the north half and the receive path along the south half, as the pin
+order sets them.
 
 Partition pins
 --------------
 
 All signal pins are on M4, 0.024 x 0.192 um, on M4 tracks, spread evenly over
 the core's height in the order below, north first, with every bus from its
-most significant bit down. The supply pins are the M6 straps.
+most significant bit down. The supply pins are the M6 straps. Each port goes
+to the pattern of its edge that names it most closely, so that a new port
+joins its group (for example ``top_port_up`` beside ``top_link_up``), and the
+floorplan stops on a port that no pattern names.
 
 .. list-table::
    :header-rows: 1
@@ -114,21 +145,21 @@ most significant bit down. The supply pins are the M6 straps.
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``,
        ``top_tx_next_seq``, ``top_tx_valid``, ``top_tx_tag``, ``top_tx_data``,
-       ``top_tx_credit``, ``clk``, ``rst_n``, ``top_link_up``,
-       ``top_link_failed``, ``top_window_empty``, ``top_rx_head``,
-       ``top_rx_valid``, ``top_rx_seq``, ``top_rx_data``, ``top_rx_update``,
-       ``top_rx_credit``
+       other ``top_tx_*``, ``top_tx_credit``, ``clk``, ``rst_n``,
+       ``top_port_up``, ``top_partition_up``, ``top_link_up``,
+       ``top_link_failed``, ``top_window_empty``, other ``top_*``,
+       ``top_rx_head``, ``top_rx_valid``, ``top_rx_seq``, ``top_rx_data``,
+       ``top_rx_update``, other ``top_rx_*``, ``top_rx_credit``
    * - East
      - ``lnk_tx_valid``, ``lnk_tx_kind``, ``lnk_tx_lseq``, ``lnk_tx_tag``,
-       ``lnk_tx_ack``, ``lnk_tx_data``, ``lnk_tx_crc``, ``lnk_tx_credit``,
-       ``lnk_rx_credit``, ``lnk_rx_valid``, ``lnk_rx_kind``, ``lnk_rx_lseq``,
-       ``lnk_rx_tag``, ``lnk_rx_ack``, ``lnk_rx_update``, ``lnk_rx_data``,
-       ``lnk_rx_crc``
+       ``lnk_tx_ack``, ``lnk_tx_data``, ``lnk_tx_crc``, other ``lnk_tx_*``,
+       ``lnk_tx_credit``, ``lnk_port_up``, ``lnk_adapter_up``, other
+       ``lnk_*``, ``lnk_rx_credit``, ``lnk_rx_valid``, ``lnk_rx_kind``,
+       ``lnk_rx_lseq``, ``lnk_rx_tag``, ``lnk_rx_ack``, ``lnk_rx_update``,
+       ``lnk_rx_data``, ``lnk_rx_crc``, other ``lnk_rx_*``
 
 The west edge holds 394 pins and the east edge 421 on 1,125 M4 tracks each,
-so pins stand two tracks apart at the closest. The ring and scan ports sit
-in the north-west corner beside the data macro, where the ring node is
-placed.
+so pins stand two tracks apart at the closest.
 
 Partition power grid
 --------------------
@@ -148,25 +179,25 @@ Partition power grid
    * - M5
      - 0.12 um
      - 2.7 um
-     - vertical straps, cut at the macro keep-outs
+     - vertical straps over the whole core and the macros
    * - M6
      - 0.288 um
      - 4.32 um
      - horizontal straps over the whole die, the supply pins
 
 The M5 straps take about 14% of the M5 tracks. Signal routing uses M5
-little (2.5% of its capacity in the placed partition's global route, against
-42 to 47% on M2 and M4), so the straps stand close to shorten the M1 and M2
-rail spans, which carry the cells' current sideways to the nearest strap. M6
-carries no signal in the partition, so its straps are wide and dense, and
-they are the pins that the top joins from M7. Turned by R90, the macros' M4
-rails run north-south beside the M5 straps and cannot meet them, so each rail
-is joined from every M6 strap that crosses it by a stacked V4 and V5 via.
+little, so the straps stand close to shorten the M1 and M2 rail spans, which
+carry the cells' current sideways to the nearest strap. M6 carries no signal
+in the partition, so its straps are wide and dense, and they are the pins
+that the top joins from M7. Upright, the macros' M4 rails run east-west every
+0.384 um, so a macro grid of M5 straps at the same pitch crosses each macro,
+joined to its M4 rails by V4 vias and to the M6 straps by V5 vias.
 
-The static drop inside the partition is limited to 0.5% of the supply. A
-trial analysis of the placed partition (OpenROAD's ``analyze_power_grid``,
-fed over the whole M6 grid, at the slow corner) with power from a 0.2 input
-activity propagated through the netlist gave these figures.
+The static drop inside the partition is limited to 0.5% of the supply. The
+figures of the trial analysis below were taken on the earlier floorplan with
+turned macros and are kept as an estimate of the cell grid, which is
+unchanged. Sign-off's drop with the workload's activity is the figure that
+counts.
 
 .. list-table::
    :header-rows: 1
@@ -185,62 +216,36 @@ activity propagated through the netlist gave these figures.
      - 0.60 mV
      - 19 mV
 
-The worst drop sits in both runs in one spot of about 10 x 4 um at (85, 27)
-um, where 116 cells draw 3.4 mW by the propagated activity, about 100 uW
-each, which no cell of that size draws at 1.1 GHz. The grid there is as
-regular as elsewhere. The activity model is at fault at that spot, so the
-worst figure is not a measure of the grid; the average drop (0.1% of the
-supply) is. The power is over three times the specification's estimate of
-16 mW. These are estimates, and the sign-off drop with the workload's
-activity is the figure that counts.
+The worst drop sat in both runs in one spot of about 10 x 4 um, where 116
+cells drew 3.4 mW by a propagated input activity of 0.2, about 100 uW each,
+which no cell of that size draws at 1.1 GHz. The activity model was at fault
+there, so the worst figure is not a measure of the grid; the average drop
+(0.1% of the supply) is.
 
 Trial route of the macro pins
 -----------------------------
 
-The macro pins were routed alone on a placed stand-in netlist before the full
-run: every net not connected to a window macro was removed, and the rest
-went through global and detailed routing on M2 to M5 over the real grid (a
-trial in the build folder, not a stage of the flow). Global routing passed.
-Detailed routing stopped in pin access:
+The window macros were first turned by R90 to lie along the north edge of a
+54 um partition. Their pins were routed alone on a placed stand-in netlist
+before the full run, on M2 to M5 over the real grid. Detailed routing stopped
+in pin access:
 
 .. code-block:: text
 
    [ERROR DRT-0073] No access point for u_data/rd_out[0] (fakeram_256x128).
    [ERROR DRT-0073] No access point for u_tag/rd_out[0] (fakeram7_256x34).
 
-The router stops at the first pin without access, so further trials kept one
-or a few macro pins connected at a time. Every pin of a macro turned by R90,
-R270, MXR90 or MYR90 fails in the same way, with or without the power grid,
-with the pins on or off the M5 tracks, and with the macro moved. In R0, MX, MY
-and R180 every pin is reached. The macros' pins are 24 nm squares on M4 at
-the macro edge, and M4 is a one-direction horizontal layer in the kit
-(``RECTONLY``, ``RIGHTWAYONGRIDONLY``). Upright, a pin on the west or east edge
-is left on M4 in its own direction. Turned, it sits on the south edge, where
-M4 would have to leave it north-south, and the router also finds no legal
-up-via from M5 onto it. With ``RECTONLY`` removed from M4 in a run-time copy of
-the technology LEF, all access points are found, but the router's following
-step did not end within 15 minutes.
-
-The turned macros are therefore not routable with the kit and router as
-installed, and this floorplan stands only until that is resolved. The
-resolutions are open:
-
-* Upright macros. The data macro then needs a partition at least 86.4 um
-  tall. At 54% that partition is about 110 x 86 um (1.3:1), and at 3:1 it is
-  about 259 x 86 um at 24%. Either way the four partitions and three
-  channels make the top about 385 um tall and, at 1.1:1, 350 um wide.
-* Wrong-way M4 access to the turned pins. This is ruled out. With the
-  partition's real placement, its macro nets alone routed clean in five
-  detailed-route iterations against a technology LEF without M4's
-  ``RECTONLY``, but the router's own checker, reading the same routing with
-  the kit's technology LEF, reports 942 markers (940 ``Rect Only`` and 2
-  ``Lef58Enclosure`` on M4). The access that the router builds is an L-shaped
-  M4 patch, which the kit does not allow.
-* Window data in two ``fakeram_256x64`` (16.72 x 42.0 um each) side by side,
-  as the reorder banks pair two register files. Upright, both fit the 54 um
-  core with the tag macro, which keeps the outline, the 54% start and the top
-  as planned. This changes the specification's macro list and its locked
-  macro power, so it needs the customer's agreement.
+Every pin of a macro turned by R90, R270, MXR90 or MYR90 fails in the same
+way, and in R0, MX, MY and R180 every pin is reached. The pins are 24 nm
+squares on M4 at the macro edge, and M4 is a one-direction horizontal layer
+in the kit (``RECTONLY``, ``RIGHTWAYONGRIDONLY``). Turned, a pin sits on a
+north or south edge, where M4 would have to leave it north-south. With
+``RECTONLY`` removed from M4 for the router, the access that it builds is an
+L-shaped M4 patch, and the router's checker with the kit's rules reports 942
+markers on it (run record Trial route of the window macros). The 84 um tall
+``fakeram_256x128`` cannot stand upright in the partition, so the window data
+was split into two ``fakeram_256x64``, which keeps the outline, the 54%
+start and the top as planned.
 
 Top outline
 ===========
@@ -287,12 +292,13 @@ the west strip.
 Reorder banks
 -------------
 
-The eight ``fakeregfile_128x64`` (8.36 x 33.6 um) stand in two columns in the
-west strip, both halves of a bank side by side at one height, bank 0 at the
-north. The west column (half 0) is mirrored (MY) so that its pins face east
-and the east column (half 1) stays R0 with its pins facing west, so that both
-face the reorder logic between them. Upright, their M4 pins are reached on M4
-in its own direction.
+The eight ``fakeregfile_128x64`` (8.36 x 33.6 um) stand in two columns at the
+south end of the west strip, both halves of a bank side by side at one height,
+bank 0 at the north and bank 3 on the lower edge of the core. The west column
+(half 0) is mirrored (MY) so that its pins face east and the east column
+(half 1) stays R0 with its pins facing west, so that both face the reorder
+logic between them. Upright, their M4 pins are reached on M4 in its own
+direction.
 
 .. list-table::
    :header-rows: 1
@@ -301,17 +307,26 @@ in its own direction.
    * - Column
      - Place
    * - West, half 0, MY
-     - x = 16.2 um, 14.6 um of rows to its west for ingress and egress
+     - x = 16.2 um, 14.6 um of rows to its west for the egress
    * - Reorder logic
      - 16.2 um of rows between the columns
    * - East, half 1, R0
-     - x = 41.84 um, 16.1 um of rows to its east for spray and receive buffers
+     - x = 41.84 um, 16.1 um of rows to its east for the receive buffers
    * - Both
-     - four banks 33.6 um tall and 0.48 um apart, centred on the die's height
+     - four banks 33.6 um tall and 0.48 um apart, from y = 1.632 um to
+       137.472 um
 
-The ingress, credit table and spray run along the middle, across the gaps
-between the banks and over them on M5 to M7, to the spray registers beside
-the partitions' ``top_tx`` pins.
+A register file blocks M1 to M4, so a wire can cross a column east-west only
+on M6, the one horizontal layer left above it, which it shares with the top's
+M6 straps. The columns therefore stand beside the receive path, whose
+``fab_rx`` pins take the south half of the west edge, and leave the north half
+of the strip to the transmit path. The ingress, sequencer and credit table lie
+there between the ``fab_tx`` pins and the spray registers beside the
+partitions' ``top_tx`` pins. The receive path crosses the columns by design:
+the write data from the receive buffers cross the east column, and the read
+data on their way to the egress cross the west one. Centred on the die, the columns
+stood across the transmit path, and the global route overflowed beside links 0
+and 1 (run record *Global route overflow of the top*).
 
 Top pins
 --------
@@ -392,8 +407,23 @@ VDD and 20 VSS bumps. A bump is given to sign-off as the points on the M9
 straps of its net under its pad, four points 4 um apart along each strap,
 because one point a bump reads about twice the drop. With the M9 straps of a
 net 8 um apart every pad covers two of them, and the power grid stage stops
-if one covers fewer. The stage writes the points as a ``[power]`` fragment
-(``power_sources.toml`` in the level's build folder) for sign-off's sources.
+if one covers fewer. The stage writes the points as a ``[power]`` fragment,
+``power_sources.toml`` in the level's build folder. Sign-off reads them from
+a committed copy, ``signoff/tl_port_power.toml``, which the top's
+configuration includes and which ``make tl_port-power-sources`` renews. Its
+``rebuilt`` check fails when the copy differs from the points that the power
+grid stage last wrote.
+
+Static drop of both levels
+--------------------------
+
+The drops of the two levels add, so the specification's 3% a rail is shared
+as 0.5% inside the partition and 2.5% in the top, and each level's sign-off
+holds its own share. ``flow/check_ir.py`` (``make check-ir``) reads the ir
+items of both levels' sign-off reports and fails when the two drops of a
+rail sum to more than 3% of the supply, or when a report, its ir check or a
+rail's figure is missing. ``make check-ir-fails`` passes only if the script
+fails on a top report over its share and on one whose ir check could not run.
 
 Placement
 =========
@@ -402,7 +432,7 @@ The placement stage reads the power grid's database and the functional
 constraints at the slow corner, and runs in this order:
 
 #. Timing-driven global placement at a target density of 0.60 in the
-   partition and 0.70 in the top.
+   partition and 0.70 in the top, where it is also routability-driven.
 #. The scan stitch by location (``flow/scan_stitch.tcl``), then a check that
    no endpoint is unconstrained.
 #. A buffer on every port, then electrical repair. The functional
@@ -425,7 +455,7 @@ Placement results
 -----------------
 
 Figures of the placement run on the netlists of the current synthesis
-(``tl_link`` 18,759 cells, ``tl_port`` 46,120 cells), with ideal clocks at
+(``tl_link`` 18,759 cells, ``tl_port`` 46,313 cells), with ideal clocks at
 the slow corner. The top is timed with the partition's placed abstract, so
 its figures are estimates and leave out paths inside the partitions.
 
@@ -440,11 +470,11 @@ its figures are estimates and leave out paths inside the partitions.
      - 168.048 x 56.160 um
      - 241.920 x 265.680 um
    * - Utilization (cells, taps and macros over the core)
-     - 55% (4,958 um2)
-     - 75% (47,602 um2, of which 37,750 in partitions)
+     - 56% (4,977 um2)
+     - 76% (47,752 um2, of which 37,750 in partitions)
    * - Worst setup slack
-     - +14.7 ps (``scan_out[0]``)
-     - +87.2 ps (``u_spray.lane[1]``)
+     - +17.7 ps (``scan_out[4]``)
+     - +29.7 ps (``u_credit_table.consume_outstanding[1]``)
    * - Total negative slack
      - 0
      - 0
@@ -452,16 +482,115 @@ its figures are estimates and leave out paths inside the partitions.
      - none
      - none
    * - Global route usage, highest layer
-     - M2 49%, M4 44%, M5 3%
-     - M3 40%, M5 34%, M2 26%
+     - M2 48%, M4 36%, M5 6% (adjustment 0.15)
+     - M3 42%, M5 40%, M2 29%
    * - Global route overflow after 10 rounds
      - 0
-     - 937
+     - 9
 
-The top's remaining overflow lies in the west strip beside the west edges of
-links 0 and 1, where about 400 partition pins in 56 um meet the spray and
-credit logic (786 of it), and over the partitions (142). It is left to the
-router.
+The top was placed on its netlist of 46,313 cells with routability-driven
+placement at a target density of 0.70 (run record *Global route overflow of
+the top*). Its 9 remaining overflows lie at the south-west corner of link 0
+and at the edge of the east column of register files. With the register
+files centred on the die, the overflow was 1,137, nearly all of it above and
+beside the two northern banks, where the transmit path crossed the columns.
+
+Flat timing of the port
+=======================
+
+Sign-off times the top with the partition's Liberty view, which leaves out
+the paths inside the partitions and the clock skew between the levels.
+``flow/flat_timing.tcl`` times the whole port flat in OpenSTA. It reads both
+levels' netlists, links ``tl_port``, reads the top's parasitics and then each
+partition copy's with ``-path u_link0`` to ``u_link3``, then the top's
+functional constraints, with the partitions' window macros derated 10% as in
+their own constraints. One session runs for each corner, setup and hold at SS
+and hold at FF (``make flat-timing``). The script fails on a negative slack,
+on an input that is missing or that gives a warning when read, and on any
+driver that has loads and no parasitics.
+
+The top's parasitics must be read before the partitions', because the
+partitions' then complete the nets that cross their pins. In the other order
+those nets lose the top's part, and a partition's file read a second time
+adds its part again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - ``FLAT_VIEWS``
+     - Netlists
+     - Parasitics
+     - Clocks
+   * - ``signoff`` (default)
+     - ``layout/final.v`` of each level's sign-off run
+     - that run's ``parasitics/SS.spef`` and ``FF.spef``
+     - propagated
+   * - ``place``
+     - written from the placed databases
+     - estimated from the placement
+     - ideal
+
+``make flat-timing-fails`` drops one net from the partition's parasitics and
+passes only if the script fails on the four drivers that are then left
+without parasitics.
+
+Clock tree and routing
+======================
+
+The stages after placement are the same scripts at both levels, with the
+level's settings passed from ``flow/pnr.mk`` in the environment. Each reads
+the previous stage's database with the Liberty of SS and FF in one session,
+so that every repair sees setup at SS and hold at FF together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Steps
+   * - ``cts``
+     - The clock pins of the level's SRAM macros are taken off the clock net,
+       the tree is built for ``clk`` and ``ring_clk`` with ``BUFx8`` and
+       ``BUFx12`` (clock wires estimated on M5), and each macro is joined to
+       the nearest leaf net that clocks registers, so that it is clocked
+       with the registers and not ahead of them on a tree of its own. The
+       constraints are read again with ``clock_tree_built`` set, then setup
+       and hold are repaired, and the new cells legalized.
+   * - ``grt``
+     - Global route, which stops on any overflow, with clock nets on the
+       upper layers (M4 and M5 in the partition), electrical repair, setup
+       repair on global route parasitics, and an incremental route of what
+       moved. Hold repair is optional here, because on global route
+       parasitics it reroutes after every pass.
+   * - ``route``
+     - Detailed route on the level's layers (M2 to M5 in the partition).
+   * - ``eco``
+     - Optional: hold repair on the routed database's extracted parasitics,
+       with the old cells locked and only the nets whose pins changed
+       routed again.
+   * - ``final``
+     - Filler cells (no decap, which after routing can break spacing to the
+       wires), supply connections, ``final.odb``, ``final.def`` and
+       ``final.v``, then extraction into ``final.spef`` and reports at both
+       corners.
+   * - GDS
+     - ``flow/gds.py`` streams ``final.def`` out with KLayout, the cells'
+       layout taken from the kit's GDS of the LVT and SLVT libraries, and at
+       the top the partition's own GDS. The kit ships no layout for its
+       ``fakeram`` and ``fakeregfile`` macros, so those cells stay empty,
+       as the kit's own flow allows, and every other empty cell stops the
+       stream.
+   * - views
+     - ``flow/abstract.tcl`` writes the abstract LEF and one Liberty view a
+       corner (SS, TT, FF) from the final database and its extracted
+       parasitics, each in a session with only that corner loaded, from the
+       constraints without a driving cell on the clock ports.
+
+The partition's global route counts 88% of each layer's tracks (adjustment
+0.12, against 0.25 at the top), because the bands above and below its macros
+carry wires only (see Window macros). The repair margins are 10 ps of setup
+and 10 ps of hold.
 
 Floorplan check
 ===============
@@ -480,10 +609,11 @@ flow's settings to these targets (``make check-floorplan``).
      - 50 to 66%
      - 60 to 85%
    * - Macros and orientation
-     - both window macros R90
+     - the three window macros R0 or MY, with rows in front of the edge
+       that holds their pins
      - partitions R0, register files R0 or MY
    * - Keep-out, no row or cell inside
-     - 1.08 um beside, 2.16 um above and below each macro
+     - 1.08 um beside each macro, and no rows above or below it
      - 0.54 um round each macro
    * - Pin sides
      - ``lnk_*`` east, all others west
@@ -500,6 +630,7 @@ Every row of the partition must also be at least 14 um long, and every row
 of the top shorter than that must hold a tap cell. ``make
 check-floorplan-fails`` turns the tag macro R270 and moves ``lnk_tx_valid`` to
 the west edge in a copy of the partition, and passes only if the check fails.
-On the placed partition the check passes, and on that copy it reports 1,173
-failures: the macro's orientation, the macro outside the core, rows and cells
-inside its keep-out, and the pin off its edge.
+On the placed partition with upright macros the check passes, and on that
+copy it reports 559 failures: the macro's orientation, the macro outside the
+core, its pins off a west or east edge, rows and cells inside its keep-out,
+and the pin off its edge.

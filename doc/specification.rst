@@ -794,8 +794,10 @@ Cell count
 The flow's synthesis gave the counts below. The counts at both depths are
 recorded with commit e0bbdcf, the commit that set ``RX_FIFO_DEPTH`` to 4,
 those after the rewrite of the credit table with commit 72e8231. The last
-row is the synthesis (``make synth``) of the change that added the up
-levels, the receiver that never holds the link and the 16-bit credit totals.
+two rows are the synthesis (``make synth``) of the change that added the up
+levels, the receiver that never holds the link and the 16-bit credit totals
+(commit 9d656c9), and of the top with 18 own scan chains (commit 81ad4d7),
+whose scan ports are tied in the RTL.
 The top does not depend on ``RX_FIFO_DEPTH``.
 
 .. list-table::
@@ -826,6 +828,10 @@ The top does not depend on ``RX_FIFO_DEPTH``.
      - 18,347
      - 46,313
      - 119,701
+   * - 18 own scan chains at the top
+     - 18,347
+     - 46,325
+     - 119,713
 
 The 16-bit totals add 512 registers of held totals to the credit table and
 widen its read and compare paths, about 5,700 cells in the top. The

@@ -11,8 +11,9 @@ database = sys.argv[3] if len(sys.argv) > 3 else f"{folder}/place.odb"
 targets = {
     "tl_link": {
         "utilization": (50.0, 66.0),
-        "macros": {"fakeram_256x128": "R90", "fakeram7_256x34": "R90"},
-        "halo": (1.08, 2.16),
+        "macros": {"fakeram_256x64": ("R0", "MY"), "fakeram7_256x34": ("R0", "MY")},
+        "halo": (1.08, 5.9),
+        "pins_face_rows": True,
         "edges": [(r"lnk_.*", "east"), (r".*", "west")],
         "supply_layer": "M6",
         "tapped_short_rows": False,
@@ -23,11 +24,12 @@ targets = {
         "utilization": (60.0, 85.0),
         "macros": {"tl_link": "R0", "fakeregfile_128x64": ("R0", "MY")},
         "halo": (0.54, 0.54),
+        "pins_face_rows": False,
         "edges": [(r"lnk[0-3]_.*", "east"), (r"(ring|scan)_.*", "north"), (r".*", "west")],
         "supply_layer": None,
         "tapped_short_rows": True,
-        "chains": 12,
-        "chain_length": 800,
+        "chains": 18,
+        "chain_length": 600,
     },
 }[level]
 
@@ -100,6 +102,26 @@ for index, first in enumerate(macros):
     for second in macros[index + 1:]:
         if overlap(bounds(first.getBBox()), bounds(second.getBBox())):
             fail(f"{first.getName()} overlaps {second.getName()}")
+
+# every macro's signal pins lie on one edge, and just beyond its keep-out on that side
+# there are rows for the logic that they face
+if targets["pins_face_rows"]:
+    rows = [bounds(row.getBBox()) for row in block.getRows()]
+    reach = round((targets["halo"][0] + 0.3) * block.getDbUnitsPerMicron())
+    for inst in macros:
+        pins = [bounds(box) for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"
+                for box in [iterm.getBBox()]]
+        box = bounds(inst.getBBox())
+        if all(pin[0] == box[0] for pin in pins):
+            face_x = box[0] - reach
+        elif all(pin[2] == box[2] for pin in pins):
+            face_x = box[2] + reach
+        else:
+            fail(f"{inst.getName()} has signal pins on more than one edge")
+            continue
+        faced = [row for row in rows if row[0] <= face_x <= row[2] and box[1] <= row[1] < box[3]]
+        if microns(sum(row[3] - row[1] for row in faced)) < 0.9 * microns(box[3] - box[1]):
+            fail(f"{inst.getName()} does not face rows on its pin edge")
 
 # keep-outs: no row inside a macro halo, every row long enough for taps
 halo_x, halo_y = (round(value * block.getDbUnitsPerMicron()) for value in targets["halo"])

@@ -28,18 +28,21 @@ check-reset-x-tl_port: $(BUILD)/tl_port/synth.v $(BUILD)/tl_link/synth.v $(CELL_
 	python3 flow/check_reset_x.py tl_port --netlist $< --partition $(BUILD)/tl_link/synth.v $(sim_models) \
 		--out $(CHECKS_BUILD)/reset_x_tl_port
 
-# slvt share of the placed cells
-check-slvt-tl_link check-slvt-tl_port: check-slvt-%: $(PNR_BUILD)/%/place.odb
-	python3 flow/check_slvt.py $(PNR_BUILD)/$*/place.def
+# the layout checks read the placed databases, or with CHECK_STAGE=final the routed ones
+CHECK_STAGE ?= place
 
-# scan shift through every chain of the placed database
-check-scan-tl_link: $(PNR_BUILD)/tl_link/place.odb $(CELL_MODELS)
+# slvt share of the cells
+check-slvt-tl_link check-slvt-tl_port: check-slvt-%: $(PNR_BUILD)/%/$(CHECK_STAGE).odb
+	python3 flow/check_slvt.py $(PNR_BUILD)/$*/$(CHECK_STAGE).def
+
+# scan shift through every chain of the database
+check-scan-tl_link: $(PNR_BUILD)/tl_link/$(CHECK_STAGE).odb $(CELL_MODELS)
 	python3 flow/check_scan.py tl_link --database $< --stitch-log $(PNR_BUILD)/tl_link/place.log $(sim_models) \
 		--out $(CHECKS_BUILD)/scan_tl_link
 
-check-scan-tl_port: $(PNR_BUILD)/tl_port/place.odb $(PNR_BUILD)/tl_link/place.odb $(CELL_MODELS)
+check-scan-tl_port: $(PNR_BUILD)/tl_port/$(CHECK_STAGE).odb $(PNR_BUILD)/tl_link/$(CHECK_STAGE).odb $(CELL_MODELS)
 	python3 flow/check_scan.py tl_port --database $< --stitch-log $(PNR_BUILD)/tl_port/place.log \
-		--partition-database $(PNR_BUILD)/tl_link/place.odb --partition-stitch-log $(PNR_BUILD)/tl_link/place.log \
+		--partition-database $(PNR_BUILD)/tl_link/$(CHECK_STAGE).odb --partition-stitch-log $(PNR_BUILD)/tl_link/place.log \
 		$(sim_models) --out $(CHECKS_BUILD)/scan_tl_port
 
 # each check must fail on its bad input, and for the expected reason

@@ -19,11 +19,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # window macros
-# turned by R90, their M4 rails run north-south beside the M5 straps, so they are joined from
-# the M6 straps above through stacked vias
-define_pdn_grid -name window -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
-  -cells {fakeram_256x128 fakeram7_256x34} -halo {1.08 2.16 1.08 2.16}
-add_pdn_connect -grid window -layers {M4 M6}
+# Upright, their M4 rails run east-west, so M5 straps across each macro join them and
+# carry the supply up to the M6 straps.
+define_pdn_grid -name window -voltage_domains CORE -macro -orient {R0 MY} \
+  -cells {fakeram_256x64 fakeram7_256x34} -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid window -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid window -layers {M4 M5}
+add_pdn_connect -grid window -layers {M5 M6}
 
 pdngen
 

@@ -15,13 +15,17 @@ if {[regexp {not found|no valid objects} $sdc_messages]} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_ADJUSTMENT)
+foreach {layer x1 y1 x2 y2 adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
+  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $adjustment
+}
 
 # new cells are lvt, so that repair does not raise the slvt share
 set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}[expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}] \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # scan chains by location
 source $::env(SCAN_STITCH)

@@ -12,6 +12,54 @@ tl_link_ROUTING_LAYERS := M2-M5
 tl_port_ROUTING_LAYERS := M2-M7
 tl_link_PLACE_DENSITY := 0.60
 tl_port_PLACE_DENSITY := 0.70
+tl_link_PLACE_ROUTABILITY := 0
+tl_port_PLACE_ROUTABILITY := 0
+
+# clock tree: macros whose clock pins hang on the register tree
+tl_link_CTS_LEAF_MACROS := fakeram_256x64 fakeram7_256x34
+tl_port_CTS_LEAF_MACROS := fakeregfile_128x64
+
+# scan chains stitched again in clock leaf order after the tree
+tl_link_SCAN_REORDER := 0
+tl_port_SCAN_REORDER := 1
+
+# clock nets are routed on the layers that the tree was estimated on
+tl_link_CLOCK_LAYERS := M4-M5
+tl_port_CLOCK_LAYERS := M4-M7
+
+# repair margins in ps, setup at SS and hold at FF
+# Hold is repaired to no margin after the tree: most hold paths are scan links between
+# neighbouring registers, and a 10 ps margin gave the partition 3,788 hold buffers against
+# 1,513 and left its global route with overflow. An empty margin at global route leaves
+# hold to the routed database.
+tl_link_SETUP_MARGIN := 10
+tl_port_SETUP_MARGIN := 10
+tl_link_HOLD_MARGIN := 0
+tl_port_HOLD_MARGIN := 0
+tl_link_GRT_HOLD_MARGIN := 0
+tl_port_GRT_HOLD_MARGIN := 0
+
+# a hold repair on the routed database, taken into fill when FINAL_FROM is eco
+tl_link_ECO_HOLD_MARGIN := 5
+tl_port_ECO_HOLD_MARGIN := 5
+tl_link_FINAL_FROM := route
+tl_port_FINAL_FROM := route
+
+# global route capacity, and regions given their own as: layer x1 y1 x2 y2 adjustment
+tl_link_GRT_ADJUSTMENT := 0.12
+tl_port_GRT_ADJUSTMENT := 0.25
+tl_link_GRT_REGION_ADJUSTMENTS :=
+tl_port_GRT_REGION_ADJUSTMENTS :=
+
+# fill after routing, and the layout that the GDS takes for each cell
+# each flavour's rows need its own fillers
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+tl_link_GDS := $(KIT_GDS)
+tl_port_GDS = $(KIT_GDS) $(PNR_BUILD)/tl_link/final.gds
+# the kit's fakeram and fakeregfile macros have no layout
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 
 # top-level settings of their own, which may replace those above
 -include flow/pnr_tl_port.mk
@@ -27,16 +75,31 @@ SCAN_STITCH ?= flow/scan_stitch.tcl
 pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_BUILD)/$(1) \
 	LEFS="$($(1)_LEFS)" LIBS="$(call $(1)_LIBS,$(or $(4),SS))" CORNER=$(or $(4),SS) SDC=$($(1)_SDC) \
 	SCAN_SWAP=$(SCAN_SWAP) SCAN_STITCH=$(SCAN_STITCH) \
-	ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	ROUTING_LAYERS=$($(1)_ROUTING_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
+	PLACE_ROUTABILITY=$($(1)_PLACE_ROUTABILITY) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	LIBS_SS="$(call $(1)_LIBS,SS)" LIBS_FF="$(call $(1)_LIBS,FF)" \
+	CTS_LEAF_MACROS="$($(1)_CTS_LEAF_MACROS)" SCAN_REORDER="$($(1)_SCAN_REORDER)" \
+	SETUP_MARGIN=$($(1)_SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
+	GRT_HOLD_MARGIN="$($(1)_GRT_HOLD_MARGIN)" \
+	GRT_ADJUSTMENT=$($(1)_GRT_ADJUSTMENT) GRT_REGION_ADJUSTMENTS="$($(1)_GRT_REGION_ADJUSTMENTS)" \
+	ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) FINAL_FROM=$($(1)_FINAL_FROM) \
+	FILL_CELLS="$(FILL_CELLS)"
 openroad_run = $(call pnr_env,$(1),,,$(4)) openroad -no_init -no_splash -exit \
 	-threads $(THREADS) -log $(PNR_BUILD)/$(1)/$(2).log $(3)
 
 .PHONY: place tl_link-floorplan tl_link-pdn tl_link-place tl_link-abstract \
-	tl_port-floorplan tl_port-pdn tl_port-place check-floorplan check-floorplan-fails
+	tl_port-floorplan tl_port-pdn tl_port-place check-floorplan check-floorplan-fails \
+	$(foreach level,tl_link tl_port,$(addprefix $(level)-,cts grt route eco final gds))
 tl_link-floorplan: $(PNR_BUILD)/tl_link/floorplan.odb
 tl_link-pdn: $(PNR_BUILD)/tl_link/pdn.odb
 tl_link-place: $(PNR_BUILD)/tl_link/place.odb $(PNR_BUILD)/tl_link/place.png
+$(foreach level,tl_link tl_port,$(level)-cts): %-cts: $(PNR_BUILD)/%/cts.odb
+$(foreach level,tl_link tl_port,$(level)-grt): %-grt: $(PNR_BUILD)/%/grt.odb
+$(foreach level,tl_link tl_port,$(level)-route): %-route: $(PNR_BUILD)/%/route.odb
+$(foreach level,tl_link tl_port,$(level)-eco): %-eco: $(PNR_BUILD)/%/eco.odb
+$(foreach level,tl_link tl_port,$(level)-final): %-final: $(PNR_BUILD)/%/final.odb $(PNR_BUILD)/%/route.png
+$(foreach level,tl_link tl_port,$(level)-gds): %-gds: $(PNR_BUILD)/%/final.gds
 tl_link-abstract: $(foreach corner,SS TT FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
 tl_port-floorplan: $(PNR_BUILD)/tl_port/floorplan.odb
 tl_port-pdn: $(PNR_BUILD)/tl_port/pdn.odb
@@ -74,8 +137,50 @@ $(PNR_BUILD)/%/place.odb: $(PNR_BUILD)/%/place.digest
 $(PNR_BUILD)/%/place.png: $(PNR_BUILD)/%/place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(PNR_BUILD)/$*/place.def $@ $($*_LEFS)
 
+# clock tree, with setup and hold repair at both corners
+$(PNR_BUILD)/%/cts.digest: $(PNR_BUILD)/%/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/session.tcl $$(%_SDC)
+	$(digest)
+
+$(PNR_BUILD)/%/cts.odb: $(PNR_BUILD)/%/cts.digest
+	$(call openroad_run,$*,cts,flow/cts.tcl)
+
+# global route, stopping on overflow, and repair on its parasitics
+$(PNR_BUILD)/%/grt.digest: $(PNR_BUILD)/%/cts.odb flow/global_route.tcl flow/session.tcl
+	$(digest)
+
+$(PNR_BUILD)/%/grt.odb: $(PNR_BUILD)/%/grt.digest
+	$(call openroad_run,$*,grt,flow/global_route.tcl)
+
+# detailed route
+$(PNR_BUILD)/%/route.digest: $(PNR_BUILD)/%/grt.odb flow/route.tcl
+	$(digest)
+
+$(PNR_BUILD)/%/route.odb: $(PNR_BUILD)/%/route.digest
+	$(call openroad_run,$*,route,flow/route.tcl)
+
+# hold repair on the routed database
+$(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/route.odb flow/eco.tcl flow/session.tcl
+	$(digest)
+
+$(PNR_BUILD)/%/eco.odb: $(PNR_BUILD)/%/eco.digest
+	$(call openroad_run,$*,eco,flow/eco.tcl)
+
+# fill, the final database, DEF and netlist, and extracted parasitics
+$(PNR_BUILD)/%/final.digest: $(PNR_BUILD)/%/$$($$*_FINAL_FROM).odb flow/final.tcl
+	$(digest)
+
+$(PNR_BUILD)/%/final.odb: $(PNR_BUILD)/%/final.digest
+	$(call openroad_run,$*,final,flow/final.tcl)
+
+$(PNR_BUILD)/%/route.png: $(PNR_BUILD)/%/final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(PNR_BUILD)/$*/final.def $@ $($*_LEFS)
+
+$(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.odb flow/gds.py $$(%_GDS)
+	$(PYTHON_EXE) flow/gds.py $(PNR_BUILD)/$*/final.def $@ --tech $(KLAYOUT_TECH) \
+		--lef $($*_LEFS) --gds $($*_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)'
+
 # partition views for the top, one session a corner; the slow one writes the LEF too
-$(PNR_BUILD)/tl_link/abstract/views.digest: $(PNR_BUILD)/tl_link/place.odb flow/abstract.tcl
+$(PNR_BUILD)/tl_link/abstract/views.digest: $(PNR_BUILD)/tl_link/final.odb flow/abstract.tcl
 	$(digest)
 
 $(PNR_BUILD)/tl_link/abstract/tl_link_%.lib: $(PNR_BUILD)/tl_link/abstract/views.digest

@@ -6,8 +6,11 @@ One row a run that decided something, newest last. Timing is setup at SS
 (0.63 V, 100 C) with ideal clocks, 5% derates and 27 ps uncertainty, from the
 flow's own report. The top's figures are timed with the partition's placed
 abstract and its typical-only register-file views, so they are estimates.
-Hold is not analysed before the clock tree. Area is the placed cell, tap and
-macro area over the core. Each run has its record beside this table.
+Hold is not analysed before the clock tree. From the clock tree on, clocks
+are propagated, hold is at FF (0.77 V, 0 C) with 8 ps uncertainty, and the
+partition's window macros have a typical view only, derated 10%, so those
+figures are estimates too. Area is the placed cell, tap and macro area over
+the core. Each run has its record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +96,53 @@ macro area over the core. Each run has its record beside this table.
      - 1,112
      - n/a
      - 46,893 um2, 74%
+   * - Upright macros in the middle (``tl_link_floorplan``)
+     - uncommitted
+     - ``tl_link``
+     - placement, global route
+     - +8.7
+     - 0
+     - n/a
+     - 6,442
+     - n/a
+     - 4,975 um2, 56%
+   * - Upright macros at the ends, centred (``tl_link_floorplan``)
+     - uncommitted
+     - ``tl_link``
+     - placement, global route
+     - +17.7
+     - 0
+     - n/a
+     - 523 at 0.25, 0 at 0.15
+     - n/a
+     - 4,977 um2, 56%
+   * - Clock tree (``tl_link_route``)
+     - uncommitted
+     - ``tl_link``
+     - clock tree, repair at SS and FF
+     - +13.8
+     - 0
+     - +4.5
+     - n/a
+     - n/a
+     - 5,387 um2, 60%
+   * - Global route (``tl_link_route``)
+     - uncommitted
+     - ``tl_link``
+     - global route, setup repair
+     - -0.8
+     - -0.8
+     - -18.9
+     - 91 at 0.15, 0 at 0.12
+     - n/a
+     - 5,397 um2, 60%
+   * - Detailed route (``tl_link_route``)
+     - uncommitted
+     - ``tl_link``
+     - detailed route, not converged
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 973 after 9 iterations
+     - 5,397 um2, 60%

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] session.tcl]
+open_stage cts
+set ::clock_tree_built 1
+read_constraints
+
+# routing capacity
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_ADJUSTMENT)
+foreach {layer x1 y1 x2 y2 adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
+  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $adjustment
+}
+
+# the route stops on any overflow
+global_route -congestion_iterations 50 -congestion_report_file $::env(OUT)/grt_congestion.drc -verbose
+estimate_parasitics -global_routing
+report_stage $::env(OUT)/grt_before_repair.rpt
+
+# electrical repair, then setup and hold at both corners on global route parasitics
+set_placement_padding -global -left 0 -right 0
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_design.drc
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+if {$::env(GRT_HOLD_MARGIN) ne ""} {
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_timing.drc
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage $::env(OUT)/grt.rpt
+
+write_db $::env(OUT)/grt.odb

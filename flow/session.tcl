@@ -1,0 +1,48 @@
+set_thread_count $::env(THREADS)
+
+# a database at both corners: setup at SS, hold at FF
+proc open_stage {stage} {
+  define_corners SS FF
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach corner {SS FF} {
+    foreach lib $::env(LIBS_$corner) { read_liberty -corner $corner $lib }
+  }
+  read_db $::env(OUT)/$stage.odb
+
+  # the platform's clock wire estimate is 51 ohm/um, and the tree is estimated and routed on
+  # the upper layers, M5 at 19
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+  # new cells are lvt, so that repair does not raise the slvt share
+  set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
+}
+
+# constraints, every object named must exist
+proc read_constraints {} {
+  utl::redirectStringBegin
+  read_sdc $::env(SDC)
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {[regexp {not found|no valid objects} $messages]} {
+    error "a constraint in $::env(SDC) matches nothing"
+  }
+}
+
+# worst slack and total negative slack of setup and hold over both corners, and the electrical misses
+proc report_stage {report} {
+  utl::redirectFileBegin $report
+  report_design_area
+  foreach side {max min} {
+    report_worst_slack -$side -digits 1
+    report_tns -$side -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  report_clock_skew -digits 1
+  report_checks -path_delay max -corner SS -group_path_count 5 -format end -digits 1
+  report_checks -path_delay min -corner FF -group_path_count 5 -format end -digits 1
+  report_checks -path_delay max -corner SS -fields {slew capacitance fanout} -digits 1
+  report_checks -path_delay min -corner FF -fields {slew capacitance fanout} -digits 1
+  utl::redirectFileEnd
+}
