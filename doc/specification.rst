@@ -693,11 +693,13 @@ Each partition is about 162 x 54 um (3:1, long side east-west) at a starting
 utilization of 54%, derived in section Sizes and margins. Its top-side pins
 are on the west edge and its link pins on the east edge. The window's three
 macros, two ``fakeram_256x64`` of 16.7 x 42.0 um and the ``fakeram7_256x34``
-of 8.9 x 42.0 um, stand upright against the north edge, because the pins of
-a turned macro cannot be reached in this kit (design review, item R17). A
-single ``fakeram_256x128`` is 84 um tall and does not fit the 54 um height
-upright. Transmit logic runs west to
-east along the middle rows and receive logic along the south rows. The
+of 8.9 x 42.0 um, stand upright at the two ends of the core, centred on its
+height, because the pins of a turned macro cannot be reached in this kit
+(design review, item R17). A single ``fakeram_256x128`` is 84 um tall and
+does not fit the 54 um height upright. No signal crosses a macro east-west on
+M2 to M5, so the 7 um bands above and below each macro carry only wires.
+Transmit logic runs west to east along the middle rows and receive logic
+along the south rows. The
 partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 and
 M6 straps, with supply pins on M6.
 
@@ -710,7 +712,8 @@ the die is about 253 um tall with a margin at the south edge. At 1.1 times as
 tall as wide the die is about 230 um wide, which leaves a west strip of about
 230 - 162 - 5 = 63 um for the top's logic. Ingress, credit table and spray
 run along its middle, the eight register files stand in two columns facing
-each other across the reorder logic, and egress sits at the west edge. The
+each other across the reorder logic at the south end of the strip, clear of
+the transmit path, and egress sits at the west edge. The
 register files take their clock from the register tree rather than a macro
 tree, to avoid the hold buffers that a macro tree's early arrival needs. The
 top routes on M2 to M7, and its M8 and M9 mesh joins the partitions' M6 pins
@@ -1187,3 +1190,43 @@ bench run.
        boundary finds the buffer full and is lost.
      - ``test=rx_backpressure``, with ``fab_rx_ready`` held low until the
        window and every ``rx_buffer`` are full
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that records this section. Later changes
+need a reason from a report, a review or a failing test, and go through the
+same review as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at the freeze
+     - ``tl_link``
+     - ``tl_port``
+   * - Cells after synthesis (``make synth``)
+     - 18,347
+     - 46,325 own, 119,713 with the four partitions
+   * - Registers after synthesis
+     - 4,247
+     - 8,913 own
+   * - Outline (floorplan document)
+     - 168.048 x 56.160 um
+     - 241.920 x 265.680 um
+   * - Macros
+     - two ``fakeram_256x64``, one ``fakeram7_256x34``
+     - eight ``fakeregfile_128x64``, four ``tl_link``
+   * - Scan chains
+     - 10 (9 ``clk``, 1 ``ring_clk``)
+     - 18 own (17 ``clk``, 1 ``ring_clk``), 58 with the partitions'
+
+At the freeze the testbench passes all 13 runs with 4.000 flits a cycle each
+way and latencies of 8 and 8 cycles, sign-off's coverage reads 99.6% of
+lines and 99.5% of branches at the top, and its mutants are killed 28 of 30
+(20 of 20 in control). The two survivors are an ECC decoder constant that
+``ECC_INJECT`` cannot reach and a partition's registered ``top_port_up``
+stuck at 1, which only a release of the levels in different cycles shows
+(``test=staggered_release``, outside sign-off's bench because it forces a
+synchronized reset).
+

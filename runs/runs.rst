@@ -97,7 +97,7 @@ the core. Each run has its record beside this table.
      - n/a
      - 46,893 um2, 74%
    * - Upright macros in the middle (``tl_link_floorplan``)
-     - uncommitted
+     - b8c4887
      - ``tl_link``
      - placement, global route
      - +8.7
@@ -107,7 +107,7 @@ the core. Each run has its record beside this table.
      - n/a
      - 4,975 um2, 56%
    * - Upright macros at the ends, centred (``tl_link_floorplan``)
-     - uncommitted
+     - b8c4887
      - ``tl_link``
      - placement, global route
      - +17.7
@@ -117,7 +117,7 @@ the core. Each run has its record beside this table.
      - n/a
      - 4,977 um2, 56%
    * - Clock tree (``tl_link_route``)
-     - uncommitted
+     - b8c4887
      - ``tl_link``
      - clock tree, repair at SS and FF
      - +13.8
@@ -127,7 +127,7 @@ the core. Each run has its record beside this table.
      - n/a
      - 5,387 um2, 60%
    * - Global route (``tl_link_route``)
-     - uncommitted
+     - b8c4887
      - ``tl_link``
      - global route, setup repair
      - -0.8
@@ -137,7 +137,7 @@ the core. Each run has its record beside this table.
      - n/a
      - 5,397 um2, 60%
    * - Detailed route (``tl_link_route``)
-     - uncommitted
+     - b8c4887
      - ``tl_link``
      - detailed route, not converged
      - n/a
@@ -146,3 +146,73 @@ the core. Each run has its record beside this table.
      - 0
      - 973 after 9 iterations
      - 5,397 um2, 60%
+   * - Hold margin 10 ps (``tl_link_hold_margin``)
+     - 9d656c9
+     - ``tl_link``
+     - clock tree, global route
+     - +20.4
+     - 0
+     - +6.1
+     - 201 (stopped)
+     - n/a
+     - 5,396 um2, 60%
+   * - Hold margin 0 (``tl_link_hold_margin``)
+     - 9d656c9
+     - ``tl_link``
+     - clock tree, global route with repair
+     - -42.0 (one SI path)
+     - -42.0
+     - -9.3
+     - 0
+     - n/a
+     - 5,293 um2, 59%
+   * - Detailed route, current netlist (``tl_link_route``)
+     - 9d656c9
+     - ``tl_link``
+     - detailed route, not converged
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 13,078, then 5,447 after 2 iterations
+     - 5,293 um2, 59%
+   * - Register files south (``tl_port_overflow``)
+     - cc0efdb
+     - ``tl_port``
+     - placement, global route
+     - +58.0
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 74%
+   * - Current netlist, routability-driven (``tl_port_overflow``)
+     - 9d656c9
+     - ``tl_port``
+     - placement, global route
+     - +29.7
+     - 0
+     - n/a
+     - 0 after 50 rounds
+     - n/a
+     - 55% of the rows
+   * - First clock tree (``tl_port_cts_trial``)
+     - 9d656c9
+     - ``tl_port``
+     - clock tree, stopped
+     - -9.3
+     - -26.8
+     - -24.8
+     - n/a
+     - n/a
+     - n/a
+   * - Chains in leaf order (``tl_port_cts_reorder``)
+     - 81ad4d7
+     - ``tl_port``
+     - clock tree
+     - +14.4
+     - 0
+     - -4.5
+     - n/a
+     - n/a
+     - 48,482 um2, 77%

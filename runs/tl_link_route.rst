@@ -197,6 +197,47 @@ read. Fill and the GDS writer were run once on the global-routed database to
 check the scripts: 100,164 fillers of both flavours were placed, and the
 stream was written with the two fakeram cells empty.
 
+This route was stopped after its ninth iteration, because the netlist that
+it routed had been replaced by that of commit 9d656c9 (up levels, 16-bit
+totals, the receiver that never holds the link).
+
+Current netlist
+===============
+
+The partition of commit 9d656c9 was taken through the same stages with the
+scripts of commit 10a5026, 8 threads for the detailed route, and with hold
+repaired to no margin after the tree and at global route (run record *Hold
+margin of the partition's tree*). Global routing had no overflow, and the
+detailed route began from setup -42.0 ps (one SI path, which the functional
+constraints no longer time for setup) and hold -9.3 ps:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13078.
+   [INFO DRT-0267] cpu time = 01:47:27, elapsed time = 00:15:02
+   [INFO DRT-0199]   Number of violations = 5447.
+   [INFO DRT-0267] cpu time = 02:11:44, elapsed time = 00:18:41
+
+It starts from about twice the violations of the earlier netlist. Both
+routes use M2 and M4 as their only horizontal layers, and every wire that
+crosses one of the macro walls east-west shares the two 7 um bands above
+and below it with the wires that reach the macro pins. The route had not
+converged when this record was written, and sign-off of the partition waits
+for it.
+
+Sign-off's checks that need no routing were run on the global-routed
+database of this netlist (``--only size,structure,crossings,equiv,
+placement,macros,grid``): placement, size, structure, macros, equivalence
+and crossings pass, and grid fails because the cells added after the power
+grid have their supply pins joined only at the final stage:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 44 s
+   PASS  crossings    8 of 8 items passed, 69 s
+   FAIL  grid         6 of 7 items passed, 22 s
+           fail pins: 9848 supply pins are on no net of their kind
+
 Not run or unchecked
 ====================
 

@@ -11,77 +11,104 @@ Configuration and status are on a byte-wide register ring. The specification
 is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
-<img src="runs/tl_port_place.png" width="260" alt="tl_port placed: top logic and reorder banks west, four partitions east">
+<img src="runs/tl_port_place.png" width="260" alt="tl_port placed: top logic and register files west, four partitions east">
 
-The design is not signed off. It is placed at full size at both levels, and
-routing waits for a change of the partition's floorplan (see Open).
+The design is not signed off. Its RTL is frozen (doc/specification.rst,
+section RTL freeze). Both levels are placed at full size, the partition is
+through global routing with no overflow and in detailed routing, and the top
+is through its clock tree on a stand-in view of the partition. No level has
+a routed database yet (see Open).
 
 ## Targets and results
 
+Figures marked as estimates rest on the typical-only macro views or, at the
+top, on a partition view written before routing.
+
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Transmit rate, 4 links, 8 or more destinations | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 751e72f |
-| Receive rate | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 751e72f |
-| Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 751e72f |
-| Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 751e72f |
-| Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 751e72f |
-| Clock | 909 ps at SS 0.63 V 100 C | placed, ideal clocks: `tl_link` +14.7 ps, `tl_port` +36.1 ps (estimate) | `runs/placement.rst`, commit cc0efdb |
-| Cells, each partition | about 19,000 | 18,759 synthesized, 19,193 placed | `runs/synthesis.rst`, commits e0bbdcf and cc0efdb |
-| Cells, the top's own | about 16,000 (20,000 by review R11) | 40,610 synthesized | `runs/synthesis.rst`, commit 72e8231 |
-| Cells, whole port | about 92,000 | 115,646 synthesized | `runs/synthesis.rst` |
-| Partition outline | about 3:1 at 54% | 168.048 x 56.160 um, 54.0% at the floorplan | `doc/floorplan.rst` |
+| Transmit rate, 4 links, 8 or more destinations | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 81ad4d7 |
+| Receive rate | at least 3.99 flits a cycle | 4.000 | bench `test=workload`, commit 81ad4d7 |
+| Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
+| Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
+| Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
+| Clock, partition | 909 ps at SS 0.63 V 100 C | after the tree +19.0 ps; at global route -42.0 ps on one SI path, which `func` no longer times for setup (estimates) | `runs/tl_link_hold_margin.rst`, commit 9d656c9 |
+| Clock, top | 909 ps at SS | after the tree +14.4 ps, hold -4.5 ps (estimates) | `runs/tl_port_cts_reorder.rst`, commit 81ad4d7 |
+| Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
+| Cells, the top's own | about 16,000 (20,000 by review R11) | 46,325 synthesized | `make synth`, commit 81ad4d7 |
+| Cells, whole port | about 92,000 | 119,713 synthesized | doc/specification.rst, section Cell count |
+| Partition outline | about 3:1 at 54% | 168.048 x 56.160 um, 55.6% placed | `runs/tl_link_floorplan.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 241.920 x 265.680 um (1.098), channels 10.8 um | `doc/floorplan.rst` |
-| Global route overflow | none before detailed routing | `tl_link` 0, `tl_port` 1,112 | `runs/placement.rst`, commit cc0efdb |
-| SLVT share | at most 25% of cells | `tl_link` 7.0%, `tl_port` 7.5% placed | `make check-slvt`, commit cc0efdb databases |
-| Control outputs after reset, four-state | none unknown | none of 11 and 16 unknown | `make check-reset-x`, commit cc0efdb netlists |
-| Scan shift through every chain | every chain | 10 and 52 chains shift | `make check-scan`, commit cc0efdb databases |
-| Line and branch coverage | 90% each | 99.6% of lines, 98.7% of branches | sign-off `coverage`, commit 751e72f |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants`, commit 751e72f |
-| Static IR drop, routing, DRC, LVS, sign-off timing | sign-off | not run yet | |
+| Global route overflow | none before detailed routing | `tl_link` 0 after the tree; `tl_port` 0 at placement | `runs/tl_link_hold_margin.rst`, `runs/tl_port_overflow.rst` |
+| Detailed route | no violation | `tl_link` 5,447 after two iterations, not converged; `tl_port` not started | `runs/tl_link_route.rst` |
+| SLVT share | at most 25% of cells | `tl_link` 7.1%, `tl_port` 7.4% placed | `make check-slvt`, commits 9d656c9 and 81ad4d7 |
+| Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
+| Scan shift through every chain | every chain | `tl_link` 10 chains shift at placement | `make check-scan`, commit 9d656c9 database |
+| Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
+| Equivalence, crossings, structure, size | sign-off | pass on the partition's global-routed database | `runs/tl_link_route.rst`, commit 9d656c9 |
+| Static IR drop, timing with extraction, DRC, LVS | sign-off | not run | |
 
 ## Closed
 
 - The specification, interface, integration notes, constraints and floorplan
-  documents, and the design review with items R1 to R17.
+  documents, and the design review with items R1 to R23. Items R18 to R23
+  are the six cases of a second review of the plan: up levels on every
+  credit boundary, a receiver that never holds the link, 16-bit credit
+  totals, a peer duty for the credit zero point after a reset, and a reset
+  synchronizer that also asserts on a clock edge.
 - Model checks of the link protocol and the receive pipeline (`make model`),
   whose two protocol findings are in the specification.
-- The full RTL of both levels and the self-checking testbench of twelve
-  runs; sign-off's `lock`, `design` and `bench` pass on both levels, and its
-  `coverage` and `mutants` at the top.
-- Synthesis, constraints of both modes, scan swap and stitch, floorplan, power
-  grid and placement of both levels at full size, with setup met at SS before
-  the clock tree. Sign-off's early check passes on the placed partition.
+- The RTL of both levels, frozen, and the self-checking testbench of 13
+  runs, each of the seven new tests seen to fail on a bad input. Sign-off's
+  `lock`, `design`, `bench` and `coverage` pass on both levels and `mutants`
+  at the top, in CI.
+- Synthesis, constraints of both modes, scan swap and stitch, floorplan
+  with upright window macros, power grid and placement of both levels, the
+  partition's clock tree and global route, and the top's clock tree with its
+  scan chains stitched again in clock-leaf order.
+- Own checks, each seen to fail on a bad input: four-state reset, SLVT
+  share, scan shift, the floorplan and scan targets, flat timing across the
+  levels and the sum of the two levels' drops.
 
 ## Open
 
 Each miss with its figure stands in `signoff/pending`.
 
-- The window macros of the partition are turned R90 to fit its 54 um height,
-  and the trial route shows that no pin of a turned macro can be reached in
-  this kit (`runs/macro_trial_route.rst`, review item R17). Every upright
-  floorplan gives up one of the specification's outline targets, and two
-  `fakeram_256x64` in place of the `fakeram_256x128` would keep them but
-  change the specification's macro list. Routing of the partition waits for
-  that decision.
-- The top's global route still overflows by 1,112 beside links 0 and 1.
-- The port is about 26% over its estimated 92,000 cells (`runs/synthesis.rst`).
-  The locked planned sizes (38,000 a partition, 32,000 the top) are twice the
-  specification's estimates, so sign-off's size check holds the design more
-  loosely than the requirements do.
-- Not run yet: the clock tree, routing, GDS, the whole sign-off at either
-  level, flat timing, and the IR drop of the two levels added. The project's
-  own checks of the reset, the SLVT share and the scan chains (`make
-  check-reset-x`, `check-slvt`, `check-scan`, each seen to fail on its bad
-  input by `make checks-fail`) are not in CI yet.
+- The partition's detailed route had not converged at 5,447 violations after
+  its second iteration (`runs/tl_link_route.rst`). Its final database, GDS,
+  views and sign-off's timing, layout and deck checks wait for it, and with
+  them the top's routing, flat timing and the two-level drop.
+- The window data is held in two `fakeram_256x64`, 20 macros in place of the
+  requirements' 16, because no pin of a turned `fakeram_256x128` can be
+  reached (review item R17). The deviation waits for the customer's
+  acceptance.
+- The top's hold after the tree is -4.5 ps with 5,034 hold buffers; a chain
+  still crosses about 100 to 160 clock nets (`runs/tl_port_cts_reorder.rst`).
+- The port is about 30% over its estimated 92,000 cells. The locked planned
+  sizes (38,000 a partition, 32,000 the top) are twice the specification's
+  estimates, so sign-off's size check holds the design more loosely than
+  the requirements do.
+- Two mutants survive: an ECC decoder constant that `ECC_INJECT` cannot
+  reach (a bit-position field in `ECC_INJECT` would need a register-map
+  decision) and a partition's `top_port_up` stuck at 1, which only
+  `test=staggered_release` shows; that run forces a synchronized reset, so
+  it runs in CI through `make bench` and not in sign-off's bench.
+- The bench checks the outcome of review item R23 only: zero-delay
+  simulation resets every register at one edge, so it cannot show the
+  hazard that the synchronizer removes.
+- `make signoff` has not been run. `make model` was not run after the
+  second review, since rumur is not installed here; the models leave out the
+  up levels and credit totals.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs sign-off's function checks on both levels (`lock`, `design`,
-`bench`, and `mutants` at the top), the reference model's tests, synthesis,
-floorplan, power grid and placement of the partition with sign-off's early
-check and the floorplan check, and synthesis of the top with its early check,
-and ends with a line of passed and failed steps.
+`bench`, `coverage`, and `mutants` at the top), the bench run that forces a
+synchronized reset, the reference model's tests, synthesis, floorplan, power
+grid and placement of the partition with sign-off's early check and the
+floorplan check, and synthesis of the top with its early check, and ends
+with a line of passed and failed steps.
 
 | Command | What it does |
 |---|---|
@@ -89,8 +116,12 @@ and ends with a line of passed and failed steps.
 | `make model` | the Murphi model checks (needs the Debian package `rumur`; outside CI) |
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels |
+| `make tl_link-gds`, `tl_link-abstract`, `tl_port-gds` | clock tree, global and detailed route, fill and GDS of a level, and the partition's views for the top |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
-| `make check-reset-x`, `check-slvt`, `check-scan` | the project's own four-state reset, SLVT share and scan shift checks |
+| `make check-reset-x`, `check-slvt`, `check-scan` | the project's own four-state reset, SLVT share and scan shift checks (`CHECK_STAGE=final` for the routed databases) |
+| `make flat-timing`, `check-ir` | flat timing across both levels and the sum of their drops, from the sign-off runs |
+| `make checks-fail`, `flat-timing-fails`, `check-ir-fails`, `check-floorplan-fails` | each own check run on its bad input, where it must fail |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off at both levels and the own checks (hours; outside CI) |
 | `signoff run signoff/tl_port.toml` | the project's sign-off (see below) |
 
 Each stage writes its database under `build/<level>/` and reruns only when
@@ -111,7 +142,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`; `make model` uses rumur.
 | `formal/` | Murphi models of the link protocol and the receive pipeline |
 | `model/`, `tests/` | the Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, scan, floorplan, power grid, placement and view scripts |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, GDS and view scripts, and the own checks |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/`, `design.json` | design descriptions of the partition and the top |
 | `doc/` | specification and notes |
