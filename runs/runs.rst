@@ -174,7 +174,7 @@ the core. Each run has its record beside this table.
      - n/a
      - n/a
      - 0
-     - 13,078, then 5,447 after 2 iterations
+     - 13,078, then 2,322 after 9 iterations
      - 5,293 um2, 59%
    * - Register files south (``tl_port_overflow``)
      - cc0efdb

@@ -218,12 +218,43 @@ constraints no longer time for setup) and hold -9.3 ps:
    [INFO DRT-0199]   Number of violations = 5447.
    [INFO DRT-0267] cpu time = 02:11:44, elapsed time = 00:18:41
 
+The count then fell slowly, in iterations of 6 to 19 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Iteration
+     - 0
+     - 2
+     - 4
+     - 8
+   * - Violations after it
+     - 13,078
+     - 4,684
+     - 2,968
+     - 2,322
+
+The last report by kind and layer shows shorts and end-of-line keep-outs on
+M2 to M4 as most of what is left:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    100      0     60      0
+   EOL                  0     42      0     84      0     65      0     10
+   Metal Spacing        1     39      0    109      0     36      0     10
+   Short                0    302     23    206      8    221     10     20
+   eolKeepOut           0    174      0    281      0    449      0     63
+
 It starts from about twice the violations of the earlier netlist. Both
 routes use M2 and M4 as their only horizontal layers, and every wire that
 crosses one of the macro walls east-west shares the two 7 um bands above
-and below it with the wires that reach the macro pins. The route had not
-converged when this record was written, and sign-off of the partition waits
-for it.
+and below it with the wires that reach the macro pins. Where the markers
+lie was not read, because the router writes them only at its end. The
+route had not converged when this record was written (2,322 violations
+after nine iterations, 2 hours 5 minutes), and sign-off of the partition
+waits for it.
 
 Sign-off's checks that need no routing were run on the global-routed
 database of this netlist (``--only size,structure,crossings,equiv,

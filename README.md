@@ -39,10 +39,10 @@ top, on a partition view written before routing.
 | Partition outline | about 3:1 at 54% | 168.048 x 56.160 um, 55.6% placed | `runs/tl_link_floorplan.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 241.920 x 265.680 um (1.098), channels 10.8 um | `doc/floorplan.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0 after the tree; `tl_port` 0 at placement | `runs/tl_link_hold_margin.rst`, `runs/tl_port_overflow.rst` |
-| Detailed route | no violation | `tl_link` 5,447 after two iterations, not converged; `tl_port` not started | `runs/tl_link_route.rst` |
+| Detailed route | no violation | `tl_link` 2,322 after nine iterations, not converged; `tl_port` not started | `runs/tl_link_route.rst` |
 | SLVT share | at most 25% of cells | `tl_link` 7.1%, `tl_port` 7.4% placed | `make check-slvt`, commits 9d656c9 and 81ad4d7 |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
-| Scan shift through every chain | every chain | `tl_link` 10 chains shift at placement | `make check-scan`, commit 9d656c9 database |
+| Scan shift through every chain | every chain | `tl_link` 10 and `tl_port` 58 chains shift at placement | `make check-scan`, commits 9d656c9 and 81ad4d7 databases |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
 | Equivalence, crossings, structure, size | sign-off | pass on the partition's global-routed database | `runs/tl_link_route.rst`, commit 9d656c9 |
@@ -74,8 +74,8 @@ top, on a partition view written before routing.
 
 Each miss with its figure stands in `signoff/pending`.
 
-- The partition's detailed route had not converged at 5,447 violations after
-  its second iteration (`runs/tl_link_route.rst`). Its final database, GDS,
+- The partition's detailed route had not converged at 2,322 violations after
+  nine iterations (`runs/tl_link_route.rst`). Its final database, GDS,
   views and sign-off's timing, layout and deck checks wait for it, and with
   them the top's routing, flat timing and the two-level drop.
 - The window data is held in two `fakeram_256x64`, 20 macros in place of the
