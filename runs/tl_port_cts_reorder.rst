@@ -59,4 +59,6 @@ holds a few registers of each leaf that it crosses, so about 2,300 links
 still join two leaves. Assigning whole leaves to chains would remove most of
 them and is not done yet. The hold left at -4.5 ps is on D inputs of
 ``u_sequencer.beat_data``, whose repair the setup margin of the same paths
-limits. Global routing of this database was started afterwards.
+limits. Global routing of this database was started afterwards and was
+still in its overflow rounds (the 36th of 50, after an hour) when this
+record was written, so the top's overflow after the tree is open.
