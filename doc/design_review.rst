@@ -156,6 +156,8 @@ resets, the credit loops and the credit totals.
        230 um.
      - The floorplan check at the first placement: the partition is
        168.048 x 56.160 um and starts at 54.0% (run records, placement).
+       The outline is now 168.048 x 60.480 um and starts at 50.0%, for
+       the routing bands past the window macros.
    * - R13
      - A 240 ps derated macro read (an estimate from the typical view), 16
        XOR levels (554 ps with OCV), setup, uncertainty and fan-out buffering

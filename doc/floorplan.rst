@@ -46,9 +46,16 @@ A 3:1 core of that area is 163.9 x 54.6 um. The die sides are snapped so that
 the partition lands on the top's grids wherever it is placed: the height to a
 multiple of 2.16 um (8 rows of 0.27 um and 45 M4 tracks of 0.048 um) and the
 width to a multiple of 0.432 um (8 sites of 0.054 um and 9 M5 tracks). With
-a 1.08 um margin on every side the die is 168.048 x 56.160 um and the core
-165.888 x 54.000 um, which starts at 54.0% and is 2.99:1. The margin keeps
-cells off the pin edges and lets the M6 straps run to the die edge.
+a 1.08 um margin on every side that gave a die of 168.048 x 56.160 um and a
+core of 165.888 x 54.000 um, which started at 54.0% and was 2.99:1. The
+margin keeps cells off the pin edges and lets the M6 straps run to the die
+edge.
+
+The detailed routes of that outline did not converge, because the two bands
+that carry every wire past the window macros were full (see Window macros
+below). The die was therefore made two grid steps taller, 168.048 x
+60.480 um with a core of 165.888 x 58.320 um, which starts at 50.0% and is
+2.84:1. The macros keep their size, so each band gains 2.16 um.
 
 Window macros
 -------------
@@ -63,15 +70,16 @@ direction.
 
 Because a macro blocks M1 to M4 and the partition routes signals on M2 to M5
 only, no signal crosses a macro east-west. Every net from one side of a
-macro to the other must pass in the bands above and below it, 14.16 um of
+macro to the other must pass in the bands above and below it, 18.48 um of
 die height in all. Those bands hold 46.7 horizontal tracks per um (M2 7 per
-0.27 um row, M4 one per 0.048 um), so 661 tracks cross each macro column. A
+0.27 um row, M4 one per 0.048 um), so 863 tracks cross each macro column
+(661 on the first outline, 56.16 um tall). A
 macro column in the middle of the partition is crossed by both flit paths,
 and the first placements put 450 to 700 nets across it (run record Upright
 window macros in the partition). At either end, a macro column is crossed by
 the port nets of its own edge and little else: 394 on the west edge and 421
 on the east edge. The macros therefore stand at the two ends of the core,
-centred on its height, so that each band is 7.1 um tall and the pins on
+centred on its height, so that each band is 9.2 um tall and the pins on
 either half of an edge reach the nearer band.
 
 .. list-table::
@@ -84,15 +92,15 @@ either half of an edge reach the nearer band.
      - Pins face
    * - ``u_window.u_tag.u_macro``
      - R0
-     - 18.384, 7.056 um
+     - 18.384, 9.216 um
      - west, the port channel
    * - ``u_window.u_data.u_low``
      - MY
-     - 27.314, 7.056 um
+     - 27.314, 9.216 um
      - east, the logic
    * - ``u_window.u_data.u_high``
      - R0
-     - 132.960, 7.056 um
+     - 132.960, 9.216 um
      - west, the logic
 
 The tag macro and the low half stand back to back at the west end, 17.3 um
@@ -114,6 +122,16 @@ first route of this floorplan overflowed by 523. At 0.15 the placed
 partition routed without overflow, and after the clock tree and its hold
 buffers two nets were still short at the west end (overflow 91), which 0.12
 cleared.
+
+On the first outline the global route of the tree-stage database filled
+both bands to 95 to 100% of their counted tracks on M2 and M4, and the
+detailed route of that database stopped falling at about 1,000 to 2,300
+violations, shorts and end-of-line keep-outs on M2 to M4. The taller outline
+and a larger adjustment of 0.30 on M2 alone answer this. M2 also carries the
+pin access of every cell, and in the core the global route had filled it to
+70 to 95% while M4 stood at 25 to 60%, so the longer horizontal wires now
+go to M4. The bands then read 85 to 97% of the counted tracks, which is 65
+to 80% of the drawn ones.
 
 Transmit and receive placement
 ------------------------------
@@ -467,7 +485,7 @@ its figures are estimates and leave out paths inside the partitions.
      - ``tl_link``
      - ``tl_port``
    * - Die
-     - 168.048 x 56.160 um
+     - 168.048 x 56.160 um (first outline)
      - 241.920 x 265.680 um
    * - Utilization (cells, taps and macros over the core)
      - 56% (4,977 um2)

@@ -1212,8 +1212,8 @@ same review as the plan.
      - 4,247
      - 8,913 own
    * - Outline (floorplan document)
-     - 168.048 x 56.160 um
-     - 241.920 x 265.680 um
+     - 168.048 x 60.480 um (168.048 x 56.160 um at the freeze)
+     - 241.920 x 265.680 um at the freeze
    * - Macros
      - two ``fakeram_256x64``, one ``fakeram7_256x34``
      - eight ``fakeregfile_128x64``, four ``tl_link``
@@ -1229,4 +1229,9 @@ lines and 99.5% of branches at the top, and its mutants are killed 28 of 30
 stuck at 1, which only a release of the levels in different cycles shows
 (``test=staggered_release``, outside sign-off's bench because it forces a
 synchronized reset).
+
+After the freeze the partition's outline was made 4.32 um taller, because
+the detailed routes of the first outline did not converge in the bands past
+the window macros (floorplan document, section Window macros). The RTL, the
+pins and their order are unchanged, and the top grows with the partition.
 

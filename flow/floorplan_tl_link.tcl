@@ -9,7 +9,7 @@ read_sdc $::env(SDC)
 
 # outline, 3:1 with the long side east-west
 set die_width 168.048
-set die_height 56.16
+set die_height 60.48
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

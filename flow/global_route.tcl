@@ -5,6 +5,9 @@ read_constraints
 
 # routing capacity
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 foreach {layer x1 y1 x2 y2 adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
   set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $adjustment
 }

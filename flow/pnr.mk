@@ -45,9 +45,15 @@ tl_port_ECO_HOLD_MARGIN := 5
 tl_link_FINAL_FROM := route
 tl_port_FINAL_FROM := route
 
-# global route capacity, and regions given their own as: layer x1 y1 x2 y2 adjustment
+# global route capacity, layers given their own as: layer adjustment,
+# and regions given their own as: layer x1 y1 x2 y2 adjustment
+# M2 carries the pin access of every cell, and the partition's first global route filled it to 70
+# to 95% in the core while M4 stood at 25 to 60%. Less of M2 for the global route moves the
+# longer horizontal wires up to M4.
 tl_link_GRT_ADJUSTMENT := 0.12
 tl_port_GRT_ADJUSTMENT := 0.25
+tl_link_GRT_LAYER_ADJUSTMENTS := M2 0.30
+tl_port_GRT_LAYER_ADJUSTMENTS :=
 tl_link_GRT_REGION_ADJUSTMENTS :=
 tl_port_GRT_REGION_ADJUSTMENTS :=
 
@@ -82,7 +88,8 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	CTS_LEAF_MACROS="$($(1)_CTS_LEAF_MACROS)" SCAN_REORDER="$($(1)_SCAN_REORDER)" \
 	SETUP_MARGIN=$($(1)_SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
 	GRT_HOLD_MARGIN="$($(1)_GRT_HOLD_MARGIN)" \
-	GRT_ADJUSTMENT=$($(1)_GRT_ADJUSTMENT) GRT_REGION_ADJUSTMENTS="$($(1)_GRT_REGION_ADJUSTMENTS)" \
+	GRT_ADJUSTMENT=$($(1)_GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$($(1)_GRT_LAYER_ADJUSTMENTS)" \
+	GRT_REGION_ADJUSTMENTS="$($(1)_GRT_REGION_ADJUSTMENTS)" \
 	ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) FINAL_FROM=$($(1)_FINAL_FROM) \
 	FILL_CELLS="$(FILL_CELLS)"
 openroad_run = $(call pnr_env,$(1),,,$(4)) openroad -no_init -no_splash -exit \
@@ -113,8 +120,10 @@ place: tl_link-place tl_port-place
 $(PNR_BUILD)/%/floorplan.digest: $$(%_NETLIST) $$(%_SDC) flow/floorplan_%.tcl $(SCAN_SWAP)
 	$(digest)
 
+# the top digests the partition's LEF only; its Liberty views are read by every stage, and new
+# ones rerun the top from its eco stage (flow/pnr_tl_port.mk)
 $(PNR_BUILD)/tl_port/floorplan.digest: $(PNR_BUILD)/tl_link/abstract/tl_link.lef \
-	$(PNR_BUILD)/tl_link/abstract/tl_link_SS.lib
+	| $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
 
 $(PNR_BUILD)/%/floorplan.odb: $(PNR_BUILD)/%/floorplan.digest
 	mkdir -p $(@D)

@@ -36,7 +36,7 @@ top, on a partition view written before routing.
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 46,325 synthesized | `make synth`, commit 81ad4d7 |
 | Cells, whole port | about 92,000 | 119,713 synthesized | doc/specification.rst, section Cell count |
-| Partition outline | about 3:1 at 54% | 168.048 x 56.160 um, 55.6% placed | `runs/tl_link_floorplan.rst` |
+| Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 241.920 x 265.680 um (1.098), channels 10.8 um | `doc/floorplan.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0 after the tree; `tl_port` 0 at placement | `runs/tl_link_hold_margin.rst`, `runs/tl_port_overflow.rst` |
 | Detailed route | no violation | `tl_link` 2,322 after nine iterations, not converged; `tl_port` not started | `runs/tl_link_route.rst` |
