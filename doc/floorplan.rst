@@ -10,8 +10,13 @@ each reading the previous stage's database: ``floorplan`` (outline, macros,
 pins, rows and taps, scan flop swap), ``pdn`` (power grid), ``place``
 (placement, scan stitch, repair and reports), ``cts`` (clock tree, setup and
 hold repair at SS and FF), ``grt`` (global route, which stops on overflow,
-and repair on its parasitics), ``route`` (detailed route), ``final`` (fill,
-the final database, DEF and netlist, extracted parasitics) and the GDS. The
+and repair on its parasitics), ``route`` (detailed route), ``eco`` (slew,
+setup and hold repair on the routed database and its extracted parasitics,
+with only the changed nets routed again), ``final`` (fill, the final
+database, DEF and netlist, extracted parasitics) and the GDS. Extraction
+runs in a session of its own, because it changes the wires that it reads.
+The kit's technology LEF holds no antenna rules, so the flow has no antenna
+repair to make, and sign-off's antenna check judges the routed layout. The
 partition's final database gives the abstract and timing views that the top
 uses, one session a corner.
 
@@ -281,7 +286,7 @@ ratio of 1.1 that the specification sets.
        on the 2.16 um grid
      - 2.16 um
    * - Four partitions
-     - 4 x 56.16 = 224.64 um
+     - 4 x 60.48 = 241.92 um
    * - Three plain channels, 10.8 um each (5 x 2.16 um, within the 12 um allowed)
      - 32.40 um
    * - North strip of rows for ring and scan buffers and the ring's return stages
@@ -289,13 +294,19 @@ ratio of 1.1 that the specification sets.
    * - North margin
      - 1.08 um
    * - Die height
-     - 265.68 um
+     - 282.96 um
 
-At 1.1:1 the die is 265.68 / 1.1 = 241.53 um wide, rounded up to 241.92 um
-(a multiple of 0.432 um), and the ratio is 1.098. East of the partitions a
+At 1.1:1 the die is 282.96 / 1.1 = 257.24 um wide, rounded up to 257.472 um
+(a multiple of 0.432 um), and the ratio is 1.099. East of the partitions a
 5.4 um strip of rows holds the buffer of every link port, so the partitions'
-west edges stand at x = 241.92 - 1.08 - 5.4 - 168.048 = 67.392 um, and the
-west strip is 66.31 um wide. The partitions are placed R0 in link order with
+west edges stand at x = 257.472 - 1.08 - 5.4 - 168.048 = 82.944 um, and the
+west strip is 81.86 um wide. The floorplan takes the partition's size from
+its abstract LEF, so these figures follow the partition's outline of
+168.048 x 60.480 um. On its first outline, 56.16 um tall, the die was
+241.920 x 265.680 um and the west strip 66.31 um wide, and the global route
+of the top after its clock tree did not converge at the south-west corner
+of link 0, where every wire that runs north-south past link 0 passes (run
+record *Global route of the top after the tree*). The partitions are placed R0 in link order with
 link 0 at the north. The channels are plain: the rows at their height end
 0.54 um west of the partitions, and the channels carry only wires and the
 top's grid. A first placement with rows in the channels and a target density
@@ -329,7 +340,7 @@ direction.
    * - Reorder logic
      - 16.2 um of rows between the columns
    * - East, half 1, R0
-     - x = 41.84 um, 16.1 um of rows to its east for the receive buffers
+     - x = 41.84 um, 31.7 um of rows to its east for the receive buffers
    * - Both
      - four banks 33.6 um tall and 0.48 um apart, from y = 1.632 um to
        137.472 um
@@ -473,9 +484,10 @@ Placement results
 -----------------
 
 Figures of the placement run on the netlists of the current synthesis
-(``tl_link`` 18,759 cells, ``tl_port`` 46,313 cells), with ideal clocks at
-the slow corner. The top is timed with the partition's placed abstract, so
-its figures are estimates and leave out paths inside the partitions.
+(``tl_link`` 18,759 cells, ``tl_port`` 46,325 cells), with ideal clocks at
+the slow corner. The top is timed with the views of the routed partition
+and the typical-only register files, so its figures are estimates and
+leave out paths inside the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -486,13 +498,13 @@ its figures are estimates and leave out paths inside the partitions.
      - ``tl_port``
    * - Die
      - 168.048 x 56.160 um (first outline)
-     - 241.920 x 265.680 um
+     - 257.472 x 282.960 um
    * - Utilization (cells, taps and macros over the core)
      - 56% (4,977 um2)
-     - 76% (47,752 um2, of which 37,750 in partitions)
+     - 71% (50,639 um2, of which 40,654 in partitions)
    * - Worst setup slack
      - +17.7 ps (``scan_out[4]``)
-     - +29.7 ps (``u_credit_table.consume_outstanding[1]``)
+     - +58.2 ps (``u_rx_datapath.g_link[0].u_buffer.out_request[1]``)
    * - Total negative slack
      - 0
      - 0
@@ -501,16 +513,17 @@ its figures are estimates and leave out paths inside the partitions.
      - none
    * - Global route usage, highest layer
      - M2 48%, M4 36%, M5 6% (adjustment 0.15)
-     - M3 42%, M5 40%, M2 29%
+     - M3 35%, M5 31%, M2 27%
    * - Global route overflow after 10 rounds
      - 0
-     - 9
+     - 0
 
-The top was placed on its netlist of 46,313 cells with routability-driven
-placement at a target density of 0.70 (run record *Global route overflow of
-the top*). Its 9 remaining overflows lie at the south-west corner of link 0
-and at the edge of the east column of register files. With the register
-files centred on the die, the overflow was 1,137, nearly all of it above and
+The top was placed on its netlist of 46,325 cells with routability-driven
+placement at a target density of 0.70, on the partition's outline of
+168.048 x 60.480 um. On the first outline its route left 9 overflows, at
+the south-west corner of link 0 and at the edge of the east column of
+register files (run record *Global route overflow of the top*), and with
+the register files centred on the die 1,137, nearly all of it above and
 beside the two northern banks, where the transmit path crossed the columns.
 
 Flat timing of the port
@@ -609,6 +622,31 @@ The partition's global route counts 88% of each layer's tracks (adjustment
 0.12, against 0.25 at the top), because the bands above and below its macros
 carry wires only (see Window macros). The repair margins are 10 ps of setup
 and 10 ps of hold.
+
+Top stages
+----------
+
+At the top the ``cts`` stage stitches the own ``clk`` chains again from
+whole leaves of the tree (``flow/scan_reorder.tcl``) ahead of its timing
+repair, because a scan link between two leaves is a hold path with the
+skew between them. The leaves are listed in the order of a walk down the
+tree, the nearest branch first, and the registers of each leaf follow a
+nearest-neighbour path. The list is cut into the 17 chains at the lengths
+that the placement stitched, so the stitch log still describes every chain.
+A synchronizer's two stages stay together, and the ``ring_clk`` chain keeps
+its order. A chain then crosses 56 to 72 leaves instead of 96 to 159 (run
+record *Top scan chains from whole leaves*).
+
+The top is built on the partition's views as they stand. Only the abstract
+LEF, whose outline and pins fix the floorplan, is in the digest of the top's
+floorplan. Every stage reads the Liberty views, but only the ``eco`` stage
+digests them, and the top's final database is taken from that stage. New
+timing views of an unchanged outline therefore rerun the top from ``eco``,
+which repairs the routed top on them, and not from the floorplan. The LEF
+of a partition that is not yet routed has smaller obstructions than the
+routed one (1.06 um short of its north and south edges on M1 to M6, against
+0.19 um), so a top built on such a view is built again from its floorplan
+once the routed view arrives (run record *Detailed route of the top*).
 
 Floorplan check
 ===============

@@ -3,13 +3,10 @@ open_stage route
 set block [ord::get_db_block]
 
 # timing of the routed database on its own extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)/eco_before.spef
-foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/eco_before.spef }
+foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/route.spef }
 set ::clock_tree_built 1
 read_constraints
-foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/eco_before.spef }
+foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/route.spef }
 report_stage $::env(OUT)/eco_before.rpt
 
 # connections and cells before the repair
@@ -28,27 +25,53 @@ set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
+set cells [dict create]
 set locked {}
 foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 
-# hold repair, new cells legalized around the locked ones
+# slew, setup and hold repair
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# resized cells are freed, so that legalization moves only them and the new ones
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $cells [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# every net whose pins changed is routed again
+# every net whose pins changed, or whose cells changed or moved, is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] &&
+      [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net] &&
+      ![dict exists $touched $name]} {
     continue
   }
   set wire [$net getWire]
@@ -60,6 +83,19 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(OUT)/eco_congestion.drc
 
+# Routing only the changed nets stopped the partition's router on pins without an access point
+# (DRT-1231) beside the new cells, so every signal wire may be taken out and routed again from
+# the kept guides.
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: every signal net to route again"
+}
+
 detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations 0
@@ -69,5 +105,8 @@ if {[file exists $::env(OUT)/eco_drc.rpt]} {
   close $report
 }
 puts "eco: $violations violations left"
+
+estimate_parasitics -global_routing
+report_stage $::env(OUT)/eco.rpt
 
 write_db $::env(OUT)/eco.odb

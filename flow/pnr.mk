@@ -39,10 +39,16 @@ tl_port_HOLD_MARGIN := 0
 tl_link_GRT_HOLD_MARGIN := 0
 tl_port_GRT_HOLD_MARGIN := 0
 
-# a hold repair on the routed database, taken into fill when FINAL_FROM is eco
+# slew, setup and hold repair on the routed database, taken into fill when FINAL_FROM is eco
+# The hold margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat
+# timing than alone.
+tl_link_ECO_SETUP_MARGIN := 5
+tl_port_ECO_SETUP_MARGIN := 5
 tl_link_ECO_HOLD_MARGIN := 5
 tl_port_ECO_HOLD_MARGIN := 5
-tl_link_FINAL_FROM := route
+tl_link_ECO_REROUTE := all
+tl_port_ECO_REROUTE := changed
+tl_link_FINAL_FROM := eco
 tl_port_FINAL_FROM := route
 
 # global route capacity, layers given their own as: layer adjustment,
@@ -90,7 +96,7 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	GRT_HOLD_MARGIN="$($(1)_GRT_HOLD_MARGIN)" \
 	GRT_ADJUSTMENT=$($(1)_GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$($(1)_GRT_LAYER_ADJUSTMENTS)" \
 	GRT_REGION_ADJUSTMENTS="$($(1)_GRT_REGION_ADJUSTMENTS)" \
-	ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) FINAL_FROM=$($(1)_FINAL_FROM) \
+	ECO_REROUTE=$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) FINAL_FROM=$($(1)_FINAL_FROM) \
 	FILL_CELLS="$(FILL_CELLS)"
 openroad_run = $(call pnr_env,$(1),,,$(4)) openroad -no_init -no_splash -exit \
 	-threads $(THREADS) -log $(PNR_BUILD)/$(1)/$(2).log $(3)
@@ -167,8 +173,11 @@ $(PNR_BUILD)/%/route.digest: $(PNR_BUILD)/%/grt.odb flow/route.tcl
 $(PNR_BUILD)/%/route.odb: $(PNR_BUILD)/%/route.digest
 	$(call openroad_run,$*,route,flow/route.tcl)
 
-# hold repair on the routed database
-$(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/route.odb flow/eco.tcl flow/session.tcl
+# parasitics of the routed database, then slew, setup and hold repair on it
+$(PNR_BUILD)/%/route.spef: $(PNR_BUILD)/%/route.odb flow/extract.tcl
+	$(call openroad_run,$*,extract,flow/extract.tcl)
+
+$(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef flow/eco.tcl flow/session.tcl
 	$(digest)
 
 $(PNR_BUILD)/%/eco.odb: $(PNR_BUILD)/%/eco.digest

@@ -5,6 +5,15 @@
 # and above the partitions, from which every wire must climb to M7.
 tl_port_PLACE_ROUTABILITY := 1
 
+# partition views
+# The stages read the partition's Liberty views, but only its abstract LEF is in the floorplan's
+# digest (flow/pnr.mk). New timing views of an unchanged outline therefore rerun the top from the
+# eco stage, which times the routed top on them and repairs it, and not from the floorplan.
+# A LEF written before the partition's route has smaller obstructions than the routed one, so
+# the top is built again from its floorplan once the routed view arrives.
+tl_port_FINAL_FROM := eco
+$(PNR_BUILD)/tl_port/eco.digest: $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
+
 # bump feed points
 # sign-off includes a committed copy of the power grid stage's points, and its rebuilt
 # check holds that copy to the one built here

@@ -1,10 +1,9 @@
-# scan chains in clock leaf order
-# A chain stitched by location before the tree passes between leaves of different branches,
-# and each such link is a hold path with the skew between them (84 ps between gated and free
-# branches at the top). After the tree each chain is walked from its scan_in bit and stitched
-# again with its registers grouped by the net that clocks them, the groups in the order in
-# which the chain first reaches them and the registers of a group in their old order. Members,
-# length and ends stay, so the stitch log still describes every chain.
+# scan chains from whole clock leaves
+# A scan link between registers of two leaves is a hold path with the skew between them, so
+# after the tree the registers of the clk chains are stitched again leaf by leaf. The leaves
+# are taken in the order of a walk down the tree, so that neighbouring leaves share the most
+# buffers, and the list is cut into the chains at their stitched lengths. Lengths, ends and the
+# ring_clk chain stay, so the stitch log still describes every chain.
 set block [ord::get_db_block]
 
 # the SI pin, or the scan_out driver's input, that a net reaches directly or through
@@ -66,44 +65,190 @@ proc reorder_walk {block index} {
   return [list $head $order]
 }
 
-set reordered 0
-for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
-  if {[$block findInst "scan_out_driver_$index"] eq "NULL"} {
-    continue
-  }
-  lassign [reorder_walk $block $index] head order
+proc reorder_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
-  # a synchronizer's first stage stays just ahead of its second
-  set groups [dict create]
+# items as {x y payload}, visited from the cursor, always to the nearest one left
+proc reorder_nearest {items cursor_name} {
+  upvar $cursor_name cursor
+  set order {}
+  while {[llength $items]} {
+    lassign $cursor cx cy
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order [lindex $item 2]
+    set cursor [lrange $item 0 1]
+  }
+  return $order
+}
+
+# own chains: those with a scan_out driver; the last is the ring_clk chain
+set chains {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  if {[$block findInst "scan_out_driver_$index"] ne "NULL"} {
+    lappend chains $index
+  }
+}
+set core_chains [lrange $chains 0 end-1]
+
+# units of one register, or a synchronizer's first stage with the second stage behind it,
+# filed under the leaf net that clocks the unit's last register
+set heads [dict create]
+set lengths [dict create]
+set leaf_units [dict create]
+set chained 0
+foreach index $core_chains {
+  lassign [reorder_walk $block $index] head order
+  dict set heads $index $head
+  dict set lengths $index [llength $order]
   set unit {}
   foreach inst $order {
     lappend unit $inst
     if {[regexp {\.stage1((\\?\[)\d+(\\?\]))?$} [$inst getName]]} {
       continue
     }
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] {*}$unit
+    dict lappend leaf_units [[[$inst findITerm CLK] getNet] getName] $unit
     set unit {}
   }
   if {$unit ne ""} {
     error "scan_reorder: chain $index ends on a synchronizer's first stage"
   }
+  incr chained [llength $order]
+}
 
-  set previous $head
+# leaves in the order of a walk down the clk tree, each branch's children taken nearest first
+set pin [[$block findBTerm "scan_in\[[lindex $core_chains 0]\]"] getBBox]
+set cursor [list [$pin xMin] [$pin yMin]]
+set leaves {}
+set stack [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  if {[dict exists $leaf_units [$net getName]]} {
+    lappend leaves [$net getName]
+    set members [dict get $leaf_units [$net getName]]
+    set last [lindex $members end end]
+    set cursor [reorder_centre $last]
+  }
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend children [concat [reorder_centre $inst] [list [$output getNet]]]
+      }
+    }
+  }
+  # the nearest child goes on the stack last, so that it is walked first
+  set from $cursor
+  set stack [concat $stack [lreverse [reorder_nearest $children from]]]
+}
+foreach name [dict keys $leaf_units] {
+  if {$name ni $leaves} {
+    error "scan_reorder: leaf net $name is not reached from clk"
+  }
+}
+
+# every leaf's units in a path from where the previous leaf ended
+set units {}
+set cursor [list [$pin xMin] [$pin yMin]]
+foreach name $leaves {
+  set items {}
+  foreach unit [dict get $leaf_units $name] {
+    lappend items [concat [reorder_centre [lindex $unit end]] [list $unit]]
+  }
+  foreach unit [reorder_nearest $items cursor] {
+    lappend units [list $name $unit]
+  }
+}
+
+# cut into the chains in the order of their pins along the edge, each at its own length
+# A synchronizer pair that would cross a cut gives its place to the next single register.
+set pin_order [lsort -integer -index 1 [lmap index $core_chains {
+  list $index [[[$block findBTerm "scan_in\[$index\]"] getBBox] xMin]
+}]]
+set die_top [[$block getDieArea] yMax]
+foreach entry $pin_order {
+  set index [lindex $entry 0]
+  set length [dict get $lengths $index]
+  set taken {}
+  set count 0
+  while {$count < $length} {
+    if {![llength $units]} {
+      error "scan_reorder: no register left for chain $index"
+    }
+    set position 0
+    if {[llength [lindex $units 0 1]] > $length - $count} {
+      set position -1
+      for {set probe 1} {$probe < [llength $units]} {incr probe} {
+        if {[llength [lindex $units $probe 1]] == 1} {
+          set position $probe
+          break
+        }
+      }
+      if {$position < 0} {
+        error "scan_reorder: chain $index cannot end on a whole unit"
+      }
+    }
+    lappend taken [lindex $units $position]
+    set units [lreplace $units $position $position]
+    incr count [llength [lindex $taken end 1]]
+  }
+
+  # the chain ends at whichever of its two ends lies nearer the north edge
+  set first [lindex [reorder_centre [lindex $taken 0 1 0]] 1]
+  set last [lindex [reorder_centre [lindex $taken end 1 end]] 1]
+  if {$first > $last} {
+    set taken [lreverse $taken]
+  }
+
+  set previous [dict get $heads $index]
   set clock_nets 0
-  foreach {clock members} $groups {
-    foreach inst $members {
+  set leaf ""
+  foreach item $taken {
+    lassign $item name unit
+    if {$name ne $leaf} {
+      incr clock_nets
+      set leaf $name
+    }
+    foreach inst $unit {
       [$inst findITerm SI] disconnect
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    incr clock_nets
   }
   set end [$block findInst "scan_out_driver_$index"]
   [$end findITerm A] disconnect
   [$end findITerm A] connect $previous
-  $end setLocation {*}[[lindex [dict get $groups $clock] end] getLocation]
-  incr reordered
-  puts "scan_reorder: chain $index [llength $order] registers on $clock_nets clock nets"
+  $end setLocation {*}[[lindex $taken end 1 end] getLocation]
+  puts "scan_reorder: chain $index $length registers on $clock_nets clock nets"
+}
+if {[llength $units]} {
+  error "scan_reorder: [llength $units] units left over"
 }
 
 # repair buffers of the old links that now drive nothing
@@ -130,4 +275,4 @@ while {$removed} {
     set removed 1
   }
 }
-puts "scan_reorder: $reordered chains stitched again, $buffers idle buffers removed"
+puts "scan_reorder: [llength $core_chains] clk chains stitched from [llength $leaves] leaves, $buffers idle buffers removed"

@@ -269,12 +269,134 @@ grid have their supply pins joined only at the final stage:
    FAIL  grid         6 of 7 items passed, 22 s
            fail pins: 9848 supply pins are on no net of their kind
 
-Not run or unchecked
-====================
+Taller outline
+==============
 
-* The detailed route to the end, and everything after it: fill on a routed
-  database, extraction, the hold figure on extracted parasitics, the
-  abstract and Liberty views, and sign-off's timing and layout groups.
-* ``flow/eco.tcl`` (hold repair on the routed database) has not run.
-* Where the router's remaining violations lie (the crossing bands at 88% of
-  their tracks, the macro pins or the cell rows) was not read.
+The global route of the first outline, read gcell by gcell from its
+database (capacity and usage per layer, in bins of 4 x 2 um), showed both
+bands past the window macros full on the two horizontal layers, and M2
+crowded in the core while M4 and M5 had room:
+
+.. code-block:: text
+
+   usage of counted tracks   west bands   east bands   core
+   M2                        95-100%      86-97%       60-94%
+   M4                        92-98%       89-100%      25-65%
+   M3 + M5                   15-45%       15-45%       30-50%
+
+   M2   219833   116698   53.08%
+   M4   221834    82733   37.30%
+   M5   203925    16516    8.10%
+
+Shorts and end-of-line keep-outs on M2 to M4 were most of what the detailed
+route left, and a band that is full on both horizontal layers leaves the
+router no way round. Two changes followed, both in commit 6eeaee7:
+
+* The die was made 4.32 um taller (168.048 x 60.480 um), so that each band
+  is 9.2 um tall and 863 tracks cross each macro column instead of 661.
+  The macros stay centred on the height and the pins keep their order.
+* M2 gets a global-route adjustment of 0.30 (0.12 on the other layers), so
+  that the global route leaves more of it to pin access and puts longer
+  horizontal wires on M4.
+
+The partition of commit 9d656c9 was then built again from the floorplan
+with the same scripts, 8 threads. Placement read 51.4% utilization (floorplan
+check), the tree added 1,521 hold buffers and the global route 440 more.
+The global route had no overflow before or after its repair, and the bands
+read 85 to 97% of their counted tracks, 65 to 80% of the drawn ones:
+
+.. code-block:: text
+
+   M2   193545   100388   51.87%
+   M4   243074    94706   38.96%
+   M5   225509    13739    6.09%
+   worst slack max -0.5     (after repair at global route)
+   worst slack min -0.3
+
+The detailed route converged in eleven iterations and 55 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7644.
+   [INFO DRT-0199]   Number of violations = 1602.
+   ...
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 violations left
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Iteration
+     - First outline, 9d656c9
+     - Taller outline
+     - Elapsed (taller)
+   * - 0
+     - 13,078
+     - 7,644
+     - 9 min 13 s
+   * - 1
+     - 5,447
+     - 1,602
+     - 13 min 49 s
+   * - 2
+     - 4,684
+     - 1,362
+     - 8 min 36 s
+   * - 3
+     - n/a
+     - 418
+     - 5 min 23 s
+   * - 4
+     - 2,968
+     - 118
+     - 1 min 11 s
+   * - 5 to 7
+     - n/a
+     - 34, 30, 30
+     - 4 min 25 s
+   * - 8 to 10
+     - 2,322 after 8, stopped
+     - 2, 2, 0
+     - 9 min 31 s
+
+Fill and extraction of the routed database (``flow/final.tcl``, fill taken
+from the route stage) read setup -7.3 ps at SS (the tag macro's write data
+``wd_in[29]``), hold -6.9 ps at FF (TNS -376.9 ps, SI pins of the transmit
+FIFO) and two slew misses of 22 ps. Those are estimates on the macros'
+typical-only views. The ECO stage (``flow/eco.tcl``) was then extended
+to repair slew, setup and hold on the routed database, and the final
+database is now taken from it.
+
+Repair on the routed database
+=============================
+
+The ECO stage repairs slew, setup and hold on the routed database with its
+extracted parasitics, margins of 5 ps, legalizes new and resized cells
+around the locked ones and routes again the nets whose pins or cells
+changed. On this database it added 16 buffers for slew, resized 3 cells
+for setup and added 956 hold buffers at 922 endpoints, so 1,936 nets were
+to be routed again.
+
+The first run extracted the parasitics in the same session. Its detailed
+route counted 673,992 violations during the first iteration and then
+crashed (segmentation fault). The router's own check on the clean routed
+database, run once after an extraction in the same session, gave 70,755
+markers (shorts, spacing, end-of-line, minimum area), so extraction changes
+the wires that it reads. The routed database's parasitics are now written
+by a stage of their own (``flow/extract.tcl``, ``route.spef``), which the
+ECO stage reads.
+
+The second run routed the 1,936 nets again and stopped in its second
+iteration on pins without an access point beside the new cells:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7491.
+   [INFO DRT-0199]   Number of violations = 1823.
+   [ERROR DRT-1231] Pin u_tx_fifo.entries\[2\].value\[145\]/SI does not have access point
+   [ERROR DRT-1231] Pin u_tx_fifo.entries\[6\].value\[135\]/D does not have access point
+
+The ECO stage therefore takes out every signal wire of the partition
+(``tl_link_ECO_REROUTE = all``) and routes it again from the kept guides.
