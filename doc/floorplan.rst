@@ -648,6 +648,18 @@ routed one (1.06 um short of its north and south edges on M1 to M6, against
 0.19 um), so a top built on such a view is built again from its floorplan
 once the routed view arrives (run record *Detailed route of the top*).
 
+The tree builder balances a clock gate's branch against the free ones
+coarsely, and it left the two egress gates of lane 0 and their 256
+registers 65 ps ahead of the mean arrival, so the enables behind
+``fab_rx_ready`` lost that much of their budget. At the top the ``cts``
+stage therefore puts BUFx12 delay buffers (about 23 ps each, at most 8)
+ahead of the clock pin of every gate whose registers arrive more than 20 ps
+before the mean at SS. The top's ``cts`` and ``grt`` stages also read the
+constraints after their parasitics, as sign-off reads them after
+extraction, so that the register taken for the mean arrival is the one
+nearest it on those parasitics (run record *Setup of the top at global
+route*). The partition keeps neither.
+
 Floorplan check
 ===============
 

@@ -1234,4 +1234,10 @@ After the freeze the partition's outline was made 4.32 um taller, because
 the detailed routes of the first outline did not converge in the bands past
 the window macros (floorplan document, section Window macros). The RTL, the
 pins and their order are unchanged, and the top grows with the partition.
+The top's three overflow assertions (``credit_table``, ``rx_buffer``,
+``rx_egress``) were then made to wait for a first reset, because gate-level
+runs from random starts found them judging the simulator's start values
+(run record Sign-off of the routed partition). The assertions add no
+logic, but they can change how synthesis maps the rest, so the top is built
+again from its new netlist.
 

@@ -90,10 +90,95 @@ if {$::env(SCAN_REORDER) eq "1"} {
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
+# gated branches clocked early
+# The tree builder balances a clock gate's branch against the free ones coarsely, and at the
+# top it left a branch up to 65 ps ahead of the registers' mean arrival at SS. The gate of
+# such a branch closes its enable that much sooner, which the egress gates behind fab_rx_ready
+# cannot afford. Buffers ahead of the gate's clock pin bring the branch back to the mean.
+if {[info exists ::env(CTS_GATE_BALANCE)] && $::env(CTS_GATE_BALANCE) ne ""} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] clock_name register_pins means
+  set mean [expr {[dict get $means SS] * 1e12}]
+  set latency {}
+  dict for {pin corners} $register_pins {
+    dict set latency [sta::get_full_name $pin] [expr {[dict get $corners SS] * 1e12}]
+  }
+
+  proc gated_registers {net latency} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $latency $name]} {
+        lappend found [dict get $latency $name]
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found {*}[gated_registers [$output getNet] $latency]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set step 23.0
+  set inserted 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set arrivals [gated_registers [$output getNet] $latency]
+    if {![llength $arrivals]} {
+      continue
+    }
+    set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$early <= $::env(CTS_GATE_BALANCE)} {
+      continue
+    }
+    set count [expr {min(8, int(round($early / $step)))}]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set source [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block $delay_master "gatedelay_$inserted"]
+      set net [odb::dbNet_create $block "gatedelaynet_$inserted"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr inserted
+    }
+    puts [format "%s branch of %d registers %.1f ps early, %d buffers" [$gate getName] \
+      [llength $arrivals] $early $count]
+  }
+  puts "clock gate branches: $inserted delay buffers"
+  detailed_placement
+}
+
 # port budgets now count from the mean arrival of the built tree
+# At the top the constraints are read after the estimate, as sign-off reads them after
+# extraction, so that the register taken for the mean arrival is the one nearest it on
+# these parasitics and not on bare pins.
 set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+if {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS) eq "1"} {
+  estimate_parasitics -placement
+  read_constraints
+} else {
+  read_constraints
+  estimate_parasitics -placement
+}
 report_stage $::env(OUT)/cts_before_repair.rpt
 
 # setup and hold repair at both corners

@@ -53,13 +53,39 @@ foreach inst $locked {
 }
 
 # every net whose pins changed, or whose cells changed or moved, is routed again
-set touched [dict create]
+# A new cell can take the access points of its neighbours' pins, which stopped the router on
+# nets that the repair had not touched (DRT-1231), so the nets of every cell in the same or an
+# adjacent row within 1 um of a changed cell are routed again too.
+proc cell_bin {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / [ord::microns_to_dbu 1.0]}] [expr {$y / [ord::microns_to_dbu 0.27]}]]
+}
+
+set bins [dict create]
+set moved {}
 foreach inst [$block getInsts] {
+  dict lappend bins [cell_bin $inst] $inst
   set name [$inst getName]
-  if {[dict exists $cells $name] &&
-      [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  if {![dict exists $cells $name] ||
+      [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend moved $inst
   }
+}
+set neighbours [dict create]
+foreach inst $moved {
+  dict set neighbours [$inst getName] $inst
+  lassign [cell_bin $inst] column row
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      if {[dict exists $bins $key]} {
+        foreach other [dict get $bins $key] { dict set neighbours [$other getName] $other }
+      }
+    }
+  }
+}
+set touched [dict create]
+dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -67,6 +93,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [llength $moved] new, resized or moved cells, [dict size $neighbours] with their neighbours"
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -83,9 +110,7 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(OUT)/eco_congestion.drc
 
-# Routing only the changed nets stopped the partition's router on pins without an access point
-# (DRT-1231) beside the new cells, so every signal wire may be taken out and routed again from
-# the kept guides.
+# every signal wire may instead be taken out and routed again from the kept guides
 if {$::env(ECO_REROUTE) eq "all"} {
   foreach net [$block getNets] {
     set wire [$net getWire]

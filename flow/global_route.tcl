@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] session.tcl]
 open_stage cts
-set ::clock_tree_built 1
+
+# At the top the port budgets are set once the routed parasitics are in, as at the tree
+# stage. The first reading, with ideal clocks, only names the clocks for the router.
+set late_ports [expr {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS) eq "1"}]
+set ::clock_tree_built [expr {!$late_ports}]
 read_constraints
 
 # routing capacity
@@ -15,6 +19,10 @@ foreach {layer x1 y1 x2 y2 adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
 # the route stops on any overflow
 global_route -congestion_iterations 50 -congestion_report_file $::env(OUT)/grt_congestion.drc -verbose
 estimate_parasitics -global_routing
+if {$late_ports} {
+  set ::clock_tree_built 1
+  read_constraints
+}
 report_stage $::env(OUT)/grt_before_repair.rpt
 
 # electrical repair, then setup and hold at both corners on global route parasitics

@@ -40,13 +40,15 @@ tl_link_GRT_HOLD_MARGIN := 0
 tl_port_GRT_HOLD_MARGIN := 0
 
 # slew, setup and hold repair on the routed database, taken into fill when FINAL_FROM is eco
-# The hold margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat
-# timing than alone.
+# A hold margin of 5 ps gave the routed partition 956 hold buffers at 922 endpoints. The route
+# of the changed nets after them stopped on pins without access (DRT-1231), and a route of
+# every wire stopped falling at about 1,200 violations. A margin of 2 ps repairs the 169
+# endpoints that miss at FF with a little to spare.
 tl_link_ECO_SETUP_MARGIN := 5
 tl_port_ECO_SETUP_MARGIN := 5
-tl_link_ECO_HOLD_MARGIN := 5
+tl_link_ECO_HOLD_MARGIN := 2
 tl_port_ECO_HOLD_MARGIN := 5
-tl_link_ECO_REROUTE := all
+tl_link_ECO_REROUTE := changed
 tl_port_ECO_REROUTE := changed
 tl_link_FINAL_FROM := eco
 tl_port_FINAL_FROM := route
@@ -153,7 +155,8 @@ $(PNR_BUILD)/%/place.png: $(PNR_BUILD)/%/place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(PNR_BUILD)/$*/place.def $@ $($*_LEFS)
 
 # clock tree, with setup and hold repair at both corners
-$(PNR_BUILD)/%/cts.digest: $(PNR_BUILD)/%/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/session.tcl $$(%_SDC)
+$(PNR_BUILD)/%/cts.digest: $(PNR_BUILD)/%/place.odb flow/cts.tcl flow/session.tcl $$(%_SDC) \
+	$$(if $$(filter 1,$$($$*_SCAN_REORDER)),flow/scan_reorder.tcl)
 	$(digest)
 
 $(PNR_BUILD)/%/cts.odb: $(PNR_BUILD)/%/cts.digest

@@ -14,6 +14,15 @@ tl_port_PLACE_ROUTABILITY := 1
 tl_port_FINAL_FROM := eco
 $(PNR_BUILD)/tl_port/eco.digest: $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
 
+# clock tree and global route
+# A gate whose branch the tree builder left more than 20 ps ahead of the registers' mean arrival
+# at SS gets delay buffers ahead of its clock pin (flow/cts.tcl). Both stages read the
+# constraints after their parasitics, so that the port budgets count from the register nearest
+# the mean arrival on those parasitics, as in sign-off. The partition keeps neither.
+$(PNR_BUILD)/tl_port/cts.odb: private export CTS_GATE_BALANCE := 20
+$(PNR_BUILD)/tl_port/cts.odb $(PNR_BUILD)/tl_port/grt.odb: private export SDC_AFTER_PARASITICS := 1
+$(PNR_BUILD)/tl_port/cts.digest $(PNR_BUILD)/tl_port/grt.digest: flow/pnr_tl_port.mk
+
 # bump feed points
 # sign-off includes a committed copy of the power grid stage's points, and its rebuilt
 # check holds that copy to the one built here

@@ -306,9 +306,16 @@ module credit_table (
     consume_outstanding <= consume_base;
   end
 
+  // the simulator's start values are no state, so the check waits for a first reset
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
   // the count is read by select and written by destination, which must name the same row
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       select_matches_dest: assert (!accept || check_select[64*check_slot +: 64] == 64'd1 << slot_dest);
     end
   end

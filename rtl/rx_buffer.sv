@@ -198,9 +198,16 @@ module rx_buffer (
     end
   end
 
+  // the simulator's start values are no state, so the check waits for a first reset
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
   // a flit sent without a credit would overwrite the waiting one
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       no_overflow: assert (!(in_valid && entry_valid && !entry_leaves));
     end
   end

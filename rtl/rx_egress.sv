@@ -113,9 +113,16 @@ module rx_egress (
     end
   end
 
+  // the simulator's start values are no state, so the check waits for a first reset
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
   // a beat still waiting in the read registers is never overwritten
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       no_overwrite: assert (!(release_valid && read_valid && !read_taken));
     end
   end

@@ -216,3 +216,63 @@ the core. Each run has its record beside this table.
      - n/a
      - n/a
      - 48,482 um2, 77%
+   * - Taller outline, detailed route (``tl_link_route``)
+     - 6eeaee7
+     - ``tl_link``
+     - detailed route, fill, sign-off
+     - -7.3
+     - -7.3
+     - -6.9
+     - 0
+     - 0
+     - 5,273 um2, 55%
+   * - ECO on the routed partition (``tl_link_route``)
+     - a55303e
+     - ``tl_link``
+     - ECO route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,186 after 8 iterations
+     - n/a
+   * - Chains from whole leaves (``tl_port_scan_leaves``)
+     - a55303e
+     - ``tl_port``
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Taller partition under the top (``tl_port_tree_overflow``)
+     - a55303e
+     - ``tl_port``
+     - global route
+     - +2.6
+     - 0
+     - -1.9
+     - 0
+     - n/a
+     - n/a
+   * - First detailed route of the top (``tl_port_route``)
+     - a55303e
+     - ``tl_port``
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 30,299 after 1 iteration
+     - n/a
+   * - Gate balance, late constraints (``tl_port_top_setup``)
+     - this commit
+     - ``tl_port``
+     - global route
+     - +1.4
+     - 0
+     - -3.9
+     - 0
+     - n/a
+     - 51,230 um2

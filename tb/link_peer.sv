@@ -179,6 +179,8 @@ module link_peer (
   int          port_resets = 0;
   int          port_resets_at_init = 0;
   bit          port_reset_before = 1'b1;
+  int          port_reset_edges = 0;
+  bit          port_settled = 1'b0;
 
   // transaction layer, restarted only by an INIT from the port
   bit          initialized = 1'b0;
@@ -967,6 +969,12 @@ module link_peer (
     if (port_reset)
       port_view_reset();
 
+    // Until the first reset reaches the port's output stages at its third edge, they hold the
+    // simulator's start values, so the pins are judged from the fourth edge of that reset on.
+    port_reset_edges = port_reset ? port_reset_edges + 1 : 0;
+    if (port_reset_edges >= 4)
+      port_settled = 1'b1;
+
     // adapter, toward and from the port
     if (lnk_adapter_up && !level_before)
       level_up_cycle = cycle;
@@ -976,7 +984,7 @@ module link_peer (
         adapter_resets++;
       adapter_down = 1'b1;
       // a flit that the port had started before it saw the adapter go down is lost here
-      if (lnk_tx_valid)
+      if (lnk_tx_valid && port_settled)
         capture(1'b1);
       retrain();
       first_since_adapter = prompt_after_reset;
@@ -990,7 +998,7 @@ module link_peer (
         discard_toward_port();
     end
     port_seen_before = port_up_seen;
-    if (!adapter_reset) begin
+    if (!adapter_reset && port_settled) begin
       if (lnk_tx_valid)
         capture(1'b0);
       if (port_up_seen)
@@ -1046,7 +1054,7 @@ module link_peer (
     end
     if (port_up_seen && up_age < grant_delay)
       up_age++;
-    port_up_seen = !adapter_reset && lnk_port_up;
+    port_up_seen = !adapter_reset && port_settled && lnk_port_up;
     lnk_adapter_up <= !adapter_reset || keeps_level;
 
     queue_space <= QUEUE_DEPTH - queue.size();

@@ -31,7 +31,7 @@ module tl_port_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_rst_n;
   int   cycle = 0;
   real  period_ns = 0.909;
@@ -2276,6 +2276,9 @@ module tl_port_tb;
     string list;
     string tests [$];
     int first;
+    // the reset falls just after time zero, where a simulator may not take it for an edge of
+    // the asynchronous reset stages
+    #0.001 rst_n = 1'b0;
     list = "workload";
     void'($value$plusargs("test=%s", list));
     first = 0;

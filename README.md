@@ -14,10 +14,13 @@ and the notes for chip integration in `doc/integration.rst`.
 <img src="runs/tl_port_place.png" width="260" alt="tl_port placed: top logic and register files west, four partitions east">
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
-section RTL freeze). Both levels are placed at full size, the partition is
-through global routing with no overflow and in detailed routing, and the top
-is through its clock tree on a stand-in view of the partition. No level has
-a routed database yet (see Open).
+section RTL freeze). The partition is routed with no violation, has its GDS
+and views, and has been through a full sign-off run, which fails on a few
+picoseconds of setup and hold, two slew pins, clock slew in the transmit
+FIFO and the locked power entry (see Open). The top is through global
+routing on the routed partition's views, and its detailed route is not yet
+run. Figures name their run record and commit; this text is of the commit
+that follows 6eeaee7 and a55303e.
 
 ## Targets and results
 
@@ -31,22 +34,23 @@ top, on a partition view written before routing.
 | Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
-| Clock, partition | 909 ps at SS 0.63 V 100 C | after the tree +19.0 ps; at global route -42.0 ps on one SI path, which `func` no longer times for setup (estimates) | `runs/tl_link_hold_margin.rst`, commit 9d656c9 |
-| Clock, top | 909 ps at SS | after the tree +14.4 ps, hold -4.5 ps (estimates) | `runs/tl_port_cts_reorder.rst`, commit 81ad4d7 |
+| Clock, partition | 909 ps at SS 0.63 V 100 C | routed and extracted: setup -7.3 ps at one endpoint (the tag macro's write data), hold at FF -6.9 ps at 169 scan inputs (estimates on the macros' typical-only views) | sign-off `slack`, `runs/tl_link_route.rst`, commit 6eeaee7 |
+| Clock, top | 909 ps at SS | at global route +1.4 ps, hold -3.9 ps at one endpoint (estimates) | `runs/tl_port_top_setup.rst` |
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 46,325 synthesized | `make synth`, commit 81ad4d7 |
 | Cells, whole port | about 92,000 | 119,713 synthesized | doc/specification.rst, section Cell count |
 | Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
-| Top outline | about 1.1:1, channels at most 12 um | 241.920 x 265.680 um (1.098), channels 10.8 um | `doc/floorplan.rst` |
-| Global route overflow | none before detailed routing | `tl_link` 0 after the tree; `tl_port` 0 at placement | `runs/tl_link_hold_margin.rst`, `runs/tl_port_overflow.rst` |
-| Detailed route | no violation | `tl_link` 2,322 after nine iterations, not converged; `tl_port` not started | `runs/tl_link_route.rst` |
+| Top outline | about 1.1:1, channels at most 12 um | 257.472 x 282.960 um (1.099), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
+| Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 after the tree | `runs/tl_link_route.rst`, `runs/tl_port_top_setup.rst` |
+| Detailed route | no violation | `tl_link` 0 after eleven iterations (55 min, 8 threads); `tl_port` not run | `runs/tl_link_route.rst`, commit 6eeaee7 |
 | SLVT share | at most 25% of cells | `tl_link` 7.1%, `tl_port` 7.4% placed | `make check-slvt`, commits 9d656c9 and 81ad4d7 |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
 | Scan shift through every chain | every chain | `tl_link` 10 and `tl_port` 58 chains shift at placement | `make check-scan`, commits 9d656c9 and 81ad4d7 databases |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
-| Equivalence, crossings, structure, size | sign-off | pass on the partition's global-routed database | `runs/tl_link_route.rst`, commit 9d656c9 |
-| Static IR drop, timing with extraction, DRC, LVS | sign-off | not run | |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the routed partition | `runs/tl_link_signoff.rst`, commit 6eeaee7 |
+| DRC, LVS | sign-off | pass on the routed partition; the top not run | `runs/tl_link_signoff.rst`, commit 6eeaee7 |
+| Static IR drop | 0.5% a level, 3% summed | not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_link_signoff.rst` |
 
 ## Closed
 
@@ -63,9 +67,14 @@ top, on a partition view written before routing.
   `lock`, `design`, `bench` and `coverage` pass on both levels and `mutants`
   at the top, in CI.
 - Synthesis, constraints of both modes, scan swap and stitch, floorplan
-  with upright window macros, power grid and placement of both levels, the
-  partition's clock tree and global route, and the top's clock tree with its
-  scan chains stitched again in clock-leaf order.
+  with upright window macros, power grid and placement of both levels.
+- The partition to GDS: clock tree, global route, detailed route with no
+  violation (taller outline, 168.048 x 60.480 um), fill, GDS and its views
+  for the top, one session a corner. Sign-off's equivalence, crossings,
+  structure, placement, grid, routing, DRC, LVS and gate-level runs pass on
+  it (`runs/tl_link_signoff.rst`).
+- The top through global route on the routed partition's views, with scan
+  chains built from whole clock leaves and no overflow.
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
   levels and the sum of the two levels' drops.
@@ -74,16 +83,25 @@ top, on a partition view written before routing.
 
 Each miss with its figure stands in `signoff/pending`.
 
-- The partition's detailed route had not converged at 2,322 violations after
-  nine iterations (`runs/tl_link_route.rst`). Its final database, GDS,
-  views and sign-off's timing, layout and deck checks wait for it, and with
-  them the top's routing, flat timing and the two-level drop.
+- The routed partition misses setup by 7.3 ps at one endpoint and hold at FF
+  by 6.9 ps at 169 scan inputs, and two pins break the slew limit. The ECO
+  stage (`flow/eco.tcl`) repairs them on the routed database, but none of its
+  routes has come out clean yet: with 956 hold buffers (5 ps margin) the
+  route of the changed nets stopped on DRT-1231 and a route of every wire
+  stopped falling at about 1,200 violations; a run with a 2 ps margin was
+  still routing when this text was written (`runs/tl_link_route.rst`).
+- Clock slew in the partition's transmit FIFO is 118 ps at TT against 60 ps
+  at 129 register clock pins; the cause in the gated branches was not read.
+- Sign-off's power and drop checks stop on the locked power entry of
+  `fakeram_256x128`, which the split window no longer has, so no level's
+  drop is measured and the two-level sum is open.
+- The top's detailed route: its first iteration on a stand-in view took 57
+  minutes and 22 GB for 30,299 violations (`runs/tl_port_route.rst`), so
+  the top still has no routed database, GDS, sign-off or flat timing.
 - The window data is held in two `fakeram_256x64`, 20 macros in place of the
   requirements' 16, because no pin of a turned `fakeram_256x128` can be
   reached (review item R17). The deviation waits for the customer's
   acceptance.
-- The top's hold after the tree is -4.5 ps with 5,034 hold buffers; a chain
-  still crosses about 100 to 160 clock nets (`runs/tl_port_cts_reorder.rst`).
 - The port is about 30% over its estimated 92,000 cells. The locked planned
   sizes (38,000 a partition, 32,000 the top) are twice the specification's
   estimates, so sign-off's size check holds the design more loosely than
@@ -96,7 +114,7 @@ Each miss with its figure stands in `signoff/pending`.
 - The bench checks the outcome of review item R23 only: zero-delay
   simulation resets every register at one edge, so it cannot show the
   hazard that the synchronizer removes.
-- `make signoff` has not been run. `make model` was not run after the
+- `make signoff` has not been run end to end. `make model` was not run after the
   second review, since rumur is not installed here; the models leave out the
   up levels and credit totals.
 
