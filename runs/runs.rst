@@ -267,7 +267,7 @@ the core. Each run has its record beside this table.
      - 30,299 after 1 iteration
      - n/a
    * - Gate balance, late constraints (``tl_port_top_setup``)
-     - this commit
+     - 94822f8
      - ``tl_port``
      - global route
      - +1.4

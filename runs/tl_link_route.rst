@@ -400,3 +400,57 @@ iteration on pins without an access point beside the new cells:
 
 The ECO stage therefore takes out every signal wire of the partition
 (``tl_link_ECO_REROUTE = all``) and routes it again from the kept guides.
+
+That route of every wire did not converge either. Its count fell to 1,534
+after four iterations and then by about 50 an iteration (1,380, 1,365,
+1,239, 1,186 after eight), so it was stopped, and the final database was
+taken from the clean route stage instead (``tl_link_FINAL_FROM = route``
+while it ran). Sign-off of that database is in the run record *Sign-off of
+the routed partition*.
+
+A fourth run repaired hold to a margin of 2 ps, which took 421 hold buffers
+at 419 endpoints instead of 956, and routed again the changed nets and
+those of every cell within about 1 um of a new or resized one (440 cells,
+3,524 with their neighbours, 6,009 nets). It stopped on the same error in
+its second iteration, on scan inputs away from the new cells:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10024.
+   [INFO DRT-0199]   Number of violations = 1444.
+   [ERROR DRT-1231] Pin u_rx_link.push_seq\[6\]/SI does not have access point
+   [ERROR DRT-1231] Pin u_ring_node.emitting/SI does not have access point
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ECO run
+     - Hold buffers
+     - Nets routed again
+     - Outcome
+   * - 1, extraction in the same session
+     - 956
+     - 1,936
+     - 673,992 violations, crash
+   * - 2, changed nets
+     - 956
+     - 1,936
+     - DRT-1231 in iteration 1
+   * - 3, every wire from the guides
+     - 956
+     - all
+     - 1,186 after 8 iterations, stopped
+   * - 4, changed nets and neighbours, 2 ps
+     - 421
+     - 6,009
+     - DRT-1231 in iteration 1
+
+Not run or unchecked
+====================
+
+* A clean ECO route. The next step is to read why the router loses the
+  access points of untouched scan inputs, and to route those nets again
+  when it names them, as the kit's closing notes advise.
+* The ECO's figures on extracted parasitics, since none of its databases
+  was routed.

@@ -114,4 +114,15 @@ What failed, and why:
      PASS  gatesim      24 of 24 items passed, 258 s
 * ``record``: ``runs/signoff.csv`` had no row for the partition.
 
+A second full run, after the gate-level fixes and with ``--record`` (which
+writes ``runs/signoff.csv``), found every remaining miss on the pending
+list:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF OPEN tl_link (not signed off): 22 passed; open: power, ir, slack,
+     clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+     goals, faults, record
+
 Not run: the ECO stage's final database, and sign-off of the top.

@@ -15,9 +15,10 @@ and the notes for chip integration in `doc/integration.rst`.
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
 section RTL freeze). The partition is routed with no violation, has its GDS
-and views, and has been through a full sign-off run, which fails on a few
+and views, and its full sign-off run reads SIGNOFF OPEN: it misses a few
 picoseconds of setup and hold, two slew pins, clock slew in the transmit
-FIFO and the locked power entry (see Open). The top is through global
+FIFO, and the power and drop checks stop on the locked power entry (see
+Open). The top is through global
 routing on the routed partition's views, and its detailed route is not yet
 run. Figures name their run record and commit; this text is of the commit
 that follows 6eeaee7 and a55303e.
@@ -37,8 +38,8 @@ top, on a partition view written before routing.
 | Clock, partition | 909 ps at SS 0.63 V 100 C | routed and extracted: setup -7.3 ps at one endpoint (the tag macro's write data), hold at FF -6.9 ps at 169 scan inputs (estimates on the macros' typical-only views) | sign-off `slack`, `runs/tl_link_route.rst`, commit 6eeaee7 |
 | Clock, top | 909 ps at SS | at global route +1.4 ps, hold -3.9 ps at one endpoint (estimates) | `runs/tl_port_top_setup.rst` |
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
-| Cells, the top's own | about 16,000 (20,000 by review R11) | 46,325 synthesized | `make synth`, commit 81ad4d7 |
-| Cells, whole port | about 92,000 | 119,713 synthesized | doc/specification.rst, section Cell count |
+| Cells, the top's own | about 16,000 (20,000 by review R11) | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
+| Cells, whole port | about 92,000 | 118,798 synthesized | doc/specification.rst, section Cell count |
 | Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 257.472 x 282.960 um (1.099), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 after the tree | `runs/tl_link_route.rst`, `runs/tl_port_top_setup.rst` |
@@ -87,9 +88,9 @@ Each miss with its figure stands in `signoff/pending`.
   by 6.9 ps at 169 scan inputs, and two pins break the slew limit. The ECO
   stage (`flow/eco.tcl`) repairs them on the routed database, but none of its
   routes has come out clean yet: with 956 hold buffers (5 ps margin) the
-  route of the changed nets stopped on DRT-1231 and a route of every wire
-  stopped falling at about 1,200 violations; a run with a 2 ps margin was
-  still routing when this text was written (`runs/tl_link_route.rst`).
+  route of the changed nets stopped on DRT-1231, a route of every wire
+  stopped falling at about 1,200 violations, and a run with a 2 ps margin
+  (421 buffers) stopped on DRT-1231 again (`runs/tl_link_route.rst`).
 - Clock slew in the partition's transmit FIFO is 118 ps at TT against 60 ps
   at 129 register clock pins; the cause in the gated branches was not read.
 - Sign-off's power and drop checks stop on the locked power entry of
@@ -164,4 +165,4 @@ OpenROAD-flow-scripts in `$FLOW_HOME`; `make model` uses rumur.
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/`, `design.json` | design descriptions of the partition and the top |
 | `doc/` | specification and notes |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records and layout pictures, and `signoff.csv`, the main sign-off figures that `signoff run signoff/tl_link.toml --record` writes |
