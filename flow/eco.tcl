@@ -107,6 +107,22 @@ if {$stranded_limit > 0} {
 }
 puts "eco: [llength $stranded] stranded cells moved: [join $stranded {, }]"
 
+# port buffers, port-register skew, and then useful skew at macros, which sees the registers'
+# new leaves (flow/eco_clock.tcl); the cells that they add stay free for legalization
+source [file join [file dirname [info script]] eco_clock.tcl]
+if {$::env(ECO_PORT_BUFFERS)} {
+  foreach name [eco_port_buffers $block] { dict set unlocked $name 1 }
+}
+if {$::env(ECO_PORT_SKEW) > 0} {
+  puts "eco: [eco_port_skew $block clk $::env(ECO_PORT_SKEW)] port registers moved to another leaf"
+}
+if {$::env(ECO_MACRO_SKEW) > 0} {
+  foreach name [eco_macro_skew $block $::env(CTS_LEAF_MACROS) $::env(ECO_SETUP_MARGIN) \
+                  $::env(ECO_MACRO_SKEW)] {
+    dict set unlocked $name 1
+  }
+}
+
 # moved cells stay free for legalization, since the box edge can lie on a partition or off the rows
 set locked {}
 foreach inst [$block getInsts] {
@@ -124,7 +140,12 @@ puts "eco: [move_clock_buffers $::env(ECO_CLOCK_BUFFER_DISTANCE)] clock buffers 
 # slew, setup and hold repair
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+puts "eco: [eco_size_slew_drivers 3] drivers sized up for slew"
+# Setup is repaired by sizing and pin swaps only. This session reads the routed parasitics for the
+# nets that exist and times a new net with no wire (EST-0027), so a clone or buffer looked free:
+# on the partition one clone drove a wire of 179 ps and broke the slew limit.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # resized cells are freed, so that legalization moves only them and the new ones

@@ -59,7 +59,9 @@ tl_port_GRT_FINAL_REPAIR_DESIGN := 1
 # every wire stopped falling at about 1,200 violations; a margin of 2 ps took 421 buffers and
 # stopped on DRT-1231 too. Such routes are now run again with those pins' cells rerouted. Hold
 # inside a block reads a few ps worse in flat timing than alone, so the partition keeps 4 ps.
-tl_link_ECO_SETUP_MARGIN := 5
+# The partition's eco stage times a register that it moves to another leaf without its new clock
+# wire: the tag macro's write data read +5 ps there and -5.5 ps once extracted, so it keeps 15 ps.
+tl_link_ECO_SETUP_MARGIN := 15
 tl_port_ECO_SETUP_MARGIN := 5
 tl_link_ECO_HOLD_MARGIN := 4
 tl_port_ECO_HOLD_MARGIN := 5
@@ -76,6 +78,17 @@ tl_link_FINAL_FROM := eco
 # the partition now moves them at its tree stage (CTS_CLOCK_BUFFER_DISTANCE).
 tl_link_ECO_CLOCK_BUFFER_DISTANCE := 0
 tl_port_ECO_CLOCK_BUFFER_DISTANCE := 0
+# a BUFx4 at each port that meets anything but a buffer (1), or none (0)
+tl_link_ECO_PORT_BUFFERS := 1
+tl_port_ECO_PORT_BUFFERS := 1
+# clock buffers ahead of a macro on the register tree whose inputs miss setup while its outputs
+# have slack, at most this many (0: none) (flow/eco_clock.tcl)
+tl_link_ECO_MACRO_SKEW := 4
+tl_port_ECO_MACRO_SKEW := 4
+# registers of port paths whose clock arrives farther than this many ps from the mean join a
+# leaf of the same gate nearer the mean (0: none); sign-off's limit is 5% of the period, 45.5 ps
+tl_link_ECO_PORT_SKEW := 40
+tl_port_ECO_PORT_SKEW := 40
 # cells and buffers farther than this many um from the box of what they connect to are moved
 # into it (0: none)
 tl_link_ECO_STRANDED_DISTANCE := 0
@@ -130,7 +143,8 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	GRT_REGION_ADJUSTMENTS="$($(1)_GRT_REGION_ADJUSTMENTS)" \
 	ECO_REROUTE=$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) \
 	ECO_CLOCK_BUFFER_DISTANCE=$($(1)_ECO_CLOCK_BUFFER_DISTANCE) ECO_STRANDED_DISTANCE=$($(1)_ECO_STRANDED_DISTANCE) \
-	FINAL_FROM=$($(1)_FINAL_FROM) \
+	ECO_PORT_BUFFERS=$($(1)_ECO_PORT_BUFFERS) ECO_MACRO_SKEW=$($(1)_ECO_MACRO_SKEW) \
+	ECO_PORT_SKEW=$($(1)_ECO_PORT_SKEW) FINAL_FROM=$($(1)_FINAL_FROM) \
 	FILL_CELLS="$(FILL_CELLS)"
 openroad_run = $(call pnr_env,$(1),,,$(4)) openroad -no_init -no_splash -exit \
 	-threads $(THREADS) -log $(PNR_BUILD)/$(1)/$(2).log $(3)
@@ -216,7 +230,7 @@ $(PNR_BUILD)/%/route.spef: $(PNR_BUILD)/%/route.odb flow/extract.tcl
 # without an access point (DRT-1231) is run again from the repaired database with every net
 # of that pin's cell routed again, up to four times.
 $(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef flow/eco.tcl \
-	flow/eco_route.tcl flow/session.tcl
+	flow/eco_clock.tcl flow/eco_route.tcl flow/session.tcl
 	$(digest)
 
 $(PNR_BUILD)/%/eco.odb: $(PNR_BUILD)/%/eco.digest
@@ -235,6 +249,8 @@ $(PNR_BUILD)/%/final.digest: $(PNR_BUILD)/%/$$($$*_FINAL_FROM).odb flow/final.tc
 	$(digest)
 
 $(PNR_BUILD)/%/final.odb: $(PNR_BUILD)/%/final.digest
+	$(if $(ABSTRACT_CHECK_$*),ABSTRACT_CHECK="$(ABSTRACT_CHECK_$*)" \
+		$(call openroad_run,$*,abstract_check,flow/abstract_check.tcl))
 	$(call openroad_run,$*,final,flow/final.tcl)
 
 $(PNR_BUILD)/%/route.png: $(PNR_BUILD)/%/final.odb flow/picture.py

@@ -14,6 +14,10 @@ tl_port_PLACE_ROUTABILITY := 1
 # The final database is taken from the route stage until the eco stage has been run on the
 # routed top; its sign-off then reads whatever views the partition has.
 tl_port_FINAL_FROM := route
+# the final stage stops when the partition abstract in the top's database is not the current one
+# (flow/abstract_check.tcl)
+ABSTRACT_CHECK_tl_port = $(PNR_BUILD)/tl_link/abstract/tl_link.lef
+$(PNR_BUILD)/tl_port/final.digest: $(PNR_BUILD)/tl_link/abstract/tl_link.lef flow/abstract_check.tcl
 $(PNR_BUILD)/tl_port/eco.digest: $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
 
 # clock tree and global route

@@ -1,0 +1,374 @@
+# Clock and port edits of the ECO stage (flow/eco.tcl), made on the routed database before its
+# repair. Each returns the names of the cells that it added, which stay free for legalization.
+
+# the first cell up a clock net that is not a buffer or inverter (a clock gate, or the port)
+proc eco_clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "port [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return "cell [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# An input port whose net meets a cell other than a buffer, or an output port driven by
+# anything but a buffer, gets a BUFx4 at the port, as the placement stage gives each port. The
+# tree stage's restitch of the chains once left scan_in ports on their first register's SI.
+proc eco_port_buffers {block} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    set buffered 1
+    foreach iterm $iterms {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    if {[$bterm getIoType] ni {INPUT OUTPUT}} {
+      error "eco: port [$bterm getName] has no buffer and is neither input nor output"
+    }
+    set name "eco_port_[llength $added]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    $inner setSigType SIGNAL
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "eco: port [$bterm getName] buffered by $name"
+    lappend added $name
+  }
+  return $added
+}
+
+# Useful skew at a macro (slacks and margin in ps, the constraints' unit): a macro on the register tree whose inputs miss setup at SS by more
+# than the margin, while the paths from its outputs keep twice that much, gets clock buffers
+# ahead of its clock pin, one at a time while both hold, up to limit. The partition's tag macro
+# joined a leaf that arrives about 50 ps before the transmit FIFO's read pointer, whose path
+# through the read multiplexer and the tag's check bits missed by 58.6 ps on the routed database,
+# while the macro's outputs had 469 ps. The hold repair that follows mends its inputs at FF.
+proc eco_pin_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_macro_skew {block masters margin limit} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -glob $masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set name [$inst getName]
+    set clock_pins [get_pins -of_objects [get_cells $name] -filter "is_register_clock"]
+    if {[llength $clock_pins] != 1} {
+      continue
+    }
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[get_property $pin is_register_clock]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } elseif {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    set clock_iterm [$inst findITerm [get_property [lindex $clock_pins 0] lib_pin_name]]
+    lassign [$clock_iterm getAvgXY] found x y
+    set count 0
+    while {$count < $limit} {
+      set in [eco_pin_slack $inputs]
+      set out [eco_pin_slack $outputs]
+      if {$in >= $margin || $out < 2 * $margin - $in} {
+        break
+      }
+      set buffer_name "eco_macro_clock_[llength $added]"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set net [odb::dbNet_create $block "${buffer_name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_iterm getNet]
+      [$buffer findITerm Y] connect $net
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      # a buffer that does not raise the inputs' slack is taken out again: their worst path
+      # then starts at the same clock, through the macro's own outputs
+      if {[eco_pin_slack $inputs] < $in + 1.0} {
+        $clock_iterm disconnect
+        $clock_iterm connect [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        puts [format "eco: %s inputs %.1f ps do not follow its clock; no clock buffer" $name $in]
+        break
+      }
+      lappend added $buffer_name
+      incr count
+      puts [format "eco: %s inputs %.1f ps, outputs %.1f ps: clock buffer %s" $name \
+        $in $out $buffer_name]
+    }
+    if {$count} {
+      puts [format "eco: %s inputs %.1f ps, outputs %.1f ps after %d clock buffers" $name \
+        [eco_pin_slack $inputs] [eco_pin_slack $outputs] $count]
+    }
+  }
+  return $added
+}
+
+# registers that a port reaches through logic, or that reach a port (odb instances as keys);
+# direction forward follows inputs to outputs from the input ports, backward the reverse. The
+# scan enable and scan inputs count as ports too, so every scan register is in the set on the
+# partition (4,259 registers, where sign-off's port check names 792), and the move below takes
+# any register so far from the mean.
+proc eco_port_walk {nets direction foundVar} {
+  upvar $foundVar found
+  set seen [dict create]
+  set from [expr {$direction eq "forward" ? "isInputSignal" : "isOutputSignal"}]
+  set to [expr {$direction eq "forward" ? "isOutputSignal" : "isInputSignal"}]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm $from]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        dict set found $inst 1
+        continue
+      }
+      if {[dict exists $seen $inst] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      dict set seen $inst 1
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {[$other $to] && $next ne "NULL" && [$next getSigType] ni {POWER GROUND CLOCK}} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+}
+
+proc eco_port_registers {block} {
+  set found [dict create]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend inputs $net
+    } else {
+      lappend outputs $net
+    }
+  }
+  eco_port_walk $inputs forward found
+  eco_port_walk $outputs backward found
+  return $found
+}
+
+# Port-register skew: a register on a port path whose clock arrives farther than limit ps from
+# the clock's mean at any corner moves to the nearest leaf of the same gate (or the ungated
+# tree) whose registers arrive within half the limit at every corner. The partition's
+# u_tx_fifo.in_data[55] hung on a leaf 57 ps after the mean at SS, against sign-off's 45.5 ps.
+proc eco_port_skew {block clock limit} {
+  lassign [::clock_arrival::measure $clock] name register_pins means
+  if {![dict size $means]} {
+    error "eco: $clock has no propagated arrival"
+  }
+  set limit [expr {$limit * 1e-12}]
+  set ports [eco_port_registers $block]
+  # each leaf's registers, their mean offset at each corner, and its gate
+  set leaves [dict create]
+  set offsets [dict create]
+  dict for {pin corners} $register_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set worst 0
+    dict for {corner time} $corners {
+      set off [expr {$time - [dict get $means $corner]}]
+      dict lappend offsets [$net getName] $corner $off
+      if {abs($off) > abs($worst)} {
+        set worst $off
+      }
+    }
+    dict lappend leaves [$net getName] [list $iterm $worst [dict exists $ports [$iterm getInst]]]
+  }
+  set good {}
+  dict for {leaf items} $leaves {
+    set sums [dict create]
+    foreach {corner off} [dict get $offsets $leaf] {
+      dict lappend sums $corner $off
+    }
+    set fits 1
+    dict for {corner values} $sums {
+      if {abs([tcl::mathop::+ {*}$values] / [llength $values]) > $limit / 2} {
+        set fits 0
+      }
+    }
+    set net [$block findNet $leaf]
+    set driver [$net getFirstOutput]
+    if {$fits && $driver ne "NULL"} {
+      lassign [$driver getAvgXY] found x y
+      lappend good [list $net [eco_clock_root $net] $x $y]
+    }
+  }
+
+  set moved 0
+  dict for {leaf items} $leaves {
+    foreach item $items {
+      lassign $item iterm worst on_port
+      if {!$on_port || abs($worst) <= $limit} {
+        continue
+      }
+      set net [$iterm getNet]
+      set root [eco_clock_root $net]
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach candidate $good {
+        lassign $candidate other other_root cx cy
+        if {$other_root ne $root || $other eq $net} {
+          continue
+        }
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $other $distance]
+        }
+      }
+      set cell [[$iterm getInst] getName]
+      if {$best eq ""} {
+        puts [format "eco: %s at %.1f ps from the mean has no leaf to join" $cell [expr {$worst * 1e12}]]
+        continue
+      }
+      lassign $best other distance
+      $iterm disconnect
+      $iterm connect $other
+      incr moved
+      puts [format "eco: %s at %.1f ps from the mean moved from %s to %s, %.1f um away" $cell \
+        [expr {$worst * 1e12}] [$net getName] [$other getName] [ord::dbu_to_microns $distance]]
+    }
+  }
+  return $moved
+}
+
+# Slew misses that repair_design leaves: this session times a net with no wire unless the routed
+# parasitics have it (EST-0027), so repair_design does not see a miss that the routed wire alone
+# makes. The partition's first run kept an INVx1 on five loads up to 97 um away at 330 ps. Each
+# such net's driver is sized up to the next stronger cell of its family, for up to rounds rounds;
+# sizing keeps the nets and their parasitics.
+proc eco_slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_stronger_master {master} {
+  if {![regexp {^(.+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> family strength fast flavour]} {
+    return ""
+  }
+  set best ""
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(.+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$other getName] -> other_family other_strength \
+              other_fast other_flavour]} {
+        continue
+      }
+      if {$other_family ne $family || $other_flavour ne $flavour || $other_strength <= $strength} {
+        continue
+      }
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$other getName]]} {
+          set banned 1
+        }
+      }
+      if {!$banned && ($best eq "" || $other_strength < $best_strength)} {
+        set best $other
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
+proc eco_size_slew_drivers {rounds} {
+  set block [ord::get_db_block]
+  set sized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [dict create]
+    foreach pin [eco_slew_violators] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set stronger [eco_stronger_master [$inst getMaster]]
+      if {$stronger eq ""} {
+        puts "eco: slew driver $name ([[$inst getMaster] getName]) has no stronger cell"
+        continue
+      }
+      puts "eco: slew driver $name [[$inst getMaster] getName] to [$stronger getName]"
+      replace_cell [get_cells $name] [$stronger getName]
+      incr changed
+    }
+    incr sized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $sized
+}
