@@ -1059,6 +1059,12 @@ The models are unchanged since that commit. Only the check
 error that one of its threads finds, so its state count varies from run to
 run.
 
+``make model`` was run again at commit 1015e39, with rumur 2025.02.02 (the
+Debian package) and 3 threads: all ten checks gave the verdicts above, and
+the three passing checks explored the same numbers of states
+(``link_protocol`` in 57 s, ``link_protocol_two_faults`` in 127 s,
+``rx_pipeline`` in 29 s).
+
 Link model
 ----------
 

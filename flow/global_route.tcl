@@ -16,6 +16,14 @@ foreach {layer x1 y1 x2 y2 adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
   set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment $adjustment
 }
 
+# long nets of two pins get their buffers before the route, placed and legalized
+if {$::env(GRT_SPLIT_LENGTH) > 0} {
+  source [file join [file dirname [info script]] long_nets.tcl]
+  split_long_nets [ord::get_db_block] $::env(GRT_SPLIT_LENGTH) BUFx6f_ASAP7_75t_L
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+}
+
 # the route stops on any overflow
 global_route -congestion_iterations 50 -congestion_report_file $::env(OUT)/grt_congestion.drc -verbose
 estimate_parasitics -global_routing

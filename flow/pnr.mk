@@ -52,6 +52,14 @@ tl_port_GRT_HOLD_MARGIN := 0
 # without it (its sign-off shows two slew pins, which its eco stage repairs)
 tl_link_GRT_FINAL_REPAIR_DESIGN := 0
 tl_port_GRT_FINAL_REPAIR_DESIGN := 1
+# nets of two pins whose ends lie farther apart than this many um get buffers at global route
+# (0: none; flow/long_nets.tcl). The restitched chain 7 of the partition ends 150 um from its
+# scan_out buffer, and that wire alone read 98.8 ps and held setup at -50.4 ps, since timing
+# repair cannot split a net of two pins. Splitting every wire over 80 um by repair_design
+# instead added 494 buffers on 426 nets, after which one clock branch of the transmit FIFO read
+# 95 ps from one buffer to the next at FF and hold fell to -23.8 ps.
+tl_link_GRT_SPLIT_LENGTH := 100
+tl_port_GRT_SPLIT_LENGTH := 0
 
 # slew, setup and hold repair on the routed database, taken into fill when FINAL_FROM is eco
 # A hold margin of 5 ps gave the routed partition 956 hold buffers at 922 endpoints. The route
@@ -136,9 +144,11 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	LIBS_SS="$(call $(1)_LIBS,SS)" LIBS_FF="$(call $(1)_LIBS,FF)" \
 	CTS_LEAF_MACROS="$($(1)_CTS_LEAF_MACROS)" SCAN_REORDER="$($(1)_SCAN_REORDER)" \
-	CTS_CLOCK_BUFFER_DISTANCE=$($(1)_CTS_CLOCK_BUFFER_DISTANCE) \
+	CTS_CLOCK_BUFFER_DISTANCE=$($(1)_CTS_CLOCK_BUFFER_DISTANCE) CTS_GATE_BALANCE="$($(1)_CTS_GATE_BALANCE)" \
+	SDC_AFTER_PARASITICS="$($(1)_SDC_AFTER_PARASITICS)" \
 	SETUP_MARGIN=$($(1)_SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
 	GRT_HOLD_MARGIN="$($(1)_GRT_HOLD_MARGIN)" GRT_FINAL_REPAIR_DESIGN=$($(1)_GRT_FINAL_REPAIR_DESIGN) \
+	GRT_SPLIT_LENGTH=$($(1)_GRT_SPLIT_LENGTH) \
 	GRT_ADJUSTMENT=$($(1)_GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$($(1)_GRT_LAYER_ADJUSTMENTS)" \
 	GRT_REGION_ADJUSTMENTS="$($(1)_GRT_REGION_ADJUSTMENTS)" \
 	ECO_REROUTE=$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) \
@@ -148,6 +158,28 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	FILL_CELLS="$(FILL_CELLS)"
 openroad_run = $(call pnr_env,$(1),,,$(4)) openroad -no_init -no_splash -exit \
 	-threads $(THREADS) -log $(PNR_BUILD)/$(1)/$(2).log $(3)
+
+.PHONY: FORCE
+FORCE:
+
+# A stage's digest holds the settings that its scripts read, besides its files, so that a
+# changed margin or layer setting reruns it. The thread count is left out.
+session_settings := CLOCK_LAYERS DONT_USE_CELLS ROUTING_LAYERS
+floorplan_settings := LEFS
+place_settings := DONT_USE_CELLS GRT_ADJUSTMENT GRT_REGION_ADJUSTMENTS PLACE_DENSITY \
+	PLACE_ROUTABILITY ROUTING_LAYERS
+cts_settings := $(session_settings) CTS_CLOCK_BUFFER_DISTANCE CTS_GATE_BALANCE CTS_LEAF_MACROS \
+	HOLD_MARGIN SCAN_REORDER SDC_AFTER_PARASITICS SETUP_MARGIN
+grt_settings := $(session_settings) GRT_ADJUSTMENT GRT_FINAL_REPAIR_DESIGN GRT_HOLD_MARGIN \
+	GRT_LAYER_ADJUSTMENTS GRT_SPLIT_LENGTH GRT_REGION_ADJUSTMENTS SDC_AFTER_PARASITICS SETUP_MARGIN
+eco_settings := $(session_settings) CTS_LEAF_MACROS ECO_CLOCK_BUFFER_DISTANCE ECO_HOLD_MARGIN \
+	ECO_MACRO_SKEW ECO_PORT_BUFFERS ECO_PORT_SKEW ECO_REROUTE ECO_SETUP_MARGIN ECO_STRANDED_DISTANCE
+final_settings := FILL_CELLS FINAL_FROM
+# a level's own value of each setting named, or the global one
+stage_settings = $(foreach name,$(2),$(name)=$(or $($(1)_$(name)),$($(name))))
+# These digests are remade on every run (FORCE), since a setting has no date to compare.
+digest_settings = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(call stage_settings,$*,$($(1)_settings))'; } \
+	| sha256sum > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: place tl_link-floorplan tl_link-pdn tl_link-place tl_link-abstract \
 	tl_port-floorplan tl_port-pdn tl_port-place check-floorplan check-floorplan-fails \
@@ -171,8 +203,8 @@ place: tl_link-place tl_port-place
 
 # floorplan: outline, macros, pins, rows and taps, then the scan flop swap
 # each stage reruns when the digest of its inputs changes, not their dates
-$(PNR_BUILD)/%/floorplan.digest: $$(%_NETLIST) $$(%_SDC) flow/floorplan_%.tcl $(SCAN_SWAP)
-	$(digest)
+$(PNR_BUILD)/%/floorplan.digest: $$(%_NETLIST) $$(%_SDC) flow/floorplan_%.tcl $(SCAN_SWAP) FORCE
+	$(call digest_settings,floorplan)
 
 # the top digests the partition's LEF only; its Liberty views are read by every stage, and new
 # ones rerun the top from its eco stage (flow/pnr_tl_port.mk)
@@ -191,8 +223,8 @@ $(PNR_BUILD)/%/pdn.odb: $(PNR_BUILD)/%/pdn.digest
 	$(call openroad_run,$*,pdn,flow/pdn_$*.tcl)
 
 # placement, scan stitch and timing at the slow corner
-$(PNR_BUILD)/%/place.digest: $(PNR_BUILD)/%/pdn.odb flow/place.tcl $(SCAN_STITCH)
-	$(digest)
+$(PNR_BUILD)/%/place.digest: $(PNR_BUILD)/%/pdn.odb flow/place.tcl $(SCAN_STITCH) FORCE
+	$(call digest_settings,place)
 
 $(PNR_BUILD)/%/place.odb: $(PNR_BUILD)/%/place.digest
 	$(call openroad_run,$*,place,flow/place.tcl)
@@ -202,15 +234,16 @@ $(PNR_BUILD)/%/place.png: $(PNR_BUILD)/%/place.odb flow/picture.py
 
 # clock tree, with setup and hold repair at both corners
 $(PNR_BUILD)/%/cts.digest: $(PNR_BUILD)/%/place.odb flow/cts.tcl flow/session.tcl $$(%_SDC) \
-	$$(if $$(filter 1,$$($$*_SCAN_REORDER)),flow/scan_reorder.tcl)
-	$(digest)
+	$$(if $$(filter 1,$$($$*_SCAN_REORDER)),flow/scan_reorder.tcl) FORCE
+	$(call digest_settings,cts)
 
 $(PNR_BUILD)/%/cts.odb: $(PNR_BUILD)/%/cts.digest
 	$(call openroad_run,$*,cts,flow/cts.tcl)
 
 # global route, stopping on overflow, and repair on its parasitics
-$(PNR_BUILD)/%/grt.digest: $(PNR_BUILD)/%/cts.odb flow/global_route.tcl flow/session.tcl
-	$(digest)
+$(PNR_BUILD)/%/grt.digest: $(PNR_BUILD)/%/cts.odb flow/global_route.tcl flow/long_nets.tcl \
+	flow/session.tcl FORCE
+	$(call digest_settings,grt)
 
 $(PNR_BUILD)/%/grt.odb: $(PNR_BUILD)/%/grt.digest
 	$(call openroad_run,$*,grt,flow/global_route.tcl)
@@ -230,8 +263,8 @@ $(PNR_BUILD)/%/route.spef: $(PNR_BUILD)/%/route.odb flow/extract.tcl
 # without an access point (DRT-1231) is run again from the repaired database with every net
 # of that pin's cell routed again, up to four times.
 $(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef flow/eco.tcl \
-	flow/eco_clock.tcl flow/eco_route.tcl flow/session.tcl
-	$(digest)
+	flow/eco_clock.tcl flow/eco_route.tcl flow/session.tcl FORCE
+	$(call digest_settings,eco)
 
 $(PNR_BUILD)/%/eco.odb: $(PNR_BUILD)/%/eco.digest
 	$(call openroad_run,$*,eco,flow/eco.tcl)
@@ -245,8 +278,8 @@ $(PNR_BUILD)/%/eco.odb: $(PNR_BUILD)/%/eco.digest
 	done; echo "eco route: DRT-1231 in each of four attempts"; exit 1
 
 # fill, the final database, DEF and netlist, and extracted parasitics
-$(PNR_BUILD)/%/final.digest: $(PNR_BUILD)/%/$$($$*_FINAL_FROM).odb flow/final.tcl
-	$(digest)
+$(PNR_BUILD)/%/final.digest: $(PNR_BUILD)/%/$$($$*_FINAL_FROM).odb flow/final.tcl FORCE
+	$(call digest_settings,final)
 
 $(PNR_BUILD)/%/final.odb: $(PNR_BUILD)/%/final.digest
 	$(if $(ABSTRACT_CHECK_$*),ABSTRACT_CHECK="$(ABSTRACT_CHECK_$*)" \

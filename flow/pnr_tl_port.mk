@@ -25,9 +25,8 @@ $(PNR_BUILD)/tl_port/eco.digest: $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abs
 # at SS gets delay buffers ahead of its clock pin (flow/cts.tcl). Both stages read the
 # constraints after their parasitics, so that the port budgets count from the register nearest
 # the mean arrival on those parasitics, as in sign-off. The partition keeps neither.
-$(PNR_BUILD)/tl_port/cts.odb: private export CTS_GATE_BALANCE := 20
-$(PNR_BUILD)/tl_port/cts.odb $(PNR_BUILD)/tl_port/grt.odb: private export SDC_AFTER_PARASITICS := 1
-$(PNR_BUILD)/tl_port/cts.digest $(PNR_BUILD)/tl_port/grt.digest: flow/pnr_tl_port.mk
+tl_port_CTS_GATE_BALANCE := 20
+tl_port_SDC_AFTER_PARASITICS := 1
 
 # bump feed points
 # sign-off includes a committed copy of the power grid stage's points, and its rebuilt

@@ -143,9 +143,10 @@ Each miss with its figure stands in `signoff/pending`.
 - The bench checks the outcome of review item R23 only: zero-delay
   simulation resets every register at one edge, so it cannot show the
   hazard that the synchronizer removes.
-- `make signoff` has not been run end to end. `make model` was not run after the
-  second review, since rumur is not installed here; the models leave out the
-  up levels and credit totals.
+- `make signoff` has not been run end to end. The models of `make model` leave
+  out the up levels and credit totals of the second review; their ten checks
+  were run again at commit 1015e39 and gave the recorded verdicts
+  (doc/specification.rst, section Model checking).
 
 ## Building and testing
 
