@@ -1,13 +1,23 @@
 source [file join [file dirname [info script]] session.tcl]
-open_stage route
+# The edits run in two passes, each routed and extracted before the next reads it. This session
+# times a new or reconnected pin with no wire (EST-0027), so the first pass (ECO_PASS = clock)
+# makes the edits whose wires matter to timing: cells moved, port buffers, registers moved to
+# another clock leaf, and the slew repair's buffers. The second (repair) then times those on
+# their routed wires while it places macro clock buffers, sizes for setup and repairs hold. In
+# one pass, the moved registers' new leaf and a slew buffer's 103 ps wire went unseen, and
+# the hold buffers that followed took the tag macro's write data from +15 ps to -20.6 ps.
+set pass $::env(ECO_PASS)
+set from [dict get {clock route repair clock} $pass]
+set eco_name [dict get {clock clock repair eco} $pass]
+open_stage $from
 set block [ord::get_db_block]
 
 # timing of the routed database on its own extracted parasitics
-foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/route.spef }
+foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/$from.spef }
 set ::clock_tree_built 1
 read_constraints
-foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/route.spef }
-report_stage $::env(OUT)/eco_before.rpt
+foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/$from.spef }
+report_stage $::env(OUT)/${eco_name}_before.rpt
 
 # connections and cells before the repair
 proc net_pins {net} {
@@ -69,7 +79,7 @@ proc pin_ends {iterm endsVar chainVar} {
     }
   }
 }
-set stranded_limit [ord::microns_to_dbu $::env(ECO_STRANDED_DISTANCE)]
+set stranded_limit [expr {$pass eq "clock" ? [ord::microns_to_dbu $::env(ECO_STRANDED_DISTANCE)] : 0}]
 set stranded {}
 set unlocked [dict create]
 if {$stranded_limit > 0} {
@@ -110,16 +120,16 @@ puts "eco: [llength $stranded] stranded cells moved: [join $stranded {, }]"
 # port buffers, port-register skew, and then useful skew at macros, which sees the registers'
 # new leaves (flow/eco_clock.tcl); the cells that they add stay free for legalization
 source [file join [file dirname [info script]] eco_clock.tcl]
-if {$::env(ECO_PORT_BUFFERS)} {
-  foreach name [eco_port_buffers $block] { dict set unlocked $name 1 }
+if {$pass eq "clock" && $::env(ECO_PORT_BUFFERS)} {
+  foreach added [eco_port_buffers $block] { dict set unlocked $added 1 }
 }
-if {$::env(ECO_PORT_SKEW) > 0} {
+if {$pass eq "clock" && $::env(ECO_PORT_SKEW) > 0} {
   puts "eco: [eco_port_skew $block clk $::env(ECO_PORT_SKEW)] port registers moved to another leaf"
 }
-if {$::env(ECO_MACRO_SKEW) > 0} {
-  foreach name [eco_macro_skew $block $::env(CTS_LEAF_MACROS) $::env(ECO_SETUP_MARGIN) \
+if {$pass eq "repair" && $::env(ECO_MACRO_SKEW) > 0} {
+  foreach added [eco_macro_skew $block $::env(CTS_LEAF_MACROS) $::env(ECO_SETUP_MARGIN) \
                   $::env(ECO_MACRO_SKEW)] {
-    dict set unlocked $name 1
+    dict set unlocked $added 1
   }
 }
 
@@ -135,18 +145,26 @@ foreach inst [$block getInsts] {
 # Clock buffers farther than ECO_CLOCK_BUFFER_DISTANCE um from the mean of their loads are
 # moved there (none when it is 0; flow/session.tcl). The tree stage does the same on the
 # unrouted tree, which is where the partition now takes it.
-puts "eco: [move_clock_buffers $::env(ECO_CLOCK_BUFFER_DISTANCE)] clock buffers moved to their loads"
+if {$pass eq "clock"} {
+  puts "eco: [move_clock_buffers $::env(ECO_CLOCK_BUFFER_DISTANCE)] clock buffers moved to their loads"
+}
 
-# slew, setup and hold repair
+# slew repair in the first pass; sizing for slew, setup and hold repair in the second
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {$pass eq "clock"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 puts "eco: [eco_size_slew_drivers 3] drivers sized up for slew"
 # Setup is repaired by sizing and pin swaps only. This session reads the routed parasitics for the
 # nets that exist and times a new net with no wire (EST-0027), so a clone or buffer looked free:
-# on the partition one clone drove a wire of 179 ps and broke the slew limit.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# on the partition one clone drove a wire of 179 ps and broke the slew limit. Hold repair keeps
+# the same setup margin on the paths that it slows.
+if {$pass eq "repair"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -verbose
+}
 
 # resized cells are freed, so that legalization moves only them and the new ones
 foreach inst $locked {
@@ -218,7 +236,7 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(OUT)/eco_congestion.drc
+global_route -end_incremental -congestion_report_file $::env(OUT)/${eco_name}_congestion.drc
 
 # every signal wire may instead be taken out and routed again from the kept guides
 if {$::env(ECO_REROUTE) eq "all"} {
@@ -232,4 +250,4 @@ if {$::env(ECO_REROUTE) eq "all"} {
 }
 
 # the detailed route runs in sessions of its own (flow/eco_route.tcl)
-write_db $::env(OUT)/eco_edit.odb
+write_db $::env(OUT)/${eco_name}_edit.odb

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] session.tcl]
-open_stage eco_edit
+# the route of one eco pass (flow/eco.tcl): clock or eco
+set eco_name $::env(ECO_NAME)
+open_stage ${eco_name}_edit
 set block [ord::get_db_block]
 
 # An ECO route can stop on a pin without an access point (DRT-1231) on a net that the repair did
@@ -28,14 +30,14 @@ if {[file exists $::env(ECO_RETRY_PINS)]} {
 }
 puts "eco route: $again more nets to route again"
 
-detailed_route -output_drc $::env(OUT)/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 \
+detailed_route -output_drc $::env(OUT)/${eco_name}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 \
   -verbose 1
 
-puts "eco: [router_violations $::env(OUT)/eco_drc.rpt] violations left"
+puts "eco: [router_violations $::env(OUT)/${eco_name}_drc.rpt] violations left"
 
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints
-report_stage $::env(OUT)/eco.rpt
+report_stage $::env(OUT)/${eco_name}.rpt
 
-write_db $::env(OUT)/eco.odb
+write_db $::env(OUT)/${eco_name}.odb

@@ -255,27 +255,44 @@ $(PNR_BUILD)/%/route.digest: $(PNR_BUILD)/%/grt.odb flow/route.tcl
 $(PNR_BUILD)/%/route.odb: $(PNR_BUILD)/%/route.digest
 	$(call openroad_run,$*,route,flow/route.tcl)
 
-# parasitics of the routed database, then slew, setup and hold repair on it
+# parasitics of the routed database, then the eco stage's two passes, each routed and extracted:
+# clock (cells moved, port buffers, port registers to other leaves, slew buffers) and then
+# repair (macro clock buffers, sizing, hold), in flow/eco.tcl
 $(PNR_BUILD)/%/route.spef: $(PNR_BUILD)/%/route.odb flow/extract.tcl
-	$(call openroad_run,$*,extract,flow/extract.tcl)
+	STAGE=route $(call openroad_run,$*,extract,flow/extract.tcl)
 
-# The route of the repaired database runs in sessions of its own. One that stops on a pin
-# without an access point (DRT-1231) is run again from the repaired database with every net
-# of that pin's cell routed again, up to four times.
-$(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef flow/eco.tcl \
-	flow/eco_clock.tcl flow/eco_route.tcl flow/session.tcl FORCE
+$(PNR_BUILD)/%/clock.spef: $(PNR_BUILD)/%/clock.odb flow/extract.tcl
+	STAGE=clock $(call openroad_run,$*,extract_clock,flow/extract.tcl)
+
+# The route of a pass runs in sessions of its own. One that stops on a pin without an access
+# point (DRT-1231) is run again from the edited database with every net of that pin's cell
+# routed again, up to four times. The pins that the pass before named (argument 4) are in the
+# list from the start: both passes on the partition stopped on the same pin.
+define eco_pass
+ECO_PASS=$(2) $(call openroad_run,$(1),$(3),flow/eco.tcl)
+rm -f $(PNR_BUILD)/$(1)/$(3)_retry_pins.txt
+$(if $(4),[ ! -s $(4) ] || cp $(4) $(PNR_BUILD)/$(1)/$(3)_retry_pins.txt)
+for attempt in 1 2 3 4; do \
+  ECO_NAME=$(3) ECO_RETRY_PINS=$(PNR_BUILD)/$(1)/$(3)_retry_pins.txt \
+    $(call openroad_run,$(1),$(3)_route_$$attempt,flow/eco_route.tcl) && exit 0; \
+  grep -q '^\[ERROR DRT-1231\]' $(PNR_BUILD)/$(1)/$(3)_route_$$attempt.log || exit 1; \
+  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+    $(PNR_BUILD)/$(1)/$(3)_route_$$attempt.log >> $(PNR_BUILD)/$(1)/$(3)_retry_pins.txt; \
+done; echo "$(3) route: DRT-1231 in each of four attempts"; exit 1
+endef
+
+eco_files := flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/session.tcl
+$(PNR_BUILD)/%/clock.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef $(eco_files) FORCE
+	$(call digest_settings,eco)
+
+$(PNR_BUILD)/%/clock.odb: $(PNR_BUILD)/%/clock.digest
+	$(call eco_pass,$*,clock,clock)
+
+$(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/clock.odb $(PNR_BUILD)/%/clock.spef $(eco_files) FORCE
 	$(call digest_settings,eco)
 
 $(PNR_BUILD)/%/eco.odb: $(PNR_BUILD)/%/eco.digest
-	$(call openroad_run,$*,eco,flow/eco.tcl)
-	rm -f $(PNR_BUILD)/$*/eco_retry_pins.txt
-	for attempt in 1 2 3 4; do \
-	  ECO_RETRY_PINS=$(PNR_BUILD)/$*/eco_retry_pins.txt \
-	    $(call openroad_run,$*,eco_route_$$attempt,flow/eco_route.tcl) && exit 0; \
-	  grep -q '^\[ERROR DRT-1231\]' $(PNR_BUILD)/$*/eco_route_$$attempt.log || exit 1; \
-	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
-	    $(PNR_BUILD)/$*/eco_route_$$attempt.log >> $(PNR_BUILD)/$*/eco_retry_pins.txt; \
-	done; echo "eco route: DRT-1231 in each of four attempts"; exit 1
+	$(call eco_pass,$*,repair,eco,$(PNR_BUILD)/$*/clock_retry_pins.txt)
 
 # fill, the final database, DEF and netlist, and extracted parasitics
 $(PNR_BUILD)/%/final.digest: $(PNR_BUILD)/%/$$($$*_FINAL_FROM).odb flow/final.tcl FORCE

@@ -89,4 +89,80 @@ Both runs' databases and logs stayed on the build machine, which was
 replaced before they were kept; the partition was then rebuilt from the
 committed flow (next section).
 
-RESULTS_REBUILD
+Rebuild from the committed flow
+===============================
+
+The partition was built again from synthesis at commit 1015e39 (8 threads).
+Since commit 583806e the tree stage's restitch starts each chain from the
+net at its first register's scan input, so the chains came out otherwise
+than at commit d846ca2, and the global route read:
+
+.. code-block:: text
+
+   worst slack max -50.4
+   scan_out[7] (output)                  552.7  603.1  -50.4 (VIOLATED)
+   1   31.4   41.4   26.8  103.4 v scan_out_driver_7/Y (INVx5_ASAP7_75t_L)
+                    301.2   98.8  202.1 v output2023/A (BUFx12f_ASAP7_75t_L)
+
+Chain 7 ends at x = 152 um and its ``scan_out`` pin lies on the west edge:
+the wire from the chain's end inverter to the port buffer alone took
+98.8 ps, and timing repair, which places buffers only at a net's Steiner
+points, held at -50.380 ps from its 26th iteration on. The route was
+stopped. ``repair_design -max_wire_length 80`` added 494 buffers on 426
+nets and read setup -53.5 ps and hold -23.8 ps, with one clock branch of
+the transmit FIFO 95 ps long from one buffer to the next at FF; it was
+dropped. ``flow/long_nets.tcl`` (commit 921deec) instead splits only nets of
+two pins whose ends lie more than 100 um apart, before the global route:
+
+.. code-block:: text
+
+   split_long_nets: net2023, 151.0 um from scan_out_driver_7 to output2023, 1 buffers
+   split_long_nets: 16 nets over 100 um, 16 buffers
+   worst slack max -27.2      (u_window.u_tag.u_macro/wd_in[25])
+   worst slack min -0.9
+
+with no overflow. The detailed route ended with no violation after 12
+iterations (8530, 1796, 1494, 350, 163, 71, 21, 24, 18, 1, 1, 0; 41 min at 8
+threads). Routed and extracted, before the eco stage: setup -49.0 ps at the
+tag macro's write data, hold -8.5 ps.
+
+One pass
+--------
+
+The eco stage of commit 921deec moved the same seven registers, buffered
+``scan_en`` and ``scan_mode``, put in 12 slew buffers, found no setup miss at
+its 15 ps margin and so placed no macro clock buffer, and put in 242 hold
+buffers; 510 nets were routed again (a first attempt stopped on DRT-1231 at
+``u_tx_fifo.entries[2].value[145]/SI``, the second ended with no violation
+after 8 iterations). The flow's final report, extracted:
+
+.. code-block:: text
+
+   worst slack max -20.6      (u_window.u_tag.u_macro/wd_in[28])
+   worst slack min -7.8       (u_window.u_data.u_low/wd_in[35], FF)
+
+The tag macro's worst path now held five hold buffers and a slew buffer
+whose output wire took 103.4 ps:
+
+.. code-block:: text
+
+     55   60.6   26.6   48.3  497.4 v load_slew3799/Y (BUFx24_ASAP7_75t_L)
+      7    8.0   23.2  103.4  600.8 v place1102/Y (BUFx24_ASAP7_75t_L)
+      1    0.7    9.6   21.7  698.6 ^ hold3850/Y (BUFx2_ASAP7_75t_L)
+      1    0.6    9.6   26.3  773.1 v hold3851/Y (BUFx2_ASAP7_75t_L)
+      1    0.6    8.9   22.6  842.5 v hold3852/Y (BUFx2_ASAP7_75t_L)
+
+The session had timed the slew buffer's new net and the moved registers'
+new leaf pins with no wire, so hold repair, which kept no setup margin,
+spent slack that was not there.
+
+Two passes
+----------
+
+The eco stage now runs in two passes, each routed and extracted before the
+next reads it (``ECO_PASS`` in ``flow/eco.tcl``): ``clock`` moves cells,
+buffers ports, moves port registers to other leaves and repairs slew with
+buffers; ``repair`` then, on those routed wires, places macro clock buffers,
+sizes for slew and setup, and repairs hold keeping the setup margin.
+
+RESULTS_TWO_PASS

@@ -220,7 +220,22 @@ after repair, reads setup +5.8 ps and hold -0.9 ps, against -37.4 ps and
    worst slack min -0.9
    Total          4304605       1252243           29.09%             0 /  0 /  0
 
-Its detailed route has not been started.
+Its detailed route then ran with no violation left (31,916, 8,677, 7,598
+and on down to 3, 2 and 0 violations; 3 h 8 min at 8 threads). Extracted, the
+routed top read setup -48.8 ps (total -2,662 ps; ``u_credit_table``'s
+``read_base[26]`` and the reorder bitmap's ``arrived[3]``) and hold -7.9 ps
+(total -628 ps), about 55 ps of setup worse than its global route: both
+levels' global-route estimates come out optimistic. Its eco stage, with the
+edits of the run record *Partition eco stage with clock and port edits*,
+was run by hand on it once: it moved 6 stranded cells, buffered
+``scan_en`` and ``scan_mode``, found no port register to move, refused a
+clock buffer at the register files (their input paths start at the same
+macros), repaired 124 slew misses (58 buffers, 22 cells sized) and sized 15
+more drivers, repaired setup by sizing and pin swaps alone to +3.7 ps on its
+own estimate (60 cells sized, 24 pin swaps), and put in 1,048 hold buffers
+at 843 endpoints, leaving 2,772 nets to route again. That route was not
+run: the build machine was replaced, and this build's databases and logs
+were lost with it. The figures here are from notes taken while it ran.
 
 Flat timing on both levels' new sign-off views then read:
 
