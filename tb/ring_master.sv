@@ -25,8 +25,16 @@ module ring_master (
   int         release_edges = 0;
   bit         framed = 1'b0;
 
+  // The ring reset falls 1 ps after time 0, so that every asynchronous reset sees its edge. Set
+  // at time 0, a variable that random initialization had already put at 0 gave no edge, and the
+  // reset synchronizers' first stages kept their random values until the first ring_clk edge,
+  // one edge too late for the check from the fourth edge (gate-level runs, seed 1).
   initial begin
-    ring_rst_n = 1'b0;
+    ring_rst_n = 1'b1;
+    #0.001 ring_rst_n = 1'b0;
+  end
+
+  initial begin
     ring_in_valid = 1'b0;
     ring_in_sof = 1'b0;
     ring_in_data = 8'd0;
