@@ -336,3 +336,43 @@ the core. Each run has its record beside this table.
      - 0
      - n/a
      - 51,292 um2, 72%
+   * - Partition eco with clock and port edits, second run (``tl_link_eco``)
+     - 1015e39
+     - ``tl_link``
+     - eco stage on the route of d846ca2, flow report
+     - +3.4
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - n/a
+   * - Partition rebuilt, long nets split (``tl_link_eco``)
+     - 921deec
+     - ``tl_link``
+     - global route
+     - -27.2
+     - -128.9
+     - -0.9
+     - 0
+     - n/a
+     - 5,233 um2, 54%
+   * - Partition eco stage in one pass (``tl_link_eco``)
+     - 921deec
+     - ``tl_link``
+     - eco stage, fill, flow report
+     - -20.6
+     - -53.4
+     - -7.8
+     - 0
+     - 0
+     - 5,253 um2, 54%
+   * - Partition eco stage in two passes (``tl_link_eco``)
+     - c8c4f19
+     - ``tl_link``
+     - eco stage, fill, GDS, full sign-off
+     - +16.3
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 3,422 um2, 54%

@@ -165,4 +165,114 @@ buffers ports, moves port registers to other leaves and repairs slew with
 buffers; ``repair`` then, on those routed wires, places macro clock buffers,
 sizes for slew and setup, and repairs hold keeping the setup margin.
 
-RESULTS_TWO_PASS
+Two passes on the rebuilt partition (commit c8c4f19, 8 threads). The clock
+pass moved the same seven registers, buffered ``scan_en`` and ``scan_mode``
+and put in 12 slew buffers; 31 nets were routed again (its first attempt
+stopped on DRT-1231 at the same ``SI`` pin, the second ended with no
+violation after 8 iterations). Extracted, before the repair pass:
+
+.. code-block:: text
+
+   worst slack max 8.9
+   worst slack min -6.9
+
+The repair pass, on those wires:
+
+.. code-block:: text
+
+   eco: u_window.u_tag.u_macro inputs 8.9 ps, outputs 474.8 ps: clock buffer eco_macro_clock_0
+   eco: u_window.u_tag.u_macro inputs 42.6 ps, outputs 437.1 ps after 1 clock buffers
+   [INFO RSZ-0032] Inserted 188 hold buffers.
+   eco: 369 nets to route again
+
+Its route, which started with that ``SI`` pin's cell rerouted, ended with no
+violation after 8 iterations (1514, 333, 254, 75, 30, 27, 27, 0; 20 min). The
+flow's final report, extracted:
+
+.. code-block:: text
+
+   worst slack max 15.1       (scan_out[7])
+   worst slack min -0.4       (u_window.u_tag.u_macro/wd_in[11], FF)
+
+The hold miss is at the tag macro's inputs, whose clock the repair pass
+delayed with its buffer: that buffer's new net was timed with no wire, about
+4 ps early, against a hold margin of 4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Partition, flow report at SS and FF
+     - Routed, before eco
+     - One pass
+     - Two passes
+   * - Worst setup slack
+     - -49.0 ps
+     - -20.6 ps
+     - +15.1 ps
+   * - Worst hold slack
+     - -8.5 ps
+     - -7.8 ps
+     - -0.4 ps
+   * - Nets routed again, hold buffers
+     - n/a
+     - 510, 242
+     - 31 then 369, 188
+
+Sign-off
+--------
+
+``signoff run signoff/tl_link.toml --record`` on this database (8 to 12
+jobs, about 8 minutes a run):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        40 of 42 items passed
+     fail hold/func/FF: -0.000435 ns (at least 0), u_tx_fifo.entries[3].value[139]/QN
+       to u_window.u_tag.u_macro/wd_in[11]; 3 of 8686 endpoints miss, by 0.000958 ns in all
+   OPEN  clocks       14 of 16 items passed
+     fail slew/func/TT: 61.363 ps (at most 60), u_tx_fifo.in_data[35]/CLK; 1 of 4247 pins over
+   OPEN  power        0 of 1 items passed
+     error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+   PASS  drc, lvs, equiv, routing, placement, grid, structure, crossings, bench, coverage, mutants
+
+Setup at SS reads +16.3 ps (``setup_slack_ns`` 0.016312, against -0.053213 at
+commit d846ca2), hold -0.4 ps at FF (+3.0 ps before), wire 192,886 um.
+Port-register skew, which failed at 57.1 ps before, passes. The power and
+drop checks still stop on the locked entry of ``fakeram_256x128``.
+
+The first of these runs failed ``gatesim`` in 12 of 24 runs, each test's
+run under the first random initialization (seed 1), at 38 ns:
+
+.. code-block:: text
+
+   BENCH FAIL: ring: ring_out_valid is high during ring reset
+
+The bench's ring master set the ring reset to 0 at time 0. Where random
+initialization had already put that variable at 0 there was no falling
+edge, so the reset synchronizers' asynchronously cleared stages kept their
+random values until the first ring_clk edge, and the reset reached
+``ring_out_valid`` one edge after the bench's check from the fourth reset
+edge. The earlier netlist drew other random values, and its runs had
+passed. The ring master now raises the reset at time 0 and lowers it 1 ps
+later (commit 7f88c6d); the next run read ``gatesim`` 24 of 24.
+
+The last full run, at commit 7f88c6d (8 jobs, 10 minutes), with the pending
+rows brought up to date:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN tl_link (not signed off): 23 passed; open: power, ir, slack, clocks;
+     not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top has not been built on this partition. Its abstract's obstructions
+differ from those of commit d846ca2, so the top is to be built again from its
+floorplan; the hold misses at three tag-macro inputs and the clock pin at 61.4 ps
+remain for an eco pass on this database.
+
+Own checks on the final database: ``make check-slvt`` 1,352 SLVT of 21,436
+cells (6.3%); ``make check-scan CHECK_STAGE=final`` shifts all 10 chains.

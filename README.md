@@ -12,21 +12,24 @@ is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
 <img src="runs/tl_port_route.png" width="260" alt="tl_port routed: top logic and register files west, four partitions east">
+<img src="runs/tl_link_route.png" width="420" alt="tl_link routed at commit c8c4f19: window macros at both ends">
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
-section RTL freeze). Both levels are routed with no violation and have their
-GDS. The partition was built again with a tree stage that moves clock
-buffers to their loads and stitches the chains from clock leaves, and takes
-its final database from its eco stage: its full sign-off run reads SIGNOFF
-OPEN, with hold and clock slew now met, and misses setup at the tag macro's
-write data by 53 ps, port-register skew by 12 ps and the slew limit on
-eight pins; the power and drop checks stop on the locked power entry. The
-top, routed on the earlier partition's views and taken to GDS from its
-route stage, has had a full sign-off run recorded on the new partition: it
-misses setup by 75 ps, hold by 12 ps, the slew limit on 118 pins, port
-register skew by 12 ps and the drop on VSS, and its layout was made with
-the earlier partition abstract (see Open). Figures name their run record
-and commit; this text is of the commit that follows 583806e.
+section RTL freeze). The partition was built again from synthesis at commit
+c8c4f19, with long nets of two pins split at global route and an eco stage
+in two passes, each routed and extracted. Its routes have no violation; its
+full sign-off run meets setup at SS, slew, port-register skew, DRC, LVS
+and equivalence, and misses hold at FF by 0.4 ps at three tag-macro inputs
+and clock slew at TT by 1.4 ps on one pin; the power and drop checks stop on
+the locked power entry (see Open). The top's layout
+of record (route stage of commit e765cf6, made with an earlier partition
+abstract) had its full sign-off run recorded at commit 33747bb: it missed
+setup by 75 ps, hold by 12 ps, the slew limit on 118 pins, port-register
+skew by 12 ps and the drop on VSS. That layout and a later rebuild of the
+top (routed with no violation at commit 583806e, setup -48.8 ps before its
+eco stage) were on a build machine that was replaced, and the top has not
+yet been built on the current partition (see Open). Figures name their run
+record and commit; this text is of the commit that follows 7f88c6d.
 
 ## Targets and results
 
@@ -40,7 +43,7 @@ top, on a partition view written before routing.
 | Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
-| Clock, partition | 909 ps at SS 0.63 V 100 C | routed and extracted, final from the eco stage: setup -53.2 ps at 9 endpoints (the tag macro's write data), hold met at +3.0 ps (estimates on the macros' typical-only views) | sign-off `slack`, `runs/tl_link_tree.rst`, commit d846ca2 |
+| Clock, partition | 909 ps at SS 0.63 V 100 C | routed and extracted, final from the two-pass eco stage: setup met at SS, hold -0.4 ps at FF at 3 endpoints (the tag macro's write data); estimates on the macros' typical-only views | sign-off `slack`, `runs/tl_link_eco.rst`, commit c8c4f19 |
 | Clock, top | 909 ps at SS | routed and extracted, no eco repair, timed on the partition of commit d846ca2: setup -75.4 ps (32 endpoints), hold -11.7 ps at SS, -4.9 ps at FF; flat across both levels: setup -75.4 ps, hold -37.7 ps at SS and -13.0 ps at FF (estimates on the register files' and macros' typical-only views) | sign-off `slack`, `make flat-timing`, `runs/tl_port_signoff.rst`, commits e765cf6 (top) and d846ca2 (partition) |
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
@@ -48,14 +51,14 @@ top, on a partition view written before routing.
 | Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 257.472 x 282.960 um (1.099), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/tl_link_route.rst`, `runs/tl_port_route.rst` |
-| Detailed route | no violation | `tl_link` 0 after ten iterations (69 min, 8 threads), and its eco route 0 after 13; `tl_port` 0 after eight iterations (2 h 48 min, 8 threads) | `runs/tl_link_tree.rst`, commit d846ca2; `runs/tl_port_route.rst`, commit e765cf6 |
-| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.4% placed | `make check-slvt`, commits d846ca2 and 81ad4d7 |
+| Detailed route | no violation | `tl_link` 0 after 12 iterations (41 min, 8 threads), and its two eco routes 0 after 8 each; `tl_port` 0 after eight iterations (2 h 48 min, 8 threads) on the earlier partition | `runs/tl_link_eco.rst`, commit c8c4f19; `runs/tl_port_route.rst`, commit e765cf6 |
+| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.4% placed | `make check-slvt`, commits c8c4f19 and 81ad4d7 |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
-| Scan shift through every chain | every chain | `tl_link` 10 chains shift on the final database, `tl_port` 58 chains at placement | `make check-scan`, commits d846ca2 and 81ad4d7 |
+| Scan shift through every chain | every chain | `tl_link` 10 chains shift on the final database, `tl_port` 58 chains at placement | `make check-scan`, commits c8c4f19 and 81ad4d7 |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
-| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the routed partition; on the top all pass but structure and crossings, which pass with two entries added to its configuration (a run of those two alone) | `runs/tl_link_signoff.rst`, `runs/tl_port_signoff.rst` |
-| DRC, LVS | sign-off | pass on the partition of commit d846ca2 and on the top (DRC on 151 of the top's 754 windows) in their full runs | `runs/tl_link_signoff.rst`, `runs/tl_port_signoff.rst` |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the partition of commit c8c4f19; on the top's layout of record all pass but structure and crossings, which pass with two entries added to its configuration (a run of those two alone) | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
+| DRC, LVS | sign-off | pass on the partition of commit c8c4f19 and on the top's layout of record (DRC on 151 of the top's 754 windows) in their full runs | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
 | Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VSS 3.40%, VDD within the bar; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_signoff.rst`, `runs/tl_link_signoff.rst` |
 
 ## Closed
@@ -74,19 +77,19 @@ top, on a partition view written before routing.
   at the top, in CI.
 - Synthesis, constraints of both modes, scan swap and stitch, floorplan
   with upright window macros, power grid and placement of both levels.
-- The partition to GDS: clock tree with its buffers moved to their loads
-  and chains from clock leaves, global route, detailed route with no
-  violation (taller outline, 168.048 x 60.480 um), eco stage with a clean
-  route, fill, GDS and its views for the top, one session a corner.
-  Sign-off's hold, clock slew, equivalence, crossings, structure,
-  placement, grid, routing, DRC, LVS and gate-level runs pass on it
-  (`runs/tl_link_tree.rst`, `runs/tl_link_signoff.rst`).
-- The top to GDS on the routed partition's views: scan chains built from
-  whole clock leaves, global route with no overflow, and a detailed route
-  with no violation after eight iterations (`runs/tl_port_route.rst`).
-  A full sign-off run is recorded (`runs/signoff.csv`); its equivalence,
-  placement, grid, routing, DRC, LVS, power, mutants and gate-level runs
-  pass (`runs/tl_port_signoff.rst`).
+- The partition to GDS, rebuilt from synthesis at commit c8c4f19: clock tree
+  with its buffers moved to their loads and chains from clock leaves, long
+  nets of two pins split at global route, detailed route with no violation
+  (168.048 x 60.480 um), an eco stage in two passes (clock edits, then
+  repair), each routed with no violation and extracted, fill, GDS and its
+  views for the top, one session a corner. Sign-off's setup, slew,
+  port-register skew, equivalence, crossings, structure, placement, grid,
+  routing, DRC, LVS and bench runs pass on it (`runs/tl_link_eco.rst`).
+- The top to GDS on an earlier partition's views (commit e765cf6): scan
+  chains built from whole clock leaves, global route with no overflow, and
+  a detailed route with no violation after eight iterations
+  (`runs/tl_port_route.rst`). Its full sign-off run is recorded (the
+  `tl_port` rows of `runs/signoff.csv`, `runs/tl_port_signoff.rst`).
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
   levels and the sum of the two levels' drops.
@@ -95,35 +98,31 @@ top, on a partition view written before routing.
 
 Each miss with its figure stands in `signoff/pending`.
 
-- The top's final database is taken from its route stage. Its eco stage
-  ran once: the repair brought setup to +4.9 ps on its own estimate with
-  938 hold buffers, but the route of the changed nets stayed at 19
-  violations, all at 13 cells that the stage had moved and then locked
-  unlegalized; the stage now leaves them to legalization, which was checked
-  on the top but not routed (`runs/tl_port_route.rst`). The top's full
-  sign-off run, on the new partition, misses setup at SS by 75.4 ps (32
-  endpoints), hold by 11.7 ps at SS, the slew limit on 118 pins,
-  port-register skew (57.1 ps at SS against 45.5 ps) and the drop on VSS
-  (3.40% against its 2.5% share); `macros` fails because the
-  top's layout holds the earlier partition abstract, whose obstructions
-  differ by up to 0.1 um (`runs/tl_port_signoff.rst`). Flat timing across
-  both levels reads setup -75.4 ps, hold -37.7 ps at SS (the fabric's
-  inputs to the transmit ingress) and -13.0 ps at FF.
-- Three fixes for the top's next build are committed but not yet run to
-  sign-off: bumps from 10 um with 2.0 um M8 and M9 straps for the VSS drop
-  (about 2.0% when estimated with the routed top's power), late clock-gate
-  branches taken from ahead of their delay buffers for the port-register
-  skew (57.1 ps at SS; the rebuilt top's tree stage reads 26.3 ps on the
-  placement estimate), and chains restitched from the net at the first
-  register's scan input, so that the scan port buffers stay (both kept in
-  that tree). The rebuild has reached its global route.
-- The partition misses setup at SS by 53.2 ps at the tag macro's write
-  data, because the macro's clock pin joins an early leaf 51 ps ahead of the
-  read pointer's and the eco stage's setup repair placed a clone on a long
-  wire, timing new nets with no wire. Its port registers of `clk` spread by
-  57.1 ps at SS, eight pins break the slew limit (the same clones), and
-  three scan inputs lost their port buffer when the chains were restitched
-  (`runs/tl_link_tree.rst`). Hold and clock slew are met.
+- The top. Its layout of record is the route stage of commit e765cf6, made
+  with the abstract of an earlier partition, with no eco repair; its full
+  sign-off run (commit 33747bb, `runs/tl_port_signoff.rst`) missed setup at
+  SS by 75.4 ps (32 endpoints), hold by 11.7 ps at SS, the slew limit on 118
+  pins, port-register skew (57.1 ps at SS against 45.5 ps) and the drop on
+  VSS (3.40% against its 2.5% share), and `macros` failed on the partition
+  abstract. Flat timing across both levels then read setup -75.4 ps and hold
+  -37.7 ps at SS and -13.0 ps at FF. A rebuild with the fixes of commit
+  583806e (bumps from 10 um with M8 and M9 straps for the drop, late gate
+  branches taken from ahead of their delay buffers for the port skew, scan
+  port buffers kept) routed with no violation and read setup -48.8 ps and
+  hold -7.9 ps before its eco stage; its eco edits were made but not
+  routed. Those databases were on a build machine that was replaced. The
+  top must now be built again from its floorplan on the current partition
+  abstract; its final stage stops if the abstract in its layout is not the
+  current one (`flow/abstract_check.tcl`). Until then the top's sign-off
+  figures and flat timing are those of the earlier layout.
+- The partition misses hold at FF by 0.4 ps at three inputs of the tag
+  macro, whose clock the second eco pass delayed with a buffer that it timed
+  without its wire, and clock slew at TT by 1.4 ps at one register
+  (`u_tx_fifo.in_data[35]`). The gate-level runs of its first sign-off run
+  failed under one of the three random initializations, because the bench
+  set the ring reset at time 0 with no edge when that value was already 0;
+  the bench now lowers it 1 ps after time 0, and they pass
+  (`runs/tl_link_eco.rst`).
 - Sign-off's power and drop checks stop on the locked power entry of
   `fakeram_256x128`, which the split window no longer has, so the
   partition's drop and the two-level sum are not measured.
