@@ -376,3 +376,13 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 3,422 um2, 54%
+   * - Top on the rebuilt partition (``tl_port_signoff``)
+     - abafcf7
+     - ``tl_port``
+     - global route
+     - -37.5
+     - -290.3
+     - -3.1
+     - 0
+     - n/a
+     - 51,436 um2, 72%

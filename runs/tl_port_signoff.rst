@@ -237,6 +237,24 @@ at 843 endpoints, leaving 2,772 nets to route again. That route was not
 run: the build machine was replaced, and this build's databases and logs
 were lost with it. The figures here are from notes taken while it ran.
 
+The top was then started again from its floorplan on the partition rebuilt
+at commit c8c4f19 (commit abafcf7, 6 threads). Its tree stage read setup
++13.2 ps and hold -2.3 ps on the placement estimate; its global route has no
+overflow and, after repair, reads:
+
+.. code-block:: text
+
+   Design area 51436 um^2 72% utilization.
+   worst slack max -37.5
+   worst slack min -3.1
+   link_up[1]/D (SDFHx1_ASAP7_75t_L)    1496.9 1534.3  -37.5 (VIOLATED)
+   window_empty[1]/D (SDFHx1_ASAP7_75t_L) 1494.3 1531.0  -36.7 (VIOLATED)
+   Total          4305196       1293171           30.04%             0 /  0 /  0
+
+The worst paths end at the top's registers of the partitions' status
+outputs; they were not read further, and the detailed route was not
+started.
+
 Flat timing on both levels' new sign-off views then read:
 
 .. code-block:: text

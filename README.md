@@ -113,7 +113,9 @@ Each miss with its figure stands in `signoff/pending`.
   routed. Those databases were on a build machine that was replaced. The
   top must now be built again from its floorplan on the current partition
   abstract; its final stage stops if the abstract in its layout is not the
-  current one (`flow/abstract_check.tcl`). Until then the top's sign-off
+  current one (`flow/abstract_check.tcl`). That build has reached its global
+  route at commit abafcf7: no overflow, setup -37.5 ps at the top's registers
+  of the partitions' status outputs, hold -3.1 ps (`runs/tl_port_signoff.rst`). Until then the top's sign-off
   figures and flat timing are those of the earlier layout.
 - The partition misses hold at FF by 0.4 ps at three inputs of the tag
   macro, whose clock the second eco pass delayed with a buffer that it timed
