@@ -29,7 +29,7 @@ skew by 12 ps and the drop on VSS. That layout and a later rebuild of the
 top (routed with no violation at commit 583806e, setup -48.8 ps before its
 eco stage) were on a build machine that was replaced, and the top has not
 yet been built on the current partition (see Open). Figures name their run
-record and commit; this text is of the commit that follows 7f88c6d.
+record and commit; this text is of the commit that follows 79a1b6f.
 
 ## Targets and results
 
