@@ -251,9 +251,18 @@ overflow and, after repair, reads:
    window_empty[1]/D (SDFHx1_ASAP7_75t_L) 1494.3 1531.0  -36.7 (VIOLATED)
    Total          4305196       1293171           30.04%             0 /  0 /  0
 
-The worst paths end at the top's registers of the partitions' status
-outputs; they were not read further, and the detailed route was not
-started.
+The two worst paths end at the top's registers of the partitions' status
+outputs, and neither begins at a partition. Both run from the core reset
+synchronizer in the west strip through an AND gate that the placement left
+in the strip east of the partitions (``_55962_`` at x = 252 um), although
+each of its pins connects to the west strip, so their wires cross the
+partitions twice with no row for a buffer on the way (267 ps and 187 ps of
+wire, 566 ps of slew at ``place5952/A``). Five cells lie so: two AND gates
+and three buffers, the same as in the earlier rebuild. The eco stage moves
+such cells into the box of what they connect to (``ECO_STRANDED_DISTANCE``
+of 60 um), so the detailed route was started on this global route
+(12 threads); the next endpoints read -12 ps (the reorder bitmap's
+``arrived[3]``).
 
 Flat timing on both levels' new sign-off views then read:
 
