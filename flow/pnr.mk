@@ -101,7 +101,6 @@ tl_port_ECO_PORT_SKEW := 40
 # into it (0: none)
 tl_link_ECO_STRANDED_DISTANCE := 0
 tl_port_ECO_STRANDED_DISTANCE := 60
-tl_port_FINAL_FROM := eco
 
 # global route capacity, layers given their own as: layer adjustment,
 # and regions given their own as: layer x1 y1 x2 y2 adjustment

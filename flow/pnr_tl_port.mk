@@ -11,9 +11,7 @@ tl_port_PLACE_ROUTABILITY := 1
 # eco stage, which times the routed top on them and repairs it, and not from the floorplan.
 # A LEF written before the partition's route has smaller obstructions than the routed one, so
 # the top is built again from its floorplan once the routed view arrives.
-# The final database is taken from the route stage until the eco stage has been run on the
-# routed top; its sign-off then reads whatever views the partition has.
-tl_port_FINAL_FROM := route
+tl_port_FINAL_FROM := eco
 # the final stage stops when the partition abstract in the top's database is not the current one
 # (flow/abstract_check.tcl)
 ABSTRACT_CHECK_tl_port = $(PNR_BUILD)/tl_link/abstract/tl_link.lef
