@@ -195,8 +195,18 @@ flow's final report, extracted:
    worst slack min -0.4       (u_window.u_tag.u_macro/wd_in[11], FF)
 
 The hold miss is at the tag macro's inputs, whose clock the repair pass
-delayed with its buffer: that buffer's new net was timed with no wire, about
-4 ps early, against a hold margin of 4 ps.
+delayed with its buffer (``eco_macro_clock_0``, a ``BUFx4``). The pass's own
+hold repair ended with those inputs at its 4 ps margin (``final | 4.011``),
+and the route of its edits took about 4.4 ps from them. The buffer's new net
+is 1.6 um long and its load (25.2 fF) is nearly all the macro's clock pin,
+so the loss does not lie in that wire, and where it lies was not traced.
+
+A trial of the repair pass with a hold margin of 8 ps, from the same
+routed clock pass (3 threads, a scratch build folder), put in 393 hold
+buffers at 310 endpoints, against 188 at 4 ps, and 767 nets to route again.
+Its route did not converge (5978, 1479, 1185, 856 and on down to 448
+violations after 15 iterations) and was stopped, so a wider margin for
+every endpoint is not the fix.
 
 .. list-table::
    :header-rows: 1

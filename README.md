@@ -118,8 +118,10 @@ Each miss with its figure stands in `signoff/pending`.
   of the partitions' status outputs, hold -3.1 ps (`runs/tl_port_signoff.rst`). Until then the top's sign-off
   figures and flat timing are those of the earlier layout.
 - The partition misses hold at FF by 0.4 ps at three inputs of the tag
-  macro, whose clock the second eco pass delayed with a buffer that it timed
-  without its wire, and clock slew at TT by 1.4 ps at one register
+  macro, whose clock the second eco pass delayed with a buffer; the pass
+  left them at its 4 ps margin and its route took 4.4 ps from them, for a
+  reason not yet traced. A margin of 8 ps everywhere gave a route that did
+  not converge. It also misses clock slew at TT by 1.4 ps at one register
   (`u_tx_fifo.in_data[35]`). The gate-level runs of its first sign-off run
   failed under one of the three random initializations, because the bench
   set the ring reset at time 0 with no edge when that value was already 0;
