@@ -11,7 +11,10 @@ tl_port_PLACE_ROUTABILITY := 1
 # eco stage, which times the routed top on them and repairs it, and not from the floorplan.
 # A LEF written before the partition's route has smaller obstructions than the routed one, so
 # the top is built again from its floorplan once the routed view arrives.
-tl_port_FINAL_FROM := eco
+# The final database is taken from the route stage until the eco stage's routes run through on
+# the top: the route of its first pass stopped on a pin without access (DRT-1231) in four attempts,
+# each on a pin of a cell that the pass had not touched.
+tl_port_FINAL_FROM := route
 # the final stage stops when the partition abstract in the top's database is not the current one
 # (flow/abstract_check.tcl)
 ABSTRACT_CHECK_tl_port = $(PNR_BUILD)/tl_link/abstract/tl_link.lef
