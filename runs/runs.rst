@@ -386,3 +386,43 @@ the core. Each run has its record beside this table.
      - 0
      - n/a
      - 51,436 um2, 72%
+   * - Partition repair pass at an 8 ps hold margin (``tl_link_eco``)
+     - 122026f
+     - ``tl_link``
+     - eco route, stopped at 448 violations after 15 iterations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 448
+     - n/a
+   * - Top routed on the rebuilt partition (``tl_port_signoff``)
+     - 122026f
+     - ``tl_port``
+     - detailed route, extracted
+     - -55.1
+     - -3,193.7
+     - -8.0
+     - 0
+     - 0
+     - 51,436 um2, 72%
+   * - Top eco stage, first pass (``tl_port_signoff``)
+     - 99402e2
+     - ``tl_port``
+     - eco route, DRT-1231 in four attempts
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 51,436 um2, 72%
+   * - Top sign-off from its route stage (``tl_port_signoff``)
+     - bfc384b
+     - ``tl_port``
+     - fill, GDS, full sign-off, flat timing
+     - -55.1
+     - -3,197
+     - -8.0
+     - 0
+     - 0
+     - 51,436 um2, 72%

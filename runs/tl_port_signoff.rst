@@ -275,9 +275,149 @@ Flat timing on both levels' new sign-off views then read:
 The setup total now holds the four partitions' misses at the tag macro; the
 hold total at FF fell from -4,324.8 ps as the partition's hold was met.
 
+Route and sign-off on the current partition
+============================================
+
+The detailed route of that global route (commit 122026f, 12 threads) ended
+with no violation after eight iterations (32,015, 8,645, 7,713, 454, 17, 1,
+1 and 0), in 1 h 02 min of routing and 1 h 13 min in all, with a peak of
+29 GB. Extracted, the routed top reads:
+
+.. code-block:: text
+
+   Design area 51436 um^2 72% utilization.
+   worst slack max -55.1
+   tns max -3193.7
+   worst slack min -8.0
+   tns min -323.9
+   u_credit_table.read_base[48]/D (SDFHx1_ASAP7_75t_L) 1471.2 1526.3  -55.1 (VIOLATED)
+   u_rx_datapath.u_reorder.u_bitmap.arrived[3][78]/D (SDFHx1_ASAP7_75t_L) 1476.7 1526.0  -49.3 (VIOLATED)
+
+128 pins are over the 320 ps slew limit at SS (worst ``_53311_/Y``,
+409 ps). The worst path is one that sizing alone can mend: the credit
+table's ``total_dest[23]`` (an ``SDFHx1``) drives twelve loads at 186 ps of
+slew, a ``NOR2x1`` drives eight, and an ``AO221x1_SL`` drives 24 fF at
+276 ps.
+
+The eco stage's first pass (clock edits) then moved the nine stranded
+cells, the status AND gates among them, buffered ``scan_en`` and
+``scan_mode``, found no port register to move and sized 8 slew drivers:
+91 cells changed and 183 nets to route again. Its route stopped in each of
+its four attempts at the start of its third iteration (3,928 and 610
+violations before it), every time on a scan pin of a receive buffer
+register that the pass had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rx_datapath.g_link\[3\].u_buffer.g_slot\[1\].flit\[6\]/SE does not have access point
+   [ERROR DRT-1231] Pin u_rx_datapath.g_link\[0\].u_buffer.g_slot\[1\].flit\[86\]/SI does not have access point
+   [ERROR DRT-1231] Pin u_rx_datapath.g_link\[0\].u_buffer.g_slot\[1\].flit\[49\]/SI does not have access point
+   [ERROR DRT-1231] Pin u_rx_datapath.g_link\[0\].u_buffer.g_slot\[0\].flit\[49\]/SI does not have access point
+   clock route: DRT-1231 in each of four attempts
+
+None of the cells that the pass moved or sized lies within 3 um of the
+first two; the buffers of its slew repair were not located.
+The router's pin access found an access point for every standard cell pin
+(``#stdCellPinNoAp = 0``), so the pins lose their access later, when the
+third iteration rips up a region's routes. Each attempt took about 27
+minutes, since the first two iterations each cover the whole top
+(12 minutes at 12 threads). The partition's eco routes, where the same
+retry served, stopped once each. The final database is therefore taken
+from the route stage again (``tl_port_FINAL_FROM``), without the eco
+stage's repair.
+
+The top filled from its route stage (commit bfc384b; ``abstract: tl_link
+agrees`` with the current partition abstract) was given the full
+``signoff run signoff/tl_port.toml --record`` (15 cores, 25 minutes, DRC on
+151 of 754 windows). The partition's views are those of commit c8c4f19, and
+the register files' and window macros' views are typical only, so slack
+and drop are estimates:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    10 of 10 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        35 of 42 items passed
+   FAIL  macros       11 of 12 items passed
+           fail pending/*: nothing fails under the pending row tl_port:macros: remove the row
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row tl_port:ir: remove the row
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  clocks       14 of 16 items passed
+   SIGNOFF FAIL tl_port (not signed off): 24 passed; failed: macros, ir;
+     open: slack, clocks, electrical, levels
+
+The two failures are pending rows that no longer apply, since the top is now
+built on the current abstract and its drop is within its share; both rows
+were removed after the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Bar
+   * - Setup slack, ``func`` at SS
+     - -55.1 ps (148 endpoints, TNS -3,197 ps)
+     - 0
+   * - Hold slack at SS, TT, FF
+     - -4.6, -2.1, -8.0 ps (13, 4, 139 endpoints)
+     - 0
+   * - Slew at SS, TT, FF
+     - 128, 18, 20 pins over, worst 409 ps
+     - 320 ps
+   * - Clock slew at TT
+     - 67.7 ps at ``u_rx_datapath.u_egress.read_first_bank[2]/CLK`` (2 pins)
+     - 60 ps
+   * - Port register skew, ``clk`` at SS
+     - 26.9 ps (none of 1,711 over)
+     - 45.5 ps
+   * - Static drop, VDD and VSS
+     - 1.26% and 1.77%
+     - 2.5%
+   * - Power at TT, ``test=workload``
+     - 95.3 mW (60.8 mW in the partitions and register files)
+     - none
+
+Against the layout of record before it (commit e765cf6, signed off at
+commit 33747bb), setup is 20 ps better, the drop on VSS fell from 3.40% to
+1.77% with the bumps from 10 um and the M8 and M9 straps, and the
+port-register skew from 57.1 to 26.9 ps with the late gate branches taken
+ahead of their delay buffers. Structure and crossings pass.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this run's netlist and parasitics and on the
+partition's sign-off run of commit 7f88c6d read:
+
+.. code-block:: text
+
+   FAIL flat setup SS: worst slack -55.1 ps, total negative slack -3207.3 ps
+   FAIL flat hold SS: worst slack -68.7 ps, total negative slack -21846.3 ps
+   FAIL flat hold FF: worst slack -34.5 ps, total negative slack -18969.2 ps
+
+Setup equals the top's own figure. The hold misses were sorted by where
+their paths start (up to 3,000 paths a corner): all 977 at SS and 1,067 of
+1,268 at FF start at a top input port (worst ``fab_tx_dest[5]``). The top's
+constraints count each port budget from the register at the clock's mean
+arrival (``at_mean_arrival``), and in the flat design that mean includes
+the partitions' 17,000 registers, so the input delay is referenced to
+496 ps in place of about 600 ps, and every input path loses about 100 ps of
+hold. Those figures are not the interface's, and the script does not yet
+set the budget from the top's registers alone. Of the others, 124 are the
+top's own (worst -8.0 ps, the receive buffers' writes into a register file,
+as in the top's sign-off) and 77 lie inside the partitions, at the tag
+macro's write data (worst -7.1 ps, against -0.4 ps in the partition's own
+sign-off), so hold inside a partition reads about 7 ps worse in the flat
+design than alone.
+
 Not run
 =======
 
-* The eco stage's repair on the routed top, and every figure after it (its
-  route stopped at 19 violations, run record *Detailed route of the top*).
+* The eco stage's repair on the routed top, whose first route stopped on
+  DRT-1231 in each of four attempts.
 * ``make check-ir``, which needs the partition's drop.

@@ -11,7 +11,7 @@ Configuration and status are on a byte-wide register ring. The specification
 is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
-<img src="runs/tl_port_route.png" width="260" alt="tl_port routed: top logic and register files west, four partitions east">
+<img src="runs/tl_port_route.png" width="260" alt="tl_port routed at commit bfc384b: top logic and register files west, four partitions east">
 <img src="runs/tl_link_route.png" width="420" alt="tl_link routed at commit c8c4f19: window macros at both ends">
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
@@ -21,15 +21,14 @@ in two passes, each routed and extracted. Its routes have no violation; its
 full sign-off run meets setup at SS, slew, port-register skew, DRC, LVS
 and equivalence, and misses hold at FF by 0.4 ps at three tag-macro inputs
 and clock slew at TT by 1.4 ps on one pin; the power and drop checks stop on
-the locked power entry (see Open). The top's layout
-of record (route stage of commit e765cf6, made with an earlier partition
-abstract) had its full sign-off run recorded at commit 33747bb: it missed
-setup by 75 ps, hold by 12 ps, the slew limit on 118 pins, port-register
-skew by 12 ps and the drop on VSS. That layout and a later rebuild of the
-top (routed with no violation at commit 583806e, setup -48.8 ps before its
-eco stage) were on a build machine that was replaced, and the top has not
-yet been built on the current partition (see Open). Figures name their run
-record and commit; this text is of the commit that follows 79a1b6f.
+the locked power entry (see Open). The top was
+built again on the current partition abstract and routed with no violation
+(commit 122026f). Its eco stage could not route its first pass (see Open),
+so its full sign-off run (commit bfc384b) is of the route stage: it passes
+DRC, LVS, structure, crossings, the drop and port-register skew, and misses
+setup by 55.1 ps, hold by 8.0 ps, the slew limit on 128 pins and clock slew
+on 2 pins. Figures name their run record and commit; this text is of the
+commit that follows bfc384b.
 
 ## Targets and results
 
@@ -44,22 +43,22 @@ top, on a partition view written before routing.
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
 | Clock, partition | 909 ps at SS 0.63 V 100 C | routed and extracted, final from the two-pass eco stage: setup met at SS, hold -0.4 ps at FF at 3 endpoints (the tag macro's write data); estimates on the macros' typical-only views | sign-off `slack`, `runs/tl_link_eco.rst`, commit c8c4f19 |
-| Clock, top | 909 ps at SS | routed and extracted, no eco repair, timed on the partition of commit d846ca2: setup -75.4 ps (32 endpoints), hold -11.7 ps at SS, -4.9 ps at FF; flat across both levels: setup -75.4 ps, hold -37.7 ps at SS and -13.0 ps at FF (estimates on the register files' and macros' typical-only views) | sign-off `slack`, `make flat-timing`, `runs/tl_port_signoff.rst`, commits e765cf6 (top) and d846ca2 (partition) |
+| Clock, top | 909 ps at SS | routed and extracted, no eco repair, on the partition of commit c8c4f19: setup -55.1 ps (148 endpoints), hold -4.6 ps at SS, -8.0 ps at FF; flat across both levels: setup -55.1 ps, hold -68.7 ps at SS and -34.5 ps at FF, nearly all at the top's input ports, whose budgets the flat run counts from a mean arrival that includes the partitions' registers (estimates on the register files' and macros' typical-only views) | sign-off `slack`, `make flat-timing`, `runs/tl_port_signoff.rst`, commit bfc384b (top) and 7f88c6d (partition sign-off) |
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
 | Cells, whole port | about 92,000 | 118,798 synthesized | doc/specification.rst, section Cell count |
 | Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 257.472 x 282.960 um (1.099), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/tl_link_route.rst`, `runs/tl_port_route.rst` |
-| Detailed route | no violation | `tl_link` 0 after 12 iterations (41 min, 8 threads), and its two eco routes 0 after 8 each; `tl_port` 0 after eight iterations (2 h 48 min, 8 threads) on the earlier partition | `runs/tl_link_eco.rst`, commit c8c4f19; `runs/tl_port_route.rst`, commit e765cf6 |
-| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.4% placed | `make check-slvt`, commits c8c4f19 and 81ad4d7 |
+| Detailed route | no violation | `tl_link` 0 after 12 iterations (41 min, 8 threads), and its two eco routes 0 after 8 each; `tl_port` 0 after eight iterations (1 h 13 min, 12 threads); the top's first eco route stopped on DRT-1231 in four attempts | `runs/tl_link_eco.rst`, commit c8c4f19; `runs/tl_port_signoff.rst`, commit 122026f |
+| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 6.5% final | `make check-slvt`, commits c8c4f19 and bfc384b |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
-| Scan shift through every chain | every chain | `tl_link` 10 chains shift on the final database, `tl_port` 58 chains at placement | `make check-scan`, commits c8c4f19 and 81ad4d7 |
+| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, commits c8c4f19 and bfc384b |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
-| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the partition of commit c8c4f19; on the top's layout of record all pass but structure and crossings, which pass with two entries added to its configuration (a run of those two alone) | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
-| DRC, LVS | sign-off | pass on the partition of commit c8c4f19 and on the top's layout of record (DRC on 151 of the top's 754 windows) in their full runs | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
-| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VSS 3.40%, VDD within the bar; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_signoff.rst`, `runs/tl_link_signoff.rst` |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the partition of commit c8c4f19 and on the top of commit bfc384b | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
+| DRC, LVS | sign-off | pass on the partition of commit c8c4f19 and on the top of commit bfc384b (DRC on 151 of the top's 754 windows) in their full runs | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
+| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VDD 1.26%, VSS 1.77%; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_signoff.rst`, commit bfc384b; `runs/tl_link_signoff.rst` |
 
 ## Closed
 
@@ -85,11 +84,13 @@ top, on a partition view written before routing.
   views for the top, one session a corner. Sign-off's setup, slew,
   port-register skew, equivalence, crossings, structure, placement, grid,
   routing, DRC, LVS and bench runs pass on it (`runs/tl_link_eco.rst`).
-- The top to GDS on an earlier partition's views (commit e765cf6): scan
-  chains built from whole clock leaves, global route with no overflow, and
-  a detailed route with no violation after eight iterations
-  (`runs/tl_port_route.rst`). Its full sign-off run is recorded (the
-  `tl_port` rows of `runs/signoff.csv`, `runs/tl_port_signoff.rst`).
+- The top to GDS on the current partition abstract (commit 122026f, filled
+  from its route stage at commit bfc384b): scan chains built from whole
+  clock leaves, global route with no overflow, and a detailed route with no
+  violation after eight iterations. Its full sign-off run is recorded (the
+  `tl_port` rows of `runs/signoff.csv`, `runs/tl_port_signoff.rst`), and
+  its DRC, LVS, structure, crossings, drop (1.77% on VSS) and
+  port-register skew (26.9 ps) pass.
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
   levels and the sum of the two levels' drops.
@@ -98,25 +99,21 @@ top, on a partition view written before routing.
 
 Each miss with its figure stands in `signoff/pending`.
 
-- The top. Its layout of record is the route stage of commit e765cf6, made
-  with the abstract of an earlier partition, with no eco repair; its full
-  sign-off run (commit 33747bb, `runs/tl_port_signoff.rst`) missed setup at
-  SS by 75.4 ps (32 endpoints), hold by 11.7 ps at SS, the slew limit on 118
-  pins, port-register skew (57.1 ps at SS against 45.5 ps) and the drop on
-  VSS (3.40% against its 2.5% share), and `macros` failed on the partition
-  abstract. Flat timing across both levels then read setup -75.4 ps and hold
-  -37.7 ps at SS and -13.0 ps at FF. A rebuild with the fixes of commit
-  583806e (bumps from 10 um with M8 and M9 straps for the drop, late gate
-  branches taken from ahead of their delay buffers for the port skew, scan
-  port buffers kept) routed with no violation and read setup -48.8 ps and
-  hold -7.9 ps before its eco stage; its eco edits were made but not
-  routed. Those databases were on a build machine that was replaced. The
-  top must now be built again from its floorplan on the current partition
-  abstract; its final stage stops if the abstract in its layout is not the
-  current one (`flow/abstract_check.tcl`). That build has reached its global
-  route at commit abafcf7: no overflow, setup -37.5 ps at the top's registers
-  of the partitions' status outputs, hold -3.1 ps (`runs/tl_port_signoff.rst`). Until then the top's sign-off
-  figures and flat timing are those of the earlier layout.
+- The top. Its layout of record is the route stage of commit 122026f on
+  the current partition, without the eco stage's repair, because the route
+  of the eco stage's first pass (9 stranded cells moved, 8 slew drivers
+  sized, 183 nets) stopped on a pin without an access point (DRT-1231) in
+  each of its four attempts, each time on a scan pin of a receive buffer
+  register that the pass had not touched. Its sign-off run (commit bfc384b)
+  misses setup at SS by 55.1 ps (148 endpoints; the credit table's
+  `read_base`, through single-strength drivers at up to 276 ps of slew),
+  hold by 4.6 ps at SS and 8.0 ps at FF, the slew limit on 128 pins at SS,
+  and clock slew at TT on 2 pins (67.7 ps). Flat timing reads the same
+  setup; its hold misses (-68.7 ps at SS, -34.5 ps at FF) nearly all start
+  at the top's input ports, whose budgets the flat run counts from a mean
+  arrival that includes the partitions' registers, about 100 ps early, and
+  the rest are the top's own and the partitions' tag-macro inputs, which
+  read about 7 ps worse flat than alone (`runs/tl_port_signoff.rst`).
 - The partition misses hold at FF by 0.4 ps at three inputs of the tag
   macro, whose clock the second eco pass delayed with a buffer; the pass
   left them at its 4 ps margin and its route took 4.4 ps from them, for a
