@@ -351,7 +351,10 @@ and drop are estimates:
 
 The two failures are pending rows that no longer apply, since the top is now
 built on the current abstract and its drop is within its share; both rows
-were removed after the run.
+were removed after the run. A run of ``macros``, ``ir``, ``slack``,
+``clocks`` and ``electrical`` alone after that (``--only``, a folder of its
+own) passed ``macros`` and ``ir`` and left the other three open on their
+rows.
 
 .. list-table::
    :header-rows: 1
