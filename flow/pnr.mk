@@ -76,8 +76,11 @@ tl_port_ECO_HOLD_MARGIN := 5
 # With the neighbours' nets too (ECO_REROUTE = neighbours), a margin of 4 ps gave 770 hold
 # buffers and 8,631 nets to route again, and the incremental global route was still in its maze
 # rounds after 30 minutes; the route of the changed nets alone is run again on DRT-1231.
+# On the top, that route stopped on DRT-1231 in each of four attempts, each time on a pin of a
+# cell that the pass had not touched, while a route of every signal net from the kept guides
+# ended with no violation in 43 minutes (12 threads), so the top reroutes every signal net.
 tl_link_ECO_REROUTE := changed
-tl_port_ECO_REROUTE := changed
+tl_port_ECO_REROUTE := all
 tl_link_FINAL_FROM := eco
 # clock buffers farther than this many um from the mean of their loads are moved to it (0: none)
 # On the routed partition at 12 um it moved 72 of the partition's clock buffers into the transmit FIFO's column beside

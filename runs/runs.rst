@@ -426,3 +426,13 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 51,436 um2, 72%
+   * - Top eco first pass, every signal net rerouted (``tl_port_signoff``)
+     - a06d23b
+     - ``tl_port``
+     - eco route (trial, scratch folder), extracted
+     - -138.9
+     - -4,664.2
+     - -6.2
+     - 0
+     - 0
+     - 51,442 um2, 72%

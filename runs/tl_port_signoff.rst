@@ -326,6 +326,29 @@ retry served, stopped once each. The final database is therefore taken
 from the route stage again (``tl_port_FINAL_FROM``), without the eco
 stage's repair.
 
+A trial then took the same edited database, removed every signal net's
+wires and routed them all again from the kept guides (12 threads, a scratch
+build folder). It ended with no violation after six iterations (33,098,
+9,147, 7,580, 256, 8 and 0) in 43 minutes, with no DRT-1231, and the top's
+eco stage now reroutes every signal net (``tl_port_ECO_REROUTE = all``).
+Extracted, that database read:
+
+.. code-block:: text
+
+   worst slack max -138.9
+   tns max -4664.2
+   worst slack min -6.2
+   u_credit_table.read_base[50]/D (SDFHx1_ASAP7_75t_L) 1470.8 1609.7 -138.9 (VIOLATED)
+
+with 50 pins over the slew limit, against 128. Setup is 84 ps worse than
+the route stage's, and the worst path runs through ``_43910_``, one of the
+nine cells that the pass moved as stranded: the ``NAND2x1`` ahead of it now
+drives 35.6 fF at 454 ps of slew. The pass times a moved cell's nets on the
+route stage's parasitics, so neither its slew repair nor its report saw the
+longer wire. The repair pass, which times the routed first pass on its own
+extraction, has not been run on it, and whether sizing alone can recover
+those paths is not known.
+
 The top filled from its route stage (commit bfc384b; ``abstract: tl_link
 agrees`` with the current partition abstract) was given the full
 ``signoff run signoff/tl_port.toml --record`` (15 cores, 25 minutes, DRC on

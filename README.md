@@ -104,7 +104,12 @@ Each miss with its figure stands in `signoff/pending`.
   of the eco stage's first pass (9 stranded cells moved, 8 slew drivers
   sized, 183 nets) stopped on a pin without an access point (DRT-1231) in
   each of its four attempts, each time on a scan pin of a receive buffer
-  register that the pass had not touched. Its sign-off run (commit bfc384b)
+  register that the pass had not touched. A route of every signal net from
+  its guides after the same edits ran clean in 43 minutes and is now the
+  top's setting, but read setup -138.9 ps, because one of the stranded
+  cells that the pass moved left a fanout-16 `NAND2x1` on a longer wire
+  that the pass timed on stale parasitics; the repair pass has not been run
+  after it. Its sign-off run (commit bfc384b)
   misses setup at SS by 55.1 ps (148 endpoints; the credit table's
   `read_base`, through single-strength drivers at up to 276 ps of slew),
   hold by 4.6 ps at SS and 8.0 ps at FF, the slew limit on 128 pins at SS,
