@@ -341,10 +341,14 @@ Extracted, that database read:
    u_credit_table.read_base[50]/D (SDFHx1_ASAP7_75t_L) 1470.8 1609.7 -138.9 (VIOLATED)
 
 with 50 pins over the slew limit, against 128. Setup is 84 ps worse than
-the route stage's, and the worst path runs through ``_43910_``, one of the
-nine cells that the pass moved as stranded: the ``NAND2x1`` ahead of it now
-drives 35.6 fF at 454 ps of slew. The pass times a moved cell's nets on the
-route stage's parasitics, so neither its slew repair nor its report saw the
+the route stage's, and the worst path runs through ``_43910_`` (an
+``OR3x1``), one of the nine cells that the pass moved as stranded, from
+(77.3, 177.4) to (40.4, 205.7) um. The ``NAND2x1`` ahead of it drives a net of
+16 loads, whose wire went from 4.85 fF to 27.04 fF and whose slew is now
+454 ps. The stranded rule leaves out nets of more than eight pins when it
+forms the box that a cell is moved into, so it moved this cell away from
+the loads of its own input net, and the pass timed that net on the route
+stage's parasitics, where neither its slew repair nor its report saw the
 longer wire. The repair pass, which times the routed first pass on its own
 extraction, has not been run on it, and whether sizing alone can recover
 those paths is not known.

@@ -106,10 +106,11 @@ Each miss with its figure stands in `signoff/pending`.
   each of its four attempts, each time on a scan pin of a receive buffer
   register that the pass had not touched. A route of every signal net from
   its guides after the same edits ran clean in 43 minutes and is now the
-  top's setting, but read setup -138.9 ps, because one of the stranded
-  cells that the pass moved left a fanout-16 `NAND2x1` on a longer wire
-  that the pass timed on stale parasitics; the repair pass has not been run
-  after it. Its sign-off run (commit bfc384b)
+  top's setting, but read setup -138.9 ps: one of the cells that the pass
+  moved as stranded (`_43910_`) went away from the loads of its own input
+  net, which the rule leaves out for having 16 loads, so that net's wire
+  grew from 4.9 to 27.0 fF, unseen on the route stage's parasitics; the
+  repair pass has not been run after it. Its sign-off run (commit bfc384b)
   misses setup at SS by 55.1 ps (148 endpoints; the credit table's
   `read_base`, through single-strength drivers at up to 276 ps of slew),
   hold by 4.6 ps at SS and 8.0 ps at FF, the slew limit on 128 pins at SS,
