@@ -28,7 +28,7 @@ so its full sign-off run (commit bfc384b) is of the route stage: it passes
 DRC, LVS, structure, crossings, the drop and port-register skew, and misses
 setup by 55.1 ps, hold by 8.0 ps, the slew limit on 128 pins and clock slew
 on 2 pins. Figures name their run record and commit; this text is of the
-commit that follows 77343f3.
+commit that follows 687a607.
 
 ## Targets and results
 
