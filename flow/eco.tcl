@@ -40,79 +40,18 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# A combinational cell, or a buffer between it and the cells it drives or is driven by, that lies farther than
-# ECO_STRANDED_DISTANCE um from the box of those cells and ports (none when it is 0) is moved to
-# the nearest point of that box. The top's placement left an AND gate and two buffers in the
-# strip east of the partitions, whose every other connection lies in the west strip, so that
-# two of its wires crossed the die twice (170 um each way) with no row on the way for a buffer.
-proc is_buffer {inst} {
-  return [regexp {^BUF} [[$inst getMaster] getName]]
-}
-proc signal_iterm {iterm} {
-  set net [$iterm getNet]
-  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} &&
-                [[$iterm getMTerm] getSigType] ne "CLOCK" &&
-                ![string match clknet_* [$net getName]]}]
-}
-# ends of the nets on a pin, seen through buffers: points of cells and ports, and the buffers
-# nets of more than eight pins are left out, as they spread anyway
-proc pin_ends {iterm endsVar chainVar} {
-  upvar $endsVar ends $chainVar chain
-  set net [$iterm getNet]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 8} { return }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  foreach other [$net getITerms] {
-    if {$other eq $iterm} { continue }
-    set inst [$other getInst]
-    if {[is_buffer $inst] && [[$inst getMaster] getType] eq "CORE"} {
-      if {[dict exists $chain [$inst getName]]} { continue }
-      dict set chain [$inst getName] $inst
-      foreach through [$inst getITerms] {
-        if {$through ne $other && [signal_iterm $through]} { pin_ends $through ends chain }
-      }
-    } else {
-      lassign [$other getAvgXY] ok x y
-      lappend ends [list $x $y]
-    }
-  }
-}
-set stranded_limit [expr {$pass eq "clock" ? [ord::microns_to_dbu $::env(ECO_STRANDED_DISTANCE)] : 0}]
+# cells that lie far from every cell they connect to are moved first (flow/eco_stranded.tcl)
+source [file join [file dirname [info script]] eco_stranded.tcl]
 set stranded {}
 set unlocked [dict create]
-if {$stranded_limit > 0} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [is_buffer $inst] ||
-        [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isSequential] ||
-        [string match ICG* [[$inst getMaster] getName]]} { continue }
-    set ends {}
-    set chain [dict create]
-    foreach iterm [$inst getITerms] {
-      if {[signal_iterm $iterm]} { pin_ends $iterm ends chain }
-    }
-    if {[llength $ends] == 0} { continue }
-    set xs [lmap end $ends { lindex $end 0 }]
-    set ys [lmap end $ends { lindex $end 1 }]
-    set x1 [tcl::mathfunc::min {*}$xs]
-    set x2 [tcl::mathfunc::max {*}$xs]
-    set y1 [tcl::mathfunc::min {*}$ys]
-    set y2 [tcl::mathfunc::max {*}$ys]
-    set movers [list $inst]
-    dict for {name buffer} $chain { lappend movers $buffer }
-    foreach mover $movers {
-      if {[$mover getPlacementStatus] ne "PLACED"} { continue }
-      set box [$mover getBBox]
-      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-      set nx [expr {min(max($cx, $x1), $x2)}]
-      set ny [expr {min(max($cy, $y1), $y2)}]
-      if {abs($nx - $cx) + abs($ny - $cy) <= $stranded_limit} { continue }
-      $mover setLocation [expr {$nx - [$box getDX] / 2}] [expr {$ny - [$box getDY] / 2}]
-      lappend stranded "[$mover getName] ([expr {$cx / 1000.0}] [expr {$cy / 1000.0}] um)"
-      dict set unlocked [$mover getName] 1
-    }
+if {$pass eq "clock" && $::env(ECO_STRANDED_DISTANCE) > 0} {
+  foreach move [stranded_moves $block [ord::microns_to_dbu $::env(ECO_STRANDED_DISTANCE)]] {
+    lassign $move mover x y
+    set box [$mover getBBox]
+    lappend stranded "[$mover getName] ([expr {([$box xMin] + [$box xMax]) / 2000.0}]\
+      [expr {([$box yMin] + [$box yMax]) / 2000.0}] um)"
+    $mover setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    dict set unlocked [$mover getName] 1
   }
 }
 puts "eco: [llength $stranded] stranded cells moved: [join $stranded {, }]"

@@ -17,7 +17,7 @@ proc clean {what args} {
   }
 }
 
-foreach name {CORNER CHECKS LIBS TOP_NETLIST LINK_NETLIST TOP_SPEF LINK_SPEF SDC PROPAGATED} {
+foreach name {CORNER CHECKS LIBS TOP_NETLIST LINK_NETLIST TOP_SPEF LINK_SPEF SDC PROPAGATED OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not given"
   }
@@ -54,10 +54,52 @@ foreach link $links {
 }
 
 # constraints of the top
+# The constraints count the port budgets from the register nearest the mean clock arrival
+# (at_mean_arrival), which here would take the mean over the partitions' registers too, about
+# 100 ps ahead of the top's own on the routed levels. The budgets are the top's, so its
+# constraints are read with the reference taken among the top's own registers instead.
+proc top_mean_arrival {clock} {
+  if {!$::env(PROPAGATED)} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set pins {}
+  foreach pin [get_pins -quiet [all_registers -rise_clock $clock -clock_pins]] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $::links [lindex [split $name /] 0]] >= 0} { continue }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      fail "no clock arrival at $name"
+    }
+    lappend pins [list $name [expr {($late + $early) / 2.0}]]
+  }
+  if {[llength $pins] == 0} {
+    fail "no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / [llength $pins]}]
+  set nearest [lindex [lsort -real -index 0 [lmap pin $pins {
+    list [expr {abs([lindex $pin 1] - $mean)}] [lindex $pin 0] }]] 0 1]
+  puts [format "reference %s: %s, mean arrival of %d top registers %.1f" $clock $nearest \
+    [llength $pins] $mean]
+  return [list -clock $clock -reference_pin [get_pins $nearest]]
+}
+set ::links $links
+set ::clock_tree_built $::env(PROPAGATED)
+set sdc_file [open $::env(SDC)]
+set sdc [read $sdc_file]
+close $sdc_file
+set calls [regsub -all {\[at_mean_arrival } $sdc {[top_mean_arrival } sdc]
+if {$calls == 0} {
+  fail "$::env(SDC) has no at_mean_arrival"
+}
+set flat_sdc [file join $::env(OUT) constraints_$::env(CORNER).sdc]
+set sdc_file [open $flat_sdc w]
+puts -nonewline $sdc_file $sdc
+close $sdc_file
+clean "read_sdc" read_sdc $flat_sdc
 # the partitions' window macros have a typical view only, so their delays get the
 # same 10% derate as in the partition's own constraints
-set ::clock_tree_built $::env(PROPAGATED)
-clean "read_sdc" read_sdc $::env(SDC)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
 

@@ -283,7 +283,7 @@ for attempt in 1 2 3 4; do \
 done; echo "$(3) route: DRT-1231 in each of four attempts"; exit 1
 endef
 
-eco_files := flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/session.tcl
+eco_files := flow/eco.tcl flow/eco_clock.tcl flow/eco_stranded.tcl flow/eco_route.tcl flow/session.tcl
 $(PNR_BUILD)/%/clock.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef $(eco_files) FORCE
 	$(call digest_settings,eco)
 

@@ -11,10 +11,11 @@ tl_port_PLACE_ROUTABILITY := 1
 # eco stage, which times the routed top on them and repairs it, and not from the floorplan.
 # A LEF written before the partition's route has smaller obstructions than the routed one, so
 # the top is built again from its floorplan once the routed view arrives.
-# The final database is taken from the route stage until the eco stage's routes run through on
-# the top: the route of its first pass stopped on a pin without access (DRT-1231) in four attempts,
-# each on a pin of a cell that the pass had not touched.
-tl_port_FINAL_FROM := route
+# The final database is taken from the eco stage. Its first pass, routing only the changed nets,
+# stopped on a pin without access (DRT-1231) in four attempts, each on a pin of a cell that the
+# pass had not touched; with every signal net routed again (tl_port_ECO_REROUTE, flow/pnr.mk) a
+# trial ran through.
+tl_port_FINAL_FROM := eco
 # the final stage stops when the partition abstract in the top's database is not the current one
 # (flow/abstract_check.tcl)
 ABSTRACT_CHECK_tl_port = $(PNR_BUILD)/tl_link/abstract/tl_link.lef
@@ -62,7 +63,7 @@ endif
 flat_env = CORNER=$(1) CHECKS="$(FLAT_CHECKS_$(1))" LIBS="$(call flat_libs,$(1))" \
 	TOP_NETLIST=$(call flat_netlist,tl_port) LINK_NETLIST=$(call flat_netlist,tl_link) \
 	TOP_SPEF=$(call flat_spef,tl_port,$(1)) LINK_SPEF=$(call flat_spef,tl_link,$(1)) \
-	SDC=$(tl_port_SDC) PROPAGATED=$(FLAT_PROPAGATED)
+	SDC=$(tl_port_SDC) PROPAGATED=$(FLAT_PROPAGATED) OUT=$(2)
 flat_sta = sta -threads $(THREADS) -no_init -no_splash -exit flow/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-SS flat-timing-FF flat-timing-fails
@@ -70,7 +71,7 @@ flat-timing: flat-timing-SS flat-timing-FF
 
 flat-timing-SS flat-timing-FF: flat-timing-%: $$(FLAT_INPUTS)
 	mkdir -p $(FLAT_OUT)
-	$(call flat_env,$*) $(flat_sta) > $(FLAT_OUT)/$*.log 2>&1; \
+	$(call flat_env,$*,$(FLAT_OUT)) $(flat_sta) > $(FLAT_OUT)/$*.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL) flat|^FAIL flat timing' $(FLAT_OUT)/$*.log; exit $$status
 
 # netlist and estimated parasitics of a placed level
@@ -99,14 +100,19 @@ $(PNR_BUILD)/flat/place/%.spef: $(PNR_BUILD)/%/place.odb | $(PNR_BUILD)/flat/pla
 $(PNR_BUILD)/flat/place/%.v: $(PNR_BUILD)/flat/place/%.spef
 	test -f $@
 
-# the script must fail when one net of the partition's parasitics is missing
+# the script must fail when one net of the partition's parasitics is missing, and when the
+# constraints give it no port budget to take from the top's registers
 FLAT_CASE := $(PNR_BUILD)/flat/case
 flat-timing-fails: $$(FLAT_INPUTS)
 	mkdir -p $(FLAT_CASE)
 	python3 tests/cases/spef_drop_net.py $(call flat_spef,tl_link,SS) $(FLAT_CASE)/tl_link.spef
-	$(call flat_env,SS) LINK_SPEF=$(FLAT_CASE)/tl_link.spef $(flat_sta) > $(FLAT_CASE)/SS.log 2>&1; \
+	$(call flat_env,SS,$(FLAT_CASE)) LINK_SPEF=$(FLAT_CASE)/tl_link.spef $(flat_sta) > $(FLAT_CASE)/SS.log 2>&1; \
 		status=$$?; tail -1 $(FLAT_CASE)/SS.log; test $$status -eq 1
 	grep -q "^FAIL flat timing SS: 4 loaded drivers unannotated" $(FLAT_CASE)/SS.log
+	sed 's/at_mean_arrival/mean_clock_arrival/' $(tl_port_SDC) > $(FLAT_CASE)/no_reference.sdc
+	$(call flat_env,SS,$(FLAT_CASE)) SDC=$(FLAT_CASE)/no_reference.sdc $(flat_sta) > $(FLAT_CASE)/reference.log 2>&1; \
+		status=$$?; tail -1 $(FLAT_CASE)/reference.log; test $$status -eq 1
+	grep -q "^FAIL flat timing SS: .*no_reference.sdc has no at_mean_arrival" $(FLAT_CASE)/reference.log
 
 # static drop of both levels added, against the specification's 3% a rail
 .PHONY: check-ir check-ir-fails

@@ -299,8 +299,8 @@ table's ``total_dest[23]`` (an ``SDFHx1``) drives twelve loads at 186 ps of
 slew, a ``NOR2x1`` drives eight, and an ``AO221x1_SL`` drives 24 fF at
 276 ps.
 
-The eco stage's first pass (clock edits) then moved the nine stranded
-cells, the status AND gates among them, buffered ``scan_en`` and
+The eco stage's first pass (clock edits) then moved nine cells as
+stranded, buffered ``scan_en`` and
 ``scan_mode``, found no port register to move and sized 8 slew drivers:
 91 cells changed and 183 nets to route again. Its route stopped in each of
 its four attempts at the start of its third iteration (3,928 and 610
