@@ -436,3 +436,23 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 51,442 um2, 72%
+   * - Top eco stage, both passes, new stranded rule (``tl_port_eco``)
+     - 7567dde
+     - ``tl_port``
+     - eco routes (every signal net), extracted
+     - -10.6
+     - -30.9
+     - +2.2
+     - 0
+     - 0
+     - 51,503 um2, 72%
+   * - Top sign-off from its eco stage (``tl_port_eco``)
+     - 7567dde
+     - ``tl_port``
+     - fill, GDS, full sign-off, flat timing
+     - -10.6
+     - -33.9
+     - +0.1
+     - 0
+     - 0
+     - 51,503 um2, 72%

@@ -449,5 +449,6 @@ Not run
 =======
 
 * The eco stage's repair on the routed top, whose first route stopped on
-  DRT-1231 in each of four attempts.
+  DRT-1231 in each of four attempts (run later with every signal net
+  routed again: the record *Top eco stage*).
 * ``make check-ir``, which needs the partition's drop.

@@ -11,7 +11,7 @@ Configuration and status are on a byte-wide register ring. The specification
 is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
-<img src="runs/tl_port_route.png" width="260" alt="tl_port routed at commit bfc384b: top logic and register files west, four partitions east">
+<img src="runs/tl_port_route.png" width="260" alt="tl_port routed through its eco stage at commit 7567dde: top logic and register files west, four partitions east">
 <img src="runs/tl_link_route.png" width="420" alt="tl_link routed at commit c8c4f19: window macros at both ends">
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
@@ -22,13 +22,13 @@ full sign-off run meets setup at SS, slew, port-register skew, DRC, LVS
 and equivalence, and misses hold at FF by 0.4 ps at three tag-macro inputs
 and clock slew at TT by 1.4 ps on one pin; the power and drop checks stop on
 the locked power entry (see Open). The top was
-built again on the current partition abstract and routed with no violation
-(commit 122026f). Its eco stage could not route its first pass (see Open),
-so its full sign-off run (commit bfc384b) is of the route stage: it passes
-DRC, LVS, structure, crossings, the drop and port-register skew, and misses
-setup by 55.1 ps, hold by 8.0 ps, the slew limit on 128 pins and clock slew
-on 2 pins. Figures name their run record and commit; this text is of the
-commit that follows 687a607.
+built again on the current partition abstract, routed with no violation
+(commit 122026f) and repaired by its eco stage in two passes, each routed
+again in full with no violation (commit 7567dde). Its full sign-off run of
+that layout passes DRC, LVS, structure, crossings, hold at every corner,
+the drop and port-register skew, and misses setup by 10.6 ps at 8 endpoints,
+the slew limit on 1 pin and clock slew at TT on 2 pins. Figures name their
+run record and commit; this text is of the commit that follows 7567dde.
 
 ## Targets and results
 
@@ -43,22 +43,22 @@ top, on a partition view written before routing.
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
 | Clock, partition | 909 ps at SS 0.63 V 100 C | routed and extracted, final from the two-pass eco stage: setup met at SS, hold -0.4 ps at FF at 3 endpoints (the tag macro's write data); estimates on the macros' typical-only views | sign-off `slack`, `runs/tl_link_eco.rst`, commit c8c4f19 |
-| Clock, top | 909 ps at SS | routed and extracted, no eco repair, on the partition of commit c8c4f19: setup -55.1 ps (148 endpoints), hold -4.6 ps at SS, -8.0 ps at FF; flat across both levels: setup -55.1 ps, hold -68.7 ps at SS and -34.5 ps at FF, nearly all at the top's input ports, whose budgets the flat run counts from a mean arrival that includes the partitions' registers (estimates on the register files' and macros' typical-only views) | sign-off `slack`, `make flat-timing`, `runs/tl_port_signoff.rst`, commit bfc384b (top) and 7f88c6d (partition sign-off) |
+| Clock, top | 909 ps at SS | routed, repaired by the two-pass eco stage and extracted, on the partition of commit c8c4f19: setup -10.6 ps (8 endpoints, TNS -33.9 ps), hold met at SS, TT and FF (+0.1, +5.2, +2.2 ps); flat across both levels: setup -10.6 ps, hold +3.1 ps at SS and -6.4 ps at FF, inside the partitions (estimates on the register files' and macros' typical-only views) | sign-off `slack`, `make flat-timing`, `runs/tl_port_eco.rst`, commit 7567dde (top) and 7f88c6d (partition sign-off) |
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
 | Cells, whole port | about 92,000 | 118,798 synthesized | doc/specification.rst, section Cell count |
 | Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 257.472 x 282.960 um (1.099), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/tl_link_route.rst`, `runs/tl_port_route.rst` |
-| Detailed route | no violation | `tl_link` 0 after 12 iterations (41 min, 8 threads), and its two eco routes 0 after 8 each; `tl_port` 0 after eight iterations (1 h 13 min, 12 threads); the top's first eco route stopped on DRT-1231 in four attempts | `runs/tl_link_eco.rst`, commit c8c4f19; `runs/tl_port_signoff.rst`, commit 122026f |
-| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 6.5% final | `make check-slvt`, commits c8c4f19 and bfc384b |
+| Detailed route | no violation | `tl_link` 0 after 12 iterations (41 min, 8 threads), and its two eco routes 0 after 8 each; `tl_port` 0 after eight iterations (1 h 13 min, 12 threads), and its two eco routes of every signal net 0 after eight each (40 and 43 min) | `runs/tl_link_eco.rst`, commit c8c4f19; `runs/tl_port_signoff.rst`, commit 122026f; `runs/tl_port_eco.rst`, commit 7567dde |
+| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 6.3% final | `make check-slvt`, commits c8c4f19 and 7567dde |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
-| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, commits c8c4f19 and bfc384b |
+| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, commits c8c4f19 and 7567dde |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
-| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the partition of commit c8c4f19 and on the top of commit bfc384b | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
-| DRC, LVS | sign-off | pass on the partition of commit c8c4f19 and on the top of commit bfc384b (DRC on 151 of the top's 754 windows) in their full runs | `runs/tl_link_eco.rst`, `runs/tl_port_signoff.rst` |
-| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VDD 1.26%, VSS 1.77%; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_signoff.rst`, commit bfc384b; `runs/tl_link_signoff.rst` |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the partition of commit c8c4f19 and on the top of commit 7567dde | `runs/tl_link_eco.rst`, `runs/tl_port_eco.rst` |
+| DRC, LVS | sign-off | pass on the partition of commit c8c4f19 and on the top of commit 7567dde (DRC on 151 of the top's 754 windows) in their full runs | `runs/tl_link_eco.rst`, `runs/tl_port_eco.rst` |
+| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VDD 1.26%, VSS 1.77%; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_eco.rst`, commit 7567dde; `runs/tl_link_signoff.rst` |
 
 ## Closed
 
@@ -84,13 +84,14 @@ top, on a partition view written before routing.
   views for the top, one session a corner. Sign-off's setup, slew,
   port-register skew, equivalence, crossings, structure, placement, grid,
   routing, DRC, LVS and bench runs pass on it (`runs/tl_link_eco.rst`).
-- The top to GDS on the current partition abstract (commit 122026f, filled
-  from its route stage at commit bfc384b): scan chains built from whole
-  clock leaves, global route with no overflow, and a detailed route with no
-  violation after eight iterations. Its full sign-off run is recorded (the
-  `tl_port` rows of `runs/signoff.csv`, `runs/tl_port_signoff.rst`), and
-  its DRC, LVS, structure, crossings, drop (1.77% on VSS) and
-  port-register skew (26.9 ps) pass.
+- The top to GDS on the current partition abstract: scan chains built from
+  whole clock leaves, global route with no overflow, a detailed route with
+  no violation (commit 122026f), and the eco stage in two passes, each
+  routing every signal net again with no violation (commit 7567dde), after
+  which it is filled. Its full sign-off run is recorded (the `tl_port` rows
+  of `runs/signoff.csv`, `runs/tl_port_eco.rst`): DRC, LVS, structure,
+  crossings, hold at SS, TT and FF, the drop (1.77% on VSS) and
+  port-register skew (26.6 ps) pass.
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
   levels and the sum of the two levels' drops.
@@ -99,27 +100,25 @@ top, on a partition view written before routing.
 
 Each miss with its figure stands in `signoff/pending`.
 
-- The top. Its layout of record is the route stage of commit 122026f on
-  the current partition, without the eco stage's repair, because the route
-  of the eco stage's first pass (9 stranded cells moved, 8 slew drivers
-  sized, 183 nets) stopped on a pin without an access point (DRT-1231) in
-  each of its four attempts, each time on a scan pin of a receive buffer
-  register that the pass had not touched. A route of every signal net from
-  its guides after the same edits ran clean in 43 minutes and is now the
-  top's setting, but read setup -138.9 ps: one of the cells that the pass
-  moved as stranded (`_43910_`) went away from the loads of its own input
-  net, which the rule leaves out for having 16 loads, so that net's wire
-  grew from 4.9 to 27.0 fF, unseen on the route stage's parasitics; the
-  repair pass has not been run after it. Its sign-off run (commit bfc384b)
-  misses setup at SS by 55.1 ps (148 endpoints; the credit table's
-  `read_base`, through single-strength drivers at up to 276 ps of slew),
-  hold by 4.6 ps at SS and 8.0 ps at FF, the slew limit on 128 pins at SS,
-  and clock slew at TT on 2 pins (67.7 ps). Flat timing reads the same
-  setup; its hold misses (-68.7 ps at SS, -34.5 ps at FF) nearly all start
-  at the top's input ports, whose budgets the flat run counts from a mean
-  arrival that includes the partitions' registers, about 100 ps early, and
-  the rest are the top's own and the partitions' tag-macro inputs, which
-  read about 7 ps worse flat than alone (`runs/tl_port_signoff.rst`).
+- The top (eco stage of commit 7567dde) misses setup at SS by 10.6 ps at 8
+  of the credit table's `read_base` endpoints (TNS -33.9 ps), from
+  `total_dest[0]`, an `SDFHx1` with no stronger size driving 16 loads; the
+  repair pass sizes only, read +2.6 ps on its own estimate, and lost 13 ps
+  when every net was routed again. One pin is over the slew limit at SS
+  (326 ps against 320 ps) and two clock pins over the clock slew limit at TT
+  (65.2 ps against 60 ps), which the eco stage does not repair. No closing
+  pass for these has been run (`runs/tl_port_eco.rst`).
+- The eco stage's stranded rule moved nine cells on the earlier routed top,
+  but not the two AND gates east of the partitions that it was written for,
+  since each kept the other in its box, and it moved an `OR3x1` away from
+  its input net's loads. It now moves a cell to the region of least wire
+  over all its nets; on this top it moved both gates and their buffers west
+  (`runs/tl_port_eco.rst`).
+- Flat timing across both levels, with the port budgets now counted from the
+  top's own registers, reads setup -10.6 ps (the top's) and hold -6.4 ps at
+  FF, every listed miss inside a partition (the tag macro's write data,
+  -0.4 ps in the partition alone, and the ring node's inputs), for a cause
+  not yet traced (`runs/tl_port_eco.rst`).
 - The partition misses hold at FF by 0.4 ps at three inputs of the tag
   macro, whose clock the second eco pass delayed with a buffer; the pass
   left them at its 4 ps margin and its route took 4.4 ps from them, for a
