@@ -234,8 +234,27 @@ stages were being remade, see below):
    tl_port: 58 chains shifted 619 cycles at 10 ns; netlists 4 s, compile 17 s, run 88 s
    pass tl_port: every chain shifts its pattern to scan_out
 
+Partition stages remade
+-----------------------
+
+A trial of a larger setup margin for the repair pass was begun in a scratch
+build folder whose partition folder was a link to the real one. A stage's
+digest holds the paths of its input files with their hashes, so under the
+other folder every partition stage from the power grid on counted as
+changed, and the partition's power grid, placement, tree, global route and
+detailed route were run again into the real folder (12 threads) before the
+trial was stopped in the first eco pass. Its detailed route repeated the
+recorded one iteration for iteration (8530, 1796, 1494, 350, 163, 71, 21,
+24, 18, 1, 1, 0, as at commit c8c4f19). The stages were then run again
+under their own paths, up to the eco stage, whose database came out the
+same, so the partition's final database, views and the top were not
+redone (``make build/tl_port/final.gds`` ran no top stage). That the
+digests hold paths, so that a build under another folder reruns every
+stage, is a weakness of the flow.
+
 Not run
 =======
 
 * A closing pass for the eight setup misses, the slew pin and the two
-  clock pins.
+  clock pins, and the larger setup margin for the repair pass (the pass's
+  estimate and the routed figure differed by 13 ps).

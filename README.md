@@ -28,7 +28,7 @@ again in full with no violation (commit 7567dde). Its full sign-off run of
 that layout passes DRC, LVS, structure, crossings, hold at every corner,
 the drop and port-register skew, and misses setup by 10.6 ps at 8 endpoints,
 the slew limit on 1 pin and clock slew at TT on 2 pins. Figures name their
-run record and commit; this text is of the commit that follows 7567dde.
+run record and commit; this text is of the commit that follows 2f35448.
 
 ## Targets and results
 
@@ -148,6 +148,8 @@ Each miss with its figure stands in `signoff/pending`.
 - The bench checks the outcome of review item R23 only: zero-delay
   simulation resets every register at one edge, so it cannot show the
   hazard that the synchronizer removes.
+- A stage's digest holds the paths of its input files, so a build under
+  another folder reruns every stage (`runs/tl_port_eco.rst`).
 - `make signoff` has not been run end to end. The models of `make model` leave
   out the up levels and credit totals of the second review; their ten checks
   were run again at commit 1015e39 and gave the recorded verdicts
