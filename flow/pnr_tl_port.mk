@@ -114,6 +114,27 @@ flat-timing-fails: $$(FLAT_INPUTS)
 		status=$$?; tail -1 $(FLAT_CASE)/reference.log; test $$status -eq 1
 	grep -q "^FAIL flat timing SS: .*no_reference.sdc has no at_mean_arrival" $(FLAT_CASE)/reference.log
 
+# slew of the top's clocks at the partitions' clock pins at typical, from the top's sign-off run,
+# which its clock slew item does not count (flow/partition_clock_slew.tcl)
+PARTITION_CLOCK_SLEW_LIMIT := 60
+partition_clock_env = LIBS="$(call tl_port_LIBS,TT)" NETLIST=$(SIGNOFF_OUT)/tl_port/layout/final.v \
+	SPEF=$(SIGNOFF_OUT)/tl_port/parasitics/TT.spef SDC=$(tl_port_SDC) \
+	LIMIT=$(PARTITION_CLOCK_SLEW_LIMIT) CLOCK_PINS="clk ring_clk"
+partition_clock_sta = sta -threads $(THREADS) -no_init -no_splash -exit flow/partition_clock_slew.tcl
+
+.PHONY: check-partition-clocks check-partition-clocks-fails
+check-partition-clocks:
+	mkdir -p $(CHECKS_BUILD)
+	$(partition_clock_env) $(partition_clock_sta) > $(CHECKS_BUILD)/partition_clocks.log 2>&1; \
+		status=$$?; grep -E '^(u_|pass|FAIL)' $(CHECKS_BUILD)/partition_clocks.log; exit $$status
+
+# the check must fail when a named clock pin is not on the partitions
+check-partition-clocks-fails:
+	mkdir -p $(CHECKS_BUILD)
+	$(partition_clock_env) CLOCK_PINS="clk clk_absent" $(partition_clock_sta) > $(CHECKS_BUILD)/partition_clocks_case.log 2>&1; \
+		status=$$?; tail -1 $(CHECKS_BUILD)/partition_clocks_case.log; test $$status -eq 1
+	grep -q "^FAIL partition clock slew: u_link0/clk_absent not found" $(CHECKS_BUILD)/partition_clocks_case.log
+
 # static drop of both levels added, against the specification's 3% a rail
 .PHONY: check-ir check-ir-fails
 check-ir:

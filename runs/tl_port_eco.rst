@@ -220,6 +220,38 @@ inputs, a partition's parasitics without one net and constraints without
    FAIL flat timing SS: 4 loaded drivers unannotated (u_link0/u_rx_link.in_crc\[18\]/QN, ...), 0 partially
    FAIL flat timing SS: /work/main/build/flat/case/no_reference.sdc has no at_mean_arrival
 
+Partition clock pins
+--------------------
+
+Sign-off's clock slew item counts the registers' clock pins (8,913 at the
+top) and not the partitions' clock pins, whose slew the top's tree sets and
+the partition's own sign-off takes from a ``BUFx4`` driving cell. Probes
+in sta on this run's netlist and parasitics at FF, TT and SS read over
+200 ps at SS on two of them, and a check of the project's own now reads
+them at TT (``make check-partition-clocks``,
+``flow/partition_clock_slew.tcl``):
+
+.. code-block:: text
+
+   u_link0/clk           188.4 ps  over  driven by clkbuf_leaf_2_clk/Y (BUFx8_ASAP7_75t_L)
+   u_link0/ring_clk      101.5 ps  over  driven by clkbuf_1_1_0_ring_clk/Y (BUFx12_ASAP7_75t_L)
+   u_link1/clk            33.8 ps  ok  driven by delaybuf_14_clk/Y (BUFx12_ASAP7_75t_L)
+   u_link1/ring_clk       19.6 ps  ok  driven by clkbuf_1_1_0_ring_clk/Y (BUFx12_ASAP7_75t_L)
+   u_link2/clk           179.1 ps  over  driven by clkbuf_leaf_2_clk/Y (BUFx8_ASAP7_75t_L)
+   u_link2/ring_clk       24.9 ps  ok  driven by clkbuf_1_0_0_ring_clk/Y (BUFx12_ASAP7_75t_L)
+   u_link3/clk            66.4 ps  over  driven by clkbuf_leaf_4_clk/Y (BUFx8_ASAP7_75t_L)
+   u_link3/ring_clk       79.6 ps  over  driven by clkbuf_1_0_0_ring_clk/Y (BUFx12_ASAP7_75t_L)
+   FAIL partition clock slew: 5 of 8 partition clock pins over 60 ps
+
+One ``BUFx8`` leaf of the top's tree drives the ``clk`` pins of ``u_link0``
+and ``u_link2``, a tree load cell and a delay buffer (88 fF at FF, 67 fF of
+it wire). These slews are the likely cause of the flat hold misses inside
+the partitions above. ``make check-partition-clocks-fails`` saw the check
+fail on a clock pin name that the partitions lack
+(``FAIL partition clock slew: u_link0/clk_absent not found``). The gap in
+sign-off's item stands in ``signoff/pending`` as a row whose reason starts
+with ``tool:``.
+
 Own checks
 ----------
 
@@ -255,6 +287,8 @@ stage, is a weakness of the flow.
 Not run
 =======
 
+* A clock tree at the top that drives each partition's clock pins within
+  the clock slew limit.
 * A closing pass for the eight setup misses, the slew pin and the two
   clock pins, and the larger setup margin for the repair pass (the pass's
   estimate and the routed figure differed by 13 ps).

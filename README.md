@@ -28,7 +28,7 @@ again in full with no violation (commit 7567dde). Its full sign-off run of
 that layout passes DRC, LVS, structure, crossings, hold at every corner,
 the drop and port-register skew, and misses setup by 10.6 ps at 8 endpoints,
 the slew limit on 1 pin and clock slew at TT on 2 pins. Figures name their
-run record and commit; this text is of the commit that follows 2f35448.
+run record and commit; this text is of the commit that follows 919f2b2.
 
 ## Targets and results
 
@@ -94,7 +94,8 @@ top, on a partition view written before routing.
   port-register skew (26.6 ps) pass.
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
-  levels and the sum of the two levels' drops.
+  levels, the sum of the two levels' drops and the slew at the partitions'
+  clock pins.
 
 ## Open
 
@@ -117,8 +118,16 @@ Each miss with its figure stands in `signoff/pending`.
 - Flat timing across both levels, with the port budgets now counted from the
   top's own registers, reads setup -10.6 ps (the top's) and hold -6.4 ps at
   FF, every listed miss inside a partition (the tag macro's write data,
-  -0.4 ps in the partition alone, and the ring node's inputs), for a cause
-  not yet traced (`runs/tl_port_eco.rst`).
+  -0.4 ps in the partition alone, and the ring node's inputs)
+  (`runs/tl_port_eco.rst`).
+- The top's clock tree hands two partitions their `clk` at 188 and 179 ps of
+  slew at TT (one `BUFx8` leaf drives both pins), against the 60 ps
+  clock-pin limit, and three more partition clock pins are over it; the
+  partitions' own sign-off assumes a `BUFx4` at the pin (29 ps). Sign-off's
+  clock slew item counts the registers' clock pins only, so this stands in
+  `signoff/pending` as a `tool:` row, and the project's own
+  `make check-partition-clocks` measures it in its place and fails. It is
+  the likely cause of the flat hold misses inside the partitions.
 - The partition misses hold at FF by 0.4 ps at three inputs of the tag
   macro, whose clock the second eco pass delayed with a buffer; the pass
   left them at its 4 ps margin and its route took 4.4 ps from them, for a
@@ -174,8 +183,8 @@ with a line of passed and failed steps.
 | `make tl_link-gds`, `tl_link-abstract`, `tl_port-gds` | clock tree, global and detailed route, fill and GDS of a level, and the partition's views for the top |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make check-reset-x`, `check-slvt`, `check-scan` | the project's own four-state reset, SLVT share and scan shift checks (`CHECK_STAGE=final` for the routed databases) |
-| `make flat-timing`, `check-ir` | flat timing across both levels and the sum of their drops, from the sign-off runs |
-| `make checks-fail`, `flat-timing-fails`, `check-ir-fails`, `check-floorplan-fails` | each own check run on its bad input, where it must fail |
+| `make flat-timing`, `check-ir`, `check-partition-clocks` | flat timing across both levels, the sum of their drops, and the slew of the top's clocks at the partitions' clock pins at TT, from the sign-off runs |
+| `make checks-fail`, `flat-timing-fails`, `check-ir-fails`, `check-floorplan-fails`, `check-partition-clocks-fails` | each own check run on its bad input, where it must fail |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off at both levels and the own checks (hours; outside CI) |
 | `signoff run signoff/tl_port.toml` | the project's sign-off (see below) |
 
