@@ -59,8 +59,26 @@ puts "eco: [llength $stranded] stranded cells moved: [join $stranded {, }]"
 # port buffers, port-register skew, and then useful skew at macros, which sees the registers'
 # new leaves (flow/eco_clock.tcl); the cells that they add stay free for legalization
 source [file join [file dirname [info script]] eco_clock.tcl]
+if {$::env(ECO_BLOCK_CLOCK_BUFFER) ne "none" || $::env(ECO_FANOUT_SPLIT) > 0} {
+  source [file join [file dirname [info script]] eco_top.tcl]
+}
 if {$pass eq "clock" && $::env(ECO_PORT_BUFFERS)} {
   foreach added [eco_port_buffers $block] { dict set unlocked $added 1 }
+}
+# a clock buffer at each partition clock pin, clock drivers sized for slew, and high-fanout nets
+# on paths near a setup miss split, ahead of the port-register move, which reads the new arrivals
+if {$pass eq "clock" && $::env(ECO_BLOCK_CLOCK_BUFFER) ne "none"} {
+  foreach added [eco_block_clock_buffers $block $::env(ECO_BLOCK_CLOCK_BUFFER)] {
+    dict set unlocked $added 1
+  }
+}
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+  puts "eco: [eco_clock_slew_drivers $::env(ECO_CLOCK_SLEW) 2] clock drivers sized up for slew"
+}
+if {$pass eq "clock" && $::env(ECO_FANOUT_SPLIT) > 0} {
+  foreach added [eco_split_fanout $block $::env(ECO_SPLIT_MARGIN) $::env(ECO_FANOUT_SPLIT) 20] {
+    dict set unlocked $added 1
+  }
 }
 if {$pass eq "clock" && $::env(ECO_PORT_SKEW) > 0} {
   puts "eco: [eco_port_skew $block clk $::env(ECO_PORT_SKEW)] port registers moved to another leaf"
@@ -93,7 +111,7 @@ global_route -start_incremental
 if {$pass eq "clock"} {
   repair_design -slew_margin 10 -cap_margin 10
 }
-puts "eco: [eco_size_slew_drivers 3] drivers sized up for slew"
+puts "eco: [eco_size_slew_drivers $::env(ECO_SLEW_TARGET) 3] drivers sized up for slew"
 # Setup is repaired by sizing and pin swaps only. This session reads the routed parasitics for the
 # nets that exist and times a new net with no wire (EST-0027), so a clone or buffer looked free:
 # on the partition one clone drove a wire of 179 ps and broke the slew limit. Hold repair keeps
@@ -103,6 +121,11 @@ if {$pass eq "repair"} {
     -skip_buffering -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -verbose
+  if {$::env(ECO_MACRO_HOLD) > 0} {
+    set added [eco_macro_hold $block $::env(CTS_LEAF_MACROS) $::env(ECO_MACRO_HOLD) \
+                 $::env(ECO_SETUP_MARGIN) 1]
+    puts "eco: [llength $added] buffers ahead of macro inputs for hold"
+  }
 }
 
 # resized cells are freed, so that legalization moves only them and the new ones

@@ -293,19 +293,25 @@ proc eco_port_skew {block clock limit} {
 # Slew misses that repair_design leaves: this session times a net with no wire unless the routed
 # parasitics have it (EST-0027), so repair_design does not see a miss that the routed wire alone
 # makes. The partition's first run kept an INVx1 on five loads up to 97 um away at 330 ps. Each
-# such net's driver is sized up to the next stronger cell of its family, for up to rounds rounds;
-# sizing keeps the nets and their parasitics.
-proc eco_slew_violators {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::redirectStringEnd]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+# net with a load pin over target ps (SS) has its driver sized up to the next stronger cell of its
+# family, for up to rounds rounds; sizing keeps the nets and their parasitics. The target lies
+# under the 320 ps limit, since the nets are routed again after the pass: on the top, an INVx2
+# driving a partition 175 um away read under the limit here and 326 ps once routed again.
+proc eco_slew_violators {target} {
+  set iterms {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $target} {
+        set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          lappend iterms $iterm
+        }
+        break
+      }
     }
   }
-  return [lsort -unique $pins]
+  return $iterms
 }
 
 proc eco_stronger_master {master} {
@@ -338,37 +344,150 @@ proc eco_stronger_master {master} {
   return $best
 }
 
-proc eco_size_slew_drivers {rounds} {
+proc eco_size_slew_drivers {target rounds} {
   set block [ord::get_db_block]
   set sized 0
   for {set round 0} {$round < $rounds} {incr round} {
     set drivers [dict create]
-    foreach pin [eco_slew_violators] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        continue
-      }
+    foreach iterm [eco_slew_violators $target] {
       set net [$iterm getNet]
       set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
       if {$driver ne "NULL"} {
         dict set drivers [[$driver getInst] getName] [$driver getInst]
       }
     }
-    set changed 0
-    dict for {name inst} $drivers {
-      set stronger [eco_stronger_master [$inst getMaster]]
-      if {$stronger eq ""} {
-        puts "eco: slew driver $name ([[$inst getMaster] getName]) has no stronger cell"
-        continue
-      }
-      puts "eco: slew driver $name [[$inst getMaster] getName] to [$stronger getName]"
-      replace_cell [get_cells $name] [$stronger getName]
-      incr changed
-    }
+    set changed [eco_size_up $drivers "slew driver"]
     incr sized $changed
     if {!$changed} {
       break
     }
   }
   return $sized
+}
+
+# each cell of drivers (name: odb instance) to the next stronger cell of its family; returns the
+# count sized
+proc eco_size_up {drivers kind} {
+  set changed 0
+  dict for {name inst} $drivers {
+    set stronger [eco_stronger_master [$inst getMaster]]
+    if {$stronger eq ""} {
+      puts "eco: $kind $name ([[$inst getMaster] getName]) has no stronger cell"
+      continue
+    }
+    puts "eco: $kind $name [[$inst getMaster] getName] to [$stronger getName]"
+    replace_cell [get_cells $name] [$stronger getName]
+    incr changed
+  }
+  return $changed
+}
+
+# a new buffer (master, named name) between the net of loads (iterms of one net) and those loads,
+# on a net of its own of sigtype; returns the buffer, which is left for the caller to place
+proc eco_buffer_loads {block master name loads sigtype} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  $inner setSigType $sigtype
+  [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $inner
+  }
+  [$buffer findITerm Y] connect $inner
+  return $buffer
+}
+
+# a new cell beside a pin of inst, outside inst when the pin lies on its edge; legalization then
+# takes it to the nearest free site
+proc eco_place_beside {cell inst iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set width [[$cell getMaster] getWidth]
+  if {$x <= [$box xMin]} {
+    set x [expr {[$box xMin] - $width - [ord::microns_to_dbu 1.0]}]
+  } elseif {$x >= [$box xMax]} {
+    set x [expr {[$box xMax] + [ord::microns_to_dbu 1.0]}]
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+# Clock nets whose slowest clock pin exceeds limit ps at SS have their driver sized up, one
+# step a round, for up to rounds rounds. The specification holds clock pins to 60 ps at TT, where
+# this session does not time: the top's worst leaf read 82.3 ps at SS and 65.2 ps at TT, the
+# partition's 70.4 and 61.4 ps, and that partition leaf read under 64 ps on the repair pass's
+# input and 70.4 ps once routed again.
+proc eco_clock_slew_drivers {limit rounds} {
+  set block [ord::get_db_block]
+  set sized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set drivers [dict create]
+    set worst [dict create]
+    foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew eq "" || $slew <= $limit} {
+        continue
+      }
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        set name [[$driver getInst] getName]
+        dict set drivers $name [$driver getInst]
+        if {![dict exists $worst $name] || [lindex [dict get $worst $name] 1] < $slew} {
+          dict set worst $name [list [get_full_name $pin] $slew]
+        }
+      }
+    }
+    dict for {name pin_slew} $worst {
+      puts [format "eco: clock driver %s: %s at %.1f ps" $name {*}$pin_slew]
+    }
+    set changed [eco_size_up $drivers "clock driver"]
+    incr sized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $sized
+}
+
+# A macro input that keeps less than margin ps of hold at FF after the hold repair gets a BUFx2
+# ahead of the pin, up to limit a pin (one in the flow), while its setup slack stays 20 ps over
+# the setup margin. The route after the pass took about 4.4 ps from the partition's tag macro write data, which the
+# repair had left at its 4 ps margin (-0.4 ps at sign-off), and flat timing reads hold inside a
+# partition up to 6 ps worse than alone; a margin for every endpoint gave 393 buffers whose
+# route did not converge.
+proc eco_macro_hold {block masters margin setup_margin limit} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $pin_name]
+      if {[get_property $pin is_register_clock]} {
+        continue
+      }
+      for {set count 0} {$count < $limit} {incr count} {
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $hold >= $margin || $setup eq "" || $setup < $setup_margin + 20} {
+          break
+        }
+        set buffer_name "eco_macro_hold_[llength $added]"
+        set buffer [eco_buffer_loads $block $master $buffer_name [list $iterm] SIGNAL]
+        eco_place_beside $buffer $inst $iterm
+        puts [format "eco: %s hold %.1f ps, setup %.1f ps: %s" $pin_name $hold $setup $buffer_name]
+        lappend added $buffer_name
+      }
+    }
+  }
+  return $added
 }

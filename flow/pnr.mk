@@ -104,6 +104,29 @@ tl_port_ECO_PORT_SKEW := 40
 # into it (0: none)
 tl_link_ECO_STRANDED_DISTANCE := 0
 tl_port_ECO_STRANDED_DISTANCE := 60
+# a clock buffer of this cell at each partition clock pin (none: no buffer); on the top the tree
+# builder hung two partition clock pins 142 um apart on one leaf (flow/eco_clock.tcl)
+tl_link_ECO_BLOCK_CLOCK_BUFFER := none
+tl_port_ECO_BLOCK_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+# clock drivers whose clock pins exceed this many ps of slew at SS are sized up (0: none); the
+# specification's 60 ps holds at TT, where the slews read about 0.8 to 0.87 times those at SS
+tl_link_ECO_CLOCK_SLEW := 60
+tl_port_ECO_CLOCK_SLEW := 60
+# nets with at least this many loads on a path with under ECO_SPLIT_MARGIN ps of setup slack
+# move their loads with slack behind a buffer (0: none); the partition meets setup at SS
+tl_link_ECO_FANOUT_SPLIT := 0
+tl_port_ECO_FANOUT_SPLIT := 8
+tl_link_ECO_SPLIT_MARGIN := 20
+tl_port_ECO_SPLIT_MARGIN := 20
+# drivers of nets with a load over this many ps of slew at SS are sized up, under the 320 ps
+# limit since the routes after the pass differ
+tl_link_ECO_SLEW_TARGET := 300
+tl_port_ECO_SLEW_TARGET := 300
+# macro inputs of CTS_LEAF_MACROS with less hold than this many ps at FF after the hold repair
+# get a buffer ahead of the pin (0: none); the top meets hold at its macros and keeps its
+# repair as it was
+tl_link_ECO_MACRO_HOLD := 10
+tl_port_ECO_MACRO_HOLD := 0
 
 # global route capacity, layers given their own as: layer adjustment,
 # and regions given their own as: layer x1 y1 x2 y2 adjustment
@@ -157,6 +180,9 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	ECO_CLOCK_BUFFER_DISTANCE=$($(1)_ECO_CLOCK_BUFFER_DISTANCE) ECO_STRANDED_DISTANCE=$($(1)_ECO_STRANDED_DISTANCE) \
 	ECO_PORT_BUFFERS=$($(1)_ECO_PORT_BUFFERS) ECO_MACRO_SKEW=$($(1)_ECO_MACRO_SKEW) \
 	ECO_PORT_SKEW=$($(1)_ECO_PORT_SKEW) FINAL_FROM=$($(1)_FINAL_FROM) \
+	ECO_BLOCK_CLOCK_BUFFER=$($(1)_ECO_BLOCK_CLOCK_BUFFER) ECO_CLOCK_SLEW=$($(1)_ECO_CLOCK_SLEW) \
+	ECO_FANOUT_SPLIT=$($(1)_ECO_FANOUT_SPLIT) ECO_SPLIT_MARGIN=$($(1)_ECO_SPLIT_MARGIN) \
+	ECO_SLEW_TARGET=$($(1)_ECO_SLEW_TARGET) ECO_MACRO_HOLD=$($(1)_ECO_MACRO_HOLD) \
 	FILL_CELLS="$(FILL_CELLS)"
 openroad_run = $(call pnr_env,$(1),,,$(4)) openroad -no_init -no_splash -exit \
 	-threads $(THREADS) -log $(PNR_BUILD)/$(1)/$(2).log $(3)
@@ -174,8 +200,9 @@ cts_settings := $(session_settings) CTS_CLOCK_BUFFER_DISTANCE CTS_GATE_BALANCE C
 	HOLD_MARGIN SCAN_REORDER SDC_AFTER_PARASITICS SETUP_MARGIN
 grt_settings := $(session_settings) GRT_ADJUSTMENT GRT_FINAL_REPAIR_DESIGN GRT_HOLD_MARGIN \
 	GRT_LAYER_ADJUSTMENTS GRT_SPLIT_LENGTH GRT_REGION_ADJUSTMENTS SDC_AFTER_PARASITICS SETUP_MARGIN
-eco_settings := $(session_settings) CTS_LEAF_MACROS ECO_CLOCK_BUFFER_DISTANCE ECO_HOLD_MARGIN \
-	ECO_MACRO_SKEW ECO_PORT_BUFFERS ECO_PORT_SKEW ECO_REROUTE ECO_SETUP_MARGIN ECO_STRANDED_DISTANCE
+eco_settings := $(session_settings) CTS_LEAF_MACROS ECO_BLOCK_CLOCK_BUFFER ECO_CLOCK_BUFFER_DISTANCE \
+	ECO_CLOCK_SLEW ECO_FANOUT_SPLIT ECO_HOLD_MARGIN ECO_MACRO_HOLD ECO_MACRO_SKEW ECO_PORT_BUFFERS \
+	ECO_PORT_SKEW ECO_REROUTE ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_SPLIT_MARGIN ECO_STRANDED_DISTANCE
 final_settings := FILL_CELLS FINAL_FROM
 # a level's own value of each setting named, or the global one
 stage_settings = $(foreach name,$(2),$(name)=$(or $($(1)_$(name)),$($(name))))

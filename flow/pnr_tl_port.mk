@@ -21,6 +21,8 @@ tl_port_FINAL_FROM := eco
 ABSTRACT_CHECK_tl_port = $(PNR_BUILD)/tl_link/abstract/tl_link.lef
 $(PNR_BUILD)/tl_port/final.digest: $(PNR_BUILD)/tl_link/abstract/tl_link.lef flow/abstract_check.tcl
 $(PNR_BUILD)/tl_port/clock.digest $(PNR_BUILD)/tl_port/eco.digest: $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
+# the edits that only the top's eco stage makes (partition clock pin buffers, fanout splits)
+$(PNR_BUILD)/tl_port/clock.digest $(PNR_BUILD)/tl_port/eco.digest: flow/eco_top.tcl
 
 # clock tree and global route
 # A gate whose branch the tree builder left more than 20 ps ahead of the registers' mean arrival
