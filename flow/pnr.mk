@@ -69,8 +69,10 @@ tl_port_GRT_SPLIT_LENGTH := 0
 # inside a block reads a few ps worse in flat timing than alone, so the partition keeps 4 ps.
 # The partition's eco stage times a register that it moves to another leaf without its new clock
 # wire: the tag macro's write data read +5 ps there and -5.5 ps once extracted, so it keeps 15 ps.
+# The top's repair pass at 5 ps read +2.6 ps on its own estimate and -10.6 ps once every net was
+# routed again and extracted (eco stage of commit 7567dde), so it keeps 15 ps too.
 tl_link_ECO_SETUP_MARGIN := 15
-tl_port_ECO_SETUP_MARGIN := 5
+tl_port_ECO_SETUP_MARGIN := 15
 tl_link_ECO_HOLD_MARGIN := 4
 tl_port_ECO_HOLD_MARGIN := 5
 # With the neighbours' nets too (ECO_REROUTE = neighbours), a margin of 4 ps gave 770 hold
