@@ -72,8 +72,12 @@ if {$pass eq "clock" && $::env(ECO_BLOCK_CLOCK_BUFFER) ne "none"} {
     dict set unlocked $added 1
   }
 }
-if {$::env(ECO_CLOCK_SLEW) > 0} {
-  puts "eco: [eco_clock_slew_drivers $::env(ECO_CLOCK_SLEW) 2] clock drivers sized up for slew"
+# Clock drivers are sized in the first pass only: the repair pass reads the port budgets, which
+# count from a register near the mean arrival, before its edits, and a leaf it sized from BUFx12
+# to BUFx24 moved that reference, so that its hold repair met +4.0 ps on its own estimate and the
+# transmit FIFO's input registers missed by 11.9 ps once routed and timed again.
+if {$pass eq "clock" && $::env(ECO_CLOCK_SLEW) > 0} {
+  puts "eco: [eco_clock_slew_drivers $::env(ECO_CLOCK_SLEW) 3] clock drivers sized up for slew"
 }
 if {$pass eq "clock" && $::env(ECO_FANOUT_SPLIT) > 0} {
   foreach added [eco_split_fanout $block $::env(ECO_SPLIT_MARGIN) $::env(ECO_FANOUT_SPLIT) 20] {
