@@ -6,18 +6,18 @@ tl_link,bench_tx_flits_per_cycle,4
 tl_link,bench_tx_latency_cycles,8
 tl_link,bench_window_end_ns,3636.5
 tl_link,bench_window_start_ns,1364
-tl_link,cell_area_um2,3422.13
+tl_link,cell_area_um2,3434.36
 tl_link,core_area_um2,9674.59
 tl_link,die_area_um2,10163.5
 tl_link,excepted_endpoints,4501
 tl_link,exceptions,17
-tl_link,hold_slack_ns,-0.000435
+tl_link,hold_slack_ns,0.000414
 tl_link,max_delays_ns,7.068
 tl_link,period_ns,0.909
-tl_link,setup_slack_ns,0.016312
+tl_link,setup_slack_ns,0.014351
 tl_link,synth_cells,18347
 tl_link,timed_endpoints,13973
-tl_link,wire_length_um,192886
+tl_link,wire_length_um,193425
 tl_port,bench_rx_flits_per_cycle,4
 tl_port,bench_rx_latency_cycles,8
 tl_port,bench_single_dest_flits_per_cycle,1.949
