@@ -456,3 +456,33 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 51,503 um2, 72%
+   * - Partition eco stage, closing edits, leaf sized in the repair pass (``eco_closing``)
+     - f1d7f6c
+     - ``tl_link``
+     - eco routes, extracted, fill
+     - +15.7
+     - 0
+     - -11.9
+     - 0
+     - 0
+     - 5,262 um2, 54%
+   * - Partition eco stage, clock drivers sized in the first pass (``eco_closing``)
+     - a107f4e
+     - ``tl_link``
+     - eco routes, extracted, fill, GDS, views, full sign-off
+     - +14.4
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 5,261 um2, 54%
+   * - Top eco stage with the closing edits (``eco_closing``)
+     - 1f594f2
+     - ``tl_port``
+     - eco routes (every signal net), extracted, fill, GDS; no sign-off
+     - -5.1
+     - -12.3
+     - +2.1
+     - 0
+     - 0
+     - 51,510 um2, 72%

@@ -15,20 +15,20 @@ and the notes for chip integration in `doc/integration.rst`.
 <img src="runs/tl_link_route.png" width="420" alt="tl_link routed at commit c8c4f19: window macros at both ends">
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
-section RTL freeze). The partition was built again from synthesis at commit
-c8c4f19, with long nets of two pins split at global route and an eco stage
-in two passes, each routed and extracted. Its routes have no violation; its
-full sign-off run meets setup at SS, slew, port-register skew, DRC, LVS
-and equivalence, and misses hold at FF by 0.4 ps at three tag-macro inputs
-and clock slew at TT by 1.4 ps on one pin; the power and drop checks stop on
-the locked power entry (see Open). The top was
-built again on the current partition abstract, routed with no violation
-(commit 122026f) and repaired by its eco stage in two passes, each routed
-again in full with no violation (commit 7567dde). Its full sign-off run of
-that layout passes DRC, LVS, structure, crossings, hold at every corner,
-the drop and port-register skew, and misses setup by 10.6 ps at 8 endpoints,
-the slew limit on 1 pin and clock slew at TT on 2 pins. Figures name their
-run record and commit; this text is of the commit that follows 919f2b2.
+section RTL freeze). The partition's eco stage was run again with closing
+edits at commit a107f4e (clock drivers sized for slew, buffers ahead of
+window macro inputs for hold); its full sign-off run passes every check but
+power and drop, which stop on the locked power entry (see Open): setup
++14.4 ps, hold +0.4 ps, clock slew 54.0 ps at TT (`runs/eco_closing.rst`).
+The top of record for sign-off is its eco stage of commit 7567dde, which
+passes DRC, LVS, structure, crossings, hold at every corner, the drop and
+port-register skew, and misses setup by 10.6 ps at 8 endpoints, the slew
+limit on 1 pin and clock slew at TT on 2 pins. Its eco stage was run again
+with the closing edits at commit 1f594f2 (a clock buffer at each partition
+clock pin, fanout splits, clock drivers sized): both routes have no
+violation and the flow's report reads setup -5.1 ps and hold +2.1 ps, but
+that layout has not been signed off. Figures name their run record and
+commit; this text is of the commit that follows 1f594f2.
 
 ## Targets and results
 
@@ -128,16 +128,11 @@ Each miss with its figure stands in `signoff/pending`.
   `signoff/pending` as a `tool:` row, and the project's own
   `make check-partition-clocks` measures it in its place and fails. It is
   the likely cause of the flat hold misses inside the partitions.
-- The partition misses hold at FF by 0.4 ps at three inputs of the tag
-  macro, whose clock the second eco pass delayed with a buffer; the pass
-  left them at its 4 ps margin and its route took 4.4 ps from them, for a
-  reason not yet traced. A margin of 8 ps everywhere gave a route that did
-  not converge. It also misses clock slew at TT by 1.4 ps at one register
-  (`u_tx_fifo.in_data[35]`). The gate-level runs of its first sign-off run
-  failed under one of the three random initializations, because the bench
-  set the ring reset at time 0 with no edge when that value was already 0;
-  the bench now lowers it 1 ps after time 0, and they pass
-  (`runs/tl_link_eco.rst`).
+- The top's eco stage with the closing edits (commit 1f594f2) has not been
+  signed off, and flat timing and `make check-partition-clocks` have not
+  been run on it. The partition's eco passes are due to run again under
+  make, since `flow/eco_route.tcl` changed after them; the top was run on
+  the partition's views as they stood (`runs/eco_closing.rst`).
 - Sign-off's power and drop checks stop on the locked power entry of
   `fakeram_256x128`, which the split window no longer has, so the
   partition's drop and the two-level sum are not measured.
