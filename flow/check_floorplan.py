@@ -211,10 +211,13 @@ for bterm in block.getBTerms():
                 fail(f"pin {bterm.getName()} on {layer.getName()} above {top_layer}")
 
 # scan chains: follow each scan input through SI and QN to its scan output, across the
-# buffers and inverters that the stitch and the repair put between flops
+# buffers and inverters that the stitch and the repair put between flops. Hold repair of the
+# shift mode strings delay buffers between flops: on the top's final database at commit f74900e,
+# u_rx_datapath.u_reorder.u_bitmap.head[8] reached the next flop's SI through 13 of them, and
+# a trace of 8 stages ended there and failed chain 9, which the shift simulation passes.
 def next_stage(net):
     nets = [net]
-    for _ in range(8):
+    for _ in range(64):
         scan_inputs = []
         ports = []
         following = []

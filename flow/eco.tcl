@@ -204,6 +204,28 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(OUT)/${eco_name}_congestion.drc
 
+# The incremental router routes a dirty net again only when a pin of it has moved to another
+# gcell since the session began. A net made before the session by the edits above, whose cells
+# legalization then kept in their gcells, so got no guides, and the detailed router, which counts
+# no violation for a net it was not given, left it without a wire: four of the top's fanout
+# splits (eco_split_1, 4, 10 and 17) in the first pass at commit 5da29d3, found open by sign-off.
+# Each such net is made again inside a second session, which routes it from scratch, and the
+# stage stops if a signal net is still without guides (flow/net_routes.tcl).
+source [file join [file dirname [info script]] net_routes.tcl]
+set bare [nets_without $block guides]
+if {[llength $bare]} {
+  puts "eco: [llength $bare] nets without guides, made again: [join $bare {, }]"
+  global_route -start_incremental
+  foreach name $bare {
+    remake_net $block $name
+  }
+  global_route -end_incremental
+  set bare [nets_without $block guides]
+  if {[llength $bare]} {
+    error "eco: [llength $bare] signal nets without guides: [join $bare {, }]"
+  }
+}
+
 # every signal wire may instead be taken out and routed again from the kept guides
 if {$::env(ECO_REROUTE) eq "all"} {
   foreach net [$block getNets] {

@@ -34,6 +34,12 @@ detailed_route -output_drc $::env(OUT)/${eco_name}_drc.rpt -droute_end_iter 64 -
   -verbose 1
 
 puts "eco: [router_violations $::env(OUT)/${eco_name}_drc.rpt] violations left"
+# a signal net that the router was not given has no wire and no violation (flow/net_routes.tcl)
+source [file join [file dirname [info script]] net_routes.tcl]
+set bare [nets_without $block wire]
+if {[llength $bare]} {
+  error "eco route: [llength $bare] signal nets without a wire: [join $bare {, }]"
+}
 
 # The routed database is written before the report, which the extraction that follows makes
 # stale anyway. After the top's first pass, whose route of every signal net took 40 minutes,

@@ -327,7 +327,8 @@ for attempt in 1 2 3 4; do \
 done; echo "$(3) route: DRT-1231 in each of four attempts"; exit 1
 endef
 
-eco_files := flow/eco.tcl flow/eco_clock.tcl flow/eco_stranded.tcl flow/eco_route.tcl flow/session.tcl
+eco_files := flow/eco.tcl flow/eco_clock.tcl flow/eco_stranded.tcl flow/eco_route.tcl flow/session.tcl \
+	flow/net_routes.tcl
 $(PNR_BUILD)/%/clock.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef $(eco_files) FORCE
 	$(call digest_settings,eco)
 
@@ -381,7 +382,8 @@ check-floorplan: $(PNR_BUILD)/tl_link/place.odb $(PNR_BUILD)/tl_port/place.odb
 	openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_link $(PNR_BUILD)/tl_link
 	openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_port $(PNR_BUILD)/tl_port
 
-# the check must fail on a partition with a window macro turned R270 and a link pin moved west
+# the check must fail on a partition with a window macro turned R270, a link pin moved west and
+# the scan input of one flop left open, and name each
 DAMAGED := $(PNR_BUILD)/pnr_work/damaged
 check-floorplan-fails: $(PNR_BUILD)/tl_link/place.odb
 	mkdir -p $(DAMAGED)
@@ -391,7 +393,12 @@ check-floorplan-fails: $(PNR_BUILD)/tl_link/place.odb
 	echo '$$macro setOrient R270' >> $(DAMAGED)/damage.tcl
 	echo 'place_pin -pin_name lnk_tx_valid -layer M4 -location {0.096 20.004} -pin_size {0.192 0.024}' \
 		>> $(DAMAGED)/damage.tcl
+	echo 'set flop [[ord::get_db_block] findInst u_ring_node.ring_out_sof]' >> $(DAMAGED)/damage.tcl
+	echo '[$$flop findITerm SI] disconnect' >> $(DAMAGED)/damage.tcl
 	echo 'write_db $(DAMAGED)/place.odb' >> $(DAMAGED)/damage.tcl
 	openroad -no_init -no_splash -exit $(DAMAGED)/damage.tcl
-	! openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_link $(PNR_BUILD)/tl_link \
-		$(DAMAGED)/place.odb
+	if openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_link $(PNR_BUILD)/tl_link \
+		$(DAMAGED)/place.odb > $(DAMAGED)/check.log; then exit 1; fi
+	grep -q 'FAIL u_window.u_tag.u_macro is R270' $(DAMAGED)/check.log
+	grep -q 'FAIL pin lnk_tx_valid is not on the east edge' $(DAMAGED)/check.log
+	grep -q 'FAIL chain 9 of .* does not end at scan_out' $(DAMAGED)/check.log
