@@ -516,3 +516,13 @@ the core. Each run has its record beside this table.
      - 0
      - 0 (4 nets unrouted)
      - 51,489 um2, 72%
+   * - Top eco stage again with every net routed, ``make signoff`` (``tl_port_eco_nets``)
+     - c7e793b
+     - ``tl_port``
+     - eco stage, closing stage, fill, GDS, full sign-off, flat timing
+     - +10.2
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 51,495 um2, 72%

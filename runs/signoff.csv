@@ -25,16 +25,16 @@ tl_port,bench_tx_flits_per_cycle,4
 tl_port,bench_tx_latency_cycles,8
 tl_port,bench_window_end_ns,3636.5
 tl_port,bench_window_start_ns,1364
-tl_port,cell_area_um2,8381.6
+tl_port,cell_area_um2,8387.73
 tl_port,core_area_um2,71691.6
 tl_port,die_area_um2,72854.3
 tl_port,excepted_endpoints,9163
 tl_port,exceptions,18
-tl_port,hold_slack_ns,0.001074
+tl_port,hold_slack_ns,0.001452
 tl_port,max_delays_ns,6.818
 tl_port,period_ns,0.909
-tl_port,power_mw,95.593
-tl_port,setup_slack_ns,0.010532
+tl_port,power_mw,95.611
+tl_port,setup_slack_ns,0.010198
 tl_port,synth_cells,45410
 tl_port,timed_endpoints,34139
-tl_port,wire_length_um,745339
+tl_port,wire_length_um,745521

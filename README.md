@@ -11,24 +11,25 @@ Configuration and status are on a byte-wide register ring. The specification
 is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
-<img src="runs/tl_port_route.png" width="260" alt="tl_port routed, rebuilt by make signoff, closing stage of commit f74900e: top logic and register files west, four partitions east">
+<img src="runs/tl_port_route.png" width="260" alt="tl_port routed, eco and closing stages of commit c7e793b: top logic and register files west, four partitions east">
 <img src="runs/tl_link_route.png" width="420" alt="tl_link routed, rebuilt by make signoff at commit 5064805 (same layout as commit a107f4e): window macros at both ends">
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
 section RTL freeze). `make signoff` rebuilt both levels from synthesis on a
 build machine with an empty build folder (commits 5064805 and 5da29d3,
-`runs/make_signoff.rst`). The partition came out as at commit a107f4e, and
-its sign-off passes every check but power and drop, which stop on the
-locked power entry (see Open): setup +14.4 ps, hold +0.4 ps, clock slew
-54.0 ps at TT. The top is a new layout on the current partition views,
-with a closing stage after its eco stage that swaps the cells of paths
-under 10 ps to slvt on the routed database (`flow/close.tcl`): its
-sign-off passes setup (+10.5 ps), hold at SS, TT and FF (+1.1, +5.6,
-+3.3 ps), clock slew (48.7 ps at TT), port-register skew (43.6 ps), the
-slew limit and the drop, and leaves routing, LVS and parasitics open on
-four nets of the eco stage's fanout splits that were never routed. Figures name
-their run record and commit; this text is of the commit that follows
-f74900e.
+`runs/make_signoff.rst`), and rebuilt both levels' eco stages again at
+commit c7e793b, which routes the nets that the top's eco stage had left
+without a wire (`runs/tl_port_eco_nets.rst`). The partition's sign-off
+passes every check but power and drop, which stop on the locked power
+entry (see Open): setup +14.4 ps, hold +0.4 ps, clock slew 54.0 ps at TT.
+The top's sign-off passes routing, LVS, parasitics, DRC, setup (+10.2 ps),
+hold at SS, TT and FF (+5.4, +8.5, +1.5 ps), clock slew (48.7 ps at TT),
+port-register skew (44.2 ps), the drop and the function, structure and
+crossing checks, and fails the slew limit on the 100 loads of one net
+(worst 322.8 ps at SS and 358.7 ps at FF against 320 ps). Flat timing
+across both levels passes (setup +10.2 ps, hold +1.0 ps at FF). Figures
+name their run record and commit; this text is of the commit that follows
+c7e793b.
 
 ## Targets and results
 
@@ -43,22 +44,23 @@ top, on a partition view written before routing.
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
 | Clock, partition | 909 ps at SS 0.63 V 100 C | routed, eco stage and extracted: setup +14.4 ps (output), +34.2 ps (register), hold +0.4 ps at FF at the tag macro's write data; estimates on the macros' typical-only views | sign-off `slack`, `runs/make_signoff.rst`, commit 5da29d3 (same figures at a107f4e) |
-| Clock, top | 909 ps at SS | routed, eco stage, closing stage (384 slvt swaps) and extracted: setup +10.5 ps, hold +1.1, +5.6 and +3.3 ps at SS, TT and FF; flat timing across both levels not measured on this layout (it stops on four unrouted nets); estimates on the register files' and macros' typical-only views | sign-off `slack`, `runs/make_signoff.rst`, commit f74900e |
+| Clock, top | 909 ps at SS | routed, eco stage, closing stage (474 slvt swaps) and extracted: setup +10.2 ps, hold +5.4, +8.5 and +1.5 ps at SS, TT and FF; flat across both levels setup +10.2 ps, hold +5.3 ps at SS and +1.0 ps at FF (inside a partition); estimates on the register files' and macros' typical-only views | sign-off `slack` and `make flat-timing`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
 | Cells, whole port | about 92,000 | 118,798 synthesized | doc/specification.rst, section Cell count |
 | Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 257.472 x 282.960 um (1.099), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/make_signoff.rst`, commit 5da29d3 |
-| Detailed route | no violation | `tl_link` 0 after 12 iterations, and its eco route 0; `tl_port` 0 after 8 iterations (55 min, 12 threads), and its two eco routes of every signal net 0 after 8 each (45 and 49 min); four split nets of the top's eco stage were left without a wire, which the router does not count | `runs/make_signoff.rst`, commit 5da29d3 |
-| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.0% final | `make check-slvt`, `runs/make_signoff.rst`, commit 5da29d3 |
+| Detailed route | no violation | `tl_link` 0 after 12 iterations, and its eco route 0; `tl_port` 0 after 8 iterations (55 min, 12 threads), and its two eco routes of every signal net 0 after 7 and 8 (46 min each); every signal net has a wire, which the eco stage now checks | `runs/make_signoff.rst`, commit 5da29d3; `runs/tl_port_eco_nets.rst`, commit c7e793b |
+| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.2% final | `make check-slvt`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
-| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/make_signoff.rst`, commit 5da29d3 |
+| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
-| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on the partition; on the top all pass but routing, which is open on four unrouted nets | `runs/make_signoff.rst`, commits 5da29d3 (partition) and f74900e (top) |
-| DRC, LVS | sign-off | DRC passes on both levels (151 of the top's 754 windows); LVS passes on the partition and is open on the top on the four unrouted nets | `runs/make_signoff.rst`, commits 5da29d3 and f74900e |
-| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VDD 1.26%, VSS 1.76%; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/make_signoff.rst`, commit f74900e |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on both levels | `runs/make_signoff.rst`, commit 5da29d3 (partition); `runs/tl_port_eco_nets.rst`, commit c7e793b (top) |
+| DRC, LVS | sign-off | pass on both levels | `runs/make_signoff.rst`, commit 5da29d3; `runs/tl_port_eco_nets.rst`, commit c7e793b |
+| Slew limit | 320 ps at every corner | `tl_link` passes; `tl_port` 15 pins over at SS (322.8 ps), 28 at TT, 46 at FF (358.7 ps), all on one net behind a `BUFx24` | sign-off `electrical`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
+| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VDD 1.26%, VSS 1.76%; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_eco_nets.rst`, commit c7e793b |
 
 ## Closed
 
@@ -86,10 +88,12 @@ top, on a partition view written before routing.
 - The top to GDS on the current partition views, rebuilt from synthesis by
   `make signoff`: global route with no overflow, a detailed route with no
   violation, the eco stage in two passes, each routing every signal net
-  again with no violation, and the closing stage, after which it is filled.
-  Its sign-off passes setup, hold, clock slew, port-register skew, the slew
-  limit, the drop and the function, structure and crossing checks
-  (`runs/make_signoff.rst`).
+  again with no violation and stopping on a net without guides or wire,
+  and the closing stage, after which it is filled. Its sign-off passes
+  every check but the slew limit and the partition's level
+  (`runs/make_signoff.rst`, `runs/tl_port_eco_nets.rst`).
+- Flat timing across both levels, on each level's sign-off netlist and
+  parasitics (`runs/tl_port_eco_nets.rst`).
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
   levels, the sum of the two levels' drops and the slew at the partitions'
@@ -99,40 +103,27 @@ top, on a partition view written before routing.
 
 Each miss with its figure stands in `signoff/pending`.
 
-- Four nets of the top's eco fanout splits (`eco_split_1_net`, `_4_net`,
-  `_10_net`, `_17_net`) have no wire: the first eco pass's route left them
-  unrouted while it routed the other fifteen, and the repair pass's route of
-  every signal net left them so. The router counts no violation for a net
-  it does not route, and the eco stage has no check that each loaded net
-  has a wire. Sign-off's routing, LVS and parasitics fail on them, and flat
-  timing stops on them. Their cause is not found; the fix is an eco route
-  of those nets and a wire check in the eco stage, then sign-off and flat
-  timing again (`runs/make_signoff.rst`).
-- The closing stage's first database had lost the router's patches (it was
-  written after an extraction), which gave sign-off thousands of routing and
-  DRC markers; the stage now makes its swaps on the routed eco database
-  (commit f74900e), and the top's sign-off run again on it reads SIGNOFF
-  OPEN, with DRC passing and routing, LVS and parasitics open on the four
-  unrouted nets alone (`runs/make_signoff.rst`).
-- `make check-floorplan` fails on the top's final database: its trace of
-  scan chain 9 (104 flops) does not reach `scan_out[9]`, while
-  `make check-scan`, which simulates the shift, passes every chain. The
-  trace has not been read further; this is a weakness of one of the two
-  checks, and it is not yet known which.
-- `make signoff` ran end to end but not in one start: it was stopped once
-  and started again at the next commit in the same build folder, keeping
-  the stages whose inputs had not changed (`runs/make_signoff.rst`). Its
-  summary was 6 passed, 4 failed (port sign-off, flat timing, the drop sum
-  and the floorplan check).
-- Flat timing across both levels has no figure on the rebuilt layout; the
-  last one (partition of commit 7f88c6d, top of commit 7567dde) read setup
-  -10.6 ps and hold -6.4 ps at FF inside a partition, at the tag macro's
-  write data, which has 0.4 ps alone (`runs/tl_port_eco.rst`).
+- The top fails sign-off's slew limit on one net, `net17280`: 100 loads
+  behind `wire17280`, a `BUFx24` that the first eco pass's electrical repair
+  added and timed without its wire; routed, it reads 322.8 ps at SS and
+  358.7 ps at FF against 320 ps. The driver has no stronger cell, so the
+  repair pass and the closing stage could not mend it; its loads must be
+  split behind more buffers, which the eco stage does not do yet
+  (`runs/tl_port_eco_nets.rst`). The earlier layout of commit f74900e had
+  no pin over; the four nets routed since changed what that repair met.
+- Hold has little margin: +1.5 ps at FF in the top's sign-off (the reorder
+  buffer's write data) and +1.0 ps in flat timing, inside a partition at
+  the tag macro's write data, which reads +0.4 ps in the partition alone.
+- `make signoff` has not run in one start from an empty build folder: the
+  first run was stopped once and started again at the next commit, and the
+  run of commit c7e793b started from that build folder and redid only the
+  eco stages and what follows them. Its summary was 8 passed, 2 failed
+  (the top's sign-off and the drop sum).
 - The partitions' clock pins: sign-off's clock slew item counts the
   registers' clock pins only (8,913 at the top, still so with signoff
   1.6d), so `make check-partition-clocks` stands in, in a `tool:` row. With
-  a `BUFx12` at each pin it passes on the top of commit f74900e (12.8 to
-  23.7 ps against 60 ps).
+  a `BUFx12` at each pin it passes on the top of commit c7e793b (12.8 to
+  23.5 ps against 60 ps).
 - Sign-off's power and drop checks stop on the locked power entry of
   `fakeram_256x128`, which the split window no longer has, so the
   partition's drop and the two-level sum are not measured.
