@@ -27,5 +27,9 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
 [power]
-macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_256x34 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 10164

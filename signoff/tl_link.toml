@@ -15,10 +15,6 @@ sdc = ["constraints/tl_link_func.sdc"]
 name = "shift"
 sdc = ["constraints/tl_link_shift.sdc"]
 
-# the window data is held in two 64-bit halves, each a smaller macro at 1.5 mW
-[power]
-macro_mw.fakeram_256x64 = 1.5
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

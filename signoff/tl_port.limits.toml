@@ -89,3 +89,7 @@ max = 8
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 72855
