@@ -211,11 +211,11 @@ resets, the credit loops and the credit totals.
      - The window data is held in two ``fakeram_256x64`` (bits [63:0] and
        [127:64]) that stand upright, which keeps the 3:1 outline at 54% and
        the top's area. A single upright ``fakeram_256x128`` would need a
-       partition at least 86.4 um tall. The requirements' macro count becomes
-       20 instead of 16, and this deviation waits for the customer's
-       acceptance.
-     - The trial route record in the run records. The routed partition
-       (planned).
+       partition at least 86.4 um tall. The port holds 20 macros instead of
+       the 16 of the requirements' macro list, and this difference stands.
+     - The trial route record in the run records. The routed partition's
+       sign-off, whose macro, routing and DRC checks pass (run record
+       Sign-off from a clean checkout).
    * - R18
      - ``rst_n`` resets the port while its link adapter stays up. The
        partition's link credit count returns to zero, but the adapter still

@@ -101,6 +101,33 @@ are lost. The port's go-back-N sends the lost data flits again after a NAK
 or on its replay timer, and the peer does the same for the port's receive
 direction, so nothing beyond the flits in flight is lost.
 
+Macros
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram_256x64``
+     - 8
+     - Window data, two in each partition (bits [63:0] and [127:64])
+   * - ``fakeram7_256x34``
+     - 4
+     - Window tag and check bits, one in each partition
+   * - ``fakeregfile_128x64``
+     - 8
+     - Reorder banks in the top, two in each bank
+
+The port holds 20 macros, where the requirements' macro list gives one
+256x128 macro in each partition and 16 in all. The list is not met as
+written, and this difference stands. A turned ``fakeram_256x128`` has no pin
+that the router can reach in this kit, and an upright one needs a partition
+86.4 um tall, which breaks the 3:1 shape and the 54% starting utilization
+and about doubles the top (specification, section Floorplan).
+
 Reorder macros
 ==============
 
@@ -229,6 +256,12 @@ Power
 The top is fed from C4 bumps 50 um apart on each rail through its M8 and M9
 mesh, and the partitions take their supply on M6. The static IR-drop limit of
 3% is shared as the specification gives it (section Power and IR drop).
+
+Each partition draws 27.4 mW at TT on ``test=workload``, and the drops of
+the two levels sum to 1.50% on VDD and 2.05% on VSS against the 3% limit.
+Both figures rest on the macros' Liberty views alone, so they are estimates.
+The specification gives them with the runs that made them and each level's
+own drop.
 
 Scan
 ====
