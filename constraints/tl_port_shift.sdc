@@ -16,6 +16,12 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# design rules
+# Nets of more than 64 loads get a buffer tree from the electrical repair at placement. The
+# reorder bitmap broadcasts each bank's release strobe to its 128 rows, and the routed top
+# kept 100 of them behind one BUFx24, which missed the slew limit.
+set_max_fanout 64 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

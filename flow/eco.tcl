@@ -110,10 +110,63 @@ if {$pass eq "clock"} {
   puts "eco: [move_clock_buffers $::env(ECO_CLOCK_BUFFER_DISTANCE)] clock buffers moved to their loads"
 }
 
-# slew repair in the first pass; sizing for slew, setup and hold repair in the second
+# Nets that the pass makes or changes are timed on their estimated wires, the others on their
+# extracted ones. With the routed parasitics alone this session times a new net with no wire
+# (EST-0027): at commit c7e793b the top's first pass put a BUFx24 ahead of 100 loads, which
+# read under the slew limit here and 358.7 ps at FF once routed. The placement estimate also
+# makes the repairs below estimate each net that they make or change.
+estimate_parasitics -placement
+foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/$from.spef }
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set inst [$iterm getInst]
+    set changed [expr {![dict exists $cells [$inst getName]] ||
+                       [lindex [dict get $cells [$inst getName]] 1] ne [$inst getLocation]}]
+  }
+  if {$changed} {
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: net $name is not in the timing graph"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+}
+puts "eco: $estimated new or changed nets on estimated wires"
+
+# Slew repair in the first pass, sizing for slew, setup and hold repair in the second. The
+# electrical repair does not check again a net that it has just made, and at the top a BUFx24
+# that it put ahead of 100 loads read 351 ps on its estimated wire, so it runs again until a
+# round adds and resizes nothing.
+proc design_shape {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    lappend masters [[$inst getMaster] getName]
+  }
+  return [list [llength $masters] [lsort $masters]]
+}
+
 global_route -start_incremental
 if {$pass eq "clock"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  set rounds 0
+  while {$rounds < 4} {
+    incr rounds
+    set shape [design_shape $block]
+    repair_design -slew_margin 10 -cap_margin 10
+    if {[design_shape $block] eq $shape} {
+      break
+    }
+  }
+  puts "eco: electrical repair in $rounds rounds"
 }
 puts "eco: [eco_size_slew_drivers $::env(ECO_SLEW_TARGET) 3] drivers sized up for slew"
 # Setup is repaired by sizing and pin swaps only. This session reads the routed parasitics for the

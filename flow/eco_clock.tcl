@@ -344,6 +344,91 @@ proc eco_stronger_master {master} {
   return $best
 }
 
+# A slew driver that has no stronger cell gives half of its loads to a second driver: the half
+# farther from it along the longer side of the loads' box, on a net of its own, driven by a copy
+# of a buffer or inverter, or by a BUFx12 behind any other cell, placed at the half's centre.
+# A driver of fewer than four loads gets a BUFx12 halfway along the wire to them instead.
+proc eco_split_slew_loads {block inst} {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [expr {$output eq "" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend loads [list $x $y $load]
+    }
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set repeater [expr {[llength $loads] < 4}]
+  if {$repeater} {
+    set near {}
+    set far $loads
+  } else {
+    set half [expr {[llength $loads] / 2}]
+    set near [lrange $loads 0 [expr {$half - 1}]]
+    set far [lrange $loads $half end]
+    set origin [lindex [$inst getLocation] $axis]
+    set near_centre [expr {([lindex $near 0 $axis] + [lindex $near end $axis]) / 2}]
+    set far_centre [expr {([lindex $far 0 $axis] + [lindex $far end $axis]) / 2}]
+    if {abs($near_centre - $origin) > abs($far_centre - $origin)} {
+      lassign [list $near $far] far near
+    }
+  }
+
+  set index 0
+  while {[$block findInst "eco_slew_split_$index"] ne "NULL"} {
+    incr index
+  }
+  set name "eco_slew_split_$index"
+  set master [$inst getMaster]
+  if {!$repeater && [regexp {^(BUF|INV)} [$master getName]]} {
+    set second [odb::dbInst_create $block $master $name]
+    set source [[$inst findITerm A] getNet]
+  } else {
+    set second [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set source $net
+  }
+  [$second findITerm A] connect $source
+  set inner [odb::dbNet_create $block "${name}_net"]
+  $inner setSigType SIGNAL
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $inner
+    incr sum_x $x
+    incr sum_y $y
+  }
+  [$second findITerm Y] connect $inner
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  if {$repeater} {
+    lassign [$output getAvgXY] found driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  $second setLocation $x $y
+  $second setPlacementStatus PLACED
+  foreach changed [lsort -unique [list $net $inner $source]] {
+    est::estimate_parasitic_net [sta::find_net [$changed getName]]
+  }
+  puts [format "eco: slew driver %s keeps %d loads; %d behind %s" [$inst getName] [llength $near] \
+    [llength $far] $name]
+  return $name
+}
+
 proc eco_size_slew_drivers {target rounds} {
   set block [ord::get_db_block]
   set sized 0
@@ -356,7 +441,15 @@ proc eco_size_slew_drivers {target rounds} {
         dict set drivers [[$driver getInst] getName] [$driver getInst]
       }
     }
+    set strongest [dict filter $drivers script {name inst} {
+      expr {[eco_stronger_master [$inst getMaster]] eq ""}
+    }]
     set changed [eco_size_up $drivers "slew driver"]
+    dict for {name inst} $strongest {
+      if {[eco_split_slew_loads $block $inst] ne ""} {
+        incr changed
+      }
+    }
     incr sized $changed
     if {!$changed} {
       break

@@ -73,7 +73,10 @@ tl_port_GRT_SPLIT_LENGTH := 0
 # routed again and extracted (eco stage of commit 7567dde), so it keeps 15 ps too.
 tl_link_ECO_SETUP_MARGIN := 15
 tl_port_ECO_SETUP_MARGIN := 15
-tl_link_ECO_HOLD_MARGIN := 4
+# From the routed databases of commit c7e793b, the endpoints near the repair pass's hold margin
+# lost up to 2 ps between its estimate and the extracted route, so the partition keeps 5 ps
+# for 3 ps at FF after the route.
+tl_link_ECO_HOLD_MARGIN := 5
 tl_port_ECO_HOLD_MARGIN := 5
 # With the neighbours' nets too (ECO_REROUTE = neighbours), a margin of 4 ps gave 770 hold
 # buffers and 8,631 nets to route again, and the incremental global route was still in its maze
@@ -133,11 +136,15 @@ tl_port_ECO_SPLIT_MARGIN := 20
 # limit since the routes after the pass differ
 tl_link_ECO_SLEW_TARGET := 300
 tl_port_ECO_SLEW_TARGET := 300
-# macro inputs of CTS_LEAF_MACROS with less hold than this many ps at FF after the hold repair
-# get a buffer ahead of the pin (0: none); the top meets hold at its macros and keeps its
-# repair as it was
-tl_link_ECO_MACRO_HOLD := 10
-tl_port_ECO_MACRO_HOLD := 0
+# Macro inputs of CTS_LEAF_MACROS with less hold than this many ps at FF after the hold repair
+# get a buffer ahead of the pin (0: none). The macros need 50 ps of hold, and their inputs lost
+# the most between the repair pass's estimate and the extracted route at commit c7e793b: the
+# tag macro's write data up to 11.9 ps (+12.4 to +0.4 ps, its clock 5.8 ps later behind the
+# pass's clock buffer and a data net 2.8 fF lighter), and the top's register file inputs up to
+# 5.7 ps (+5.9 to +1.5 ps at wdata_in[53]). On the pass's own estimate, a hold margin of 5 ps
+# with 16 ps here gave the partition 426 buffers (74 more), and 10 ps the top 692 (194 more).
+tl_link_ECO_MACRO_HOLD := 16
+tl_port_ECO_MACRO_HOLD := 10
 
 # global route capacity, layers given their own as: layer adjustment,
 # and regions given their own as: layer x1 y1 x2 y2 adjustment
