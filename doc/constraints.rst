@@ -137,6 +137,25 @@ The scan budgets follow the same rule. A partition's scan pins are reached
 from the top's north edge over up to about 200 um of repeated wire, taken as
 250 ps at SS. In ``shift`` every budget is the top's 5 ns plus that 250 ps.
 
+Design rules
+============
+
+Slew and capacitance limits come from the Liberty views; the sign-off
+limit on data slew is 320 ps. The top's SDCs add ``set_max_fanout 64``, which
+the electrical repair at placement and after routing reads, so that no net
+of the top drives more than 64 loads. The reorder bitmap broadcasts each
+bank's release strobe to the 128 arrival bits of the bank
+(``released`` in ``reorder_bitmap``), and the top of commit c7e793b, built
+without the bound, kept 100 of those loads behind one ``BUFx24`` that missed
+the slew limit once routed (358.7 ps at FF).
+
+The partition has no fanout bound. Its nets of up to 96 loads are mostly
+the transmit and receive FIFOs' read pointers, which select among the
+entries. They lie within the FIFOs' columns and meet the slew limit at
+every corner. A bound of 64 put 35
+buffers on them at placement and took the placed setup slack from +36 ps to
+-104 ps (trial on the placed partition of commit c7e793b).
+
 Exceptions
 ==========
 
