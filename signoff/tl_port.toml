@@ -43,6 +43,15 @@ reason = "scan flops are swapped and stitched by location after placement; the R
 committed = "signoff/tl_port_power.toml"
 built = "build/tl_port/power_sources.toml"
 
+# ecc_positions flips stored bits of the window macros through a bind, which the design's own bench
+# may not do, so it runs as an extra bench: it counts for coverage and mutants but not at a release
+[[extra_bench]]
+top = "tl_port_ecc_tb"
+files = ["tb/tl_bench_pkg.sv", "tb/fabric_source.sv", "tb/fabric_sink.sv", "tb/ring_master.sv", "tb/switch_layer.sv",
+         "tb/link_peer.sv", "tb/scoreboard.sv", "tb/tl_port_tb.sv", "tb/window_data_door.sv", "tb/window_tag_door.sv",
+         "tb/tl_port_ecc_tb.sv"]
+plusargs = ["+test=ecc_positions"]
+
 # inputs that the logic does not read
 [[allow]]
 what = "unread_input"

@@ -542,6 +542,15 @@ module tl_port_tb;
   int late_edges = 0;
   bit forcing_top = 1'b0;
 
+  // A stored bit of a window macro, flipped by the back-door top at a falling edge. The position is
+  // that of the code word: 0 to 127 data, 128 to 149 tag, 150 to 158 check bits.
+  bit backdoor_top = 1'b0;
+  int flip_link = 0;
+  int flip_row = 0;
+  int flip_position = 0;
+  int flips_requested = 0;
+  int flips_served = 0;
+
   always @(posedge clk) begin
     if (probe_requested != probe_served) begin
       probe_served = probe_requested;
@@ -734,6 +743,15 @@ module tl_port_tb;
       default: u_peer3.defaults();
     endcase
   endtask
+
+  function automatic logic [8:0] peer_expected(input int link);
+    case (link)
+      0: return u_peer0.expected;
+      1: return u_peer1.expected;
+      2: return u_peer2.expected;
+      default: return u_peer3.expected;
+    endcase
+  endfunction
 
   task automatic peer_corrupt_next_data(input int link);
     case (link)
@@ -1539,6 +1557,127 @@ module tl_port_tb;
     drain(2000);
   endtask
 
+  task automatic flip_stored_bit(input int link, input logic [7:0] row, input int position);
+    flip_link = link;
+    flip_row = int'(row);
+    flip_position = position;
+    flips_requested++;
+    repeat (2) @(posedge clk);
+    if (flips_served != flips_requested)
+      fail($sformatf("no window macro of link %0d flipped position %0d of row %0d (%0d flips asked, %0d made)",
+                     link, position, row, flips_requested, flips_served));
+  endtask
+
+  // ECC_INJECT reaches data bits 0 and 1 only, so this run changes the stored words through the
+  // back-door top: each position of the code word alone in its own held entry, all read back by one
+  // replay on every link, then two positions in one entry.
+  task automatic test_ecc_positions();
+    localparam int POSITIONS = 159;
+    localparam int FIRST_OF_PAIR [4] = '{5, 100, 151, 128};
+    localparam int SECOND_OF_PAIR [4] = '{153, 140, 158, 63};
+    logic [8:0] first [4];
+    int new_start [4];
+    int replayed_start [4];
+    logic [31:0] value;
+    watchdog = cycle + 40000;
+    if (!backdoor_top)
+      fail("ecc_positions flips stored bits and runs only under tl_port_ecc_tb");
+    start_port();
+
+    // the timer must not replay the entries while they are held and changed
+    for (int node = 1; node <= 4; node++)
+      ring_write(node, REPLAY_TIMEOUT, 32'd4095);
+
+    // one held flit for each position on every link, a single-bit error in each
+    for (int link = 0; link < 4; link++) begin
+      peer_hold_acks(link, 0);
+      first[link] = peer_expected(link);
+      new_start[link] = peer_counts[link][NEW_DATA];
+    end
+    u_source.start(POSITIONS, 0, 16, 0, 4, 1'b0);
+    for (int waited = 0; !held_flits(new_start, POSITIONS); waited++) begin
+      if (waited > 2000)
+        fail($sformatf("%0d flits on every link never reached the peers", POSITIONS));
+      @(posedge clk);
+    end
+    run(LINK_SETTLE);
+    for (int link = 0; link < 4; link++) begin
+      if (peer_expected(link) != first[link] + 9'(POSITIONS))
+        fail($sformatf("link %0d holds lseq %0d up to %0d, expected %0d flits", link, first[link],
+                       peer_expected(link), POSITIONS));
+      for (int position = 0; position < POSITIONS; position++)
+        flip_stored_bit(link, 8'(first[link] + 9'(position)), position);
+    end
+
+    // The peer drops the next flit and NAKs the first held one, so one replay reads every changed
+    // entry. Each replayed flit must match its first copy at the peer.
+    for (int link = 0; link < 4; link++) begin
+      peer_watch_replay(link);
+      replayed_start[link] = peer_counts[link][REPLAYED_DATA];
+      peer_corrupt_next_data(link);
+    end
+    u_source.start(1, 0, 16, 0, 4, 1'b0);
+    for (int link = 0; link < 4; link++)
+      for (int waited = 0; peer_counts[link][REPLAYED_DATA] - replayed_start[link] < POSITIONS + 1; waited++) begin
+        if (waited > 2000)
+          fail($sformatf("link %0d replayed %0d of its %0d held flits", link,
+                         peer_counts[link][REPLAYED_DATA] - replayed_start[link], POSITIONS + 1));
+        @(posedge clk);
+      end
+    for (int link = 0; link < 4; link++)
+      peer_release_acks(link);
+    drain(3000);
+    for (int link = 0; link < 4; link++) begin
+      ring_expect(link + 1, ECC_CORRECTED, 32'(POSITIONS));
+      ring_expect(link + 1, ECC_UNCORRECTABLE, 32'd0);
+      ring_expect(link + 1, REPLAYS, 32'd1);
+      ring_expect(link + 1, LINK_STATUS, 32'h5);
+    end
+
+    // two positions in one held entry on every link: the replay stops there and every link fails
+    four_links = 1'b0;
+    for (int link = 0; link < 4; link++) begin
+      peer_expect_nak_replays(link, 1'b0);
+      peer_hold_acks(link, 0);
+      first[link] = peer_expected(link);
+      new_start[link] = peer_counts[link][NEW_DATA];
+    end
+    u_source.start(1, 0, 16, 0, 4, 1'b0);
+    for (int waited = 0; !held_flits(new_start, 1); waited++) begin
+      if (waited > 200)
+        fail("a flit on every link never reached the peers");
+      @(posedge clk);
+    end
+    for (int link = 0; link < 4; link++) begin
+      flip_stored_bit(link, first[link][7:0], FIRST_OF_PAIR[link]);
+      flip_stored_bit(link, first[link][7:0], SECOND_OF_PAIR[link]);
+      peer_corrupt_next_data(link);
+    end
+    u_source.start(1, 0, 16, 0, 4, 1'b0);
+    run(400);
+    ring_read(TOP_NODE, STATUS, value);
+    if (value[7:4] != 4'b1111 || value[12] != 1'b1)
+      fail($sformatf("top STATUS %h after a double-bit error on every link, expected link_failed 1111 and tx_fatal", value));
+    for (int link = 0; link < 4; link++) begin
+      ring_expect(link + 1, ECC_UNCORRECTABLE, 32'd1);
+      ring_expect(link + 1, ECC_CORRECTED, 32'(POSITIONS));
+      peer_release_acks(link);
+    end
+
+    // recovery by core reset
+    u_source.stop();
+    run(50);
+    core_reset(60);
+    for (int link = 0; link < 4; link++)
+      peer_expect_nak_replays(link, 1'b1);
+    wait_up(1500);
+    four_links = 1'b1;
+    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
+    start_traffic(8, 0, 4);
+    run(600);
+    drain(2000);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit error;
@@ -2311,6 +2450,7 @@ module tl_port_tb;
         "reset_full_dest":         test_reset_full_dest();
         "staggered_release":       test_staggered_release();
         "ring_reset_mid_write":    test_ring_reset_mid_write();
+        "ecc_positions":           test_ecc_positions();
         default:                   fail($sformatf("no test %s", test_name));
       endcase
       $display("test %s done at cycle %0d", test_name, cycle);
