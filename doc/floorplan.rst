@@ -10,7 +10,7 @@ each reading the previous stage's database: ``floorplan`` (outline, macros,
 pins, rows and taps, scan flop swap), ``pdn`` (power grid), ``place``
 (placement, scan stitch, repair and reports), ``cts`` (clock tree, setup and
 hold repair at SS and FF), ``grt`` (global route, which stops on overflow,
-and repair on its parasitics), ``route`` (detailed route), ``eco`` (slew,
+and repair on its parasitics), ``route`` (detailed route), ``repair`` (slew,
 setup and hold repair on the routed database and its extracted parasitics,
 with only the changed nets routed again), ``final`` (fill, the final
 database, DEF and netlist, extracted parasitics) and the GDS. Extraction
@@ -599,7 +599,7 @@ so that every repair sees setup at SS and hold at FF together.
        parasitics it reroutes after every pass.
    * - ``route``
      - Detailed route on the level's layers (M2 to M5 in the partition).
-   * - ``eco``
+   * - ``repair``
      - Optional: hold repair on the routed database's extracted parasitics,
        with the old cells locked and only the nets whose pins changed
        routed again.
@@ -642,9 +642,9 @@ record *Top scan chains from whole leaves*).
 
 The top is built on the partition's views as they stand. Only the abstract
 LEF, whose outline and pins fix the floorplan, is in the digest of the top's
-floorplan. Every stage reads the Liberty views, but only the ``eco`` stage
+floorplan. Every stage reads the Liberty views, but only the ``repair`` stage
 digests them, and the top's final database is taken from that stage. New
-timing views of an unchanged outline therefore rerun the top from ``eco``,
+timing views of an unchanged outline therefore rerun the top from ``repair``,
 which repairs the routed top on them, and not from the floorplan. The LEF
 of a partition that is not yet routed has smaller obstructions than the
 routed one (1.06 um short of its north and south edges on M1 to M6, against

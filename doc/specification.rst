@@ -778,7 +778,7 @@ The measured drops are sign-off's static drop. The partition's come from
 sign-off's power and ir checks on the partition database of commit c7e793b,
 which also give 27.4 mW for one partition at TT on ``test=workload``, above
 the 16 mW of the estimate. The top's come from its sign-off at commit
-c7e793b (run record Unrouted split nets, and the top's eco stage again).
+c7e793b (run record Unrouted split nets, and the top's repair stage again).
 ``make check-ir`` adds the drops of the two levels on each rail against the
 3% limit. The macros' power in these runs comes from their Liberty views
 alone, so all of these figures are estimates.

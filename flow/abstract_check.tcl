@@ -1,7 +1,7 @@
 # The top's final stage starts by comparing the partition abstract that its database holds with
 # the partition's current one (ABSTRACT_CHECK, one LEF a partition). The partition's abstract
-# bloats each occupied layer to the extents of the layout's shapes, so an eco stage on the
-# partition can move them (its eco stage of the clock and port edits moved the bottom edge up
+# bloats each occupied layer to the extents of the layout's shapes, so the repair stage on the
+# partition can move them (its repair stage with the clock and port edits moved the bottom edge up
 # by 0.054 um and the top edge up by 0.048 um). A top routed against the earlier abstract then
 # disagrees with the LEF that sign-off reads, and the stage stops, saying whether every new
 # obstruction lies inside an earlier one, before the top is filled and streamed.

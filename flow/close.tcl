@@ -1,6 +1,6 @@
 # Closing stage: threshold-voltage swaps on the routed, extracted database.
 #
-# The eco stage repairs setup by sizing with lvt cells only (flow/session.tcl), and each of its
+# The repair stage sizes for setup with lvt cells only (flow/session.tcl), and each of its
 # passes routes the changed nets again, so that its last figure comes from an estimate. An lvt
 # cell and its slvt twin have the same outline and pins, and differ only in the implant layers,
 # so a swap between them changes no wire: the parasitics extracted here stay exact, and the
@@ -9,10 +9,10 @@
 # driver of a pin over CLOSE_SLEW_TARGET ps of slew; a swap is taken back when a hold path
 # through the cell then has less than CLOSE_HOLD_MARGIN ps at FF. Registers,
 # clock gates and clock-network cells are never swapped, so that clock arrivals and the port
-# budgets that count from them stay as the eco stage left them.
+# budgets that count from them stay as the repair stage left them.
 source [file join [file dirname [info script]] session.tcl]
-source [file join [file dirname [info script]] eco_clock.tcl]
-open_stage eco
+source [file join [file dirname [info script]] repair_clock.tcl]
+open_stage repair
 
 # extracted parasitics, read for each corner, as in the final stage
 define_process_corner -ext_model_index 0 X
@@ -122,7 +122,7 @@ for {set round 1} {$round <= $::env(CLOSE_ROUNDS)} {incr round} {
     }
   }
   set slew_pins 0
-  foreach iterm [eco_slew_violators $::env(CLOSE_SLEW_TARGET)] {
+  foreach iterm [repair_slew_violators $::env(CLOSE_SLEW_TARGET)] {
     set driver [[$iterm getNet] getFirstOutput]
     incr slew_pins
     if {$driver ne "NULL"} {
@@ -170,7 +170,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "close: %d of %d core cells slvt (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # Extraction drops the router's patches from the database in memory, so this session writes no
-# database: the swaps go to a list, which flow/close_apply.tcl makes on the eco database as
+# database: the swaps go to a list, which flow/close_apply.tcl makes on the repair database as
 # routed. A close.odb written here lost the patches, and sign-off of the top then read 18,176
 # minimum-area markers on M2 and wires missing from the GDS.
 set list [open $::env(OUT)/close_swaps.txt w]

@@ -1,7 +1,7 @@
 # The swaps of the closing stage (flow/close.tcl, close_swaps.txt: instance and new master a
-# line) made on the eco database as routed, whose router patches the closing stage's extraction
+# line) made on the repair database as routed, whose router patches the closing stage's extraction
 # dropped from its own copy. A master of the same outline and pins changes no wire.
-read_db $::env(OUT)/eco.odb
+read_db $::env(OUT)/repair.odb
 set block [ord::get_db_block]
 set list [open $::env(OUT)/close_swaps.txt]
 set swapped 0
@@ -21,5 +21,5 @@ foreach line [split [read $list] "\n"] {
   incr swapped
 }
 close $list
-puts "close apply: $swapped swaps made on the eco database"
+puts "close apply: $swapped swaps made on the repair database"
 write_db $::env(OUT)/close.odb

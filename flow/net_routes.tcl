@@ -1,5 +1,5 @@
-# Signal nets of two or more pins that have no global-route guides, or no wire. The eco stage
-# stops on either (flow/eco.tcl, flow/eco_route.tcl): the router counts no violation for a net
+# Signal nets of two or more pins that have no global-route guides, or no wire. The repair stage
+# stops on either (flow/repair.tcl, flow/repair_route.tcl): the router counts no violation for a net
 # that it was never given, and sign-off then finds it open.
 proc nets_without {block what} {
   set names {}

@@ -49,7 +49,7 @@ tl_port_HOLD_MARGIN := 0
 tl_link_GRT_HOLD_MARGIN := 0
 tl_port_GRT_HOLD_MARGIN := 0
 # a second electrical repair after timing repair at global route; the partition was routed
-# without it (its sign-off shows two slew pins, which its eco stage repairs)
+# without it (its sign-off shows two slew pins, which its repair stage mends)
 tl_link_GRT_FINAL_REPAIR_DESIGN := 0
 tl_port_GRT_FINAL_REPAIR_DESIGN := 1
 # nets of two pins whose ends lie farther apart than this many um get buffers at global route
@@ -61,33 +61,33 @@ tl_port_GRT_FINAL_REPAIR_DESIGN := 1
 tl_link_GRT_SPLIT_LENGTH := 100
 tl_port_GRT_SPLIT_LENGTH := 0
 
-# slew, setup and hold repair on the routed database, taken into fill when FINAL_FROM is eco
+# slew, setup and hold repair on the routed database, taken into fill when FINAL_FROM is repair
 # A hold margin of 5 ps gave the routed partition 956 hold buffers at 922 endpoints. The route
 # of the changed nets after them stopped on pins without access (DRT-1231), and a route of
 # every wire stopped falling at about 1,200 violations; a margin of 2 ps took 421 buffers and
 # stopped on DRT-1231 too. Such routes are now run again with those pins' cells rerouted. Hold
 # inside a block reads a few ps worse in flat timing than alone, so the partition keeps 4 ps.
-# The partition's eco stage times a register that it moves to another leaf without its new clock
+# The partition's repair stage times a register that it moves to another leaf without its new clock
 # wire: the tag macro's write data read +5 ps there and -5.5 ps once extracted, so it keeps 15 ps.
-# The top's repair pass at 5 ps read +2.6 ps on its own estimate and -10.6 ps once every net was
-# routed again and extracted (eco stage of commit 7567dde), so it keeps 15 ps too.
-tl_link_ECO_SETUP_MARGIN := 15
-tl_port_ECO_SETUP_MARGIN := 15
-# From the routed databases of commit c7e793b, the endpoints near the repair pass's hold margin
+# The top's timing pass at 5 ps read +2.6 ps on its own estimate and -10.6 ps once every net was
+# routed again and extracted (repair stage of commit 7567dde), so it keeps 15 ps too.
+tl_link_REPAIR_SETUP_MARGIN := 15
+tl_port_REPAIR_SETUP_MARGIN := 15
+# From the routed databases of commit c7e793b, the endpoints near the timing pass's hold margin
 # lost up to 2 ps between its estimate and the extracted route, so the partition keeps 5 ps
 # for 3 ps at FF after the route.
-tl_link_ECO_HOLD_MARGIN := 5
-tl_port_ECO_HOLD_MARGIN := 5
-# With the neighbours' nets too (ECO_REROUTE = neighbours), a margin of 4 ps gave 770 hold
+tl_link_REPAIR_HOLD_MARGIN := 5
+tl_port_REPAIR_HOLD_MARGIN := 5
+# With the neighbours' nets too (REPAIR_REROUTE = neighbours), a margin of 4 ps gave 770 hold
 # buffers and 8,631 nets to route again, and the incremental global route was still in its maze
 # rounds after 30 minutes; the route of the changed nets alone is run again on DRT-1231.
 # On the top, that route stopped on DRT-1231 in each of four attempts, each time on a pin of a
 # cell that the pass had not touched, while a route of every signal net from the kept guides
 # ended with no violation in 43 minutes (12 threads), so the top reroutes every signal net.
-tl_link_ECO_REROUTE := changed
-tl_port_ECO_REROUTE := all
-tl_link_FINAL_FROM := eco
-# threshold-voltage swaps on the routed eco database (flow/close.tcl), taken into fill when
+tl_link_REPAIR_REROUTE := changed
+tl_port_REPAIR_REROUTE := all
+tl_link_FINAL_FROM := repair
+# threshold-voltage swaps on the routed repair database (flow/close.tcl), taken into fill when
 # FINAL_FROM is close: the cells of setup paths under CLOSE_SETUP_MARGIN ps at SS, and the
 # drivers of pins over CLOSE_SLEW_TARGET ps, go to slvt, in at most CLOSE_ROUNDS rounds, unless
 # a hold path through the cell then falls under CLOSE_HOLD_MARGIN ps at FF. The stage times the
@@ -101,50 +101,50 @@ CLOSE_ROUNDS := 3
 # the tag macro; with 770 hold buffers and 8,933 nets to route again, the incremental global
 # route was still taking non-default rules off clock nets after 45 minutes, and was stopped;
 # the partition now moves them at its tree stage (CTS_CLOCK_BUFFER_DISTANCE).
-tl_link_ECO_CLOCK_BUFFER_DISTANCE := 0
-tl_port_ECO_CLOCK_BUFFER_DISTANCE := 0
+tl_link_REPAIR_CLOCK_BUFFER_DISTANCE := 0
+tl_port_REPAIR_CLOCK_BUFFER_DISTANCE := 0
 # a BUFx4 at each port that meets anything but a buffer (1), or none (0)
-tl_link_ECO_PORT_BUFFERS := 1
-tl_port_ECO_PORT_BUFFERS := 1
+tl_link_REPAIR_PORT_BUFFERS := 1
+tl_port_REPAIR_PORT_BUFFERS := 1
 # clock buffers ahead of a macro on the register tree whose inputs miss setup while its outputs
-# have slack, at most this many (0: none) (flow/eco_clock.tcl)
-tl_link_ECO_MACRO_SKEW := 4
-tl_port_ECO_MACRO_SKEW := 4
+# have slack, at most this many (0: none) (flow/repair_clock.tcl)
+tl_link_REPAIR_MACRO_SKEW := 4
+tl_port_REPAIR_MACRO_SKEW := 4
 # registers of port paths whose clock arrives farther than this many ps from the mean join a
 # leaf of the same gate nearer the mean (0: none); sign-off's limit is 5% of the period, 45.5 ps
-tl_link_ECO_PORT_SKEW := 40
-tl_port_ECO_PORT_SKEW := 40
+tl_link_REPAIR_PORT_SKEW := 40
+tl_port_REPAIR_PORT_SKEW := 40
 # cells and buffers farther than this many um from the box of what they connect to are moved
 # into it (0: none)
-tl_link_ECO_STRANDED_DISTANCE := 0
-tl_port_ECO_STRANDED_DISTANCE := 60
+tl_link_REPAIR_STRANDED_DISTANCE := 0
+tl_port_REPAIR_STRANDED_DISTANCE := 60
 # a clock buffer of this cell at each partition clock pin (none: no buffer); on the top the tree
-# builder hung two partition clock pins 142 um apart on one leaf (flow/eco_clock.tcl)
-tl_link_ECO_BLOCK_CLOCK_BUFFER := none
-tl_port_ECO_BLOCK_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+# builder hung two partition clock pins 142 um apart on one leaf (flow/repair_clock.tcl)
+tl_link_REPAIR_BLOCK_CLOCK_BUFFER := none
+tl_port_REPAIR_BLOCK_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 # clock drivers whose clock pins exceed this many ps of slew at SS are sized up (0: none); the
 # specification's 60 ps holds at TT, where the slews read about 0.8 to 0.87 times those at SS
-tl_link_ECO_CLOCK_SLEW := 60
-tl_port_ECO_CLOCK_SLEW := 60
-# nets with at least this many loads on a path with under ECO_SPLIT_MARGIN ps of setup slack
+tl_link_REPAIR_CLOCK_SLEW := 60
+tl_port_REPAIR_CLOCK_SLEW := 60
+# nets with at least this many loads on a path with under REPAIR_SPLIT_MARGIN ps of setup slack
 # move their loads with slack behind a buffer (0: none); the partition meets setup at SS
-tl_link_ECO_FANOUT_SPLIT := 0
-tl_port_ECO_FANOUT_SPLIT := 8
-tl_link_ECO_SPLIT_MARGIN := 20
-tl_port_ECO_SPLIT_MARGIN := 20
+tl_link_REPAIR_FANOUT_SPLIT := 0
+tl_port_REPAIR_FANOUT_SPLIT := 8
+tl_link_REPAIR_SPLIT_MARGIN := 20
+tl_port_REPAIR_SPLIT_MARGIN := 20
 # drivers of nets with a load over this many ps of slew at SS are sized up, under the 320 ps
 # limit since the routes after the pass differ
-tl_link_ECO_SLEW_TARGET := 300
-tl_port_ECO_SLEW_TARGET := 300
+tl_link_REPAIR_SLEW_TARGET := 300
+tl_port_REPAIR_SLEW_TARGET := 300
 # Macro inputs of CTS_LEAF_MACROS with less hold than this many ps at FF after the hold repair
 # get a buffer ahead of the pin (0: none). The macros need 50 ps of hold, and their inputs lost
-# the most between the repair pass's estimate and the extracted route at commit c7e793b: the
+# the most between the timing pass's estimate and the extracted route at commit c7e793b: the
 # tag macro's write data up to 11.9 ps (+12.4 to +0.4 ps, its clock 5.8 ps later behind the
 # pass's clock buffer and a data net 2.8 fF lighter), and the top's register file inputs up to
 # 5.7 ps (+5.9 to +1.5 ps at wdata_in[53]). On the pass's own estimate, a hold margin of 5 ps
 # with 16 ps here gave the partition 426 buffers (74 more), and 10 ps the top 692 (194 more).
-tl_link_ECO_MACRO_HOLD := 16
-tl_port_ECO_MACRO_HOLD := 10
+tl_link_REPAIR_MACRO_HOLD := 16
+tl_port_REPAIR_MACRO_HOLD := 10
 
 # global route capacity, layers given their own as: layer adjustment,
 # and regions given their own as: layer x1 y1 x2 y2 adjustment
@@ -194,13 +194,13 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	GRT_SPLIT_LENGTH=$($(1)_GRT_SPLIT_LENGTH) \
 	GRT_ADJUSTMENT=$($(1)_GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$($(1)_GRT_LAYER_ADJUSTMENTS)" \
 	GRT_REGION_ADJUSTMENTS="$($(1)_GRT_REGION_ADJUSTMENTS)" \
-	ECO_REROUTE=$($(1)_ECO_REROUTE) ECO_SETUP_MARGIN=$($(1)_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) \
-	ECO_CLOCK_BUFFER_DISTANCE=$($(1)_ECO_CLOCK_BUFFER_DISTANCE) ECO_STRANDED_DISTANCE=$($(1)_ECO_STRANDED_DISTANCE) \
-	ECO_PORT_BUFFERS=$($(1)_ECO_PORT_BUFFERS) ECO_MACRO_SKEW=$($(1)_ECO_MACRO_SKEW) \
-	ECO_PORT_SKEW=$($(1)_ECO_PORT_SKEW) FINAL_FROM=$($(1)_FINAL_FROM) \
-	ECO_BLOCK_CLOCK_BUFFER=$($(1)_ECO_BLOCK_CLOCK_BUFFER) ECO_CLOCK_SLEW=$($(1)_ECO_CLOCK_SLEW) \
-	ECO_FANOUT_SPLIT=$($(1)_ECO_FANOUT_SPLIT) ECO_SPLIT_MARGIN=$($(1)_ECO_SPLIT_MARGIN) \
-	ECO_SLEW_TARGET=$($(1)_ECO_SLEW_TARGET) ECO_MACRO_HOLD=$($(1)_ECO_MACRO_HOLD) \
+	REPAIR_REROUTE=$($(1)_REPAIR_REROUTE) REPAIR_SETUP_MARGIN=$($(1)_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$($(1)_REPAIR_HOLD_MARGIN) \
+	REPAIR_CLOCK_BUFFER_DISTANCE=$($(1)_REPAIR_CLOCK_BUFFER_DISTANCE) REPAIR_STRANDED_DISTANCE=$($(1)_REPAIR_STRANDED_DISTANCE) \
+	REPAIR_PORT_BUFFERS=$($(1)_REPAIR_PORT_BUFFERS) REPAIR_MACRO_SKEW=$($(1)_REPAIR_MACRO_SKEW) \
+	REPAIR_PORT_SKEW=$($(1)_REPAIR_PORT_SKEW) FINAL_FROM=$($(1)_FINAL_FROM) \
+	REPAIR_BLOCK_CLOCK_BUFFER=$($(1)_REPAIR_BLOCK_CLOCK_BUFFER) REPAIR_CLOCK_SLEW=$($(1)_REPAIR_CLOCK_SLEW) \
+	REPAIR_FANOUT_SPLIT=$($(1)_REPAIR_FANOUT_SPLIT) REPAIR_SPLIT_MARGIN=$($(1)_REPAIR_SPLIT_MARGIN) \
+	REPAIR_SLEW_TARGET=$($(1)_REPAIR_SLEW_TARGET) REPAIR_MACRO_HOLD=$($(1)_REPAIR_MACRO_HOLD) \
 	CLOSE_SETUP_MARGIN=$(or $($(1)_CLOSE_SETUP_MARGIN),$(CLOSE_SETUP_MARGIN)) \
 	CLOSE_HOLD_MARGIN=$(or $($(1)_CLOSE_HOLD_MARGIN),$(CLOSE_HOLD_MARGIN)) \
 	CLOSE_SLEW_TARGET=$(or $($(1)_CLOSE_SLEW_TARGET),$(CLOSE_SLEW_TARGET)) \
@@ -222,9 +222,9 @@ cts_settings := $(session_settings) CTS_CLOCK_BUFFER_DISTANCE CTS_GATE_BALANCE C
 	HOLD_MARGIN SCAN_REORDER SDC_AFTER_PARASITICS SETUP_MARGIN
 grt_settings := $(session_settings) GRT_ADJUSTMENT GRT_FINAL_REPAIR_DESIGN GRT_HOLD_MARGIN \
 	GRT_LAYER_ADJUSTMENTS GRT_SPLIT_LENGTH GRT_REGION_ADJUSTMENTS SDC_AFTER_PARASITICS SETUP_MARGIN
-eco_settings := $(session_settings) CTS_LEAF_MACROS ECO_BLOCK_CLOCK_BUFFER ECO_CLOCK_BUFFER_DISTANCE \
-	ECO_CLOCK_SLEW ECO_FANOUT_SPLIT ECO_HOLD_MARGIN ECO_MACRO_HOLD ECO_MACRO_SKEW ECO_PORT_BUFFERS \
-	ECO_PORT_SKEW ECO_REROUTE ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_SPLIT_MARGIN ECO_STRANDED_DISTANCE
+repair_settings := $(session_settings) CTS_LEAF_MACROS REPAIR_BLOCK_CLOCK_BUFFER REPAIR_CLOCK_BUFFER_DISTANCE \
+	REPAIR_CLOCK_SLEW REPAIR_FANOUT_SPLIT REPAIR_HOLD_MARGIN REPAIR_MACRO_HOLD REPAIR_MACRO_SKEW REPAIR_PORT_BUFFERS \
+	REPAIR_PORT_SKEW REPAIR_REROUTE REPAIR_SETUP_MARGIN REPAIR_SLEW_TARGET REPAIR_SPLIT_MARGIN REPAIR_STRANDED_DISTANCE
 close_settings := $(session_settings) CLOSE_HOLD_MARGIN CLOSE_ROUNDS CLOSE_SETUP_MARGIN CLOSE_SLEW_TARGET
 final_settings := FILL_CELLS FINAL_FROM
 # a level's own value of each setting named, or the global one
@@ -235,14 +235,14 @@ digest_settings = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); printf '%
 
 .PHONY: place tl_link-floorplan tl_link-pdn tl_link-place tl_link-abstract \
 	tl_port-floorplan tl_port-pdn tl_port-place check-floorplan check-floorplan-fails \
-	$(foreach level,tl_link tl_port,$(addprefix $(level)-,cts grt route eco close final gds))
+	$(foreach level,tl_link tl_port,$(addprefix $(level)-,cts grt route repair close final gds))
 tl_link-floorplan: $(PNR_BUILD)/tl_link/floorplan.odb
 tl_link-pdn: $(PNR_BUILD)/tl_link/pdn.odb
 tl_link-place: $(PNR_BUILD)/tl_link/place.odb $(PNR_BUILD)/tl_link/place.png
 $(foreach level,tl_link tl_port,$(level)-cts): %-cts: $(PNR_BUILD)/%/cts.odb
 $(foreach level,tl_link tl_port,$(level)-grt): %-grt: $(PNR_BUILD)/%/grt.odb
 $(foreach level,tl_link tl_port,$(level)-route): %-route: $(PNR_BUILD)/%/route.odb
-$(foreach level,tl_link tl_port,$(level)-eco): %-eco: $(PNR_BUILD)/%/eco.odb
+$(foreach level,tl_link tl_port,$(level)-repair): %-repair: $(PNR_BUILD)/%/repair.odb
 $(foreach level,tl_link tl_port,$(level)-close): %-close: $(PNR_BUILD)/%/close.odb
 $(foreach level,tl_link tl_port,$(level)-final): %-final: $(PNR_BUILD)/%/final.odb $(PNR_BUILD)/%/route.png
 $(foreach level,tl_link tl_port,$(level)-gds): %-gds: $(PNR_BUILD)/%/final.gds
@@ -260,7 +260,7 @@ $(PNR_BUILD)/%/floorplan.digest: $$(%_NETLIST) $$(%_SDC) flow/floorplan_%.tcl $(
 	$(call digest_settings,floorplan)
 
 # the top digests the partition's LEF only; its Liberty views are read by every stage, and new
-# ones rerun the top from its eco stage (flow/pnr_tl_port.mk)
+# ones rerun the top from its repair stage (flow/pnr_tl_port.mk)
 $(PNR_BUILD)/tl_port/floorplan.digest: $(PNR_BUILD)/tl_link/abstract/tl_link.lef \
 	| $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
 
@@ -308,9 +308,9 @@ $(PNR_BUILD)/%/route.digest: $(PNR_BUILD)/%/grt.odb flow/route.tcl
 $(PNR_BUILD)/%/route.odb: $(PNR_BUILD)/%/route.digest
 	$(call openroad_run,$*,route,flow/route.tcl)
 
-# parasitics of the routed database, then the eco stage's two passes, each routed and extracted:
+# parasitics of the routed database, then the repair stage's two passes, each routed and extracted:
 # clock (cells moved, port buffers, port registers to other leaves, slew buffers) and then
-# repair (macro clock buffers, sizing, hold), in flow/eco.tcl
+# timing (macro clock buffers, sizing, hold), in flow/repair.tcl
 $(PNR_BUILD)/%/route.spef: $(PNR_BUILD)/%/route.odb flow/extract.tcl
 	STAGE=route $(call openroad_run,$*,extract,flow/extract.tcl)
 
@@ -321,35 +321,35 @@ $(PNR_BUILD)/%/clock.spef: $(PNR_BUILD)/%/clock.odb flow/extract.tcl
 # point (DRT-1231) is run again from the edited database with every net of that pin's cell
 # routed again, up to four times. The pins that the pass before named (argument 4) are in the
 # list from the start: both passes on the partition stopped on the same pin.
-define eco_pass
-ECO_PASS=$(2) $(call openroad_run,$(1),$(3),flow/eco.tcl)
+define repair_pass
+REPAIR_PASS=$(2) $(call openroad_run,$(1),$(3),flow/repair.tcl)
 rm -f $(PNR_BUILD)/$(1)/$(3)_retry_pins.txt
 $(if $(4),[ ! -s $(4) ] || cp $(4) $(PNR_BUILD)/$(1)/$(3)_retry_pins.txt)
 for attempt in 1 2 3 4; do \
-  ECO_NAME=$(3) ECO_RETRY_PINS=$(PNR_BUILD)/$(1)/$(3)_retry_pins.txt \
-    $(call openroad_run,$(1),$(3)_route_$$attempt,flow/eco_route.tcl) && exit 0; \
+  REPAIR_NAME=$(3) REPAIR_RETRY_PINS=$(PNR_BUILD)/$(1)/$(3)_retry_pins.txt \
+    $(call openroad_run,$(1),$(3)_route_$$attempt,flow/repair_route.tcl) && exit 0; \
   grep -q '^\[ERROR DRT-1231\]' $(PNR_BUILD)/$(1)/$(3)_route_$$attempt.log || exit 1; \
   sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
     $(PNR_BUILD)/$(1)/$(3)_route_$$attempt.log >> $(PNR_BUILD)/$(1)/$(3)_retry_pins.txt; \
 done; echo "$(3) route: DRT-1231 in each of four attempts"; exit 1
 endef
 
-eco_files := flow/eco.tcl flow/eco_clock.tcl flow/eco_stranded.tcl flow/eco_route.tcl flow/session.tcl \
+repair_files := flow/repair.tcl flow/repair_clock.tcl flow/repair_stranded.tcl flow/repair_route.tcl flow/session.tcl \
 	flow/net_routes.tcl
-$(PNR_BUILD)/%/clock.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef $(eco_files) FORCE
-	$(call digest_settings,eco)
+$(PNR_BUILD)/%/clock.digest: $(PNR_BUILD)/%/route.odb $(PNR_BUILD)/%/route.spef $(repair_files) FORCE
+	$(call digest_settings,repair)
 
 $(PNR_BUILD)/%/clock.odb: $(PNR_BUILD)/%/clock.digest
-	$(call eco_pass,$*,clock,clock)
+	$(call repair_pass,$*,clock,clock)
 
-$(PNR_BUILD)/%/eco.digest: $(PNR_BUILD)/%/clock.odb $(PNR_BUILD)/%/clock.spef $(eco_files) FORCE
-	$(call digest_settings,eco)
+$(PNR_BUILD)/%/repair.digest: $(PNR_BUILD)/%/clock.odb $(PNR_BUILD)/%/clock.spef $(repair_files) FORCE
+	$(call digest_settings,repair)
 
-$(PNR_BUILD)/%/eco.odb: $(PNR_BUILD)/%/eco.digest
-	$(call eco_pass,$*,repair,eco,$(PNR_BUILD)/$*/clock_retry_pins.txt)
+$(PNR_BUILD)/%/repair.odb: $(PNR_BUILD)/%/repair.digest
+	$(call repair_pass,$*,timing,repair,$(PNR_BUILD)/$*/clock_retry_pins.txt)
 
-# slvt swaps on the routed, extracted eco database
-$(PNR_BUILD)/%/close.digest: $(PNR_BUILD)/%/eco.odb flow/close.tcl flow/close_apply.tcl flow/eco_clock.tcl \
+# slvt swaps on the routed, extracted repair database
+$(PNR_BUILD)/%/close.digest: $(PNR_BUILD)/%/repair.odb flow/close.tcl flow/close_apply.tcl flow/repair_clock.tcl \
 		flow/session.tcl FORCE
 	$(call digest_settings,close)
 

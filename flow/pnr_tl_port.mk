@@ -8,14 +8,14 @@ tl_port_PLACE_ROUTABILITY := 1
 # partition views
 # The stages read the partition's Liberty views, but only its abstract LEF is in the floorplan's
 # digest (flow/pnr.mk). New timing views of an unchanged outline therefore rerun the top from the
-# eco stage, which times the routed top on them and repairs it, and not from the floorplan.
+# repair stage, which times the routed top on them and repairs it, and not from the floorplan.
 # A LEF written before the partition's route has smaller obstructions than the routed one, so
 # the top is built again from its floorplan once the routed view arrives.
-# The eco stage's first pass, routing only the changed nets at first,
+# The repair stage's first pass, routing only the changed nets at first,
 # stopped on a pin without access (DRT-1231) in four attempts, each on a pin of a cell that the
-# pass had not touched; with every signal net routed again (tl_port_ECO_REROUTE, flow/pnr.mk) a
+# pass had not touched; with every signal net routed again (tl_port_REPAIR_REROUTE, flow/pnr.mk) a
 # trial ran through.
-# The eco stage's repair pass sizes with lvt cells only and its figure is an estimate until every
+# The repair stage's timing pass sizes with lvt cells only and its figure is an estimate until every
 # net is routed again: at commit 1f594f2 it read +4.4 ps and the routed, extracted top -5.1 ps at
 # the sprayer's lane registers. The closing stage (flow/close.tcl) swaps the cells of such paths
 # to slvt on the routed database, which changes no wire, and fill starts from it.
@@ -24,9 +24,9 @@ tl_port_FINAL_FROM := close
 # (flow/abstract_check.tcl)
 ABSTRACT_CHECK_tl_port = $(PNR_BUILD)/tl_link/abstract/tl_link.lef
 $(PNR_BUILD)/tl_port/final.digest: $(PNR_BUILD)/tl_link/abstract/tl_link.lef flow/abstract_check.tcl
-$(PNR_BUILD)/tl_port/clock.digest $(PNR_BUILD)/tl_port/eco.digest: $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
-# the edits that only the top's eco stage makes (partition clock pin buffers, fanout splits)
-$(PNR_BUILD)/tl_port/clock.digest $(PNR_BUILD)/tl_port/eco.digest: flow/eco_top.tcl
+$(PNR_BUILD)/tl_port/clock.digest $(PNR_BUILD)/tl_port/repair.digest: $(foreach corner,SS FF,$(PNR_BUILD)/tl_link/abstract/tl_link_$(corner).lib)
+# the edits that only the top's repair stage makes (partition clock pin buffers, fanout splits)
+$(PNR_BUILD)/tl_port/clock.digest $(PNR_BUILD)/tl_port/repair.digest: flow/repair_top.tcl
 
 # clock tree and global route
 # A gate whose branch the tree builder left more than 20 ps ahead of the registers' mean arrival

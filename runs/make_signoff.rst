@@ -13,7 +13,7 @@ top's global route ran, to take in the closing stage (commit 5da29d3,
 folder. The stages whose inputs had not changed were kept: every stage of
 the partition, its views and GDS, and the top's synthesis, floorplan, power
 grid, placement and tree. The closing stage changes only the top's stages
-after its eco stage. Its first step, ``link-layout``, took 3,662 s in the
+after its repair stage. Its first step, ``link-layout``, took 3,662 s in the
 first start and 1 s in the second.
 
 Partition
@@ -23,8 +23,8 @@ Synthesis to GDS and views in 61 minutes at 12 threads (``link-layout``).
 Every stage gave the figures of the earlier runs at commit a107f4e: global
 route setup -27.2 ps and hold -0.9 ps at no overflow; detailed route
 0 violations after 12 iterations (8,530, 1,796, 1,494, 350, 163, 71, 21,
-24, 18, 1, 1, 0); eco first pass with seven clock drivers sized and seven
-port registers moved, repair pass with 276 hold buffers and 76 buffers ahead
+24, 18, 1, 1, 0); first repair pass with seven clock drivers sized and seven
+port registers moved, timing pass with 276 hold buffers and 76 buffers ahead
 of macro inputs, 688 nets routed again to 0 violations. Final report of the
 flow:
 
@@ -45,9 +45,9 @@ earlier partition views, and its figures differ from theirs.
 - Global route (18 min with its repairs): no overflow; setup -26.0 ps
   (TNS -27.4 ps), hold -6.5 ps.
 - Detailed route: 0 violations after 8 iterations (33,269, 9,003, 8,110,
-  542, 51, 3, 3, 0; 54 min 36 s, 28.3 GB peak). Extracted, as the eco
+  542, 51, 3, 3, 0; 54 min 36 s, 28.3 GB peak). Extracted, as the repair
   stage read it: setup -71.6 ps (TNS -5,082.2 ps), hold -12.3 ps.
-- Eco first pass: two stranded cells moved, ``scan_en`` and ``scan_mode``
+- First repair pass: two stranded cells moved, ``scan_en`` and ``scan_mode``
   buffered, eight partition clock buffers, twelve clock drivers sized, 19
   fanout splits (the credit table's ``total_dest`` registers among them),
   197 slew drivers sized; route of every signal net 0 violations after 8
@@ -57,13 +57,13 @@ earlier partition views, and its figures differ from theirs.
   of 32 x 70 um through 190 um of wire (M2 to M7), and read 222 ps at
   ``u_sequencer.beat_dest[3]/CLK`` before sizing and 213 ps as a
   ``BUFx24``, which has no stronger cell; sizing does not mend a long leaf.
-  Extracted, as the repair pass read it: setup -90.8 ps (TNS -6,518.0 ps),
+  Extracted, as the timing pass read it: setup -90.8 ps (TNS -6,518.0 ps),
   hold -11.6 ps.
-- Eco repair pass: 49 cells sized and 67 pin swaps, 416 hold buffers,
+- Timing pass: 49 cells sized and 67 pin swaps, 416 hold buffers,
   57 slew drivers sized, 494 cells changed; route of every signal net
   0 violations after 8 iterations (35,269, 8,951, 7,841, 343, 17, 4, 4,
   0; 48 min 45 s, 27.9 GB peak).
-- Closing stage (``flow/close.tcl``, new): on the extracted eco database
+- Closing stage (``flow/close.tcl``, new): on the extracted repair database
   the top read setup -41.8 ps (TNS -1,761.2 ps) and hold +3.4 ps. One
   round swapped 384 cells of the 160 endpoints under 10 ps and of the
   drivers of 49 pins over 300 ps of slew to slvt, none taken back for
@@ -132,16 +132,16 @@ them:
 
 Routing, LVS, parasitics and DRC fail, for two causes:
 
-- Four nets of the eco stage's fanout splits have no wire:
+- Four nets of the repair stage's fanout splits have no wire:
   ``eco_split_1_net``, ``_4_net``, ``_10_net`` and ``_17_net``
   (``routing opens: 4 of 60052 signal nets open``; the same four in
   ``lvs`` and ``parasitics``, and flat timing stops on them: ``FAIL flat
   timing SS: 4 loaded drivers unannotated``). Read in the databases, they
   have no wire after the first pass's route (``clock.odb``), while the other
-  fifteen split nets have one, and the repair pass's route of every signal
+  fifteen split nets have one, and the timing pass's route of every signal
   net left them so. The router counts no violation for a net that it does
   not route, so both routes reported 0. The cause was not found in this
-  session; the eco stage has no check that every net with a load has a
+  session; the repair stage has no check that every net with a load has a
   wire.
 - The closing stage wrote its database after its extraction, which drops
   the router's patches from the database in memory (the final stage writes
@@ -151,7 +151,7 @@ Routing, LVS, parasitics and DRC fail, for two causes:
   29,900 ``V1.M2.EN.2`` (enclosure of V1 by M2) and 47 ``V1.S.3`` markers
   on 151 of the 754 windows. The partition, which has no closing stage,
   passes all of these. The closing stage now writes its swaps to a list and
-  makes them on the eco database as routed (``flow/close_apply.tcl``,
+  makes them on the repair database as routed (``flow/close_apply.tcl``,
   commit f74900e).
 
 Own checks: ``check-reset-x`` passes at both levels (no control output
@@ -168,14 +168,14 @@ began; it passed the partition and failed the top: its trace of scan chain
 simulates the shift on the same database, passes every chain. The trace
 was not read further.
 
-Closing stage on the routed eco database (commit f74900e)
----------------------------------------------------------
+Closing stage on the routed repair database (commit f74900e)
+------------------------------------------------------------
 
 ``make tl_port-gds THREADS=12``, then ``signoff run signoff/tl_port.toml
 -j 14 --record`` (30 min), with the pending rows of the top's setup, clock
 and slew items removed and rows added for the four unrouted nets. The
 closing stage made the same 384 swaps (``close apply: 384 swaps made on the
-eco database``); the flow's final report read setup +10.5 ps and hold
+repair database``); the flow's final report read setup +10.5 ps and hold
 +3.4 ps, as before. Sign-off: SIGNOFF OPEN, 26 checks passed; open:
 routing, LVS and parasitics, each on the four split nets alone, and
 ``levels`` (the partition's own OPEN). DRC passes (151 of 754 windows), as

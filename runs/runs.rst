@@ -12,6 +12,14 @@ partition's window macros have a typical view only, derated 10%, so those
 figures are estimates too. Area is the placed cell, tap and macro area over
 the core. Each run has its record beside this table.
 
+The post-route repair stage (``make LEVEL-repair``, ``flow/repair.tcl``) was
+named eco before the commit that renamed it, and its second pass, now the
+timing pass, was named repair. The records use the present names of the
+stage, its passes, scripts, settings and files. Cell and net names that
+begin with ``eco_`` in the records (``eco_split_1_net``,
+``eco_macro_clock_0``) come from the databases of those earlier commits, and
+the log lines quoted from those runs keep their ``eco:`` prefix.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 10 12 8 8 6 10 6 16
@@ -226,10 +234,10 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 5,273 um2, 55%
-   * - ECO on the routed partition (``tl_link_route``)
+   * - Repair stage on the routed partition (``tl_link_route``)
      - a55303e
      - ``tl_link``
-     - ECO route, stopped
+     - repair route, stopped
      - n/a
      - n/a
      - n/a
@@ -286,10 +294,10 @@ the core. Each run has its record beside this table.
      - 0
      - n/a
      - 51,385 um2, 72%
-   * - ECO of the partition, runs 5 to 7 (``tl_link_route``)
+   * - Repair stage of the partition, runs 5 to 7 (``tl_link_route``)
      - e765cf6
      - ``tl_link``
-     - ECO route, stopped
+     - repair route, stopped
      - +4.5 (repair estimate)
      - n/a
      - +4.0 (repair estimate)
@@ -309,17 +317,17 @@ the core. Each run has its record beside this table.
    * - Partition tree with buffers at their loads (``tl_link_tree``)
      - d846ca2
      - ``tl_link``
-     - eco stage, fill, GDS, full sign-off
+     - repair stage, fill, GDS, full sign-off
      - -53.2
      - -290.9
      - +3.0
      - 0
      - 0
      - 3,423 um2, 54%
-   * - Eco stage on the routed top (``tl_port_route``)
+   * - Repair stage on the routed top (``tl_port_route``)
      - 26d0fd0
      - ``tl_port``
-     - eco route, stopped
+     - repair route, stopped
      - +4.9 (repair estimate)
      - n/a
      - n/a
@@ -336,17 +344,17 @@ the core. Each run has its record beside this table.
      - 0
      - n/a
      - 51,292 um2, 72%
-   * - Partition eco with clock and port edits, second run (``tl_link_eco``)
+   * - Partition repair stage with clock and port edits, second run (``tl_link_repair``)
      - 1015e39
      - ``tl_link``
-     - eco stage on the route of d846ca2, flow report
+     - repair stage on the route of d846ca2, flow report
      - +3.4
      - 0
      - +0.8
      - 0
      - 0
      - n/a
-   * - Partition rebuilt, long nets split (``tl_link_eco``)
+   * - Partition rebuilt, long nets split (``tl_link_repair``)
      - 921deec
      - ``tl_link``
      - global route
@@ -356,20 +364,20 @@ the core. Each run has its record beside this table.
      - 0
      - n/a
      - 5,233 um2, 54%
-   * - Partition eco stage in one pass (``tl_link_eco``)
+   * - Partition repair stage in one pass (``tl_link_repair``)
      - 921deec
      - ``tl_link``
-     - eco stage, fill, flow report
+     - repair stage, fill, flow report
      - -20.6
      - -53.4
      - -7.8
      - 0
      - 0
      - 5,253 um2, 54%
-   * - Partition eco stage in two passes (``tl_link_eco``)
+   * - Partition repair stage in two passes (``tl_link_repair``)
      - c8c4f19
      - ``tl_link``
-     - eco stage, fill, GDS, full sign-off
+     - repair stage, fill, GDS, full sign-off
      - +16.3
      - 0
      - -0.4
@@ -386,10 +394,10 @@ the core. Each run has its record beside this table.
      - 0
      - n/a
      - 51,436 um2, 72%
-   * - Partition repair pass at an 8 ps hold margin (``tl_link_eco``)
+   * - Partition timing pass at an 8 ps hold margin (``tl_link_repair``)
      - 122026f
      - ``tl_link``
-     - eco route, stopped at 448 violations after 15 iterations
+     - repair route, stopped at 448 violations after 15 iterations
      - n/a
      - n/a
      - n/a
@@ -406,10 +414,10 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 51,436 um2, 72%
-   * - Top eco stage, first pass (``tl_port_signoff``)
+   * - Top repair stage, first pass (``tl_port_signoff``)
      - 99402e2
      - ``tl_port``
-     - eco route, DRT-1231 in four attempts
+     - repair route, DRT-1231 in four attempts
      - n/a
      - n/a
      - n/a
@@ -426,27 +434,27 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 51,436 um2, 72%
-   * - Top eco first pass, every signal net rerouted (``tl_port_signoff``)
+   * - Top first repair pass, every signal net rerouted (``tl_port_signoff``)
      - a06d23b
      - ``tl_port``
-     - eco route (trial, scratch folder), extracted
+     - repair route (trial, scratch folder), extracted
      - -138.9
      - -4,664.2
      - -6.2
      - 0
      - 0
      - 51,442 um2, 72%
-   * - Top eco stage, both passes, new stranded rule (``tl_port_eco``)
+   * - Top repair stage, both passes, new stranded rule (``tl_port_repair``)
      - 7567dde
      - ``tl_port``
-     - eco routes (every signal net), extracted
+     - repair routes (every signal net), extracted
      - -10.6
      - -30.9
      - +2.2
      - 0
      - 0
      - 51,503 um2, 72%
-   * - Top sign-off from its eco stage (``tl_port_eco``)
+   * - Top sign-off from its repair stage (``tl_port_repair``)
      - 7567dde
      - ``tl_port``
      - fill, GDS, full sign-off, flat timing
@@ -456,30 +464,30 @@ the core. Each run has its record beside this table.
      - 0
      - 0
      - 51,503 um2, 72%
-   * - Partition eco stage, closing edits, leaf sized in the repair pass (``eco_closing``)
+   * - Partition repair stage, closing edits, leaf sized in the timing pass (``repair_closing``)
      - f1d7f6c
      - ``tl_link``
-     - eco routes, extracted, fill
+     - repair routes, extracted, fill
      - +15.7
      - 0
      - -11.9
      - 0
      - 0
      - 5,262 um2, 54%
-   * - Partition eco stage, clock drivers sized in the first pass (``eco_closing``)
+   * - Partition repair stage, clock drivers sized in the first pass (``repair_closing``)
      - a107f4e
      - ``tl_link``
-     - eco routes, extracted, fill, GDS, views, full sign-off
+     - repair routes, extracted, fill, GDS, views, full sign-off
      - +14.4
      - 0
      - +0.4
      - 0
      - 0
      - 5,261 um2, 54%
-   * - Top eco stage with the closing edits (``eco_closing``)
+   * - Top repair stage with the closing edits (``repair_closing``)
      - 1f594f2
      - ``tl_port``
-     - eco routes (every signal net), extracted, fill, GDS; no sign-off
+     - repair routes (every signal net), extracted, fill, GDS; no sign-off
      - -5.1
      - -12.3
      - +2.1
@@ -506,7 +514,7 @@ the core. Each run has its record beside this table.
      - 0
      - 0 (4 nets unrouted)
      - 51,489 um2, 72%
-   * - Top closing stage on the routed eco database (``make_signoff``)
+   * - Top closing stage on the routed repair database (``make_signoff``)
      - f74900e
      - ``tl_port``
      - closing stage, fill, GDS, full sign-off
@@ -516,10 +524,10 @@ the core. Each run has its record beside this table.
      - 0
      - 0 (4 nets unrouted)
      - 51,489 um2, 72%
-   * - Top eco stage again with every net routed, ``make signoff`` (``tl_port_eco_nets``)
+   * - Top repair stage again with every net routed, ``make signoff`` (``tl_port_repair_nets``)
      - c7e793b
      - ``tl_port``
-     - eco stage, closing stage, fill, GDS, full sign-off, flat timing
+     - repair stage, closing stage, fill, GDS, full sign-off, flat timing
      - +10.2
      - 0
      - +1.5

@@ -365,14 +365,14 @@ Fill and extraction of the routed database (``flow/final.tcl``, fill taken
 from the route stage) read setup -7.3 ps at SS (the tag macro's write data
 ``wd_in[29]``), hold -6.9 ps at FF (TNS -376.9 ps, SI pins of the transmit
 FIFO) and two slew misses of 22 ps. Those are estimates on the macros'
-typical-only views. The ECO stage (``flow/eco.tcl``) was then extended
+typical-only views. The repair stage (``flow/repair.tcl``) was then extended
 to repair slew, setup and hold on the routed database, and the final
 database is now taken from it.
 
 Repair on the routed database
 =============================
 
-The ECO stage repairs slew, setup and hold on the routed database with its
+The repair stage mends slew, setup and hold on the routed database with its
 extracted parasitics, margins of 5 ps, legalizes new and resized cells
 around the locked ones and routes again the nets whose pins or cells
 changed. On this database it added 16 buffers for slew, resized 3 cells
@@ -386,7 +386,7 @@ database, run once after an extraction in the same session, gave 70,755
 markers (shorts, spacing, end-of-line, minimum area), so extraction changes
 the wires that it reads. The routed database's parasitics are now written
 by a stage of their own (``flow/extract.tcl``, ``route.spef``), which the
-ECO stage reads.
+repair stage reads.
 
 The second run routed the 1,936 nets again and stopped in its second
 iteration on pins without an access point beside the new cells:
@@ -398,8 +398,8 @@ iteration on pins without an access point beside the new cells:
    [ERROR DRT-1231] Pin u_tx_fifo.entries\[2\].value\[145\]/SI does not have access point
    [ERROR DRT-1231] Pin u_tx_fifo.entries\[6\].value\[135\]/D does not have access point
 
-The ECO stage therefore takes out every signal wire of the partition
-(``tl_link_ECO_REROUTE = all``) and routes it again from the kept guides.
+The repair stage therefore takes out every signal wire of the partition
+(``tl_link_REPAIR_REROUTE = all``) and routes it again from the kept guides.
 
 That route of every wire did not converge either. Its count fell to 1,534
 after four iterations and then by about 50 an iteration (1,380, 1,365,
@@ -425,7 +425,7 @@ its second iteration, on scan inputs away from the new cells:
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - ECO run
+   * - Repair run
      - Hold buffers
      - Nets routed again
      - Outcome
@@ -449,20 +449,20 @@ its second iteration, on scan inputs away from the new cells:
 Repair on the routed database, second round
 =============================================
 
-The ECO stage was changed in three ways (commit e765cf6 and the one after
+The repair stage was changed in three ways (commit e765cf6 and the one after
 it), and run again on the same routed database and its extracted
 parasitics with a hold margin of 4 ps, 6 threads.
 
-* Its detailed route runs in sessions of its own (``flow/eco_route.tcl``),
-  from the repaired database ``eco_edit.odb``. When a route stops on
+* Its detailed route runs in sessions of its own (``flow/repair_route.tcl``),
+  from the repaired database ``repair_edit.odb``. When a route stops on
   DRT-1231, ``make`` runs it again from that database with every net of the
   named pin's cell taken out too, up to four times, as the kit's closing
   notes advise.
 * Clock buffers farther than a set distance from the mean of their loads
-  can be moved to it (``ECO_CLOCK_BUFFER_DISTANCE``), for the transmit
+  can be moved to it (``REPAIR_CLOCK_BUFFER_DISTANCE``), for the transmit
   FIFO's clock slew (see below). It is set to 0, not used.
 * The nets of the new cells' neighbours are routed again only with
-  ``ECO_REROUTE = neighbours``; the partition now uses ``changed``.
+  ``REPAIR_REROUTE = neighbours``; the partition now uses ``changed``.
 
 Repair: 16 buffers for slew, 3 cells resized and 4 pins swapped for setup
 (worst -7.2 ps to +4.5 ps at the tag macro's write data, on the repair's
@@ -472,7 +472,7 @@ own estimate), and 770 hold buffers at 755 endpoints (hold +4.0 ps after).
    :header-rows: 1
    :widths: 36 16 18 30
 
-   * - ECO run
+   * - Repair run
      - Hold buffers
      - Nets routed again
      - Outcome
@@ -535,17 +535,17 @@ away, east of the macro (x 46 um) or in the band above it (y 59 um):
    ^ u_tx_fifo.entries[3].value[92]/CLK   slew 111.2 ps, wire 33.3 ps
 
 68 of the partition's clock buffers lie more than 12 um from the mean of
-their loads, nearly all in the eight entries' gated trees. The tree
-builder put their branch points over the tag macro, and legalization moved
-them out to its far side. Moving them by ECO stalled the global route
-(run 5 above), so the fix belongs to the tree stage: keep the tree's
-buffers out of the macro, or place the entries east of it. It needs a
-new route of the partition and was not made.
+their loads, nearly all in the eight entries' gated trees. The tree builder
+put their branch points over the tag macro, and legalization moved them out
+to its far side. Moving them in the repair stage stalled the global route
+(run 5 above), so the fix belongs to the tree stage: keep the tree's buffers
+out of the macro, or place the entries east of it. It needs a new route of
+the partition and was not made.
 
 Not run or unchecked
 ====================
 
-* A clean ECO route: the retry on DRT-1231 works, but 427 hold buffers in
+* A clean repair route: the retry on DRT-1231 works, but 427 hold buffers in
   the corner east of the high window macro left it at 801 violations.
-* The ECO's figures on extracted parasitics, since none of its databases
-  was routed.
+* The repair stage's figures on extracted parasitics, since none of its
+  databases was routed.

@@ -66,11 +66,11 @@ What failed, and why:
 * ``slack``: the setup miss is the tag macro's write data ``wd_in[29]``,
   from ``u_tx_fifo.read_pointer[1]`` through the check-bit encoder, and the
   hold misses are scan links inside the transmit FIFO at FF. The flow's own
-  report of the filled database read the same figures. The ECO stage
-  repairs them on the routed database (run record above, section Repair on
+  report of the filled database read the same figures. The repair stage
+  mends them on the routed database (run record above, section Repair on
   the routed database); its route was not yet clean when this record was
   written.
-* ``electrical``: two pins at 342 ps of slew against 320 ps, which the ECO
+* ``electrical``: two pins at 342 ps of slew against 320 ps, which the repair
   stage's ``repair_design`` mends.
 * ``clocks``: the clock slew limit of 60 ps is broken at 129 register clock
   pins of the transmit FIFO's gated entries (entries 1 and 3 almost whole,
@@ -125,12 +125,12 @@ list:
      clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
      goals, faults, record
 
-Rebuilt tree, final database from the eco stage
-===============================================
+Rebuilt tree, final database from the repair stage
+==================================================
 
 The partition was built again from its placed database with the tree
 stage of commit d846ca2 (clock buffers at their loads, chains from clock
-leaves), and its final database taken from the eco stage (run record
+leaves), and its final database taken from the repair stage (run record
 *Partition tree with buffers at their loads, and rerun*). A full run with
 ``--record`` (4 threads, 28 min) read:
 
@@ -151,7 +151,7 @@ leaves), and its final database taken from the eco stage (run record
 
    * - Figure
      - Commit 6eeaee7, route stage
-     - Commit d846ca2, eco stage
+     - Commit d846ca2, repair stage
    * - Setup slack, ``func`` at SS
      - -7.3 ps (1 endpoint)
      - -53.2 ps (9 endpoints, TNS -290.9 ps)

@@ -5,18 +5,18 @@ Partition tree with buffers at their loads, and rerun
 The routed partition of commit 6eeaee7 had three misses that led back to its
 clock tree (run record *Clock tree and routing of the partition*): 118 ps of
 clock slew at TT on 129 register clock pins of the transmit FIFO, hold at
-FF on 169 scan inputs of the same FIFO, and an ECO route that did not
+FF on 169 scan inputs of the same FIFO, and a repair route that did not
 converge with the 770 hold buffers that those scan inputs needed.
 
 Two changes were made to the tree stage, and the partition was built again
 from its placed database of the same commit (``make tl_link-route``, then
-``tl_link-eco``, ``tl_link-final`` and ``tl_link-abstract``).
+``tl_link-repair``, ``tl_link-final`` and ``tl_link-abstract``).
 
 * Clock buffers farther than 12 um from the mean of their loads are moved
   to it after the tree is built and before legalization, deepest first, so
   that each parent follows its moved children (``move_clock_buffers`` in
   ``flow/session.tcl``, ``tl_link_CTS_CLOCK_BUFFER_DISTANCE``). The same
-  procedure serves the ECO stage, where it stays unused. It moved 69
+  procedure serves the repair stage, where it stays unused. It moved 69
   buffers, nearly all of them in the eight entries' gated trees, whose
   registers lie on both sides of the tag and low window macros.
 * The chains are stitched again from whole clock leaves after the tree
@@ -61,13 +61,13 @@ rest on their typical-only views and are estimates.
    * - Detailed route
      - 0 after 11 iterations, 55 min, 8 threads
      - 0 after 10 iterations, 69 min, 8 threads
-   * - Routed, extracted, before the ECO stage
+   * - Routed, extracted, before the repair stage
      - -7.2 ps, hold not recorded
      - -58.6 ps, hold -7.7 ps
-   * - Hold endpoints and buffers in the ECO stage, 4 ps margin
+   * - Hold endpoints and buffers in the repair stage, 4 ps margin
      - 755 and 770
      - 174 and 209
-   * - ECO route of the changed nets
+   * - Repair route of the changed nets
      - 801 after 10 iterations, stopped
      - 0 after 13 iterations, 4 threads
    * - Clock slew at TT, sign-off
@@ -83,7 +83,7 @@ rest on their typical-only views and are estimates.
      - within 45.5 ps
      - 57.1 ps at SS, 2 of 792 registers
 
-The ECO route ran 3,163, 623, 519, 169, 131, 82, 80, 71, 71, 2, 1, 1 and 0
+The repair route ran 3,163, 623, 519, 169, 131, 82, 80, 71, 71, 2, 1, 1 and 0
 violations. From the fifth iteration on every marker lay at x 160 to 165
 um, y 15 to 35 um, among the receive link's input pins on the east edge,
 where the tree's hold buffers already fill the rows to about 75%.
@@ -104,7 +104,7 @@ macro's write data:
 
 Two causes add. The macro's clock pin joins the nearest register leaf after
 the tree, which now arrives 51 ps before the read pointer's leaf. And the
-ECO stage's setup repair cloned the pointer's fan-out buffer onto a wire of
+repair stage's setup repair cloned the pointer's fan-out buffer onto a wire of
 179 ps: that session reads the routed parasitics for the nets that exist
 but times new nets with no wire at all (``EST-0027``), so the clone looked
 free. The same clones carry the partition's slew misses (``clone3914/A``,
@@ -113,14 +113,14 @@ free. The same clones carry the partition's slew misses (``clone3914/A``,
 Not run or unchecked
 ====================
 
-* The tag macro's clock was not moved to a later leaf, and the ECO's setup
-  repair was not limited to sizing and pin swaps; both need a new tree
-  stage or ECO run.
+* The tag macro's clock was not moved to a later leaf, and the repair
+  stage's setup repair was not limited to sizing and pin swaps; both need a
+  new tree stage or repair run.
 * The restitched chains connect the first register to the ``scan_in``
   port's net, so the port buffer is left idle and removed:
   ``scan_in[5]``, ``[7]`` and ``[8]`` now meet a register with no buffer
   (sign-off ``electrical``, ``port_buffers``). The top's ``scan_in[3]`` and
   ``[8]`` have the same cause. The fix (take the net at the first register's
   SI) changes both levels' tree stage and was not made.
-* The top's eco stage timed the top on the views of the partition of commit
+* The top's repair stage timed the top on the views of the partition of commit
   6eeaee7; the top's sign-off reads the new ones.

@@ -157,10 +157,10 @@ that the placement left in the 5 um strip east of the partitions:
 Both of its inputs and its output lie in the west strip, and no row lies
 in the channel between the partitions for a buffer, so the wires cross the
 die twice. Of the 1,727 cells in the east strip, only those three connect
-to no port and no partition pin there. The ECO stage now moves such
-stranded cells (``ECO_STRANDED_DISTANCE`` 60 um for the top); on this
+to no port and no partition pin there. The repair stage now moves such
+stranded cells (``REPAIR_STRANDED_DISTANCE`` 60 um for the top); on this
 database it would move 13 (read by a trial of its code on the global-route
-database), the three above among them. The eco stage has not been run on
+database), the three above among them. The repair stage has not been run on
 the routed top.
 
 Detailed route
@@ -209,13 +209,13 @@ strip's upper half between x 40 and 60 um and y 160 and 210 um, where the
 cells fill only 50 to 57% of each bin; 1,551 of the 7,822 were between
 signal wires and the M2-to-M5 via stacks of the grid.
 
-Eco stage on the routed top
-===========================
+Repair stage on the routed top
+==============================
 
-The eco stage (``make tl_port-eco``, 8 threads) was run on the routed top and
-its extracted parasitics, on the views of the partition of commit 6eeaee7.
-It moved 13 stranded cells (the AND gate and two buffers east of the
-partitions, and ten buffers whose other ends lay more than 60 um away),
+The repair stage (``make tl_port-repair``, 8 threads) was run on the routed
+top and its extracted parasitics, on the views of the partition of commit
+6eeaee7. It moved 13 stranded cells (the AND gate and two buffers east of
+the partitions, and ten buffers whose other ends lay more than 60 um away),
 added 43 buffers for slew, resized 81 cells for setup and added 938 hold
 buffers at 723 endpoints, so 2,270 nets were to be routed again:
 
@@ -243,13 +243,13 @@ cells before it locked every placed cell, so they stayed where the move put
 them, on a partition's edge or over other cells, and the router cannot
 clear a short with a cell. The route was stopped. The stage now leaves the
 moved cells free for legalization and checks the placement after it
-(``flow/eco.tcl``); that was not yet run on the top. The top's final
+(``flow/repair.tcl``); that was not yet run on the top. The top's final
 database stays the route stage's.
 
 Not checked
 ===========
 
-* A clean eco route of the top: the run above stopped at 19 violations at
+* A clean repair route of the top: the run above stopped at 19 violations at
   the stranded cells, and the fix has not been run.
 * Where iteration 0's 31,435 violations lay: the router writes no marker
   report for it.

@@ -5,7 +5,7 @@ Sign-off of the routed top
 The top of commit e765cf6 (45,410 cells synthesized from the frozen RTL),
 routed with no violation (run record *Detailed route of the top*, section
 Routed, on the current netlist) and filled from its route stage without the
-eco stage's repair, was given to ``signoff run signoff/tl_port.toml`` with
+repair stage, was given to ``signoff run signoff/tl_port.toml`` with
 every check but ``drc`` (``--only``, 8 threads, 58 minutes, of which the
 timing audit took the last 40). DRC of the
 top ran on its own (``--only drc``). The partition's views are those of its
@@ -82,7 +82,7 @@ Causes
 Setup misses inside the credit table (``total_dest`` to ``read_base``) and
 the slew misses were left by the route stage, which repairs nothing after
 the router. Hold misses at every corner run from the transmit ingress
-entries to ``u_sequencer.beat_data``. The eco stage repairs all three on the
+entries to ``u_sequencer.beat_data``. The repair stage mends all three on the
 routed database and was not run on the top.
 
 ``clocks`` fails on the spread of the port registers' clock arrival at SS:
@@ -225,8 +225,8 @@ and on down to 3, 2 and 0 violations; 3 h 8 min at 8 threads). Extracted, the
 routed top read setup -48.8 ps (total -2,662 ps; ``u_credit_table``'s
 ``read_base[26]`` and the reorder bitmap's ``arrived[3]``) and hold -7.9 ps
 (total -628 ps), about 55 ps of setup worse than its global route: both
-levels' global-route estimates come out optimistic. Its eco stage, with the
-edits of the run record *Partition eco stage with clock and port edits*,
+levels' global-route estimates come out optimistic. Its repair stage, with the
+edits of the run record *Partition repair stage with clock and port edits*,
 was run by hand on it once: it moved 6 stranded cells, buffered
 ``scan_en`` and ``scan_mode``, found no port register to move, refused a
 clock buffer at the register files (their input paths start at the same
@@ -258,8 +258,8 @@ in the strip east of the partitions (``_55962_`` at x = 252 um), although
 each of its pins connects to the west strip, so their wires cross the
 partitions twice with no row for a buffer on the way (267 ps and 187 ps of
 wire, 566 ps of slew at ``place5952/A``). Five cells lie so: two AND gates
-and three buffers, the same as in the earlier rebuild. The eco stage moves
-such cells into the box of what they connect to (``ECO_STRANDED_DISTANCE``
+and three buffers, the same as in the earlier rebuild. The repair stage moves
+such cells into the box of what they connect to (``REPAIR_STRANDED_DISTANCE``
 of 60 um), so the detailed route was started on this global route
 (12 threads); the next endpoints read -12 ps (the reorder bitmap's
 ``arrived[3]``).
@@ -299,7 +299,7 @@ table's ``total_dest[23]`` (an ``SDFHx1``) drives twelve loads at 186 ps of
 slew, a ``NOR2x1`` drives eight, and an ``AO221x1_SL`` drives 24 fF at
 276 ps.
 
-The eco stage's first pass (clock edits) then moved nine cells as
+The repair stage's first pass (clock edits) then moved nine cells as
 stranded, buffered ``scan_en`` and
 ``scan_mode``, found no port register to move and sized 8 slew drivers:
 91 cells changed and 183 nets to route again. Its route stopped in each of
@@ -321,16 +321,16 @@ The router's pin access found an access point for every standard cell pin
 (``#stdCellPinNoAp = 0``), so the pins lose their access later, when the
 third iteration rips up a region's routes. Each attempt took about 27
 minutes, since the first two iterations each cover the whole top
-(12 minutes at 12 threads). The partition's eco routes, where the same
+(12 minutes at 12 threads). The partition's repair routes, where the same
 retry served, stopped once each. The final database is therefore taken
-from the route stage again (``tl_port_FINAL_FROM``), without the eco
-stage's repair.
+from the route stage again (``tl_port_FINAL_FROM``), without the repair
+stage's edits.
 
 A trial then took the same edited database, removed every signal net's
 wires and routed them all again from the kept guides (12 threads, a scratch
 build folder). It ended with no violation after six iterations (33,098,
 9,147, 7,580, 256, 8 and 0) in 43 minutes, with no DRT-1231, and the top's
-eco stage now reroutes every signal net (``tl_port_ECO_REROUTE = all``).
+repair stage now reroutes every signal net (``tl_port_REPAIR_REROUTE = all``).
 Extracted, that database read:
 
 .. code-block:: text
@@ -349,7 +349,7 @@ the route stage's, and the worst path runs through ``_43910_`` (an
 forms the box that a cell is moved into, so it moved this cell away from
 the loads of its own input net, and the pass timed that net on the route
 stage's parasitics, where neither its slew repair nor its report saw the
-longer wire. The repair pass, which times the routed first pass on its own
+longer wire. The timing pass, which times the routed first pass on its own
 extraction, has not been run on it, and whether sizing alone can recover
 those paths is not known.
 
@@ -448,7 +448,7 @@ design than alone.
 Not run
 =======
 
-* The eco stage's repair on the routed top, whose first route stopped on
+* The repair stage on the routed top, whose first route stopped on
   DRT-1231 in each of four attempts (run later with every signal net
-  routed again: the record *Top eco stage*).
+  routed again: the record *Top repair stage*).
 * ``make check-ir``, which needs the partition's drop.

@@ -221,7 +221,7 @@ Not checked
   stage's electrical repair had cleared 40 before the timing repair. A
   ``repair_design`` on the final database inserted 28 buffers on 27 nets and
   cleared all of them with setup unchanged. That session is not part of the
-  flow, whose ECO stage on the routed database repairs slew.
+  flow, whose repair stage on the routed database repairs slew.
 * The column detours of the clock nets remain. The clock wire estimate
   (``set_wire_rc -clock -layer M5``) was left as it is, because the median
   clock net matches its route and the misses came from the nets that cross a

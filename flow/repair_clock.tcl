@@ -1,8 +1,8 @@
-# Clock and port edits of the ECO stage (flow/eco.tcl), made on the routed database before its
+# Clock and port edits of the repair stage (flow/repair.tcl), made on the routed database before its
 # repair. Each returns the names of the cells that it added, which stay free for legalization.
 
 # the first cell up a clock net that is not a buffer or inverter (a clock gate, or the port)
-proc eco_clock_root {net} {
+proc repair_clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -19,7 +19,7 @@ proc eco_clock_root {net} {
 # An input port whose net meets a cell other than a buffer, or an output port driven by
 # anything but a buffer, gets a BUFx4 at the port, as the placement stage gives each port. The
 # tree stage's restitch of the chains once left scan_in ports on their first register's SI.
-proc eco_port_buffers {block} {
+proc repair_port_buffers {block} {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set added {}
   foreach bterm [$block getBTerms] {
@@ -41,9 +41,9 @@ proc eco_port_buffers {block} {
       continue
     }
     if {[$bterm getIoType] ni {INPUT OUTPUT}} {
-      error "eco: port [$bterm getName] has no buffer and is neither input nor output"
+      error "repair: port [$bterm getName] has no buffer and is neither input nor output"
     }
-    set name "eco_port_[llength $added]"
+    set name "repair_port_[llength $added]"
     set buffer [odb::dbInst_create $block $master $name]
     set inner [odb::dbNet_create $block "${name}_net"]
     $inner setSigType SIGNAL
@@ -61,7 +61,7 @@ proc eco_port_buffers {block} {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    puts "eco: port [$bterm getName] buffered by $name"
+    puts "repair: port [$bterm getName] buffered by $name"
     lappend added $name
   }
   return $added
@@ -73,7 +73,7 @@ proc eco_port_buffers {block} {
 # joined a leaf that arrives about 50 ps before the transmit FIFO's read pointer, whose path
 # through the read multiplexer and the tag's check bits missed by 58.6 ps on the routed database,
 # while the macro's outputs had 469 ps. The hold repair that follows mends its inputs at FF.
-proc eco_pin_slack {pins} {
+proc repair_pin_slack {pins} {
   set worst 1e30
   foreach pin $pins {
     set slack [get_property $pin slack_max]
@@ -84,7 +84,7 @@ proc eco_pin_slack {pins} {
   return $worst
 }
 
-proc eco_macro_skew {block masters margin limit} {
+proc repair_macro_skew {block masters margin limit} {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set added {}
   foreach inst [$block getInsts] {
@@ -112,12 +112,12 @@ proc eco_macro_skew {block masters margin limit} {
     lassign [$clock_iterm getAvgXY] found x y
     set count 0
     while {$count < $limit} {
-      set in [eco_pin_slack $inputs]
-      set out [eco_pin_slack $outputs]
+      set in [repair_pin_slack $inputs]
+      set out [repair_pin_slack $outputs]
       if {$in >= $margin || $out < 2 * $margin - $in} {
         break
       }
-      set buffer_name "eco_macro_clock_[llength $added]"
+      set buffer_name "repair_macro_clock_[llength $added]"
       set buffer [odb::dbInst_create $block $master $buffer_name]
       set net [odb::dbNet_create $block "${buffer_name}_net"]
       $net setSigType CLOCK
@@ -129,22 +129,22 @@ proc eco_macro_skew {block masters margin limit} {
       $buffer setPlacementStatus PLACED
       # a buffer that does not raise the inputs' slack is taken out again: their worst path
       # then starts at the same clock, through the macro's own outputs
-      if {[eco_pin_slack $inputs] < $in + 1.0} {
+      if {[repair_pin_slack $inputs] < $in + 1.0} {
         $clock_iterm disconnect
         $clock_iterm connect [[$buffer findITerm A] getNet]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
-        puts [format "eco: %s inputs %.1f ps do not follow its clock; no clock buffer" $name $in]
+        puts [format "repair: %s inputs %.1f ps do not follow its clock; no clock buffer" $name $in]
         break
       }
       lappend added $buffer_name
       incr count
-      puts [format "eco: %s inputs %.1f ps, outputs %.1f ps: clock buffer %s" $name \
+      puts [format "repair: %s inputs %.1f ps, outputs %.1f ps: clock buffer %s" $name \
         $in $out $buffer_name]
     }
     if {$count} {
-      puts [format "eco: %s inputs %.1f ps, outputs %.1f ps after %d clock buffers" $name \
-        [eco_pin_slack $inputs] [eco_pin_slack $outputs] $count]
+      puts [format "repair: %s inputs %.1f ps, outputs %.1f ps after %d clock buffers" $name \
+        [repair_pin_slack $inputs] [repair_pin_slack $outputs] $count]
     }
   }
   return $added
@@ -155,7 +155,7 @@ proc eco_macro_skew {block masters margin limit} {
 # scan enable and scan inputs count as ports too, so every scan register is in the set on the
 # partition (4,259 registers, where sign-off's port check names 792), and the move below takes
 # any register so far from the mean.
-proc eco_port_walk {nets direction foundVar} {
+proc repair_port_walk {nets direction foundVar} {
   upvar $foundVar found
   set seen [dict create]
   set from [expr {$direction eq "forward" ? "isInputSignal" : "isOutputSignal"}]
@@ -186,7 +186,7 @@ proc eco_port_walk {nets direction foundVar} {
   }
 }
 
-proc eco_port_registers {block} {
+proc repair_port_registers {block} {
   set found [dict create]
   set inputs {}
   set outputs {}
@@ -201,8 +201,8 @@ proc eco_port_registers {block} {
       lappend outputs $net
     }
   }
-  eco_port_walk $inputs forward found
-  eco_port_walk $outputs backward found
+  repair_port_walk $inputs forward found
+  repair_port_walk $outputs backward found
   return $found
 }
 
@@ -210,13 +210,13 @@ proc eco_port_registers {block} {
 # the clock's mean at any corner moves to the nearest leaf of the same gate (or the ungated
 # tree) whose registers arrive within half the limit at every corner. The partition's
 # u_tx_fifo.in_data[55] hung on a leaf 57 ps after the mean at SS, against sign-off's 45.5 ps.
-proc eco_port_skew {block clock limit} {
+proc repair_port_skew {block clock limit} {
   lassign [::clock_arrival::measure $clock] name register_pins means
   if {![dict size $means]} {
-    error "eco: $clock has no propagated arrival"
+    error "repair: $clock has no propagated arrival"
   }
   set limit [expr {$limit * 1e-12}]
-  set ports [eco_port_registers $block]
+  set ports [repair_port_registers $block]
   # each leaf's registers, their mean offset at each corner, and its gate
   set leaves [dict create]
   set offsets [dict create]
@@ -249,7 +249,7 @@ proc eco_port_skew {block clock limit} {
     set driver [$net getFirstOutput]
     if {$fits && $driver ne "NULL"} {
       lassign [$driver getAvgXY] found x y
-      lappend good [list $net [eco_clock_root $net] $x $y]
+      lappend good [list $net [repair_clock_root $net] $x $y]
     }
   }
 
@@ -261,7 +261,7 @@ proc eco_port_skew {block clock limit} {
         continue
       }
       set net [$iterm getNet]
-      set root [eco_clock_root $net]
+      set root [repair_clock_root $net]
       lassign [$iterm getAvgXY] found x y
       set best ""
       foreach candidate $good {
@@ -276,14 +276,14 @@ proc eco_port_skew {block clock limit} {
       }
       set cell [[$iterm getInst] getName]
       if {$best eq ""} {
-        puts [format "eco: %s at %.1f ps from the mean has no leaf to join" $cell [expr {$worst * 1e12}]]
+        puts [format "repair: %s at %.1f ps from the mean has no leaf to join" $cell [expr {$worst * 1e12}]]
         continue
       }
       lassign $best other distance
       $iterm disconnect
       $iterm connect $other
       incr moved
-      puts [format "eco: %s at %.1f ps from the mean moved from %s to %s, %.1f um away" $cell \
+      puts [format "repair: %s at %.1f ps from the mean moved from %s to %s, %.1f um away" $cell \
         [expr {$worst * 1e12}] [$net getName] [$other getName] [ord::dbu_to_microns $distance]]
     }
   }
@@ -297,7 +297,7 @@ proc eco_port_skew {block clock limit} {
 # family, for up to rounds rounds; sizing keeps the nets and their parasitics. The target lies
 # under the 320 ps limit, since the nets are routed again after the pass: on the top, an INVx2
 # driving a partition 175 um away read under the limit here and 326 ps once routed again.
-proc eco_slew_violators {target} {
+proc repair_slew_violators {target} {
   set iterms {}
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     foreach property {slew_max_rise slew_max_fall} {
@@ -314,7 +314,7 @@ proc eco_slew_violators {target} {
   return $iterms
 }
 
-proc eco_stronger_master {master} {
+proc repair_stronger_master {master} {
   if {![regexp {^(.+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> family strength fast flavour]} {
     return ""
   }
@@ -348,7 +348,7 @@ proc eco_stronger_master {master} {
 # farther from it along the longer side of the loads' box, on a net of its own, driven by a copy
 # of a buffer or inverter, or by a BUFx12 behind any other cell, placed at the half's centre.
 # A driver of fewer than four loads gets a BUFx12 halfway along the wire to them instead.
-proc eco_split_slew_loads {block inst} {
+proc repair_split_slew_loads {block inst} {
   set output ""
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -387,10 +387,10 @@ proc eco_split_slew_loads {block inst} {
   }
 
   set index 0
-  while {[$block findInst "eco_slew_split_$index"] ne "NULL"} {
+  while {[$block findInst "repair_slew_split_$index"] ne "NULL"} {
     incr index
   }
-  set name "eco_slew_split_$index"
+  set name "repair_slew_split_$index"
   set master [$inst getMaster]
   if {!$repeater && [regexp {^(BUF|INV)} [$master getName]]} {
     set second [odb::dbInst_create $block $master $name]
@@ -424,17 +424,17 @@ proc eco_split_slew_loads {block inst} {
   foreach changed [lsort -unique [list $net $inner $source]] {
     est::estimate_parasitic_net [sta::find_net [$changed getName]]
   }
-  puts [format "eco: slew driver %s keeps %d loads; %d behind %s" [$inst getName] [llength $near] \
+  puts [format "repair: slew driver %s keeps %d loads; %d behind %s" [$inst getName] [llength $near] \
     [llength $far] $name]
   return $name
 }
 
-proc eco_size_slew_drivers {target rounds} {
+proc repair_size_slew_drivers {target rounds} {
   set block [ord::get_db_block]
   set sized 0
   for {set round 0} {$round < $rounds} {incr round} {
     set drivers [dict create]
-    foreach iterm [eco_slew_violators $target] {
+    foreach iterm [repair_slew_violators $target] {
       set net [$iterm getNet]
       set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
       if {$driver ne "NULL"} {
@@ -442,11 +442,11 @@ proc eco_size_slew_drivers {target rounds} {
       }
     }
     set strongest [dict filter $drivers script {name inst} {
-      expr {[eco_stronger_master [$inst getMaster]] eq ""}
+      expr {[repair_stronger_master [$inst getMaster]] eq ""}
     }]
-    set changed [eco_size_up $drivers "slew driver"]
+    set changed [repair_size_up $drivers "slew driver"]
     dict for {name inst} $strongest {
-      if {[eco_split_slew_loads $block $inst] ne ""} {
+      if {[repair_split_slew_loads $block $inst] ne ""} {
         incr changed
       }
     }
@@ -460,15 +460,15 @@ proc eco_size_slew_drivers {target rounds} {
 
 # each cell of drivers (name: odb instance) to the next stronger cell of its family; returns the
 # count sized
-proc eco_size_up {drivers kind} {
+proc repair_size_up {drivers kind} {
   set changed 0
   dict for {name inst} $drivers {
-    set stronger [eco_stronger_master [$inst getMaster]]
+    set stronger [repair_stronger_master [$inst getMaster]]
     if {$stronger eq ""} {
-      puts "eco: $kind $name ([[$inst getMaster] getName]) has no stronger cell"
+      puts "repair: $kind $name ([[$inst getMaster] getName]) has no stronger cell"
       continue
     }
-    puts "eco: $kind $name [[$inst getMaster] getName] to [$stronger getName]"
+    puts "repair: $kind $name [[$inst getMaster] getName] to [$stronger getName]"
     replace_cell [get_cells $name] [$stronger getName]
     incr changed
   }
@@ -477,7 +477,7 @@ proc eco_size_up {drivers kind} {
 
 # a new buffer (master, named name) between the net of loads (iterms of one net) and those loads,
 # on a net of its own of sigtype; returns the buffer, which is left for the caller to place
-proc eco_buffer_loads {block master name loads sigtype} {
+proc repair_buffer_loads {block master name loads sigtype} {
   set buffer [odb::dbInst_create $block $master $name]
   set inner [odb::dbNet_create $block "${name}_net"]
   $inner setSigType $sigtype
@@ -492,7 +492,7 @@ proc eco_buffer_loads {block master name loads sigtype} {
 
 # a new cell beside a pin of inst, outside inst when the pin lies on its edge; legalization then
 # takes it to the nearest free site
-proc eco_place_beside {cell inst iterm} {
+proc repair_place_beside {cell inst iterm} {
   lassign [$iterm getAvgXY] found x y
   set box [$inst getBBox]
   set width [[$cell getMaster] getWidth]
@@ -508,9 +508,9 @@ proc eco_place_beside {cell inst iterm} {
 # Clock nets whose slowest clock pin exceeds limit ps at SS have their driver sized up, one
 # step a round, for up to rounds rounds. The specification holds clock pins to 60 ps at TT, where
 # this session does not time: the top's worst leaf read 82.3 ps at SS and 65.2 ps at TT, the
-# partition's 70.4 and 61.4 ps, and that partition leaf read under 64 ps on the repair pass's
+# partition's 70.4 and 61.4 ps, and that partition leaf read under 64 ps on the timing pass's
 # input and 70.4 ps once routed again.
-proc eco_clock_slew_drivers {limit rounds} {
+proc repair_clock_slew_drivers {limit rounds} {
   set block [ord::get_db_block]
   set sized 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -535,9 +535,9 @@ proc eco_clock_slew_drivers {limit rounds} {
       }
     }
     dict for {name pin_slew} $worst {
-      puts [format "eco: clock driver %s: %s at %.1f ps" $name {*}$pin_slew]
+      puts [format "repair: clock driver %s: %s at %.1f ps" $name {*}$pin_slew]
     }
-    set changed [eco_size_up $drivers "clock driver"]
+    set changed [repair_size_up $drivers "clock driver"]
     incr sized $changed
     if {!$changed} {
       break
@@ -552,7 +552,7 @@ proc eco_clock_slew_drivers {limit rounds} {
 # repair had left at its 4 ps margin (-0.4 ps at sign-off), and flat timing reads hold inside a
 # partition up to 6 ps worse than alone; a margin for every endpoint gave 393 buffers whose
 # route did not converge.
-proc eco_macro_hold {block masters margin setup_margin limit} {
+proc repair_macro_hold {block masters margin setup_margin limit} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set added {}
   foreach inst [$block getInsts] {
@@ -574,10 +574,10 @@ proc eco_macro_hold {block masters margin setup_margin limit} {
         if {$hold eq "" || $hold >= $margin || $setup eq "" || $setup < $setup_margin + 20} {
           break
         }
-        set buffer_name "eco_macro_hold_[llength $added]"
-        set buffer [eco_buffer_loads $block $master $buffer_name [list $iterm] SIGNAL]
-        eco_place_beside $buffer $inst $iterm
-        puts [format "eco: %s hold %.1f ps, setup %.1f ps: %s" $pin_name $hold $setup $buffer_name]
+        set buffer_name "repair_macro_hold_[llength $added]"
+        set buffer [repair_buffer_loads $block $master $buffer_name [list $iterm] SIGNAL]
+        repair_place_beside $buffer $inst $iterm
+        puts [format "repair: %s hold %.1f ps, setup %.1f ps: %s" $pin_name $hold $setup $buffer_name]
         lappend added $buffer_name
       }
     }

@@ -1,14 +1,14 @@
 source [file join [file dirname [info script]] session.tcl]
 # The edits run in two passes, each routed and extracted before the next reads it. This session
-# times a new or reconnected pin with no wire (EST-0027), so the first pass (ECO_PASS = clock)
+# times a new or reconnected pin with no wire (EST-0027), so the first pass (REPAIR_PASS = clock)
 # makes the edits whose wires matter to timing: cells moved, port buffers, registers moved to
-# another clock leaf, and the slew repair's buffers. The second (repair) then times those on
+# another clock leaf, and the slew repair's buffers. The second (timing) then times those on
 # their routed wires while it places macro clock buffers, sizes for setup and repairs hold. In
 # one pass, the moved registers' new leaf and a slew buffer's 103 ps wire went unseen, and
 # the hold buffers that followed took the tag macro's write data from +15 ps to -20.6 ps.
-set pass $::env(ECO_PASS)
-set from [dict get {clock route repair clock} $pass]
-set eco_name [dict get {clock clock repair eco} $pass]
+set pass $::env(REPAIR_PASS)
+set from [dict get {clock route timing clock} $pass]
+set stage_name [dict get {clock clock timing repair} $pass]
 open_stage $from
 set block [ord::get_db_block]
 
@@ -17,7 +17,7 @@ foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/$from.spef }
 set ::clock_tree_built 1
 read_constraints
 foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/$from.spef }
-report_stage $::env(OUT)/${eco_name}_before.rpt
+report_stage $::env(OUT)/${stage_name}_before.rpt
 
 # connections and cells before the repair
 proc net_pins {net} {
@@ -40,12 +40,12 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# cells that lie far from every cell they connect to are moved first (flow/eco_stranded.tcl)
-source [file join [file dirname [info script]] eco_stranded.tcl]
+# cells that lie far from every cell they connect to are moved first (flow/repair_stranded.tcl)
+source [file join [file dirname [info script]] repair_stranded.tcl]
 set stranded {}
 set unlocked [dict create]
-if {$pass eq "clock" && $::env(ECO_STRANDED_DISTANCE) > 0} {
-  foreach move [stranded_moves $block [ord::microns_to_dbu $::env(ECO_STRANDED_DISTANCE)]] {
+if {$pass eq "clock" && $::env(REPAIR_STRANDED_DISTANCE) > 0} {
+  foreach move [stranded_moves $block [ord::microns_to_dbu $::env(REPAIR_STRANDED_DISTANCE)]] {
     lassign $move mover x y
     set box [$mover getBBox]
     lappend stranded "[$mover getName] ([expr {([$box xMin] + [$box xMax]) / 2000.0}]\
@@ -54,42 +54,42 @@ if {$pass eq "clock" && $::env(ECO_STRANDED_DISTANCE) > 0} {
     dict set unlocked [$mover getName] 1
   }
 }
-puts "eco: [llength $stranded] stranded cells moved: [join $stranded {, }]"
+puts "repair: [llength $stranded] stranded cells moved: [join $stranded {, }]"
 
 # port buffers, port-register skew, and then useful skew at macros, which sees the registers'
-# new leaves (flow/eco_clock.tcl); the cells that they add stay free for legalization
-source [file join [file dirname [info script]] eco_clock.tcl]
-if {$::env(ECO_BLOCK_CLOCK_BUFFER) ne "none" || $::env(ECO_FANOUT_SPLIT) > 0} {
-  source [file join [file dirname [info script]] eco_top.tcl]
+# new leaves (flow/repair_clock.tcl); the cells that they add stay free for legalization
+source [file join [file dirname [info script]] repair_clock.tcl]
+if {$::env(REPAIR_BLOCK_CLOCK_BUFFER) ne "none" || $::env(REPAIR_FANOUT_SPLIT) > 0} {
+  source [file join [file dirname [info script]] repair_top.tcl]
 }
-if {$pass eq "clock" && $::env(ECO_PORT_BUFFERS)} {
-  foreach added [eco_port_buffers $block] { dict set unlocked $added 1 }
+if {$pass eq "clock" && $::env(REPAIR_PORT_BUFFERS)} {
+  foreach added [repair_port_buffers $block] { dict set unlocked $added 1 }
 }
 # a clock buffer at each partition clock pin, clock drivers sized for slew, and high-fanout nets
 # on paths near a setup miss split, ahead of the port-register move, which reads the new arrivals
-if {$pass eq "clock" && $::env(ECO_BLOCK_CLOCK_BUFFER) ne "none"} {
-  foreach added [eco_block_clock_buffers $block $::env(ECO_BLOCK_CLOCK_BUFFER)] {
+if {$pass eq "clock" && $::env(REPAIR_BLOCK_CLOCK_BUFFER) ne "none"} {
+  foreach added [repair_block_clock_buffers $block $::env(REPAIR_BLOCK_CLOCK_BUFFER)] {
     dict set unlocked $added 1
   }
 }
-# Clock drivers are sized in the first pass only: the repair pass reads the port budgets, which
+# Clock drivers are sized in the first pass only: the timing pass reads the port budgets, which
 # count from a register near the mean arrival, before its edits, and a leaf it sized from BUFx12
 # to BUFx24 moved that reference, so that its hold repair met +4.0 ps on its own estimate and the
 # transmit FIFO's input registers missed by 11.9 ps once routed and timed again.
-if {$pass eq "clock" && $::env(ECO_CLOCK_SLEW) > 0} {
-  puts "eco: [eco_clock_slew_drivers $::env(ECO_CLOCK_SLEW) 3] clock drivers sized up for slew"
+if {$pass eq "clock" && $::env(REPAIR_CLOCK_SLEW) > 0} {
+  puts "repair: [repair_clock_slew_drivers $::env(REPAIR_CLOCK_SLEW) 3] clock drivers sized up for slew"
 }
-if {$pass eq "clock" && $::env(ECO_FANOUT_SPLIT) > 0} {
-  foreach added [eco_split_fanout $block $::env(ECO_SPLIT_MARGIN) $::env(ECO_FANOUT_SPLIT) 20] {
+if {$pass eq "clock" && $::env(REPAIR_FANOUT_SPLIT) > 0} {
+  foreach added [repair_split_fanout $block $::env(REPAIR_SPLIT_MARGIN) $::env(REPAIR_FANOUT_SPLIT) 20] {
     dict set unlocked $added 1
   }
 }
-if {$pass eq "clock" && $::env(ECO_PORT_SKEW) > 0} {
-  puts "eco: [eco_port_skew $block clk $::env(ECO_PORT_SKEW)] port registers moved to another leaf"
+if {$pass eq "clock" && $::env(REPAIR_PORT_SKEW) > 0} {
+  puts "repair: [repair_port_skew $block clk $::env(REPAIR_PORT_SKEW)] port registers moved to another leaf"
 }
-if {$pass eq "repair" && $::env(ECO_MACRO_SKEW) > 0} {
-  foreach added [eco_macro_skew $block $::env(CTS_LEAF_MACROS) $::env(ECO_SETUP_MARGIN) \
-                  $::env(ECO_MACRO_SKEW)] {
+if {$pass eq "timing" && $::env(REPAIR_MACRO_SKEW) > 0} {
+  foreach added [repair_macro_skew $block $::env(CTS_LEAF_MACROS) $::env(REPAIR_SETUP_MARGIN) \
+                  $::env(REPAIR_MACRO_SKEW)] {
     dict set unlocked $added 1
   }
 }
@@ -103,11 +103,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock buffers farther than ECO_CLOCK_BUFFER_DISTANCE um from the mean of their loads are
+# Clock buffers farther than REPAIR_CLOCK_BUFFER_DISTANCE um from the mean of their loads are
 # moved there (none when it is 0; flow/session.tcl). The tree stage does the same on the
 # unrouted tree, which is where the partition now takes it.
 if {$pass eq "clock"} {
-  puts "eco: [move_clock_buffers $::env(ECO_CLOCK_BUFFER_DISTANCE)] clock buffers moved to their loads"
+  puts "repair: [move_clock_buffers $::env(REPAIR_CLOCK_BUFFER_DISTANCE)] clock buffers moved to their loads"
 }
 
 # Nets that the pass makes or changes are timed on their estimated wires, the others on their
@@ -135,13 +135,13 @@ foreach net [$block getNets] {
   if {$changed} {
     set sta_net [sta::find_net $name]
     if {$sta_net eq "NULL" || $sta_net eq ""} {
-      error "eco: net $name is not in the timing graph"
+      error "repair: net $name is not in the timing graph"
     }
     est::estimate_parasitic_net $sta_net
     incr estimated
   }
 }
-puts "eco: $estimated new or changed nets on estimated wires"
+puts "repair: $estimated new or changed nets on estimated wires"
 
 # Slew repair in the first pass, sizing for slew, setup and hold repair in the second. The
 # electrical repair does not check again a net that it has just made, and at the top a BUFx24
@@ -166,22 +166,22 @@ if {$pass eq "clock"} {
       break
     }
   }
-  puts "eco: electrical repair in $rounds rounds"
+  puts "repair: electrical repair in $rounds rounds"
 }
-puts "eco: [eco_size_slew_drivers $::env(ECO_SLEW_TARGET) 3] drivers sized up for slew"
+puts "repair: [repair_size_slew_drivers $::env(REPAIR_SLEW_TARGET) 3] drivers sized up for slew"
 # Setup is repaired by sizing and pin swaps only. This session reads the routed parasitics for the
 # nets that exist and times a new net with no wire (EST-0027), so a clone or buffer looked free:
 # on the partition one clone drove a wire of 179 ps and broke the slew limit. Hold repair keeps
 # the same setup margin on the paths that it slows.
-if {$pass eq "repair"} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
+if {$pass eq "timing"} {
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN) \
     -verbose
-  if {$::env(ECO_MACRO_HOLD) > 0} {
-    set added [eco_macro_hold $block $::env(CTS_LEAF_MACROS) $::env(ECO_MACRO_HOLD) \
-                 $::env(ECO_SETUP_MARGIN) 1]
-    puts "eco: [llength $added] buffers ahead of macro inputs for hold"
+  if {$::env(REPAIR_MACRO_HOLD) > 0} {
+    set added [repair_macro_hold $block $::env(CTS_LEAF_MACROS) $::env(REPAIR_MACRO_HOLD) \
+                 $::env(REPAIR_SETUP_MARGIN) 1]
+    puts "repair: [llength $added] buffers ahead of macro inputs for hold"
   }
 }
 
@@ -199,7 +199,7 @@ foreach inst $locked {
 
 # every net whose pins changed, or whose cells changed or moved, is routed again
 # A new cell can take the access points of its neighbours' pins, which stopped the router on
-# nets that the repair had not touched (DRT-1231). With ECO_REROUTE = neighbours, the nets of
+# nets that the repair had not touched (DRT-1231). With REPAIR_REROUTE = neighbours, the nets of
 # every cell in the same or an adjacent row within 1 um of a changed cell are routed again too;
 # with changed, only the changed nets, and the route is run again for the pins that it names.
 proc cell_bin {inst} {
@@ -220,7 +220,7 @@ foreach inst [$block getInsts] {
 set neighbours [dict create]
 foreach inst $moved {
   dict set neighbours [$inst getName] $inst
-  if {$::env(ECO_REROUTE) ne "neighbours"} { continue }
+  if {$::env(REPAIR_REROUTE) ne "neighbours"} { continue }
   lassign [cell_bin $inst] column row
   foreach dx {-1 0 1} {
     foreach dy {-1 0 1} {
@@ -240,7 +240,7 @@ dict for {name inst} $neighbours {
     }
   }
 }
-puts "eco: [llength $moved] new, resized or moved cells, [dict size $neighbours] with their neighbours"
+puts "repair: [llength $moved] new, resized or moved cells, [dict size $neighbours] with their neighbours"
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -254,20 +254,20 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(OUT)/${eco_name}_congestion.drc
+puts "repair: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $::env(OUT)/${stage_name}_congestion.drc
 
 # The incremental router routes a dirty net again only when a pin of it has moved to another
 # gcell since the session began. A net made before the session by the edits above, whose cells
 # legalization then kept in their gcells, so got no guides, and the detailed router, which counts
 # no violation for a net it was not given, left it without a wire: four of the top's fanout
-# splits (eco_split_1, 4, 10 and 17) in the first pass at commit 5da29d3, found open by sign-off.
+# splits (numbers 1, 4, 10 and 17) in the first pass at commit 5da29d3, found open by sign-off.
 # Each such net is made again inside a second session, which routes it from scratch, and the
 # stage stops if a signal net is still without guides (flow/net_routes.tcl).
 source [file join [file dirname [info script]] net_routes.tcl]
 set bare [nets_without $block guides]
 if {[llength $bare]} {
-  puts "eco: [llength $bare] nets without guides, made again: [join $bare {, }]"
+  puts "repair: [llength $bare] nets without guides, made again: [join $bare {, }]"
   global_route -start_incremental
   foreach name $bare {
     remake_net $block $name
@@ -275,20 +275,20 @@ if {[llength $bare]} {
   global_route -end_incremental
   set bare [nets_without $block guides]
   if {[llength $bare]} {
-    error "eco: [llength $bare] signal nets without guides: [join $bare {, }]"
+    error "repair: [llength $bare] signal nets without guides: [join $bare {, }]"
   }
 }
 
 # every signal wire may instead be taken out and routed again from the kept guides
-if {$::env(ECO_REROUTE) eq "all"} {
+if {$::env(REPAIR_REROUTE) eq "all"} {
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: every signal net to route again"
+  puts "repair: every signal net to route again"
 }
 
-# the detailed route runs in sessions of its own (flow/eco_route.tcl)
-write_db $::env(OUT)/${eco_name}_edit.odb
+# the detailed route runs in sessions of its own (flow/repair_route.tcl)
+write_db $::env(OUT)/${stage_name}_edit.odb

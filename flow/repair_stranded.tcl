@@ -1,4 +1,4 @@
-# Stranded cells, moved by the eco stage's first pass (flow/eco.tcl).
+# Stranded cells, moved by the repair stage's first pass (flow/repair.tcl).
 # The top's placement left two AND gates and their buffers in the strip east of the partitions,
 # while every other cell they connect to lies in the west strip, so that their wires crossed the
 # die twice (170 um each way) with no row on the way for a buffer. Each gate keeps the other in

@@ -1,26 +1,26 @@
-Closing edits of the eco stage
-==============================
+Closing edits of the repair stage
+=================================
 
-The eco stage (``flow/eco.tcl``) gained edits for the misses that the
+The repair stage (``flow/repair.tcl``) gained edits for the misses that the
 sign-off runs of commits c8c4f19 (partition) and 7567dde (top) left, and
-both levels' eco stages were run again from their routed databases.
+both levels' repair stages were run again from their routed databases.
 
 The edits
 ---------
 
-- Clock drivers (``eco_clock_slew_drivers``, ``ECO_CLOCK_SLEW`` = 60 ps at
-  SS, first pass only): a clock net whose slowest clock pin is over 60 ps at
-  SS has its driver sized up, one step a round, three rounds. The eco
-  session does not time TT, where the specification's 60 ps holds; the
-  slews read there were 0.79 to 0.87 times those at SS (top:
+- Clock drivers (``repair_clock_slew_drivers``, ``REPAIR_CLOCK_SLEW`` =
+  60 ps at SS, first pass only): a clock net whose slowest clock pin is over
+  60 ps at SS has its driver sized up, one step a round, three rounds. The
+  repair session does not time TT, where the specification's 60 ps holds;
+  the slews read there were 0.79 to 0.87 times those at SS (top:
   ``read_first_bank[2]/CLK`` 82.3 and 65.2 ps; partition:
   ``u_tx_fifo.in_data[35]/CLK`` 70.4 and 61.4 ps).
-- Partition clock pins (``eco_block_clock_buffers``, top only, in
-  ``flow/eco_top.tcl``): each of the eight partition clock pins gets a
+- Partition clock pins (``repair_block_clock_buffers``, top only, in
+  ``flow/repair_top.tcl``): each of the eight partition clock pins gets a
   ``BUFx12`` beside it. Read on the top's route stage in a session of its
   own: ``u_link0/clk`` and ``u_link2/clk`` from about 220 and 212 ps at SS
   to 30 ps.
-- Fanout splits (``eco_split_fanout``, top only): a register or gate with 8
+- Fanout splits (``repair_split_fanout``, top only): a register or gate with 8
   or more loads on a path with under 20 ps of setup slack keeps its loads
   under 60 ps of slack and the others move behind a buffer beside it; a
   driver with no stronger cell and over 150 ps of slew gives all its loads
@@ -30,11 +30,11 @@ The edits
   timer's objects: the earlier code looked them up by the timer's names,
   which the database spells with escaped brackets, so a pin of a register
   such as ``read_first_bank[2]`` was never found.
-- Macro inputs (``eco_macro_hold``, partition only, ``ECO_MACRO_HOLD`` =
+- Macro inputs (``repair_macro_hold``, partition only, ``REPAIR_MACRO_HOLD`` =
   10 ps): after the hold repair, an input of a window macro with under
   10 ps of hold at FF gets one ``BUFx2`` ahead of it while its setup stays
   35 ps or more.
-- The top's repair pass keeps a setup margin of 15 ps, as the partition's
+- The top's timing pass keeps a setup margin of 15 ps, as the partition's
   does (it was 5 ps).
 
 Partition, first run (commit f1d7f6c): hold lost to a moved reference
@@ -42,7 +42,7 @@ Partition, first run (commit f1d7f6c): hold lost to a moved reference
 
 ``make tl_link-final tl_link-gds tl_link-abstract THREADS=12``. The first
 pass sized four leaves (``clkbuf_leaf_10``, ``_19``, ``_34``, ``_82``) and
-moved seven port registers off ``clkbuf_leaf_34``; the repair pass then
+moved seven port registers off ``clkbuf_leaf_34``; the timing pass then
 sized ``clkbuf_leaf_34`` from ``BUFx12`` to ``BUFx24`` for the low window
 macro's clock pin (68.0 ps at SS), after it had read the port budgets.
 Its hold repair ended at +4.0 ps on its own estimate; the final database
@@ -69,7 +69,7 @@ sized (``clkbuf_leaf_10`` to ``BUFx16f``, ``clkbuf_leaf_34`` to ``BUFx12``,
 ``clkbuf_leaf_19`` and ``_82`` to ``BUFx10``; worst pin 75.5 ps at SS
 before); seven port registers moved off ``clkbuf_leaf_34`` (41 to 50 ps
 from the mean); one slew driver sized; route of the changed nets 0
-violations. Repair pass: one clock buffer ahead of the tag macro (inputs
+violations. Timing pass: one clock buffer ahead of the tag macro (inputs
 from +2.8 to +39.4 ps of setup), 276 hold buffers (from -22.9 ps, TNS
 -394.1 ps, to +4.0 ps on the pass's estimate), 76 buffers ahead of macro
 inputs (62 of the low window macro, 14 of the tag macro), 688 nets routed
@@ -94,8 +94,8 @@ timing reads hold inside a partition a few ps worse than alone (see the
 flat timing section). ``make check-slvt-tl_link check-scan-tl_link
 CHECK_STAGE=final``: 6.3% SLVT, all ten chains shift.
 
-``flow/eco_route.tcl`` changed after this run (commit 1f594f2, below), so
-the partition's eco passes are due to run again under make; they were not
+``flow/repair_route.tcl`` changed after this run (commit 1f594f2, below), so
+the partition's repair passes are due to run again under make; they were not
 run again before the top, whose stages were run with the partition's views
 and GDS taken as they stood (a make file that gave those four files no
 prerequisites).
@@ -123,8 +123,8 @@ Top, both passes (commit 1f594f2)
 
 ``make -f WRAPPER tl_port-final tl_port-gds THREADS=12``, where the
 wrapper includes the project's ``Makefile`` and gives the partition's three
-views and GDS no prerequisites, so that the partition's eco passes, due
-again after the change to ``flow/eco_route.tcl``, were not rerun first.
+views and GDS no prerequisites, so that the partition's repair passes, due
+again after the change to ``flow/repair_route.tcl``, were not rerun first.
 
 First pass: nine stranded moves (as at commit 7567dde), ``scan_en`` and
 ``scan_mode`` buffered, eight partition clock buffers, eleven clock
@@ -132,9 +132,9 @@ drivers sized (``clkbuf_leaf_410`` and ``_409`` to ``BUFx16f``; the worst
 pin read 84.6 ps at SS before), 18 fanout splits (among them the credit
 table's ``total_dest[0]``, ``[3]``, ``[13]``, ``[15]``, ``[16]``, ``[23]``
 and ``win_dest[2]``), one port register moved, slew sizing; route of every
-signal net 0 violations (about 40 min). Extracted, as the repair pass read
+signal net 0 violations (about 40 min). Extracted, as the timing pass read
 it: setup -38.6 ps (TNS -1,888.3 ps at 164 endpoints), hold -8.1 ps (at
-7567dde: -48.2 and -7.2 ps). Repair pass: 71 cells sized and 40 pin swaps
+7567dde: -48.2 and -7.2 ps). Timing pass: 71 cells sized and 40 pin swaps
 (to +4.4 ps on its estimate, 3 endpoints under the 15 ps margin), 761 hold
 buffers (to +5.0 ps); route of every signal net 0 violations (44 min 5 s,
 12 threads). The flow's final report, on the extracted final database:

@@ -1,15 +1,15 @@
-Top eco stage
-=============
+Top repair stage
+================
 
-The eco stage in two passes (clock edits, then repair; ``flow/eco.tcl``),
-each routed and extracted, on the top's routed database of commit 122026f
-and the partition of commit c8c4f19.
+The repair stage in two passes (clock edits, then timing repair;
+``flow/repair.tcl``), each routed and extracted, on the top's routed
+database of commit 122026f and the partition of commit c8c4f19.
 
 Stranded cells
 --------------
 
 The first pass moves a combinational cell that lies far from what it
-connects to (``ECO_STRANDED_DISTANCE``, 60 um at the top). The rule of the
+connects to (``REPAIR_STRANDED_DISTANCE``, 60 um at the top). The rule of the
 earlier runs moved a cell into the box of the cells and ports on its nets
 of at most eight pins. On the routed top it moved nine cells (``_43910_``,
 ``_53160_``, ``place6570``, ``place6796``, ``place6798``, ``place6801``,
@@ -21,7 +21,7 @@ through ``place5952``, so each one keeps the other, at x = 252 um, in its
 box. It also moved ``_43910_`` (an ``OR3x1``) 46 um away from the 16 loads of
 its input net, which the box left out.
 
-The rule now (``flow/eco_stranded.tcl``) takes every net of the cell, each
+The rule now (``flow/repair_stranded.tcl``) takes every net of the cell, each
 seen through the buffers of nets of at most eight pins, and moves the cell
 to the nearest point of the region where the sum of its nets'
 half-perimeters is least: between the two middle values of the nets' low
@@ -51,9 +51,9 @@ Both passes
 -----------
 
 ``make build/tl_port/final.gds build/tl_port/route.png`` (commit 7567dde,
-12 threads; ``tl_port_FINAL_FROM = eco``, ``tl_port_ECO_REROUTE = all``).
-The partition's eco passes ran again because their scripts changed; with
-its stranded distance at 0 they made the same edits, and its eco database
+12 threads; ``tl_port_FINAL_FROM = repair``, ``tl_port_REPAIR_REROUTE = all``).
+The partition's repair passes ran again because their scripts changed; with
+its stranded distance at 0 they made the same edits, and its repair database
 came out the same, so its final stage, views and abstract were not redone.
 
 First pass (clock edits): the nine moves above, ``scan_en`` and
@@ -62,7 +62,7 @@ First pass (clock edits): the nine moves above, ``scan_en`` and
 net was routed again from its guides, with no violation after eight
 iterations (33,245, 9,180, 7,716, 378, 10, 1, 1, 0) in 39 min 40 s, 27.8 GB
 at its peak, and with no DRT-1231. Timed by the second pass on its
-extraction, before the second pass's edits (``eco_before.rpt``):
+extraction, before the second pass's edits (``repair_before.rpt``):
 
 .. code-block:: text
 
@@ -73,7 +73,7 @@ extraction, before the second pass's edits (``eco_before.rpt``):
 
 against -55.1 ps, -3,193.7 ps and -8.0 ps for the route stage.
 
-Second pass (repair): setup sizing and pin swaps only, to its 5 ps margin,
+Second pass (timing): setup sizing and pin swaps only, to its 5 ps margin,
 which it did not reach at one endpoint, then hold repair to its 5 ps
 margin, whose worst endpoints were the reorder buffer macros' write data:
 
@@ -131,7 +131,7 @@ views are typical only, so slack and drop are estimates):
 
    * - Figure
      - Route stage (bfc384b)
-     - Eco stage (7567dde)
+     - Repair stage (7567dde)
      - Bar
    * - Setup, ``func`` at SS
      - -55.1 ps, 148 endpoints
@@ -269,16 +269,16 @@ stages were being remade, see below):
 Partition stages remade
 -----------------------
 
-A trial of a larger setup margin for the repair pass was begun in a scratch
+A trial of a larger setup margin for the timing pass was begun in a scratch
 build folder whose partition folder was a link to the real one. A stage's
 digest holds the paths of its input files with their hashes, so under the
 other folder every partition stage from the power grid on counted as
 changed, and the partition's power grid, placement, tree, global route and
 detailed route were run again into the real folder (12 threads) before the
-trial was stopped in the first eco pass. Its detailed route repeated the
+trial was stopped in the first repair pass. Its detailed route repeated the
 recorded one iteration for iteration (8530, 1796, 1494, 350, 163, 71, 21,
 24, 18, 1, 1, 0, as at commit c8c4f19). The stages were then run again
-under their own paths, up to the eco stage, whose database came out the
+under their own paths, up to the repair stage, whose database came out the
 same, so the partition's final database, views and the top were not
 redone (``make build/tl_port/final.gds`` ran no top stage). That the
 digests hold paths, so that a build under another folder reruns every
@@ -290,5 +290,5 @@ Not run
 * A clock tree at the top that drives each partition's clock pins within
   the clock slew limit.
 * A closing pass for the eight setup misses, the slew pin and the two
-  clock pins, and the larger setup margin for the repair pass (the pass's
+  clock pins, and the larger setup margin for the timing pass (the pass's
   estimate and the routed figure differed by 13 ps).

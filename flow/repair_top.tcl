@@ -1,13 +1,13 @@
-# Edits that only the top's eco stage makes, in its first pass (flow/eco.tcl), beside those of
-# flow/eco_clock.tcl. Only the top's stages digest this file (flow/pnr_tl_port.mk).
+# Edits that only the top's repair stage makes, in its first pass (flow/repair.tcl), beside those of
+# flow/repair_clock.tcl. Only the top's stages digest this file (flow/pnr_tl_port.mk).
 
 # A partition's clock pin gets a clock buffer of its own beside it (master), so that the slew
 # at the pin no longer rides on the top's leaf wires. The tree builder hung u_link0/clk and
 # u_link2/clk, 142 um apart, on one BUFx8 leaf with 67 fF of wire: 188 and 179 ps of slew at TT
 # against the specification's 60 ps for clock pins, where the partition's own sign-off assumes
 # its constraints' driving cell. Every partition clock pin gets one, so that each partition's
-# clock moves by about the same buffer delay, which the repair pass then times.
-proc eco_block_clock_buffers {block master_name} {
+# clock moves by about the same buffer delay, which the timing pass then times.
+proc repair_block_clock_buffers {block master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set added {}
   foreach inst [$block getInsts] {
@@ -21,10 +21,10 @@ proc eco_block_clock_buffers {block master_name} {
       if {$net eq "NULL"} {
         continue
       }
-      set name "eco_block_clock_[llength $added]"
-      set buffer [eco_buffer_loads $block $master $name [list $iterm] CLOCK]
-      eco_place_beside $buffer $inst $iterm
-      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] buffered by $name ([$master getName])"
+      set name "repair_block_clock_[llength $added]"
+      set buffer [repair_buffer_loads $block $master $name [list $iterm] CLOCK]
+      repair_place_beside $buffer $inst $iterm
+      puts "repair: [$inst getName]/[[$iterm getMTerm] getName] buffered by $name ([$master getName])"
       lappend added $name
     }
   }
@@ -39,9 +39,9 @@ proc eco_block_clock_buffers {block master_name} {
 # critical and the driver has no stronger cell (a scan register: SDF* is not used) and drives
 # over 150 ps of slew, one buffer beside it takes all the loads, which leaves the driver only the
 # buffer's input: the top's credit table missed setup by 10.6 ps from an SDFHx1 with 16 loads
-# at 196 ps of slew, which the sizing-only repair pass could not mend. In the first pass, so
-# that the split nets are routed before the repair pass times them.
-proc eco_split_fanout {block margin min_fanout limit} {
+# at 196 ps of slew, which the sizing-only timing pass could not mend. In the first pass, so
+# that the split nets are routed before the timing pass times them.
+proc repair_split_fanout {block margin min_fanout limit} {
   set added {}
   # the drivers are taken from the paths before any edit, since a path found before an edit
   # can't be read after it
@@ -89,23 +89,23 @@ proc eco_split_fanout {block margin min_fanout limit} {
         lappend others $load
       }
     }
-    if {![llength $others] && [eco_stronger_master [[$iterm getInst] getMaster]] eq "" &&
+    if {![llength $others] && [repair_stronger_master [[$iterm getInst] getMaster]] eq "" &&
         [get_property [get_pins $name] slew_max_rise] > 150} {
       set others $critical
       set critical {}
     } elseif {![llength $critical] || [llength $others] < 2} {
-      puts [format "eco: %s has %d loads, %d of them under the margin: not split" $name \
+      puts [format "repair: %s has %d loads, %d of them under the margin: not split" $name \
         [llength $loads] [llength $critical]]
       continue
     }
-    set buffer_name "eco_split_[llength $added]"
+    set buffer_name "repair_split_[llength $added]"
     set master [[ord::get_db] findMaster \
       [expr {[llength $others] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
-    set buffer [eco_buffer_loads $block $master $buffer_name $others SIGNAL]
+    set buffer [repair_buffer_loads $block $master $buffer_name $others SIGNAL]
     set location [[$iterm getInst] getLocation]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    puts [format "eco: %s keeps %d of %d loads; %d behind %s" $name [llength $critical] \
+    puts [format "repair: %s keeps %d of %d loads; %d behind %s" $name [llength $critical] \
       [llength $loads] [llength $others] $buffer_name]
     lappend added $buffer_name
   }

@@ -1,36 +1,36 @@
 ================================================
-Partition eco stage with clock and port edits
+Partition repair stage with clock and port edits
 ================================================
 
 The partition of commit d846ca2 (run record *Partition tree with buffers at
 their loads, and rerun*) missed setup at SS by 53.2 ps at the tag macro's
 write data, port-register skew by 11.6 ps at ``u_tx_fifo.in_data[55]``, the
 slew limit on 8 pins, and had no port buffer on three scan inputs. Its
-route stage was kept; only the eco stage was run again on it, in a build
-folder of its own (``make tl_link-eco``, then ``tl_link-final`` and the
+route stage was kept; only the repair stage was run again on it, in a build
+folder of its own (``make tl_link-repair``, then ``tl_link-final`` and the
 three views, 4 threads).
 
-What the eco stage now does before its repair
-=============================================
+What the repair stage now does before its repair
+================================================
 
-The edits are in ``flow/eco_clock.tcl``, set in ``flow/pnr.mk``:
+The edits are in ``flow/repair_clock.tcl``, set in ``flow/pnr.mk``:
 
 * a ``BUFx4`` at each port whose net meets anything but a buffer
-  (``ECO_PORT_BUFFERS``);
+  (``REPAIR_PORT_BUFFERS``);
 * port-register skew: a register of a port path whose clock arrives more
   than 40 ps from the mean at any corner joins the nearest leaf of the same
-  gate whose registers arrive within 20 ps of it (``ECO_PORT_SKEW``);
+  gate whose registers arrive within 20 ps of it (``REPAIR_PORT_SKEW``);
 * useful skew at a macro on the register tree: while its inputs miss setup
   by more than the margin and its outputs keep twice that, a ``BUFx4`` goes
-  ahead of its clock pin, at most four (``ECO_MACRO_SKEW``);
+  ahead of its clock pin, at most four (``REPAIR_MACRO_SKEW``);
 * setup is repaired by sizing and pin swaps only, without clones or new
   buffers: the session times a new net with no wire (``EST-0027``), which is
-  how the earlier eco stage drove a clone onto a wire of 179 ps;
+  how the earlier repair stage drove a clone onto a wire of 179 ps;
 * a slew miss that ``repair_design`` leaves, because it does not see the
   routed wire, has its driver sized up to the next cell of its family
-  (``eco_size_slew_drivers``).
+  (``repair_size_slew_drivers``).
 
-Both levels' eco stages take these; the top's has not run with them yet.
+Both levels' repair stages take these; the top's has not run with them yet.
 
 First run (setup margin 5 ps)
 =============================
@@ -55,14 +55,14 @@ violations (1 h 17 min). The final database, extracted, read setup -5.5 ps
 at the same write data, hold +2.2 ps, and 5 pins over the slew limit, all on
 one net: ``_20868_`` (``INVx1``) drives five loads up to 97 um away at 330 ps,
 which ``repair_design`` had not seen. The moved registers' new leaf wires
-were timed without their wire in the eco session; extracted, the read
+were timed without their wire in the repair session; extracted, the read
 pointer's clock came 5 to 10 ps later than estimated.
 
 Second run
 ==========
 
 Two changes: the slew-driver sizing above, and a setup margin of 15 ps for
-the partition's eco stage.
+the partition's repair stage.
 
 The stage moved the same seven registers and buffered the same six ports.
 With the wider margin, the tag macro's write data read 10.3 ps of setup at
@@ -123,13 +123,13 @@ two pins whose ends lie more than 100 um apart, before the global route:
 
 with no overflow. The detailed route ended with no violation after 12
 iterations (8530, 1796, 1494, 350, 163, 71, 21, 24, 18, 1, 1, 0; 41 min at 8
-threads). Routed and extracted, before the eco stage: setup -49.0 ps at the
+threads). Routed and extracted, before the repair stage: setup -49.0 ps at the
 tag macro's write data, hold -8.5 ps.
 
 One pass
 --------
 
-The eco stage of commit 921deec moved the same seven registers, buffered
+The repair stage of commit 921deec moved the same seven registers, buffered
 ``scan_en`` and ``scan_mode``, put in 12 slew buffers, found no setup miss at
 its 15 ps margin and so placed no macro clock buffer, and put in 242 hold
 buffers; 510 nets were routed again (a first attempt stopped on DRT-1231 at
@@ -159,24 +159,24 @@ spent slack that was not there.
 Two passes
 ----------
 
-The eco stage now runs in two passes, each routed and extracted before the
-next reads it (``ECO_PASS`` in ``flow/eco.tcl``): ``clock`` moves cells,
+The repair stage now runs in two passes, each routed and extracted before the
+next reads it (``REPAIR_PASS`` in ``flow/repair.tcl``): ``clock`` moves cells,
 buffers ports, moves port registers to other leaves and repairs slew with
-buffers; ``repair`` then, on those routed wires, places macro clock buffers,
+buffers; ``timing`` then, on those routed wires, places macro clock buffers,
 sizes for slew and setup, and repairs hold keeping the setup margin.
 
 Two passes on the rebuilt partition (commit c8c4f19, 8 threads). The clock
 pass moved the same seven registers, buffered ``scan_en`` and ``scan_mode``
 and put in 12 slew buffers; 31 nets were routed again (its first attempt
 stopped on DRT-1231 at the same ``SI`` pin, the second ended with no
-violation after 8 iterations). Extracted, before the repair pass:
+violation after 8 iterations). Extracted, before the timing pass:
 
 .. code-block:: text
 
    worst slack max 8.9
    worst slack min -6.9
 
-The repair pass, on those wires:
+The timing pass, on those wires:
 
 .. code-block:: text
 
@@ -194,14 +194,14 @@ flow's final report, extracted:
    worst slack max 15.1       (scan_out[7])
    worst slack min -0.4       (u_window.u_tag.u_macro/wd_in[11], FF)
 
-The hold miss is at the tag macro's inputs, whose clock the repair pass
+The hold miss is at the tag macro's inputs, whose clock the timing pass
 delayed with its buffer (``eco_macro_clock_0``, a ``BUFx4``). The pass's own
 hold repair ended with those inputs at its 4 ps margin (``final | 4.011``),
 and the route of its edits took about 4.4 ps from them. The buffer's new net
 is 1.6 um long and its load (25.2 fF) is nearly all the macro's clock pin,
 so the loss does not lie in that wire, and where it lies was not traced.
 
-A trial of the repair pass with a hold margin of 8 ps, from the same
+A trial of the timing pass with a hold margin of 8 ps, from the same
 routed clock pass (3 threads, a scratch build folder), put in 393 hold
 buffers at 310 endpoints, against 188 at 4 ps, and 767 nets to route again.
 Its route did not converge (5978, 1479, 1185, 856 and on down to 448
@@ -213,7 +213,7 @@ every endpoint is not the fix.
    :widths: 40 20 20 20
 
    * - Partition, flow report at SS and FF
-     - Routed, before eco
+     - Routed, before the repair stage
      - One pass
      - Two passes
    * - Worst setup slack
@@ -282,7 +282,7 @@ rows brought up to date:
 The top has not been built on this partition. Its abstract's obstructions
 differ from those of commit d846ca2, so the top is to be built again from its
 floorplan; the hold misses at three tag-macro inputs and the clock pin at 61.4 ps
-remain for an eco pass on this database.
+remain for a repair pass on this database.
 
 Own checks on the final database: ``make check-slvt`` 1,352 SLVT of 21,436
 cells (6.3%); ``make check-scan CHECK_STAGE=final`` shifts all 10 chains.

@@ -1,14 +1,14 @@
 =====================================================
-Unrouted split nets, and the top's eco stage again
+Unrouted split nets, and the top's repair stage again
 =====================================================
 
 The top's sign-off at commit f74900e (run record *Sign-off from a clean
 checkout*) found four signal nets open: ``eco_split_1_net``, ``_4_net``,
-``_10_net`` and ``_17_net``, made by the eco stage's fanout splits in its
+``_10_net`` and ``_17_net``, made by the repair stage's fanout splits in its
 first pass. Routing, LVS and parasitics failed on them, and flat timing
 stopped on them. This record holds the diagnosis, the fix (commit c7e793b),
 the floorplan check's scan trace, and the ``make signoff`` run that rebuilt
-the top from its eco stage.
+the top from its repair stage.
 
 Diagnosis
 ---------
@@ -19,7 +19,7 @@ two or more pins had no global-route guides, exactly these four; the other
 15 split nets had 11 to 69. The detailed router routes a net from its
 guides, so it never took them up and counted no violation for them.
 
-An instrumented copy of the first pass (``flow/eco.tcl`` with prints, on a
+An instrumented copy of the first pass (``flow/repair.tcl`` with prints, on a
 scratch folder with the routed database, 4 threads) printed each split
 buffer's place and its net's guides. Every split buffer was moved by
 legalization inside the incremental session, so each net was marked dirty,
@@ -47,13 +47,13 @@ Fix (commit c7e793b)
 - After the incremental route, each signal net of two or more pins that has
   no guides is made again inside a second incremental session (same name,
   signal type and pins), which routes it from scratch; the stage stops if a
-  net is still without guides (``flow/net_routes.tcl``, ``flow/eco.tcl``).
-- The eco route stops if a signal net of two or more pins has no wire
-  (``flow/eco_route.tcl``).
+  net is still without guides (``flow/net_routes.tcl``, ``flow/repair.tcl``).
+- The repair route stops if a signal net of two or more pins has no wire
+  (``flow/repair_route.tcl``).
 - Both checks were run on the databases of the earlier run before the fix:
   4 nets without guides in the top's ``clock_edit.odb`` and
-  ``eco_edit.odb`` and 4 without a wire in its ``clock.odb`` and
-  ``eco.odb`` (the four split nets each time); 0 on each of the
+  ``repair_edit.odb`` and 4 without a wire in its ``clock.odb`` and
+  ``repair.odb`` (the four split nets each time); 0 on each of the
   partition's four. With the fix, the scratch run of the first pass printed
   ``eco: 4 nets without guides, made again`` and then 62, 39, 11 and 51
   guides for splits 1, 4, 10 and 17.
@@ -82,8 +82,8 @@ the current placed partition, it printed among others:
 ----------------------------------
 
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on the build folder of
-the earlier run (not an empty one). The eco stage's files changed, so both
-levels' eco stages ran again; everything before them was kept.
+the earlier run (not an empty one). The repair stage's files changed, so both
+levels' repair stages ran again; everything before them was kept.
 
 .. code-block:: text
 
@@ -99,12 +99,12 @@ levels' eco stages ran again; everything before them was kept.
    check-floorplan  pass     29 s
    8 passed, 2 failed
 
-Partition: both eco passes ran again (35 minutes) and found no net without
-guides or wire; its eco database came out byte for byte as before, so the
+Partition: both repair passes ran again (35 minutes) and found no net without
+guides or wire; its repair database came out byte for byte as before, so the
 stages after it, its views and its sign-off figures are unchanged
 (SIGNOFF OPEN on power and drop only; setup +14.4 ps, hold +0.4 ps).
 
-Top, both eco passes on the same routed database and partition views as
+Top, both repair passes on the same routed database and partition views as
 at commit f74900e:
 
 - First pass: two stranded cells moved, eight partition clock buffers,
@@ -116,7 +116,7 @@ at commit f74900e:
   signal net 0 violations after 7 iterations (34,731, 8,982, 8,002, 428,
   20, 8, 0; 46 min 25 s, 27.8 GB peak). Extracted: setup -87.9 ps
   (TNS -4,891 ps), hold -10.9 ps (was -90.8 ps and -11.6 ps).
-- Repair pass: 50 cells sized, 69 pin swaps, 498 hold buffers, 60 slew
+- Timing pass: 50 cells sized, 69 pin swaps, 498 hold buffers, 60 slew
   drivers sized; route 0 after 8 iterations (35,532, 9,166, 7,985, 355,
   6, 1, 1, 0; 46 min 17 s). Extracted: setup -66.4 ps (TNS -3,051.5 ps),
   hold +1.5 ps.
@@ -152,12 +152,12 @@ The slew misses (the same in the shift mode) are all loads of one net,
 19.4 um, driven by ``wire17280``, a ``BUFx24`` that the first pass's
 electrical repair (``repair_design``) added. That repair times a new net
 without its wire, so it saw no miss; once routed the net read 439 ps at SS
-on the repair pass's input, the repair pass found no stronger cell
+on the timing pass's input, the timing pass found no stronger cell
 (``eco: slew driver wire17280 (BUFx24_ASAP7_75t_L) has no stronger
 cell``), and the closing stage's slvt swap brought it to 322.8 ps at SS. The
 earlier run at commit f74900e had no pin over (worst 303.6 ps); the four
 nets routed now changed what the first pass's repair met. The loads must
-be split behind more buffers; the eco stage does not do that yet
+be split behind more buffers; the repair stage does not do that yet
 (pending row ``tl_port:electrical``).
 
 Flat timing across both levels (``make flat-timing``, each level's sign-off

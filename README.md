@@ -11,15 +11,15 @@ Configuration and status are on a byte-wide register ring. The specification
 is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
-<img src="runs/tl_port_route.png" width="260" alt="tl_port routed, eco and closing stages of commit c7e793b: top logic and register files west, four partitions east">
+<img src="runs/tl_port_route.png" width="260" alt="tl_port routed, repair and closing stages of commit c7e793b: top logic and register files west, four partitions east">
 <img src="runs/tl_link_route.png" width="420" alt="tl_link routed, rebuilt by make signoff at commit 5064805 (same layout as commit a107f4e): window macros at both ends">
 
 The design is not signed off. Its RTL is frozen (doc/specification.rst,
 section RTL freeze). `make signoff` rebuilt both levels from synthesis on a
 build machine with an empty build folder (commits 5064805 and 5da29d3,
-`runs/make_signoff.rst`), and rebuilt both levels' eco stages again at
-commit c7e793b, which routes the nets that the top's eco stage had left
-without a wire (`runs/tl_port_eco_nets.rst`). The partition's sign-off
+`runs/make_signoff.rst`), and rebuilt both levels' repair stages again at
+commit c7e793b, which routes the nets that the top's repair stage had left
+without a wire (`runs/tl_port_repair_nets.rst`). The partition's sign-off
 passes every check but power and drop, which stop on the locked power
 entry (see Open): setup +14.4 ps, hold +0.4 ps, clock slew 54.0 ps at TT.
 The top's sign-off passes routing, LVS, parasitics, DRC, setup (+10.2 ps),
@@ -43,24 +43,24 @@ top, on a partition view written before routing.
 | Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
-| Clock, partition | 909 ps at SS 0.63 V 100 C | routed, eco stage and extracted: setup +14.4 ps (output), +34.2 ps (register), hold +0.4 ps at FF at the tag macro's write data; estimates on the macros' typical-only views | sign-off `slack`, `runs/make_signoff.rst`, commit 5da29d3 (same figures at a107f4e) |
-| Clock, top | 909 ps at SS | routed, eco stage, closing stage (474 slvt swaps) and extracted: setup +10.2 ps, hold +5.4, +8.5 and +1.5 ps at SS, TT and FF; flat across both levels setup +10.2 ps, hold +5.3 ps at SS and +1.0 ps at FF (inside a partition); estimates on the register files' and macros' typical-only views | sign-off `slack` and `make flat-timing`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
+| Clock, partition | 909 ps at SS 0.63 V 100 C | routed, repair stage and extracted: setup +14.4 ps (output), +34.2 ps (register), hold +0.4 ps at FF at the tag macro's write data; estimates on the macros' typical-only views | sign-off `slack`, `runs/make_signoff.rst`, commit 5da29d3 (same figures at a107f4e) |
+| Clock, top | 909 ps at SS | routed, repair stage, closing stage (474 slvt swaps) and extracted: setup +10.2 ps, hold +5.4, +8.5 and +1.5 ps at SS, TT and FF; flat across both levels setup +10.2 ps, hold +5.3 ps at SS and +1.0 ps at FF (inside a partition); estimates on the register files' and macros' typical-only views | sign-off `slack` and `make flat-timing`, `runs/tl_port_repair_nets.rst`, commit c7e793b |
 | Cells, each partition | about 19,000 | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 (20,000 by review R11) | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
 | Cells, whole port | about 92,000 | 118,798 synthesized | doc/specification.rst, section Cell count |
 | Partition outline | about 3:1 at 54% | 168.048 x 60.480 um (2.78:1), 51.4% placed | `runs/tl_link_route.rst` |
 | Top outline | about 1.1:1, channels at most 12 um | 257.472 x 282.960 um (1.099), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
 | Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/make_signoff.rst`, commit 5da29d3 |
-| Detailed route | no violation | `tl_link` 0 after 12 iterations, and its eco route 0; `tl_port` 0 after 8 iterations (55 min, 12 threads), and its two eco routes of every signal net 0 after 7 and 8 (46 min each); every signal net has a wire, which the eco stage now checks | `runs/make_signoff.rst`, commit 5da29d3; `runs/tl_port_eco_nets.rst`, commit c7e793b |
-| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.2% final | `make check-slvt`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
+| Detailed route | no violation | `tl_link` 0 after 12 iterations, and its repair route 0; `tl_port` 0 after 8 iterations (55 min, 12 threads), and its two repair routes of every signal net 0 after 7 and 8 (46 min each); every signal net has a wire, which the repair stage now checks | `runs/make_signoff.rst`, commit 5da29d3; `runs/tl_port_repair_nets.rst`, commit c7e793b |
+| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.2% final | `make check-slvt`, `runs/tl_port_repair_nets.rst`, commit c7e793b |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
-| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
+| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/tl_port_repair_nets.rst`, commit c7e793b |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit 9d656c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants`, commit 9d656c9 |
-| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on both levels | `runs/make_signoff.rst`, commit 5da29d3 (partition); `runs/tl_port_eco_nets.rst`, commit c7e793b (top) |
-| DRC, LVS | sign-off | pass on both levels | `runs/make_signoff.rst`, commit 5da29d3; `runs/tl_port_eco_nets.rst`, commit c7e793b |
-| Slew limit | 320 ps at every corner | `tl_link` passes; `tl_port` 15 pins over at SS (322.8 ps), 28 at TT, 46 at FF (358.7 ps), all on one net behind a `BUFx24` | sign-off `electrical`, `runs/tl_port_eco_nets.rst`, commit c7e793b |
-| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VDD 1.26%, VSS 1.76%; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_eco_nets.rst`, commit c7e793b |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on both levels | `runs/make_signoff.rst`, commit 5da29d3 (partition); `runs/tl_port_repair_nets.rst`, commit c7e793b (top) |
+| DRC, LVS | sign-off | pass on both levels | `runs/make_signoff.rst`, commit 5da29d3; `runs/tl_port_repair_nets.rst`, commit c7e793b |
+| Slew limit | 320 ps at every corner | `tl_link` passes; `tl_port` 15 pins over at SS (322.8 ps), 28 at TT, 46 at FF (358.7 ps), all on one net behind a `BUFx24` | sign-off `electrical`, `runs/tl_port_repair_nets.rst`, commit c7e793b |
+| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_port` VDD 1.26%, VSS 1.76%; `tl_link` not measured: sign-off stops on the locked power entry of `fakeram_256x128` | `runs/tl_port_repair_nets.rst`, commit c7e793b |
 
 ## Closed
 
@@ -81,19 +81,19 @@ top, on a partition view written before routing.
 - The partition to GDS, rebuilt from synthesis by `make signoff` (commit
   5064805): clock tree with its buffers moved to their loads and chains from
   clock leaves, long nets of two pins split at global route, detailed route
-  with no violation (168.048 x 60.480 um), an eco stage in two passes (clock
-  edits, then repair), each routed with no violation and extracted, fill,
-  GDS and its views for the top, one session a corner. Its sign-off passes
-  every check but power and drop (`runs/make_signoff.rst`).
+  with no violation (168.048 x 60.480 um), a repair stage in two passes
+  (clock edits, then timing repair), each routed with no violation and
+  extracted, fill, GDS and its views for the top, one session a corner. Its
+  sign-off passes every check but power and drop (`runs/make_signoff.rst`).
 - The top to GDS on the current partition views, rebuilt from synthesis by
   `make signoff`: global route with no overflow, a detailed route with no
-  violation, the eco stage in two passes, each routing every signal net
+  violation, the repair stage in two passes, each routing every signal net
   again with no violation and stopping on a net without guides or wire,
   and the closing stage, after which it is filled. Its sign-off passes
   every check but the slew limit and the partition's level
-  (`runs/make_signoff.rst`, `runs/tl_port_eco_nets.rst`).
+  (`runs/make_signoff.rst`, `runs/tl_port_repair_nets.rst`).
 - Flat timing across both levels, on each level's sign-off netlist and
-  parasitics (`runs/tl_port_eco_nets.rst`).
+  parasitics (`runs/tl_port_repair_nets.rst`).
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
   levels, the sum of the two levels' drops and the slew at the partitions'
@@ -104,12 +104,12 @@ top, on a partition view written before routing.
 Each miss with its figure stands in `signoff/pending`.
 
 - The top fails sign-off's slew limit on one net, `net17280`: 100 loads
-  behind `wire17280`, a `BUFx24` that the first eco pass's electrical repair
-  added and timed without its wire; routed, it reads 322.8 ps at SS and
-  358.7 ps at FF against 320 ps. The driver has no stronger cell, so the
-  repair pass and the closing stage could not mend it; its loads must be
-  split behind more buffers, which the eco stage does not do yet
-  (`runs/tl_port_eco_nets.rst`). The earlier layout of commit f74900e had
+  behind `wire17280`, a `BUFx24` that the first repair pass's electrical
+  repair added and timed without its wire; routed, it reads 322.8 ps at SS
+  and 358.7 ps at FF against 320 ps. The driver has no stronger cell, so the
+  timing pass and the closing stage could not mend it; its loads must be
+  split behind more buffers, which the repair stage does not do yet
+  (`runs/tl_port_repair_nets.rst`). The earlier layout of commit f74900e had
   no pin over; the four nets routed since changed what that repair met.
 - Hold has little margin: +1.5 ps at FF in the top's sign-off (the reorder
   buffer's write data) and +1.0 ps in flat timing, inside a partition at
@@ -117,7 +117,7 @@ Each miss with its figure stands in `signoff/pending`.
 - `make signoff` has not run in one start from an empty build folder: the
   first run was stopped once and started again at the next commit, and the
   run of commit c7e793b started from that build folder and redid only the
-  eco stages and what follows them. Its summary was 8 passed, 2 failed
+  repair stages and what follows them. Its summary was 8 passed, 2 failed
   (the top's sign-off and the drop sum).
 - The partitions' clock pins: sign-off's clock slew item counts the
   registers' clock pins only (8,913 at the top, still so with signoff
@@ -144,7 +144,7 @@ Each miss with its figure stands in `signoff/pending`.
   simulation resets every register at one edge, so it cannot show the
   hazard that the synchronizer removes.
 - A stage's digest holds the paths of its input files, so a build under
-  another folder reruns every stage (`runs/tl_port_eco.rst`).
+  another folder reruns every stage (`runs/tl_port_repair.rst`).
 - The closing stage repeats the final stage's eight lines of extraction and
   SPEF reading (`flow/close.tcl`, `flow/final.tcl`); moving them into a
   shared procedure changes the final stage's inputs and reruns both levels'
@@ -170,7 +170,7 @@ with a line of passed and failed steps.
 | `make model` | the Murphi model checks (needs the Debian package `rumur`; outside CI) |
 | `make synth` | synthesis of both levels into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels |
-| `make tl_link-gds`, `tl_link-abstract`, `tl_port-gds` | clock tree, global and detailed route, eco stage, the top's closing stage, fill and GDS of a level, and the partition's views for the top |
+| `make tl_link-gds`, `tl_link-abstract`, `tl_port-gds` | clock tree, global and detailed route, repair stage, the top's closing stage, fill and GDS of a level, and the partition's views for the top |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make check-reset-x`, `check-slvt`, `check-scan` | the project's own four-state reset, SLVT share and scan shift checks (`CHECK_STAGE=final` for the routed databases) |
 | `make flat-timing`, `check-ir`, `check-partition-clocks` | flat timing across both levels, the sum of their drops, and the slew of the top's clocks at the partitions' clock pins at TT, from the sign-off runs |
