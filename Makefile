@@ -76,7 +76,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := link-layout port-layout link-signoff port-signoff flat-timing check-ir check-reset-x \
-	check-slvt check-scan check-floorplan
+	check-slvt check-scan check-floorplan check-partition-clocks
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
@@ -116,6 +116,8 @@ signoff-check-slvt:
 
 signoff-check-scan:
 	$(MAKE) --no-print-directory check-scan CHECK_STAGE=final
+
+signoff-check-partition-clocks: check-partition-clocks
 
 signoff-check-floorplan: tl_link-final tl_port-final
 	openroad -python -no_init -no_splash -exit flow/check_floorplan.py tl_link $(PNR_BUILD)/tl_link \
