@@ -287,6 +287,26 @@ proc repair_port_skew {block clock limit} {
         [expr {$worst * 1e12}] [$net getName] [$other getName] [ord::dbu_to_microns $distance]]
     }
   }
+  # A leaf whose every register moved is taken out with its buffer. On the top of commit 909f521
+  # all eight registers of clknet_leaf_413_clk_regs moved, and the route of its lone driver pin
+  # stopped on DRT-0222.
+  dict for {leaf items} $leaves {
+    set net [$block findNet $leaf]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads || [llength [$net getBTerms]] || $driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    puts "repair: $leaf has no register left, [$buffer getName] removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
   return $moved
 }
 
