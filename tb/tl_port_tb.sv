@@ -1454,6 +1454,20 @@ module tl_port_tb;
     return 1'b1;
   endfunction
 
+  // core reset after failed links, then four links up and traffic again
+  task automatic recover_by_core_reset();
+    run(50);
+    core_reset(60);
+    for (int link = 0; link < 4; link++)
+      peer_expect_nak_replays(link, 1'b1);
+    wait_up(1500);
+    four_links = 1'b1;
+    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
+    start_traffic(8, 0, 4);
+    run(600);
+    drain(2000);
+  endtask
+
   task automatic test_ecc();
     logic [31:0] value;
     logic [31:0] replays_before;
@@ -1545,16 +1559,7 @@ module tl_port_tb;
         fail("receive traffic stalled after links 0, 1 and 3 failed");
       @(posedge clk);
     end
-    run(50);
-    core_reset(60);
-    for (int link = 0; link < 4; link++)
-      peer_expect_nak_replays(link, 1'b1);
-    wait_up(1500);
-    four_links = 1'b1;
-    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
-    start_traffic(8, 0, 4);
-    run(600);
-    drain(2000);
+    recover_by_core_reset();
   endtask
 
   task automatic flip_stored_bit(input int link, input logic [7:0] row, input int position);
@@ -1666,16 +1671,7 @@ module tl_port_tb;
 
     // recovery by core reset
     u_source.stop();
-    run(50);
-    core_reset(60);
-    for (int link = 0; link < 4; link++)
-      peer_expect_nak_replays(link, 1'b1);
-    wait_up(1500);
-    four_links = 1'b1;
-    ring_expect(TOP_NODE, STATUS, 32'h0f0f);
-    start_traffic(8, 0, 4);
-    run(600);
-    drain(2000);
+    recover_by_core_reset();
   endtask
 
   task automatic test_core_reset();
