@@ -364,10 +364,12 @@ proc repair_stronger_master {master} {
   return $best
 }
 
-# A slew driver that has no stronger cell gives half of its loads to a second driver: the half
-# farther from it along the longer side of the loads' box, on a net of its own, driven by a copy
-# of a buffer or inverter, or by a BUFx12 behind any other cell, placed at the half's centre.
-# A driver of fewer than four loads gets a BUFx12 halfway along the wire to them instead.
+# A slew driver that has no stronger cell gives half of its loads to a BUFx12 on its own net: the
+# half farther from it along the longer side of the loads' box, with the buffer at the half's
+# centre. A driver of fewer than four loads gets the BUFx12 halfway along the wire to them. A copy
+# of the driver on its input net served worse: on the trial top of the flow of commit 909f521 the
+# copy of wire10628 doubled the load of the scan_mode port buffer, whose net read 508.8 ps once
+# routed.
 proc repair_split_slew_loads {block inst} {
   set output ""
   foreach iterm [$inst getITerms] {
@@ -411,15 +413,8 @@ proc repair_split_slew_loads {block inst} {
     incr index
   }
   set name "repair_slew_split_$index"
-  set master [$inst getMaster]
-  if {!$repeater && [regexp {^(BUF|INV)} [$master getName]]} {
-    set second [odb::dbInst_create $block $master $name]
-    set source [[$inst findITerm A] getNet]
-  } else {
-    set second [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-    set source $net
-  }
-  [$second findITerm A] connect $source
+  set second [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$second findITerm A] connect $net
   set inner [odb::dbNet_create $block "${name}_net"]
   $inner setSigType SIGNAL
   set sum_x 0
@@ -441,7 +436,7 @@ proc repair_split_slew_loads {block inst} {
   }
   $second setLocation $x $y
   $second setPlacementStatus PLACED
-  foreach changed [lsort -unique [list $net $inner $source]] {
+  foreach changed [list $net $inner] {
     est::estimate_parasitic_net [sta::find_net [$changed getName]]
   }
   puts [format "repair: slew driver %s keeps %d loads; %d behind %s" [$inst getName] [llength $near] \
