@@ -114,34 +114,41 @@ if {$pass eq "clock"} {
 # extracted ones. With the routed parasitics alone this session times a new net with no wire
 # (EST-0027): at commit c7e793b the top's first pass put a BUFx24 ahead of 100 loads, which
 # read under the slew limit here and 358.7 ps at FF once routed. The placement estimate also
-# makes the repairs below estimate each net that they make or change.
-estimate_parasitics -placement
-foreach corner {SS FF} { read_spef -corner $corner $::env(OUT)/$from.spef }
-set estimated 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
+# makes the repairs below estimate each net that they make or change. It is made again after
+# the edits of the slew sizing, since timing repair stops on nets that an edit outside it left
+# without parasitics (EST-0104, at the top's timing pass of the flow of commit 909f521).
+proc estimate_changed_nets {block before cells spef} {
+  estimate_parasitics -placement
+  foreach corner {SS FF} { read_spef -corner $corner $spef }
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set inst [$iterm getInst]
+      set changed [expr {![dict exists $cells [$inst getName]] ||
+                         [lindex [dict get $cells [$inst getName]] 1] ne [$inst getLocation]}]
+    }
     if {$changed} {
-      break
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        error "repair: net $name is not in the timing graph"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr estimated
     }
-    set inst [$iterm getInst]
-    set changed [expr {![dict exists $cells [$inst getName]] ||
-                       [lindex [dict get $cells [$inst getName]] 1] ne [$inst getLocation]}]
   }
-  if {$changed} {
-    set sta_net [sta::find_net $name]
-    if {$sta_net eq "NULL" || $sta_net eq ""} {
-      error "repair: net $name is not in the timing graph"
-    }
-    est::estimate_parasitic_net $sta_net
-    incr estimated
-  }
+  return $estimated
 }
-puts "repair: $estimated new or changed nets on estimated wires"
+
+set spef $::env(OUT)/$from.spef
+puts "repair: [estimate_changed_nets $block $before $cells $spef] new or changed nets on estimated wires"
 
 # Slew repair in the first pass, sizing for slew, setup and hold repair in the second. The
 # electrical repair does not check again a net that it has just made, and at the top a BUFx24
@@ -169,6 +176,7 @@ if {$pass eq "clock"} {
   puts "repair: electrical repair in $rounds rounds"
 }
 puts "repair: [repair_size_slew_drivers $::env(REPAIR_SLEW_TARGET) 3] drivers sized up for slew"
+puts "repair: [estimate_changed_nets $block $before $cells $spef] new or changed nets on estimated wires"
 # Setup is repaired by sizing and pin swaps only. This session reads the routed parasitics for the
 # nets that exist and times a new net with no wire (EST-0027), so a clone or buffer looked free:
 # on the partition one clone drove a wire of 179 ps and broke the slew limit. Hold repair keeps
