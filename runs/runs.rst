@@ -534,3 +534,13 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
      - 0
      - 0
      - 51,495 um2, 72%
+   * - Partition repair stage with estimated wires and wider macro hold margins, trial (``closure_trials``)
+     - 909f521
+     - ``tl_link``
+     - repair stage from the route of 5064805, fill, GDS, views, full sign-off
+     - +13.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,267 um2, 54%
