@@ -258,7 +258,9 @@ mesh, and the partitions take their supply on M6. The static IR-drop limit of
 3% is shared as the specification gives it (section Power and IR drop).
 
 Each partition draws 27.4 mW at TT on ``test=workload``, and the drops of
-the two levels sum to 1.50% on VDD and 2.05% on VSS against the 3% limit.
+the two levels sum to 1.56% on VDD and 2.07% on VSS against the 3% limit
+(``make signoff`` at commit dc2b214, where the top draws 205.3 mW with its
+four partitions).
 Both figures rest on the macros' Liberty views alone, so they are estimates.
 The specification gives them with the runs that made them and each level's
 own drop.

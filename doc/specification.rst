@@ -754,11 +754,11 @@ levels add, so the limit is shared out.
    * - Top, from the bump points to the partition pins and the top's cells
      - 2.5%
      - about 25 mW
-     - 1.26% and 1.76%
+     - 1.31% and 1.79%
    * - Sum
      - 3.0%
      - about 90 mW
-     - 1.50% and 2.05%
+     - 1.56% and 2.07%
 
 The 90 mW is an estimate, about 1.6 W/mm2 on the 0.058 mm2 die, and splits
 between the levels by cell count. A third of it is in the macros. Each
@@ -774,11 +774,11 @@ to sign-off as the set of points on the M9 straps under its 16 um pad,
 because a single point for each bump reads about twice the drop (about 2.9%
 against 1.4% for the top, by hand estimate, in the design review, row R10).
 
-The measured drops are sign-off's static drop. The partition's come from
-sign-off's power and ir checks on the partition database of commit c7e793b,
-which also give 27.4 mW for one partition at TT on ``test=workload``, above
-the 16 mW of the estimate. The top's come from its sign-off at commit
-c7e793b (run record Unrouted split nets, and the top's repair stage again).
+The measured drops are sign-off's static drop, from the power and ir checks
+of ``make signoff`` at commit dc2b214 (run record Sign-off from an empty
+build folder at commit dc2b214). They give 27.4 mW for one partition at TT
+on ``test=workload``, above the 16 mW of the estimate, and 205.3 mW for the
+top with its four partitions.
 ``make check-ir`` adds the drops of the two levels on each rail against the
 3% limit. The macros' power in these runs comes from their Liberty views
 alone, so all of these figures are estimates.

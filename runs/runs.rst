@@ -544,3 +544,23 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
      - 0
      - 0
      - 5,267 um2, 54%
+   * - Partition, ``make signoff`` from an empty build folder (``closure_signoff``)
+     - dc2b214
+     - ``tl_link``
+     - synthesis to GDS, views, full sign-off: SIGNOFF PASS
+     - +13.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,267 um2, 54%
+   * - Top, ``make signoff`` from an empty build folder (``closure_signoff``)
+     - dc2b214
+     - ``tl_port``
+     - synthesis to GDS, full sign-off, own checks: setup and hold fail on three endpoints, slew passes
+     - -23.2
+     - -28.4
+     - -2.4
+     - 0
+     - 0
+     - 51,485 um2, 72%

@@ -11,44 +11,27 @@ Configuration and status are on a byte-wide register ring. The specification
 is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
-<img src="runs/tl_port_route.png" width="260" alt="tl_port routed, repair and closing stages of commit c7e793b: top logic and register files west, four partitions east">
-<img src="runs/tl_link_route.png" width="420" alt="tl_link routed, rebuilt by make signoff at commit 5064805 (same layout as commit a107f4e): window macros at both ends">
+<img src="runs/tl_port_route.png" width="260" alt="tl_port routed by make signoff at commit dc2b214: top logic and register files west, four partitions east">
+<img src="runs/tl_link_route.png" width="420" alt="tl_link routed by make signoff at commit dc2b214: window macros at both ends">
 
-The design is not signed off. Its RTL is frozen (doc/specification.rst,
-section RTL freeze). The last sign-off of both levels is that of commit
-c7e793b (`runs/tl_port_repair_nets.rst`): the partition passed every check
-but power and drop, which then stopped on the locked power entry, and the
-top passed every check but the slew limit on the 100 loads of one net
-(358.7 ps at FF against 320 ps).
-
-Since then the limits name the split window macros, so the partition's
-power and drop are measured (27.4 mW, 0.24% and 0.28%, estimates), and the
-flow was changed at the causes of the two remaining misses and of the thin
-hold margin (commit 909f521): a fanout bound of 64 at the top, estimated
-wires for every net that the repair stage makes or changes, a split of the
-loads of a slew driver that has no stronger cell, and wider hold margins at
-macro inputs. The post-route stage was renamed the repair stage (commit
-cfc8588), so that ECO names only the change order that follows the kit
-update. These changes were tried in build folders of their own
-(`runs/closure_trials.rst`): the partition rebuilt from its route passes
-every sign-off check (setup +13.7 ps, hold +3.5 ps at FF, drop 0.24% and
-0.28%) but the record of its figures, which only `--record` writes;
-the top, rebuilt from placement on the partition views of commit c7e793b,
-routed with no overflow and no violation (global route setup +8.1 ps, where
-it read -26.0 ps before), but after its repair stage's clock pass 30 pins on
-three nets that the pass made or changed read over the slew limit once
-routed, so the top's slew is not closed. Three fixes that the top's trial
-called for followed (commits fb4212b, 12a6220 and e8e83e4) and have been run
-only as far as the trial's timing pass reached. A `make signoff` of this
-commit from an empty build folder has not been run. Figures name their run
-record and commit; this text is of the commit that follows e8e83e4.
+The partition is signed off; the top is not. Their RTL is frozen
+(doc/specification.rst, section RTL freeze). The last sign-off is that of
+`make signoff` at commit dc2b214, run in one start from an empty build
+folder with `--record` (`runs/closure_signoff.rst`): `tl_link` reads
+SIGNOFF PASS (setup +13.7 ps, hold +3.5 ps at FF, 27.4 mW, drop 0.24% and
+0.28%). `tl_port` passes every check but `slack`: setup misses by 23.2 ps
+at one register and 5.2 ps at another, and hold by 2.4 ps at FF at one
+input port's register. The slew limit, open since commit c7e793b, now
+passes at every corner (309.1 ps at most), with the fanout bound of 64.
+The setup miss comes from the repair stage's stranded-cell move, which
+took one gate 69 um away from both buffers around it; no fix of it has been
+run yet. Figures name their run record and commit; this text is of the
+commit that follows dc2b214, whose flow, constraints and RTL are those of
+dc2b214.
 
 ## Targets and results
 
-Figures marked as estimates rest on the typical-only macro views or, at the
-top, on a partition view written before routing. Trial figures come from
-the flow of commit 909f521 in a build folder of its own, not from a clean
-`make signoff`.
+Figures marked as estimates rest on the typical-only macro views.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -57,25 +40,25 @@ the flow of commit 909f521 in a build folder of its own, not from a clean
 | Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
-| Clock, partition | 909 ps at SS 0.63 V 100 C | trial, routed, repair stage and extracted: setup +13.7 ps (output), +37.4 ps (register), hold +3.5 ps at FF (an input port's register), 336 hold buffers and 92 at macro inputs; at commit c7e793b +14.4 ps and +0.4 ps; estimates on the macros' typical-only views | sign-off `slack`, `runs/closure_trials.rst`, flow of commit 909f521 |
-| Clock, top | 909 ps at SS | at commit c7e793b, routed, repair and closing stages (474 slvt swaps) and extracted: setup +10.2 ps, hold +5.4, +8.5 and +1.5 ps at SS, TT and FF; flat across both levels setup +10.2 ps, hold +5.3 ps at SS and +1.0 ps at FF (inside a partition); trial of the new flow, routed after its clock pass: setup -28.3 ps, hold -23.0 ps ahead of its timing pass; estimates on the register files' and macros' typical-only views | sign-off `slack` and `make flat-timing`, `runs/tl_port_repair_nets.rst`, commit c7e793b; trial in `runs/closure_trials.rst` |
+| Clock, partition | 909 ps at SS 0.63 V 100 C | routed, repair stage and extracted: setup +13.7 ps (output), +37.4 ps (register), hold +3.5 ps at FF (an input port's register), 336 hold buffers and 92 at macro inputs; estimates on the macros' typical-only views | sign-off `slack`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Clock, top | 909 ps at SS | routed, repair and closing stages (417 slvt swaps) and extracted: setup -23.2 ps (2 endpoints), hold +3.8, +2.6 and -2.4 ps at SS, TT and FF (1 endpoint); flat across both levels setup -23.2 ps, hold +3.2 ps at SS and -0.3 ps at FF (top endpoints; none inside a partition misses); 836 hold buffers and 166 at macro inputs; estimates on the register files' and macros' typical-only views | sign-off `slack` and `make flat-timing`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Cells, each partition | about 19,000 estimated; 18,347 planned | 18,347 synthesized | `make synth`, commit 9d656c9 |
 | Cells, the top's own | about 16,000 estimated; 45,410 planned | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
 | Cells, whole port | about 92,000 estimated; 118,798 planned | 118,798 synthesized; sign-off's size check (1.5 times the locked planned size) passes at both levels | doc/specification.rst, section Cell count |
 | Macros | one 256x128 a partition, 16 in all | 20: the window data in two `fakeram_256x64` a partition, a standing difference (review item R17) | doc/specification.rst, section Floorplan |
-| Partition outline | about 3:1 at 54%; die area at most 10,164 um2 | 168.048 x 60.480 um (2.78:1, 10,164 um2), 51.4% placed | sign-off `goals`, `runs/closure_trials.rst` |
+| Partition outline | about 3:1 at 54%; die area at most 10,164 um2 | 168.048 x 60.480 um (2.78:1, 10,164 um2), 51.4% placed | sign-off `goals`, `runs/closure_signoff.rst` |
 | Top outline | about 1.1:1, channels at most 12 um; die area at most 72,855 um2 | 257.472 x 282.960 um (1.099, 72,855 um2), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
-| Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/make_signoff.rst`, commit 5da29d3; `runs/closure_trials.rst` |
-| Detailed route | no violation | `tl_link` 0 after 12 iterations, and its repair routes 0; `tl_port` 0 after 8 iterations, and its two repair routes of every signal net 0; every signal net has a wire, which the repair stage checks | `runs/make_signoff.rst`, commit 5da29d3; `runs/tl_port_repair_nets.rst`, commit c7e793b; `runs/closure_trials.rst` |
-| SLVT share | at most 25% of cells | `tl_link` 6.3% final, `tl_port` 7.2% final | `make check-slvt`, `runs/tl_port_repair_nets.rst`, commit c7e793b |
-| Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, commit 9d656c9 netlists |
-| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/tl_port_repair_nets.rst`, commit c7e793b |
+| Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Detailed route | no violation | `tl_link` 0 after 12 iterations, its two repair routes 0; `tl_port` 0 after 8 iterations, its two repair routes of every signal net 0; every signal net has a wire, which the repair stage checks | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| SLVT share | at most 25% of cells | `tl_link` 6.2% final, `tl_port` 7.1% final | `make check-slvt`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, `runs/closure_signoff.rst` |
+| Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit f1dc75b |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 with the back-door bench (28 of 30 by the design's own bench, which a release counts), 20 of 20 | sign-off `mutants`, commit f1dc75b |
-| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on both levels | `runs/closure_trials.rst` (partition); `runs/tl_port_repair_nets.rst`, commit c7e793b (top) |
-| DRC, LVS | sign-off | pass on both levels | `runs/closure_trials.rst`; `runs/tl_port_repair_nets.rst`, commit c7e793b |
-| Slew limit | 320 ps at every corner | `tl_link` passes (trial); `tl_port` at commit c7e793b 15 pins over at SS (322.8 ps), 28 at TT, 46 at FF (358.7 ps), on one net of 100 loads; trial of the new flow after its clock pass, 30 pins over on three nets (worst 508.8 ps) | sign-off `electrical`, `runs/closure_trials.rst` |
-| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_link` 27.4 mW at TT, VDD 0.24%, VSS 0.28%; `tl_port` VDD 1.26%, VSS 1.76%; summed VDD 1.50%, VSS 2.05%; estimates, since the macros' power comes from their Liberty views and the power table | sign-off `power` and `ir`, `make check-ir`, `runs/closure_trials.rst`, databases of commit c7e793b |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on both levels | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| DRC, LVS | sign-off | pass on both levels | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Slew limit | 320 ps at every corner | pass on both levels: `tl_link` 290.5 ps at most, `tl_port` 309.1 ps at SS, 296.9 ps at FF; no signal net over 64 loads | sign-off `electrical`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_link` 27.4 mW at TT, VDD 0.24%, VSS 0.28%; `tl_port` 205.3 mW with the partitions, VDD 1.31%, VSS 1.79%; summed VDD 1.56%, VSS 2.07%; estimates, since the macros' power comes from their Liberty views and the power table | sign-off `power` and `ir`, `make check-ir`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 
 ## Closed
 
@@ -104,20 +87,21 @@ the flow of commit 909f521 in a build folder of its own, not from a clean
   and `mutants` at the top, in CI.
 - Synthesis, constraints of both modes, scan swap and stitch, floorplan
   with upright window macros, power grid and placement of both levels.
-- The partition to GDS and its views for the top, one session a corner.
-  From its route of commit 5064805, the repair stage of commit 909f521
-  (trial) gives a partition that passes every sign-off check but the record
-  of its figures (`runs/closure_trials.rst`).
-- The partition's power and drop, and the two levels' drops summed (`make
-  check-ir`), on the limits as now specified.
-- The top to GDS on the partition views, rebuilt from synthesis by `make
-  signoff` and its repair stage again at commit c7e793b: global route with
-  no overflow, detailed route with no violation, the repair stage in two
-  passes, each routing every signal net again with no violation, and the
-  closing stage. Its sign-off of commit c7e793b passes every check but the
-  slew limit (`runs/make_signoff.rst`, `runs/tl_port_repair_nets.rst`).
-- Flat timing across both levels, on each level's sign-off netlist and
-  parasitics (`runs/tl_port_repair_nets.rst`, commit c7e793b).
+- `make signoff` in one start from an empty build folder at commit
+  dc2b214, with `--record` (`runs/closure_signoff.rst`): both levels from
+  synthesis to GDS, the partition's views one session a corner, sign-off at
+  both levels and every own check.
+- The partition: SIGNOFF PASS in that run, its power (27.4 mW) and drop
+  (0.24% and 0.28%) among the checks, hold +3.5 ps at FF.
+- The top's slew limit: with the fanout bound of 64 at placement and the
+  repair stage's estimated wires and load splits, no pin is over 320 ps at
+  any corner (309.1 ps at most), so its pending row is removed.
+- The top to GDS: global route with no overflow, detailed route with no
+  violation, the repair stage's two passes each routing every signal net
+  again with no violation, and the closing stage; every sign-off check of
+  the top passes but `slack`.
+- The two levels' drops summed (`make check-ir`: 1.56% VDD, 2.07% VSS) and
+  the partitions' clock pins (`make check-partition-clocks`).
 - Own checks, each seen to fail on a bad input: four-state reset, SLVT
   share, scan shift, the floorplan and scan targets, flat timing across the
   levels, the sum of the two levels' drops and the slew at the partitions'
@@ -127,26 +111,30 @@ the flow of commit 909f521 in a build folder of its own, not from a clean
 
 Each miss with its figure stands in `signoff/pending`.
 
-- `make signoff` has not run in one start from an empty build folder, and
-  not at this commit. The closure needs that run with `--record`, then the
-  frozen design declared from it.
-- The top's slew limit. At commit c7e793b the 100 loads of one net, the
-  reorder bitmap's bank 1 release strobe, read 358.7 ps at FF against
-  320 ps. The fanout bound now keeps every signal net at 64 loads or fewer,
-  but in the trial the repair stage's own new nets read up to three times
-  their placement estimate once routed (`net15798`, 118.2 ps estimated and
-  372.8 ps routed), and a copy of a buffer on its input net overloaded the
-  `scan_mode` port buffer (508.8 ps). The copy is gone (commit 12a6220); the
-  stage still needs a pessimistic target or a global-route view for the
-  nets that it makes (`runs/closure_trials.rst`).
-- The top's hold margin: +1.5 ps at FF at commit c7e793b. Its macro inputs
-  under 10 ps now get a buffer, which has not been routed at the top yet;
-  the partition's trial reads +3.5 ps.
+- The top's timing (row `tl_port:slack`). Setup misses by 23.2 ps at
+  `u_sequencer.added` and 5.2 ps at `u_spray.lane[3]`, hold by 2.4 ps at
+  FF at `u_rx_datapath.u_egress.fab_rx_valid` (flat across both levels
+  -0.3 ps there). The repair stage's stranded-cell rule moved the NOR2
+  before `u_sequencer.added` 69 um away from the two buffers that drive and
+  load it and left them in place, so that the path crosses that distance
+  twice; the hold endpoint, an input port's register, lost 7.4 ps from the
+  timing pass's estimate to the route. The rule needs to move a gate's
+  buffers with it, and the last endpoints need a scripted ECO stage on the
+  routed database; neither has been run. The frozen design is therefore
+  not declared.
+- The partition's margin at FF is +3.5 ps and the top's is below zero, so
+  the kit-update ECO would not yet start from a margin at the top.
+- The repair stage's placement estimate of a net can be well short of its
+  route: on this run's routed top, the routed slew of nets of nine or more
+  loads reads a median 1.19 and up to 3.46 times the estimate (1.13 and
+  2.17 in the partition), in the dense logic west of the partitions. The
+  nets that the timing pass made passed the slew limit here, but the
+  estimate is not a bound.
 - The partitions' clock pins: sign-off's clock slew item counts the
   registers' clock pins only (8,913 at the top, still so with signoff
   1.6d), so `make check-partition-clocks` stands in, in a `tool:` row. With
-  a `BUFx12` at each pin it passes on the top of commit c7e793b (12.8 to
-  23.5 ps against 60 ps).
+  a `BUFx12` at each pin it passes on the top of commit dc2b214 (12.7 to
+  22.5 ps against 60 ps, `runs/closure_signoff.rst`).
 - Two mutants survive the design's own bench: the ECC decoder constant,
   which only the extra bench `test=ecc_positions` catches, so a release run
   counts it as surviving, and a partition's `top_port_up` stuck at 1, which
@@ -187,7 +175,7 @@ with a line of passed and failed steps.
 | `make check-reset-x`, `check-slvt`, `check-scan` | the project's own four-state reset, SLVT share and scan shift checks (`CHECK_STAGE=final` for the routed databases) |
 | `make flat-timing`, `check-ir`, `check-partition-clocks` | flat timing across both levels, the sum of their drops, and the slew of the top's clocks at the partitions' clock pins at TT, from the sign-off runs |
 | `make checks-fail`, `flat-timing-fails`, `check-ir-fails`, `check-floorplan-fails`, `check-partition-clocks-fails` | each own check run on its bad input, where it must fail |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off at both levels and the own checks (about 4 h at 12 threads; outside CI; `SIGNOFF_ARGS=--record` writes the figures) |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off at both levels and the own checks (4 h 21 min at 14 threads at commit dc2b214; outside CI; `SIGNOFF_ARGS=--record` writes the figures) |
 | `signoff run signoff/tl_port.toml` | the project's sign-off (see below) |
 
 Each stage writes its database under `build/<level>/` and reruns only when
