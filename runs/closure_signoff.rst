@@ -153,6 +153,17 @@ corner, so ``electrical`` failed only because its pending row had nothing
 left under it; the row is removed. The fanout bound holds every signal net
 at 64 loads or fewer.
 
+With the row removed and the new row ``tl_port:slack`` in
+``signoff/pending``, ``signoff run signoff/tl_port.toml --only
+slack,electrical`` (6 jobs, its own output folder) on the same build
+folder:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 254 s
+   OPEN  slack        39 of 42 items passed, 254 s
+   SIGNOFF PARTIAL tl_port (not signed off): 1 passed; open: slack
+
 Own checks
 ----------
 
