@@ -356,7 +356,9 @@ both levels, and flow control across it is by credits only.
 first data flit, which waits until every enabled link is initialized. It
 changes at the second edge after a beat is accepted.
 ``top_rx_update[22]`` is 1 for one cycle for each CRC-good flit whose update
-field is valid, whether or not the flit's data is kept.
+field is valid, whether or not the flit's data is kept, from the peer's INIT
+on. A total that arrives after a core reset and before the peer's INIT is
+dropped.
 
 Fabric streams
 ==============
@@ -716,8 +718,9 @@ reset leaves them unchanged.
      - [0] flip one bit, [1] flip two bits, of the next window write. Cleared
        when applied.
 
-A write of 0 to ``CREDIT_LIMIT`` or ``REPLAY_TIMEOUT`` stores 1, which a
-read then returns. The four counters saturate at 0xFFFF, and a write sets
+A write below 4 to ``CREDIT_LIMIT`` stores 4, the largest beat, so that
+every beat can pass the credit check. A write of 0 to ``REPLAY_TIMEOUT``
+stores 1. A read returns the value stored. The four counters saturate at 0xFFFF, and a write sets
 them. ``SEQUENCE[15:0]`` changes at the first edge after a beat is accepted.
 
 A link's window is empty (partition ``STATUS[2]``, top ``STATUS[8+i]`` for
@@ -821,9 +824,11 @@ Concurrent requests
    * - A ring access against a core reset
      - A node that finds its core in reset before or during the access
        answers with error without waiting. The access has no lasting effect,
-       because the reset restores any register that it reached. A request
-       still pending when the core leaves reset is answered with error and
-       not made.
+       because the reset restores any register that it reached. An access
+       that the core completed just before the reset is answered either with
+       error or with its data, never with an error bit of 0 and data of the
+       reset. A request still pending when the core leaves reset is answered
+       with error and not made.
    * - A ring access against a ring reset
      - No response. A write is made or not, and the order is free.
    * - A link failure and flits given to that link

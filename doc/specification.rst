@@ -598,7 +598,9 @@ Destination credits
 The credit table holds, for each destination d, ``zp_valid[d]``, ``held[d]``
 (the last 16-bit total taken) and ``outstanding[d]`` (flits sent to d and not
 yet returned, 0 to 127). A core reset clears ``zp_valid`` and ``outstanding``.
-Totals arrive from any link on ``top_rx_update``.
+Totals arrive from any link on ``top_rx_update``. A link passes on the totals
+of the peer's INIT and of the flits after it, so a total sent before the peer
+has seen the port's reset sets no zero point.
 
 * A total T for d without a zero point sets ``held[d]`` to T and
   ``zp_valid[d]``, and returns nothing.
@@ -678,11 +680,18 @@ Each node holds a ring-domain shell and a core-domain register file. The
 shell captures a request addressed to it and passes its fields to the core
 domain by a four-phase request and acknowledge handshake over two-register
 synchronizers. The request fields are held stable in ring registers while the
-request is high, and the read data in core registers while the acknowledge is
-high. The core side performs the access as a one-cycle register bus access.
-The shell then sends the response frame downstream in place of the request. A
-synchronized core-in-reset status lets the shell answer with error instead of
-waiting for a core that is in reset.
+request is high, and the read data in core registers from the acknowledge's
+rise until the next access. The core side performs the access as a one-cycle
+register bus access. The shell then sends the response frame downstream in
+place of the request. A synchronized core-in-reset status lets the shell
+answer with error instead of waiting for a core that is in reset.
+
+The shell sees a core reset two ring cycles late, so it may still take the
+response of an access that the reset has cut off. The core reset therefore
+keeps the read data and sets the response's fault bit. The shell samples the
+fault bit into one register, which alone sets the response's error bit and
+replaces the data with 0, so either value it settles to gives a correct
+answer.
 
 The ring master keeps one frame on the ring at a time, so a node never meets
 a second frame while it answers the first. The interface document gives what

@@ -381,8 +381,9 @@ class LinkEnd:
                 self.open_episode()
             return
 
-        # totals pass on from every good flit, whether or not its data is kept
-        if flit.update is not None:
+        # totals pass on from the peer's INIT and every good flit after it, whether or not
+        # its data is kept
+        if flit.update is not None and (flit.kind == Kind.INIT or self.got_peer_init):
             self.totals.append(flit.update)
 
         if flit.kind == Kind.INIT:
@@ -601,7 +602,9 @@ LINK_REGISTERS = {
     7: Register("ECC_INJECT", "RW", 0, 0x3),
 }
 
-ZERO_TAKEN_AS_ONE = {"CREDIT_LIMIT", "REPLAY_TIMEOUT"}
+# a write below the floor stores the floor: 0 to REPLAY_TIMEOUT stores 1, and a CREDIT_LIMIT
+# below 4, the largest beat, stores 4
+WRITE_FLOOR = {"CREDIT_LIMIT": 4, "REPLAY_TIMEOUT": 1}
 SATURATING = {"CRC_ERRORS", "REPLAYS", "ECC_CORRECTED", "ECC_UNCORRECTABLE"}
 
 
@@ -626,8 +629,7 @@ class RegisterFile:
         if write:
             if register.access == "RW":
                 value = data & register.mask
-                if register.name in ZERO_TAKEN_AS_ONE and value == 0:
-                    value = 1
+                value = max(value, WRITE_FLOOR.get(register.name, 0))
                 self.values[index] = value
             return data, False
         return self.status.get(register.name, self.values[index]), False

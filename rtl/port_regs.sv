@@ -22,7 +22,8 @@ module port_regs (
   localparam logic [31:0] ID = 32'h544C_5001;
 
   // configuration
-  // a credit limit of 0 is stored as 1, so the table never sees 0
+  // a credit limit below 4, the largest beat, is stored as 4, so that every beat can pass the
+  // credit check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_enable <= 4'hF;
@@ -32,7 +33,7 @@ module port_regs (
         link_enable <= reg_wdata[3:0];
       end
       if (reg_addr == 8'd2) begin
-        credit_limit <= (reg_wdata[6:0] == 7'd0) ? 7'd1 : reg_wdata[6:0];
+        credit_limit <= (reg_wdata[6:2] == 5'd0) ? 7'd4 : reg_wdata[6:0];
       end
     end
   end

@@ -105,9 +105,7 @@ module ring_node (
         default: request_data[31:24] <= in_data;
       endcase
     end else if (state == WAIT && core_up && acknowledge_sync) begin
-      if (response_fault) begin
-        request_data <= 32'd0;
-      end else if (!request_write) begin
+      if (!request_write) begin
         request_data <= response_data;
       end
     end else if ((state == START || state == WAIT) && !core_up) begin
@@ -175,17 +173,21 @@ module ring_node (
     end
   end
 
-  logic [7:0] emit_byte;
+  // an error response carries data 0, so response_error alone decides the data bytes
+  logic [7:0]  emit_byte;
+  logic [31:0] emit_data;
+
+  assign emit_data = response_error ? 32'd0 : request_data;
 
   always_comb begin
     case (emit_count)
       3'd0: emit_byte = 8'd0;
       3'd1: emit_byte = {5'd0, response_error, 1'b1, request_write};
       3'd2: emit_byte = request_address;
-      3'd3: emit_byte = request_data[7:0];
-      3'd4: emit_byte = request_data[15:8];
-      3'd5: emit_byte = request_data[23:16];
-      default: emit_byte = request_data[31:24];
+      3'd3: emit_byte = emit_data[7:0];
+      3'd4: emit_byte = emit_data[15:8];
+      3'd5: emit_byte = emit_data[23:16];
+      default: emit_byte = emit_data[31:24];
     endcase
   end
 
@@ -254,8 +256,7 @@ module ring_node (
       settled <= 1'b0;
       reg_req <= 1'b0;
       acknowledge <= 1'b0;
-      response_data <= 32'd0;
-      response_fault <= 1'b0;
+      response_fault <= 1'b1;
     end else begin
       reg_req <= start;
       if (!request_sync) begin
@@ -263,15 +264,22 @@ module ring_node (
       end
       if (reg_req) begin
         acknowledge <= 1'b1;
-        response_data <= reg_rdata;
         response_fault <= reg_error;
       end else if (refuse) begin
         acknowledge <= 1'b1;
-        response_data <= 32'd0;
         response_fault <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // the shell can still read the acknowledge and the core level from before a core reset for
+  // two ring_clk edges, so the reset keeps the read data and sets the fault bit, which the
+  // shell samples into response_error alone
+  always_ff @(posedge clk) begin
+    if (rst_n && reg_req) begin
+      response_data <= reg_rdata;
     end
   end
 

@@ -233,7 +233,7 @@ module rx_link #(
       ack_valid <= (good_data || good_control) && got_peer_init && check_ack[10];
       ack_nak <= check_ack[9];
       ack_lseq <= check_ack[8:0];
-      top_rx_update <= (good && check_update[22]) ? check_update : 23'd0;
+      top_rx_update <= (good && check_update[22] && (good_init || got_peer_init)) ? check_update : 23'd0;
       crc_error <= bad;
     end
   end

@@ -111,4 +111,4 @@ reason = "held by the ring shell from before the request rises until the acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.response_data", "u_ring_node.response_fault"]
-reason = "held by the core from before the acknowledge rises until the request falls, and taken by the shell only on the synchronized acknowledge"
+reason = "response_data changes only at the core edge that raises the acknowledge, while the shell still reads it low, and a core reset keeps it. response_fault is also set by a core reset, which the shell can miss for two ring_clk edges, so the shell samples it into response_error alone and either value gives a correct response, an error with data 0 or the completed access with its data"

@@ -1954,7 +1954,7 @@ module tl_port_tb;
     ring_write(TOP_NODE, LINK_ENABLE, 32'hffff_fff5);
     ring_expect(TOP_NODE, LINK_ENABLE, 32'h5);
     ring_write(TOP_NODE, CREDIT_LIMIT, 32'hffff_ff00);
-    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'h1);
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'h4);
     ring_write(TOP_NODE, CREDIT_LIMIT, 32'ha5a5_5aaa);
     ring_expect(TOP_NODE, CREDIT_LIMIT, 32'h2a);
     for (int node = 1; node <= 4; node++) begin

@@ -366,6 +366,15 @@ def test_data_before_the_peer_init_is_dropped_without_an_error():
     assert not end.initialized
 
 
+def test_totals_before_the_peer_init_set_no_zero_point():
+    end = tl.LinkEnd()
+    end.receive(tl.Flit(tl.Kind.CONTROL, ack=tl.Ack(True, False, 0), update=(4, 90)))
+    assert end.totals == []
+    end.receive(tl.Flit(tl.Kind.INIT, 0, 0, ack=tl.Ack(False, False, 0), update=(4, 91)))
+    end.receive(tl.Flit(tl.Kind.CONTROL, ack=tl.Ack(True, False, 0), update=(4, 92)))
+    assert end.totals == [(4, 91), (4, 92)]
+
+
 # reorder window and release
 
 def test_release_in_sequence_order_with_four_flit_beats():
@@ -428,8 +437,9 @@ def test_port_registers():
     assert registers.access(0) == (0x544C5001, False)
     assert registers.access(1) == (0xF, False)
     assert registers.access(2) == (64, False)
-    registers.access(2, write=True, data=0)
-    assert registers.access(2) == (1, False)
+    for data, stored in ((0, 4), (1, 4), (3, 4), (4, 4), (5, 5)):
+        registers.access(2, write=True, data=data)
+        assert registers.access(2) == (stored, False)
     registers.access(2, write=True, data=0x1FF)
     assert registers.access(2) == (0x7F, False)
     registers.access(0, write=True, data=0)
