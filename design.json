@@ -81,13 +81,13 @@
       "+test=workload",
       "+test=crc_errors",
       "+test=rx_backpressure,rx_stall_totals",
-      "+test=credits,stale_total",
+      "+test=credits,stale_total,credit_limit_floor",
       "+test=link_disable",
       "+test=ecc",
-      "+test=core_reset,core_reset_adapter_live",
+      "+test=core_reset,core_reset_adapter_live,ring_reset_response",
       "+test=ring_reset,ring_reset_mid_write",
       "+test=ring",
-      "+test=single_dest,reset_full_dest",
+      "+test=single_dest,reset_full_dest,total_before_init",
       "+test=peer_restart,adapter_reset",
       "+test=reset_in_init"
     ]

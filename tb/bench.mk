@@ -3,9 +3,9 @@ BENCH_BUILD := $(BUILD)/bench
 # design, which the design's own sign-off bench may not do, so each runs under a top of its own:
 # staggered_release holds one level's synchronized reset (tl_port_release_tb, only here), and
 # ecc_positions flips stored bits of the window macros (tl_port_ecc_tb, also an extra sign-off bench).
-BENCH_RUNS := workload crc_errors rx_backpressure,rx_stall_totals credits,stale_total link_disable ecc \
-              core_reset,core_reset_adapter_live ring_reset,ring_reset_mid_write ring single_dest,reset_full_dest \
-              peer_restart,adapter_reset reset_in_init
+BENCH_RUNS := workload crc_errors rx_backpressure,rx_stall_totals credits,stale_total,credit_limit_floor link_disable \
+              ecc core_reset,core_reset_adapter_live,ring_reset_response ring_reset,ring_reset_mid_write ring \
+              single_dest,reset_full_dest,total_before_init peer_restart,adapter_reset reset_in_init
 RELEASE_RUNS := staggered_release
 BACKDOOR_RUNS := ecc_positions
 FORCED_RUNS := $(RELEASE_RUNS) $(BACKDOOR_RUNS)

@@ -99,6 +99,9 @@ module link_peer (
   int          corrupt_data_served = 0;
   int          corrupt_updates_requested = 0;
   int          corrupt_updates_served = 0;
+  int          stale_total_requested = 0;
+  int          stale_total_served = 0;
+  int          stale_total_dest = 0;
 
   // counters
   int          sent_flits = 0;
@@ -354,6 +357,12 @@ module link_peer (
   task automatic corrupt_updates(input int dest, input int count);
     corrupt_update_dest = dest;
     corrupt_updates_requested += count;
+  endtask
+
+  // the total of dest once more in the first flit after the port's next reset, before its INIT arrives here
+  task automatic send_stale_total(input int dest);
+    stale_total_dest = dest;
+    stale_total_requested++;
   endtask
 
   function automatic logic [31:0] random32();
@@ -720,6 +729,7 @@ module link_peer (
     bit           send;
     bit           corrupt;
     bit           kind3;
+    bit           stale;
     int           dest;
     int           dirty;
     int           bit_number;
@@ -734,6 +744,7 @@ module link_peer (
     if (adapter_reset || !port_up_seen || down_due.size() >= link_delay + ADAPTER_DEPTH)
       return;
     dirty = initialized ? dirty_dest() : -1;
+    stale = initialized && stale_total_requested != stale_total_served && port_resets != port_resets_at_init;
 
     if (!initialized) begin
       if (init_wait == 0 || (got_port_init && !init_ack_sent && inits_sent != 0)) begin
@@ -765,7 +776,7 @@ module link_peer (
         if (unacked() == 0)
           timer = 0;
         next_lseq = next_lseq + 9'd1;
-      end else if (ack_due || nak_due || dirty >= 0 || refresh_wait == 0) begin
+      end else if (stale || ack_due || nak_due || dirty >= 0 || refresh_wait == 0) begin
         send = 1'b1;
         kind = 2'd1;
       end
@@ -778,7 +789,10 @@ module link_peer (
         ack_due = 1'b0;
         // every destination that may be sent is repeated at least every 128 cycles
         dest = refresh_wait == 0 ? -1 : dirty;
-        if (dest >= 0) begin
+        if (stale) begin
+          dest = stale_total_dest;
+          stale_total_served = stale_total_requested;
+        end else if (dest >= 0) begin
           dirty_pointer = (dest + 1) % 64;
         end else begin
           for (int k = 0; k < 64 && dest < 0; k++)

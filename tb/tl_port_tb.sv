@@ -762,6 +762,15 @@ module tl_port_tb;
     endcase
   endtask
 
+  task automatic peer_stale_total(input int link, input int dest);
+    case (link)
+      0: u_peer0.send_stale_total(dest);
+      1: u_peer1.send_stale_total(dest);
+      2: u_peer2.send_stale_total(dest);
+      default: u_peer3.send_stale_total(dest);
+    endcase
+  endtask
+
   // register ring: every access goes through one process, so that the access task is built once
   bit          ring_request_write;
   int          ring_request_node;
@@ -2405,6 +2414,250 @@ module tl_port_tb;
     drain(3000);
   endtask
 
+  task automatic test_credit_limit_floor();
+    localparam int DEST = 9;
+    localparam int WAIT_LIMIT = 1000;
+    logic [31:0] below [4] = '{32'd1, 32'd2, 32'd3, 32'd0};
+    logic [31:0] kept [6] = '{32'd4, 32'd5, 32'd63, 32'd100, 32'd127, 32'd64};
+    int seen_start;
+    int longest;
+    watchdog = cycle + 15000;
+    start_port();
+
+    // destination 9 with its zero point and nothing outstanding
+    seen_start = u_score.seen_count[DEST];
+    u_source.start(2, DEST, 1, 0, 4, 1'b0);
+    for (int waited = 0; u_score.seen_count[DEST] - seen_start < 8; waited++) begin
+      if (waited > 300)
+        fail($sformatf("destination %0d took %0d of 8 flits at CREDIT_LIMIT 64", DEST,
+                       u_score.seen_count[DEST] - seen_start));
+      @(posedge clk);
+    end
+    drain(2000);
+    run(300);
+
+    // Each write below 4 stores 4, and beats of four to destination 9 and two others keep moving.
+    // The bench's limit is set to 4 before the beats, so the scoreboard holds every destination to it.
+    longest = 0;
+    foreach (below[k]) begin
+      ring_write(TOP_NODE, CREDIT_LIMIT, below[k]);
+      credit_limit = 4;
+      u_score.peak_by_dest[DEST] = 0;
+      seen_start = u_score.seen_count[DEST];
+      u_source.start(-1, DEST, 3, 0, 4, 1'b0);
+      for (int waited = 0; u_score.seen_count[DEST] - seen_start < 12; waited++) begin
+        if (waited > WAIT_LIMIT)
+          fail($sformatf("%0d of 12 flits left for destination %0d in %0d cycles after a write of %0d to CREDIT_LIMIT",
+                         u_score.seen_count[DEST] - seen_start, DEST, WAIT_LIMIT, below[k]));
+        if (waited > longest)
+          longest = waited;
+        @(posedge clk);
+      end
+      u_source.stop();
+      drain(2000);
+      ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd4);
+      if (u_score.peak_by_dest[DEST] > 4)
+        fail($sformatf("destination %0d reached %0d flits outstanding at CREDIT_LIMIT 4", DEST,
+                       u_score.peak_by_dest[DEST]));
+    end
+    $display("12 flits in beats of four left for destination %0d within %0d cycles after each write below 4", DEST,
+             longest);
+    ring_write(TOP_NODE, CREDIT_LIMIT, 32'hffff_ff82);
+    ring_expect(TOP_NODE, CREDIT_LIMIT, 32'd4);
+
+    // writes from 4 up are kept as written
+    foreach (kept[k]) begin
+      set_credit_limit(int'(kept[k]));
+      ring_expect(TOP_NODE, CREDIT_LIMIT, kept[k]);
+    end
+  endtask
+
+  // A read of ID or a write at each node, with rst_n falling a set time after the frame's first
+  // byte entered the port. Either answer is correct, an error with data 0 or the access itself.
+  task automatic test_ring_reset_response();
+    localparam int FIRST_OFFSET = 6;
+    localparam int LAST_OFFSET = 20;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] reset_value;
+    logic [31:0] id;
+    logic [23:0] head;
+    bit answered;
+    bit write;
+    string access;
+    int address;
+    int held;
+    int trials;
+    int errors;
+    int answers;
+    watchdog = cycle + 150000;
+    start_port();
+    credit_limit = 100;
+    trials = 0;
+    errors = 0;
+    answers = 0;
+
+    // reads in steps of half a ring cycle and writes in whole cycles, rst_n low for 44 to 160 cycles
+    for (int kind = 0; kind < 2; kind++)
+      for (int node = TOP_NODE; node <= 4; node++)
+        for (int half = 2 * FIRST_OFFSET; half <= 2 * LAST_OFFSET; half += kind + 1) begin
+          write = kind == 1;
+          access = write ? "write" : "read";
+          address = !write ? ID : node == TOP_NODE ? CREDIT_LIMIT : REPLAY_TIMEOUT;
+          written = node == TOP_NODE ? 32'd100 : 32'd500;
+          reset_value = node == TOP_NODE ? 32'd64 : 32'd256;
+          id = node == TOP_NODE ? 32'h544c_5001 : 32'h544c_4c01;
+          held = 44 + (trials * 37) % 117;
+          fork
+            ring_transfer(write, node, address, written, -1, RING_WAIT, value, head, answered);
+            begin
+              @(posedge ring_clk iff (ring_in_valid && ring_in_sof));
+              #(real'(half) * RING_PERIOD_NS / 2.0);
+              @(posedge clk);
+              core_reset(held);
+            end
+          join
+          trials++;
+          if (!answered)
+            fail($sformatf("no response to a %s of node %0d register %0d, rst_n fell %0.1f ring cycles after its B0",
+                           access, node, address, real'(half) / 2.0));
+          check_response(write, node, address, head, value);
+          if (head[10]) begin
+            errors++;
+          end else begin
+            answers++;
+            if (value != (write ? written : id))
+              fail($sformatf("%s of node %0d register %0d answered %h and no error, rst_n fell %0.1f ring cycles after its B0",
+                             access, node, address, value, real'(half) / 2.0));
+          end
+          wait_up(1500);
+
+          // The write has no lasting effect unless the core made it after the reset. A value left
+          // here is cleared by the reset of the next trial.
+          if (write) begin
+            ring_read(node, address, value);
+            if (value != reset_value && (head[10] || value != written))
+              fail($sformatf("node %0d register %0d reads %0d after a write of %0d across a core reset, error %b",
+                             node, address, value, written, head[10]));
+          end
+        end
+    $display("%0d ring accesses across a core reset: %0d answered with error, %0d with their data", trials, errors,
+             answers);
+    if (errors == 0 || answers == 0)
+      fail("the offsets gave no error response or no response with data");
+    credit_limit = 64;
+  endtask
+
+  // Totals of one destination at the receive pins after a core reset. A total counts from the
+  // peer's INIT on its own link, and no flit may leave for the destination before one has arrived.
+  int watched_dest = -1;
+  int watch_edge = -1;
+  bit peer_init_in [4];
+  int stale_total_edge = -1;
+  int stale_total_link = -1;
+  int port_init_edge = -1;
+  int peer_init_edge = -1;
+  int fresh_total_edge = -1;
+  int dest_flit_edge = -1;
+
+  always @(posedge clk) begin
+    logic [31:0] crc;
+    if (watched_dest < 0) begin
+      watch_edge = -1;
+    end else if (port_reset) begin
+      watch_edge = 0;
+      for (int link = 0; link < 4; link++)
+        peer_init_in[link] = 1'b0;
+      stale_total_edge = -1;
+      stale_total_link = -1;
+      port_init_edge = -1;
+      peer_init_edge = -1;
+      fresh_total_edge = -1;
+      dest_flit_edge = -1;
+    end else if (watch_edge >= 0) begin
+      watch_edge++;
+      for (int link = 0; link < 4; link++) begin
+        // the port takes its first input at the fifth edge after the release
+        crc = rx_flit_crc(lnk_rx_data[link], lnk_rx_kind[link], lnk_rx_lseq[link], lnk_rx_tag[link],
+                          lnk_rx_ack[link], lnk_rx_update[link]);
+        if (watch_edge >= 5 && lnk_rx_valid[link] && lnk_rx_kind[link] != 2'd3 && crc == lnk_rx_crc[link]) begin
+          if (lnk_rx_kind[link] == 2'd2) begin
+            peer_init_in[link] = 1'b1;
+            if (link == 0 && peer_init_edge < 0)
+              peer_init_edge = watch_edge;
+          end
+          if (lnk_rx_update[link][22] && lnk_rx_update[link][21:16] == 6'(watched_dest)) begin
+            if (peer_init_in[link] && fresh_total_edge < 0)
+              fresh_total_edge = watch_edge;
+            if (!peer_init_in[link] && stale_total_edge < 0) begin
+              stale_total_edge = watch_edge;
+              stale_total_link = link;
+            end
+          end
+        end
+        if (link == 0 && lnk_tx_valid[link] && lnk_tx_kind[link] == 2'd2 && port_init_edge < 0)
+          port_init_edge = watch_edge;
+        if (lnk_tx_valid[link] && lnk_tx_kind[link] == 2'd0 && lnk_tx_tag[link][5:0] == 6'(watched_dest)) begin
+          if (dest_flit_edge < 0)
+            dest_flit_edge = watch_edge;
+          if (fresh_total_edge < 0) begin
+            fail($sformatf("flit to destination %0d on link %0d at edge %0d after the core reset, %s", watched_dest, link,
+                           watch_edge, "with no total since the peer's INIT"));
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic test_total_before_init();
+    localparam int DEST = 21;
+    int seen_start;
+    watchdog = cycle + 15000;
+    start_port();
+
+    // destination 21 frees one flit in 50 cycles, so its buffer fills with CREDIT_LIMIT flits
+    u_switch.set_drain(50, 64'd0);
+    u_source.start(-1, DEST, 1, 0, 4, 1'b0);
+    for (int waited = 0; u_switch.occupancy(DEST) < credit_limit; waited++) begin
+      if (waited > 500)
+        fail($sformatf("buffer of destination %0d holds %0d flits, never %0d", DEST, u_switch.occupancy(DEST),
+                       credit_limit));
+      @(posedge clk);
+    end
+
+    // The peer of link 0 still counts the destination's flits from before the reset, and repeats
+    // its total once before the port's INIT reaches it. Its first total after the exchange is
+    // withheld until the buffer has emptied.
+    peer_stale_total(0, DEST);
+    watched_dest = DEST;
+    seen_start = u_score.seen_count[DEST];
+    core_reset(50);
+
+    // the beat to the destination holds fab_tx_ready low once it is taken, so only its first rise is seen
+    for (int waited = 0; !(&link_up && ready_after_reset > 0); waited++) begin
+      if (waited > 1500)
+        fail($sformatf("links %b up and fab_tx_ready %s risen 1500 cycles after the core reset", link_up,
+                       ready_after_reset > 0 ? "has" : "not"));
+      @(posedge clk);
+    end
+    for (int waited = 0; u_score.seen_count[DEST] == seen_start; waited++) begin
+      if (waited > 50 * credit_limit + 1000)
+        fail($sformatf("destination %0d took no flit in %0d cycles after the core reset", DEST,
+                       50 * credit_limit + 1000));
+      @(posedge clk);
+    end
+    $display("edges after the core reset: total of destination %0d before the peer's INIT %0d (link %0d)", DEST,
+             stale_total_edge, stale_total_link);
+    $display("port's INIT on link 0 %0d, peer's INIT on link 0 %0d, first total after a peer's INIT %0d, first flit %0d",
+             port_init_edge, peer_init_edge, fresh_total_edge, dest_flit_edge);
+    if (stale_total_edge < 0)
+      fail($sformatf("no total of destination %0d reached the port between its reset and the peer's INIT", DEST));
+    watched_dest = -1;
+    u_switch.set_drain(0, 64'd0);
+    drain(3000);
+  endtask
+
   // A run is a list of tests, separated by commas, each from the settings of a fresh bench, because
   // sign-off allows twelve runs.
   initial begin
@@ -2447,6 +2700,9 @@ module tl_port_tb;
         "staggered_release":       test_staggered_release();
         "ring_reset_mid_write":    test_ring_reset_mid_write();
         "ecc_positions":           test_ecc_positions();
+        "credit_limit_floor":      test_credit_limit_floor();
+        "ring_reset_response":     test_ring_reset_response();
+        "total_before_init":       test_total_before_init();
         default:                   fail($sformatf("no test %s", test_name));
       endcase
       $display("test %s done at cycle %0d", test_name, cycle);
