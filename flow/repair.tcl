@@ -85,7 +85,7 @@ if {$pass eq "clock" && $::env(REPAIR_FANOUT_SPLIT) > 0} {
   }
 }
 if {$pass eq "clock" && $::env(REPAIR_PORT_SKEW) > 0} {
-  puts "repair: [repair_port_skew $block clk $::env(REPAIR_PORT_SKEW)] port registers moved to another leaf"
+  puts "repair: [repair_port_skew $block clk $::env(REPAIR_PORT_SKEW) $::env(REPAIR_PORT_SKEW_DISTANCE)] port registers moved to another leaf"
 }
 if {$pass eq "timing" && $::env(REPAIR_MACRO_SKEW) > 0} {
   foreach added [repair_macro_skew $block $::env(CTS_LEAF_MACROS) $::env(REPAIR_SETUP_MARGIN) \

@@ -208,9 +208,10 @@ proc repair_port_registers {block} {
 
 # Port-register skew: a register on a port path whose clock arrives farther than limit ps from
 # the clock's mean at any corner moves to the nearest leaf of the same gate (or the ungated
-# tree) whose registers arrive within half the limit at every corner. The partition's
-# u_tx_fifo.in_data[55] hung on a leaf 57 ps after the mean at SS, against sign-off's 45.5 ps.
-proc repair_port_skew {block clock limit} {
+# tree) whose registers arrive within half the limit at every corner, if its driver is within
+# reach um. The partition's u_tx_fifo.in_data[55] hung on a leaf 57 ps after the mean at SS,
+# against sign-off's 45.5 ps.
+proc repair_port_skew {block clock limit reach} {
   lassign [::clock_arrival::measure $clock] name register_pins means
   if {![dict size $means]} {
     error "repair: $clock has no propagated arrival"
@@ -270,13 +271,17 @@ proc repair_port_skew {block clock limit} {
           continue
         }
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {[ord::dbu_to_microns $distance] > $reach} {
+          continue
+        }
         if {$best eq "" || $distance < [lindex $best 1]} {
           set best [list $other $distance]
         }
       }
       set cell [[$iterm getInst] getName]
       if {$best eq ""} {
-        puts [format "repair: %s at %.1f ps from the mean has no leaf to join" $cell [expr {$worst * 1e12}]]
+        puts [format "repair: %s at %.1f ps from the mean has no leaf within %s um to join" $cell \
+          [expr {$worst * 1e12}] $reach]
         continue
       }
       lassign $best other distance
