@@ -85,7 +85,7 @@
       "+test=link_disable",
       "+test=ecc",
       "+test=core_reset,core_reset_adapter_live,ring_reset_response",
-      "+test=ring_reset,ring_reset_mid_write",
+      "+test=ring_reset,ring_reset_mid_write,ring_read_point",
       "+test=ring",
       "+test=single_dest,reset_full_dest,total_before_init",
       "+test=peer_restart,adapter_reset",

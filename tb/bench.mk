@@ -4,7 +4,7 @@ BENCH_BUILD := $(BUILD)/bench
 # staggered_release holds one level's synchronized reset (tl_port_release_tb, only here), and
 # ecc_positions flips stored bits of the window macros (tl_port_ecc_tb, also an extra sign-off bench).
 BENCH_RUNS := workload crc_errors rx_backpressure,rx_stall_totals credits,stale_total,credit_limit_floor link_disable \
-              ecc core_reset,core_reset_adapter_live,ring_reset_response ring_reset,ring_reset_mid_write ring \
+              ecc core_reset,core_reset_adapter_live,ring_reset_response ring_reset,ring_reset_mid_write,ring_read_point ring \
               single_dest,reset_full_dest,total_before_init peer_restart,adapter_reset reset_in_init
 RELEASE_RUNS := staggered_release
 BACKDOOR_RUNS := ecc_positions

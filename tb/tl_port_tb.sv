@@ -2548,6 +2548,102 @@ module tl_port_tb;
     credit_limit = 64;
   endtask
 
+  // edge of the last beat taken on fab_tx, as the cycle count before that edge
+  int beat_cycle = -1;
+
+  always @(posedge clk)
+    if (fab_tx_valid && fab_tx_ready)
+      beat_cycle = cycle;
+
+  // A read of SEQUENCE with one single-flit beat taken a set number of clk edges after the edge at
+  // which the port takes the request's last byte. The core must read the register once, at the
+  // access, and not when the shell takes the read data two or more ring cycles later.
+  task automatic test_ring_read_point();
+    localparam int FIRST_OFFSET = 3;
+    localparam int DESTINATIONS = 16;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [23:0] head;
+    bit answered;
+    int last_byte_cycle;
+    int taken;
+    int flip;
+    int bound;
+    int last_offset;
+    watchdog = cycle + 40000;
+    start_port();
+    run(100);
+
+    // The shell raises the request within three ring cycles of taking the last byte (its input and
+    // request registers, and one cycle of margin), and the core samples the register at the fourth
+    // clk edge after that (two synchronizer edges, the bus cycle and its end). SEQUENCE moves one
+    // edge after its beat is taken, so the first offset that reads the old value is at most three
+    // ring cycles and three edges. The bound adds one edge for a clk edge at the ring edge. The
+    // sweep runs past the shell's capture of the read data, two ring cycles after the acknowledge.
+    bound = int'($ceil(3.0 * RING_PERIOD_NS / period_ns)) + 4;
+    last_offset = int'($ceil(6.0 * RING_PERIOD_NS / period_ns)) + 4;
+    ring_read(TOP_NODE, SEQUENCE, old_value);
+    flip = -1;
+
+    for (int offset = FIRST_OFFSET; offset <= last_offset; offset++) begin
+      fork
+        ring_transfer(1'b0, TOP_NODE, SEQUENCE, 32'd0, -1, RING_WAIT, value, head, answered);
+        begin
+          @(posedge ring_clk iff (ring_in_valid && ring_in_sof));
+          repeat (6) @(posedge ring_clk);
+
+          // a clk edge at the same time as the ring edge is not counted in the offset
+          #0.001;
+          last_byte_cycle = cycle;
+          repeat (offset - 2) @(posedge clk);
+          #(period_ns * 0.3);
+          u_source.start(1, offset % DESTINATIONS, 1, 0, 1, 1'b0);
+        end
+      join
+      if (!answered)
+        fail($sformatf("no response to a read of SEQUENCE with a beat at offset %0d", offset));
+      check_response(1'b0, TOP_NODE, SEQUENCE, head, value);
+      if (head[10])
+        fail($sformatf("read of SEQUENCE with a beat at offset %0d answered with error", offset));
+
+      // the beat must leave at its offset, so fab_tx_ready is high there
+      taken = beat_cycle + 1 - last_byte_cycle;
+      if (taken != offset)
+        fail($sformatf("beat taken %0d clk edges after the request's last byte, planned %0d", taken, offset));
+
+      new_value = {old_value[31:16], old_value[15:0] + 16'd1};
+      if ($test$plusargs("verbose"))
+        $display("offset %0d: SEQUENCE reads %h, %h before the beat", offset, value, old_value);
+      if (value == new_value) begin
+        if (flip >= 0)
+          fail($sformatf("SEQUENCE reads the new value %h with a beat at offset %0d, the old one from offset %0d",
+                         value, offset, flip));
+      end else if (value == old_value) begin
+        if (flip < 0)
+          flip = offset;
+      end else begin
+        fail($sformatf("SEQUENCE reads %h with a beat at offset %0d, expected %h or %h", value, offset, old_value,
+                       new_value));
+      end
+      old_value = new_value;
+    end
+
+    $display("SEQUENCE reads the value from before the beat from offset %0d on, bound %0d", flip, bound);
+    if (flip < 0)
+      fail($sformatf("SEQUENCE shows the beat at every offset up to %0d, so the register is read after the access",
+                     last_offset));
+    if (flip == FIRST_OFFSET)
+      fail($sformatf("SEQUENCE misses a beat taken %0d clk edges after the request's last byte, %s", FIRST_OFFSET,
+                     "before the request can reach the core"));
+    if (flip > bound)
+      fail($sformatf("SEQUENCE shows a beat taken %0d clk edges after the request's last byte, %s %0d", flip - 1,
+                     "so the register is read after the access, which samples it by offset", bound));
+    run(200);
+    ring_expect(TOP_NODE, SEQUENCE, old_value);
+    drain(3000);
+  endtask
+
   // Totals of one destination at the receive pins after a core reset. A total counts from the
   // peer's INIT on its own link, and no flit may leave for the destination before one has arrived.
   int watched_dest = -1;
@@ -2703,6 +2799,7 @@ module tl_port_tb;
         "credit_limit_floor":      test_credit_limit_floor();
         "ring_reset_response":     test_ring_reset_response();
         "total_before_init":       test_total_before_init();
+        "ring_read_point":         test_ring_read_point();
         default:                   fail($sformatf("no test %s", test_name));
       endcase
       $display("test %s done at cycle %0d", test_name, cycle);
