@@ -36,7 +36,7 @@ Clocks and modes
 Setup is judged at SS (0.63 V, 100 C) and hold at FF. Both modes use a setup
 uncertainty of 27 ps and a hold uncertainty of 8 ps on both clocks, and derate
 cells and nets by 5% early and late. The SRAM macros have a typical view
-only, so their cell delays are derated by 10% instead (``fakeram_256x128`` and
+only, so their cell delays are derated by 10% instead (``fakeram_256x64`` and
 ``fakeram7_256x34`` in the partition, ``fakeregfile_128x64`` in the top).
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries 10 fF,
@@ -75,14 +75,14 @@ on both sides of the port, counted from the mean clock arrival.
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 410 ps
      - 5 ns
-     - ``ring_clk`` for bits 11, 21, 31, 41 and 51, ``clk`` for the rest
+     - ``ring_clk`` for bits 17, 27, 37, 47 and 57, ``clk`` for the rest
    * - ``rst_n``
      - 0
      - 5 ns
      - ``clk``
 
-Scan bits are timed against the clock of their chain. Bits 11, 21, 31, 41
-and 51 carry the ``ring_clk`` chains of the top and of the four partitions,
+Scan bits are timed against the clock of their chain. Bits 17, 27, 37, 47
+and 57 carry the ``ring_clk`` chains of the top and of the four partitions,
 and the other bits carry ``clk`` chains.
 
 Partition port budgets

@@ -56,6 +56,10 @@ following.
 * Answer the port's INIT on each link with its own INIT, carrying ``lseq`` 0
   and its next transmit sequence. That sequence is the same on all links, so
   the peer sends no new data until it has announced it on all of them.
+* Take the port's announced sequence from the first link to come up after the
+  port's reset, and ignore the announcements of links that come up later, as
+  the top does with the peer's. A link outside ``LINK_ENABLE`` that comes up
+  after data has flowed announces the next transmit sequence of its time.
 
 For the full receive rate the peer sprays its sequence round-robin over the
 four links, so that each link carries one fixed residue and the reorder banks

@@ -354,7 +354,7 @@ Signals that cross the partition boundary leave a register and enter one, in
 both levels, and flow control across it is by credits only.
 ``top_tx_next_seq`` is stable from a core reset until the port sends its
 first data flit, which waits until every enabled link is initialized. It
-changes at the second edge after a beat is accepted.
+changes at the second edge after the credit check accepts a beat.
 ``top_rx_update[22]`` is 1 for one cycle for each CRC-good flit whose update
 field is valid, whether or not the flit's data is kept, from the peer's INIT
 on. A total that arrives after a core reset and before the peer's INIT is
@@ -375,8 +375,8 @@ counts the flits up to the highest set keep bit (one flit for keep 0), and its
 behaviour is otherwise undefined. The flits of a beat are numbered in lane order
 from the next transmit sequence. Beats are taken in order, so a beat whose
 destination lacks credit holds back the beats behind it. ``fab_tx_ready`` is
-0 while the core is in reset, until every enabled link is initialized, and
-while no link is active. After a reset it rises at the third edge after the
+0 while the core is in reset, while any enabled link is not initialized,
+and while no link is active. After a reset it rises at the third edge after the
 last enabled link raises ``top_link_up``. For a beat with a mask that is not
 allowed the port counts the flits up to the highest set keep bit, and a beat
 with keep 0 as one flit.
@@ -721,15 +721,16 @@ reset leaves them unchanged.
 A write below 4 to ``CREDIT_LIMIT`` stores 4, the largest beat, so that
 every beat can pass the credit check. A write of 0 to ``REPLAY_TIMEOUT``
 stores 1. A read returns the value stored. The four counters saturate at 0xFFFF, and a write sets
-them. ``SEQUENCE[15:0]`` changes at the first edge after a beat is accepted.
+them. ``SEQUENCE[15:0]`` changes at the first edge after the credit check
+accepts a beat.
 
 A link's window is empty (partition ``STATUS[2]``, top ``STATUS[8+i]`` for
 link i, ``top_window_empty``) when it has no unacknowledged data flit and no
 flit waits in its ``tx_fifo`` or input register. A ``LINK_ENABLE`` write
 changes the active set for the flits that the spray sends after it. A
 disabled link takes no new flit but still sends the flits it holds, replays
-them and carries acknowledgments. Software disables a link only once
-``STATUS`` shows its window empty.
+them and carries acknowledgments. A link may be disabled while its window
+holds flits.
 
 Concurrent requests
 ===================

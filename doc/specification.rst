@@ -129,8 +129,9 @@ k flits only if its destination has k credits, and the sequencer numbers its
 flits. The spray sends the k flits to the next k active links in round-robin
 order. It keeps a pointer to the next link, sends flit i (from 0) of the beat
 to the i-th active link at or after the pointer in link order with wrap, and
-then moves the pointer past the last link used. The pointer may therefore
-point at a link that is no longer active, which is then skipped. A beat whose
+then moves the pointer past the last link used. The pointer is 0 after a
+core reset. It may point at a link that is no longer active, which is then
+skipped. A beat whose
 target links lack a partition credit waits whole. With fewer than four active
 links a beat is split over cycles, as many flits a cycle as there are active
 links, in sequence order, and the rest of a split beat goes to the links
@@ -471,10 +472,11 @@ replays.
 The acknowledgment, NAK, credit-total and INIT fields of each CRC-good flit
 are used whether or not its data is kept, duplicates and drops on a full
 ``rx_fifo`` included. Credit totals pass to the top on ``top_rx_update``
-without a credit. A link that is not initialized ignores acknowledgment
-fields and sends no NAK on a CRC failure. The acknowledgment field of an INIT
-flit carries the initialization handshake and is never taken as an
-acknowledgment. Its credit-total field is used like that of any other flit.
+without a credit, from the peer's INIT on. A link that is not initialized
+ignores acknowledgment fields and sends no NAK on a CRC failure. The
+acknowledgment field of an INIT flit carries the initialization handshake and
+is never taken as an acknowledgment. Its credit-total field is used like that
+of any later flit.
 
 Link credits do not depend on ``rx_fifo``. After ``adapter_up`` is seen 1 the
 partition grants ``LINK_RX_CREDITS`` (8) and then one credit for each flit
@@ -497,7 +499,8 @@ The replay timer counts the cycles since the latest of three events: progress
 of ``ack_ptr``, the start of a replay, and the send of a data flit into an
 empty window. It is held at zero while the window is empty. When it reaches
 ``REPLAY_TIMEOUT`` with a flit unacknowledged, all unacknowledged flits are
-replayed from ``ack_ptr``.
+replayed from ``ack_ptr``. The replay therefore starts ``REPLAY_TIMEOUT`` + 1
+cycles after the latest of the three events.
 
 A replay reads the window in ``lseq`` order and sends each flit with the
 current acknowledgment field and a fresh CRC. New flits wait in ``tx_fifo``
@@ -576,8 +579,8 @@ model check found both needs (section Model checking).
 The top sets the reorder head from the first link to come up and admits
 nothing before. The reorder unit registers ``top_link_up`` once more, so the
 head is valid from the second edge after ``top_link_up`` rises. The port
-sends no data until every enabled link is up, so all four links announce the
-same transmit sequence (0 after the reset).
+sends no data until every enabled link is up, so all enabled links announce
+the same transmit sequence (0 after the reset).
 
 Credit scheme
 =============
@@ -1297,3 +1300,11 @@ runs from random starts found them judging the simulator's start values
 logic, but they can change how synthesis maps the rest, so the top is built
 again from its new netlist.
 
+
+Three repairs were made to the frozen RTL at commit 26654a5, each with a
+testbench run that fails without it: the ``CREDIT_LIMIT`` floor of 4
+(``test=credit_limit_floor``), the ring node's response across a core reset
+(``test=ring_reset_response``) and the totals before the peer's INIT
+(``test=total_before_init``). Both levels were synthesized and laid out
+again from that RTL. Synthesis then gives 18,488 cells and 4,247
+registers in the partition and 47,211 cells and 8,909 registers in the top.
