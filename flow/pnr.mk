@@ -84,7 +84,11 @@ tl_port_REPAIR_HOLD_MARGIN := 5
 # On the top, that route stopped on DRT-1231 in each of four attempts, each time on a pin of a
 # cell that the pass had not touched, while a route of every signal net from the kept guides
 # ended with no violation in 43 minutes (12 threads), so the top reroutes every signal net.
-tl_link_REPAIR_REROUTE := changed
+# On the partition of commit 7fb03a6 the timing pass's route of its 773 changed nets (320 hold
+# buffers, 69 ahead of macro inputs) fell from 7,054 violations to 1,199 in eight iterations and
+# stopped falling, nearly all of them among the link pins' registers, port buffers and hold
+# buffers of the east edge, so the partition reroutes every signal net too.
+tl_link_REPAIR_REROUTE := all
 tl_port_REPAIR_REROUTE := all
 tl_link_FINAL_FROM := repair
 # threshold-voltage swaps on the routed repair database (flow/close.tcl), taken into fill when
