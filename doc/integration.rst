@@ -274,9 +274,10 @@ Scan
 
 Scan is inserted by the flow. Each chain holds registers of one clock only,
 and no chain ends on the first register of a synchronizer. The ``clk`` chains
-hold at most about 500 registers each (an estimated 3,850 in nine chains in a
-partition and 5,650 in eleven in the top), and the ``ring_clk`` chains hold
-the ring nodes' registers. Chains shift at 10 ns with ``scan_en`` and
+hold about 500 registers each (an estimated 3,850 in nine chains in a
+partition, and 8,808 in seventeen in the top, its ``clk`` registers after
+synthesis at commit 26654a5), and the ``ring_clk`` chains hold the ring
+nodes' registers. Chains shift at 10 ns with ``scan_en`` and
 ``scan_mode`` at 1, so a full load takes about 520 shift cycles, or 5.2 us.
 
 .. list-table::
