@@ -12,7 +12,7 @@ pins, rows and taps, scan flop swap), ``pdn`` (power grid), ``place``
 hold repair at SS and FF), ``grt`` (global route, which stops on overflow,
 and repair on its parasitics), ``route`` (detailed route), ``repair`` (slew,
 setup and hold repair on the routed database and its extracted parasitics,
-with only the changed nets routed again), ``final`` (fill, the final
+with every signal net routed again from its kept guides), ``final`` (fill, the final
 database, DEF and netlist, extracted parasitics) and the GDS. Extraction
 runs in a session of its own, because it changes the wires that it reads.
 The kit's technology LEF holds no antenna rules, so the flow has no antenna

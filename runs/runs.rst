@@ -564,3 +564,33 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
      - 0
      - 0
      - 51,485 um2, 72%
+   * - Partition on the repaired RTL, repair stage's clock pass (``rtl_repairs``)
+     - 26654a5
+     - ``tl_link``
+     - clock pass's route, stopped: 4 to 24 shorts of one moved leaf over the window macros
+     - -4.5
+     - -4.5
+     - -16.8
+     - 0
+     - 4 to 24
+     - 5,197 um2, 54%
+   * - Partition, repair stage's timing pass on changed nets (``rtl_repairs``)
+     - 7fb03a6
+     - ``tl_link``
+     - timing pass's route, stopped at 1,199 violations in the east strip
+     - -1.5
+     - -2.2
+     - -10.6
+     - 0
+     - 1,199
+     - 5,197 um2, 54%
+   * - Partition, repair stage routing every signal net (``rtl_repairs``)
+     - d8789a6
+     - ``tl_link``
+     - clock pass routed clean; timing pass's route at 2,053 violations after four iterations
+     - -7.2
+     - -17.9
+     - -8.9
+     - 0
+     - 2,053
+     - 5,197 um2, 54%

@@ -1,0 +1,154 @@
+Three repairs of the frozen RTL and the partition laid out again
+================================================================
+
+Three defects of the frozen RTL were seen at the pins of ``tl_port`` on
+legal input. Each was mended at its cause at commit 26654a5, with a
+testbench run that fails on the design before it (commit e692e79).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Defect
+     - Cause and repair
+     - Test, before and after
+   * - ``CREDIT_LIMIT`` of 1 to 3 stopped the transmit path for good
+     - The credit check passes a beat of k flits only if ``CREDIT_LIMIT`` -
+       ``outstanding`` is at least k, so a four-flit beat never passed a
+       limit under 4. ``port_regs`` now stores 4 for any write below 4.
+     - ``test=credit_limit_floor``: before, 0 of 12 flits left in 1,000
+       cycles after a write of 1; after, all within 85 cycles, and writes of
+       0 to 3 read back 4
+   * - A ring read that met a core reset was answered with data 0 and no
+       error
+     - The core reset cleared the response data and fault bit while the
+       shell still read the acknowledge and the core level from before the
+       reset, for two ``ring_clk`` edges. The reset now keeps the data and
+       sets the fault bit, and the shell samples the fault bit into
+       ``response_error`` alone, which sets the error bit and zeroes the
+       data.
+     - ``test=ring_reset_response`` (220 reads and writes at every node,
+       ``rst_n`` falling 6 to 20 ring cycles after the frame's first byte):
+       before, a read of ``ID`` at node 0 answered 0 without error; after,
+       132 errors and 88 correct answers
+   * - A credit total sent before the peer saw the port's reset set the
+       zero point
+     - ``rx_link`` passed the update field of every CRC-good flit. It now
+       passes it only from the peer's INIT and the flits after it.
+     - ``test=total_before_init``: before, a flit left for the watched
+       destination at edge 68 with no total since the peer's INIT; after,
+       the first flit follows the first total after the INIT
+
+The model (``model/tl_model.py``) and its tests follow the same two rules
+(``CREDIT_LIMIT`` floor, totals from the INIT on); two of the 39 model tests
+fail on the model before the change. Sign-off's mutation check on the
+repaired RTL (``signoff run signoff/tl_port.toml --only
+lock,design,bench,coverage,mutants``, commit e692e79) left the ring node's
+response register written on every ``clk`` cycle alive. ``test=ring_read_point``
+was added for it (commit e30fbf1): a read of ``SEQUENCE`` must show a beat
+taken at most 38 ``clk`` edges after the request's last byte. The design
+reads at 25 edges and that mutant at 54. The same check at commit e30fbf1:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 379 s
+   PASS  coverage     3 of 3 items passed, 385 s
+           note: lines: 99.7% by the design's own bench alone, which is what binds at a release
+           note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 1054 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 22 (all): rtl/tl_link.sv:91: the value after 'if (!core_rst_n) begin' stuck at 1, in the logic of u_link3.top_up
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+Mutants: 29 of 30 with the extra bench (``test=ecc_positions``), 28 of 30 by
+the design's own bench, 20 of 20 in control.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Before (commit dc2b214)
+     - After (commit 26654a5)
+   * - ``tl_link`` cells, registers
+     - 18,347, 4,247
+     - 18,488, 4,247
+   * - ``tl_port`` own cells, registers
+     - 46,325, 8,913
+     - 47,211, 8,909
+
+The partition's layout
+----------------------
+
+Both levels were started from an empty build folder under ``/var/cache``
+(``make -j2 THREADS=13 tl_link-gds tl_link-abstract tl_port-gds``, commit
+26654a5), and the make was started again in the same clone after each flow
+change below (commits 7fb03a6 and d8789a6, the last at 15 threads), so that
+only the stages whose inputs changed ran again. The partition's stages up to its route gave: global route setup
++20.6 ps and hold +0.2 ps with no overflow, detailed route with no violation
+after 10 iterations (8,103, 1,769, 1,268, 282, 93, 68, 61, 59, 59, 0).
+
+Its repair stage was run three times.
+
+1. Commit 26654a5. The clock pass moved twelve port registers of
+   ``u_tx_fifo.entries[4]``, 40.1 to 42.1 ps from the mean arrival, to a
+   leaf of the same gate 48 to 68 um away. The leaf's new route crossed
+   the window macros on M4 and kept 4 to 24 shorts with the macros and
+   their grid from iteration 3 to 20, so the run was stopped.
+
+   .. code-block:: text
+
+      repair: u_tx_fifo.entries\[4\].value\[20\] at 42.1 ps from the mean moved from clknet_4_2__leaf_u_tx_fifo.entries\[4\].entry_clk to clknet_4_8__leaf_u_tx_fifo.entries\[4\].entry_clk, 67.8 um away
+      violation type: Short
+        srcs: inst:u_window.u_data.u_low net:clknet_4_8__leaf_u_tx_fifo.entries\[4\].entry_clk
+
+   A register now joins another leaf only if its driver is within 25 um
+   (``REPAIR_PORT_SKEW_DISTANCE``, commit 7fb03a6). The twelve registers
+   stay, under sign-off's 45.5 ps.
+2. Commit 7fb03a6. The clock pass routed its 54 nets with no violation
+   after 6 iterations. The timing pass (320 hold buffers at a margin of
+   5 ps, 69 ahead of macro inputs) routed its 773 changed nets through
+   7,054, 1,830, 1,583, 1,350, 1,216, 1,200 and 1,199 violations in 56
+   minutes and was stopped. Nearly all were shorts and end-of-line spacing
+   on M2 and M4 in the 8 um strip at the east edge, which holds the link
+   pins' registers, 274 port buffers and 540 of the partition's 1,272 hold
+   buffers. The partition now routes every signal net again from its kept
+   guides in both passes (``REPAIR_REROUTE = all``, commit d8789a6), as the
+   top does.
+3. Commit d8789a6. The clock pass's route of every signal net ended with no
+   violation after 15 iterations (8,263, 1,575, 1,384, 374, 157, 84, 78, 76,
+   76, 10, 5, 5, 1, 1, 0) in 55 minutes at 15 threads. The timing pass
+   (333 hold buffers at 5 ps, 63 ahead of macro inputs, 782 changed nets)
+   and its route of every signal net: 10,999, 3,433, 3,043 and 2,053
+   violations in the first four iterations (40 minutes), 1,855 of the
+   2,053 in the same east strip. RESULT_TIMING_PASS
+
+The strip's hold buffers were traced on the timing pass's edited database
+(``repair_edit.odb``): 558 hold buffers lie at x 155 um and beyond, and
+every one of them feeds a register of the link's receive input, the first
+register behind an ``lnk_rx_*`` pin.
+
+.. code-block:: text
+
+   322 u_rx_link.in_data[]/D
+    94 u_rx_link.in_crc[]/D
+    58 u_rx_link.in_update[]/D
+    35 u_rx_link.in_tag[]/D
+    24 u_rx_link.in_ack[]/D
+    23 u_rx_link.in_lseq[]/D
+     2 u_rx_link.in_kind[]/D
+
+These 221 input bits need about 2.5 hold buffers each, because their data
+arrives at the minimum input delay of the port budget while their clock
+comes through the tree, and the repair places the buffers beside the pins.
+The strip then holds the pins' registers, their port buffers and the hold
+chains, and neither a route of the changed nets nor a route of every net
+clears it. The earlier build of commit dc2b214 routed the same stage with
+no violation (336 hold buffers), so the margin is thin rather than absent.
+Fixes with a cause behind them, none run yet: give the receive input
+registers a clock leaf of their own near the root, so that less hold delay
+is needed, or have the hold repair place its buffers away from the edge
+strip.

@@ -14,20 +14,18 @@ and the notes for chip integration in `doc/integration.rst`.
 <img src="runs/tl_port_route.png" width="260" alt="tl_port routed by make signoff at commit dc2b214: top logic and register files west, four partitions east">
 <img src="runs/tl_link_route.png" width="420" alt="tl_link routed by make signoff at commit dc2b214: window macros at both ends">
 
-The partition is signed off; the top is not. Their RTL is frozen
-(doc/specification.rst, section RTL freeze). The last sign-off is that of
-`make signoff` at commit dc2b214, run in one start from an empty build
-folder with `--record` (`runs/closure_signoff.rst`): `tl_link` reads
-SIGNOFF PASS (setup +13.7 ps, hold +3.5 ps at FF, 27.4 mW, drop 0.24% and
-0.28%). `tl_port` passes every check but `slack`: setup misses by 23.2 ps
-at one register and 5.2 ps at another, and hold by 2.4 ps at FF at one
-input port's register. The slew limit, open since commit c7e793b, now
-passes at every corner (309.1 ps at most), with the fanout bound of 64.
-The setup miss comes from the repair stage's stranded-cell move, which
-took one gate 69 um away from both buffers around it; no fix of it has been
-run yet. Figures name their run record and commit; this text is of the
-commit that follows dc2b214, whose flow, constraints and RTL are those of
-dc2b214.
+The RTL of both levels was repaired at commit 26654a5 (doc/specification.rst,
+section RTL freeze): a `CREDIT_LIMIT` below 4 is stored as 4, a ring access
+that meets a core reset is answered with error or with its data, and a
+credit total counts only from the peer's INIT on. Each repair has a bench
+run that fails without it (`runs/rtl_repairs.rst`). Neither level has been
+signed off on the repaired RTL yet. The partition's rebuild reached its
+repair stage, whose last route was still clearing a strip of hold buffers
+at the link's receive pins when this commit was made; the top has not been
+rebuilt. The layout and sign-off figures below are those of `make signoff`
+at commit dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`):
+there `tl_link` read SIGNOFF PASS and `tl_port` failed only on `slack`.
+The pictures are of that run too.
 
 ## Targets and results
 
@@ -42,9 +40,9 @@ Figures marked as estimates rest on the typical-only macro views.
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
 | Clock, partition | 909 ps at SS 0.63 V 100 C | routed, repair stage and extracted: setup +13.7 ps (output), +37.4 ps (register), hold +3.5 ps at FF (an input port's register), 336 hold buffers and 92 at macro inputs; estimates on the macros' typical-only views | sign-off `slack`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Clock, top | 909 ps at SS | routed, repair and closing stages (417 slvt swaps) and extracted: setup -23.2 ps (2 endpoints), hold +3.8, +2.6 and -2.4 ps at SS, TT and FF (1 endpoint); flat across both levels setup -23.2 ps, hold +3.2 ps at SS and -0.3 ps at FF (top endpoints; none inside a partition misses); 836 hold buffers and 166 at macro inputs; estimates on the register files' and macros' typical-only views | sign-off `slack` and `make flat-timing`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
-| Cells, each partition | about 19,000 estimated; 18,347 planned | 18,347 synthesized | `make synth`, commit 9d656c9 |
-| Cells, the top's own | about 16,000 estimated; 45,410 planned | 45,410 synthesized (46,325 at the freeze) | `make synth`, commit 94822f8 |
-| Cells, whole port | about 92,000 estimated; 118,798 planned | 118,798 synthesized; sign-off's size check (1.5 times the locked planned size) passes at both levels | doc/specification.rst, section Cell count |
+| Cells, each partition | about 19,000 estimated; 18,347 planned | 18,488 synthesized | `make synth`, commit 26654a5 |
+| Cells, the top's own | about 16,000 estimated; 45,410 planned | 47,211 synthesized (46,325 at the freeze) | `make synth`, commit 26654a5 |
+| Cells, whole port | about 92,000 estimated; 118,798 planned | 121,163 synthesized at commit 26654a5 (118,798 before the repairs); sign-off's size check (1.5 times the locked planned size) passed at both levels at commit dc2b214 and has not run on the repaired netlists | doc/specification.rst, section Cell count; `make synth`, commit 26654a5 |
 | Macros | one 256x128 a partition, 16 in all | 20: the window data in two `fakeram_256x64` a partition, a standing difference (review item R17) | doc/specification.rst, section Floorplan |
 | Partition outline | about 3:1 at 54%; die area at most 10,164 um2 | 168.048 x 60.480 um (2.78:1, 10,164 um2), 51.4% placed | sign-off `goals`, `runs/closure_signoff.rst` |
 | Top outline | about 1.1:1, channels at most 12 um; die area at most 72,855 um2 | 257.472 x 282.960 um (1.099, 72,855 um2), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
@@ -53,8 +51,8 @@ Figures marked as estimates rest on the typical-only macro views.
 | SLVT share | at most 25% of cells | `tl_link` 6.2% final, `tl_port` 7.1% final | `make check-slvt`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, `runs/closure_signoff.rst` |
 | Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
-| Line and branch coverage | 90% each | 99.6% of lines, 99.5% of branches (top) | sign-off `coverage`, commit f1dc75b |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 with the back-door bench (28 of 30 by the design's own bench, which a release counts), 20 of 20 | sign-off `mutants`, commit f1dc75b |
+| Line and branch coverage | 90% each | 99.7% of lines, 99.2% of branches by the design's own bench (top) | sign-off `coverage`, commit e30fbf1 (`runs/rtl_repairs.rst`) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 with the back-door bench (28 of 30 by the design's own bench, which a release counts), 20 of 20 | sign-off `mutants`, commit e30fbf1 (`runs/rtl_repairs.rst`) |
 | Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on both levels | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | DRC, LVS | sign-off | pass on both levels | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Slew limit | 320 ps at every corner | pass on both levels: `tl_link` 290.5 ps at most, `tl_port` 309.1 ps at SS, 296.9 ps at FF; no signal net over 64 loads | sign-off `electrical`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
@@ -78,8 +76,10 @@ Figures marked as estimates rest on the typical-only macro views.
   times the locked planned size, passes at both levels.
 - Model checks of the link protocol and the receive pipeline (`make model`),
   whose two protocol findings are in the specification.
-- The RTL of both levels, frozen, and the self-checking testbench of 14
-  runs, each new test seen to fail on a bad input. `test=ecc_positions`
+- The RTL of both levels, frozen, with the three repairs of commit 26654a5,
+  and the self-checking testbench of 14 runs (the repairs' four tests,
+  `credit_limit_floor`, `ring_reset_response`, `total_before_init` and
+  `ring_read_point`, sit in existing runs), each new test seen to fail on a bad input. `test=ecc_positions`
   flips every position of the window's code word through doors bound into
   the macro models and runs under a top of its own, as a sign-off extra
   bench, since the design's own bench may not reach inside the design.
@@ -87,8 +87,8 @@ Figures marked as estimates rest on the typical-only macro views.
   and `mutants` at the top, in CI.
 - Synthesis, constraints of both modes, scan swap and stitch, floorplan
   with upright window macros, power grid and placement of both levels.
-- `make signoff` in one start from an empty build folder at commit
-  dc2b214, with `--record` (`runs/closure_signoff.rst`): both levels from
+- On the RTL before the repairs, `make signoff` in one start from an empty
+  build folder at commit dc2b214, with `--record` (`runs/closure_signoff.rst`): both levels from
   synthesis to GDS, the partition's views one session a corner, sign-off at
   both levels and every own check.
 - The partition: SIGNOFF PASS in that run, its power (27.4 mW) and drop
@@ -110,6 +110,25 @@ Figures marked as estimates rest on the typical-only macro views.
 ## Open
 
 Each miss with its figure stands in `signoff/pending`.
+
+- Sign-off of both levels on the repaired RTL of commit 26654a5. The
+  partition's rebuild got to the timing pass of its repair stage. Its
+  route of changed nets stopped falling at 1,199 violations, and the
+  route of every net (commit d8789a6) was at 2,053 after four iterations,
+  nearly all in the east strip of the link's receive input registers, whose
+  221 bits carry 558 hold buffers (`runs/rtl_repairs.rst`). Two causes for
+  a next attempt are recorded there. The top has not been rebuilt, so the
+  crossing waiver of the ring node's response registers, whose reason was
+  rewritten for the repair, has not been judged on the new netlists.
+- The repaired ring node relies on the fault bit settling in one register
+  within the ring cycles before the response's error bit is sent; the
+  zero-delay bench cannot show metastability, so this rests on the design.
+- Weaknesses of the repairs' tests: `ring_reset_response` sweeps offsets
+  of 6 to 20 ring cycles and not the phase between the clocks, and writes
+  only `CREDIT_LIMIT` and `REPLAY_TIMEOUT`; `total_before_init` watches one
+  destination on link 0; `ring_read_point` reads the top's node only, with
+  a bound whose last ring cycle is a chosen margin; no bench runs
+  `tl_link` alone.
 
 - The top's timing (row `tl_port:slack`). Setup misses by 23.2 ps at
   `u_sequencer.added` and 5.2 ps at `u_spray.lane[3]`, hold by 2.4 ps at
