@@ -141,9 +141,11 @@ register behind an ``lnk_rx_*`` pin.
     23 u_rx_link.in_lseq[]/D
      2 u_rx_link.in_kind[]/D
 
-These 221 input bits need about 2.5 hold buffers each, because their data
-arrives at the minimum input delay of the port budget while their clock
-comes through the tree, and the repair places the buffers beside the pins.
+These 221 input bits need about 2.5 hold buffers each. Their budget's
+minimum input delay is 0 at the clock's mean arrival, so the short path from
+the pin must give the register's hold time, the 8 ps hold uncertainty, the
+5 ps margin and any lateness of the register's clock, and the repair places
+the buffers beside the pins.
 The strip then holds the pins' registers, their port buffers and the hold
 chains, and neither a route of the changed nets nor a route of every net
 clears it. The earlier build of commit dc2b214 routed the same stage with
