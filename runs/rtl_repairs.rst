@@ -122,9 +122,11 @@ Its repair stage was run three times.
    violation after 15 iterations (8,263, 1,575, 1,384, 374, 157, 84, 78, 76,
    76, 10, 5, 5, 1, 1, 0) in 55 minutes at 15 threads. The timing pass
    (333 hold buffers at 5 ps, 63 ahead of macro inputs, 782 changed nets)
-   and its route of every signal net: 10,999, 3,433, 3,043 and 2,053
-   violations in the first four iterations (40 minutes), 1,855 of the
-   2,053 in the same east strip. RESULT_TIMING_PASS
+   and its route of every signal net: 10,999, 3,433, 3,043, 2,053, 1,878,
+   1,756 and 1,726 violations in seven iterations (about 50 minutes), 1,855
+   of the 2,053 of the fourth in the same east strip. It had stopped
+   falling and was stopped, so the partition has no final database on the
+   repaired RTL, and the top was not started.
 
 The strip's hold buffers were traced on the timing pass's edited database
 (``repair_edit.odb``): 558 hold buffers lie at x 155 um and beyond, and

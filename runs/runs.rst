@@ -587,10 +587,10 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
    * - Partition, repair stage routing every signal net (``rtl_repairs``)
      - d8789a6
      - ``tl_link``
-     - clock pass routed clean; timing pass's route at 2,053 violations after four iterations
+     - clock pass routed clean; timing pass's route stopped at 1,726 violations after seven iterations
      - -7.2
      - -17.9
      - -8.9
      - 0
-     - 2,053
+     - 1,726
      - 5,197 um2, 54%

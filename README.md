@@ -20,9 +20,9 @@ that meets a core reset is answered with error or with its data, and a
 credit total counts only from the peer's INIT on. Each repair has a bench
 run that fails without it (`runs/rtl_repairs.rst`). Neither level has been
 signed off on the repaired RTL yet. The partition's rebuild reached its
-repair stage, whose last route was still clearing a strip of hold buffers
-at the link's receive pins when this commit was made; the top has not been
-rebuilt. The layout and sign-off figures below are those of `make signoff`
+repair stage, whose last route stopped falling at 1,726 violations in a
+strip of hold buffers at the link's receive pins and was stopped; the top
+has not been rebuilt. The layout and sign-off figures below are those of `make signoff`
 at commit dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`):
 there `tl_link` read SIGNOFF PASS and `tl_port` failed only on `slack`.
 The pictures are of that run too.
@@ -114,7 +114,7 @@ Each miss with its figure stands in `signoff/pending`.
 - Sign-off of both levels on the repaired RTL of commit 26654a5. The
   partition's rebuild got to the timing pass of its repair stage. Its
   route of changed nets stopped falling at 1,199 violations, and the
-  route of every net (commit d8789a6) was at 2,053 after four iterations,
+  route of every net (commit d8789a6) at 1,726 after seven iterations,
   nearly all in the east strip of the link's receive input registers, whose
   221 bits carry 558 hold buffers (`runs/rtl_repairs.rst`). Two causes for
   a next attempt are recorded there. The top has not been rebuilt, so the
