@@ -22,8 +22,8 @@ run that fails without it (`runs/rtl_repairs.rst`). Neither level has been
 signed off on the repaired RTL yet. The partition's rebuild reached its
 repair stage, whose last route stopped falling at 1,726 violations in a
 strip of hold buffers at the link's receive pins and was stopped; the top
-has not been rebuilt. The layout and sign-off figures below are those of `make signoff`
-at commit dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`):
+has not been rebuilt. The layout and sign-off figures below are those of
+`make signoff` at commit dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`):
 there `tl_link` read SIGNOFF PASS and `tl_port` failed only on `slack`.
 The pictures are of that run too.
 
@@ -116,8 +116,8 @@ Each miss with its figure stands in `signoff/pending`.
   route of changed nets stopped falling at 1,199 violations, and the
   route of every net (commit d8789a6) at 1,726 after seven iterations,
   nearly all in the east strip of the link's receive input registers, whose
-  221 bits carry 558 hold buffers (`runs/rtl_repairs.rst`). Two causes for
-  a next attempt are recorded there. The top has not been rebuilt, so the
+  221 bits carry 558 hold buffers (`runs/rtl_repairs.rst`). Two fixes for a
+  next attempt are recorded there, and neither has been run. The top has not been rebuilt, so the
   crossing waiver of the ring node's response registers, whose reason was
   rewritten for the repair, has not been judged on the new netlists.
 - The repaired ring node relies on the fault bit settling in one register
@@ -129,8 +129,8 @@ Each miss with its figure stands in `signoff/pending`.
   destination on link 0; `ring_read_point` reads the top's node only, with
   a bound whose last ring cycle is a chosen margin; no bench runs
   `tl_link` alone.
-
-- The top's timing (row `tl_port:slack`). Setup misses by 23.2 ps at
+- The top's timing at commit dc2b214, on the RTL before the repairs (row
+  `tl_port:slack`). Setup misses by 23.2 ps at
   `u_sequencer.added` and 5.2 ps at `u_spray.lane[3]`, hold by 2.4 ps at
   FF at `u_rx_datapath.u_egress.fab_rx_valid` (flat across both levels
   -0.3 ps there). The repair stage's stranded-cell rule moved the NOR2
