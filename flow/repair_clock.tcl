@@ -315,6 +315,131 @@ proc repair_port_skew {block clock limit reach} {
   return $moved
 }
 
+# Early leaves for input registers (patterns of instance names): each register that matches, and
+# is not a port budget's reference, leaves its clock leaf for a new leaf of the same master, one
+# for each old leaf, and the new leaves of the registers that shared a grandparent buffer hang on
+# one new group buffer (group master), which hangs on the net that feeds that grandparent. The
+# registers then sit one buffer nearer the root, about 20 ps at FF. Their input budget has a
+# minimum delay of 0 at the mean clock arrival, counted on a register of another branch of the
+# tree, so the hold check sees the capture leaf late and the reference early (5% each way) and
+# no common path: on the partition of commit d8789a6 the 221 receive input registers, 5 ps from
+# the mean, needed about 35 ps of delay each, 558 hold buffers in the 8 um channel at the link
+# edge, whose route then stopped falling at 1,726 violations. Leaves left without a register go.
+proc repair_early_leaves {block patterns group_master} {
+  set group_master [[ord::get_db] findMaster $group_master]
+  set keep [dict create]
+  foreach key [array names ::clock_arrival::chosen] {
+    dict set keep [join [lrange [split $key ,] 1 end] ,] 1
+  }
+  # registers by the net that feeds their grandparent buffer, and by the grandparent
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      error "repair: $name matches an early-leaf pattern and has no clock pin on a net"
+    }
+    # the database escapes the brackets of flattened names, the timer does not
+    if {[dict exists $keep "[string map {\\ {}} $name]/CLK"]} {
+      puts "repair: $name is a port budget's reference and keeps its leaf"
+      continue
+    }
+    set net [$clock getNet]
+    set leaf $net
+    set buffers {}
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        error "repair: $name has no clock buffer $level levels above it"
+      }
+      lappend buffers [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict lappend groups [list [$net getName] [[lindex $buffers 2] getName]] [list $leaf $clock]
+  }
+  set added {}
+  set moved 0
+  set old_leaves [dict create]
+  set index 0
+  dict for {key members} $groups {
+    lassign $key feed grandparent
+    set sx 0.0
+    set sy 0.0
+    set leaves [dict create]
+    foreach member $members {
+      lassign $member leaf clock
+      lassign [$clock getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      dict lappend leaves [$leaf getName] $clock
+      dict set old_leaves [$leaf getName] $leaf
+    }
+    set count [llength $members]
+    set group_name "clkbuf_early_$index"
+    set group [odb::dbInst_create $block $group_master $group_name]
+    set group_net [odb::dbNet_create $block "clknet_early_$index"]
+    $group_net setSigType CLOCK
+    [$group findITerm A] connect [$block findNet $feed]
+    [$group findITerm Y] connect $group_net
+    $group setLocation [expr {round($sx / $count)}] [expr {round($sy / $count)}]
+    $group setPlacementStatus PLACED
+    lappend added $group_name
+    set number 0
+    dict for {leaf_name clocks} $leaves {
+      set old [[[$block findNet $leaf_name] getFirstOutput] getInst]
+      set name "clkbuf_early_${index}_$number"
+      set buffer [odb::dbInst_create $block [$old getMaster] $name]
+      set net [odb::dbNet_create $block "clknet_early_${index}_$number"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $group_net
+      [$buffer findITerm Y] connect $net
+      set lx 0.0
+      set ly 0.0
+      foreach clock $clocks {
+        lassign [$clock getAvgXY] found x y
+        set lx [expr {$lx + $x}]
+        set ly [expr {$ly + $y}]
+        $clock disconnect
+        $clock connect $net
+        incr moved
+      }
+      $buffer setLocation [expr {round($lx / [llength $clocks])}] [expr {round($ly / [llength $clocks])}]
+      $buffer setPlacementStatus PLACED
+      lappend added $name
+      incr number
+    }
+    puts "repair: $count registers under $grandparent moved to $number early leaves on $group_name, fed from $feed"
+    incr index
+  }
+  dict for {leaf_name leaf} $old_leaves {
+    set loads 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    set buffer [[$leaf getFirstOutput] getInst]
+    puts "repair: $leaf_name has no register left, [$buffer getName] removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+  }
+  puts "repair: $moved registers moved to early leaves"
+  return $added
+}
+
 # Slew misses that repair_design leaves: this session times a net with no wire unless the routed
 # parasitics have it (EST-0027), so repair_design does not see a miss that the routed wire alone
 # makes. The partition's first run kept an INVx1 on five loads up to 97 um away at 330 ps. Each
