@@ -123,14 +123,6 @@ tl_port_REPAIR_PORT_SKEW := 40
 # route crossed the window macros on M4 and kept 4 to 24 shorts through 20 iterations
 tl_link_REPAIR_PORT_SKEW_DISTANCE := 25
 tl_port_REPAIR_PORT_SKEW_DISTANCE := 25
-# registers whose names match these patterns get a clock leaf one buffer nearer the root in the
-# clock pass (empty: none; flow/repair_clock.tcl). The partition's receive input registers have a
-# minimum input delay of 0 at the mean arrival, counted on a register of another branch, so they
-# needed about 35 ps of hold delay each: 558 hold buffers in the 8 um link channel, whose route
-# stopped falling at 1,726 violations (commit d8789a6). Sign-off holds port registers to 45.5 ps
-# from the mean; the early leaves lie about 20 ps ahead of it.
-tl_link_REPAIR_EARLY_LEAF := u_rx_link.in_*
-tl_port_REPAIR_EARLY_LEAF :=
 # cells and buffers farther than this many um from the box of what they connect to are moved
 # into it (0: none)
 tl_link_REPAIR_STRANDED_DISTANCE := 0
@@ -215,7 +207,6 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	REPAIR_CLOCK_BUFFER_DISTANCE=$($(1)_REPAIR_CLOCK_BUFFER_DISTANCE) REPAIR_STRANDED_DISTANCE=$($(1)_REPAIR_STRANDED_DISTANCE) \
 	REPAIR_PORT_BUFFERS=$($(1)_REPAIR_PORT_BUFFERS) REPAIR_MACRO_SKEW=$($(1)_REPAIR_MACRO_SKEW) \
 	REPAIR_PORT_SKEW=$($(1)_REPAIR_PORT_SKEW) REPAIR_PORT_SKEW_DISTANCE=$($(1)_REPAIR_PORT_SKEW_DISTANCE) \
-	REPAIR_EARLY_LEAF="$($(1)_REPAIR_EARLY_LEAF)" \
 	FINAL_FROM=$($(1)_FINAL_FROM) \
 	REPAIR_BLOCK_CLOCK_BUFFER=$($(1)_REPAIR_BLOCK_CLOCK_BUFFER) REPAIR_CLOCK_SLEW=$($(1)_REPAIR_CLOCK_SLEW) \
 	REPAIR_FANOUT_SPLIT=$($(1)_REPAIR_FANOUT_SPLIT) REPAIR_SPLIT_MARGIN=$($(1)_REPAIR_SPLIT_MARGIN) \
@@ -242,7 +233,7 @@ cts_settings := $(session_settings) CTS_CLOCK_BUFFER_DISTANCE CTS_GATE_BALANCE C
 grt_settings := $(session_settings) GRT_ADJUSTMENT GRT_FINAL_REPAIR_DESIGN GRT_HOLD_MARGIN \
 	GRT_LAYER_ADJUSTMENTS GRT_SPLIT_LENGTH GRT_REGION_ADJUSTMENTS SDC_AFTER_PARASITICS SETUP_MARGIN
 repair_settings := $(session_settings) CTS_LEAF_MACROS REPAIR_BLOCK_CLOCK_BUFFER REPAIR_CLOCK_BUFFER_DISTANCE \
-	REPAIR_CLOCK_SLEW REPAIR_EARLY_LEAF REPAIR_FANOUT_SPLIT REPAIR_HOLD_MARGIN REPAIR_MACRO_HOLD REPAIR_MACRO_SKEW REPAIR_PORT_BUFFERS \
+	REPAIR_CLOCK_SLEW REPAIR_FANOUT_SPLIT REPAIR_HOLD_MARGIN REPAIR_MACRO_HOLD REPAIR_MACRO_SKEW REPAIR_PORT_BUFFERS \
 	REPAIR_PORT_SKEW REPAIR_PORT_SKEW_DISTANCE REPAIR_REROUTE REPAIR_SETUP_MARGIN REPAIR_SLEW_TARGET REPAIR_SPLIT_MARGIN REPAIR_STRANDED_DISTANCE
 close_settings := $(session_settings) CLOSE_HOLD_MARGIN CLOSE_ROUNDS CLOSE_SETUP_MARGIN CLOSE_SLEW_TARGET
 final_settings := FILL_CELLS FINAL_FROM

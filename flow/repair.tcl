@@ -87,13 +87,6 @@ if {$pass eq "clock" && $::env(REPAIR_FANOUT_SPLIT) > 0} {
 if {$pass eq "clock" && $::env(REPAIR_PORT_SKEW) > 0} {
   puts "repair: [repair_port_skew $block clk $::env(REPAIR_PORT_SKEW) $::env(REPAIR_PORT_SKEW_DISTANCE)] port registers moved to another leaf"
 }
-# early leaves for the registers of input budgets that REPAIR_EARLY_LEAF names (none when empty),
-# after the port-register skew repair, which measures the tree before them
-if {$pass eq "clock" && [llength $::env(REPAIR_EARLY_LEAF)]} {
-  foreach added [repair_early_leaves $block $::env(REPAIR_EARLY_LEAF) BUFx12_ASAP7_75t_L] {
-    dict set unlocked $added 1
-  }
-}
 if {$pass eq "timing" && $::env(REPAIR_MACRO_SKEW) > 0} {
   foreach added [repair_macro_skew $block $::env(CTS_LEAF_MACROS) $::env(REPAIR_SETUP_MARGIN) \
                   $::env(REPAIR_MACRO_SKEW)] {
