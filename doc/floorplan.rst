@@ -600,9 +600,21 @@ so that every repair sees setup at SS and hold at FF together.
    * - ``route``
      - Detailed route on the level's layers (M2 to M5 in the partition).
    * - ``repair``
-     - Optional: hold repair on the routed database's extracted parasitics,
-       with the old cells locked and only the nets whose pins changed
-       routed again.
+     - Two passes on the routed database (``flow/repair.tcl``), each timed
+       on the extracted parasitics of the one before, with the old cells
+       locked, and each followed by a detailed route of every signal net
+       from its kept guides and an extraction. The clock pass buffers the
+       ports, sizes clock drivers for slew, moves port registers more than
+       40 ps from the mean arrival to a leaf within 25 um, and repairs
+       slew and capacitance. The timing pass puts clock buffers
+       ahead of the tag macro where its inputs miss setup, sizes cells for
+       setup, repairs hold at FF with a 5 ps margin, buffers macro inputs
+       that keep less hold than the level's ``REPAIR_MACRO_HOLD``, and moves
+       its new cells off the die's east and west edges (below).
+   * - ``close``
+     - At the top only: threshold-voltage swaps to SLVT on the routed,
+       extracted repair database for setup paths and slew pins, which
+       change no wire (``flow/close.tcl``).
    * - ``final``
      - Filler cells (no decap, which after routing can break spacing to the
        wires), supply connections, ``final.odb``, ``final.def`` and
@@ -623,8 +635,29 @@ so that every repair sees setup at SS and hold at FF together.
 
 The partition's global route counts 88% of each layer's tracks (adjustment
 0.12, against 0.25 at the top), because the bands above and below its macros
-carry wires only (see Window macros). The repair margins are 10 ps of setup
-and 10 ps of hold.
+carry wires only (see Window macros). The margins are 10 ps of setup and no
+hold at the ``cts`` and ``grt`` stages, and 15 ps of setup and 5 ps of hold
+in the ``repair`` stage.
+
+Hold buffers at the link edge
+-----------------------------
+
+The link inputs of the partition have a minimum input delay of 0 at the
+register nearest the mean clock arrival (see the constraints document). That
+register lies on another branch of the tree, so the hold check of a receive
+input register takes its own leaf late and the reference early, 5% each way,
+with no common path to credit, and each of the 221 registers needs about
+35 ps of delay between its pin and its D input. The placer packs the link
+pins' registers and port buffers against the east edge, and the hold repair
+puts its buffers beside them. In one timing pass (441 hold buffers) the last
+7 um of the east channel held 0.9 to 1.1 of its row area in cells while the
+channel's west half held 0.5 to 0.6, and the routes after two such passes
+stopped falling at 1,199 and 1,726 violations, nearly all in those 7 um. The timing pass therefore moves each cell that it adds
+within ``REPAIR_EDGE_CLEAR`` of the east or west die edge (10 um in the
+partition, none at the top) to that distance before legalization (run record
+*Three repairs of the frozen RTL and the partition laid out again*). An
+attempt to give those registers leaves one buffer nearer the root instead
+gained nothing once routed, and was taken out.
 
 Top stages
 ----------
