@@ -193,9 +193,8 @@ if {$pass eq "timing"} {
   }
 }
 
-# New cells, and the hold buffers of the earlier stages (repair_timing -hold names them hold*),
-# that lie within REPAIR_EDGE_CLEAR um of the die's east or west edge move to that distance from
-# it before legalization (0: none). The hold repair puts its buffers beside the
+# New cells that lie within REPAIR_EDGE_CLEAR um of the die's east or west edge move to that
+# distance from it before legalization (0: none). The hold repair puts its buffers beside the
 # registers of the link pins, which the placer had packed against the east edge: in the
 # partition's timing pass at commit c622a79 (441 hold buffers) the 2 um columns of the last 7 um
 # of the east channel held 0.9 to 1.1 of their row area in cells from 15 to 40 um up, while the
@@ -206,21 +205,18 @@ if {$pass eq "timing" && $::env(REPAIR_EDGE_CLEAR) > 0} {
   set clear [ord::microns_to_dbu $::env(REPAIR_EDGE_CLEAR)]
   set cleared 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set hold [expr {[string match hold* $name] && [regexp {^BUF} [[$inst getMaster] getName]]}]
-    if {([dict exists $cells $name] && !$hold) || [$inst getPlacementStatus] ni {PLACED LOCKED UNPLACED}} {
+    if {[dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
       continue
     }
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set inward [expr {min(max($x, [$die xMin] + $clear), [$die xMax] - $clear - $width)}]
     if {$inward != $x} {
-      $inst setPlacementStatus PLACED
       $inst setLocation $inward $y
       incr cleared
     }
   }
-  puts "repair: $cleared new cells and hold buffers moved to $::env(REPAIR_EDGE_CLEAR) um from the east and west edges"
+  puts "repair: $cleared new cells moved to $::env(REPAIR_EDGE_CLEAR) um from the east and west edges"
 }
 
 # resized cells are freed, so that legalization moves only them and the new ones
