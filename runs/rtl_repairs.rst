@@ -156,3 +156,73 @@ Fixes with a cause behind them, none run yet: give the receive input
 registers a clock leaf of their own near the root, so that less hold delay
 is needed, or have the hold repair place its buffers away from the edge
 strip.
+
+Both fixes were then tried, in that order, in the same clone and build
+folder, from the partition's saved route stage.
+
+4. Commit c622a79, early leaves (``REPAIR_EARLY_LEAF``). The clock pass moved
+   the 221 receive input registers, all but the budgets' reference
+   ``u_rx_link.in_crc[21]``, to 31 new leaves under three group buffers fed
+   from ``clknet_1_1_0_clk_regs``, one buffer nearer the root. On the old
+   clock-pass database and the placement estimate this had taken the
+   inputs' median hold slack from about 5 ps to 24.4 ps. Its route of every
+   signal net ended with no violation after 14 iterations (8,449, 1,729,
+   1,333, 419, 207, 144, 64, 51, 21, 21, 10, 1, 1, 0) at 8 threads. Once
+   extracted, the moved registers arrived -5 to +9 ps from the mean at FF on
+   28 leaves, +18 ps on two and +26 to +36 ps on one (the three west
+   registers -35 ps), and the mean itself moved from 164.7 to 169.1 ps with
+   the group buffers' load on the shared net: the routed group nets spent
+   the stage that was saved. The timing pass found 337 hold endpoints, the
+   worst -37.6 ps at ``u_rx_link.in_tag[2]/D``, and inserted 441 hold
+   buffers; its route was stopped in its first iteration, and the change was
+   taken out (commit d13bfd8).
+
+   .. code-block:: text
+
+      repair: 139 registers under clkbuf_3_7_0_clk_regs moved to 16 early leaves on clkbuf_early_0, fed from clknet_1_1_0_clk_regs
+      repair: 78 registers under clkbuf_3_5_0_clk_regs moved to 12 early leaves on clkbuf_early_1, fed from clknet_1_1_0_clk_regs
+      [INFO RSZ-0046] Found 337 endpoints with hold violations.
+      [INFO RSZ-0032] Inserted 441 hold buffers.
+
+The cell density of the east channel was read on that timing pass's edited
+database, in 2 um columns and 5 um rows from x = 150 um: the columns from 160
+to 166 um held 0.9 to 1.1 of their row area in cells from 15 to 40 um up,
+the columns from 150 to 158 um 0.5 to 0.6. The markers of the stopped route
+at commit 7fb03a6 lay in the same place: 1,030 of its 1,164 at x 162 to
+166 um, and 545 of the 1,088 east of 155 um between 20 and 25 um up, on M2
+(508), M4 (364) and M3 (211). The placer had packed the pins' registers and port buffers against
+the edge, and the hold repair put its buffers beside them.
+
+5. Commit c706f09, new cells off the edge (``REPAIR_EDGE_CLEAR`` = 10 um).
+   The timing pass moves each cell that it adds within 10 um of the east or
+   west die edge to 10 um from it before legalization, into the channel's
+   west half. Its clock pass came out byte for byte the database of commit
+   d8789a6 (the same 15 route iterations), and the timing pass again found
+   286 hold endpoints and inserted 333 hold buffers and 63 ahead of macro
+   inputs; 270 of its new cells moved in. The route of every net went
+   10,743 and 3,241 violations, 1,909 of the second at x 160 um and beyond,
+   where the columns still held 0.9 to 1.1 of their row area: the earlier
+   stages' hold buffers, the pins' registers and their port buffers. It was
+   stopped in its third iteration.
+6. Commit 7558272: the rule also moves the hold buffers of the earlier
+   stages (the ``hold*`` buffers of ``repair_timing -hold``) that lie within
+   10 um of an edge. On the clock-pass database it moved 924 cells, which
+   legalized within 2.8 um. Since the clock pass of the flow had twice come
+   out byte for byte the same, the timing pass was run by hand at 7 threads
+   in a scratch folder from a copy of that database, with the settings that
+   make passes, while make ran the clock pass again at 8 threads. The pass
+   moved 1,194 cells (the same 333 hold buffers and 63 macro-input buffers
+   as before), its incremental global route of 2,250 nets took about
+   40 minutes, and the route of every net went 17,636 and 8,641
+   violations. The markers had moved to where the cells went: 3,567 at x 4
+   to 12 um by the west edge, which had none before, and 3,467 at x 156 to
+   164 um, a new wall of buffers 10 um in from the east edge. Both runs
+   were stopped, and the rule went back to the new cells only (commit
+   a3b3081).
+
+   .. code-block:: text
+
+      repair: 1194 new cells and hold buffers moved to 10 um from the east and west edges
+      repair: 2250 nets to route again
+      [INFO DRT-0199]   Number of violations = 17636.
+      [INFO DRT-0199]   Number of violations = 8641.

@@ -594,3 +594,33 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
      - 0
      - 1,726
      - 5,197 um2, 54%
+   * - Partition, receive input registers on early leaves (``rtl_repairs``)
+     - c622a79
+     - ``tl_link``
+     - clock pass routed clean; the leaves gained nothing once routed, 441 hold buffers, timing pass's route stopped in its first iteration
+     - -2.1
+     - -5.1
+     - -37.6
+     - 0
+     - not counted
+     - 5,202 um2, 54%
+   * - Partition, timing pass's new cells 10 um off the edges (``rtl_repairs``)
+     - c706f09
+     - ``tl_link``
+     - clock pass as at d8789a6; timing pass's route 10,743 and 3,241 violations, stopped in its third iteration
+     - -7.2
+     - -17.9
+     - -8.9
+     - 0
+     - 3,241
+     - 5,197 um2, 54%
+   * - Partition, earlier hold buffers 10 um off the edges too (``rtl_repairs``)
+     - 7558272
+     - ``tl_link``
+     - timing pass by hand from the clock-pass database; route 17,636 and 8,641 violations, stopped
+     - -7.2
+     - -17.9
+     - -8.9
+     - 0
+     - 8,641
+     - 5,197 um2, 54%

@@ -19,10 +19,12 @@ section RTL freeze): a `CREDIT_LIMIT` below 4 is stored as 4, a ring access
 that meets a core reset is answered with error or with its data, and a
 credit total counts only from the peer's INIT on. Each repair has a bench
 run that fails without it (`runs/rtl_repairs.rst`). Neither level has been
-signed off on the repaired RTL yet. The partition's rebuild reached its
-repair stage, whose last route stopped falling at 1,726 violations in a
-strip of hold buffers at the link's receive pins and was stopped; the top
-has not been rebuilt. The layout and sign-off figures below are those of
+signed off on the repaired RTL yet. The partition's rebuild reaches the
+timing pass of its repair stage, whose route of every net does not
+converge: the placer packs the link pins' registers, port buffers and hold
+buffers into the last 7 um of the east channel at 0.9 to 1.1 of its row
+area. Three fixes in the repair stage were tried at commits c622a79,
+c706f09 and 7558272 and none routed clean; the top has not been rebuilt. The layout and sign-off figures below are those of
 `make signoff` at commit dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`):
 there `tl_link` read SIGNOFF PASS and `tl_port` failed only on `slack`.
 The pictures are of that run too.
@@ -112,14 +114,23 @@ Figures marked as estimates rest on the typical-only macro views.
 Each miss with its figure stands in `signoff/pending`.
 
 - Sign-off of both levels on the repaired RTL of commit 26654a5. The
-  partition's rebuild got to the timing pass of its repair stage. Its
-  route of changed nets stopped falling at 1,199 violations, and the
-  route of every net (commit d8789a6) at 1,726 after seven iterations,
-  nearly all in the east strip of the link's receive input registers, whose
-  221 bits carry 558 hold buffers (`runs/rtl_repairs.rst`). Two fixes for a
-  next attempt are recorded there, and neither has been run. The top has not been rebuilt, so the
-  crossing waiver of the ring node's response registers, whose reason was
-  rewritten for the repair, has not been judged on the new netlists.
+  partition's rebuild gets to the timing pass of its repair stage, and no
+  route after that pass has converged (`runs/rtl_repairs.rst`): of changed
+  nets, stopped at 1,199 violations (commit 7fb03a6); of every net, stopped
+  at 1,726 (d8789a6). The 221 receive input registers need about 35 ps of
+  hold delay each (minimum input delay 0 at a register of another branch
+  of the tree), and the placer packs them, their port buffers and the hold
+  buffers into the last 7 um of the east channel at 0.9 to 1.1 of its row
+  area. Early leaves for those registers (c622a79) gained nothing once
+  routed and were taken out; moving the timing pass's new cells 10 um off
+  the edges (c706f09, kept) gave 3,241 violations after two iterations
+  where the run without it gave 3,433, and was stopped there; moving the
+  earlier hold buffers too (7558272, taken out) made a new wall of cells at
+  10 um and 8,641. The cause lies in the placement of the channel, so the
+  next step is to keep the channel's edge below full at placement and
+  build the partition again from there. The top has not been rebuilt, so
+  the crossing waiver of the ring node's response registers, whose reason
+  was rewritten for the repair, has not been judged on the new netlists.
 - The repaired ring node relies on the fault bit settling in one register
   within the ring cycles before the response's error bit is sent; the
   zero-delay bench cannot show metastability, so this rests on the design.
