@@ -226,3 +226,21 @@ the edge, and the hold repair put its buffers beside them.
       repair: 2250 nets to route again
       [INFO DRT-0199]   Number of violations = 17636.
       [INFO DRT-0199]   Number of violations = 8641.
+
+7. Commit c706f09's rule again, run by hand at 8 threads in a scratch
+   folder from an export of that commit and a copy of the same clock-pass
+   database, to see how far its route goes. The pass moved the same 270
+   cells and routed the same 782 changed nets again, then every net:
+   10,743, 3,241, 2,880, 1,832 and 1,733 violations in five iterations (about
+   55 minutes), against 10,999, 3,433, 3,043, 2,053 and 1,878 without the rule
+   at commit d8789a6. It was still running when it was stopped, its last
+   iteration 99 fewer than the one before, so whether it reaches zero is
+   not known; the run without the rule stopped falling at 1,726. The build folder keeps
+   the clock pass of commit 7558272, whose inputs differ from those of
+   the kept flow, so a next run starts again from the clock pass.
+
+Next step: the cause lies upstream of the repair stage, in the placement
+that fills the last 7 um of the east channel. The placement stage should
+keep that strip below full (a partial placement blockage, or padding on the
+cells there) so that the hold buffers of the later stages find room beside
+the registers, and the partition is built again from its placement.

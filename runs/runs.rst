@@ -607,12 +607,12 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
    * - Partition, timing pass's new cells 10 um off the edges (``rtl_repairs``)
      - c706f09
      - ``tl_link``
-     - clock pass as at d8789a6; timing pass's route 10,743 and 3,241 violations, stopped in its third iteration
+     - clock pass as at d8789a6; timing pass's route 10,743, 3,241, 2,880, 1,832 and 1,733 violations in five iterations (the last four by hand), still falling when stopped
      - -7.2
      - -17.9
      - -8.9
      - 0
-     - 3,241
+     - 1,733
      - 5,197 um2, 54%
    * - Partition, earlier hold buffers 10 um off the edges too (``rtl_repairs``)
      - 7558272

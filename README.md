@@ -24,7 +24,8 @@ timing pass of its repair stage, whose route of every net does not
 converge: the placer packs the link pins' registers, port buffers and hold
 buffers into the last 7 um of the east channel at 0.9 to 1.1 of its row
 area. Three fixes in the repair stage were tried at commits c622a79,
-c706f09 and 7558272 and none routed clean; the top has not been rebuilt. The layout and sign-off figures below are those of
+c706f09 and 7558272, and none has yet routed clean; the top has not been
+rebuilt. The layout and sign-off figures below are those of
 `make signoff` at commit dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`):
 there `tl_link` read SIGNOFF PASS and `tl_port` failed only on `slack`.
 The pictures are of that run too.
@@ -123,8 +124,10 @@ Each miss with its figure stands in `signoff/pending`.
   buffers into the last 7 um of the east channel at 0.9 to 1.1 of its row
   area. Early leaves for those registers (c622a79) gained nothing once
   routed and were taken out; moving the timing pass's new cells 10 um off
-  the edges (c706f09, kept) gave 3,241 violations after two iterations
-  where the run without it gave 3,433, and was stopped there; moving the
+  the edges (c706f09, kept) gave 10,743, 3,241, 2,880, 1,832 and 1,733
+  violations in five iterations, against 10,999, 3,433, 3,043, 2,053 and
+  1,878 without it, barely falling at the end and still running when
+  stopped; moving the
   earlier hold buffers too (7558272, taken out) made a new wall of cells at
   10 um and 8,641. The cause lies in the placement of the channel, so the
   next step is to keep the channel's edge below full at placement and
