@@ -213,7 +213,9 @@ report_stage $::env(OUT)/cts_before_repair.rpt
 
 # setup and hold repair at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+set before_hold [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+spread_new_cells $before_hold
 
 detailed_placement
 optimize_mirroring

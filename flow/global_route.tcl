@@ -41,6 +41,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_design.drc
 
 estimate_parasitics -global_routing
+set before_timing [instance_names]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 if {$::env(GRT_HOLD_MARGIN) ne ""} {
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
@@ -51,6 +52,7 @@ if {$::env(GRT_FINAL_REPAIR_DESIGN) eq "1"} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 global_route -start_incremental
+spread_new_cells $before_timing
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_timing.drc
 

@@ -23,9 +23,30 @@ foreach {layer x1 y1 x2 y2 adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
 # new cells are lvt, so that repair does not raise the slvt share
 set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
+# partial placement blockages, for global placement only
+# Each PLACE_PARTIAL_BLOCKAGES entry is a box in um and the share of its sites, in percent,
+# that global placement may fill; the placer treats the rest as taken. They go before the
+# port buffers, the legalization and the later stages' hold buffers, which may use the sites
+# that they kept free.
+set block [ord::get_db_block]
+set partial_blockages {}
+foreach {x1 y1 x2 y2 percent} $::env(PLACE_PARTIAL_BLOCKAGES) {
+  if {![string is double -strict $percent] || $percent <= 0 || $percent >= 100} {
+    error "PLACE_PARTIAL_BLOCKAGES: share '$percent' is not between 0 and 100"
+  }
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  $blockage setMaxDensity $percent
+  lappend partial_blockages $blockage
+}
+
 # global placement
 global_placement -timing_driven {*}[expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}] \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach blockage $partial_blockages { odb::dbBlockage_destroy $blockage }
+if {[llength [$block getBlockages]] != 0} {
+  error "placement blockages remain after global placement"
+}
 
 # scan chains by location
 source $::env(SCAN_STITCH)

@@ -19,6 +19,43 @@ proc open_stage {stage} {
   set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 }
 
+# names of the block's instances, to tell the cells that a repair adds
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# cells added since the names were taken placed again before legalization
+# Repair puts a new buffer beside the pin that it drives from, and at the partition the
+# hold buffers of the link port registers crowded the cells of the port channel's edge.
+# Global placement of the new cells alone, every other cell held, moves them to where the
+# rows stay below NEW_CELL_SPREAD (0: left where repair put them).
+proc spread_new_cells {before} {
+  if {$::env(NEW_CELL_SPREAD) <= 0} {
+    return
+  }
+  set held {}
+  set spread 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr spread
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  if {$spread > 0} {
+    global_placement -skip_initial_place -density $::env(NEW_CELL_SPREAD) -pad_left 1 -pad_right 1
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "spread: $spread new cells placed again to a density of $::env(NEW_CELL_SPREAD)"
+}
+
 # constraints, every object named must exist
 proc read_constraints {} {
   utl::redirectStringBegin
