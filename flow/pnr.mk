@@ -43,6 +43,14 @@ tl_port_NEW_CELL_SPREAD := 0
 tl_link_SCAN_REORDER := 1
 tl_port_SCAN_REORDER := 1
 
+# a chain whose last register lies farther than this many um from its scan_out pin ends on
+# the register nearest the pin instead (0: no limit); at the partition's global route with
+# the east channel half free, a chain cut wholly from the receive registers ended 186 um from
+# its pin, and the path to the pin, whose budget is 249 ps less the clock's lateness, failed
+# by 71 ps at SS, where the chains that ended up to 144 um away had passed
+tl_link_SCAN_TAIL_DISTANCE := 150
+tl_port_SCAN_TAIL_DISTANCE := 0
+
 # clock nets are routed on the layers that the tree was estimated on
 tl_link_CLOCK_LAYERS := M4-M5
 tl_port_CLOCK_LAYERS := M4-M7
@@ -211,7 +219,7 @@ pnr_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PNR_B
 	PLACE_ROUTABILITY=$($(1)_PLACE_ROUTABILITY) PLACE_PARTIAL_BLOCKAGES="$($(1)_PLACE_PARTIAL_BLOCKAGES)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	LIBS_SS="$(call $(1)_LIBS,SS)" LIBS_FF="$(call $(1)_LIBS,FF)" \
-	CTS_LEAF_MACROS="$($(1)_CTS_LEAF_MACROS)" SCAN_REORDER="$($(1)_SCAN_REORDER)" \
+	CTS_LEAF_MACROS="$($(1)_CTS_LEAF_MACROS)" SCAN_REORDER="$($(1)_SCAN_REORDER)" SCAN_TAIL_DISTANCE=$($(1)_SCAN_TAIL_DISTANCE) \
 	CTS_CLOCK_BUFFER_DISTANCE=$($(1)_CTS_CLOCK_BUFFER_DISTANCE) NEW_CELL_SPREAD=$($(1)_NEW_CELL_SPREAD) CTS_GATE_BALANCE="$($(1)_CTS_GATE_BALANCE)" \
 	SDC_AFTER_PARASITICS="$($(1)_SDC_AFTER_PARASITICS)" \
 	SETUP_MARGIN=$($(1)_SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
@@ -246,7 +254,7 @@ floorplan_settings := LEFS
 place_settings := DONT_USE_CELLS GRT_ADJUSTMENT GRT_REGION_ADJUSTMENTS PLACE_DENSITY \
 	PLACE_PARTIAL_BLOCKAGES PLACE_ROUTABILITY ROUTING_LAYERS
 cts_settings := $(session_settings) CTS_CLOCK_BUFFER_DISTANCE CTS_GATE_BALANCE CTS_LEAF_MACROS \
-	HOLD_MARGIN NEW_CELL_SPREAD SCAN_REORDER SDC_AFTER_PARASITICS SETUP_MARGIN
+	HOLD_MARGIN NEW_CELL_SPREAD SCAN_REORDER SCAN_TAIL_DISTANCE SDC_AFTER_PARASITICS SETUP_MARGIN
 grt_settings := $(session_settings) GRT_ADJUSTMENT GRT_FINAL_REPAIR_DESIGN GRT_HOLD_MARGIN \
 	GRT_LAYER_ADJUSTMENTS GRT_SPLIT_LENGTH GRT_REGION_ADJUSTMENTS NEW_CELL_SPREAD SDC_AFTER_PARASITICS SETUP_MARGIN
 repair_settings := $(session_settings) CTS_LEAF_MACROS REPAIR_BLOCK_CLOCK_BUFFER REPAIR_CLOCK_BUFFER_DISTANCE \

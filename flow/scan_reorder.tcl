@@ -206,6 +206,7 @@ set pin_order [lsort -integer -index 1 [lmap index $core_chains {
   list $index [[[$block findBTerm "scan_in\[$index\]"] getBBox] xMin]
 }]]
 set die [$block getDieArea]
+set cut [dict create]
 foreach entry $pin_order {
   set index [lindex $entry 0]
   set length [dict get $lengths $index]
@@ -239,7 +240,64 @@ foreach entry $pin_order {
   if {$first < $last} {
     set taken [lreverse $taken]
   }
+  dict set cut $index $taken
+}
+if {[llength $units]} {
+  error "scan_reorder: [llength $units] units left over"
+}
 
+# far ends brought to the pin
+# The walk ends wherever the tree's last branch lies, and a chain cut wholly from registers
+# beyond a macro ends there, with only part of a cycle for the path from its last register to
+# a scan_out pin on the far edge. A chain whose last register lies more than
+# SCAN_TAIL_DISTANCE um from its scan_out pin (0: no limit) trades its last unit for the unit of
+# the same size nearest that pin that ends no chain; the far register then sits between two
+# registers of a whole-cycle scan link, and two links cross the die instead of the port path.
+set limit [ord::microns_to_dbu [expr {[info exists ::env(SCAN_TAIL_DISTANCE)] ? $::env(SCAN_TAIL_DISTANCE) : 0}]]
+if {$limit > 0} {
+  foreach entry $pin_order {
+    set index [lindex $entry 0]
+    set pin [[$block findBTerm "scan_out\[$index\]"] getBBox]
+    set taken [dict get $cut $index]
+    set tail [lindex $taken end]
+    lassign [reorder_centre [lindex $tail 1 end]] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set best ""
+    dict for {other list} $cut {
+      for {set position 1} {$position < [llength $list] - 1} {incr position} {
+        set unit [lindex $list $position 1]
+        if {[llength $unit] != [llength [lindex $tail 1]]} {
+          continue
+        }
+        lassign [reorder_centre [lindex $unit end]] ux uy
+        set near [expr {abs($ux - [$pin xMin]) + abs($uy - [$pin yMin])}]
+        if {$best eq "" || $near < [lindex $best 0]} {
+          set best [list $near $other $position]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 0] >= $distance} {
+      continue
+    }
+    lassign $best near other position
+    set item [lindex [dict get $cut $other] $position]
+    dict set cut $other [lreplace [dict get $cut $other] $position $position $tail]
+    set taken [dict get $cut $index]
+    dict set cut $index [lreplace $taken end end $item]
+    puts [format "scan_reorder: chain %d ends at %s, %.1f um from its pin, for %s at %.1f um, which goes to chain %d" \
+      $index [[lindex $item 1 end] getName] [ord::dbu_to_microns $near] [[lindex $tail 1 end] getName] \
+      [ord::dbu_to_microns $distance] $other]
+  }
+}
+
+# stitch
+foreach entry $pin_order {
+  set index [lindex $entry 0]
+  set length [dict get $lengths $index]
+  set taken [dict get $cut $index]
   set previous [dict get $heads $index]
   set clock_nets 0
   set leaf ""
@@ -260,9 +318,6 @@ foreach entry $pin_order {
   [$end findITerm A] connect $previous
   $end setLocation {*}[[lindex $taken end 1 end] getLocation]
   puts "scan_reorder: chain $index $length registers on $clock_nets clock nets"
-}
-if {[llength $units]} {
-  error "scan_reorder: [llength $units] units left over"
 }
 
 # repair buffers of the old links that now drive nothing
