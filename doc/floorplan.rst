@@ -464,7 +464,12 @@ The placement stage reads the power grid's database and the functional
 constraints at the slow corner, and runs in this order:
 
 #. Timing-driven global placement at a target density of 0.60 in the
-   partition and 0.70 in the top, where it is also routability-driven.
+   partition and 0.70 in the top, where it is also routability-driven. In
+   the partition a partial blockage (``PLACE_PARTIAL_BLOCKAGES``) leaves the
+   placer half the sites from x = 158 um to the core's east edge, and is
+   removed again before the port buffers, so that legalization and the
+   later stages' buffers may use the rest (see Hold buffers at the link
+   edge).
 #. The scan stitch by location (``flow/scan_stitch.tcl``), then a check that
    no endpoint is unconstrained.
 #. A buffer on every port, then electrical repair. The functional
@@ -590,13 +595,17 @@ so that every repair sees setup at SS and hold at FF together.
        the nearest leaf net that clocks registers, so that it is clocked
        with the registers and not ahead of them on a tree of its own. The
        constraints are read again with ``clock_tree_built`` set, then setup
-       and hold are repaired, and the new cells legalized.
+       and hold are repaired. In the partition the hold buffers are placed
+       again by global placement, every other cell held, to a density of
+       0.6 (``NEW_CELL_SPREAD``), and the new cells are legalized.
    * - ``grt``
      - Global route, which stops on any overflow, with clock nets on the
        upper layers (M4 and M5 in the partition), electrical repair, setup
        repair on global route parasitics, and an incremental route of what
-       moved. Hold repair is optional here, because on global route
-       parasitics it reroutes after every pass.
+       moved; in the partition the cells of the timing repair are placed
+       again as at the ``cts`` stage before they are legalized. Hold repair
+       is optional here, because on global route parasitics it reroutes
+       after every pass.
    * - ``route``
      - Detailed route on the level's layers (M2 to M5 in the partition).
    * - ``repair``
@@ -659,6 +668,23 @@ partition, none at the top) to that distance before legalization (run record
 attempt to give those registers leaves one buffer nearer the root instead
 gained nothing once routed, and was taken out.
 
+The edge rule alone did not bring the route down, because the channel's last
+7 um were already full before any hold buffer: after placement the 2 by
+5 um bins of x = 164 um to the edge and y = 15 to 40 um held 0.88 to 1.04 of
+their row area (0.60 to 0.71 in the column west of them), and the tree
+stage's hold buffers, put beside their drivers, took both columns to 0.87
+to 1.12. Two placement measures now keep it below full (run record *Three
+repairs of the frozen RTL and the partition laid out again*):
+
+* the partial blockage of the placement stage, which leaves the placer half
+  the sites from x = 158 um to the east edge. After placement those two
+  columns hold 0.27 to 0.59, with the registers spread over the channel's
+  width and the port buffers alone at the edge;
+* the spread of new cells at the ``cts`` and ``grt`` stages, which places
+  the repair's cells again by global placement, every other cell held, to
+  a density of 0.6. After the global route stage the two columns hold 0.59
+  to 0.91.
+
 Top stages
 ----------
 
@@ -672,6 +698,18 @@ that the placement stitched, so the stitch log still describes every chain.
 A synchronizer's two stages stay together, and the ``ring_clk`` chain keeps
 its order. A chain then crosses 56 to 72 leaves instead of 96 to 159 (run
 record *Top scan chains from whole leaves*).
+
+The partition's ``cts`` stage stitches its chains again the same way. Its
+scan pins are on the west edge, and the walk ends in the east channel, so a
+chain cut wholly from registers there ends beyond the high data macro. Its
+path to ``scan_out``, with the output budget of 660 ps of the cycle, failed
+by 71 ps at SS at the global route stage when it ended 186 um from the pin,
+while chains that ended up to 144 um away passed. A chain whose last
+register lies more than ``SCAN_TAIL_DISTANCE`` from its ``scan_out`` pin
+(150 um in the partition, no limit at the top) therefore trades its last
+unit for the unit of the same size nearest the pin that ends no chain. The
+far register moves to that unit's place between two registers, on two scan
+links with a whole cycle each.
 
 The top is built on the partition's views as they stand. Only the abstract
 LEF, whose outline and pins fix the floorplan, is in the digest of the top's

@@ -108,7 +108,9 @@ tl_port_REPAIR_HOLD_MARGIN := 5
 # buffers of the east edge, so the partition reroutes every signal net too.
 tl_link_REPAIR_REROUTE := all
 tl_port_REPAIR_REROUTE := all
-tl_link_FINAL_FROM := repair
+# The partition takes the swaps too: its repair stage of commit 84af824 routed clean and ended
+# with one setup miss at SS, scan_out[4] by 3.8 ps, on a chain's tail 94 um from the pin.
+tl_link_FINAL_FROM := close
 # threshold-voltage swaps on the routed repair database (flow/close.tcl), taken into fill when
 # FINAL_FROM is close: the cells of setup paths under CLOSE_SETUP_MARGIN ps at SS, and the
 # drivers of pins over CLOSE_SLEW_TARGET ps, go to slvt, in at most CLOSE_ROUNDS rounds, unless
