@@ -239,8 +239,101 @@ the edge, and the hold repair put its buffers beside them.
    the clock pass of commit 7558272, whose inputs differ from those of
    the kept flow, so a next run starts again from the clock pass.
 
-Next step: the cause lies upstream of the repair stage, in the placement
-that fills the last 7 um of the east channel. The placement stage should
-keep that strip below full (a partial placement blockage, or padding on the
-cells there) so that the hold buffers of the later stages find room beside
-the registers, and the partition is built again from its placement.
+8. Commits 66d5389, 84af824 and 554e1cd, the partition built again from
+   its placement (``make THREADS=8 tl_link-abstract`` in the same clone,
+   then ``make THREADS=15 tl_link-abstract tl_link-gds`` for the closing
+   stage). The cause was upstream of the repair stage: the placement
+   already filled the east channel's last 3 um at 0.88 to 1.04 of the row
+   area, before any hold buffer. Three changes, each tried first from the
+   power grid's database in a scratch folder and judged at the tree and
+   global route stages:
+
+   * A partial placement blockage at placement, 50% of the sites from x =
+     158 um to the east edge, removed before the port buffers
+     (``PLACE_PARTIAL_BLOCKAGES``). The bins of x = 162 to 166 um and y =
+     15 to 40 um held 0.27 to 0.59 after placement, against 0.60 to 1.04.
+   * The new cells of the tree stage's hold repair and of the global route
+     stage's timing repair placed again by global placement, every other
+     cell held, to a density of 0.6 (``NEW_CELL_SPREAD``). With the
+     blockage alone those bins held 0.62 to 0.99 after the global route
+     stage; with the spread as well, 0.59 to 0.91, with 855 and 454 new
+     cells placed again at the two stages.
+   * The new placement moved the tree walk's end, and the last scan chain
+     was cut wholly from receive registers beyond the high data macro. Its
+     path from ``u_rx_link.in_data[111]``, 186 um from ``scan_out[8]``,
+     failed setup by 71.0 ps at SS at the global route stage, the only
+     miss. The scan reorder now ends such a chain on the unit nearest its
+     pin (``SCAN_TAIL_DISTANCE`` = 150 um); the chain took
+     ``u_tx_fifo.in_tag[1]``, 2.8 um from the pin, and the stage's worst
+     setup became +4.0 ps, hold -2.8 ps (-4.0 ps in total).
+
+   The stages then ran as follows.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 26 74
+
+      * - Stage
+        - Result
+      * - global route
+        - setup +4.0 ps, hold -2.8 ps, no overflow
+      * - detailed route
+        - 7,676, 1,245, 1,061, 64, 35, 35, 2, 2 and 0 violations (38 minutes
+          at 8 threads)
+      * - repair, clock pass
+        - 6 clock drivers sized up for slew, no port register moved, 23
+          cells changed; route of every signal net 7,686, 1,341, 1,134,
+          108, 29, 23, 11, 11, 3, 3, 3, 2, 2 and 0
+      * - repair, timing pass
+        - before it setup -3.1 ps and hold -2.4 ps (-13.5 ps in total);
+          112 hold buffers for 107 endpoints and 67 ahead of macro
+          inputs, 184 cells new or changed, 36 of them moved off the
+          edges; route of every signal net 8,107, 1,380, 1,062, 61, 30,
+          10, 9, 9 and 0
+      * - final from repair
+        - setup -3.8 ps at SS at ``scan_out[4]``, whose chain ends 94 um
+          from its pin; hold +3.1 ps at FF
+      * - close, then final
+        - 4 cells swapped to slvt in one round, none kept lvt for hold;
+          setup +17.7 ps at SS, hold +3.1 ps at FF; 1,476 of 21,538 core
+          cells slvt (6.9%)
+
+   .. code-block:: text
+
+      repair: 36 new cells moved to 10 um from the east and west edges
+      repair: 184 new, resized or moved cells, 184 with their neighbours
+      [INFO DRT-0199]   Number of violations = 8107.
+      [INFO DRT-0199]   Number of violations = 1380.
+      [INFO DRT-0199]   Number of violations = 0.
+      close: round 1 swapped 4, took back 0; worst setup 17.7 ps at SS, worst hold 3.1 ps at FF
+
+   Sign-off of the partition, ``make signoff-link-signoff THREADS=8
+   SIGNOFF_ARGS=--record`` in the same clone at commit 554e1cd, with the
+   lock beside it: SIGNOFF PASS, 28 checks passed, among them ``crossings``
+   with the ring node's rewritten waiver reason, ``slack``, ``lvs`` and
+   ``drc``; not applicable: frozen, antenna, rebuilt, levels, faults and
+   record. Its figures are in ``runs/signoff.csv``, and
+   ``runs/tl_link_route.png`` is this database.
+
+   .. code-block:: text
+
+      PASS  crossings    8 of 8 items passed, 110 s
+      PASS  slack        42 of 42 items passed, 135 s
+      PASS  lvs          7 of 7 items passed, 174 s
+      PASS  drc          3 of 3 items passed, 733 s
+      figures: ... power_mw=27.347 period_ns=0.909 setup_slack_ns=0.018074 hold_slack_ns=0.003143 timed_endpoints=13973 ...
+      SIGNOFF PASS tl_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   The partition's abstract LEF from this database differs from the
+   preliminary one, written earlier from a clock-pass database, in the
+   extent of its obstructions (0.139 to 60.269 um against 0.211 to
+   60.323 um), so the top is built again from its floorplan on it. That run
+   (``make THREADS=7`` in a second clone, with the partition's views copied
+   in) was started after the partition's repair stage and had reached
+   placement when this record was written; the top has no final database
+   on the repaired RTL yet.
+
+Next step: the top from its floorplan on the partition's final views, its
+repair and closing stages, sign-off of ``tl_port`` with ``--record``, and
+then both levels signed off at one commit, with the crossings check of the
+top judging the rewritten waiver reason.

@@ -624,3 +624,13 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
      - 0
      - 8,641
      - 5,197 um2, 54%
+   * - Partition built again from a placement that keeps the east channel's edge half free, new cells spread, scan tail rule, closing stage (``rtl_repairs``)
+     - 554e1cd
+     - ``tl_link``
+     - final, GDS and views; route 0 violations after 9 iterations, both repair routes 0; 4 slvt swaps; sign-off SIGNOFF PASS
+     - +17.7
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 5,230 um2, 54%

@@ -6,19 +6,19 @@ tl_link,bench_tx_flits_per_cycle,4
 tl_link,bench_tx_latency_cycles,8
 tl_link,bench_window_end_ns,3636.5
 tl_link,bench_window_start_ns,1364
-tl_link,cell_area_um2,3440.25
+tl_link,cell_area_um2,3403.02
 tl_link,core_area_um2,9674.59
 tl_link,die_area_um2,10163.5
-tl_link,excepted_endpoints,4501
+tl_link,excepted_endpoints,4461
 tl_link,exceptions,17
-tl_link,hold_slack_ns,0.00354
+tl_link,hold_slack_ns,0.003143
 tl_link,max_delays_ns,7.068
 tl_link,period_ns,0.909
-tl_link,power_mw,27.4341
-tl_link,setup_slack_ns,0.013675
-tl_link,synth_cells,18347
+tl_link,power_mw,27.3474
+tl_link,setup_slack_ns,0.018074
+tl_link,synth_cells,18488
 tl_link,timed_endpoints,13973
-tl_link,wire_length_um,194352
+tl_link,wire_length_um,189578
 tl_port,bench_rx_flits_per_cycle,4
 tl_port,bench_rx_latency_cycles,8
 tl_port,bench_single_dest_flits_per_cycle,1.949

@@ -12,23 +12,24 @@ is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`
 and the notes for chip integration in `doc/integration.rst`.
 
 <img src="runs/tl_port_route.png" width="260" alt="tl_port routed by make signoff at commit dc2b214: top logic and register files west, four partitions east">
-<img src="runs/tl_link_route.png" width="420" alt="tl_link routed by make signoff at commit dc2b214: window macros at both ends">
+<img src="runs/tl_link_route.png" width="420" alt="tl_link on the repaired RTL, routed and signed off at commit 554e1cd: window macros at both ends">
 
 The RTL of both levels was repaired at commit 26654a5 (doc/specification.rst,
 section RTL freeze): a `CREDIT_LIMIT` below 4 is stored as 4, a ring access
 that meets a core reset is answered with error or with its data, and a
 credit total counts only from the peer's INIT on. Each repair has a bench
-run that fails without it (`runs/rtl_repairs.rst`). Neither level has been
-signed off on the repaired RTL yet. The partition's rebuild reaches the
-timing pass of its repair stage, whose route of every net does not
-converge: the placer packs the link pins' registers, port buffers and hold
-buffers into the last 7 um of the east channel at 0.9 to 1.1 of its row
-area. Three fixes in the repair stage were tried at commits c622a79,
-c706f09 and 7558272, and none has yet routed clean; the top has not been
-rebuilt. The layout and sign-off figures below are those of
-`make signoff` at commit dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`):
-there `tl_link` read SIGNOFF PASS and `tl_port` failed only on `slack`.
-The pictures are of that run too.
+run that fails without it (`runs/rtl_repairs.rst`). The partition is laid
+out again on the repaired RTL and reads SIGNOFF PASS at commit 554e1cd
+(`make signoff-link-signoff SIGNOFF_ARGS=--record`): its placement now
+leaves half the east channel's last 9 um free, the repair cells of the tree
+and global route stages are placed again to a density of 0.6, a scan chain
+that would end beyond the high data macro ends at its pin, and the closing
+stage's swaps take the last setup miss. The top has not been rebuilt on
+the repaired RTL: its run from the floorplan on the partition's new views
+was started and had not finished, so `tl_port` has no sign-off on the
+repaired RTL. The top's figures below are those of `make signoff` at commit
+dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`), where
+`tl_port` failed only on `slack`; the top's picture is of that run.
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ Figures marked as estimates rest on the typical-only macro views.
 | Transmit latency, west pin to east pin | at most 8 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Receive latency, in-order flit | at most 10 cycles | 8 | bench `test=workload`, commit 81ad4d7 |
 | Single destination at the default limit | recorded | 1.949 flits a cycle | bench `test=single_dest`, commit 81ad4d7 |
-| Clock, partition | 909 ps at SS 0.63 V 100 C | routed, repair stage and extracted: setup +13.7 ps (output), +37.4 ps (register), hold +3.5 ps at FF (an input port's register), 336 hold buffers and 92 at macro inputs; estimates on the macros' typical-only views | sign-off `slack`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Clock, partition | 909 ps at SS 0.63 V 100 C | routed, repair and closing stages (4 slvt swaps) and extracted: setup +18.1 ps (output `scan_out[3]`), +23.9 ps (register to the tag macro), hold +3.1 ps at FF; 112 hold buffers in the repair stage's timing pass and 67 at macro inputs; estimates on the macros' typical-only views | sign-off `slack`, `runs/rtl_repairs.rst`, commit 554e1cd |
 | Clock, top | 909 ps at SS | routed, repair and closing stages (417 slvt swaps) and extracted: setup -23.2 ps (2 endpoints), hold +3.8, +2.6 and -2.4 ps at SS, TT and FF (1 endpoint); flat across both levels setup -23.2 ps, hold +3.2 ps at SS and -0.3 ps at FF (top endpoints; none inside a partition misses); 836 hold buffers and 166 at macro inputs; estimates on the register files' and macros' typical-only views | sign-off `slack` and `make flat-timing`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Cells, each partition | about 19,000 estimated; 18,347 planned | 18,488 synthesized | `make synth`, commit 26654a5 |
 | Cells, the top's own | about 16,000 estimated; 45,410 planned | 47,211 synthesized (46,325 at the freeze) | `make synth`, commit 26654a5 |
@@ -49,17 +50,17 @@ Figures marked as estimates rest on the typical-only macro views.
 | Macros | one 256x128 a partition, 16 in all | 20: the window data in two `fakeram_256x64` a partition, a standing difference (review item R17) | doc/specification.rst, section Floorplan |
 | Partition outline | about 3:1 at 54%; die area at most 10,164 um2 | 168.048 x 60.480 um (2.78:1, 10,164 um2), 51.4% placed | sign-off `goals`, `runs/closure_signoff.rst` |
 | Top outline | about 1.1:1, channels at most 12 um; die area at most 72,855 um2 | 257.472 x 282.960 um (1.099, 72,855 um2), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
-| Global route overflow | none before detailed routing | `tl_link` 0; `tl_port` 0 | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
-| Detailed route | no violation | `tl_link` 0 after 12 iterations, its two repair routes 0; `tl_port` 0 after 8 iterations, its two repair routes of every signal net 0; every signal net has a wire, which the repair stage checks | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
-| SLVT share | at most 25% of cells | `tl_link` 6.2% final, `tl_port` 7.1% final | `make check-slvt`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Global route overflow | none before detailed routing | `tl_link` 0 (commit 554e1cd); `tl_port` 0 (commit dc2b214) | `runs/rtl_repairs.rst`; `runs/closure_signoff.rst` |
+| Detailed route | no violation | `tl_link` 0 after 9 iterations, its two repair routes of every signal net 0 after 14 and 9 (commit 554e1cd, `runs/rtl_repairs.rst`); `tl_port` at commit dc2b214: 0 after 8 iterations, its two repair routes of every signal net 0; every signal net has a wire, which the repair stage checks | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| SLVT share | at most 25% of cells | `tl_link` 6.9% final (commit 554e1cd, closing stage's count of core cells), `tl_port` 7.1% final (commit dc2b214) | `make check-slvt`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, `runs/closure_signoff.rst` |
 | Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Line and branch coverage | 90% each | 99.7% of lines, 99.2% of branches by the design's own bench (top) | sign-off `coverage`, commit e30fbf1 (`runs/rtl_repairs.rst`) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 with the back-door bench (28 of 30 by the design's own bench, which a release counts), 20 of 20 | sign-off `mutants`, commit e30fbf1 (`runs/rtl_repairs.rst`) |
-| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | pass on both levels | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
-| DRC, LVS | sign-off | pass on both levels | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
-| Slew limit | 320 ps at every corner | pass on both levels: `tl_link` 290.5 ps at most, `tl_port` 309.1 ps at SS, 296.9 ps at FF; no signal net over 64 loads | sign-off `electrical`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
-| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_link` 27.4 mW at TT, VDD 0.24%, VSS 0.28%; `tl_port` 205.3 mW with the partitions, VDD 1.31%, VSS 1.79%; summed VDD 1.56%, VSS 2.07%; estimates, since the macros' power comes from their Liberty views and the power table | sign-off `power` and `ir`, `make check-ir`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Equivalence, crossings, structure, size, placement, grid, routing | sign-off | `tl_link` pass on the repaired RTL, crossings with the ring node's rewritten waiver reason (commit 554e1cd); `tl_port` pass at commit dc2b214, before the repairs | `runs/rtl_repairs.rst`; `runs/closure_signoff.rst` |
+| DRC, LVS | sign-off | `tl_link` pass (commit 554e1cd); `tl_port` pass at commit dc2b214 | `runs/rtl_repairs.rst`; `runs/closure_signoff.rst` |
+| Slew limit | 320 ps at every corner | `tl_link` 298.4 ps at most at SS (commit 554e1cd); `tl_port` 309.1 ps at SS, 296.9 ps at FF, no signal net over 64 loads (commit dc2b214) | sign-off `electrical`, `runs/rtl_repairs.rst`; `runs/closure_signoff.rst` |
+| Static IR drop | 3% a rail summed, 0.5% in the partition and 2.5% in the top | `tl_link` 27.3 mW at TT, VDD 0.27%, VSS 0.28% (commit 554e1cd); at commit dc2b214 `tl_port` 205.3 mW with the partitions, VDD 1.31%, VSS 1.79%; summed VDD 1.56%, VSS 2.07%; estimates, since the macros' power comes from their Liberty views and the power table | sign-off `power` and `ir`, `make check-ir`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 
 ## Closed
 
@@ -94,7 +95,14 @@ Figures marked as estimates rest on the typical-only macro views.
   build folder at commit dc2b214, with `--record` (`runs/closure_signoff.rst`): both levels from
   synthesis to GDS, the partition's views one session a corner, sign-off at
   both levels and every own check.
-- The partition: SIGNOFF PASS in that run, its power (27.4 mW) and drop
+- The partition on the repaired RTL: laid out again from synthesis to GDS
+  and views, and SIGNOFF PASS at commit 554e1cd with `--record` (28 checks,
+  `crossings` among them with the ring node's rewritten waiver reason;
+  setup +18.1 ps, hold +3.1 ps at FF; `runs/rtl_repairs.rst`). The route of
+  every net after the repair stage's passes converges (0 violations after 14
+  and 9 iterations), since the placement keeps the east channel's edge half
+  free and the repair cells of the tree and global route stages are spread.
+- Before the repairs, the partition: SIGNOFF PASS in that run, its power (27.4 mW) and drop
   (0.24% and 0.28%) among the checks, hold +3.5 ps at FF.
 - The top's slew limit: with the fanout bound of 64 at placement and the
   repair stage's estimated wires and load splits, no pin is over 320 ps at
@@ -114,26 +122,16 @@ Figures marked as estimates rest on the typical-only macro views.
 
 Each miss with its figure stands in `signoff/pending`.
 
-- Sign-off of both levels on the repaired RTL of commit 26654a5. The
-  partition's rebuild gets to the timing pass of its repair stage, and no
-  route after that pass has converged (`runs/rtl_repairs.rst`): of changed
-  nets, stopped at 1,199 violations (commit 7fb03a6); of every net, stopped
-  at 1,726 (d8789a6). The 221 receive input registers need about 35 ps of
-  hold delay each (minimum input delay 0 at a register of another branch
-  of the tree), and the placer packs them, their port buffers and the hold
-  buffers into the last 7 um of the east channel at 0.9 to 1.1 of its row
-  area. Early leaves for those registers (c622a79) gained nothing once
-  routed and were taken out; moving the timing pass's new cells 10 um off
-  the edges (c706f09, kept) gave 10,743, 3,241, 2,880, 1,832 and 1,733
-  violations in five iterations, against 10,999, 3,433, 3,043, 2,053 and
-  1,878 without it, barely falling at the end and still running when
-  stopped; moving the
-  earlier hold buffers too (7558272, taken out) made a new wall of cells at
-  10 um and 8,641. The cause lies in the placement of the channel, so the
-  next step is to keep the channel's edge below full at placement and
-  build the partition again from there. The top has not been rebuilt, so
-  the crossing waiver of the ring node's response registers, whose reason
-  was rewritten for the repair, has not been judged on the new netlists.
+- The top on the repaired RTL of commit 26654a5, and with it the sign-off
+  of both levels at one commit. The partition's final abstract LEF differs
+  from the preliminary view that the top's earlier stages used (in the
+  extent of its obstructions), so the top is built again from its
+  floorplan; that run was started and had not finished when this README
+  was written. The crossings check of `tl_port`, which judges the ring
+  node's rewritten waiver reason at the top, has not run on the new
+  netlists; at the partition it passes.
+- The partition's setup margin at SS is +18.1 ps and its hold margin at FF
+  +3.1 ps, on the macros' typical-only views.
 - The repaired ring node relies on the fault bit settling in one register
   within the ring cycles before the response's error bit is sent; the
   zero-delay bench cannot show metastability, so this rests on the design.
