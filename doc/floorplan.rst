@@ -621,9 +621,12 @@ so that every repair sees setup at SS and hold at FF together.
        that keep less hold than the level's ``REPAIR_MACRO_HOLD``, and moves
        its new cells off the die's east and west edges (below).
    * - ``close``
-     - At the top only: threshold-voltage swaps to SLVT on the routed,
-       extracted repair database for setup paths and slew pins, which
-       change no wire (``flow/close.tcl``).
+     - Threshold-voltage swaps to SLVT on the routed, extracted repair
+       database for setup paths and slew pins, which change no wire
+       (``flow/close.tcl``). Both levels take their final database from
+       it; the partition's repair stage left one setup miss of 3.8 ps at
+       a ``scan_out`` port, which four swaps took (run record *Three
+       repairs of the frozen RTL and the partition laid out again*).
    * - ``final``
      - Filler cells (no decap, which after routing can break spacing to the
        wires), supply connections, ``final.odb``, ``final.def`` and
