@@ -324,16 +324,78 @@ the edge, and the hold repair put its buffers beside them.
       figures: ... power_mw=27.347 period_ns=0.909 setup_slack_ns=0.018074 hold_slack_ns=0.003143 timed_endpoints=13973 ...
       SIGNOFF PASS tl_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+   The same sign-off at commit 36d9a42, whose changes since 554e1cd are
+   documents only, in the same clone and build folder with 3 jobs: SIGNOFF
+   PASS, 28 checks, with the same figures (``runs/signoff.csv`` unchanged
+   by ``--record``).
+
    The partition's abstract LEF from this database differs from the
    preliminary one, written earlier from a clock-pass database, in the
    extent of its obstructions (0.139 to 60.269 um against 0.211 to
-   60.323 um), so the top is built again from its floorplan on it. That run
-   (``make THREADS=7`` in a second clone, with the partition's views copied
-   in) was started after the partition's repair stage and had reached
-   placement when this record was written; the top has no final database
-   on the repaired RTL yet.
+   60.323 um), so the top is built again from its floorplan on it (item 9).
 
-Next step: the top from its floorplan on the partition's final views, its
-repair and closing stages, sign-off of ``tl_port`` with ``--record``, and
-then both levels signed off at one commit, with the crossings check of the
-top judging the rewritten waiver reason.
+The top's layout
+----------------
+
+9. The top from its floorplan on the partition's final views, with the flow
+   of commit 554e1cd (the top's flow and inputs are the same at commit
+   36d9a42), in a second clone: the partition's abstract LEF, its three
+   timing views (one session a corner) and its GDS were copied from the
+   partition's build, and make was given them with ``-o``. Floorplan to
+   global route ran at 7 threads, the detailed route at 12 and the repair
+   stage at 14.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 26 74
+
+      * - Stage
+        - Result
+      * - placement
+        - setup +9.2 ps at SS on estimated wires, 50,717 um2 (71%)
+      * - clock tree
+        - setup +12.2 ps, hold -3.5 ps; the tree builder's 93 delay
+          buffers, 10 more ahead of clock gates whose branch was early
+      * - global route
+        - setup -33.4 ps (TNS -178.6 ps), hold -7.4 ps (TNS -40.8 ps), no
+          overflow on any layer
+      * - detailed route
+        - 33,639, 9,787, 8,371, 519, 82, 5, 4, 4 and 0 violations (1 h 45
+          min at 12 threads, 27.9 GB peak); extracted: setup -66.7 ps (TNS
+          -1,764.1 ps), hold -20.2 ps
+      * - repair, clock pass
+        - no stranded cell moved, a ``BUFx12`` at each of the eight
+          partition clock pins, 17 clock drivers sized up for slew, 20
+          fanout splits, 119 slew drivers sized, 181 cells changed; route
+          of every signal net 34,615, 9,428, 8,146, 598, 74, 6, 6 and 0
+          (1 h 29 min at 14 threads); extracted: setup -60.7 ps (TNS
+          -2,048.8 ps), hold -44.4 ps
+      * - repair, timing pass
+        - 48 slew drivers sized, 58 cells sized and 22 pin swaps for setup,
+          its own estimate then -46.6 ps at ``u_spray.lane[7]/D`` (15
+          endpoints, TNS -198.1 ps); 1,675 hold buffers and 160 ahead of
+          macro inputs, 1,944 cells new or changed; route of every signal
+          net: started at 14 threads from the
+          kept guides, not finished when this record was written
+
+   The top's worst setup paths run from the transmit ingress entries'
+   ``select`` registers to ``u_spray.lane[5]`` to ``[7]`` and
+   ``u_sequencer.added``, as at commit dc2b214. On the clock pass's
+   extracted database at SS, the launch register
+   ``u_tx_ingress.g_entry[1].select[54]`` is clocked at 594.8 ps, behind
+   eight of the tree builder's delay buffers ahead of the entry's clock
+   gate and four levels after it, while ``u_spray.lane[7]`` is clocked at
+   520.2 ps and ``u_sequencer.added`` at 521.0 ps (the clock's mean arrival at its
+   register pins is 555.0 ps there, so the launch is 39.8 ps late and the
+   captures 34 ps early). The
+   74 ps by which the capture leads the launch is more than either miss
+   (-60.7 and -37.8 ps). The data path to ``u_sequencer.added`` also
+   crosses the die twice: the 33.5 fF net of ``place3711`` runs from y =
+   213 um down to the spray's logic at y = 133 um, and the path comes back
+   to the register at (52.2, 212.2) um.
+
+Next step: the top's timing pass, closing stage, final database, GDS and
+sign-off of ``tl_port`` with ``--record``. The skew between the ingress
+entries' gated branches and the registers that they feed is the lead for
+the remaining setup misses, to be judged at the global route once a change
+is made; no change has been run.

@@ -634,3 +634,23 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
      - 0
      - 0
      - 5,230 um2, 54%
+   * - Top from its floorplan on the partition's final views (``rtl_repairs``)
+     - 554e1cd
+     - ``tl_port``
+     - global route
+     - -33.4
+     - -178.6
+     - -7.4
+     - 0
+     - n/a
+     - 51,293 um2, 72%
+   * - Top detailed route and the repair stage's clock pass (``rtl_repairs``)
+     - 554e1cd
+     - ``tl_port``
+     - clock pass routed (every signal net, 0 violations after 8 iterations), extracted
+     - -60.7
+     - -2,048.8
+     - -44.4
+     - 0
+     - 0
+     - 51,315 um2, 72%

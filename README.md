@@ -24,12 +24,18 @@ out again on the repaired RTL and reads SIGNOFF PASS at commit 554e1cd
 leaves half the east channel's last 9 um free, the repair cells of the tree
 and global route stages are placed again to a density of 0.6, a scan chain
 that would end beyond the high data macro ends at its pin, and the closing
-stage's swaps take the last setup miss. The top has not been rebuilt on
-the repaired RTL: its run from the floorplan on the partition's new views
-was started and had not finished, so `tl_port` has no sign-off on the
-repaired RTL. The top's figures below are those of `make signoff` at commit
-dc2b214, on the RTL before the repairs (`runs/closure_signoff.rst`), where
-`tl_port` failed only on `slack`; the top's picture is of that run.
+stage's swaps take the last setup miss. The partition's sign-off was run again at commit 36d9a42, whose changes are
+documents only, with the same verdict and figures. The top is being built
+again on the repaired RTL from its floorplan, on the partition's final
+views (`runs/rtl_repairs.rst`, item 9): with the flow of commit 554e1cd it
+reached global route with no overflow, detailed route with no violation and
+the repair stage's clock pass, routed with no violation, where setup at SS
+reads -60.7 ps and hold at FF -44.4 ps before the timing pass. Its timing
+pass, closing stage, GDS and sign-off have not run to an end, so `tl_port`
+has no sign-off on the repaired RTL. The top's figures below are those of
+`make signoff` at commit dc2b214, on the RTL before the repairs
+(`runs/closure_signoff.rst`), where `tl_port` failed only on `slack`; the
+top's picture is of that run.
 
 ## Targets and results
 
@@ -50,8 +56,8 @@ Figures marked as estimates rest on the typical-only macro views.
 | Macros | one 256x128 a partition, 16 in all | 20: the window data in two `fakeram_256x64` a partition, a standing difference (review item R17) | doc/specification.rst, section Floorplan |
 | Partition outline | about 3:1 at 54%; die area at most 10,164 um2 | 168.048 x 60.480 um (2.78:1, 10,164 um2), 51.4% placed | sign-off `goals`, `runs/closure_signoff.rst` |
 | Top outline | about 1.1:1, channels at most 12 um; die area at most 72,855 um2 | 257.472 x 282.960 um (1.099, 72,855 um2), channels 10.8 um | `doc/floorplan.rst`, `runs/tl_port_tree_overflow.rst` |
-| Global route overflow | none before detailed routing | `tl_link` 0 (commit 554e1cd); `tl_port` 0 (commit dc2b214) | `runs/rtl_repairs.rst`; `runs/closure_signoff.rst` |
-| Detailed route | no violation | `tl_link` 0 after 9 iterations, its two repair routes of every signal net 0 after 14 and 9 (commit 554e1cd, `runs/rtl_repairs.rst`); `tl_port` at commit dc2b214: 0 after 8 iterations, its two repair routes of every signal net 0; every signal net has a wire, which the repair stage checks | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
+| Global route overflow | none before detailed routing | `tl_link` 0 (commit 554e1cd); `tl_port` 0 (commit dc2b214, and on the repaired RTL with the flow of 554e1cd) | `runs/rtl_repairs.rst`; `runs/closure_signoff.rst` |
+| Detailed route | no violation | `tl_link` 0 after 9 iterations, its two repair routes of every signal net 0 after 14 and 9 (commit 554e1cd, `runs/rtl_repairs.rst`); `tl_port` at commit dc2b214: 0 after 8 iterations, its two repair routes of every signal net 0; every signal net has a wire, which the repair stage checks; on the repaired RTL (flow of 554e1cd) the top's route 0 after 9 iterations and its clock pass's route 0 after 8 | `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | SLVT share | at most 25% of cells | `tl_link` 6.9% final (commit 554e1cd, closing stage's count of core cells), `tl_port` 7.1% final (commit dc2b214) | `make check-slvt`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
 | Control outputs after reset, four-state | none unknown | none of 13 and 20 unknown | `make check-reset-x`, `runs/closure_signoff.rst` |
 | Scan shift through every chain | every chain | `tl_link` 10 chains and `tl_port` 58 chains shift on their final databases | `make check-scan`, `runs/closure_signoff.rst`, `make signoff` at commit dc2b214 |
@@ -96,7 +102,8 @@ Figures marked as estimates rest on the typical-only macro views.
   synthesis to GDS, the partition's views one session a corner, sign-off at
   both levels and every own check.
 - The partition on the repaired RTL: laid out again from synthesis to GDS
-  and views, and SIGNOFF PASS at commit 554e1cd with `--record` (28 checks,
+  and views, and SIGNOFF PASS at commit 554e1cd with `--record`, and again at
+  commit 36d9a42 with the same figures (28 checks,
   `crossings` among them with the ring node's rewritten waiver reason;
   setup +18.1 ps, hold +3.1 ps at FF; `runs/rtl_repairs.rst`). The route of
   every net after the repair stage's passes converges (0 violations after 14
@@ -123,13 +130,18 @@ Figures marked as estimates rest on the typical-only macro views.
 Each miss with its figure stands in `signoff/pending`.
 
 - The top on the repaired RTL of commit 26654a5, and with it the sign-off
-  of both levels at one commit. The partition's final abstract LEF differs
-  from the preliminary view that the top's earlier stages used (in the
-  extent of its obstructions), so the top is built again from its
-  floorplan; that run was started and had not finished when this README
-  was written. The crossings check of `tl_port`, which judges the ring
-  node's rewritten waiver reason at the top, has not run on the new
-  netlists; at the partition it passes.
+  of both levels at one commit. The top is built again from its floorplan on
+  the partition's final views and has reached the repair stage's timing
+  pass (`runs/rtl_repairs.rst`, item 9); the timing pass's route, the
+  closing stage, GDS and sign-off of `tl_port` have not run to an end. The
+  timing pass's own estimate was -46.6 ps at `u_spray.lane[7]` (15
+  endpoints) after 1,675 hold buffers, so the top is not expected to meet
+  setup from the closing stage's swaps alone. Its worst paths start at the
+  transmit ingress entries, whose gated clock branch arrives 39.8 ps after
+  the clock's mean at SS while the spray's and sequencer's registers arrive
+  34 ps before it; no change for that skew has been run. The crossings
+  check of `tl_port`, which judges the ring node's rewritten waiver reason
+  at the top, has not run on the new netlists; at the partition it passes.
 - The partition's setup margin at SS is +18.1 ps and its hold margin at FF
   +3.1 ps, on the macros' typical-only views.
 - The repaired ring node relies on the fault bit settling in one register
