@@ -382,20 +382,28 @@ The top's layout
    ``select`` registers to ``u_spray.lane[5]`` to ``[7]`` and
    ``u_sequencer.added``, as at commit dc2b214. On the clock pass's
    extracted database at SS, the launch register
-   ``u_tx_ingress.g_entry[1].select[54]`` is clocked at 594.8 ps, behind
-   eight of the tree builder's delay buffers ahead of the entry's clock
-   gate and four levels after it, while ``u_spray.lane[7]`` is clocked at
-   520.2 ps and ``u_sequencer.added`` at 521.0 ps (the clock's mean arrival at its
-   register pins is 555.0 ps there, so the launch is 39.8 ps late and the
-   captures 34 ps early). The
-   74 ps by which the capture leads the launch is more than either miss
-   (-60.7 and -37.8 ps). The data path to ``u_sequencer.added`` also
+   ``u_tx_ingress.g_entry[1].select[54]`` is clocked at 594.8 ps and
+   ``u_spray.lane[7]`` at 520.2 ps, ``u_sequencer.added`` at 521.0 ps. The
+   two clock paths part at the clock input: the entry's clock gate hangs on
+   the tree builder's branch from the input (eight of its delay buffers ahead
+   of the gate, four levels after it), the two registers on its register
+   tree, behind thirteen delay buffers of its own. Clock reconvergence
+   pessimism removal therefore credits nothing (0.0 ps in both reports), and
+   the constraints' 5% derates act on the whole of both insertion delays:
+   nominally the launch is about 566 ps and the capture 548 ps, so about
+   19 ps of the 74.6 ps between them is skew and about 56 ps is derate.
+   The gates' branches are not late as such: the entry gates' registers
+   average 558.1 and 564.8 ps against the clock's mean arrival of 555.0 ps
+   at its register pins (the flow's own measure of gated branches, run by
+   hand on the same database). The data path to ``u_sequencer.added`` also
    crosses the die twice: the 33.5 fF net of ``place3711`` runs from y =
    213 um down to the spray's logic at y = 133 um, and the path comes back
    to the register at (52.2, 212.2) um.
 
 Next step: the top's timing pass, closing stage, final database, GDS and
-sign-off of ``tl_port`` with ``--record``. The skew between the ingress
-entries' gated branches and the registers that they feed is the lead for
-the remaining setup misses, to be judged at the global route once a change
-is made; no change has been run.
+sign-off of ``tl_port`` with ``--record``. A clock path shared by the clock
+gates' branches and the register tree, down to a level near the gates'
+arrival, would let the pessimism removal credit the derate on the shared
+part; that is the lead for the remaining setup misses, whether in the tree
+stage or as an edit of the routed database, and no such change has been
+run.

@@ -135,11 +135,14 @@ Each miss with its figure stands in `signoff/pending`.
   pass (`runs/rtl_repairs.rst`, item 9); the timing pass's route, the
   closing stage, GDS and sign-off of `tl_port` have not run to an end. The
   timing pass's own estimate was -46.6 ps at `u_spray.lane[7]` (15
-  endpoints) after 1,675 hold buffers, so the top is not expected to meet
-  setup from the closing stage's swaps alone. Its worst paths start at the
-  transmit ingress entries, whose gated clock branch arrives 39.8 ps after
-  the clock's mean at SS while the spray's and sequencer's registers arrive
-  34 ps before it; no change for that skew has been run. The crossings
+  endpoints) after 1,675 hold buffers, before the closing stage's swaps. Its worst paths start at the
+  transmit ingress entries, whose clock gates hang on the tree builder's
+  branch from the clock input while the spray's and sequencer's registers
+  hang on its separate register tree: the two clock paths part at the
+  clock input, so
+  the pessimism removal credits nothing and the constraints' 5% derates cost
+  about 56 ps of the 74.6 ps between launch and capture at SS. No change
+  for that has been run. The crossings
   check of `tl_port`, which judges the ring node's rewritten waiver reason
   at the top, has not run on the new netlists; at the partition it passes.
 - The partition's setup margin at SS is +18.1 ps and its hold margin at FF
