@@ -375,8 +375,12 @@ The top's layout
           its own estimate then -46.6 ps at ``u_spray.lane[7]/D`` (15
           endpoints, TNS -198.1 ps); 1,675 hold buffers and 160 ahead of
           macro inputs, 1,944 cells new or changed; route of every signal
-          net: started at 14 threads from the
-          kept guides, not finished when this record was written
+          net 35,231, 9,389, 8,090, 540, 38, 4, 4 and 0
+          (1 h 29 min at 14 threads); the stage's report on the global
+          route estimate: setup -29.6 ps, hold -5.6 ps, 51,455 um2 (72%)
+      * - close, final, GDS, sign-off
+        - not run: the make was stopped with the session as the closing
+          stage began
 
    The top's worst setup paths run from the transmit ingress entries'
    ``select`` registers to ``u_spray.lane[5]`` to ``[7]`` and
@@ -400,7 +404,7 @@ The top's layout
    213 um down to the spray's logic at y = 133 um, and the path comes back
    to the register at (52.2, 212.2) um.
 
-Next step: the top's timing pass, closing stage, final database, GDS and
+Next step: the top's closing stage, final database, GDS and
 sign-off of ``tl_port`` with ``--record``. A clock path shared by the clock
 gates' branches and the register tree, down to a level near the gates'
 arrival, would let the pessimism removal credit the derate on the shared

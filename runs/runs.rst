@@ -654,3 +654,13 @@ the log lines quoted from those runs keep their ``eco:`` prefix.
      - 0
      - 0
      - 51,315 um2, 72%
+   * - Top repair stage's timing pass (``rtl_repairs``)
+     - 554e1cd
+     - ``tl_port``
+     - timing pass routed (every signal net, 0 violations after 8 iterations); figures on the global route estimate
+     - -29.6
+     - -121.3
+     - -5.6
+     - 0
+     - 0
+     - 51,455 um2, 72%

@@ -29,10 +29,10 @@ documents only, with the same verdict and figures. The top is being built
 again on the repaired RTL from its floorplan, on the partition's final
 views (`runs/rtl_repairs.rst`, item 9): with the flow of commit 554e1cd it
 reached global route with no overflow, detailed route with no violation and
-the repair stage's clock pass, routed with no violation, where setup at SS
-reads -60.7 ps and hold at FF -44.4 ps before the timing pass. Its timing
-pass, closing stage, GDS and sign-off have not run to an end, so `tl_port`
-has no sign-off on the repaired RTL. The top's figures below are those of
+both passes of the repair stage, each routed again with no violation; the
+timing pass's report on the global route estimate reads setup -29.6 ps at
+SS and hold -5.6 ps at FF. Its closing stage, GDS and sign-off have not
+run, so `tl_port` has no sign-off on the repaired RTL. The top's figures below are those of
 `make signoff` at commit dc2b214, on the RTL before the repairs
 (`runs/closure_signoff.rst`), where `tl_port` failed only on `slack`; the
 top's picture is of that run.
@@ -131,11 +131,11 @@ Each miss with its figure stands in `signoff/pending`.
 
 - The top on the repaired RTL of commit 26654a5, and with it the sign-off
   of both levels at one commit. The top is built again from its floorplan on
-  the partition's final views and has reached the repair stage's timing
-  pass (`runs/rtl_repairs.rst`, item 9); the timing pass's route, the
-  closing stage, GDS and sign-off of `tl_port` have not run to an end. The
-  timing pass's own estimate was -46.6 ps at `u_spray.lane[7]` (15
-  endpoints) after 1,675 hold buffers, before the closing stage's swaps. Its worst paths start at the
+  the partition's final views and has passed the repair stage
+  (`runs/rtl_repairs.rst`, item 9), routed with no violation; the closing
+  stage, GDS and sign-off of `tl_port` have not run. After 1,675 hold
+  buffers the timing pass's report on the global route estimate reads
+  setup -29.6 ps and hold -5.6 ps, before the closing stage's swaps. Its worst paths start at the
   transmit ingress entries, whose clock gates hang on the tree builder's
   branch from the clock input while the spray's and sequencer's registers
   hang on its separate register tree: the two clock paths part at the
